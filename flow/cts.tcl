@@ -415,6 +415,11 @@ repair_design
 # Setup at the slow corner
 # Only the worst endpoints are repaired, which bounds the run time while the lanes miss the cycle by far.
 repair_timing -setup -repair_tns 0
+if {[remove_repair_strings]} {
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -repair_tns 0 -skip_buffering
+}
 
 # Hold at the fast corner, without the aging derate
 use_grade_role fast

@@ -10,36 +10,17 @@ set block [ord::get_db_block]
 # Layer resistance and capacitance of the kit's correlation, for parasitics from the global routes
 source [file join $platform setRC.tcl]
 
-# Copy the SRAM LEFs with a gate area on every input pin
-# The kit's SRAM LEFs give no antenna data, so wires into the macros could break the antenna rule in the
-# layout while the checker sees nothing. The copy states 0.06 um2 of gate on each input, and the same
-# figure is given to the macros' pins in the database, which was read from the kit's LEFs.
-set antenna_gate_area 0.06
+# Check the SRAMs' antenna data
+# The stages read run-time copies of the SRAM LEFs with a gate area on every input pin. A database built
+# from the kit's own LEFs would route their nets without the antenna rule.
 foreach master_name $sram_masters {
-    set channel [open [file join $sram_dir lef $master_name.lef]]
-    set text [read $channel]
-    close $channel
-    set inputs [regsub -all {(\n\s*DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA $antenna_gate_area ;" text]
-    set copy [file join $kit_copy $master_name.lef]
-    set channel [open $copy.new w]
-    puts -nonewline $channel $text
-    close $channel
-    file rename -force $copy.new $copy
-
     set master [[ord::get_db] findMaster $master_name]
-    set marked 0
     foreach mterm [$master getMTerms] {
         if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
         if {![$mterm hasDefaultAntennaModel]} {
-            $mterm createDefaultAntennaModel
+            error "$master_name/[$mterm getName] has no antenna gate area, so the database was read from the kit's LEF"
         }
-        [$mterm getDefaultAntennaModel] addGateAreaEntry $antenna_gate_area
-        incr marked
     }
-    if {$marked != $inputs} {
-        error "$master_name: $inputs input pins in the LEF copy, $marked in the database"
-    }
-    puts "Antenna: $master_name has $antenna_gate_area um2 of gate on each of its $inputs inputs"
 }
 
 # Routing layers and resources

@@ -35,6 +35,14 @@ detailed_placement -max_displacement {1000 500}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 0
+
+# Repair again without the strings of repair buffers
+# Buffering is left out of this last repair, so that it cannot string the same branches again.
+if {[remove_repair_strings]} {
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -repair_tns 0 -skip_buffering
+}
 detailed_placement -max_displacement {1000 500}
 optimize_mirroring
 check_placement -verbose

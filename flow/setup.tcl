@@ -6,6 +6,9 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set build [file join $root [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/vld"}]]
 set kit_copy [file join $build kit]
 set threads 6
+if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+}
 file mkdir $kit_copy
 
 # Design sources
@@ -29,7 +32,28 @@ set cell_lef [file join $platform lef sky130_fd_sc_hd_merged.lef]
 set cell_lib_dir [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib]
 set sram_dir [file join $::env(PDK_ROOT) sky130A libs.ref sky130_sram_macros]
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-set sram_lef [lmap master $sram_masters {file join $sram_dir lef $master.lef}]
+
+# Copy the SRAM LEFs with a gate area on every input pin
+# The kit's SRAM LEFs give no antenna data, so wires into the macros could break the antenna rule in the
+# layout while the checker sees nothing. Every stage and sign-off read the copy, which gives each input
+# 0.06 um2 of gate.
+set antenna_gate_area 0.06
+set sram_lef {}
+foreach master $sram_masters {
+    set channel [open [file join $sram_dir lef $master.lef]]
+    set text [read $channel]
+    close $channel
+    set inputs [regsub -all {(\n\s*DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA $antenna_gate_area ;" text]
+    if {!$inputs} {
+        error "$master: no input pin found in the kit's LEF"
+    }
+    set copy [file join $kit_copy $master.lef]
+    set channel [open $copy.new w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $copy.new $copy
+    lappend sram_lef $copy
+}
 
 set corner_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 dict for {role corner} $corner_names {
@@ -208,4 +232,60 @@ proc report_into {path script} {
 # buffers their nets and the scan and reset-bypass paths are timed.
 proc free_test_controls {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# Root of a buffer's string, for remove_repair_strings
+proc find_root {name} {
+    upvar 1 parent parent
+    while {[dict get $parent $name] ne $name} {
+        set name [dict get $parent $name]
+    }
+    return $name
+}
+
+# Take out strings of repair buffers
+# Setup repair can string dozens of rebuffer cells along one side branch and then fail to undo them, which
+# leaves a path worse than before. Every string of four or more such buffers is removed, so that the next
+# repair starts again from the plain net.
+proc remove_repair_strings {} {
+    set block [ord::get_db_block]
+    set parent [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        dict set parent [$inst getName] [$inst getName]
+    }
+
+    # Join each buffer to a buffer that drives it
+    dict for {name unused} $parent {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [[$driver getInst] getName]
+                if {[dict exists $parent $source]} {
+                    dict set parent [find_root $name] [find_root $source]
+                }
+            }
+        }
+    }
+
+    # Count each string and remove the long ones
+    set members [dict create]
+    dict for {name unused} $parent {
+        dict lappend members [find_root $name] $name
+    }
+    set names {}
+    set strings 0
+    dict for {root string} $members {
+        if {[llength $string] >= 4} {
+            lappend names {*}$string
+            incr strings
+        }
+    }
+    puts "Repair strings: $strings strings of four or more buffers, [llength $names] buffers removed"
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
 }

@@ -4,9 +4,13 @@ include = "signoff/vld.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database to judge, the final one unless another stage is named (-D stage=placed)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/vld/synth.v"
-odb = "build/vld/final.odb"
+odb = "build/vld/$stage.odb"
 gds = "build/vld/final.gds"
 
 # Modes
@@ -19,12 +23,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Macros
+# The LEFs are the flow's run-time copies with a gate area on every input pin, for the antenna rule.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/vld/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/vld/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # Scan added by the flow
