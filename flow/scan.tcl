@@ -143,9 +143,14 @@ proc scan_stitch {count domain_order} {
             set band [expr {$y / $stripe}]
             lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
         }
-        foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-            lappend order [lindex $item 2]
+        set members [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+        # End the domain on a register that is not a synchronizer's first stage
+        # A lockup latch follows the domain's last register, and that latch would be a second load on a first stage.
+        for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
+            if {![first_stage [lindex $members $index] $domains]} break
         }
+        lappend order {*}[lreplace $members $index $index] [lindex $members $index]
     }
     puts "Scan: [llength $flops] flops in domains [join [lmap {key value} $sizes {format "%s (%d)" $key $value}] {, }]"
 
