@@ -195,6 +195,94 @@ check-floorplan-selftest: $(BUILD)/placed.odb
 	@grep FAIL $(BUILD)/selftest/check.log
 	@echo "check-floorplan-selftest: the check failed the damaged database as it should"
 
+# Hand-off views
+# VIEW_CORNERS chooses the Liberty models (make views VIEW_CORNERS=slow). Each model is written in an
+# OpenROAD session of its own, from the final database and its extracted parasitics.
+.PHONY: views
+
+VIEWS := $(BUILD)/views
+VIEW_CORNERS ?= slow typical fast
+VIEW_DB ?= $(BUILD)/final.odb
+VIEW_SPEF ?= $(BUILD)/final.spef
+corner_slow := ss_100C_1v60
+corner_typical := tt_025C_1v80
+corner_fast := ff_n40C_1v95
+role_ss_100C_1v60 := slow
+role_tt_025C_1v80 := typical
+role_ff_n40C_1v95 := fast
+
+views: $(VIEWS)/vld.gds $(VIEWS)/vld.lef $(VIEWS)/vld_scan.v $(VIEWS)/vld.v $(VIEWS)/vld.spef \
+	$(VIEWS)/vld_func.sdc $(VIEWS)/vld_shift.sdc $(VIEWS)/grade.tcl \
+	$(foreach role,$(VIEW_CORNERS),$(VIEWS)/vld_$(corner_$(role)).lib)
+	@ls -l $(VIEWS)
+
+# The netlist and parasitics come with the final database, the scan-inserted netlist with placement
+$(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+$(BUILD)/placed.v: $(BUILD)/placed.odb ;
+
+$(VIEWS)/vld.gds: $(BUILD)/final.gds
+$(VIEWS)/vld_scan.v: $(BUILD)/placed.v
+$(VIEWS)/vld.v: $(BUILD)/final.v
+$(VIEWS)/vld.spef: $(VIEW_SPEF)
+$(VIEWS)/vld_func.sdc: constraints/func.sdc
+$(VIEWS)/vld_shift.sdc: constraints/shift.sdc
+$(VIEWS)/grade.tcl: constraints/grade.tcl
+$(VIEWS)/vld.gds $(VIEWS)/vld_scan.v $(VIEWS)/vld.v $(VIEWS)/vld.spef $(VIEWS)/vld_func.sdc $(VIEWS)/vld_shift.sdc $(VIEWS)/grade.tcl:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/vld.lef: $(VIEW_DB) flow/views.tcl
+	@mkdir -p $(LOGS)
+	@echo "views: LEF abstract"
+	@VIEW=abstract DB=$(VIEW_DB) $(OPENROAD) flow/views.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -20 $(LOGS)/views_abstract.log; exit 1; }
+
+$(VIEWS)/vld_%.lib: $(VIEW_DB) $(VIEW_SPEF) flow/views.tcl $(SETUP) $(CONSTRAINTS)
+	@mkdir -p $(LOGS)
+	@echo "views: Liberty model at $*"
+	@start=$$(date +%s); \
+	VIEW=$(role_$*) DB=$(VIEW_DB) SPEF=$(VIEW_SPEF) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }; \
+	echo "views: model at $* took $$(( $$(date +%s) - start )) s"
+
+# Grade derates and transition limits as the timer applies them, in one session per corner
+# DB names the database to check, the final one unless you give another (DB=build/vld/cts.odb).
+# The database is not made here, so that a check of an earlier stage never starts the flow.
+.PHONY: check-grade check-grade-selftest
+
+DB ?= $(BUILD)/final.odb
+GRADE_ROLES := slow typical fast
+
+check-grade:
+	@test -f $(DB) || { echo "check-grade: no database $(DB)"; exit 1; }
+	@mkdir -p $(BUILD)/grade
+	@failed=0; for role in $(GRADE_ROLES); do \
+		echo "check-grade: $$role corner"; \
+		DB=$(DB) GRADE_ROLE=$$role $(OPENROAD) flow/check_grade.tcl > $(BUILD)/grade/$$role.log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL)' $(BUILD)/grade/$$role.log || tail -20 $(BUILD)/grade/$$role.log; \
+	done; \
+	if [ $$failed = 1 ]; then echo "check-grade: failed, logs in $(BUILD)/grade"; exit 1; fi; \
+	echo "check-grade: every corner passed"
+
+# The grade check must fail on constraints with a changed derate and limit
+check-grade-selftest:
+	@test -f $(DB) || { echo "check-grade-selftest: no database $(DB)"; exit 1; }
+	@rm -rf $(BUILD)/selftest/grade_constraints
+	@mkdir -p $(BUILD)/selftest
+	cp -r constraints $(BUILD)/selftest/grade_constraints
+	sed -i -e 's/-late -cell_delay 1.113$$/-late -cell_delay 1.06/' -e 's/^set_max_transition 0.75 /set_max_transition 0.8 /' \
+		$(BUILD)/selftest/grade_constraints/grade.tcl
+	@grep -q -- '-cell_delay 1.06$$' $(BUILD)/selftest/grade_constraints/grade.tcl && \
+		grep -q '^set_max_transition 0.8 ' $(BUILD)/selftest/grade_constraints/grade.tcl || \
+		{ echo "check-grade-selftest: the grade script no longer holds the lines to damage"; exit 1; }
+	@if FLOW_CONSTRAINTS=$(BUILD)/selftest/grade_constraints DB=$(DB) GRADE_ROLE=slow \
+		$(OPENROAD) flow/check_grade.tcl > $(BUILD)/selftest/grade.log 2>&1; then \
+		echo "check-grade-selftest: the check passed damaged constraints"; exit 1; fi
+	@for finding in 'slow cell late derate' 'slow data pin limit'; do \
+		grep -q "^FAIL  $$finding" $(BUILD)/selftest/grade.log || { echo "check-grade-selftest: no $$finding failure"; exit 1; }; done
+	@for finding in 'slow net late derate' 'slow cell early derate' 'slow SRAM late derate'; do \
+		grep -q "^PASS  $$finding" $(BUILD)/selftest/grade.log || { echo "check-grade-selftest: $$finding was not measured as undamaged"; exit 1; }; done
+	@grep -E '^(PASS|FAIL)' $(BUILD)/selftest/grade.log
+	@echo "check-grade-selftest: the check failed the damaged constraints as it should"
+
 # Flow through global placement, as CI runs it
 ci-flow: $(BUILD)/global_place.odb
 	@rm -rf $(BUILD)/ci
@@ -278,3 +366,35 @@ scan-sim-selftest:
 
 reset-sim-selftest:
 	tb/netlist/run.sh reset-selftest $(NETLIST)
+
+# Sign-off of the whole block
+# Rebuilds the block to GDS, runs the sign-off command and then every own check. A failing step does not
+# stop the others, and the target fails at the end if any did.
+.PHONY: signoff own-checks coef-bound
+
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock-layers check-clock-layers-selftest \
+	check-grade check-grade-selftest coef-bound scan-sim-placed scan-sim-final reset-sim-final
+
+signoff: $(BUILD)/final.gds
+	@failed=0; \
+	signoff run signoff/vld.toml --out build/signoff/vld || failed=1; \
+	$(MAKE) --no-print-directory -k own-checks || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: the sign-off command or an own check failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"
+
+own-checks: $(OWN_CHECKS)
+
+# The 2k+2 cycle bound of every 4x4 block, asserted by the decoder's unit bench
+coef-bound:
+	tb/unit/coef_vld/run.sh
+
+.PHONY: scan-sim-placed scan-sim-final reset-sim-final
+
+scan-sim-placed: $(BUILD)/placed.odb
+	tb/netlist/run.sh scan $(BUILD)/placed.v
+
+scan-sim-final: $(BUILD)/final.odb
+	tb/netlist/run.sh scan $(BUILD)/final.v
+
+reset-sim-final: $(BUILD)/final.odb
+	tb/netlist/run.sh reset $(BUILD)/final.v

@@ -13,6 +13,21 @@ global_connect
 check_supply_pins
 check_placement -verbose
 
+# Rename nets that share a name with a cell
+# The clock stage names each tree net after its buffer. A SPEF reader takes a node such as clk_leaf_25:1 for a
+# pin of the cell clk_leaf_25 and drops it, so those nets would lose their parasitics.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+        error "net $name shares its name with a cell and cannot be renamed"
+    }
+    incr renamed
+}
+puts "Nets renamed: $renamed"
+
 # Final database, DEF and netlist
 write_stage_db final.odb
 write_def [file join $build final.def]

@@ -67,3 +67,49 @@ name = ["ring_in_*", "ring_out_*"]
 modes = ["shift"]
 input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
+
+# Latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow puts where a scan chain passes from one clock domain to the next"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "stc_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each asserted at once and released through the two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.release_stage[1]"]
+modes = ["func"]
+reason = "the core's released reset clears the ring node's core-ready synchronizer, so that the node raises no request while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_stc_time.send_toggle"]
+reason = "the ring node's four-phase request and acknowledge, and the time base's toggle, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address", "u_ring_node.access_wdata", "u_ring_node.access_write"]
+reason = "the ring node holds address, data and direction from raising the request until the acknowledge falls, and the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_rdata", "u_ring_node.core_bad_address"]
+reason = "the core holds read data and the address fault from raising the acknowledge until the request falls, and the ring node takes them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stc_time.held_base", "u_stc_time.held_restart"]
+reason = "the time base and its restart flag are held in the stc_clk domain from one toggle to the next, and the core loads them only on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_reset.release_stage[1]"]
+to = ["scan_out[7]"]
+modes = ["func"]
+reason = "chain 7 ends on the ring reset synchronizer's last stage, and scan_out is read only in shift mode"

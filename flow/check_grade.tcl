@@ -1,0 +1,281 @@
+# Grade check at one corner
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set role [expr {[info exists ::env(GRADE_ROLE)] ? $::env(GRADE_ROLE) : "slow"}]
+if {![dict exists $corner_names $role]} {
+    error "GRADE_ROLE is $role, not one of [dict keys $corner_names]"
+}
+set corner [dict get $corner_names $role]
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : [file join $build final.odb]}]
+
+# Derates and limits of the long-life grade
+# Late cell delays at the slow corner carry 6 % of aging on top of the 5 % of OCV. The SRAMs have a
+# typical view only and take 10 % each way, with the aging on top late at the slow corner.
+set expected [dict create \
+    "cell late" [expr {$role eq "slow" ? 1.113 : 1.05}] \
+    "cell early" 0.95 \
+    "net late" 1.05 \
+    "net early" 0.95 \
+    "SRAM late" [expr {$role eq "slow" ? 1.166 : 1.10}] \
+    "SRAM early" 0.90]
+set data_limit 0.75
+set clock_limit 0.35
+set address_limit 0.2
+
+# Ratios closer than this pass
+# Arrivals are single-precision floats, good to 1.2e-7 of their value, and are reported to 1 fs. Each
+# arc may miss by that rounding at both ends on top of the tolerance. Only arcs of 20 ps or more are
+# compared, so a ratio is known to better than 0.001 even at 50 ns.
+set ratio_tolerance 0.0005
+set least_delay 0.02
+set limit_tolerance 0.0005
+
+set failures 0
+proc verdict {name failed detail} {
+    global failures role
+    puts [format "%-4s  %s %s: %s" [expr {$failed ? "FAIL" : "PASS"}] $role $name $detail]
+    if {$failed} { incr failures }
+}
+
+# Read the database at this corner alone
+puts "check-grade: $role corner $corner, database $database"
+set ::env(SIGNOFF_ROLE) $role
+set ::env(SIGNOFF_CORNER) $corner
+set_thread_count $threads
+read_liberty $cell_lib($role)
+foreach lib $sram_lib { read_liberty $lib }
+read_db $database
+
+# Propagate the clocks on every database
+# The timer skips the transition check on the pins of an ideal clock, so the clock limit could not be
+# read before the clock trees.
+set ::clock_tree_built 1
+read_constraints func
+
+# Read the extracted parasitics, or estimate them from the placement
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $database].spef"}]
+if {[file exists $spef]} {
+    puts "check-grade: parasitics from $spef"
+    read_spef $spef
+} else {
+    puts "check-grade: no $spef, parasitics estimated from the placement"
+    set_wire_rc -signal -resistance 9.0e-4 -capacitance 1.7e-4
+    set_wire_rc -clock -resistance 2.0e-4 -capacitance 1.6e-4
+    estimate_parasitics -placement
+}
+
+# Capture a report as a string
+proc report_text {script} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $script} result options]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        return -options $options $result
+    }
+    return $text
+}
+
+# Data path points of reported paths as {pin transition arrival}, one list per path
+proc path_points {args} {
+    set text [report_text [list report_checks {*}$args -format full -fields {input_pins} -digits 6]]
+    set paths {}
+    set points {}
+    set open 0
+    foreach line [split $text \n] {
+        if {[string match Startpoint:* $line]} {
+            set points {}
+            set open 1
+        } elseif {$open && [string match "*data arrival time*" $line]} {
+            lappend paths $points
+            set open 0
+        } elseif {$open && [regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\(} $line -> arrival transition pin]} {
+            lappend points [list $pin $transition $arrival]
+        }
+    }
+    return $paths
+}
+
+# Compare each arc of the paths with its delay before derating
+# A step between two path points is one timing arc of the graph. The step in the report is the
+# derated delay, and the arc's own delay comes from the delay calculator. Each result is
+# {kind from to delay derated ratio allowed}, where kind is cell, net or SRAM, allowed is the miss that
+# the ratio may have, and each arc is counted once.
+# Two kinds of step are left out. A path through a latch takes the time at its output from the
+# enable edge, not from the data arc, and the report shows no step on a wire from an input port.
+proc arc_ratios {paths min_max} {
+    global least_delay ratio_tolerance
+    set scene [sta::cmd_scene]
+    set ratios {}
+    set seen {}
+    foreach points $paths {
+        set previous {}
+        foreach point $points {
+            lassign $point pin transition arrival
+            if {[llength $previous]} {
+                lassign $previous from_name from_transition from_arrival
+                set from_pin [sta::find_pin $from_name]
+                set to_pin [sta::find_pin $pin]
+                if {$from_pin eq "NULL" || $from_pin eq "" || $to_pin eq "NULL" || $to_pin eq ""} {
+                    error "no pin named $from_name or $pin"
+                }
+                foreach from_vertex [$from_pin vertices] {
+                    set edges [$from_vertex out_edge_iterator]
+                    while {[$edges has_next]} {
+                        set edge [$edges next]
+                        if {[[$edge to] pin] ne $to_pin} continue
+                        if {[$edge role] ni {combinational "Reg Clk to Q" "Latch En to Q" wire}} continue
+                        if {[$edge role] eq "wire" && [$from_pin is_top_level_port]} continue
+                        foreach arc [$edge timing_arcs] {
+                            if {[$arc from_edge] ne $from_transition || [$arc to_edge] ne $transition} continue
+                            if {[dict exists $seen $from_name $pin $transition]} continue
+                            dict set seen $from_name $pin $transition 1
+                            set delay [sta::time_sta_ui [$edge arc_delay $arc $scene $min_max]]
+                            if {$delay < $least_delay} continue
+                            if {[$edge role] eq "wire"} {
+                                set kind net
+                            } elseif {[string match sky130_sram_* [get_name [[$to_pin instance] cell]]]} {
+                                set kind SRAM
+                            } else {
+                                set kind cell
+                            }
+                            set derated [expr {$arrival - $from_arrival}]
+                            set rounding [expr {2 * (abs($arrival) * 1.2e-7 + 5e-7)}]
+                            lappend ratios [list $kind $from_name $pin $delay $derated [expr {$derated / $delay}] \
+                                [expr {$ratio_tolerance + $rounding / $delay}]]
+                        }
+                    }
+                    $edges finish
+                }
+            }
+            set previous $point
+        }
+    }
+    return $ratios
+}
+
+# Judge the ratios of one kind of arc against the grade
+proc judge_derate {name kind ratios} {
+    global expected least_delay
+    set target [dict get $expected $name]
+    set measured [lmap ratio $ratios {if {[lindex $ratio 0] ne $kind} continue; set ratio}]
+    if {![llength $measured]} {
+        verdict "$name derate" 1 [format "no %s arc of %.0f ps or more on the reported paths, so the derate was not measured" \
+            $kind [expr {$least_delay * 1000}]]
+        return
+    }
+    set values [lsort -real [lmap ratio $measured {lindex $ratio 5}]]
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    set excess [lmap ratio $measured {list [expr {abs([lindex $ratio 5] - $target) - [lindex $ratio 6]}] {*}$ratio}]
+    lassign [lindex [lsort -real -decreasing -index 0 $excess] 0] over kind from to delay derated ratio
+    set failed [expr {$over > 0}]
+    set detail [format "%d arcs from %.4f to %.4f, grade %.3f" [llength $measured] $low $high $target]
+    if {$failed} {
+        append detail [format ", worst %s to %s %.6f ns derated to %.6f ns" $from $to $delay $derated]
+    }
+    verdict "$name derate" $failed $detail
+}
+
+# Late derates on the worst setup paths
+puts "check-grade: late arcs"
+set late [arc_ratios [path_points -path_delay max -group_path_count 20] max]
+judge_derate "cell late" cell $late
+judge_derate "net late" net $late
+
+# Early derates on the worst hold paths and through the longest wires of the setup paths
+# Hold paths are short and their wires may all be below the least delay, so the hold paths through
+# the load pins of the longest late wires are added.
+puts "check-grade: early arcs"
+set early_paths [path_points -path_delay min -group_path_count 20]
+set long_wires [lmap ratio [lsort -real -decreasing -index 3 $late] {if {[lindex $ratio 0] ne "net"} continue; lindex $ratio 2}]
+foreach pin_name [lrange [lsort -unique $long_wires] 0 9] {
+    lappend early_paths {*}[path_points -path_delay min -through [sta::find_pin $pin_name]]
+}
+set early [arc_ratios $early_paths min]
+judge_derate "cell early" cell $early
+judge_derate "net early" net $early
+
+# SRAM derates on the paths that the macros launch
+puts "check-grade: SRAM arcs"
+set srams [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *]
+if {![llength $srams]} {
+    verdict "SRAM late derate" 1 "no SRAM in the database"
+    verdict "SRAM early derate" 1 "no SRAM in the database"
+} else {
+    judge_derate "SRAM late" SRAM [arc_ratios [path_points -path_delay max -from $srams -group_path_count 20] max]
+    judge_derate "SRAM early" SRAM [arc_ratios [path_points -path_delay min -from $srams -group_path_count 20] min]
+}
+
+# Transition limit that the timer applies at each pin
+# The timer reports the limit of every pin of a net, and the pin's own entry is picked out.
+proc pin_limits {pins} {
+    set limits {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set text [report_text [list report_check_types -max_slew -verbose -net [get_nets -of_objects $pin] -max_count 1000 -digits 4]]
+        set limit ""
+        foreach {match reported value} [regexp -all -inline -line {^Pin (\S+) [\^v]\s*\nmax slew\s+([\d.]+)} $text] {
+            if {$reported eq $name} {
+                set limit $value
+                break
+            }
+        }
+        lappend limits [list $name $limit]
+    }
+    return $limits
+}
+
+# Judge the limits of a sample of pins
+proc judge_limit {name pins target} {
+    global limit_tolerance
+    if {![llength $pins]} {
+        verdict "$name limit" 1 "no such pin found, so the limit was not measured"
+        return
+    }
+    set wrong {}
+    set unmeasured {}
+    foreach entry [pin_limits $pins] {
+        lassign $entry pin limit
+        if {$limit eq ""} {
+            lappend unmeasured $pin
+        } elseif {abs($limit - $target) > $limit_tolerance} {
+            lappend wrong "$pin $limit ns"
+        }
+    }
+    set failed [expr {[llength $wrong] + [llength $unmeasured] > 0}]
+    set detail "[llength $pins] pins, grade $target ns"
+    if {[llength $wrong]} {
+        append detail ", limit differs at [llength $wrong]: [join [lrange $wrong 0 2] {; }]"
+    }
+    if {[llength $unmeasured]} {
+        append detail ", not checked by the timer at [llength $unmeasured]: [join [lrange $unmeasured 0 2] {; }]"
+    }
+    verdict "$name limit" $failed $detail
+}
+
+# Pick a few pins of each kind, spread over the design
+proc sample {pins count} {
+    set step [expr {max(1, [llength $pins] / $count)}]
+    set picked {}
+    for {set index 0} {$index < [llength $pins] && [llength $picked] < $count} {incr index $step} {
+        lappend picked [lindex $pins $index]
+    }
+    return $picked
+}
+
+puts "check-grade: transition limits"
+set registers [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__*df*" *]
+set data_pins [get_pins -quiet -of_objects $registers -filter "lib_pin_name == D"]
+judge_limit "data pin" [sample $data_pins 5] $data_limit
+set clock_pins [concat [get_pins -quiet -of_objects $registers -filter "lib_pin_name == CLK"] \
+    [get_pins -quiet -of_objects $srams -filter "lib_pin_name =~ clk*"]]
+judge_limit "clock pin" [sample $clock_pins 5] $clock_limit
+set address_pins [get_pins -quiet -of_objects $srams -filter "lib_pin_name =~ addr*"]
+judge_limit "SRAM address pin" [sample $address_pins 5] $address_limit
+
+if {$failures} {
+    puts "check-grade: $failures checks failed at the $role corner"
+    exit 1
+}
+puts "check-grade: every check passed at the $role corner"

@@ -62,6 +62,8 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
 | `make cts`, `make global_route`, `make route`, `make final` | The clock trees, global routing with the congestion picture, detailed routing with the clock layer check, and fill with the final database, netlist, SPEF and GDS; detailed routing has not yet been run to its end |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
+| `make check-grade` | The grade's derates and transition limits as the timer applies them, in one session per corner, on the final database unless you name another (`DB=build/vld/cts.odb`), and its self-test `check-grade-selftest` on damaged constraints |
+| `make views` | The hand-off views of the final database in `build/vld/views`, with a Liberty model for each corner of `VIEW_CORNERS` (all three unless you name fewer) |
 
 `build/` holds every result and is not committed. Make it a link to a
 folder outside the checkout if you want to keep results between checkouts.
