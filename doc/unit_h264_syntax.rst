@@ -18,8 +18,7 @@ interfaces*. The submodules are listed below.
      - Leading-zero count and the codeword length with its fits bit, for
        Exp-Golomb and fixed-length codewords
    * - ``h264_value``
-     - Short Exp-Golomb decode (codeNum up to 62) and the field shifter for
-       wide Exp-Golomb and fixed-length values
+     - Field shifter for wide Exp-Golomb and fixed-length values
    * - ``h264_cbp_map``
      - ``coded_block_pattern`` mapping of ITU-T H.264, Table 9-4, for
        ChromaArrayType 1
@@ -70,10 +69,22 @@ record FIFO adds the two one cycle later and the length meets no adder on its
 way to the record. The counter itself adds registers only, the count up to
 the cycle before last and the last cycle's length. The next state is decided in the same
 cycle from the state, the first window bits and the short decode, which gives
-codeNum for up to five leading zeros beside the count. Every branch of the
-syntax depends on values that fit the short decode (``mb_type``,
-``sub_mb_type``, ``coded_block_pattern``, ``slice_type`` and the small
-selectors), so the wide value never reaches the next state.
+codeNum for up to five leading zeros. Every branch of the syntax depends on
+values that fit the short decode (``mb_type``, ``sub_mb_type``,
+``coded_block_pattern``, ``slice_type`` and the small selectors), so the wide
+value never reaches the next state. The short decode reads the first eleven
+window bits directly, beside the leading-zero count and not after it, and it
+stays in ``h264_syntax`` so that synthesis sizes it for the many loads of the
+next state.
+
+A few registers load without the fault decode, because their value is read
+only in a later state. The fault code, detail and address load in every cycle
+before ``S_FAULT``, the check stage's field loads in every cycle except while a
+skip run is held, the zero count of a long codeword loads in every first
+cycle, and the first residual call is set up in every cycle before
+``S_MB_RESIDUAL``. No fault other than the block's own can be raised in
+``S_MB_RESIDUAL``, so the block end from ``coef_vld`` meets one select before
+the state register and the fault fields.
 
 An Exp-Golomb codeword with 16 to 31 leading zeros is longer than 32 bits and
 takes two cycles. The first cycle consumes the zeros and keeps their count,

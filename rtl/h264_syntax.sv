@@ -686,16 +686,31 @@ module h264_syntax
     .fixed_if_one (fix_len_one),
     .second       (second),
     .second_zeros (second_zeros),
-    .short_code   (short_code),
-    .short_valid  (short_valid),
     .field        (field),
     .code         (code)
   );
 
+  // Decode short codewords from the first eleven window bits
+  // The decode reads the window beside the leading-zero count and not after
+  // it, and stays in this module, so that its outputs are sized for the next
+  // state's many loads.
+  always_comb begin
+    short_valid = !second && head[31:26] != 6'd0;
+    casez (head[31:26])
+      6'b1?????: short_code = 6'd0;
+      6'b01????: short_code = 6'd1 + 6'(head[29]);
+      6'b001???: short_code = 6'd3 + 6'(head[28:27]);
+      6'b0001??: short_code = 6'd7 + 6'(head[27:25]);
+      6'b00001?: short_code = 6'd15 + 6'(head[26:23]);
+      6'b000001: short_code = 6'd31 + 6'(head[25:21]);
+      default:   short_code = 6'd63;
+    endcase
+  end
+
   always_comb begin
     long_first = fmt_ue && !second && zeros >= 6'd16 && zeros < 6'd32;
     vlc_error = fmt_ue && !second && zeros == 6'd32 && bits_avail >= 7'd32;
-    code_zero = !second && zeros == 6'd0;
+    code_zero = !second && head[31];
     se_mag = {1'b0, field[31:1]};
     se_neg = field[0];
   end
@@ -1778,13 +1793,7 @@ module h264_syntax
         end
       end
       S_MB_RESIDUAL: begin
-        if (call_busy && blk_done) begin
-          if (blk_fault) begin
-            raise(blk_fault_code, 18'(blk_fault_element), 1'b1);
-          end else if (call == CALL_LAST) begin
-            next_state = S_MB_END;
-          end
-        end
+        // closed after the faults below
       end
       S_MB_END: begin
         if (active) begin
@@ -1815,21 +1824,42 @@ module h264_syntax
     if (fault) begin
       next_state = S_FAULT;
     end
+
+    // Close a residual block last
+    // No other fault can be raised in the residual state, so the block end
+    // from coef_vld meets one select before the state register.
+    if (state == S_MB_RESIDUAL) begin
+      if (!(call_busy && blk_done)) begin
+        next_state = S_MB_RESIDUAL;
+      end else if (blk_fault) begin
+        next_state = S_FAULT;
+      end else if (call == CALL_LAST) begin
+        next_state = S_MB_END;
+      end else begin
+        next_state = S_MB_RESIDUAL;
+      end
+    end
   end
 
   // check stage
+  // A check is never armed in a cycle that raises a fault, and a late fault or
+  // skip holds done low, so the kind is cleared without the fault decode.
+  logic late_hold;
+
+  always_comb begin
+    late_hold = late_kind == LATE_SKIP_RUN && !late_fault && !skip_ready;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_kind <= LATE_NONE;
-      late_field <= 32'd0;
-    end else if (clear || fault || late_skip) begin
+    end else if (clear) begin
       late_kind <= LATE_NONE;
-    end else if (late_kind == LATE_SKIP_RUN && !late_fault && !skip_ready) begin
+    end else if (late_hold) begin
       // Hold the skip run until coef_vld can queue its zero entries
       late_kind <= LATE_SKIP_RUN;
     end else begin
       late_kind <= LATE_NONE;
-      late_field <= field;
       if (done) begin
         case (state)
           S_PPS_ID:         late_kind <= LATE_PPS_ID;
@@ -1844,6 +1874,17 @@ module h264_syntax
           default:          late_kind <= LATE_NONE;
         endcase
       end
+    end
+  end
+
+  // Load the field in every cycle but a held skip run
+  // The field is read only while a check is armed, so its enable leaves out
+  // the fault decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_field <= 32'd0;
+    end else if (!(late_kind == LATE_SKIP_RUN && !skip_ready)) begin
+      late_field <= field;
     end
   end
 
@@ -1867,15 +1908,23 @@ module h264_syntax
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second <= 1'b0;
-      second_zeros <= 5'd0;
     end else if (clear || fault) begin
       second <= 1'b0;
-      second_zeros <= 5'd0;
     end else if (consume && long_first) begin
       second <= 1'b1;
-      second_zeros <= zeros[4:0];
     end else if (done) begin
       second <= 1'b0;
+    end
+  end
+
+  // Keep the zero count of every first cycle
+  // The count is read only in the second cycle, so it loads without the
+  // acceptance and the fault decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_zeros <= 5'd0;
+    end else if (!second) begin
+      second_zeros <= zeros[4:0];
     end
   end
 
@@ -2411,7 +2460,7 @@ module h264_syntax
           if (go && check_more && more_known && more_data) begin
             check_more <= 1'b0;
           end
-          if (done && !fault) begin
+          if (done) begin
             check_more <= !code_zero;
             head_field <= mbaff && (curr_mb[0] != field[0] || !code_zero);
           end
@@ -2570,13 +2619,10 @@ module h264_syntax
   end
 
   // residual calls
-  logic start_calls;
   logic next_call;
 
   always_comb begin
-    start_calls = (state == S_MB_QP_DELTA && done && !fault)
-                  || (state == S_MB_CBP && done && !fault && next_state == S_MB_RESIDUAL);
-    next_call = state == S_MB_RESIDUAL && call_busy && blk_done && !blk_fault && call != CALL_LAST;
+    next_call = call_busy && blk_done;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2595,15 +2641,19 @@ module h264_syntax
       blk_start <= 1'b0;
     end else begin
       blk_start <= 1'b0;
-      if (start_calls) begin
+
+      // Set up the first call before the residual state
+      // The call list is read only in the residual state and mb_is_i16 is
+      // final from mb_type on, so the call loads without the codeword decode.
+      // The state leaves at the last block or a block fault, so the advance
+      // past either is never read.
+      if (state != S_MB_RESIDUAL) begin
         call <= mb_is_i16 ? CALL_I16_DC : CALL_LUMA;
       end else if (next_call) begin
         call <= following_call;
       end
 
       // Start a block from registered state only
-      // The call list starts outside the residual state, so the late codeword
-      // and block ends never gate the block registers.
       if (state == S_MB_RESIDUAL) begin
         if (call_busy && blk_done) begin
           call_busy <= 1'b0;
@@ -2615,12 +2665,10 @@ module h264_syntax
           blk_cr <= call_cr;
           blk_coded <= call_coded;
         end
-      end else if (start_calls) begin
+      end else begin
         call_busy <= 1'b0;
       end
-      if (state == S_MB_CBP && done) begin
-        record_call_valid <= 1'b0;
-      end else if (state == S_MB_RESIDUAL && !call_busy) begin
+      if (state == S_MB_RESIDUAL && !call_busy) begin
         record_call <= last_coded_call;
         record_call_valid <= any_coded_call;
       end
@@ -2695,13 +2743,20 @@ module h264_syntax
     skip_segment = state == S_SKIP && active && !win_first;
   end
 
-  // fault capture
+  // Capture the fault fields in every cycle before the fault state
+  // The fault state is entered only from a raised fault and raises none
+  // itself, so the fields need no enable from the fault decode. In the
+  // residual state the only fault is the block's own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fault_code <= 8'd0;
       fault_detail <= 18'd0;
       fault_mb <= MB_ADDR_NONE;
-    end else if (fault) begin
+    end else if (state == S_MB_RESIDUAL) begin
+      fault_code <= blk_fault_code;
+      fault_detail <= 18'(blk_fault_element);
+      fault_mb <= curr_mb;
+    end else if (state != S_FAULT) begin
       fault_code <= fault_code_next;
       fault_detail <= fault_detail_next;
       fault_mb <= fault_in_mb ? curr_mb : MB_ADDR_NONE;

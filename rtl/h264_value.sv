@@ -8,25 +8,9 @@ module h264_value (
   input  logic [5:0]  fixed_if_one,
   input  logic        second,
   input  logic [4:0]  second_zeros,
-  output logic [5:0]  short_code,
-  output logic        short_valid,
   output logic [31:0] field,
   output logic [31:0] code
 );
-
-  // decode short codewords beside the count
-  always_comb begin
-    short_valid = !second && (zeros <= 6'd5);
-    case (zeros)
-      6'd0:    short_code = 6'd0;
-      6'd1:    short_code = 6'd1 + 6'(head[29]);
-      6'd2:    short_code = 6'd3 + 6'(head[28:27]);
-      6'd3:    short_code = 6'd7 + 6'(head[27:25]);
-      6'd4:    short_code = 6'd15 + 6'(head[26:23]);
-      6'd5:    short_code = 6'd31 + 6'(head[25:21]);
-      default: short_code = 6'd63;
-    endcase
-  end
 
   // Align the field to bit 0
   // An Exp-Golomb field is read with its leading zeros, which gives codeNum + 1.
