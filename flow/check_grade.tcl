@@ -274,6 +274,37 @@ judge_limit "clock pin" [sample $clock_pins 5] $clock_limit
 set address_pins [get_pins -quiet -of_objects $srams -filter "lib_pin_name =~ addr*"]
 judge_limit "SRAM address pin" [sample $address_pins 5] $address_limit
 
+# Slew at every clock pin of the registers, macros and tree cells
+# The timer does not hold the clock path to the clock limit, so the slews themselves are judged against it.
+# The tree is traced upwards from the register and macro clock pins, through each driver's clock input.
+set tree_pins {}
+set frontier $clock_pins
+while {[llength $frontier]} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $frontier] -filter "direction == output"]
+    set frontier [get_pins -quiet -of_objects [get_cells -quiet -of_objects $drivers] \
+        -filter "direction == input && (lib_pin_name == A || lib_pin_name == CLK)"]
+    lappend tree_pins {*}$frontier
+}
+set tree_cells [get_cells -quiet -of_objects $tree_pins]
+set slew_pins [concat $clock_pins $tree_pins]
+if {![llength $tree_cells] || ![llength $slew_pins]} {
+    verdict "clock pin slew" 1 "no clock tree cell found, so the clock slews were not measured"
+} else {
+    set worst_slew 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin $slew_pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $clock_limit + $limit_tolerance} { incr over }
+    }
+    verdict "clock pin slew" [expr {$over > 0}] [format "%d pins, worst %.4f ns at %s, grade %s ns, %d over it" \
+        [llength $slew_pins] $worst_slew $worst_pin $clock_limit $over]
+}
+
 if {$failures} {
     puts "check-grade: $failures checks failed at the $role corner"
     exit 1
