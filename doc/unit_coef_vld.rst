@@ -231,11 +231,14 @@ The above entry is fetched as soon as ``mb_start`` arrives, and again at
 read address is formed in the same cycle. ``mb_start`` and ``mb_field`` come
 late from the parser's state decode, so the unit decides the fetch four times
 from registers (for the incoming and the current macroblock, each as a frame
-and as a field macroblock) and the two signals only select one outcome. The data is registered at the next
-rising edge with one multiplexer in front of the register. The nC class of
-the wanted block is computed from registers in the following cycle and
-registered with the key of its block. ``nbr_ready`` rises with that
-register.
+and as a field macroblock) and the two signals only select one outcome. The
+fetch cycle registers only the source of the entry: the SRAM read data, the
+top macroblock of the pair (``pair_top_bottom``), the write register (held
+one more cycle in ``forward_data``) or zero. The entry is loaded at the next
+rising edge from these registered selects, for every source, so the late
+signals never reach the 32 entry bits. The nC class of the wanted block is
+computed from registers in the following cycle and registered with the key
+of its block. ``nbr_ready`` rises with that register.
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +246,10 @@ register.
    * - Cycle
      - Event
    * - 0
-     - ``mb_start``, left counts taken over, SRAM read address issued
+     - ``mb_start``, left counts taken over, SRAM read address issued, entry
+       source registered
    * - 1
-     - read data registered at the end of the cycle
+     - entry loaded at the end of the cycle
    * - 2
      - nC class of luma block 0 computed and registered
    * - 3
@@ -253,14 +257,18 @@ register.
 
 A ``coeff_token`` is decoded only when the registered class belongs to its
 own block and nothing it depends on has changed since, otherwise it waits.
-While a block runs, the unit computes the class of the block that follows in
-the standard's order (luma 0 to 15, chroma DC, Cb AC 0 to 3, Cr AC 0 to 3),
-so nC never enters the codeword loop. A count changes at the edge after a
-``coeff_token`` with TotalCoeff above 0, and such a block has at least two
-more cycles, so the class is ready when the next block starts. Intra 16x16
-AC block 0 uses the class of the DC block. When the syntax module leaves out
-a block that the order expects, the next ``coeff_token`` waits one cycle for
-its class.
+The unit forms the class of all 24 blocks (16 luma and 8 chroma AC) from
+registers in every cycle, and the wanted key only selects one of them into
+the class register. The key follows the block call, which comes late from the
+parser, so it drives nothing but that selection. While a block runs, the key
+is that of the block that follows in the standard's order (luma 0 to 15,
+chroma DC, Cb AC 0 to 3, Cr AC 0 to 3), so nC never enters the codeword loop.
+A count changes at the edge after a ``coeff_token`` with TotalCoeff above 0,
+and such a block has at least two more cycles, so the class is ready when the
+next block starts. Intra 16x16 AC block 0 uses the class of the DC block.
+When the syntax module leaves out a block that the order expects, the next
+``coeff_token`` waits one cycle for its class, which is the cycle that the
+2k + 2 bound leaves over the block's codewords.
 
 Availability follows the slice. The left pair is available when its column
 is not 0 and its address is not below ``slice_first_mb``, and the above pair

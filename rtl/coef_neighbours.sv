@@ -73,7 +73,6 @@ module coef_neighbours (
   logic [6:0]   cur_col;
   logic         cur_col_valid;
   logic         fetch_pending;
-  logic         read_inflight;
   logic         nbr_ok;
   logic         nbr_seen;
 
@@ -381,29 +380,39 @@ module coef_neighbours (
   assign nbr_p1_en = fetch_read;
   assign nbr_p1_addr = word_addr;
 
-  // Register the above entry
-  // The read data is taken straight from the macro with a single multiplexer in front of the register.
+  // Register the fetch outcome and load the above entry one cycle later
+  // mb_start and mb_field arrive late, so the fetch cycle registers only which source the entry comes from.
+  // The entry is loaded in the next cycle from registers or the macro's read data, which is the cycle of the
+  // read data in every case.
+  logic        load_pending;
+  logic        load_read;
+  logic        load_pair;
+  logic        load_forward;
+  logic [31:0] forward_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_row <= '0;
       above_avail <= 1'b0;
       left_avail <= 1'b0;
       cur_col <= '0;
       cur_col_valid <= 1'b0;
       fetch_pending <= 1'b0;
-      read_inflight <= 1'b0;
+      load_pending <= 1'b0;
+      load_read <= 1'b0;
+      load_pair <= 1'b0;
+      load_forward <= 1'b0;
       nbr_ok <= 1'b0;
     end
     else if (lane_clear || (pic_start && !mpeg2)) begin
       cur_col_valid <= 1'b0;
       fetch_pending <= 1'b0;
-      read_inflight <= 1'b0;
+      load_pending <= 1'b0;
       nbr_ok <= 1'b0;
     end
     else begin
       if (fetch_go && !fetch_done) begin
         fetch_pending <= 1'b1;
-        read_inflight <= 1'b0;
+        load_pending <= 1'b0;
         nbr_ok <= 1'b0;
         if (col_known) begin
           cur_col <= fetch_col;
@@ -414,24 +423,43 @@ module coef_neighbours (
       end
       else if (fetch_done) begin
         fetch_pending <= 1'b0;
-        read_inflight <= fetch_read;
-        nbr_ok <= !fetch_read;
+        load_pending <= 1'b1;
+        load_read <= fetch_read;
+        load_pair <= frame_bottom;
+        load_forward <= !frame_bottom && fetch_above_avail && fetch_forward;
+        nbr_ok <= 1'b0;
         cur_col <= fetch_col;
         cur_col_valid <= 1'b1;
         above_avail <= fetch_above_avail;
         left_avail <= fetch_left_avail;
-        if (frame_bottom)
-          above_row <= event_start ? (same_pair_top ? cur_bottom_row : '0) : pair_top_bottom;
-        else if (fetch_above_avail && fetch_forward)
-          above_row <= write_data;
-        else if (!fetch_above_avail)
-          above_row <= '0;
       end
-      else if (read_inflight) begin
-        read_inflight <= 1'b0;
+      else if (load_pending) begin
+        load_pending <= 1'b0;
         nbr_ok <= 1'b1;
-        above_row <= nbr_p1_rdata;
       end
+    end
+  end
+
+  // Keep the write register's entry for a forwarded fetch
+  // A new entry write can start in the fetch cycle, so the forwarded word is held one cycle.
+  always_ff @(posedge clk) begin
+    forward_data <= write_data;
+  end
+
+  // Load the above entry from registered selects
+  // A frame bottom macroblock takes the top of its pair, which pair_top_bottom holds from the fetch cycle on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      above_row <= '0;
+    else if (load_pending && !lane_clear) begin
+      if (load_read)
+        above_row <= nbr_p1_rdata;
+      else if (load_pair)
+        above_row <= pair_top_bottom;
+      else if (load_forward)
+        above_row <= forward_data;
+      else
+        above_row <= '0;
     end
   end
 
@@ -595,99 +623,117 @@ module coef_neighbours (
       above_pair_field[write_addr[7:1]] <= write_field;
   end
 
-  // Find nA and nB for the wanted block
-  logic       want_chroma;
-  logic [1:0] want_x;
-  logic [1:0] want_y;
-  logic [3:0] count_a;
-  logic [3:0] count_b;
-  logic       avail_a;
-  logic       avail_b;
-  logic [4:0] count_sum;
-  logic [4:0] nc_value;
-  logic       left_from_bottom;
-  logic [1:0] left_row;
-
-  assign want_chroma = want_key[5];
-  assign want_x = want_chroma ? {1'b0, want_key[0]} : {want_key[2], want_key[0]};
-  assign want_y = want_chroma ? {1'b0, want_key[1]} : {want_key[3], want_key[1]};
-
-  // Map the block row onto the left pair
-  always_comb begin
-    left_from_bottom = 1'b0;
-    left_row = want_y;
-    if (mbaff) begin
-      if (!cur_field && !cur_addr[0]) begin
-        left_row = left_field ? (want_chroma ? 2'd0 : {1'b0, want_y[1]}) : want_y;
-      end
-      else if (!cur_field) begin
-        left_from_bottom = !left_field;
-        left_row = left_field ? (want_chroma ? 2'd1 : {1'b1, want_y[1]}) : want_y;
-      end
-      else if (left_field) begin
-        left_from_bottom = cur_addr[0];
-      end
-      else begin
-        left_from_bottom = want_chroma ? want_y[0] : want_y[1];
-        left_row = want_chroma ? 2'd0 : {want_y[0], 1'b0};
-      end
-    end
-  end
+  // Form the class of every block from registers
+  // The wanted key comes late from the block call, so the class of each of the 24 blocks is formed ahead of it and
+  // the key only selects one. The key is not registered first, because a block after a left-out block would then
+  // wait two cycles for its class and miss the 2k + 2 bound.
+  logic [1:0] block_class [24];
 
   always_comb begin
+    logic [5:0]  key;
+    logic        chroma_block;
+    logic [1:0]  block_x;
+    logic [1:0]  block_y;
+    logic        left_from_bottom;
+    logic [1:0]  left_row;
     logic [31:0] left_column;
-    left_column = left_from_bottom ? left_bottom : left_top;
-    if (want_chroma) begin
-      if (want_x != 2'd0) begin
-        count_a = chroma[{want_key[4], want_y[0], 1'b0}];
-        avail_a = 1'b1;
+    logic [3:0]  count_a;
+    logic [3:0]  count_b;
+    logic        avail_a;
+    logic        avail_b;
+    logic [4:0]  count_sum;
+    logic [4:0]  nc_value;
+
+    for (int b = 0; b < 24; b++) begin
+      key = b < 16 ? 6'(b) : {1'b1, 1'((b - 16) / 4), 2'b00, 2'((b - 16) % 4)};
+      chroma_block = key[5];
+      block_x = chroma_block ? {1'b0, key[0]} : {key[2], key[0]};
+      block_y = chroma_block ? {1'b0, key[1]} : {key[3], key[1]};
+
+      // Map the block row onto the left pair
+      left_from_bottom = 1'b0;
+      left_row = block_y;
+      if (mbaff) begin
+        if (!cur_field && !cur_addr[0]) begin
+          left_row = left_field ? (chroma_block ? 2'd0 : {1'b0, block_y[1]}) : block_y;
+        end
+        else if (!cur_field) begin
+          left_from_bottom = !left_field;
+          left_row = left_field ? (chroma_block ? 2'd1 : {1'b1, block_y[1]}) : block_y;
+        end
+        else if (left_field) begin
+          left_from_bottom = cur_addr[0];
+        end
+        else begin
+          left_from_bottom = chroma_block ? block_y[0] : block_y[1];
+          left_row = chroma_block ? 2'd0 : {block_y[0], 1'b0};
+        end
+      end
+      left_column = left_from_bottom ? left_bottom : left_top;
+
+      // Find nA and nB
+      if (chroma_block) begin
+        if (block_x != 2'd0) begin
+          count_a = chroma[{key[4], block_y[0], 1'b0}];
+          avail_a = 1'b1;
+        end
+        else begin
+          count_a = left_column[{1'b1, key[4], left_row[0]} * 4 +: 4];
+          avail_a = left_avail;
+        end
+        if (block_y != 2'd0) begin
+          count_b = chroma[{key[4], 1'b0, block_x[0]}];
+          avail_b = 1'b1;
+        end
+        else begin
+          count_b = above_row[{1'b1, key[4], block_x[0]} * 4 +: 4];
+          avail_b = above_avail;
+        end
       end
       else begin
-        count_a = left_column[{1'b1, want_key[4], left_row[0]} * 4 +: 4];
-        avail_a = left_avail;
+        if (block_x != 2'd0) begin
+          count_a = luma[{block_y, block_x - 2'd1}];
+          avail_a = 1'b1;
+        end
+        else begin
+          count_a = left_column[{3'b000, left_row} * 4 +: 4];
+          avail_a = left_avail;
+        end
+        if (block_y != 2'd0) begin
+          count_b = luma[{block_y - 2'd1, block_x}];
+          avail_b = 1'b1;
+        end
+        else begin
+          count_b = above_row[{3'b000, block_x} * 4 +: 4];
+          avail_b = above_avail;
+        end
       end
-      if (want_y != 2'd0) begin
-        count_b = chroma[{want_key[4], 1'b0, want_x[0]}];
-        avail_b = 1'b1;
-      end
-      else begin
-        count_b = above_row[{1'b1, want_key[4], want_x[0]} * 4 +: 4];
-        avail_b = above_avail;
-      end
-    end
-    else begin
-      if (want_x != 2'd0) begin
-        count_a = luma[{want_y, want_x - 2'd1}];
-        avail_a = 1'b1;
-      end
-      else begin
-        count_a = left_column[{3'b000, left_row} * 4 +: 4];
-        avail_a = left_avail;
-      end
-      if (want_y != 2'd0) begin
-        count_b = luma[{want_y - 2'd1, want_x}];
-        avail_b = 1'b1;
-      end
-      else begin
-        count_b = above_row[{3'b000, want_x} * 4 +: 4];
-        avail_b = above_avail;
-      end
+
+      // Form nC and its table class
+      count_sum = {1'b0, count_a} + {1'b0, count_b} + 5'd1;
+      if (avail_a && avail_b)
+        nc_value = count_sum >> 1;
+      else if (avail_a)
+        nc_value = {1'b0, count_a};
+      else if (avail_b)
+        nc_value = {1'b0, count_b};
+      else
+        nc_value = '0;
+      if (nc_value >= 5'd8)
+        block_class[b] = 2'd3;
+      else if (nc_value >= 5'd4)
+        block_class[b] = 2'd2;
+      else if (nc_value >= 5'd2)
+        block_class[b] = 2'd1;
+      else
+        block_class[b] = 2'd0;
     end
   end
 
-  // Form nC and its table class
-  assign count_sum = {1'b0, count_a} + {1'b0, count_b} + 5'd1;
+  // Select the wanted block's class
+  logic [4:0] want_index;
 
-  always_comb begin
-    if (avail_a && avail_b)
-      nc_value = count_sum >> 1;
-    else if (avail_a)
-      nc_value = {1'b0, count_a};
-    else if (avail_b)
-      nc_value = {1'b0, count_b};
-    else
-      nc_value = '0;
-  end
+  assign want_index = want_key[5] ? 5'(16 + {want_key[4], want_key[1:0]}) : {1'b0, want_key[3:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -702,14 +748,7 @@ module coef_neighbours (
     end
     else begin
       nc_key <= want_key;
-      if (nc_value >= 5'd8)
-        nc_class <= 2'd3;
-      else if (nc_value >= 5'd4)
-        nc_class <= 2'd2;
-      else if (nc_value >= 5'd2)
-        nc_class <= 2'd1;
-      else
-        nc_class <= 2'd0;
+      nc_class <= block_class[want_index];
       nc_valid <= nbr_ok && !count_write && !mb_pcm && !event_start && !mb_field_valid;
       nbr_seen <= nbr_ok && !event_start && !mb_field_valid && !(pic_start && !mpeg2);
     end

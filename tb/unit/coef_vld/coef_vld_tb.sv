@@ -880,6 +880,7 @@ module coef_vld_tb;
 
   // Run one block call and check its outcome
   int bound_misses;
+  int gap_blocks;
 
   task automatic run_block(input block_t b, input bit last);
     int cycles;
@@ -902,8 +903,12 @@ module coef_vld_tb;
     if (verbose)
       $display("  block mb %0d kind %0d index %0d cr %0d nC %0d: done %0d cycles %0d bit %0d/%0d total %0d/%0d",
                b.mb, b.kind, b.index, b.cr, b.nc, s_done, cycles, read_ptr, b.bit_end, s_total, b.total);
-    // The bound holds while the window keeps up, so a paced window only counts the misses.
-    bound = 2 * b.work + 2 + (b.after_gap ? 1 : 0);
+    // Check the bound exactly, after a left-out block too
+    // A paced window can hold a codeword back for want of input bits, which the bound does not cover, so a
+    // paced run only counts the misses.
+    bound = 2 * b.work + 2;
+    if (pace == 0 && b.after_gap)
+      gap_blocks++;
     check(s_done, $sformatf("block kind %0d index %0d never ended", b.kind, b.index));
     if (pace == 0)
       check(cycles <= bound, $sformatf("block kind %0d index %0d took %0d cycles, bound %0d", b.kind, b.index,
@@ -1239,6 +1244,8 @@ module coef_vld_tb;
              pictures, ready_latency_max, plain_ready_max, cycle_count);
     check(plain_ready_max <= 3, $sformatf("nbr_ready %0d cycles after mb_start of the next address", plain_ready_max));
     $display("coef_vld_tb: %0d blocks beyond 2k+2 cycles under a paced window", bound_misses);
+    $display("coef_vld_tb: %0d blocks after a left-out block checked against 2k+2 cycles", gap_blocks);
+    check(gap_blocks > 0, "no block after a left-out block ran under an unpaced window");
     if (errors == 0 && checks > 1000)
       $display("PASS coef_vld_tb: %0d checks", checks);
     else
