@@ -100,3 +100,23 @@ on the macros' typical-only Liberty and is an estimate.
      - not run
      - 105,012
      - ``r08_final_rtl_global_route.rst``
+   * - r09
+     - ``ceb5b25``, again on ``a2efeb0``
+     - detailed placement, no clock tree
+     - -3.84
+     - -8,628
+     - not analysed
+     - not routed
+     - not run
+     - 105,012
+     - ``r09_repair_strings_placement.rst``
+   * - r10
+     - working trees of ``ceb5b25``, three trials
+     - detailed placement, no clock tree
+     - -3.02 (parser trial)
+     - -6,754 (parser trial)
+     - not analysed
+     - not routed
+     - not run
+     - 104,726 (parser trial)
+     - ``r10_placement_trials.rst``
