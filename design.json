@@ -9,6 +9,7 @@
     "rtl/buf_model.sv",
     "rtl/cfg_regs.sv",
     "rtl/clk_gate.sv",
+    "rtl/config_copy.sv",
     "rtl/coef_length.sv",
     "rtl/coef_level_decode.sv",
     "rtl/coef_level_value.sv",

@@ -156,6 +156,15 @@ code length of bits is valid, because the zeros below ``win_bits`` could
 otherwise look like a missing code. A fault takes no bits. ``dct_dc_size``
 can never fault on a code, because both of its code tables are complete.
 
+``blk_done`` is formed twice, once from the H.264 kinds (``K_TOKEN`` to
+``K_RUN``) and once from the MPEG-2 kinds (``K_DC`` and ``K_COEF``), and the
+unit's ``mpeg2`` input selects one of them as the last gate. Each parser starts
+only blocks of its own standard, so the selected end is the same as one formed
+over all kinds. The H.264 end then never passes through the DCT tables on its
+way to the syntax module's ``call`` register. ``blk_fault``, the fault code and
+``blk_total_coeff`` are still formed over all kinds, because no register of
+the parser's call sequence reads them.
+
 ``blk_total_coeff`` gives TotalCoeff for H.264. For MPEG-2 it gives the
 number of coefficients of the block, the intra DC term included, saturating
 at 31.

@@ -262,6 +262,16 @@ empty, so the store always has room for the record in the entry register. It
 comes from registered state, so it never depends on the arbiter's
 ``rec_ready`` in the same cycle.
 
+The read side takes only registers from the arbiter. ``rec_ready`` is the
+arbiter's grant register, and the output register reloads at the end of a
+granted cycle whether or not the checks took the record, because the arbiter
+keeps a record that they refuse. The arbiter grants one cycle ahead, so the
+FIFO gives it ``rec_valid_next``, the D input of the ``rec_valid`` register,
+which comes from the grant register, the store count, the entry register's
+valid flag and ``lane_clear``. A record that reaches the output register at
+an edge can therefore be granted for the cycle that follows that edge, as
+with a combinational handshake.
+
 The parser's ``rec_valid`` arrives late in the cycle, because a macroblock
 record can follow the last codeword of a block. The entry register therefore
 loads the parser's record in every cycle, and only its valid flag depends on
@@ -321,13 +331,16 @@ sweep (see the chapter *Common units*) makes every parameter set of the lane
 unknown. The record arbiter takes no record of a disabled lane, so the record
 that is still in the output register in the clear cycle is dropped with the
 others and never reaches the checks. The only registers on the ungated clock
-are ``enabled_q``, ``mpeg2_q`` and the three handshake registers of the front
-end.
+are ``enabled_q``, the three copies of ``mpeg2`` and the three handshake
+registers of the front end.
 
 ``mpeg2`` selects between the standards in every unit, so the lane registers
-it once (``mpeg2_q``) and the units read that copy. The configuration
-register's wire then ends at one flop beside the lane, and a change of
-``LANE_CONFIG`` reaches the units one cycle later.
+it once for each unit, and each unit reads its own copy
+(``u_mpeg2_frontend``, ``u_mpeg2_parser``, ``u_mpeg2_coef``). A single copy
+drove the buffer trees of all three units and started some of the lane's
+longest paths. The copies are ``config_copy`` instances, which synthesis does
+not merge. The configuration register's wire ends at three flops beside the
+lane, and a change of ``LANE_CONFIG`` reaches the units one cycle later.
 
 Lane ports
 ----------
@@ -370,7 +383,11 @@ Lane ports
    * - ``rec_valid``, ``rec``, ``rec_ready``
      - 1, ``lane_rec_t``, 1
      - out, out, in
-     - records to the arbiter
+     - records to the arbiter, ``rec_ready`` from its grant register
+   * - ``rec_valid_next``
+     - 1
+     - out
+     - ``rec_valid`` of the next cycle, for the arbiter's grant
    * - ``picture_count``
      - 20
      - out
@@ -426,7 +443,10 @@ events come from the reference model (``lane_vectors.py``). It disables an
 H.264 lane while its record FIFO and skid buffer are full and the legality
 unit is between two events of one of its records, offers the disabled lane
 300 cycles of words, and then enables it for a program that begins in the
-middle of a NAL unit. It then pulses ``rst_n``, and later disables and
+middle of a NAL unit. The bench holds ``LANE_ENABLE`` in a register that
+loads its next value, as ``cfg_regs`` does, and clears lane 2's next value in
+the cycle in which the checks hold one of its records, so the disable lands
+between two events of that record. It then pulses ``rst_n``, and later disables and
 enables every lane, and each time sends programs whose first picture comes
 before their parameter sets or sequence header. It fails if the arbiter
 offers a record of a disabled lane, if a disabled lane gets a store grant,

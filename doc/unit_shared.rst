@@ -11,7 +11,7 @@ verify the block at its ports. What the units check is specified in the
 chapter *Interface specification*.
 
 Each unit in the ``clk`` domain has one clock gate (``u_clock_gate``),
-except the record arbiter, whose state is a few flops. The buffer models
+except the record arbiter, whose grant register loads in every cycle. The buffer models
 also gate each lane's start places (``g_lane[n].g_slot[k].u_slot_gate``),
 its last DTS and tail (``g_lane[n].u_dts_gate``) and its head
 (``g_lane[n].u_head_gate``), which load only at a start or when the head
@@ -54,8 +54,8 @@ event port. Each stage is one register, and none can be left out.
      -
    * - 2
      - legality result register
-     - round-robin pick over the lanes, the lane's limits and order state,
-       the checks
+     - the record of the lane granted one cycle earlier, or the oldest skid
+       entry, the lane's limits and order state, the checks
    * - 3
      - input FIFO of the event queue (the bypass register)
      - event formatting
@@ -66,25 +66,59 @@ event port. Each stage is one register, and none can be left out.
 Record arbiter and legality
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arbiter picks the first lane with a record, starting after the lane that
-was served last. The legality unit checks the record in the same cycle and
-registers at most one event. A macroblock record with several faults gives
-``COEF_RANGE``, ``RUN_RANGE`` and ``MB_BITS`` in successive cycles. Until its
-last event the unit holds ``rec_ready`` low, and the arbiter keeps the grant
-on that lane even when another lane comes first in the rotation.
+The arbiter grants one cycle ahead. In each cycle it picks the first lane
+whose output register will hold a record in the next cycle
+(``rec_valid_next``), starting after the lane that was granted last, and
+registers the grant. In the granted cycle the lane's record goes to the
+legality unit, and the lane gives it up at the end of that cycle. The
+legality unit checks the record in the same cycle and registers at most one
+event. The grant therefore costs no cycle on the event path, and no signal of
+the arbiter or the checks reaches a lane's record FIFO without a register.
 
-The arbiter takes ``LANE_ENABLE`` and never offers a record of a disabled
-lane, including the record that is still in the lane's output register in
-its clear cycle. When a lane is disabled while the unit holds one of its
-records, the arbiter offers nothing in the next cycle. The unit then clears
-its flags of the faults already reported, which would otherwise suppress
-those faults in the next record of another lane.
+A record that the legality unit does not take in its granted cycle moves into
+the arbiter's two-entry skid, and the skid's oldest entry is offered before
+any lane. A macroblock record with several faults gives ``COEF_RANGE``,
+``RUN_RANGE`` and ``MB_BITS`` in successive cycles, and until its last event
+the unit holds ``rec_ready`` low, so the record stays at the head of the skid.
+A new grant is given only while the skid entries and the grant in flight
+number at most one, so the record of every grant finds a free entry.
+Records are checked in the order of their grants.
+
+.. list-table:: Arbiter registers
+   :header-rows: 1
+
+   * - Register
+     - Contents
+   * - ``next_lane``
+     - first lane of the next rotation
+   * - ``grant_valid``, ``grant_lane``, ``lane_ready``
+     - the lane granted for this cycle, encoded and one-hot
+   * - ``skid_valid``, ``skid_rec``, ``skid_lane``, ``skid_head``
+     - two records that were not taken in their granted cycle, oldest at
+       ``skid_head``
+   * - ``gap``
+     - the offer is empty in this cycle
+
+The arbiter reads ``LANE_ENABLE`` as the value that it takes at the next
+edge (``lane_enable_next`` of ``cfg_regs``), because it grants one cycle
+ahead. It never grants a lane for a cycle in which the lane is disabled, so
+the record that is still in the lane's output register in its clear cycle
+never reaches the checks, and it drops every skid entry of a lane at the edge
+at which the lane is disabled. When the dropped record was on offer and not
+taken, the arbiter offers nothing in the next cycle (``gap``). The unit then
+clears its flags of the faults already reported, which would otherwise
+suppress those faults in the next record of another lane.
+
+With every lane loaded and no faults, the arbiter grants one record a cycle
+in rotation. After a record that the checks held, the skid drains first, and
+a grant that waited for it resumes in the cycle after the skid holds a single
+entry, so the skid adds no empty cycle.
 
 The result register waits for the event queue. While the queue refuses its
 event (``event_ready`` low), the unit keeps the event, holds ``rec_ready``
 low and neither checks nor counts the record on offer. The arbiter keeps
-that record, and later records wait in the lanes' record FIFOs, which stall
-their lanes when they fill.
+that record in its skid, and later records wait in the lanes' record FIFOs,
+which stall their lanes when they fill.
 
 For each lane the unit keeps the address of the last coded macroblock of the
 picture with a valid flag, and ``MB_COUNT``. A slice record with
@@ -515,6 +549,29 @@ Configuration registers
 The read data and ``bad_address`` are decoded from the held address without
 a register, and a write takes effect at the edge of ``access_valid``.
 ``ID`` reads ``0x564C4431`` with three lanes.
+
+``LANE_ENABLE`` has a copy register in front of each shared unit that reads
+it, so that no single flop drives every unit's enable logic. Each copy is a
+``config_copy`` instance that loads ``lane_enable_next``, the register's value
+after this edge, and therefore equals ``LANE_ENABLE`` in every cycle. The
+copies are separate module instances because synthesis merges equal
+registers within one module. The register in ``cfg_regs`` drives the lanes.
+
+.. list-table:: Copies of ``LANE_ENABLE``
+   :header-rows: 1
+
+   * - Instance
+     - Reader
+   * - ``u_cfg_regs.lane_enable``
+     - the lanes and the read data
+   * - ``u_enable_checks``
+     - ``legality``
+   * - ``u_enable_buffer``
+     - ``buf_model``
+   * - ``u_enable_store``
+     - ``ps_store``
+   * - none, ``lane_enable_next`` itself
+     - ``rec_arb``
 
 Clock-domain crossings
 ----------------------

@@ -275,4 +275,30 @@ Records (lane to ``rec_arb``)
 -----------------------------
 
 ``rec_valid``, ``rec`` (``lane_rec_t``) and ``rec_ready`` form a valid/ready
-pair out of the lane's four-entry record FIFO.
+pair out of the lane's four-entry record FIFO. ``rec_ready`` is the
+arbiter's grant register, so the lane takes nothing from the arbiter or the
+legality checks in the cycle of a transfer. The arbiter grants one cycle
+ahead, and for that the lane also gives ``rec_valid_next``, the value that
+``rec_valid`` takes at the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction (at the lane)
+     - Meaning
+   * - ``rec_valid``, ``rec``
+     - 1, 97
+     - out
+     - The lane's output register.
+   * - ``rec_valid_next``
+     - 1
+     - out
+     - The output register holds a record in the next cycle.
+   * - ``rec_ready``
+     - 1
+     - in
+     - Registered grant. It is only set in a cycle in which ``rec_valid`` is
+       set, and the record leaves the lane at the end of that cycle, whether
+       or not the checks take it.

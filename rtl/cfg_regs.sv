@@ -15,6 +15,7 @@ module cfg_regs #(
   output logic                    access_bad_address,
 
   output logic [LANES-1:0]        lane_enable,
+  output logic [LANES-1:0]        lane_enable_next,
   output logic [LANES-1:0]        lane_mpeg2,
   output logic [LANES-1:0][32:0]  time_offset,
   output logic [LANES-1:0]        time_offset_written,
@@ -126,11 +127,16 @@ module cfg_regs #(
   );
 
   // Write the block registers
+  // The units keep their own copies of LANE_ENABLE, which load lane_enable_next
+  // at every edge and so equal this register in every cycle.
+  assign lane_enable_next = (write_strobe && block_select && offset == 4'd1) ? access_wdata[LANES-1:0] :
+                            lane_enable;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable <= '0;
-    end else if (write_strobe && block_select && offset == 4'd1) begin
-      lane_enable <= access_wdata[LANES-1:0];
+    end else begin
+      lane_enable <= lane_enable_next;
     end
   end
 

@@ -474,8 +474,55 @@ module coef_vld
   end
 
   // Report the end of the block
+  // Each standard's end is formed from its own kinds, and the mode picks one at
+  // the end. The H.264 end therefore never passes the MPEG-2 DCT decode on its
+  // way to the parser's call register. Each standard's parser starts only
+  // blocks of its own kinds, so both ends equal the combined one.
+  logic h264_fits;
+  logic h264_stop;
+  logic h264_last;
+  logic h264_end;
+  logic m2_end;
+
+  always_comb begin
+    h264_fits = 1'b0;
+    h264_stop = 1'b0;
+    h264_last = 1'b0;
+    case (decode_kind)
+      K_TOKEN: begin
+        h264_fits = token_fits;
+        h264_stop = !token_match || (token_count == 5'd16 && decode_ac);
+        h264_last = token_count == 5'd0;
+      end
+      K_SIGNS: begin
+        h264_fits = room[6'(trailing_ones)];
+        h264_last = levels_left == 5'd0 && total_coeff >= max_coeff;
+      end
+      K_LEVEL: begin
+        h264_fits = level_fits;
+        h264_stop = level_range;
+        h264_last = levels_left <= 5'd1 && total_coeff >= max_coeff;
+      end
+      K_ZEROS: begin
+        h264_fits = zeros_fits;
+        h264_stop = !zeros_match;
+        h264_last = zeros_value == 5'd0 || total_coeff <= 5'd1;
+      end
+      K_RUN: begin
+        h264_fits = run_fits;
+        h264_stop = !run_match;
+        h264_last = runs_left <= 4'd1 || zeros_after_run == 5'd0;
+      end
+      default: ;
+    endcase
+  end
+
+  assign h264_end = active && !waiting_nc && (h264_fits ? (h264_stop || h264_last) : win_end);
+  assign m2_end = active && (dct_fits ? (decode_kind == K_COEF && (!dct_match || dct_escape_fault || dct_eob)) :
+                                        win_end);
+
   assign blk_busy = kind != K_IDLE;
-  assign blk_done = (starting && !blk_coded) || fault || (take && next_kind == K_IDLE);
+  assign blk_done = (starting && !blk_coded) || (mpeg2 ? m2_end : h264_end);
   assign blk_fault = fault;
   assign blk_fault_element = element;
 

@@ -14,8 +14,9 @@ module lane_rec
   // macroblock fields from coef_vld, one cycle after the record
   input  logic [16:0] mb_max_level,
   input  logic        mb_run_fault,
-  // to the record arbiter
+  // to the record arbiter, which grants from a register one cycle ahead
   output logic        rec_valid,
+  output logic        rec_valid_next,
   output lane_rec_t   rec,
   input  logic        rec_ready,
   // picture count of the last record written
@@ -84,13 +85,15 @@ module lane_rec
   assign store_read = load_output && count_q != 2'd0;
   assign store_write = push && !(load_output && count_q == 2'd0);
 
+  // Tell the arbiter what the output register holds in the next cycle
+  // rec_ready is the arbiter's grant register, so this stays a few gates deep.
+  assign rec_valid_next = !lane_clear && (load_output ? (store_read || push) : rec_valid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-    end else if (lane_clear) begin
-      rec_valid <= 1'b0;
-    end else if (load_output) begin
-      rec_valid <= store_read || push;
+    end else begin
+      rec_valid <= rec_valid_next;
     end
   end
 

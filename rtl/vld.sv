@@ -68,6 +68,10 @@ module vld
 
   // Configuration
   logic [LANES-1:0]        lane_enable;
+  logic [LANES-1:0]        lane_enable_next;
+  logic [LANES-1:0]        checks_enable;
+  logic [LANES-1:0]        buffer_enable;
+  logic [LANES-1:0]        store_enable;
   logic [LANES-1:0]        lane_mpeg2;
   logic [LANES-1:0][32:0]  time_offset;
   logic [LANES-1:0]        time_offset_written;
@@ -105,6 +109,7 @@ module vld
   logic [LANES-1:0][31:0]  ps_rd_data;
 
   logic [LANES-1:0]        rec_valid;
+  logic [LANES-1:0]        rec_valid_next;
   lane_rec_t [LANES-1:0]   rec;
   logic [LANES-1:0]        rec_ready;
 
@@ -141,36 +146,37 @@ module vld
       .SPS_IDS (SPS_IDS),
       .PPS_IDS (PPS_IDS)
     ) u_lane (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
-      .lane_enable   (lane_enable[i]),
-      .mpeg2         (lane_mpeg2[i]),
-      .es_valid      (stream_valid),
-      .es_ready      (stream_ready),
-      .es_data       (stream_data),
-      .es_bytes      (stream_bytes),
-      .es_dts_valid  (stream_dts_valid),
-      .es_dts        (stream_dts),
-      .bm_valid      (bm_valid[i]),
-      .bm_bits       (bm_bits[i]),
-      .bm_au_start   (bm_au_start[i]),
-      .bm_au_dts     (bm_au_dts[i]),
-      .ps_wr_req     (ps_wr_req[i]),
-      .ps_wr_pic     (ps_wr_pic[i]),
-      .ps_wr_addr    (ps_wr_addr[i]),
-      .ps_wr_data    (ps_wr_data[i]),
-      .ps_wr_gnt     (ps_wr_gnt[i]),
-      .ps_rd_req     (ps_rd_req[i]),
-      .ps_rd_pic     (ps_rd_pic[i]),
-      .ps_rd_addr    (ps_rd_addr[i]),
-      .ps_rd_gnt     (ps_rd_gnt[i]),
-      .ps_rd_valid   (ps_rd_valid[i]),
-      .ps_rd_data    (ps_rd_data[i]),
-      .rec_valid     (rec_valid[i]),
-      .rec           (rec[i]),
-      .rec_ready     (rec_ready[i]),
-      .picture_count (picture_count[i])
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .lane_enable    (lane_enable[i]),
+      .mpeg2          (lane_mpeg2[i]),
+      .es_valid       (stream_valid),
+      .es_ready       (stream_ready),
+      .es_data        (stream_data),
+      .es_bytes       (stream_bytes),
+      .es_dts_valid   (stream_dts_valid),
+      .es_dts         (stream_dts),
+      .bm_valid       (bm_valid[i]),
+      .bm_bits        (bm_bits[i]),
+      .bm_au_start    (bm_au_start[i]),
+      .bm_au_dts      (bm_au_dts[i]),
+      .ps_wr_req      (ps_wr_req[i]),
+      .ps_wr_pic      (ps_wr_pic[i]),
+      .ps_wr_addr     (ps_wr_addr[i]),
+      .ps_wr_data     (ps_wr_data[i]),
+      .ps_wr_gnt      (ps_wr_gnt[i]),
+      .ps_rd_req      (ps_rd_req[i]),
+      .ps_rd_pic      (ps_rd_pic[i]),
+      .ps_rd_addr     (ps_rd_addr[i]),
+      .ps_rd_gnt      (ps_rd_gnt[i]),
+      .ps_rd_valid    (ps_rd_valid[i]),
+      .ps_rd_data     (ps_rd_data[i]),
+      .rec_valid      (rec_valid[i]),
+      .rec_valid_next (rec_valid_next[i]),
+      .rec            (rec[i]),
+      .rec_ready      (rec_ready[i]),
+      .picture_count  (picture_count[i])
     );
 
   end
@@ -181,19 +187,21 @@ module vld
   logic [2:0] arb_lane;
   logic       arb_ready;
 
+  // The arbiter grants one cycle ahead, so it reads the enables of the next
+  // cycle and never grants a lane in its clear cycle.
   rec_arb #(
     .LANES (LANES)
   ) u_rec_arb (
-    .clk        (clk),
-    .rst_n       (core_rst_n),
-    .lane_enable (lane_enable),
-    .lane_valid  (rec_valid),
-    .lane_rec   (rec),
-    .lane_ready (rec_ready),
-    .out_valid  (arb_valid),
-    .out_rec    (arb_rec),
-    .out_lane   (arb_lane),
-    .out_ready  (arb_ready)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .enable_next     (lane_enable_next),
+    .lane_valid_next (rec_valid_next),
+    .lane_rec        (rec),
+    .lane_ready      (rec_ready),
+    .out_valid       (arb_valid),
+    .out_rec         (arb_rec),
+    .out_lane        (arb_lane),
+    .out_ready       (arb_ready)
   );
 
   // Legality checks
@@ -211,7 +219,7 @@ module vld
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .lane_enable    (lane_enable),
+    .lane_enable    (checks_enable),
     .level_limit    (level_limit),
     .mb_bits_limit  (mb_bits_limit),
     .rec_valid      (arb_valid),
@@ -256,7 +264,7 @@ module vld
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .lane_enable  (lane_enable),
+    .lane_enable  (buffer_enable),
     .time_offset  (time_offset),
     .time_offset_written (time_offset_written),
     .buffer_size  (buffer_size),
@@ -281,7 +289,7 @@ module vld
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .lane_enable (lane_enable),
+    .lane_enable (store_enable),
     .wr_req      (ps_wr_req),
     .wr_pic      (ps_wr_pic),
     .wr_addr     (ps_wr_addr),
@@ -318,6 +326,37 @@ module vld
     .queue_level      (queue_level)
   );
 
+  // Copy LANE_ENABLE for each shared unit
+  // Every copy loads the register's next value, so it equals LANE_ENABLE in every
+  // cycle. The register itself drives the lanes. Separate instances keep
+  // synthesis from merging the copies.
+  config_copy #(
+    .WIDTH (LANES)
+  ) u_enable_checks (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (lane_enable_next),
+    .q     (checks_enable)
+  );
+
+  config_copy #(
+    .WIDTH (LANES)
+  ) u_enable_buffer (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (lane_enable_next),
+    .q     (buffer_enable)
+  );
+
+  config_copy #(
+    .WIDTH (LANES)
+  ) u_enable_store (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (lane_enable_next),
+    .q     (store_enable)
+  );
+
   // Register ring node
   ring_node u_ring_node (
     .ring_clk           (ring_clk),
@@ -350,6 +389,7 @@ module vld
     .access_rdata       (access_rdata),
     .access_bad_address (access_bad_address),
     .lane_enable        (lane_enable),
+    .lane_enable_next   (lane_enable_next),
     .lane_mpeg2         (lane_mpeg2),
     .time_offset        (time_offset),
     .time_offset_written (time_offset_written),

@@ -38,6 +38,7 @@ module vld_lane
   input  logic [31:0] ps_rd_data,
   // records
   output logic        rec_valid,
+  output logic        rec_valid_next,
   output lane_rec_t   rec,
   input  logic        rec_ready,
   // status
@@ -133,19 +134,35 @@ module vld_lane
   assign lane_clear = enabled_q && !lane_enable;
   assign unit_enable = lane_enable || enabled_q;
 
-  // Register the standard beside the lane
-  // The bit drives the selects of every unit, so the lane keeps its own copy on
-  // the ungated clock and the configuration register's long wire ends at one
-  // flop. A change of LANE_CONFIG reaches the units one cycle later.
-  logic mpeg2_q;
+  // Register the standard once for each unit
+  // The bit drives the selects of every unit. Each unit gets its own copy on the
+  // ungated clock, so that no single flop drives the buffer trees of all three.
+  // The copies are separate instances, which synthesis does not merge. A change
+  // of LANE_CONFIG reaches the units one cycle later.
+  logic mpeg2_frontend;
+  logic mpeg2_parser;
+  logic mpeg2_coef;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mpeg2_q <= 1'b0;
-    end else begin
-      mpeg2_q <= mpeg2;
-    end
-  end
+  config_copy u_mpeg2_frontend (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (mpeg2),
+    .q     (mpeg2_frontend)
+  );
+
+  config_copy u_mpeg2_parser (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (mpeg2),
+    .q     (mpeg2_parser)
+  );
+
+  config_copy u_mpeg2_coef (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (mpeg2),
+    .q     (mpeg2_coef)
+  );
 
   // one clock gate for each unit
   clk_gate u_gate_frontend (
@@ -182,7 +199,7 @@ module vld_lane
     .rst_n        (rst_n),
     .lane_clear   (lane_clear),
     .lane_enable  (lane_enable),
-    .mpeg2        (mpeg2_q),
+    .mpeg2        (mpeg2_frontend),
     .es_valid     (es_valid),
     .es_ready     (es_ready),
     .es_data      (es_data),
@@ -210,7 +227,7 @@ module vld_lane
     .clk                 (parser_clk),
     .rst_n               (rst_n),
     .lane_clear          (lane_clear),
-    .mpeg2               (mpeg2_q),
+    .mpeg2               (mpeg2_parser),
     .win_next_data       (win_next_data),
     .win_next_bits       (win_next_bits),
     .win_end             (win_end),
@@ -272,7 +289,7 @@ module vld_lane
     .clk                 (coef_clk),
     .rst_n               (rst_n),
     .lane_clear          (lane_clear),
-    .mpeg2               (mpeg2_q),
+    .mpeg2               (mpeg2_coef),
     .win_data            (win_data),
     .win_bits            (win_bits),
     .win_end             (win_end),
@@ -322,19 +339,20 @@ module vld_lane
   );
 
   lane_rec u_rec (
-    .clk           (rec_clk),
-    .rst_n         (rst_n),
-    .lane_clear    (lane_clear),
-    .in_valid      (parser_rec_valid),
-    .in_rec        (parser_rec),
-    .in_take       (parser_rec_take),
-    .in_ready      (parser_rec_ready),
-    .mb_max_level  (mb_max_level),
-    .mb_run_fault  (mb_run_fault),
-    .rec_valid     (rec_valid),
-    .rec           (rec),
-    .rec_ready     (rec_ready),
-    .picture_count (picture_count)
+    .clk            (rec_clk),
+    .rst_n          (rst_n),
+    .lane_clear     (lane_clear),
+    .in_valid       (parser_rec_valid),
+    .in_rec         (parser_rec),
+    .in_take        (parser_rec_take),
+    .in_ready       (parser_rec_ready),
+    .mb_max_level   (mb_max_level),
+    .mb_run_fault   (mb_run_fault),
+    .rec_valid      (rec_valid),
+    .rec_valid_next (rec_valid_next),
+    .rec            (rec),
+    .rec_ready      (rec_ready),
+    .picture_count  (picture_count)
   );
 
   sram_512x32 u_nbr (

@@ -17,7 +17,15 @@ module lane_tb;
   always #5 clk = ~clk;
 
   // configuration, as the registers give it
+  // lane_enable is the register and enable_next its next value, which the
+  // bench sets in enable_set. The record arbiter reads the next value, because
+  // it grants one cycle ahead. disable_on_hold clears lane 2's next value in the
+  // cycle in which the checks hold one of its records, so that the disable
+  // lands between two events of that record.
+  logic [LANES-1:0]       enable_set = '0;
+  logic [LANES-1:0]       enable_next;
   logic [LANES-1:0]       lane_enable = '0;
+  logic                   disable_on_hold = 1'b0;
   logic [LANES-1:0]       lane_mpeg2 = '0;
   logic [LANES-1:0][15:0] mb_bits_limit;
   logic [LANES-1:0][16:0] level_limit;
@@ -64,6 +72,7 @@ module lane_tb;
   logic [LANES-1:0]        ps_rd_valid;
   logic [LANES-1:0][31:0]  ps_rd_data;
   logic [LANES-1:0]        rec_valid;
+  logic [LANES-1:0]        rec_valid_next;
   lane_rec_t [LANES-1:0]   rec;
   logic [LANES-1:0]        rec_ready;
   logic [LANES-1:0][19:0]  picture_count;
@@ -100,6 +109,7 @@ module lane_tb;
       .ps_rd_valid   (ps_rd_valid[n]),
       .ps_rd_data    (ps_rd_data[n]),
       .rec_valid     (rec_valid[n]),
+      .rec_valid_next (rec_valid_next[n]),
       .rec           (rec[n]),
       .rec_ready     (rec_ready[n]),
       .picture_count (picture_count[n])
@@ -127,8 +137,8 @@ module lane_tb;
   ) u_rec_arb (
     .clk         (clk),
     .rst_n       (rst_n),
-    .lane_enable (lane_enable),
-    .lane_valid  (rec_valid),
+    .enable_next     (enable_next),
+    .lane_valid_next (rec_valid_next),
     .lane_rec    (rec),
     .lane_ready  (rec_ready),
     .out_valid   (arb_valid),
@@ -159,6 +169,17 @@ module lane_tb;
     .event_detail  (event_detail),
     .mb_count      (mb_count)
   );
+
+  always_comb begin
+    enable_next = enable_set;
+    if (disable_on_hold && arb_valid && arb_lane == 3'd2 && !check_ready) begin
+      enable_next[2] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_enable <= enable_next;
+  end
 
   ps_store #(
     .LANES (LANES)
@@ -403,7 +424,7 @@ module lane_tb;
     end
     clear_seen();
     @(posedge clk);
-    lane_enable <= '1;
+    enable_set <= '1;
     for (int n = 0; n < LANES; n++) begin
       feed_on[n] = 1'b1;
     end
@@ -422,10 +443,12 @@ module lane_tb;
     hold_checks = 1'b1;
     repeat (400) @(negedge clk);
     hold_checks = 1'b0;
+    disable_on_hold = 1'b1;
     @(posedge clk iff (arb_valid && arb_lane == 3'd2 && !check_ready));
     fifo_full = g_lane[2].u_lane.u_rec.count_q == 2'd3;
     skid_full = g_lane[2].u_lane.u_frontend.skid_count_q == 3'd4;
-    lane_enable[2] <= 1'b0;
+    enable_set[2] <= 1'b0;
+    disable_on_hold = 1'b0;
     disable_cycle = int'(cycle);
     $display("phase 1: lane 2 disabled at cycle %0d, record FIFO full %0d, skid buffer full %0d, %0d events so far",
              disable_cycle, fifo_full, skid_full, seen_count[2]);
@@ -447,7 +470,7 @@ module lane_tb;
     load_events(2, "lane2_b");
     seen_count[2] = 0;
     @(posedge clk);
-    lane_enable[2] <= 1'b1;
+    enable_set[2] <= 1'b1;
     feed_on[2] = 1'b1;
     wait_idle("phase 1");
     for (int n = 0; n < LANES; n++) begin
@@ -460,7 +483,7 @@ module lane_tb;
     $display("phase 2: rst_n, then programs that start before their parameter sets");
     @(negedge clk);
     rst_n = 1'b0;
-    lane_enable <= '0;
+    enable_set <= '0;
     for (int n = 0; n < LANES; n++) begin
       feed_on[n] = 1'b0;
     end
@@ -479,7 +502,7 @@ module lane_tb;
   task automatic phase_enable();
     $display("phase 3: disable and enable, then programs that start before their parameter sets");
     @(posedge clk);
-    lane_enable <= '0;
+    enable_set <= '0;
     repeat (50) @(posedge clk);
     start_all("b");
     wait_idle("phase 3");

@@ -13,7 +13,7 @@ command -v python3 >/dev/null 2>&1 || { echo "FAIL: python3 not found"; exit 1; 
 mkdir -p "$build"
 
 rtl="$root/rtl"
-sources="$rtl/vld_pkg.sv $rtl/clk_gate.sv $rtl/sram_512x32.sv
+sources="$rtl/vld_pkg.sv $rtl/clk_gate.sv $rtl/config_copy.sv $rtl/sram_512x32.sv
   $rtl/bs_start_code.sv $rtl/bs_window_advance.sv $rtl/bs_window.sv $rtl/bs_frontend.sv
   $rtl/h264_expgolomb.sv $rtl/h264_value.sv $rtl/h264_cbp_map.sv $rtl/h264_mb_type.sv $rtl/h264_sub_mb_type.sv $rtl/h264_syntax.sv
   $rtl/mpeg2_address_vlc.sv $rtl/mpeg2_mb_type_vlc.sv $rtl/mpeg2_cbp_vlc.sv $rtl/mpeg2_motion_vlc.sv

@@ -14,6 +14,7 @@ module legality_tb;
   logic rst_n = 1'b1;
 
   logic [LANES-1:0]        lane_valid = '0;
+  logic [LANES-1:0]        lane_valid_next = '0;
   lane_rec_t [LANES-1:0]   lane_rec;
   logic [LANES-1:0]        lane_ready;
   logic                    arb_valid;
@@ -21,6 +22,7 @@ module legality_tb;
   logic [2:0]              arb_lane;
   logic                    arb_ready;
   logic [LANES-1:0]        lane_enable = '1;
+  logic [LANES-1:0]        enable_next = '1;
   logic [LANES-1:0][16:0]  level_limit;
   logic [LANES-1:0][15:0]  mb_bits_limit;
   logic                    event_valid;
@@ -39,8 +41,8 @@ module legality_tb;
   ) u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .lane_enable (lane_enable),
-    .lane_valid  (lane_valid),
+    .enable_next     (enable_next),
+    .lane_valid_next (lane_valid_next),
     .lane_rec    (lane_rec),
     .lane_ready  (lane_ready),
     .out_valid   (arb_valid),
@@ -87,7 +89,11 @@ module legality_tb;
   endtask
 
   // Drive the lane FIFO outputs and pop on each transfer
+  // The head of a lane's queue stands for its output register, and the arbiter
+  // grants from a register, so it is told one cycle ahead what the register holds.
+  // The enable is a register that loads enable_next, as in the block.
   always @(posedge clk) begin
+    lane_enable <= enable_next;
     cycle <= cycle + 1;
     for (int n = 0; n < LANES; n++) begin
       if (lane_valid[n] && lane_ready[n]) begin
@@ -101,8 +107,10 @@ module legality_tb;
     for (int n = 0; n < LANES; n++) begin
       lane_valid[n] = records[n].size() != 0;
       lane_rec[n] = (records[n].size() != 0) ? records[n][0] : '0;
+      lane_valid_next[n] = records[n].size() > ((lane_valid[n] && lane_ready[n]) ? 1 : 0);
     end
   end
+
 
   // Measure from the record's transfer to its event
   logic probe = 1'b0;
@@ -282,13 +290,16 @@ module legality_tb;
 
     // Round-robin with every lane loaded
     $display("legality_tb: round-robin over four lanes");
-    for (int n = 0; n < LANES; n++) begin
-      grants[n] = 0;
-    end
     for (int i = 0; i < 40; i++) begin
       for (int n = 0; n < LANES; n++) begin
         records[n].push_back(mb_record(100 + i, 0, 1'b0, 10));
       end
+    end
+    // Count from the first granted cycle, which follows the cycle in which the
+    // arbiter first sees the queued records, because it grants from a register.
+    @(negedge clk);
+    for (int n = 0; n < LANES; n++) begin
+      grants[n] = 0;
     end
     repeat (20) @(negedge clk);
     for (int n = 0; n < LANES; n++) begin
@@ -303,9 +314,9 @@ module legality_tb;
     if (mb_count[0] != LANE0_COUNT) begin
       fail($sformatf("lane 0 MB_COUNT %0d, expected %0d", mb_count[0], LANE0_COUNT));
     end
-    lane_enable[0] = 1'b0;
+    enable_next[0] = 1'b0;
     repeat (2) @(negedge clk);
-    lane_enable[0] = 1'b1;
+    enable_next[0] = 1'b1;
     repeat (2) @(negedge clk);
     if (mb_count[0] != 0 || mb_count[1] != 46) begin
       fail($sformatf("MB_COUNT after disabling lane 0 is %0d and %0d, expected 0 and 46", mb_count[0], mb_count[1]));
