@@ -110,7 +110,12 @@ A fault is planted by passing a description such as
 writes the faulty element at its first opportunity, records the event that
 it expects and fills the rest of the NAL unit or slice with random bits, so
 the fault is the first detectable condition. Faults of the legality checks
-(``coef_range``, ``run_range``, ``mb_bits``) keep the syntax legal. The case
+(``coef_range``, ``large_level``, ``run_range``, ``mb_bits``) keep the syntax
+legal. ``large_level`` takes a ``prefix`` and a ``suffix_length`` and writes
+one block whose levels raise suffixLength step by step to that value (ITU-T
+H.264, 9.2.2.1) before a last, largest level that needs that
+``level_prefix``. The generator writes the escapes with ``level_prefix`` 16
+and 17 of the High profiles wherever a levelCode needs them. The case
 writer compares the analyzer's events with the recorded ones and stops on any
 difference.
 
@@ -278,7 +283,11 @@ or sequence header.
        ends inside its last I_PCM sample word, and pictures on an SPS with a
        100-entry picture order count cycle, on a PPS with eight scaling list
        flags after a 4:4:4 SPS with twelve, and on a PPS with six after an
-       SPS with eight. Slices on a
+       SPS with eight, and a level above ``LEVEL_LIMIT`` in each of ten
+       small I pictures, coded with ``level_prefix`` 14 at suffix lengths
+       1 to 6 and with the escapes 15, 16 and 17. ``LEVEL_LIMIT`` is 14
+       there, so the generators keep every other level at 14 or less.
+       Slices on a
        PPS or SPS that never arrived give no event, and ``MISSING_PS``
        comes from a PPS 20 and an SPS 22 that arrived with a fault.
        ``faults_mpeg2`` opens with a picture before any sequence header,
@@ -287,7 +296,8 @@ or sequence header.
        P picture with every ``macroblock_address_increment`` from 1 to 35,
        and coded_block_pattern values that run through 1 to 63.
    * - ``review``
-     - Skip runs across rows and a PPS id beyond the store (lane 0), MBAFF
+     - Skip runs across rows and a PPS id beyond the store, with a slice on
+       it in the middle of lane 0 and as its last NAL unit, MBAFF
        I_16x16 after skip runs, then skip runs across rows, then Main
        frames with B pictures, with a wait after the last word of every
        slice and PPS (lane 1), a

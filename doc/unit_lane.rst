@@ -278,11 +278,20 @@ loads the parser's record in every cycle, and only its valid flag depends on
 the parser's. An output register without ``rec_valid`` holds no defined
 record.
 
-``picture_count`` is the ``pic_count`` field of the last record written into
-the FIFO, and is cleared with the lane. Because a slice record carries the
-count from its own slice header, the register follows the parser's count from
-the first record of each picture on. ``cfg_regs`` reads it as
-``PICTURE_COUNT``.
+``picture_count`` is cleared with the lane. At an edge that writes a record
+into the FIFO it loads that record's ``pic_count`` field, and in a cycle in
+which the entry register, the store and the output register are all empty it
+loads the parser's own count from the ``pic_count`` field of ``in_rec``.
+Because a slice record carries the count from its own slice header, the
+register equals the parser's count once the lane's records have drained, and
+while records wait it can trail the parser by a picture. The second load is
+needed because a slice that is skipped without an event (on an unknown PPS,
+for example) still raises the parser's count but gives no record, and without
+it a lane whose last NAL unit is such a slice reads one picture less than the
+interface specification. The field comes from the parser's count register
+through the standard select, so the load is not on the late record path. The
+count that an event carries is still the one in its record. ``cfg_regs``
+reads the register as ``PICTURE_COUNT``.
 
 Header parser shell
 -------------------

@@ -201,10 +201,12 @@ Runs
        reason, slices that end inside their last I_PCM sample word, inside
        ``frame_num``, an intra prediction mode, an ``mvd_l0`` and the
        trailing-one signs or a ``level_suffix`` (each with the id of the
-       H.264 truncation table), and
+       H.264 truncation table),
        pictures on parameter sets with counted lists (a 100-entry picture
        order count cycle, six and eight PPS scaling list flags after SPS
-       with eight and twelve), on every lane.
+       with eight and twelve), and levels above ``LEVEL_LIMIT`` coded with
+       ``level_prefix`` 14 at every suffix length from 1 to 6 and with the
+       escapes 15, 16 and 17, on every lane.
      - 20 %, 60 % high
    * - ``faults_mpeg2``
      - One fault for each row of the MPEG-2 checks and each MPEG-2
@@ -215,9 +217,10 @@ Runs
      - The cases of the design review: skip runs across rows, MBAFF
        ``I_16x16`` macroblocks after skip runs, short words, emulation
        prevention bytes, a paced lane of about 300 words, a PPS id beyond
-       the store, and lanes with far-apart DTS and their own
-       ``TIME_OFFSET``. On lane 1 the word after the last byte of every
-       slice and PPS waits 51 cycles, over I, P, B and MBAFF slices that
+       the store with slices on it (the last NAL unit of lane 0 is one of
+       them), and lanes with far-apart DTS and their own ``TIME_OFFSET``.
+       On lane 1 the word after the last byte of every slice and PPS waits
+       51 cycles, over I, P, B and MBAFF slices that
        end after a macroblock or a skip run and PPS with and without the
        optional fields. Lane 1 ends with pictures of 544 (frame) and 576
        (MBAFF) macroblocks with skip runs across rows.
@@ -236,7 +239,10 @@ At the end of every run the bench reads ``QUEUE_LEVEL``, which must be 0,
 and every register that ``counts.reg`` lists: ``MB_COUNT`` and
 ``PICTURE_COUNT`` of each lane. Each must read exactly the reference model's
 value, which is 0 for a lane without a stream. A case without
-``counts.reg`` fails.
+``counts.reg`` fails. The ``review`` case found that ``PICTURE_COUNT`` read
+one picture less than the model when a lane ended on a slice that is skipped
+without an event, and the record FIFO was fixed to take the parser's count
+once it is empty.
 
 Resets
 ~~~~~~
@@ -441,8 +447,54 @@ latches is left to static timing in the shift mode. The reset simulation
 shows the outputs known after a reset with the lanes disabled and no
 traffic, not in every later state.
 
+Surviving mutants
+-----------------
+
+``make function`` on the current RTL catches 26 of the 30 mutants drawn over
+all modules and every one of the 20 in control logic, besides one that is
+equivalent. The survivors are listed below with the reason that no bench run
+kills them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``coef_neighbours``, ``write_mb[9]`` stuck at 1 in ``chase_next``
+     - The chase runs only when a macroblock's entry write comes before the
+       first zero write of a skip run of a row or more. The zero writes
+       start one cycle after the column tracker reaches the run's last
+       macroblock, at most 16 cycles after the run is taken for a picture
+       of up to 120 by 68 macroblocks, while the macroblock after a skip run
+       ends 23 cycles after the run at the earliest. An instrumented copy
+       of the RTL never entered the chase, and never ended a macroblock
+       with its column unknown, in any of the twelve runs. The bound of 23
+       cycles is measured in those runs, not derived.
+   * - ``sync_2ff`` of ``stc_time``, first stage inverted
+     - The inversion changes the level of the synchronized toggle but not
+       the cycle of any edge, except for one extra edge in the first cycle
+       after ``rst_n``. That edge loads the held time base, which the load
+       after the release loads anyway, and a restart flag that acts only on
+       enabled lanes. Every lane is disabled after ``rst_n``, and no ring
+       write can enable one within the two cycles after the release.
+   * - ``lane_rec``, ``rec_valid`` stuck at 1 in ``pop``
+     - The arbiter grants a lane from that lane's ``rec_valid_next``, and
+       the lane registers the same signal as ``rec_valid`` in the cycle of
+       the grant, from the same reset. A disabled lane's clock stops only
+       after its clear cycle has emptied the output register and the
+       store, so a grant always finds ``rec_valid`` high.
+   * - ``coef_run_before``, ``!match`` stuck at 1 in ``fits``
+     - The stuck term adds a fit only while the window holds 11 bits or
+       more (``room[11]``), and no run_before codeword is longer than 11
+       bits, so a matching codeword fits then anyway.
+
 What is not checked
 -------------------
+
+The bench reads ``PICTURE_COUNT`` only after every lane has ended, when the
+register equals the parser's count. How it follows the records while they
+wait is not checked, so a fault that makes it load the record field in every
+cycle passes every run.
 
 ``scan_en`` and ``test_mode`` stay low, and the scan chains are covered by
 their own shift simulation. ``ring_out_data`` and ``ev_data`` are not judged

@@ -40,6 +40,32 @@ class Pps:
     pass
 
 
+def write_level_code(writer, code, suffix_length):
+    """Writes level_prefix and level_suffix for levelCode code (ITU-T H.264, 9.2.2.1)."""
+    if suffix_length == 0 and code < 14:
+        writer.bits("0" * code + "1")
+        return
+    if suffix_length == 0 and code < 30:
+        writer.bits("0" * 14 + "1")
+        writer.u(code - 14, 4)
+        return
+    if suffix_length > 0 and code < (15 << suffix_length):
+        writer.bits("0" * (code >> suffix_length) + "1")
+        writer.u(code & ((1 << suffix_length) - 1), suffix_length)
+        return
+
+    # Escape with level_prefix 15, or 16 and 17, whose suffixes have level_prefix - 3 bits
+    rest = code - (15 << suffix_length) - (15 if suffix_length == 0 else 0)
+    prefix = 15
+    while rest >= (1 << (prefix - 3)):
+        rest -= 1 << (prefix - 3)
+        prefix += 1
+    if prefix > 17:
+        raise ValueError(f"levelCode {code} needs a level_prefix above 17")
+    writer.bits("0" * prefix + "1")
+    writer.u(rest, prefix - 3)
+
+
 class H264Generator:
     """Writes H.264 pictures from random syntax, optionally with one fault per call."""
 
@@ -849,6 +875,33 @@ class H264Generator:
 
     # Residual blocks
 
+    def large_levels(self, prefix, suffix_length):
+        """Levels of one block whose last level is coded with level_prefix prefix at
+        suffixLength suffix_length, and is the largest level of the block.
+
+        The levels before it raise suffixLength from 0 one step each (ITU-T H.264,
+        9.2.2.1), starting with a level of 2 or 5 so that the block has no trailing ones.
+        """
+        rng = self.rng
+        ramp = {0: [], 1: [2], 2: [5], 3: [5, 7], 4: [5, 7, 13], 5: [5, 7, 13, 25], 6: [5, 7, 13, 25, 49]}
+        levels = [value if rng.random() < 0.5 else -value for value in ramp[suffix_length]]
+
+        # Pick a levelCode that needs the wanted prefix
+        if prefix == 14:
+            suffix_size = 4 if suffix_length == 0 else suffix_length
+            code = (14 << suffix_length) + rng.randrange(1, 1 << suffix_size)
+        else:
+            base = (15 << suffix_length) + (15 if suffix_length == 0 else 0)
+            offset = {15: 0, 16: 4096, 17: 12288}[prefix]
+            code = base + offset + rng.randrange(1, 1 << (prefix - 3))
+
+        # Turn it into a level, as the decoder does for the block's first level
+        if not levels:
+            code += 2
+        magnitude = (code + 2) >> 1 if code % 2 == 0 else (code + 1) >> 1
+        levels.append(magnitude if code % 2 == 0 else -magnitude)
+        return levels
+
     def block(self, nc, max_coeff, sparse):
         rng = self.rng
         writer = self.writer
@@ -876,10 +929,15 @@ class H264Generator:
         levels = []
         for _ in range(total):
             magnitude = 1 if rng.random() < 0.5 else int(rng.expovariate(0.3)) + 1
-            if rng.random() < 0.02:
+            if rng.random() < 0.02 and self.level_limit >= 100:
                 magnitude = rng.randint(100, self.level_limit)
             magnitude = min(magnitude, self.level_limit)
             levels.append(magnitude if rng.random() < 0.5 else -magnitude)
+        if fault.get("element") == "large_level" and max_coeff >= 15:
+            levels = self.large_levels(fault["prefix"], fault["suffix_length"])
+            total = len(levels)
+            positions = sorted(rng.sample(range(max_coeff), total), reverse=True)
+            self.plant(COEF_RANGE, abs(levels[-1]), address, "large_level")
         if fault.get("element") == "coef_range" and total > 0:
             levels[-1] = self.fault["value"] * (1 if levels[-1] > 0 else -1)
             self.plant(COEF_RANGE, abs(levels[-1]), address, "coef_range")
@@ -911,21 +969,7 @@ class H264Generator:
             if fault.get("element") == "level_prefix":
                 writer.bits("0" * fault["value"] + "1" + "0" * 16)
                 self.cut_after("level_prefix", SYNTAX_RANGE, EL_LEVEL_PREFIX, address)
-            if suffix_length == 0:
-                if code < 14:
-                    writer.bits("0" * code + "1")
-                elif code < 30:
-                    writer.bits("0" * 14 + "1")
-                    writer.u(code - 14, 4)
-                else:
-                    writer.bits("0" * 15 + "1")
-                    writer.u(code - 30, 12)
-            elif code < (15 << suffix_length):
-                writer.bits("0" * (code >> suffix_length) + "1")
-                writer.u(code & ((1 << suffix_length) - 1), suffix_length)
-            else:
-                writer.bits("0" * 15 + "1")
-                writer.u(code - (15 << suffix_length), 12)
+            write_level_code(writer, code, suffix_length)
             if suffix_length == 0:
                 suffix_length = 1
             if magnitude > (3 << (suffix_length - 1)) and suffix_length < 6:

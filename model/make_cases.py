@@ -323,7 +323,7 @@ class H264FaultLane:
         return LaneBuild(self.lane, self.config, words, self.planted, self.generator)
 
 
-H264_LIMITS = dict(level_limit=1000, mb_bits_limit=3200)
+H264_LIMITS = dict(level_limit=14, mb_bits_limit=3200)
 
 
 def h264_parameter_faults(lane, seed):
@@ -406,7 +406,7 @@ def h264_legality_faults(lane, seed):
     lane.next_stream(seed, profile=77, width=6, height=4, mode="frame", slices=(2, 3), bframes=False)
     lane.picture()
     lane.picture({"element": "level_prefix", "value": 16}, kind="I", note="level_prefix 16 in the Main profile")
-    lane.picture({"element": "coef_range", "value": 1500}, kind="I", note="level 1500 against LEVEL_LIMIT 1000 (COEF_RANGE)")
+    lane.picture({"element": "coef_range", "value": 1500}, kind="I", note="level 1500 against LEVEL_LIMIT 14 (COEF_RANGE)")
     lane.picture({"element": "total_zeros_range"}, kind="I", note="total_zeros above maxNumCoeff minus TotalCoeff (RUN_RANGE)")
     lane.picture({"element": "run_before_range"}, kind="I", note="run_before above zerosLeft (RUN_RANGE)")
     lane.picture({"element": "coef_and_run", "value": 1500}, kind="I",
@@ -534,12 +534,23 @@ def h264_counted_lists(lane, seed):
     lane.picture(kind="P")
 
 
+def h264_large_levels(lane, seed):
+    """Levels above LEVEL_LIMIT with level_prefix 14 at every suffixLength above 0, and escapes."""
+    lane.next_stream(seed, profile=100, width=3, height=2, mode="frame", slices=(1, 2), bframes=False)
+    for suffix_length in range(1, 7):
+        lane.picture({"element": "large_level", "prefix": 14, "suffix_length": suffix_length}, kind="I",
+                     note=f"level_prefix 14 at suffixLength {suffix_length} (COEF_RANGE)")
+    for prefix, suffix_length in ((15, 0), (15, 2), (16, 0), (17, 5)):
+        lane.picture({"element": "large_level", "prefix": prefix, "suffix_length": suffix_length}, kind="I",
+                     note=f"level_prefix {prefix} at suffixLength {suffix_length} (COEF_RANGE)")
+
+
 def case_faults_h264(root):
     print("case faults_h264")
     builds = []
     text = []
     groups = [h264_parameter_faults, h264_legality_faults, h264_header_faults, h264_macroblock_faults,
-              h264_mbaff_pictures, h264_counted_lists]
+              h264_mbaff_pictures, h264_counted_lists, h264_large_levels]
     for number in range(lanes_module.LANES):
         seed = 31 + 10 * number
         config = LaneConfig(time_offset=random.Random(seed).randrange(1 << 33), **H264_LIMITS)
@@ -551,7 +562,7 @@ def case_faults_h264(root):
 
     write_builds(root, "faults_h264", builds,
                  "Every lane carries one planted fault for each row of the H.264 checks table and each "
-                 "unsupported reason, in six groups that follow one another as separate streams, each "
+                 "unsupported reason, in seven groups that follow one another as separate streams, each "
                  "ending in an end-of-stream NAL unit: parameter sets (High, 6x4 frames, faults on spare "
                  "ids, one picture for each unsupported reason, missing parameter sets, and legal spare "
                  "parameter sets with a 255-entry picture order count cycle and with all eight PPS scaling "
@@ -560,9 +571,13 @@ def case_faults_h264(root):
                  "macroblock layer and residual faults (High, 6x4 frames), legal MBAFF frames with "
                  "I_PCM macroblocks, and legal High 4x3 pictures on parameter sets with counted lists "
                  "(a 100-entry picture order count cycle, eight PPS scaling list flags after a 4:4:4 SPS "
-                 "with twelve, and six PPS scaling list flags after an SPS with eight). The lanes take the groups in a lane-dependent order from different "
-                 "seeds. Each lane has LEVEL_LIMIT 1000 and MB_BITS_LIMIT 3200 (above any I_PCM macroblock), "
-                 "and every generator keeps its legal macroblocks within them. MB_BITS is planted in the "
+                 "with twelve, and six PPS scaling list flags after an SPS with eight), and levels above the "
+                 "limit (High, 3x2 I frames, one level in each picture, coded with level_prefix 14 at "
+                 "suffixLength 1 to 6, and with the escapes level_prefix 15, 16 and 17). The lanes take the "
+                 "groups in a lane-dependent order from different seeds. Each lane has LEVEL_LIMIT 14 and "
+                 "MB_BITS_LIMIT 3200 (above any I_PCM macroblock), and every generator keeps its legal "
+                 "macroblocks within them, so every larger level is planted and is the largest of its "
+                 "macroblock. MB_BITS is planted in the "
                  "latency and backpressure runs instead. Every fault is the first detectable condition of its "
                  "NAL unit, and the rest of that NAL unit is random. DTS values lie far ahead of the "
                  "lane's time.\n" + "\n".join(text))
@@ -1090,17 +1105,22 @@ def case_review(root):
     for _ in range(5):
         lane.picture()
     lane.extra([g.pps_nal(overrides={"pps_id": 130})], UNSUPPORTED, UNS_ID_BEYOND, "PPS id 130")
-    lane.extra([lane.special_slice(0, 7, 130)], note="slice on PPS 130")
+    skipped = lane.special_slice(0, 7, 130)
+    lane.extra([skipped], note="slice on PPS 130")
     lane.picture()
     lane.picture()
+
+    # End the lane on the same skipped slice, which counts a picture but gives no record
+    lane.extra([skipped], note="slice on PPS 130 at the end")
     build = lane.build()
     builds.append(build)
     notes.append(describe_lane(build, "(findings 2, 1 and 6) H.264 P pictures, 11 macroblocks wide, "
                                "with skip runs across picture rows followed by coded macroblocks. "
                                "TIME_OFFSET 0 and DTS from about 0x0_0100_0000. After five pictures "
                                "a PPS of id 130, beyond the lane's slice of the store (UNSUPPORTED 7 "
-                               "once), a slice that refers to it (skipped without an event) and two "
-                               "more legal pictures."))
+                               "once), a slice that refers to it (skipped without an event), two "
+                               "more legal pictures and, last, the same slice again, which counts "
+                               "for PICTURE_COUNT without giving a record."))
     config = LaneConfig(time_offset=0x1_3F00_0000)
     mbaff = (82, 5, None, dict(profile=100, width=8, height=6, mode="mbaff", skip_rate=0.6, intra_rate=0.5,
                                nxn_rate=0.0, bframes=False))

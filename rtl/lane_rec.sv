@@ -39,6 +39,7 @@ module lane_rec
   logic        load_output;
   logic        store_write;
   logic        store_read;
+  logic        fifo_empty;
 
   // Register every record on entry
   // The parser forms a record in the cycle of its last codeword, and coef_vld
@@ -134,6 +135,10 @@ module lane_rec
 
   // Follow the parser's picture count through its records, which carry the
   // count from the slice header that raised it.
+  // Take the parser's own count once the FIFO is empty, because a slice skipped
+  // without an event still counts a picture but gives no record.
+  assign fifo_empty = !entry_valid_q && count_q == 2'd0 && !rec_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       picture_count <= '0;
@@ -141,6 +146,8 @@ module lane_rec
       picture_count <= '0;
     end else if (push) begin
       picture_count <= entry_q.pic_count;
+    end else if (fifo_empty) begin
+      picture_count <= in_rec.pic_count;
     end
   end
 

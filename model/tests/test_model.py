@@ -8,7 +8,7 @@ from model import events, h264_tables, mpeg2_tables
 from model.analyzer import LaneConfig, parse_lane
 from model.bits import (BitReader, BitWriter, CodeTable, SyntaxFault, add_emulation_prevention,
                         remove_emulation_prevention, split_segments)
-from model.h264_gen import H264Generator, nal_unit
+from model.h264_gen import H264Generator, nal_unit, write_level_code
 from model.lanes import H264_END, MPEG2_END, pack_words
 from model.mpeg2_gen import Mpeg2Generator
 
@@ -163,6 +163,34 @@ class Streams(unittest.TestCase):
         found, _ = self.analyse(data, False)
         self.assertEqual([(event.code, event.detail, event.picture) for event in found],
                          [(events.SYNTAX_RANGE, events.EL_MB_QP_DELTA, 2)])
+
+    def test_large_levels_at_every_prefix_and_suffix_length(self):
+        cases = [(14, length) for length in range(1, 7)] + [(15, 0), (15, 3), (16, 0), (16, 2), (17, 0), (17, 6)]
+        for prefix, suffix_length in cases:
+            with self.subTest(prefix=prefix, suffix_length=suffix_length):
+                generator = H264Generator(11, profile=100, width=3, height=2, mode="frame", level_limit=14,
+                                          bframes=False)
+                fault = {"element": "large_level", "prefix": prefix, "suffix_length": suffix_length}
+                units = generator.access_units(2, {1: fault})
+                data = [b"".join(b"\x00\x00\x00\x01" + nal for nal in unit) for unit in units]
+                data[-1] += H264_END
+                words = pack_words(data, [0] * len(data))
+                found, _ = parse_lane(0, words, LaneConfig(level_limit=14))
+                wanted = [(planted.code, planted.detail) for planted in generator.planted]
+                self.assertEqual([(event.code, event.detail) for event in found], wanted)
+                self.assertEqual(len(wanted), 1)
+                self.assertGreater(wanted[0][1], 14)
+
+    def test_level_codes_take_the_escape_prefixes(self):
+        for code, suffix_length, prefix in ((29, 0, 14), (30, 0, 15), (30 + 4095, 0, 15), (30 + 4096, 0, 16),
+                                            (30 + 12288, 0, 17), (60, 2, 15), (59, 2, 14),
+                                            (60 + 12288 + 16383, 2, 17)):
+            with self.subTest(code=code, suffix_length=suffix_length):
+                writer = BitWriter()
+                write_level_code(writer, code, suffix_length)
+                self.assertEqual(writer.text().index("1"), prefix)
+        with self.assertRaises(ValueError):
+            write_level_code(BitWriter(), 30 + 12288 + 16384, 0)
 
     def test_slices_before_the_parameter_sets_give_no_event(self):
         generator = H264Generator(9, profile=77, width=5, height=4, mode="frame", bframes=False)

@@ -21,7 +21,7 @@ trunks on met4 and met5.
 | Size | about 38,000 cells, eight SRAMs | 104,690 cells at 3 lanes, seven SRAMs | run r05, `runs/r01_trial_synthesis.rst` |
 | Starting utilization and outline | 48 %, about 1.5:1 | 47.96 %, 3015.30 um by 2010.08 um (1.50:1) | run r05 |
 | Scan | eight chains balanced within one flop | 8 chains of 1,362 flops, 2 lockup latches | run r05 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors listed below | `make function` on `75dba23` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors listed below | `make function` on the current RTL |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.1 % of lines, 93.5 % of branches | `signoff run --only coverage` on `75dba23` |
 | Clock trunks on met4 and met5 at double width | every trunk net | 360 trunk nets of `clk` carry the rule after the clock stage; not yet detail-routed or checked | run r08 |
 | Global routing | no overflow | 0 overflow; setup -6.09 ns and hold -0.045 ns with global-route parasitics | run r08, `runs/r08_final_rtl_global_route.rst` |
@@ -33,11 +33,11 @@ clock trees and global routing (run r08), not yet through detailed routing. The 
 causes: the size (a lane measures about 28,900 cells against the plan's
 8,800, so the block has three lanes instead of four) and the placed timing
 (the H.264 parser's element decode, the neighbour rows' register and the
-codeword loop miss 80 MHz at the slow corner by up to 3.6 ns). Five mutants
-survive the bench although the sign-off thresholds are met: the neighbour
-chase at addresses of 512 and more, the time-base toggle synchronizer, the
-run_before fit (which no input reaches), the level suffix size at suffix
-length 0, and the record entry's picture count. The design review table in
+codeword loop miss 80 MHz at the slow corner by up to 3.6 ns). Four mutants of
+the draw over all modules survive the bench although the sign-off thresholds
+are met: the neighbour chase, the time-base toggle synchronizer, the record
+pop without its valid term and the run_before fit. `doc/verification.rst`
+gives the reason for each. The design review table in
 `doc/design_review.rst` lists the faults that are still open. The
 specification starts at `doc/spec.rst`.
 
