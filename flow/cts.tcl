@@ -10,20 +10,23 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
 
 # Tree cells and their loads
-# The clock slew limit of 0.35 ns at ss decides the loads: about 65 fF for the largest kit clock gate
-# (sdlclkp_4) and a leaf buffer of the same strength, and 100 fF for a group buffer. Twenty register clock
-# pins alone take 47 fF, so a leaf cluster holds at most 20 and fewer where they lie apart. A trunk buffer
-# (clkbuf_16) drives two branches of up to 500 um.
+# The clock slew limit of 0.35 ns at ss decides the loads: 65 fF for a leaf buffer (clkbuf_4), 45 fF for
+# the largest kit clock gate (sdlclkp_4), whose clusters broke the limit at 65 fF, and 100 fF for a group
+# buffer. Twenty register clock pins alone take 47 fF, so a leaf cluster holds at most 20 and fewer where
+# they lie apart. A trunk buffer (clkbuf_16) drives two branches of up to 500 um, and the tap trees get
+# enough levels that a last branch spans no more than 400 um.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set group_cell sky130_fd_sc_hd__clkbuf_8
 set leaf_cell sky130_fd_sc_hd__clkbuf_4
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set leaf_size 20
 set leaf_load 0.065
+set gate_load 0.045
 set group_size 12
 set group_load 0.100
 set branch_fanout 8
 set trunk_step 500.0
+set tap_span 400.0
 
 # Wire capacitance of a cluster's net, estimated from its half perimeter
 # A net of n pins in a box is taken as 1 + 0.15 sqrt(n) times the half perimeter, at the flow's
@@ -135,15 +138,16 @@ proc move_pins {pins net} {
     }
 }
 
-# Create a buffer that drives the given pins from a new net of its own name
-# It stands at the pins' centroid unless a point is given.
+# Create a buffer that drives the given pins from a new net named after it
+# It stands at the pins' centroid unless a point is given. The net's name differs from the buffer's,
+# since a SPEF reader takes a node such as clk_leaf_25:1 for a pin of a cell named clk_leaf_25.
 proc add_buffer {name cell pins {point {}}} {
     set block [ord::get_db_block]
-    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
         error "clock tree: $name exists already"
     }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm X] connect $net
     if {![llength $point]} {
         set point [centroid $pins]
@@ -211,7 +215,7 @@ proc add_gate_copy {gate copy cell pins} {
 # and a balanced trunk runs from the root buffer beside the port's pin to the taps. Every sink of a clock
 # is therefore the same number of cells from the port, and every net above the last level is a trunk net.
 proc build_clock_tree {port} {
-    global trunk_cell group_cell leaf_cell gate_cell leaf_size leaf_load group_size group_load branch_fanout trunk_step
+    global trunk_cell group_cell leaf_cell gate_cell leaf_size leaf_load gate_load group_size group_load branch_fanout trunk_step tap_span
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $port] getNet]
 
@@ -253,7 +257,7 @@ proc build_clock_tree {port} {
         set family [list [region_of $gate] [expr {[llength $inner] ? $gate : ""}]]
         if {![llength $inner]} {
             set copy 0
-            foreach cluster [split_by_location $registers $leaf_size $leaf_load] {
+            foreach cluster [split_by_location $registers $leaf_size $gate_load] {
                 dict lappend last $family [add_gate_copy $gate $copy $gate_cell $cluster]
                 incr copy
                 incr copies
@@ -273,7 +277,7 @@ proc build_clock_tree {port} {
                 }
             }
             set copy 0
-            foreach cluster [split_by_location $pins $leaf_size $leaf_load] {
+            foreach cluster [split_by_location $pins $leaf_size $gate_load] {
                 dict lappend last $family [add_gate_copy $inner_gate $copy $gate_cell $cluster]
                 incr copy
                 incr copies
@@ -304,7 +308,11 @@ proc build_clock_tree {port} {
     # Taps with balanced trees down to the group drivers, all regions at one depth
     set region_depth 1
     dict for {region pins} $group {
-        set region_depth [expr {max($region_depth, int(ceil(log(double([llength $pins]) / $branch_fanout) / log(2))))}]
+        set points [lmap iterm $pins {pin_location $iterm}]
+        set span [um [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]] - [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]] \
+            + [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]] - [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]}]]
+        set region_depth [expr {max($region_depth, int(ceil(log(double([llength $pins]) / $branch_fanout) / log(2))),
+            int(ceil(log(max(1.0, $span / $tap_span)) / log(2))))}]
     }
     set taps {}
     dict for {region pins} $group {

@@ -14,10 +14,12 @@ global_connect
 check_supply_pins
 
 # Global placement
-# The target density keeps each unit together in the band. The placement is not timing-driven, because its
-# virtual repair took over 20 minutes a round at 145,000 cells; repair and timing follow in the next stage.
+# The standard cells take 29 % of the free rows. At a target density of 0.5 the lanes' band could not be
+# routed (over 200,000 shorts, mostly on met1, after two detailed routing passes), so the cells spread to
+# 0.40. The placement is not timing-driven, because its virtual repair took over 20 minutes a round at
+# 145,000 cells; repair and timing follow in the next stage.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density 0.5
+global_placement -density 0.40
 
 # Scan chains by location
 # The chains pass from stc_clk to clk and on to ring_clk. The functional constraints bound exactly those

@@ -24,12 +24,14 @@ foreach master_name $sram_masters {
 }
 
 # Routing layers and resources
-# Signals route on met1 to met4 and the clock trunks on met4 and met5. The reductions on met1 and met2
-# keep room for the router where the cells' pins crowd. The block is short of horizontal tracks (met1
-# and met3) around the lanes' outputs in the middle of the band, where larger reductions overflowed.
+# Signals route on met1 to met4 and the clock trunks on met4 and met5. The reductions follow what the detailed
+# router can lay: with 0.2 on met1 and met2 the global routes fitted, but the detailed router was left with
+# over 130,000 met1 shorts where the pins crowd, so met1 and met2 keep less for signals and met3 and met4
+# take the rest.
 set_trunk_layers
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met5 0.10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -120,3 +120,13 @@ on the macros' typical-only Liberty and is an estimate.
      - not run
      - 104,726 (parser trial)
      - ``r10_placement_trials.rst``
+   * - r11
+     - ``bc7adda``, placement of r09
+     - detailed routing stopped in its second pass
+     - -5.92 (global routing)
+     - -14,838 (global routing)
+     - +0.027 at ff
+     - 0
+     - 206,951 router violations, not converged
+     - 105,012
+     - ``r11_first_routing_attempt.rst``
