@@ -10,17 +10,17 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
 
 # Tree cells and their loads
-# The clock slew limit of 0.35 ns at ss decides the loads: 65 fF for a leaf buffer (clkbuf_4), 45 fF for
+# The clock slew limit of 0.35 ns at ss decides the loads: 55 fF for a leaf buffer (clkbuf_4), 45 fF for
 # the largest kit clock gate (sdlclkp_4), whose clusters broke the limit at 65 fF, and 100 fF for a group
 # buffer. Twenty register clock pins alone take 47 fF, so a leaf cluster holds at most 20 and fewer where
 # they lie apart. A trunk buffer (clkbuf_16) drives two branches of up to 500 um, and the tap trees get
-# enough levels that a last branch spans no more than 400 um.
+# at least as many levels as halving the region's span down to 400 um takes.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set group_cell sky130_fd_sc_hd__clkbuf_8
 set leaf_cell sky130_fd_sc_hd__clkbuf_4
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set leaf_size 20
-set leaf_load 0.065
+set leaf_load 0.055
 set gate_load 0.045
 set group_size 12
 set group_load 0.100
@@ -179,6 +179,14 @@ proc buffer_tree {name pins point depth} {
     add_buffer $name $trunk_cell $children $point
 }
 
+# Half perimeter of the pins' box in um
+proc span_of {pins} {
+    set points [lmap iterm $pins {pin_location $iterm}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc distance {from to} {
     expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
@@ -308,11 +316,8 @@ proc build_clock_tree {port} {
     # Taps with balanced trees down to the group drivers, all regions at one depth
     set region_depth 1
     dict for {region pins} $group {
-        set points [lmap iterm $pins {pin_location $iterm}]
-        set span [um [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]] - [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]] \
-            + [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]] - [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]}]]
         set region_depth [expr {max($region_depth, int(ceil(log(double([llength $pins]) / $branch_fanout) / log(2))),
-            int(ceil(log(max(1.0, $span / $tap_span)) / log(2))))}]
+            int(ceil(log(max(1.0, [span_of $pins] / $tap_span)) / log(2))))}]
     }
     set taps {}
     dict for {region pins} $group {
