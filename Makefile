@@ -332,9 +332,9 @@ test-units:
 bench:
 	tb/run.sh
 
-# Design, bench and mutants, judged by sign-off
+# Design, bench, mutants and coverage, judged by sign-off
 function:
-	signoff run signoff/vld.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/vld.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Constraints and taps judged by sign-off on the globally placed database
 ci-early: $(BUILD)/global_place.odb

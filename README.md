@@ -53,10 +53,10 @@ were made with Debian's `x264` and `ffmpeg` packages by
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs: the model's tests, every unit bench, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks and `signoff run --early`, then detailed placement and the floorplan check, each check's self-test on a damaged input |
+| `make test` | The test command that CI runs: the model's tests, every unit bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks and `signoff run --early`, then detailed placement and the floorplan check, each check's self-test on a damaged input |
 | `make cases` | Writes the bench cases in `tests/cases` from the reference model |
 | `make bench` | Runs the top-level testbench in Verilator |
-| `make function` | `signoff run --only lock,design,bench,mutants` |
+| `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
 | `make picture` | The layout picture of the placed database |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
