@@ -130,3 +130,13 @@ on the macros' typical-only Liberty and is an estimate.
      - 206,951 router violations, not converged
      - 105,012
      - ``r11_first_routing_attempt.rst``
+   * - r12
+     - ``8720cb7``, frozen RTL of ``eb8ed2e``
+     - detailed placement, no clock tree
+     - -2.22
+     - -3,936
+     - not analysed
+     - not routed
+     - not run
+     - 105,952
+     - ``r12_frozen_rtl_placement.rst``
