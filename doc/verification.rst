@@ -69,7 +69,12 @@ Structure
    * - SRAM models
      - ``tb/models/``
      - The two macros of the kit with their exact ports and timing, without
-       the kit model's message for every access.
+       the kit model's message for every access. Read data appears at the
+       falling edge of its read cycle and is dropped at the next falling edge
+       without a read, after which it reads as all ones. The kit model makes
+       it unknown just after the rising edge before, which no register that
+       samples at rising edges can tell apart. All ones stand in for the
+       unknown value because Verilator has no X.
 
 The bench drives ``clk`` with the period given by ``+period_ns`` (12.5 ns),
 ``ring_clk`` at 50 ns and ``stc_clk`` at 37.037 ns, with unrelated phases.
@@ -453,7 +458,8 @@ Surviving mutants
 ``make function`` on the current RTL catches 26 of the 30 mutants drawn over
 all modules and every one of the 20 in control logic, besides one that is
 equivalent. The survivors are listed below with the reason that no bench run
-kills them.
+kills them. The last row is a mutant that survived until the SRAM models of
+the bench followed the kit's read timing, and that is now caught.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +493,25 @@ kills them.
      - The stuck term adds a fit only while the window holds 11 bits or
        more (``room[11]``), and no run_before codeword is longer than 11
        bits, so a matching codeword fits then anyway.
+   * - ``coef_neighbours`` of lane 1, ``load_pending`` inverted
+     - The inverted register loads the above entry and raises ``nbr_ok``
+       two cycles after the fetch instead of one, and then reloads the entry
+       in every idle cycle from the same registered select. It also raises
+       ``nbr_ok`` between a slice start and the first ``mb_start``, which
+       clears it again. The write register, ``forward_data`` and
+       ``pair_top_bottom`` do not change before the macroblock's own
+       ``mb_end``, and a fetch that changes the select also clears
+       ``nbr_ok``, so only the SRAM read data can differ. While the bench's
+       models held their read data until the next read, the entry was the
+       same and lane 1 only took one more cycle before the first
+       ``coeff_token`` of a macroblock with a short header (``review`` ran
+       96,612 cycles instead of 95,688). No stream content makes an event
+       word or a counter show that. With the kit's read timing the late
+       load takes the all-ones word. ``make function`` now catches the
+       mutant, and a copy of the RTL with the register inverted in lane 1
+       fails 9 of the 12 runs on lane 1's events. The ``coef_vld`` unit
+       bench, whose SRAM model gives an unknown word outside the read
+       cycle, fails it too.
 
 What is not checked
 -------------------

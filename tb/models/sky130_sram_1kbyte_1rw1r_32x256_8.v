@@ -39,6 +39,9 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   end
 
   // write and read port 0 at the falling edge
+  // Read data is dropped at the falling edge of the next cycle without a read and then reads as all ones. The kit
+  // model makes it unknown just after the rising edge before, which no rising-edge sample can tell apart. All ones
+  // stand in for X, which a two-state simulator does not have.
   always @(negedge clk0) begin
     if (!csb0_reg && !web0_reg) begin
       if (wmask0_reg[0]) mem[addr0_reg][7:0]   <= din0_reg[7:0];
@@ -49,12 +52,18 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     if (!csb0_reg && web0_reg) begin
       dout0 <= mem[addr0_reg];
     end
+    else begin
+      dout0 <= '1;
+    end
   end
 
   // read port 1 at the falling edge
   always @(negedge clk1) begin
     if (!csb1_reg) begin
       dout1 <= mem[addr1_reg];
+    end
+    else begin
+      dout1 <= '1;
     end
   end
 

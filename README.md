@@ -15,31 +15,40 @@ trunks on met4 and met5.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns | worst slack -4.19 ns at placement, no clock tree (codeword loop -3.77 ns); -5.83 ns on the current RTL, where a string of repair buffers sets the worst path | runs r05 (`a0b90bc`) and r07 (`75dba23`), `runs/` |
-| Lane throughput | at least 50 Mbit/s | 235 Mbit/s | bench run `workload`, `make function` on `75dba23` |
-| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, which is 5 from the decode | bench run `latency`, `make function` on `75dba23` |
-| Size | about 38,000 cells, eight SRAMs | 104,690 cells at 3 lanes, seven SRAMs | run r05, `runs/r01_trial_synthesis.rst` |
-| Starting utilization and outline | 48 %, about 1.5:1 | 47.96 %, 3015.30 um by 2010.08 um (1.50:1) | run r05 |
-| Scan | eight chains balanced within one flop | 8 chains of 1,362 flops, 2 lockup latches | run r05 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors listed below | `make function` on the current RTL |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.1 % of lines, 93.5 % of branches | `signoff run --only coverage` on `75dba23` |
-| Clock trunks on met4 and met5 at double width | every trunk net | 360 trunk nets of `clk` carry the rule after the clock stage; not yet detail-routed or checked | run r08 |
-| Global routing | no overflow | 0 overflow; setup -6.09 ns and hold -0.045 ns with global-route parasitics | run r08, `runs/r08_final_rtl_global_route.rst` |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns | worst slack -2.22 ns at placement, no clock tree, TNS -3,936 ns (codeword loop -2.03 ns) | run r12 (`8720cb7`) |
+| Lane throughput | at least 50 Mbit/s | 235 Mbit/s | bench run `workload`, `make function` on `eb8ed2e` |
+| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, which is 5 from the decode | bench run `latency`, `make function` on `eb8ed2e` |
+| Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `tb/unit/coef_vld/run.sh` on `eb8ed2e` |
+| Size | about 38,000 cells, eight SRAMs | 105,952 cells at 3 lanes, seven SRAMs | run r12, `runs/r01_trial_synthesis.rst` |
+| Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, 3038.9 um by 2025.9 um (1.50:1) | run r12 |
+| Scan | eight chains balanced within one flop | 8 chains of 1,405 or 1,406 flops, 2 lockup latches | run r12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors listed below | `make function` on the RTL of `eb8ed2e` with the bench of this commit |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `signoff run --only coverage` on `eb8ed2e` |
+| Clock transitions | 0.35 ns on clock pins | 38 of 13,176 clock pins above 0.35 ns at ss after the clock stage (worst 0.61 ns); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | trial before run r12, `runs/r12_frozen_rtl_placement.rst` |
+| Global routing | no overflow | GRT_RESULT | GRT_SOURCE |
+| Detailed routing, DRC, GDS | clean | not reached: run r11's placement left 206,951 router violations after two passes and was stopped | run r11 |
 | Static IR drop | 3 % per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run yet | |
+| Sign-off | SIGNOFF PASS | not run in full yet; size, structure and crossings pass on the placed database | `signoff run -D stage=placed --only size,structure,crossings` on run r12 |
 
-The design is not signed off. The current RTL has been taken through
-clock trees and global routing (run r08), not yet through detailed routing. The open items stand in `signoff/pending` with their figures and
-causes: the size (a lane measures about 28,900 cells against the plan's
+The design is not signed off, and it has not yet been routed in detail. The
+RTL is frozen at commit `eb8ed2e` (see `runs/r12_frozen_rtl_placement.rst`),
+and later RTL changes need a reason from a report, a review or a failing
+test. The open items stand in `signoff/pending` with their figures and
+causes: the size (a lane measures about 29,000 cells against the plan's
 8,800, so the block has three lanes instead of four) and the placed timing
-(the H.264 parser's element decode, the neighbour rows' register and the
-codeword loop miss 80 MHz at the slow corner by up to 3.6 ns). Four mutants of
+(the H.264 parser's state and picture-size registers, the bit window and
+the neighbour unit's selects miss 80 MHz at the slow corner by up to
+2.2 ns). The grade check fails on the clock transition limit, which the
+timer does not apply to clock pins and which 38 pins break. Four mutants of
 the draw over all modules survive the bench although the sign-off thresholds
 are met: the neighbour chase, the time-base toggle synchronizer, the record
 pop without its valid term and the run_before fit. `doc/verification.rst`
-gives the reason for each. The design review table in
-`doc/design_review.rst` lists the faults that are still open. The
+gives the reason for each. The design review table
+in `doc/design_review.rst` lists the faults that are still open. The
 specification starts at `doc/spec.rst`.
+
+The design is flat, so there is no separate timing run across levels: the
+block's own timing is its whole timing.
 
 ## Tools
 
@@ -60,7 +69,8 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
 | `make picture` | The layout picture of the placed database |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
-| `make cts`, `make global_route`, `make route`, `make final` | The clock trees, global routing with the congestion picture, detailed routing with the clock layer check, and fill with the final database, netlist, SPEF and GDS; detailed routing has not yet been run to its end |
+| `make cts`, `make global_route`, `make route`, `make final` | The clock trees, global routing with the congestion picture, detailed routing with the clock layer check, and fill with the final database, netlist, SPEF and GDS; detailed routing has not yet been run to its end. `FLOW_THREADS` sets the thread count (6 unless you give another) |
+| `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml` and then every own check (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist), and fails at the end if any failed; not yet run |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make check-grade` | The grade's derates and transition limits as the timer applies them, in one session per corner, on the final database unless you name another (`DB=build/vld/cts.odb`), and its self-test `check-grade-selftest` on damaged constraints |
 | `make views` | The hand-off views of the final database in `build/vld/views`, with a Liberty model for each corner of `VIEW_CORNERS` (all three unless you name fewer) |
