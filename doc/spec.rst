@@ -409,8 +409,8 @@ Floorplan
 The outline is set by a starting utilization of 48 %, taken as the standard
 cells of the scan-inserted netlist with taps and ties, plus the macros, over
 the core area. The flow derives it from the synthesized netlist and prints
-the derivation. For the three-lane block (the floorplan run of the record
-``runs/r03_edge_channels.rst``) it reads as follows.
+the derivation. For the three-lane block at RTL freeze (the floorplan of the
+record ``runs/r12_frozen_rtl_placement.rst``) it reads as follows.
 
 .. list-table::
    :header-rows: 1
@@ -418,23 +418,26 @@ the derivation. For the three-lane block (the floorplan run of the record
    * - Item
      - Area
    * - Synthesized standard cells
-     - 880,486 um²
-   * - Scan flops in place of plain flops (10,281 flops)
-     - 64,587 um²
+     - 919,099 um²
+   * - Scan flops in place of plain flops (11,241 flops)
+     - 70,593 um²
    * - Lockup latches
      - 120 um²
    * - Taps, estimated
-     - 65,882 um²
+     - 67,463 um²
    * - Seven macros (six of 683.1 um by 416.54 um, one of 479.78 um by
        397.5 um)
      - 1,897,943 um²
    * - Core at 48 %
-     - 6,060,994 um², 3015.30 um by 2010.08 um (1.50:1)
+     - 6,156,705 um², 3038.9 um by 2025.9 um (1.50:1)
+
+Rounded to the sites and rows, the core is 3039.22 um by 2026.40 um. This
+outline is frozen from RTL freeze on, and a later netlist keeps it and
+reports the utilization that it gives.
 
 Each macro row is then moved onto the routing grid (the read-port edge about
 0.8 um above a multiple of 6.9 um) on the side away from the die edge, so
-that its edge channel is at least 40 um wide. The outline is frozen from the
-measured area at RTL freeze.
+that its edge channel is at least 40 um wide.
 
 .. code-block:: text
 

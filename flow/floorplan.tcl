@@ -120,6 +120,18 @@ if {$core_height < $needed_height} {
 # Core outline
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Hold the core to the outline frozen at RTL freeze
+# The outline was measured on the netlist of commit eb8ed2e (run r12). Later netlists keep it, and the line
+# below reports the utilization that each of them gives.
+set frozen_width 3039.22
+set frozen_height 2026.40
+if {abs($core_width - $frozen_width) > 0.01 || abs($core_height - $frozen_height) > 0.01} {
+    puts [format "  derived core %.2f um x %.2f um, held to the frozen %.2f um x %.2f um" \
+        $core_width $core_height $frozen_width $frozen_height]
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set core_x [expr {22 * $site_width}]
 set core_y [expr {7 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
