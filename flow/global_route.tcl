@@ -50,14 +50,16 @@ foreach net $trunk_nets {
 set reports [file join $build reports]
 file mkdir $reports
 global_route -congestion_iterations 30 -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose
+
+# Repair antennas with diodes, before the trunk rule is restored
+# Jumpers are not used, because a jumper over a met4 wire would put a signal on met5. With the rule back,
+# each incremental route after the diodes met the trunk nets' width, disabled the rule on one trunk net at a
+# time and routed again, which ran for over half an hour without an end.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 foreach net $trunk_nets {
     $net setNonDefaultRule $trunk_rule
 }
 puts "Trunk rule: restored on [llength $trunk_nets] nets"
-
-# Repair antennas with diodes
-# Jumpers are not used, because a jumper over a met4 wire would put a signal on met5.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 global_connect
 check_supply_pins
