@@ -140,3 +140,13 @@ on the macros' typical-only Liberty and is an estimate.
      - not run
      - 105,952
      - ``r12_frozen_rtl_placement.rst``
+   * - r13
+     - ``ee3a0d7`` and ``1d062d8``, placement of r12
+     - global routing, antenna repair stopped
+     - -2.67 (clock stage)
+     - -4,207 (clock stage)
+     - +0.040 at ff (clock stage)
+     - 0
+     - not routed
+     - 105,952
+     - ``r13_frozen_rtl_global_route.rst``

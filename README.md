@@ -16,21 +16,22 @@ trunks on met4 and met5.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns | worst slack -2.22 ns at placement, no clock tree, TNS -3,936 ns (codeword loop -2.03 ns) | run r12 (`8720cb7`) |
-| Lane throughput | at least 50 Mbit/s | 235 Mbit/s | bench run `workload`, `make function` on `eb8ed2e` |
-| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, which is 5 from the decode | bench run `latency`, `make function` on `eb8ed2e` |
+| Lane throughput | at least 50 Mbit/s | 235 Mbit/s | bench run `workload`, `make function` on `4e3dc30` |
+| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, which is 5 from the decode | bench run `latency`, `make function` on `4e3dc30` |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `tb/unit/coef_vld/run.sh` on `eb8ed2e` |
 | Size | about 38,000 cells, eight SRAMs | 105,952 cells at 3 lanes, seven SRAMs | run r12, `runs/r01_trial_synthesis.rst` |
-| Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, 3038.9 um by 2025.9 um (1.50:1) | run r12 |
+| Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze | run r12 |
 | Scan | eight chains balanced within one flop | 8 chains of 1,405 or 1,406 flops, 2 lockup latches | run r12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors listed below | `make function` on the RTL of `eb8ed2e` with the bench of this commit |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `signoff run --only coverage` on `eb8ed2e` |
-| Clock transitions | 0.35 ns on clock pins | 38 of 13,176 clock pins above 0.35 ns at ss after the clock stage (worst 0.61 ns); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | trial before run r12, `runs/r12_frozen_rtl_placement.rst` |
-| Global routing | no overflow | GRT_RESULT | GRT_SOURCE |
-| Detailed routing, DRC, GDS | clean | not reached: run r11's placement left 206,951 router violations after two passes and was stopped | run r11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors listed below | `make function` on `4e3dc30` (RTL of `eb8ed2e`) |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `make function` on `4e3dc30` |
+| Clock transitions | 0.35 ns on clock pins | 40 of 13,339 clock pins above 0.35 ns at ss after the clock stage (worst 0.64 ns); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | run r13, `make check-grade DB=build/vld/cts.odb` (slow corner) |
+| Global routing | no overflow | 0 overflow on the frozen RTL with met1 to met3 reduced to what the detailed router can lay; antenna repair at global routing did not finish, so there is no timing with global-route parasitics; after the clock stage setup is -2.67 ns and hold +0.040 ns at ff | run r13, `runs/r13_frozen_rtl_global_route.rst` |
+| Detailed routing, DRC, GDS | clean | not reached: the denser placement of run r11 left 206,951 router violations after two passes and was stopped; the frozen RTL has not been routed in detail | runs r11 and r13 |
 | Static IR drop | 3 % per rail | not measured yet | |
 | Sign-off | SIGNOFF PASS | not run in full yet; size, structure and crossings pass on the placed database | `signoff run -D stage=placed --only size,structure,crossings` on run r12 |
 
-The design is not signed off, and it has not yet been routed in detail. The
+The design is not signed off, and it has not yet been routed in detail.
+The clock trees and global routing of the frozen RTL are in run r13. The
 RTL is frozen at commit `eb8ed2e` (see `runs/r12_frozen_rtl_placement.rst`),
 and later RTL changes need a reason from a report, a review or a failing
 test. The open items stand in `signoff/pending` with their figures and
@@ -39,7 +40,7 @@ causes: the size (a lane measures about 29,000 cells against the plan's
 (the H.264 parser's state and picture-size registers, the bit window and
 the neighbour unit's selects miss 80 MHz at the slow corner by up to
 2.2 ns). The grade check fails on the clock transition limit, which the
-timer does not apply to clock pins and which 38 pins break. Four mutants of
+timer does not apply to clock pins and which 40 pins break. Four mutants of
 the draw over all modules survive the bench although the sign-off thresholds
 are met: the neighbour chase, the time-base toggle synchronizer, the record
 pop without its valid term and the run_before fit. `doc/verification.rst`
