@@ -51,11 +51,12 @@ set reports [file join $build reports]
 file mkdir $reports
 global_route -congestion_iterations 30 -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose
 
-# Repair antennas with diodes, before the trunk rule is restored
-# Jumpers are not used, because a jumper over a met4 wire would put a signal on met5. With the rule back,
-# each incremental route after the diodes met the trunk nets' width, disabled the rule on one trunk net at a
-# time and routed again, which ran for over half an hour without an end.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+# Count antenna violations on the global routes, and leave their repair to detailed routing
+# Run r13 repaired them here: 2,699 nets took 6,847 diodes, and the incremental route that followed
+# rerouted 39,898 nets in pass after pass for over half an hour without an end. The detailed routing
+# stage repairs what its own wires break and reroutes only the nets that changed.
+set antenna_nets [check_antennas -report_file [file join $build reports global_route_antenna.txt]]
+puts "Antennas: $antenna_nets nets break the rule on the global routes, repaired after detailed routing"
 foreach net $trunk_nets {
     $net setNonDefaultRule $trunk_rule
 }

@@ -19,7 +19,14 @@ detailed_route \
 # Each round reroutes only the nets that changed.
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file [file join $reports route_antenna_$round.txt]]} break
+    # The incremental global route inside the repair stalls on the trunk rule's width (run r13), so the
+    # trunk nets, which are routed already and take no diode, lose the rule for the repair only.
+    set block [ord::get_db_block]
+    set trunk_rule [$block findNonDefaultRule clock_trunk]
+    set trunk_nets [lmap net [$block getNets] {if {[$net getNonDefaultRule] eq "NULL"} continue; set net}]
+    foreach net $trunk_nets { $net setNonDefaultRule NULL }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+    foreach net $trunk_nets { $net setNonDefaultRule $trunk_rule }
     check_placement -verbose
     detailed_route \
         -output_drc [file join $reports route_drc.rpt] -verbose 1
