@@ -150,3 +150,33 @@ on the macros' typical-only Liberty and is an estimate.
      - not routed
      - 105,952
      - ``r13_frozen_rtl_global_route.rst``
+   * - r15
+     - copies of ``0fdf186``, four trials
+     - detailed placement and a trial global route, no clock tree
+     - -3.12 to -4.10 (trials)
+     - -6,518 to -7,581 (trials)
+     - not analysed
+     - 0 to 7,906 (trials)
+     - not routed
+     - not read
+     - ``r15_placement_routability_trials.rst``
+   * - r16
+     - copy of ``0fdf186``, clock trees of r13
+     - global routing with repair, route after repair overflowed
+     - -3.75 (global routing, before the second route)
+     - -2,791 (endpoints at the repair's end)
+     - 55 hold buffers at ff
+     - 8,511 after repair
+     - not routed
+     - not read
+     - ``r16_global_route_repair_attempt.rst``
+   * - r17
+     - copy and working tree of ``0fdf186``, two trials
+     - clock stage (taps), detailed placement (parser)
+     - -2.65 (taps), -2.32 (parser)
+     - -4,740 (taps), -3,928 (parser)
+     - +0.044 at ff (taps)
+     - not routed
+     - not routed
+     - 106,407 (parser)
+     - ``r17_clock_taps_and_parser_trials.rst``
