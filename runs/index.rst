@@ -150,6 +150,16 @@ on the macros' typical-only Liberty and is an estimate.
      - not routed
      - 105,952
      - ``r13_frozen_rtl_global_route.rst``
+   * - r14
+     - ``0fdf186``, clock trees of r13
+     - detailed routing, antenna repair running
+     - -5.03 (global routing)
+     - -9,688 (global routing)
+     - -0.015 at ff (global routing)
+     - 0
+     - 3 router violations before antenna repair
+     - 105,952
+     - ``r14_frozen_rtl_detailed_routing.rst``
    * - r15
      - copies of ``0fdf186``, four trials
      - detailed placement and a trial global route, no clock tree
