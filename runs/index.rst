@@ -152,7 +152,7 @@ on the macros' typical-only Liberty and is an estimate.
      - ``r13_frozen_rtl_global_route.rst``
    * - r14
      - ``0fdf186``, clock trees of r13
-     - detailed routing, antenna repair running
+     - detailed routing; stopped in the antenna round's second routing
      - -5.03 (global routing)
      - -9,688 (global routing)
      - -0.015 at ff (global routing)

@@ -57,8 +57,20 @@ buffer stands beside the macro's edge.
 The antenna check then found 1,462 nets (2,026 pins) over the ratio. The
 script of that commit let the repair make five passes on the detailed
 routes, which the router warns against (GRT-0121), and they placed 5,872,
-948, 2,491, 366 and 86 diodes. Detailed routing of the diodes' nets then
-started again.
+948, 2,491, 366 and 86 diodes (9,763 in all). The detailed routing that
+followed did not reroute only the changed nets: it read every guide again
+and routed the whole block from its first pass, with 109,877 violations at
+30 % of that pass. It would have needed about three more hours, and up to
+two more antenna rounds after it, so the run was stopped there. There is
+no routed database, and so no fill, GDS, SPEF, clock-layer check, sign-off
+in full or hand-off views from this run.
+
+Commit ``78b7b31`` bounds what a repeat costs: the routing stage saves its
+wires (``route_wires.odb``) before antenna repair, the repair takes one
+pass on detailed routes as the router asks, and a repair round's routing
+ends after 20 passes. The repair round still routes the whole block again,
+so the antennas need a cheaper repair, before detailed routing or by
+wiring alone.
 
 Logic checks on the placed netlist
 ----------------------------------

@@ -26,13 +26,14 @@ trunks on met4 and met5.
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `make function` on `4e3dc30` |
 | Clock transitions | 0.35 ns on clock pins | 40 of 13,339 clock pins above 0.35 ns at ss after the clock stage (worst 0.64 ns); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | run r13, `make check-grade DB=build/vld/cts.odb` (slow corner) |
 | Global routing | no overflow | 0 overflow on the frozen RTL with met1 to met3 reduced to what the detailed router can lay; the routes detour around the crowded band (11.7 m against 7.2 m of half-perimeter length), and setup falls to -5.03 ns with their parasitics (hold -0.015 ns at ff); 1,764 nets break the antenna rule on the global routes | run r14, `runs/r14_frozen_rtl_detailed_routing.rst` |
-| Detailed routing, DRC, GDS | clean | the router took all 64 passes (2 h 57 min) from 119,240 violations to 3, all on one clock trunk net beside the bucket SRAM; 1,462 nets were over the antenna ratio and their repair was still being routed when this record was written; no routed database, GDS or SPEF is on record | run r14 |
+| Detailed routing, DRC, GDS | clean | the router took all 64 passes (2 h 57 min) from 119,240 violations to 3, all on one clock trunk net beside the bucket SRAM; 1,462 nets were over the antenna ratio, and the routing after their 9,763 diodes started the whole block again, so the run was stopped; no routed database, GDS or SPEF is on record | run r14 |
 | Static IR drop | 3 % per rail | not measured yet | |
 | Sign-off | SIGNOFF PASS | not run in full yet; on the placed netlist structure, equiv and gatesim pass, and rtl fails on 37 registers (36 merged by synthesis, one differing) | `signoff run -D stage=placed --only gatesim,equiv,rtl,structure` on run r12's placement, `runs/r14_frozen_rtl_detailed_routing.rst` |
 
 The design is not signed off, and no routed database of it is on record.
-Run r14 routed the frozen RTL in detail down to three violations, and its
-antenna repair was still running when this record was written.
+Run r14 routed the frozen RTL in detail down to three violations, but the
+routing after its antenna repair began the whole block again and was
+stopped.
 The clock trees of the frozen RTL are in run r13. The
 RTL is frozen at commit `eb8ed2e` (see `runs/r12_frozen_rtl_placement.rst`),
 and later RTL changes need a reason from a report, a review or a failing
