@@ -97,3 +97,21 @@ unmatched. One register, bit 4 of the buffer model's pending output events
 netlist with the synthesized one passes, so the difference lies between
 the RTL and synthesis. It is not explained yet, and the ``rtl`` check
 stands open. The RTL and the netlist are of the frozen commit ``eb8ed2e``.
+
+Signals on met5
+---------------
+
+The guides that this run's global routing wrote (``write_guides``) give
+1,939 nets a met5 segment: 447 clock nets and 1,492 signal nets, although
+the stage sets ``-signal met1-met4``. One two-pin net in lane 0's
+coefficient decoder (``_00180_``) runs 186 um along met5. The detailed
+router follows the guides and has met5 open, so its signal wires would
+break the specification's rule that signals stay on met1 to met4, which
+the own clock-layer check would have found on the routed database. The
+global router apparently uses the clock range for signals where it
+resolves congestion. This is not fixed yet; routing the trunk nets first
+and then the signals with met4 as the top layer is the next step.
+
+A scratch repair on this run's global routes with jumpers
+(``repair_antennas -jumper_only``, margin 30) placed 574 jumpers on 521
+nets in 117 s and left 1,502 of the 1,764 nets over the ratio.
