@@ -107,10 +107,10 @@ the stage sets ``-signal met1-met4``. One two-pin net in lane 0's
 coefficient decoder (``_00180_``) runs 186 um along met5. The detailed
 router follows the guides and has met5 open, so its signal wires would
 break the specification's rule that signals stay on met1 to met4, which
-the own clock-layer check would have found on the routed database. The
-global router apparently uses the clock range for signals where it
-resolves congestion. This is not fixed yet; routing the trunk nets first
-and then the signals with met4 as the top layer is the next step.
+the own clock-layer check would have found on the routed database. Why the
+global router puts signals there has not been found yet. Routing the trunk
+nets first and then the signals with met4 as the top layer is the next
+step.
 
 A scratch repair on this run's global routes with jumpers
 (``repair_antennas -jumper_only``, margin 30) placed 574 jumpers on 521
