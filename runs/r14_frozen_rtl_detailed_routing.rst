@@ -115,3 +115,6 @@ step.
 A scratch repair on this run's global routes with jumpers
 (``repair_antennas -jumper_only``, margin 30) placed 574 jumpers on 521
 nets in 117 s and left 1,502 of the 1,764 nets over the ratio.
+The diode repair that followed in the same session placed 6,186 diodes,
+and its incremental route then ran for over 20 minutes without output and
+was stopped, as in run r13.

@@ -73,7 +73,7 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
 | `make picture` | The layout picture of the placed database |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
-| `make cts`, `make global_route`, `make route`, `make final` | The clock trees, global routing with the congestion picture, detailed routing with the clock layer check, and fill with the final database, netlist, SPEF and GDS; detailed routing has not yet been run to its end. `FLOW_THREADS` sets the thread count (6 unless you give another) |
+| `make cts`, `make global_route`, `make route`, `make final` | The clock trees, global routing with the congestion picture, detailed routing with the clock layer check, and fill with the final database, netlist, SPEF and GDS; the routing stage has not yet been run to its end (run r14 stopped in its antenna round). `FLOW_THREADS` sets the thread count (6 unless you give another) |
 | `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml` and then every own check (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist), and fails at the end if any failed; not yet run |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make check-grade` | The grade's derates and transition limits as the timer applies them, in one session per corner, on the final database unless you name another (`DB=build/vld/cts.odb`), and its self-test `check-grade-selftest` on damaged constraints |
