@@ -107,10 +107,13 @@ the stage sets ``-signal met1-met4``. One two-pin net in lane 0's
 coefficient decoder (``_00180_``) runs 186 um along met5. The detailed
 router follows the guides and has met5 open, so its signal wires would
 break the specification's rule that signals stay on met1 to met4, which
-the own clock-layer check would have found on the routed database. Why the
-global router puts signals there has not been found yet. Routing the trunk
-nets first and then the signals with met4 as the top layer is the next
-step.
+the own clock-layer check would have found on the routed database. The
+signal nets' met5 guides add up to 221 mm (the clock nets' to 75 mm), and
+the detailed routes held 176 mm of met5. A scratch global route of the
+same clock-tree database with ``set_routing_layers -signal met1-met4``
+alone, with no clock range, still gave 1,459 signal nets a met5 guide, so
+the clock range does not cause it. Why the global router goes above its
+top layer has not been found yet.
 
 A scratch repair on this run's global routes with jumpers
 (``repair_antennas -jumper_only``, margin 30) placed 574 jumpers on 521
