@@ -6,6 +6,7 @@
     "rtl/bs_start_code.sv",
     "rtl/bs_window.sv",
     "rtl/bs_window_advance.sv",
+    "rtl/bs_window_fill.sv",
     "rtl/buf_model.sv",
     "rtl/cfg_regs.sv",
     "rtl/clk_gate.sv",

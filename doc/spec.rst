@@ -139,13 +139,14 @@ At the slow corner a mux2 level costs 0.6 to 0.8 ns and a NAND2 about
 0.2 ns. The loop therefore holds no carry chain wider than the length, and
 the window advances through two AND-OR stages over one-hot selects decoded
 from the length (0 to 7 bits, then 0 to 56 bits in steps of 8) in place of
-six multiplexer levels. The window is kept aligned, so the shift is at the
-end of the cycle. The leading-zero count and the table lookups run in
-parallel, and the next kind is decoded beside the length for each kind that
-can follow. The refill position of the window comes from registered state,
-so the refill stays outside the loop. A codeword is decoded as soon as its
-own bits are in the window. Exp-Golomb codewords longer than 32 bits take a
-second cycle.
+six multiplexer levels. A clear or a skip empties the window through the
+coarse selects rather than through a multiplexer after the shift. The window
+is kept aligned, so the shift is at the end of the cycle. The leading-zero
+count and the table lookups run in parallel, and the next kind is decoded
+beside the length for each kind that can follow. The refill position of the
+window comes from registered state, so the refill stays outside the loop. A
+codeword is decoded as soon as its own bits are in the window. Exp-Golomb
+codewords longer than 32 bits take a second cycle.
 
 The owner of the window (``coef_vld`` from ``blk_start`` to ``blk_done``,
 the active syntax module otherwise) comes from registers, so the lane's
@@ -162,10 +163,11 @@ later (see *Event latency*).
 The flow's synthesis maps every module against that module's own worst
 path, so a fast output that shares a module with a deeper one is mapped for
 area up to the deeper one's depth. Each part of the loop therefore has a
-module whose worst path is its own: the window advance
-(``bs_window_advance``), the H.264 length (``h264_expgolomb``, with the value
-in ``h264_value``) and the coefficient length (``coef_length``, with the
-level value in ``coef_level_value``).
+module whose worst path is its own: the window refill
+(``bs_window_fill``), the window advance (``bs_window_advance``), the H.264
+length (``h264_expgolomb``, with the value in ``h264_value``) and the
+coefficient length (``coef_length``, with the level value in
+``coef_level_value``).
 
 The placed loop does not close yet. In run ``r04`` (placement without a clock
 tree, ``runs/r04_lane_timing_placement.rst``) its worst path runs in lane 2

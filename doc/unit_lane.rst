@@ -188,21 +188,24 @@ edge the window is refilled and then shifted:
    of bytes that move is read from the edge of the mask's run of ones, so no
    adder tree stands before the FIFO room.
 #. The masked bytes are shifted right by ``count_q`` and ORed into the
-   window. The count grows by 8 for each byte.
+   window. The count grows by 8 for each byte. The shift is two AND-OR
+   stages (whole bytes, then 0 to 7 bits) over one-hot selects decoded from
+   the registered count, in a module of its own (``bs_window_fill``).
 #. The result is shifted left by ``take_len``, and ``take_len`` is
    subtracted from the count.
 
 Only the last step depends on ``take_len``. It shifts in two stages, each an
 AND-OR over a one-hot select decoded from three bits of ``take_len`` (a shift
 of 0 to 7 bits, then one of 0 to 56 bits in steps of 8), which is shallower
-than six levels of multiplexers. The shift and the 7-bit subtraction have a
-module of their own (``bs_window_advance``). Synthesis maps every module
-against its own worst path, and beside the refill's deeper shift, which
-starts from registers, the late length would be mapped for area rather than
-depth. The refill
-position is the registered count, so bytes left by a short word or by a
-removed emulation byte join the window in the next cycle without waiting
-for a full word.
+than six levels of multiplexers. A clear or a skip clears every coarse
+select, which empties the window, and the count is cleared beside it, so
+no multiplexer follows the shift. The shift and the 7-bit subtraction
+have a module of their own (``bs_window_advance``). Synthesis maps every
+module against its own worst path, and beside the refill's deeper shift,
+which starts from registers, the late length would be mapped for area rather
+than depth. The refill position is the registered count, so bytes left by a
+short word or by a removed emulation byte join the window in the next cycle
+without waiting for a full word.
 
 Segment boundaries
 ------------------

@@ -118,7 +118,16 @@ module bs_window (
     end
   end
 
-  assign window_filled = window_q | (fill_vector >> count_q);
+  // Merge the bytes in a module of their own
+  // The count is registered, so the merge's one-hot selects are ready early,
+  // and the merged window reaches the advance well ahead of the length.
+  bs_window_fill u_fill (
+    .window        (window_q),
+    .count         (count_q),
+    .fill_vector   (fill_vector),
+    .window_filled (window_filled)
+  );
+
   assign count_filled = count_q + {fill_bytes, 3'b000};
 
   // Advance by the consumer's length in a module of its own
@@ -127,47 +136,54 @@ module bs_window (
   logic [63:0] window_advanced;
   logic [6:0]  count_advanced;
 
-  bs_window_advance u_advance (
-    .window_filled (window_filled),
-    .count_filled  (count_filled),
-    .take_len      (take_len),
-    .window_next   (window_advanced),
-    .count_next    (count_advanced)
-  );
-
   // A skip in the cycle that ends a consumed segment is ignored, because the
   // next segment is loaded at that edge.
   assign skip = skip_segment && !seek;
 
+  // The advance also empties the window on a clear or a skip. Both are
+  // decoded from registered state, so they reach its selects long before the
+  // length does.
+  bs_window_advance u_advance (
+    .window_filled (window_filled),
+    .count_filled  (count_filled),
+    .take_len      (take_len),
+    .flush         (lane_clear || skip),
+    .window_next   (window_advanced),
+    .count_next    (count_advanced)
+  );
+
   // Give the window's next value to the parser's copy
-  assign win_next_data = (lane_clear || skip) ? 64'd0 : window_advanced;
-  assign win_next_bits = (lane_clear || skip) ? 7'd0 : count_advanced;
+  assign win_next_data = window_advanced;
+  assign win_next_bits = count_advanced;
 
   // advance the window by the consumer's length
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_q <= '0;
       count_q <= '0;
+    end else begin
+      window_q <= window_advanced;
+      count_q <= count_advanced;
+    end
+  end
+
+  // track the segment in the window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       active_q <= 1'b0;
       end_q <= 1'b0;
       first_q <= 1'b0;
     end else if (lane_clear || skip) begin
-      window_q <= '0;
-      count_q <= '0;
       active_q <= 1'b0;
       end_q <= 1'b0;
       first_q <= 1'b0;
+    end else if (load) begin
+      active_q <= 1'b1;
+      end_q <= end_fill;
+      first_q <= 1'b1;
     end else begin
-      window_q <= window_advanced;
-      count_q <= count_advanced;
-      if (load) begin
-        active_q <= 1'b1;
-        end_q <= end_fill;
-        first_q <= 1'b1;
-      end else begin
-        end_q <= end_q || end_fill;
-        first_q <= first_q && take_len == 6'd0;
-      end
+      end_q <= end_q || end_fill;
+      first_q <= first_q && take_len == 6'd0;
     end
   end
 

@@ -4,6 +4,7 @@ module bs_window_advance (
   input  logic [63:0] window_filled,
   input  logic [6:0]  count_filled,
   input  logic [5:0]  take_len,
+  input  logic        flush,
   output logic [63:0] window_next,
   output logic [6:0]  count_next
 );
@@ -12,6 +13,8 @@ module bs_window_advance (
   // The low three bits of take_len select a shift of 0 to 7 bits and the upper
   // three a shift in steps of 8. Each stage is an AND-OR over the selects, which
   // is shallower than six multiplexer levels on the length's late bits.
+  // A flush clears every coarse select, so the window empties without a
+  // multiplexer behind the shift.
   logic [7:0]  fine_select;
   logic [7:0]  coarse_select;
   logic [63:0] window_fine;
@@ -19,7 +22,7 @@ module bs_window_advance (
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       fine_select[k] = take_len[2:0] == 3'(k);
-      coarse_select[k] = take_len[5:3] == 3'(k);
+      coarse_select[k] = !flush && take_len[5:3] == 3'(k);
     end
   end
 
@@ -47,6 +50,6 @@ module bs_window_advance (
     end
   end
 
-  assign count_next = count_filled - {1'b0, take_len};
+  assign count_next = flush ? 7'd0 : count_filled - {1'b0, take_len};
 
 endmodule

@@ -11,7 +11,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build="${BUILD_DIR:-$root/build/unit}/bs_frontend"
 mkdir -p "$build"
 
-rtl="$root/rtl/bs_frontend.sv $root/rtl/bs_start_code.sv $root/rtl/bs_window.sv $root/rtl/bs_window_advance.sv"
+rtl="$root/rtl/bs_frontend.sv $root/rtl/bs_start_code.sv $root/rtl/bs_window.sv $root/rtl/bs_window_advance.sv $root/rtl/bs_window_fill.sv"
 mutant=""
 if [ "${1:-}" = "--mutant" ]; then
   mutant="${2:?mutant name}"
@@ -48,7 +48,7 @@ if [ "${1:-}" = "--mutant" ]; then
     echo "mutant $mutant changed nothing"
     exit 2
   fi
-  rtl="$build/mutant/bs_frontend.sv $build/mutant/bs_start_code.sv $build/mutant/bs_window.sv $build/mutant/bs_window_advance.sv"
+  rtl="$build/mutant/bs_frontend.sv $build/mutant/bs_start_code.sv $build/mutant/bs_window.sv $build/mutant/bs_window_advance.sv $build/mutant/bs_window_fill.sv"
 fi
 
 seeds="$*"

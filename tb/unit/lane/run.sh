@@ -14,7 +14,7 @@ mkdir -p "$build"
 
 rtl="$root/rtl"
 sources="$rtl/vld_pkg.sv $rtl/clk_gate.sv $rtl/config_copy.sv $rtl/sram_512x32.sv
-  $rtl/bs_start_code.sv $rtl/bs_window_advance.sv $rtl/bs_window.sv $rtl/bs_frontend.sv
+  $rtl/bs_start_code.sv $rtl/bs_window_advance.sv $rtl/bs_window_fill.sv $rtl/bs_window.sv $rtl/bs_frontend.sv
   $rtl/h264_expgolomb.sv $rtl/h264_value.sv $rtl/h264_cbp_map.sv $rtl/h264_mb_type.sv $rtl/h264_sub_mb_type.sv $rtl/h264_syntax.sv
   $rtl/mpeg2_address_vlc.sv $rtl/mpeg2_mb_type_vlc.sv $rtl/mpeg2_cbp_vlc.sv $rtl/mpeg2_motion_vlc.sv
   $rtl/mpeg2_mb_product.sv $rtl/mpeg2_syntax.sv $rtl/hdr_parser.sv
