@@ -190,3 +190,13 @@ on the macros' typical-only Liberty and is an estimate.
      - not routed
      - 106,407 (parser)
      - ``r17_clock_taps_and_parser_trials.rst``
+   * - r18
+     - working tree of ``78b7b31``, committed as ``fab2955``
+     - detailed placement, no clock tree
+     - -2.14
+     - -3,124
+     - not analysed
+     - not routed
+     - not routed
+     - 106,178
+     - ``r18_window_refill_placement.rst``

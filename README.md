@@ -15,15 +15,15 @@ trunks on met4 and met5.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns | worst slack -2.22 ns at placement, no clock tree, TNS -3,936 ns (codeword loop -2.03 ns) | run r12 (`8720cb7`) |
-| Lane throughput | at least 50 Mbit/s | 235 Mbit/s | bench run `workload`, `make function` on `4e3dc30` |
-| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, which is 5 from the decode | bench run `latency`, `make function` on `4e3dc30` |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns | worst slack -2.14 ns at placement, no clock tree, TNS -3,124 ns (codeword loop -2.03 ns) | run r18 (RTL of `fab2955`) |
+| Lane throughput | at least 50 Mbit/s | 235 Mbit/s | bench run `workload`, `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
+| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, which is 5 from the decode | bench run `latency`, `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `tb/unit/coef_vld/run.sh` on `eb8ed2e` |
-| Size | about 38,000 cells, eight SRAMs | 105,952 cells at 3 lanes, seven SRAMs | run r12, `runs/r01_trial_synthesis.rst` |
+| Size | about 38,000 cells, eight SRAMs | 106,178 cells at 3 lanes, seven SRAMs | run r18, `runs/r01_trial_synthesis.rst` |
 | Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze | run r12 |
 | Scan | eight chains balanced within one flop | 8 chains of 1,405 or 1,406 flops, 2 lockup latches | run r12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors listed below | `make function` on `4e3dc30` (RTL of `eb8ed2e`) |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `make function` on `4e3dc30` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors listed below | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Clock transitions | 0.35 ns on clock pins | 40 of 13,339 clock pins above 0.35 ns at ss after the clock stage (worst 0.64 ns); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | run r13, `make check-grade DB=build/vld/cts.odb` (slow corner) |
 | Global routing | no overflow | 0 overflow on the frozen RTL with met1 to met3 reduced to what the detailed router can lay; the routes detour around the crowded band (11.7 m against 7.2 m of half-perimeter length), and setup falls to -5.03 ns with their parasitics (hold -0.015 ns at ff); 1,764 nets break the antenna rule on the global routes | run r14, `runs/r14_frozen_rtl_detailed_routing.rst` |
 | Detailed routing, DRC, GDS | clean | the router took all 64 passes (2 h 57 min) from 119,240 violations to 3, all on one clock trunk net beside the bucket SRAM; 1,462 nets were over the antenna ratio, and the routing after their 9,763 diodes started the whole block again, so the run was stopped; no routed database, GDS or SPEF is on record | run r14 |
@@ -37,12 +37,14 @@ stopped.
 The clock trees of the frozen RTL are in run r13. The
 RTL is frozen at commit `eb8ed2e` (see `runs/r12_frozen_rtl_placement.rst`),
 and later RTL changes need a reason from a report, a review or a failing
-test. The open items stand in `signoff/pending` with their figures and
+test. One change has been made since, for the placed timing of run r12:
+the bit window's refill and flush (commit `fab2955`, run r18). Runs r13 and
+r14 are of the frozen RTL. The open items stand in `signoff/pending` with their figures and
 causes: the size (a lane measures about 29,000 cells against the plan's
 8,800, so the block has three lanes instead of four) and the placed timing
 (the H.264 parser's state and picture-size registers, the bit window and
 the neighbour unit's selects miss 80 MHz at the slow corner by up to
-2.2 ns). The grade check fails on the clock transition limit, which the
+2.14 ns). The grade check fails on the clock transition limit, which the
 timer does not apply to clock pins and which 40 pins break. Four mutants of
 the draw over all modules survive the bench although the sign-off thresholds
 are met: the neighbour chase, the time-base toggle synchronizer, the record
