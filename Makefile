@@ -109,7 +109,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 # Global routing, antenna repair and the congestion picture
 global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
 
-$(BUILD)/global_route.hash: $(SETUP) flow/corners.tcl flow/global_route.tcl $(CONSTRAINTS) $(BUILD)/cts.odb FORCE
+$(BUILD)/global_route.hash: $(SETUP) flow/corners.tcl flow/global_route.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/cts.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.hash
@@ -125,13 +125,21 @@ $(BUILD)/congestion.png: $(BUILD)/global_route.odb flow/congestion_picture.py
 # Detailed routing and the clock layer check
 route: $(BUILD)/routed.odb $(BUILD)/clock_layers.txt
 
-$(BUILD)/routed.hash: $(SETUP) flow/corners.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
+$(BUILD)/route_wires.hash: $(SETUP) flow/corners.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
+	$(hash_inputs)
+
+$(BUILD)/route_wires.odb: $(BUILD)/route_wires.hash
+	@echo "flow: detailed routing"
+	$(call run_stage,flow/route.tcl,route)
+	@grep -E 'Number of violations' $(LOGS)/route.log | tail -1
+
+$(BUILD)/routed.hash: $(SETUP) flow/corners.tcl flow/route_antenna.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/route_wires.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/routed.odb: $(BUILD)/routed.hash
-	@echo "flow: detailed routing"
-	$(call run_stage,flow/route.tcl,route)
-	@grep -E 'Number of violations|ANT-' $(LOGS)/route.log | tail -4
+	@echo "flow: antenna repair on the detailed routes"
+	$(call run_stage,flow/route_antenna.tcl,route_antenna)
+	@grep -E 'Number of violations|Antenna diodes|ANT-' $(LOGS)/route_antenna.log | tail -6
 
 # Fill, final database, netlist, parasitics and GDS
 final: $(BUILD)/final.gds

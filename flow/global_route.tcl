@@ -47,16 +47,96 @@ foreach net $trunk_nets {
 }
 
 # Route
+# The global router puts signal nets on met5 as soon as the clock range reaches it: r14's guides gave 1,492
+# signal nets 221 mm of met5, although every signal net's own range ends at met4. So the trunk nets take
+# their guides from a route with the clock range, and every other net from a route whose layers end at
+# met4; the trunk nets' guides are then put back.
+source [file join [file dirname [info script]] antenna.tcl]
 set reports [file join $build reports]
 file mkdir $reports
-global_route -congestion_iterations 30 -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose
+proc route_with_trunk_range {} {
+    global reports
+    set_trunk_layers
+    global_route -congestion_iterations 30 -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose
+}
+proc route_below_met5 {trunk_nets} {
+    global reports
+    set_routing_layers -signal met1-met4 -clock met1-met4
 
-# Count antenna violations on the global routes, and leave their repair to detailed routing
-# Run r13 repaired them here: 2,699 nets took 6,847 diodes, and the incremental route that followed
-# rerouted 39,898 nets in pass after pass for over half an hour without an end. The detailed routing
-# stage repairs what its own wires break and reroutes only the nets that changed.
+    # Leave the trunk nets out, marked special, since their guides come from the route with the clock range
+    # Routed along with the rest, they left 5 overflows after 30 iterations.
+    foreach net $trunk_nets {
+        $net setSpecial
+    }
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose
+    foreach net $trunk_nets {
+        $net clearSpecial
+    }
+}
+route_with_trunk_range
+
+# Antenna diodes before detailed routing
+# A diode goes on every gate pin that breaks the rule on these routes, beside its gate, with every other
+# cell held in place. In r14, 1,278 of the 1,462 nets that broke the rule on the detailed routes had
+# broken it on the global routes already. The route is then run again with the diodes.
+set antenna_nets [check_antennas -report_file [file join $reports global_route_antenna_first.txt]]
+puts "Antennas: $antenna_nets nets break the rule on the first global routes"
+set diode_nets [insert_antenna_diodes [antenna_violations [file join $reports global_route_antenna_first.txt]] {}]
+route_with_trunk_range
+set routed_nets [lmap net [$block getNets] {if {![llength [$net getGuides]]} continue; set net}]
+set first_guides [save_net_guides $routed_nets]
+set is_trunk [dict create]
+foreach net $trunk_nets {
+    dict set is_trunk $net 1
+}
+route_below_met5 $trunk_nets
+restore_net_guides [dict filter $first_guides script {net guides} {dict exists $is_trunk $net}]
+puts "Trunk guides: kept from the route with the clock range on [llength $trunk_nets] nets"
+
+# Take back the first route of nets that the second one sent far round
+# Without met5 the router cleared its last overflows by detours of 2 to 3 mm on about 170 nets (a
+# 0.47 pF load on one of the parser's nets). Those nets keep their route with met5 open instead, and the
+# clock layer check counts any of them that reaches met5.
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc guide_length {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + abs([$box dx] - [$box dy])}]
+    }
+    return $length
+}
+set detour_limit [expr {round(300 * [$block getDefUnits])}]
+set detoured {}
+foreach net $routed_nets {
+    if {[dict exists $is_trunk $net] || ![dict exists $first_guides $net]} continue
+    if {[guide_length $net] > 2.5 * [pin_span $net] + $detour_limit} {
+        lappend detoured $net
+    }
+}
+restore_net_guides [dict filter $first_guides script {net guides} {expr {[lsearch -exact $detoured $net] >= 0}}]
+set on_met5 [llength [lmap net $detoured {if {![llength [lmap guide [$net getGuides] {if {[[$guide getLayer] getName] ne "met5"} continue; set guide}]]} continue; set net}]]
+puts "Detours: [llength $detoured] nets take their first route back, $on_met5 of them with met5"
+set_trunk_layers
+
+# What still breaks the rule is repaired after detailed routing
 set antenna_nets [check_antennas -report_file [file join $build reports global_route_antenna.txt]]
-puts "Antennas: $antenna_nets nets break the rule on the global routes, repaired after detailed routing"
+puts "Antennas: $antenna_nets nets break the rule on the final global routes, repaired after detailed routing"
 foreach net $trunk_nets {
     $net setNonDefaultRule $trunk_rule
 }

@@ -1,0 +1,137 @@
+# Antenna diodes placed by the flow
+#
+# The router's own repair legalizes each diode among the placed cells, and the neighbours it moves take
+# their nets into the following route: after r13's repair at global routing, 39,898 nets were rerouted
+# without an end, and after r14's repair on the detailed routes the router started the whole block again.
+# Here every placed cell is locked while the diodes are legalized, so that only the diodes move and only
+# the nets that got a diode change.
+
+set antenna_diode_master sky130_fd_sc_hd__diode_2
+
+# Gate pins that break the rule, from a report of check_antennas
+# Returns a list of {net pin} pairs, the pin as instance/terminal. A report line that is neither a net, a
+# pin, a layer nor a ratio stops the flow, so that a changed report format is never read as no violation.
+proc antenna_violations {report} {
+    set pairs {}
+    set net ""
+    set pin ""
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        set text [string trim $line]
+        if {$text eq ""} continue
+        if {[regexp {^Net: +(\S+)$} $text -> net]} {
+            set pin ""
+        } elseif {[regexp {^Pin: +(\S+) +\(\S+\)$} $text -> pin]} {
+        } elseif {[regexp {^Layer: +\S+$} $text]} {
+        } elseif {[regexp {^(Partial|Cumulative) area ratio: +[0-9.]+$} $text]} {
+        } elseif {[regexp {^Required ratio: +[0-9.]+ \([A-Za-z ]+\)( \(VIOLATED\))?$} $text -> violated]} {
+            if {$violated ne ""} {
+                if {$net eq "" || $pin eq ""} {
+                    close $channel
+                    error "antenna report $report: a violation outside a net and pin"
+                }
+                set pair [list $net $pin]
+                if {[lsearch -exact $pairs $pair] < 0} {
+                    lappend pairs $pair
+                }
+            }
+        } else {
+            close $channel
+            error "antenna report $report: line not understood: $text"
+        }
+    }
+    close $channel
+    return $pairs
+}
+
+# Put one diode on each listed gate pin, next to the gate, and legalize only the diodes
+# Nets in skip_nets get none (the trunk nets, whose guides are kept from their own route). Returns the
+# nets that got a diode.
+proc insert_antenna_diodes {pairs skip_nets} {
+    global antenna_diode_master
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_diode_master]
+    if {$master eq "NULL"} {
+        error "no diode master $antenna_diode_master"
+    }
+    set skip [dict create]
+    foreach net $skip_nets {
+        dict set skip [$net getName] 1
+    }
+    set index 0
+    while {[$block findInst "antenna_diode_$index"] ne "NULL"} {
+        incr index
+    }
+    set changed [dict create]
+    set added {}
+    foreach pair $pairs {
+        lassign $pair net_name pin_name
+        if {[dict exists $skip $net_name]} continue
+        set net [$block findNet $net_name]
+        set iterm [$block findITerm $pin_name]
+        if {$net eq "NULL" || $iterm eq "NULL" || [$iterm getNet] ne $net} {
+            error "antenna pin $pin_name of net $net_name not found in the database"
+        }
+        set gate [$iterm getInst]
+        set diode [odb::dbInst_create $block $master "antenna_diode_$index"]
+        incr index
+        lassign [$gate getLocation] x y
+        $diode setOrient [$gate getOrient]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        lappend added $diode
+        dict set changed $net_name $net
+    }
+    if {[llength $added] == 0} {
+        return {}
+    }
+
+    # Lock every other movable cell while the diodes are legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    puts "Antenna diodes: [llength $added] placed on [dict size $changed] nets, other cells held in place"
+    return [dict values $changed]
+}
+
+# Guides of a list of nets, kept so that a later global route can be undone for them
+proc save_net_guides {nets} {
+    set saved {}
+    foreach net $nets {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm]]
+        }
+        if {[llength $guides] == 0} {
+            error "net [$net getName] has no guides to keep"
+        }
+        lappend saved $net $guides
+    }
+    return $saved
+}
+
+proc restore_net_guides {saved} {
+    foreach {net guides} $saved {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach entry $guides {
+            lassign $entry layer via_layer x1 y1 x2 y2 congested to_term
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect restored_box $x1 $y1 $x2 $y2] $congested]
+            $guide setIsConnectedToTerm $to_term
+        }
+    }
+}
