@@ -13,6 +13,6 @@ set reports [file join $build reports]
 set_routing_layers -signal met1-met5 -clock met4-met5
 
 # Route along the global guides
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+detailed_route \
     -output_drc [file join $reports route_drc.rpt] -verbose 1
 write_stage_db route_wires.odb

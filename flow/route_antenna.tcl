@@ -27,7 +27,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     global_route -end_incremental -congestion_report_file [file join $reports route_antenna_congestion.rpt]
     set_routing_layers -signal met1-met5 -clock met4-met5
-    detailed_route -droute_end_iter 20 -bottom_routing_layer met1 -top_routing_layer met5 \
+    detailed_route -droute_end_iter 20 \
         -output_drc [file join $reports route_drc.rpt] -verbose 1
 }
 check_antennas -report_file [file join $reports route_antenna_final.txt]
