@@ -121,3 +121,19 @@ nets in 117 s and left 1,502 of the 1,764 nets over the ratio.
 The diode repair that followed in the same session placed 6,186 diodes,
 and its incremental route then ran for over 20 minutes without output and
 was stopped, as in run r13.
+
+Corrections
+-----------
+
+Two readings of this record were wrong, as run r19 found:
+
+- The twelve bits of each lane's ``pair_top_right`` were merged with the
+  equal bits of ``pair_top_bottom``, not ``left_top``. Both registers load
+  bits 12 to 15, 20 to 23 and 28 to 31 from the same registers, and the
+  ``left_top`` bits failed because they read the merged ones. Bit 4 of the
+  buffer model's pending events was merged with bit 1 in the same way,
+  since neither can ever be set, and the check then compared it from a
+  state the design never reaches.
+- The scratch route with ``-signal met1-met4`` alone did not remove the
+  clock range: the database keeps the layer ranges that the clock stage
+  set, so that route still had met5 open for clock nets.
