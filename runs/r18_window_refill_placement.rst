@@ -70,3 +70,8 @@ select decoder placed at -2.92 ns, because ABC mapped the shift as six
 levels, and it was dropped. The flow's ABC target of 12.5 ns lets each
 small module's logic be remapped for area, so a delay target for the
 loop's modules is the next thing to try.
+
+Run r20 showed that this last reading was wrong: with a script of its own,
+Yosys passes ``-D`` to ABC not at all, and each module is mapped for area
+only up to its own worst path. Mapping the loop's modules without area
+recovery placed 0.8 to 1.55 ns worse.
