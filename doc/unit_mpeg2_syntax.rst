@@ -374,15 +374,31 @@ front end does.
    * - clear in mid-stream
      - a clear inside a block, then a picture before the new stream's
        sequence header (no event), then the new stream
+   * - held ends
+     - slices that end inside a row, inside an escape and after zero
+       stuffing, a field picture's last slice before a sequence end code, a
+       frame's last slice before the next picture, and a slice that 23 zero
+       bits end early
+
+In the held-end cases the window keeps back the last word of each segment
+(one to four bytes) for 60 cycles and then its end for 60 more, as the front
+end does at 50 Mbit/s while the next start code is on its way. A skipped
+segment leaves the window empty until its end. The escape case places the
+kept-back word four bits into the last macroblock's escape, so the parser
+sees four zero bits without ``win_end`` and must wait.
 
 The run script then has ``model_vectors.py`` parse every MPEG-2 lane of the
 bench cases in ``tests/cases`` with the reference model. It writes each lane's
 segments, the bits, level and fault of each block and the records that the
-lane must send, and the bench plays them twice, plain and with both random
-modes. These lanes include the fault lanes and the streams of a real encoder.
+lane must send, and the bench plays them three times, plain, with both random
+modes, and with the random window and the end of every picture's last slice
+and of the lane's last segment held as above (``+hold_ends``). These lanes
+include the fault lanes and the streams of a real encoder.
 
 ``BAD_TABLE=1 tb/unit/mpeg2_syntax/run.sh`` runs the bench against a copy
-with one wrong entry in Table B.9 and must fail.
+with one wrong entry in Table B.9 and must fail. ``BAD_HOLD=1`` instead ends
+every held segment before its last word while the expected records still
+count it, and the bench must fail the held-end cases and the held model run.
 
 Synthesized alone at the slow corner with the flow's delay script, the parser
 has about 2,940 cells (25,300 um²), 323 of them flops. With the late derate of

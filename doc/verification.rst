@@ -513,6 +513,15 @@ the bench followed the kit's read timing, and that is now caught.
        bench, whose SRAM model gives an unknown word outside the read
        cycle, fails it too.
 
+Unit benches
+------------
+
+Each unit has its own bench under ``tb/unit/``, described in the unit's
+chapter. The MPEG-2 syntax bench has held-end cases, in which the last word
+of a slice, a header or a sequence end code arrives 60 cycles late and the
+segment's end 60 cycles after it, and a model run that holds the end of
+every picture in the same way.
+
 What is not checked
 -------------------
 
@@ -531,4 +540,15 @@ In ``reset_stc`` the access units before the restart have DTS far ahead of
 the lane's time, because the restart clears the buckets at a time that
 depends on the clocks. In ``backpressure`` the expected ``EVENTS_LOST``
 count rests on the queue capacity of 267 events, which holds only while
-events arrive no faster than one every second cycle.
+events arrive no faster than one every second cycle. The run never fills the
+queue's input FIFO while the SRAM has room, so a queue that drops events as
+soon as that FIFO is full passes it. Such a queue fails the ``event_queue``
+unit bench.
+
+One stream mix gives an event that the model does not predict. With the
+generator's H.264 High-profile frames of 8 by 6 macroblocks, no intra, PCM
+or NxN macroblocks and no skipped ones, a coefficient density of 0.2, a
+generator macroblock limit of 40 bits and a lane ``MB_BITS_LIMIT`` of 1,
+lane 1 reports ``SYNTAX_TRUNCATED`` at ``mb_skip_run`` in picture 2,
+macroblock 22 (word ``90400002 00580048``). Whether the design or the model
+is wrong is not known yet, and the mix is not among the bench's cases.

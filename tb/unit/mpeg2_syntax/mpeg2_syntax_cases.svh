@@ -831,6 +831,161 @@
     run_test();
   endtask
 
+  // Headers whose last words and ends arrive late, with user data that the parser skips
+  task automatic held_headers(input int coding_type, input int f_code, input int structure, input bit progressive);
+    sequence_header(720, 576);
+    hold_end(SEGMENT_END_HOLD, 4);
+    sequence_extension(8'h48, progressive);
+    hold_end(SEGMENT_END_HOLD, 3);
+    exp_word_q.push_back(header_word(720, 576));
+    exp_word_q.push_back(extension_word(720, 576, progressive, 0));
+    user_data();
+    hold_end(SEGMENT_END_HOLD, 2);
+    picture_header(coding_type);
+    hold_end(SEGMENT_END_HOLD, 1);
+    picture_coding_extension(f_code, f_code, f_code, f_code, structure, structure == 3);
+    hold_end(SEGMENT_END_HOLD, 4);
+  endtask
+
+  // P macroblock with one coded block whose length leaves the next macroblock at the given bit of a byte
+  task automatic aligning_mb(input int increment, input int addr, input int bit_position);
+    int length;
+    mb_begin(addr);
+    address_increment(increment);
+    put_code("01");
+    put_code(cbp_code(32));
+    length = ((bit_position - stream.size()) % 8 + 8) % 8 + 8;
+    block(0, 1'b0, length, 3);
+    mb_finish();
+  endtask
+
+  // Segments whose last word arrives alone and whose end follows SEGMENT_END_HOLD cycles later, as at
+  // 50 Mbit/s before the next start code
+  task automatic case_held_ends();
+    for (int variant = 0; variant < 6; variant++) begin
+      int addr;
+      case (variant)
+        0: begin
+          begin_test("held I slice ends inside a row");
+          held_headers(1, 15, 3, 1'b1);
+          slice_header(1, 8);
+          intra_mb(1, 0, 1'b0, 1'b0);
+          intra_mb(1, 1, 1'b1, 1'b0);
+          intra_mb(1, 2, 1'b0, 1'b0);
+          hold_end(SEGMENT_END_HOLD, 4);
+          slice_header(2, 8, 1'b1, 1);
+          intra_mb(4, 48, 1'b1, 1'b0);
+          hold_end(SEGMENT_END_HOLD, 2);
+          slice_header(3, 9);
+          intra_mb(1, 90, 1'b0, 1'b0);
+          hold_end(SEGMENT_END_HOLD, 1);
+        end
+        1: begin
+          // The kept-back word starts four bits into the last macroblock's escape, so the parser sees
+          // four zero bits without the end and must wait for them to become a macroblock
+          begin_test("held P slice end inside an escape");
+          held_headers(2, 1, 3, 1'b1);
+          slice_header(1, 8);
+          pattern_mb(1, 0, 63);
+          aligning_mb(1, 1, 4);
+          vector_mb(34, 35, 0, 0, 0, 0);
+          if (stream.size() % 8 != 5) begin
+            $fatal(1, "%s: last macroblock ends at bit %0d of a byte", test_name, stream.size() % 8);
+          end
+          hold_end(SEGMENT_END_HOLD, 2);
+        end
+        2: begin
+          begin_test("held P slice end with zero stuffing");
+          held_headers(2, 1, 3, 1'b1);
+          slice_header(2, 8);
+          pattern_mb(3, 47, 12);
+          vector_mb(1, 48, 3, -2, 0, 0);
+          pattern_mb(2, 50, 1);
+          put(0, 16);
+          hold_end(SEGMENT_END_HOLD, 3);
+        end
+        3: begin
+          begin_test("held B field picture end and sequence end");
+          held_headers(3, 2, 1, 1'b0);
+          slice_header(18, 6);
+          mb_begin(808);
+          address_increment(44);
+          put_code("00011");
+          intra_blocks();
+          mb_finish();
+          mb_begin(809);
+          address_increment(1);
+          put_code("0010");
+          put_code("01");
+          put(0, 1);
+          motion_code(0, 1);
+          motion_code(0, 1);
+          mb_finish();
+          hold_end(SEGMENT_END_HOLD, 4);
+          open_segment(8'hB7);
+          hold_end(SEGMENT_END_HOLD, 1);
+        end
+        4: begin
+          begin_test("held I picture end before the next picture");
+          held_headers(1, 15, 3, 1'b1);
+          slice_header(36, 8);
+          intra_mb(44, 1618, 1'b0, 1'b0);
+          intra_mb(1, 1619, 1'b1, 1'b0);
+          hold_end(SEGMENT_END_HOLD, 4);
+          picture_header(2);
+          hold_end(SEGMENT_END_HOLD, 2);
+          picture_coding_extension(1, 1, 15, 15, 3, 1'b1);
+          hold_end(SEGMENT_END_HOLD, 1);
+          slice_header(1, 8);
+          vector_mb(1, 0, 1, 1, 0, 0);
+          pattern_mb(1, 1, 60);
+          hold_end(SEGMENT_END_HOLD, 4);
+        end
+        default: begin
+          // 23 zero bits end the slice before the kept-back word, and the skip waits for the end
+          begin_test("held P slice that 23 zero bits end early");
+          held_headers(2, 1, 3, 1'b1);
+          slice_header(5, 8);
+          addr = 179;
+          for (int i = 0; i < 3; i++) begin
+            addr = addr + 1 + i;
+            vector_mb(1 + i, addr, i, -i, 0, 0);
+          end
+          put(0, 64);
+          hold_end(SEGMENT_END_HOLD, 4);
+        end
+      endcase
+      run_test();
+    end
+  endtask
+
+  // Give a segment's start code value
+  function automatic int segment_value(input int index);
+    int value;
+    value = 0;
+    for (int i = 0; i < 8; i++) begin
+      value = 2 * value + int'(stream[seg_begin[index] + i]);
+    end
+    return value;
+  endfunction
+
+  // Hold the end of every picture's last slice and of the stream's last segment
+  task automatic hold_picture_ends();
+    for (int i = 0; i < seg_begin.size(); i++) begin
+      bit slice;
+      bit next_slice;
+      slice = segment_value(i) >= 8'h01 && segment_value(i) <= 8'hAF;
+      next_slice = i + 1 < seg_begin.size() && segment_value(i + 1) >= 8'h01 && segment_value(i + 1) <= 8'hAF;
+      if ((slice && !next_slice) || i + 1 == seg_begin.size()) begin
+        seg_hold[i] = SEGMENT_END_HOLD;
+        seg_tail[i] = seg_finish[i] - seg_begin[i] < 32 ? seg_finish[i] - seg_begin[i] : 32;
+        if (bad_hold) begin
+          cut_held(i);
+        end
+      end
+    end
+  endtask
+
   // Play the streams of a vector file from the reference model
   // The file lists each stream's segments, the bits of each block and the expected records.
   task automatic run_model_vectors(input string path);
@@ -868,6 +1023,8 @@
             put(value, 8);
           end
           seg_finish.push_back(stream.size());
+          seg_hold.push_back(0);
+          seg_tail.push_back(0);
         end else begin
           for (int i = 0; i < ((word == "block") ? 8 : 9); i++) begin
             fields = $fscanf(file, "%d", v[i]);
@@ -886,6 +1043,9 @@
             expect_record(v[0], v[2], v[3], v[4], v[5], v[6], v[7], v[8]);
           end
         end
+      end
+      if (hold_ends) begin
+        hold_picture_ends();
       end
       run_test();
       check_words = 1'b1;
@@ -909,4 +1069,5 @@
     case_missing_and_unsupported();
     case_inactive();
     case_clear_mid_stream();
+    case_held_ends();
   endtask

@@ -133,6 +133,13 @@ module mpeg2_syntax_tb;
   bit stream [$];
   int seg_begin [$];
   int seg_finish [$];
+  int seg_hold [$];
+  int seg_tail [$];
+  bit hold_ends;
+  bit bad_hold;
+
+  // cycles for which a held segment's last word, and then its end, wait
+  localparam int SEGMENT_END_HOLD = 60;
 
   // expected block calls
   int          blk_len_q [$];
@@ -201,6 +208,31 @@ module mpeg2_syntax_tb;
       stream.push_back(1'b0);
     end
     seg_finish.push_back(stream.size());
+    seg_hold.push_back(0);
+    seg_tail.push_back(0);
+  endtask
+
+  // Deliver the last segment's final word late and its end later still
+  // The word holds tail_bytes bytes of the segment, as the front end's last word can hold one to four.
+  task automatic hold_end(input int cycles = SEGMENT_END_HOLD, input int tail_bytes = 4);
+    if (seg_begin.size() > seg_finish.size()) begin
+      close_segment();
+    end
+    seg_hold[seg_hold.size() - 1] = cycles;
+    seg_tail[seg_tail.size() - 1] = 8 * tail_bytes;
+    if (seg_tail[$] > seg_finish[$] - seg_begin[$]) begin
+      seg_tail[seg_tail.size() - 1] = seg_finish[$] - seg_begin[$];
+    end
+    if (bad_hold) begin
+      cut_held(seg_hold.size() - 1);
+    end
+  endtask
+
+  // End a held segment before its last word, which the expected records still count
+  task automatic cut_held(input int index);
+    seg_finish[index] = seg_finish[index] - seg_tail[index];
+    seg_hold[index] = 0;
+    seg_tail[index] = 0;
   endtask
 
   task automatic expect_record(input int kind, input int addr, input int bits, input int level, input int run,
@@ -534,6 +566,8 @@ module mpeg2_syntax_tb;
   int  win_pos;
   int  win_arrived;
   bit  win_shown_empty;
+  int  win_held;
+  bit  win_skipped;
   bit  throttle;
   int  lane_take;
 
@@ -543,15 +577,36 @@ module mpeg2_syntax_tb;
     if (!throttle || limit > seg_finish[win_seg]) begin
       limit = seg_finish[win_seg];
     end
+
+    // Keep back the held segment's last word
+    if (win_held < seg_hold[win_seg] && limit > seg_finish[win_seg] - seg_tail[win_seg]) begin
+      limit = seg_finish[win_seg] - seg_tail[win_seg];
+    end
     return limit;
   endfunction
+
+  // Tell whether the segment's end may be shown yet
+  function automatic bit segment_closed();
+    return win_held >= 2 * seg_hold[win_seg];
+  endfunction
+
+  task automatic next_segment();
+    win_seg = win_seg + 1;
+    win_arrived = 0;
+    win_shown_empty = 1'b0;
+    win_held = 0;
+    win_skipped = 1'b0;
+    if (win_seg < seg_begin.size()) begin
+      win_pos = seg_begin[win_seg];
+    end
+  endtask
 
   task automatic present_window();
     int visible;
     int count;
     logic [63:0] data;
     data = '0;
-    if (win_seg >= seg_begin.size()) begin
+    if (win_seg >= seg_begin.size() || win_skipped) begin
       win_data = '0;
       win_bits = '0;
       win_end = 1'b0;
@@ -567,7 +622,7 @@ module mpeg2_syntax_tb;
       end
       win_data = data;
       win_bits = 7'(count);
-      win_end = visible == seg_finish[win_seg] && seg_finish[win_seg] - win_pos <= 64;
+      win_end = visible == seg_finish[win_seg] && seg_finish[win_seg] - win_pos <= 64 && segment_closed();
       win_first = win_pos == seg_begin[win_seg];
     end
   endtask
@@ -701,24 +756,28 @@ module mpeg2_syntax_tb;
 
       // Move the window
       if (win_seg < seg_begin.size()) begin
-        if (skip_segment) begin
-          win_seg = win_seg + 1;
-          win_arrived = 0;
-          win_shown_empty = 1'b0;
-          if (win_seg < seg_begin.size()) begin
-            win_pos = seg_begin[win_seg];
+        // Count the cycles that a held segment's last word and end wait
+        if (seg_hold[win_seg] != 0 && segment_end_visible() >= seg_finish[win_seg] - seg_tail[win_seg]) begin
+          win_held = win_held + 1;
+        end
+
+        // A skipped segment leaves the window empty until the next start code arrives
+        if (win_skipped) begin
+          if (segment_closed()) begin
+            next_segment();
+          end
+        end else if (skip_segment) begin
+          if (segment_closed()) begin
+            next_segment();
+          end else begin
+            win_skipped = 1'b1;
           end
         end else begin
           win_pos = win_pos + lane_take;
           // Show the spent window at least one cycle, as the front end does
-          if (win_pos == seg_finish[win_seg]) begin
+          if (win_pos == seg_finish[win_seg] && segment_closed()) begin
             if (win_shown_empty && random_below(2) == 0) begin
-              win_seg = win_seg + 1;
-              win_arrived = 0;
-              win_shown_empty = 1'b0;
-              if (win_seg < seg_begin.size()) begin
-                win_pos = seg_begin[win_seg];
-              end
+              next_segment();
             end else begin
               win_shown_empty = 1'b1;
             end
@@ -869,6 +928,8 @@ module mpeg2_syntax_tb;
     stream.delete();
     seg_begin.delete();
     seg_finish.delete();
+    seg_hold.delete();
+    seg_tail.delete();
     exp_word_q.delete();
     pic_count = 0;
     slice_pending = 1'b0;
@@ -889,6 +950,8 @@ module mpeg2_syntax_tb;
     win_pos = (seg_begin.size() > 0) ? seg_begin[0] : 0;
     win_arrived = 0;
     win_shown_empty = 1'b0;
+    win_held = 0;
+    win_skipped = 1'b0;
     word_index = 0;
     cv_active = 1'b0;
     cv_level = 0;
@@ -919,6 +982,8 @@ module mpeg2_syntax_tb;
     stream.delete();
     seg_begin.delete();
     seg_finish.delete();
+    seg_hold.delete();
+    seg_tail.delete();
     exp_word_q.delete();
     pic_count = 0;
     slice_pending = 1'b0;
@@ -988,6 +1053,11 @@ module mpeg2_syntax_tb;
     throttle = $test$plusargs("throttle");
     backpressure = $test$plusargs("backpressure");
     trace = $test$plusargs("trace");
+    hold_ends = $test$plusargs("hold_ends");
+    bad_hold = $test$plusargs("bad_hold");
+    if (bad_hold) begin
+      $display("dropping the last word of every held segment");
+    end
     failures = 0;
     held_records = 0;
     rst_n = 1'b0;
@@ -1014,10 +1084,13 @@ module mpeg2_syntax_tb;
     next_element = 0;
     win_seg = 0;
     win_pos = 0;
+    win_held = 0;
+    win_skipped = 1'b0;
     present_window();
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    $display("mpeg2_syntax bench: seed %0d throttle %0d backpressure %0d", seed, throttle, backpressure);
+    $display("mpeg2_syntax bench: seed %0d throttle %0d backpressure %0d held ends %0d", seed, throttle, backpressure,
+             hold_ends);
     check_words = 1'b1;
     if ($value$plusargs("vectors=%s", vectors)) begin
       run_model_vectors(vectors);

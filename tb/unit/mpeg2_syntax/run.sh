@@ -1,8 +1,10 @@
 #!/bin/sh
 # Build and run the MPEG-2 syntax parser unit bench under Icarus.
-# Usage: run.sh [seed]   Set BAD_TABLE=1 to run against a copy with a wrong table entry.
+# Usage: run.sh [seed]   Set BAD_TABLE=1 to run against a copy with a wrong table entry, or
+# BAD_HOLD=1 to drop the last word of every held segment; the bench must then fail.
 # Runs the hand-built cases in four window and FIFO modes, then the MPEG-2 lanes of
-# tests/cases against the reference model's records in two modes.
+# tests/cases against the reference model's records in three modes, the last with the
+# end of every picture held back.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -37,10 +39,14 @@ python3 "$here/model_vectors.py" "$build/model.vec" "$root"/tests/cases/*/ || { 
 
 status=0
 for mode in "" "+throttle" "+backpressure" "+throttle +backpressure" \
-            "+vectors=$build/model.vec" "+vectors=$build/model.vec +throttle +backpressure"; do
+            "+vectors=$build/model.vec" "+vectors=$build/model.vec +throttle +backpressure" \
+            "+vectors=$build/model.vec +hold_ends +throttle"; do
     label=$(echo "$mode" | sed -e "s#+vectors=$build/model.vec#model#" -e 's/+//g' -e 's/ /_/g')
     echo "running seed $seed ${label:-plain}"
     log="$build/run_${seed}_${label:-plain}.log"
+    if [ "${BAD_HOLD:-0}" = 1 ]; then
+        mode="$mode +bad_hold"
+    fi
     timeout 600 vvp -n "$build/mpeg2_syntax_tb.vvp" "+seed=$seed" $mode > "$log" 2>&1 || true
     grep -E "^(PASS|FAIL|ERROR|RESULT|records held)" "$log" | sed -e 's/^/  /'
     if ! grep -q "^RESULT PASS" "$log"; then
