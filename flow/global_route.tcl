@@ -132,6 +132,22 @@ foreach net $routed_nets {
 restore_net_guides [dict filter $first_guides script {net guides} {expr {[lsearch -exact $detoured $net] >= 0}}]
 set on_met5 [llength [lmap net $detoured {if {![llength [lmap guide [$net getGuides] {if {[[$guide getLayer] getName] ne "met5"} continue; set guide}]]} continue; set net}]]
 puts "Detours: [llength $detoured] nets take their first route back, $on_met5 of them with met5"
+
+# Place diodes again for what breaks the rule on the final routes
+# Only the nets that get a diode are routed again, below met5. The trunk nets and the nets that kept their
+# first route get none, since the router's own copy of their routes is not the kept one. On run r19's routes
+# a scratch round took 110 s and left 96 of 996 nets over the ratio.
+set antenna_report [file join $reports global_route_antenna_second.txt]
+if {[check_antennas -report_file $antenna_report]} {
+    global_route -start_incremental
+    insert_antenna_diodes [antenna_violations $antenna_report] [concat $trunk_nets $detoured]
+    global_route -end_incremental -congestion_report_file [file join $reports global_route_congestion.rpt]
+
+    # Put back the kept guides, in case the router saved its own copy over them
+    restore_net_guides [dict filter $first_guides script {net guides} {
+        expr {[dict exists $is_trunk $net] || [lsearch -exact $detoured $net] >= 0}
+    }]
+}
 set_trunk_layers
 
 # What still breaks the rule is repaired after detailed routing
