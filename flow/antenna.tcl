@@ -44,10 +44,12 @@ proc antenna_violations {report} {
     return $pairs
 }
 
-# Put one diode on each listed gate pin, next to the gate, and legalize only the diodes
-# Nets in skip_nets get none (the trunk nets, whose guides are kept from their own route). Returns the
-# nets that got a diode.
-proc insert_antenna_diodes {pairs skip_nets} {
+# Put one diode beside each listed gate pin, and legalize only the diodes
+# Nets in skip_nets get none (the trunk nets, whose guides are kept from their own route). The diodes are
+# left unconnected, and connect_antenna_diodes joins them to their nets: inside an incremental global route,
+# locking the other cells would mark every net as changed, so placement comes first. Returns diode and net
+# pairs.
+proc place_antenna_diodes {pairs skip_nets} {
     global antenna_diode_master
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $antenna_diode_master]
@@ -62,8 +64,8 @@ proc insert_antenna_diodes {pairs skip_nets} {
     while {[$block findInst "antenna_diode_$index"] ne "NULL"} {
         incr index
     }
-    set changed [dict create]
-    set added {}
+    set placed {}
+    set added [dict create]
     foreach pair $pairs {
         lassign $pair net_name pin_name
         if {[dict exists $skip $net_name]} continue
@@ -79,18 +81,17 @@ proc insert_antenna_diodes {pairs skip_nets} {
         $diode setOrient [$gate getOrient]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect $net
-        lappend added $diode
-        dict set changed $net_name $net
+        lappend placed $diode $net
+        dict set added $diode 1
     }
-    if {[llength $added] == 0} {
+    if {[llength $placed] == 0} {
         return {}
     }
 
     # Lock every other movable cell while the diodes are legalized
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -100,9 +101,20 @@ proc insert_antenna_diodes {pairs skip_nets} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+
+    # Join the supply pins here, outside any incremental route, which would take the supply nets for changed
     global_connect
-    puts "Antenna diodes: [llength $added] placed on [dict size $changed] nets, other cells held in place"
-    return [dict values $changed]
+    return $placed
+}
+
+proc connect_antenna_diodes {placed} {
+    set nets [dict create]
+    foreach {diode net} $placed {
+        [$diode findITerm DIODE] connect $net
+        dict set nets $net 1
+    }
+    puts "Antenna diodes: [expr {[llength $placed] / 2}] placed on [dict size $nets] nets, other cells held in place"
+    return [dict keys $nets]
 }
 
 # Guides of a list of nets, kept so that a later global route can be undone for them

@@ -82,7 +82,7 @@ route_with_trunk_range
 # broken it on the global routes already. The route is then run again with the diodes.
 set antenna_nets [check_antennas -report_file [file join $reports global_route_antenna_first.txt]]
 puts "Antennas: $antenna_nets nets break the rule on the first global routes"
-set diode_nets [insert_antenna_diodes [antenna_violations [file join $reports global_route_antenna_first.txt]] {}]
+connect_antenna_diodes [place_antenna_diodes [antenna_violations [file join $reports global_route_antenna_first.txt]] {}]
 route_with_trunk_range
 set routed_nets [lmap net [$block getNets] {if {![llength [$net getGuides]]} continue; set net}]
 set first_guides [save_net_guides $routed_nets]
@@ -139,8 +139,9 @@ puts "Detours: [llength $detoured] nets take their first route back, $on_met5 of
 # a scratch round took 110 s and left 96 of 996 nets over the ratio.
 set antenna_report [file join $reports global_route_antenna_second.txt]
 if {[check_antennas -report_file $antenna_report]} {
+    set placed [place_antenna_diodes [antenna_violations $antenna_report] [concat $trunk_nets $detoured]]
     global_route -start_incremental
-    insert_antenna_diodes [antenna_violations $antenna_report] [concat $trunk_nets $detoured]
+    connect_antenna_diodes $placed
     global_route -end_incremental -congestion_report_file [file join $reports global_route_congestion.rpt]
 
     # Put back the kept guides, in case the router saved its own copy over them

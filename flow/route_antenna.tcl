@@ -17,14 +17,27 @@ set trunk_nets [lmap net [$block getNets] {if {[$net getNonDefaultRule] eq "NULL
 for {set round 1} {$round <= 2} {incr round} {
     set report [file join $reports route_antenna_$round.txt]
     if {![check_antennas -report_file $report]} break
-    set_routing_layers -signal met1-met4 -clock met1-met4
-    global_route -start_incremental
-    set nets [insert_antenna_diodes [antenna_violations $report] $trunk_nets]
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    set pairs [antenna_violations $report]
+
+    # Remove the wires of the nets to repair before the incremental route starts
+    set skip [dict create]
+    foreach net $trunk_nets {
+        dict set skip [$net getName] 1
     }
+    foreach pair $pairs {
+        set net [$block findNet [lindex $pair 0]]
+        if {[dict exists $skip [$net getName]] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    set placed [place_antenna_diodes $pairs $trunk_nets]
+
+    # Keep met5 in the incremental route's grid
+    # The router takes away the usage of the changed nets' wires, and with its grid ending at met4 a wire on
+    # met5 stopped it with an assertion, even with those wires removed first. The rerouted nets may then
+    # reach met5, which the clock layer check counts.
+    set_trunk_layers
+    global_route -start_incremental
+    connect_antenna_diodes $placed
     global_route -end_incremental -congestion_report_file [file join $reports route_antenna_congestion.rpt]
     set_routing_layers -signal met1-met5 -clock met4-met5
     detailed_route -droute_end_iter 20 \
