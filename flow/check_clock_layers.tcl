@@ -89,10 +89,12 @@ proc wire_segments {net} {
             }
             set last [list {*}$point [$layer getName]]
         } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            lassign [$decoder getRect] left bottom right top
+            # Take a patch at the point that it is drawn from
+            # This OpenROAD's getRect wants reference arguments that Tcl cannot pass, and a patch spans
+            # less than a track, so its layer and place are what the checks need.
             lassign $last x y
             set layer [$decoder getLayer]
-            lappend segments [list [$layer getName] [$layer getWidth] [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}] patch]
+            lappend segments [list [$layer getName] [$layer getWidth] $x $y $x $y patch]
         }
     }
     rename $decoder {}
