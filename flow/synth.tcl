@@ -19,7 +19,13 @@ opt -fast -full
 memory_map
 opt -full
 techmap
+
+# Keep equal flip-flops apart
+# Flip-flops are marked keep while equal cells are merged, because a merged flip-flop leaves a register of the
+# RTL with no partner in the netlist, and the comparison with the RTL then fails on every register it feeds.
+setattr -set keep 1 {t:$_*DFF*}
 opt -fast
+setattr -unset keep {t:$_*DFF*}
 opt_clean -purge
 
 # Name registers after the signals that they hold
@@ -38,7 +44,7 @@ puts $channel "set_driving_cell sky130_fd_sc_hd__buf_2"
 puts $channel "set_load 15"
 close $channel
 abc -script [file join $root flow abc_delay.script] -liberty $cell_lib(slow) {*}$dont_use_args \
-    -constr $constraints -D 12500
+    -constr $constraints
 opt_clean -purge
 
 # Tie constants and check the mapping
