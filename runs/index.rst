@@ -200,3 +200,23 @@ on the macros' typical-only Liberty and is an estimate.
      - not routed
      - 106,178
      - ``r18_window_refill_placement.rst``
+   * - r19
+     - ``447646f`` to ``10078d3`` under make, later stages from ``5a16062`` run directly
+     - detailed routing, fill, GDS and sign-off; no antenna repair
+     - -5.11 (extracted), -7.60 (global routing, pessimistic)
+     - -9,278 (extracted)
+     - -0.155 at ff (extracted)
+     - 0
+     - 0 router violations, 861 antenna nets
+     - 125,805 placed (sign-off count, no fill or taps)
+     - ``r19_first_routed_pass.rst``
+   * - r20
+     - working trees of ``447646f``, four trials
+     - detailed placement, no clock tree
+     - -2.96 to -3.69 (trials)
+     - -5,988 to -7,556 (trials)
+     - not analysed
+     - not routed
+     - not routed
+     - 111,195 to 161,992 (trials)
+     - ``r20_mapping_trials.rst``

@@ -9,13 +9,13 @@ long-life grade: 80 MHz at ss, 1.60 V, 100 C with a 6 % aging derate on top
 of on-chip variation, tighter transition limits and double-width clock
 trunks on met4 and met5.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns | worst slack -2.14 ns at placement, no clock tree, TNS -3,124 ns (codeword loop -2.03 ns) | run r18 (RTL of `fab2955`) |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | placed: worst slack -2.14 ns, TNS -3,124 ns (run r18); routed and extracted: setup -5.59 ns at ss with 4,930 of 24,277 endpoints missing, hold -0.54 ns at ss, -0.14 ns at ff and -1.74 ns in shift mode | runs r18 and r19 (RTL of `fab2955`), sign-off `slack` |
 | Lane throughput | at least 50 Mbit/s | 235 Mbit/s | bench run `workload`, `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, which is 5 from the decode | bench run `latency`, `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `tb/unit/coef_vld/run.sh` on `eb8ed2e` |
@@ -24,33 +24,44 @@ trunks on met4 and met5.
 | Scan | eight chains balanced within one flop | 8 chains of 1,405 or 1,406 flops, 2 lockup latches | run r12 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors listed below | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
-| Clock transitions | 0.35 ns on clock pins | 40 of 13,339 clock pins above 0.35 ns at ss after the clock stage (worst 0.64 ns); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | run r13, `make check-grade DB=build/vld/cts.odb` (slow corner) |
-| Global routing | no overflow | 0 overflow on the frozen RTL with met1 to met3 reduced to what the detailed router can lay; the routes detour around the crowded band (11.7 m against 7.2 m of half-perimeter length), and setup falls to -5.03 ns with their parasitics (hold -0.015 ns at ff); 1,764 nets break the antenna rule on the global routes | run r14, `runs/r14_frozen_rtl_detailed_routing.rst` |
-| Detailed routing, DRC, GDS | clean | the router took all 64 passes (2 h 57 min) from 119,240 violations to 3, all on one clock trunk net beside the bucket SRAM; 1,462 nets were over the antenna ratio, and the routing after their 9,763 diodes started the whole block again, so the run was stopped; no routed database, GDS or SPEF is on record | run r14 |
-| Static IR drop | 3 % per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run in full yet; on the placed netlist structure, equiv and gatesim pass, and rtl fails on 37 registers (36 merged by synthesis, one differing) | `signoff run -D stage=placed --only gatesim,equiv,rtl,structure` on run r12's placement, `runs/r14_frozen_rtl_detailed_routing.rst` |
+| Clock transitions | 0.35 ns on clock pins | 50 of 13,335 clock pins above 0.35 ns at ss on the routed database (worst 0.87 ns at a group driver of the shared area); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | run r19, `make check-grade DB=build/vld/final.odb` |
+| Global routing | no overflow | 0 overflow, 12.0 m; signals on met1 to met4 except 59 nets that keep a route with met5 to avoid 2 to 3 mm detours | run r19 |
+| Detailed routing, DRC, GDS | clean | 0 router violations after 14 passes (1 h 30 min), sign-off `routing` passes; 861 nets break the antenna rule (repair stopped on DRT-1231); the GDS places the three flipped 2 kbyte SRAMs 416.5 um off, so `lvs` fails | run r19 |
+| Static IR drop and power | 3 % per rail | 0.34 % (6.1 mV) at tt with the grid fed over all its met5 pin shapes; 131.9 mW on the bench workload | run r19, sign-off `power` and `ir` |
+| Sign-off | SIGNOFF PASS | not signed off: every group ran on run r19's final database in parallel pieces; slack, electrical, clocks, antenna, lvs and rtl fail and record has no row, every other group passes or has nothing to judge | run r19, `runs/r19_first_routed_pass.rst` |
 
-The design is not signed off, and no routed database of it is on record.
-Run r14 routed the frozen RTL in detail down to three violations, but the
-routing after its antenna repair began the whole block again and was
-stopped.
-The clock trees of the frozen RTL are in run r13. The
-RTL is frozen at commit `eb8ed2e` (see `runs/r12_frozen_rtl_placement.rst`),
+The design is not signed off. Run r19 took the RTL of `fab2955` through
+detailed routing to a final database, SPEF and GDS for the first time, and
+ran every group of the sign-off command on it in parallel pieces (there is
+no single whole run yet, so `record` has no row). Detailed routing ended
+with no violation, and placement, grid, macros, routing, power, IR drop,
+structure, crossings, equivalence, gate-level simulation, constraints and
+exceptions pass. The misses stand in `signoff/pending` with their figures
+and causes: setup and hold slack, transitions, clock skew at the ports,
+861 nets over the antenna ratio (the repair stage stopped on DRT-1231), the
+GDS of the first stream (flipped SRAMs one macro height off, now fixed in
+the stream script), and the comparison with the RTL, which failed because
+synthesis merged equal flip-flops. Commit `a782185` keeps them apart, and
+the comparison then passed on the synthesized netlist; no layout of that
+netlist exists yet. The own clock-layer check fails on 4,594 trunk segments
+below met4 and 80 signal segments on met5, and the grade check on 50 clock
+pins above 0.35 ns.
+
+The RTL is frozen at commit `eb8ed2e` (see `runs/r12_frozen_rtl_placement.rst`),
 and later RTL changes need a reason from a report, a review or a failing
 test. One change has been made since, for the placed timing of run r12:
-the bit window's refill and flush (commit `fab2955`, run r18). Runs r13 and
-r14 are of the frozen RTL. The open items stand in `signoff/pending` with their figures and
-causes: the size (a lane measures about 29,000 cells against the plan's
-8,800, so the block has three lanes instead of four) and the placed timing
-(the H.264 parser's state and picture-size registers, the bit window and
-the neighbour unit's selects miss 80 MHz at the slow corner by up to
-2.14 ns). The grade check fails on the clock transition limit, which the
-timer does not apply to clock pins and which 40 pins break. Four mutants of
-the draw over all modules survive the bench although the sign-off thresholds
-are met: the neighbour chase, the time-base toggle synchronizer, the record
-pop without its valid term and the run_before fit. `doc/verification.rst`
-gives the reason for each. The design review table
-in `doc/design_review.rst` lists the faults that are still open. The
+the bit window's refill and flush (commit `fab2955`, run r18). The other
+open items in `signoff/pending` are the size (a lane measures about 29,000
+cells against the plan's 8,800, so the block has three lanes instead of
+four) and the placed timing (the H.264 parser's state and picture-size
+registers, the bit window and the neighbour unit's selects miss 80 MHz at
+the slow corner by up to 2.14 ns; mapping the loop's modules for delay made
+it worse, run r20). Four mutants of the draw over all modules survive the
+bench although the sign-off thresholds are met: the neighbour chase, the
+time-base toggle synchronizer, the record pop without its valid term and
+the run_before fit. `doc/verification.rst` gives the reason for each, and
+lists what the bench does not check. The design review table in
+`doc/design_review.rst` lists the faults that are still open. The
 specification starts at `doc/spec.rst`.
 
 The design is flat, so there is no separate timing run across levels: the
@@ -75,8 +86,8 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
 | `make picture` | The layout picture of the placed database |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
-| `make cts`, `make global_route`, `make route`, `make final` | The clock trees, global routing with the congestion picture, detailed routing with the clock layer check, and fill with the final database, netlist, SPEF and GDS; the routing stage has not yet been run to its end (run r14 stopped in its antenna round). `FLOW_THREADS` sets the thread count (6 unless you give another) |
-| `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml` and then every own check (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist), and fails at the end if any failed; not yet run |
+| `make cts`, `make global_route`, `make route`, `make final` | The clock trees, global routing with antenna diodes and the congestion picture, detailed routing, antenna repair with the clock layer check, and fill with the final database, netlist, SPEF and GDS. Run r19 reached the GDS; its antenna repair stopped on DRT-1231, and the stages after detailed routing were run directly from their scripts. `FLOW_THREADS` sets the thread count (6 unless you give another) |
+| `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml` and then every own check (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist), and fails at the end if any failed; not yet run as one command (run r19 ran its parts one by one) |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make check-grade` | The grade's derates and transition limits as the timer applies them, in one session per corner, on the final database unless you name another (`DB=build/vld/cts.odb`), and its self-test `check-grade-selftest` on damaged constraints |
 | `make views` | The hand-off views of the final database in `build/vld/views`, with a Liberty model for each corner of `VIEW_CORNERS` (all three unless you name fewer) |
