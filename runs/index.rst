@@ -220,3 +220,13 @@ on the macros' typical-only Liberty and is an estimate.
      - not routed
      - 111,195 to 161,992 (trials)
      - ``r20_mapping_trials.rst``
+   * - r21
+     - clean clone of ``a782185``
+     - detailed placement, no clock tree (CI's flow checks)
+     - -2.55
+     - -4,190
+     - not analysed
+     - not routed
+     - not routed
+     - 106,197
+     - ``r21_kept_flops_placement.rst``

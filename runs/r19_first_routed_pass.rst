@@ -134,6 +134,16 @@ route. The scan shift simulation of the final netlist passed on all eight
 chains (1,405 and 1,406 flops, twice each chain's length in random bits
 without a mismatch), and so did the four-state reset simulation.
 
+Hand-off views
+--------------
+
+The views were written from the final database and SPEF with
+``flow/views.tcl`` run directly, one session each: the LEF abstract
+(20 s) and a Liberty model at ss, tt and ff (64 to 68 s each), with the
+GDS (of the corrected stream below), netlists, SPEF and constraints copied
+beside them in ``build/vld/views``. They carry this run's misses and are
+not committed.
+
 Sign-off
 --------
 

@@ -15,7 +15,7 @@ trunks on met4 and met5.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | placed: worst slack -2.14 ns, TNS -3,124 ns (run r18); routed and extracted: setup -5.59 ns at ss with 4,930 of 24,277 endpoints missing, hold -0.54 ns at ss, -0.14 ns at ff and -1.74 ns in shift mode | runs r18 and r19 (RTL of `fab2955`), sign-off `slack` |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | placed: worst slack -2.14 ns, TNS -3,124 ns (run r18), and -2.55 ns with the flip-flops of `a782185` kept apart (run r21); routed and extracted: setup -5.59 ns at ss with 4,930 of 24,277 endpoints missing, hold -0.54 ns at ss, -0.14 ns at ff and -1.74 ns in shift mode | runs r18 and r19 (RTL of `fab2955`), sign-off `slack` |
 | Lane throughput | at least 50 Mbit/s | 235 Mbit/s | bench run `workload`, `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, which is 5 from the decode | bench run `latency`, `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `tb/unit/coef_vld/run.sh` on `eb8ed2e` |
