@@ -130,7 +130,10 @@ Tcl cannot pass in this OpenROAD. It now takes a patch at the point that
 it is drawn from. The detailed router has met1 to met5 for every net, so
 the trunk nets step down to met1 to met3 in 4,594 places, and the 80
 signal segments on met5 belong to the nets that kept their first global
-route. The scan shift simulation of the final netlist passed on all eight
+route. Its self-test damaged a copy of this routed database (a narrow clk
+segment, 30 um of met2 on ring_clk, stc_clk without its rule, 30 um of met5
+on a signal net), and each damage showed as one more failure on top of the
+real ones. The scan shift simulation of the final netlist passed on all eight
 chains (1,405 and 1,406 flops, twice each chain's length in random bits
 without a mismatch), and so did the four-state reset simulation.
 
