@@ -168,6 +168,8 @@ whole run and no row in ``runs/signoff.csv``.
    PASS  crossings    9 of 9 items passed, 130 s
    PASS  equiv        6 of 6 items passed, 896 s
    PASS  gatesim      24 of 24 items passed, 968 s
+   PASS  rtl          7 of 7 items passed, 2660 s
+           note: not a full proof: 321 of 34730 compare points rest on 20000 random cycles (...)
    N/A   frozen       the configuration freezes nothing
    PASS  placement    4 of 4 items passed, 126 s
    PASS  grid         7 of 7 items passed, 153 s
@@ -185,6 +187,11 @@ whole run and no row in ``runs/signoff.csv``.
    PASS  exceptions   3 of 3 items passed, 1338 s
    PASS  sdc          24 of 24 items passed, 1338 s
    PASS  goals        2 of 2 items passed, 0 s
+   FAIL  lvs          1 of 3 items passed, 405 s          (first GDS)
+           fail gds/cells: 6 cells differ between the GDS and the database: g_lane[0].u_lane.u_nbr.u_macro
+           (sky130_sram_2kbyte_1rw1r_32x512_8) is not at (391.69, 1796.07) in the GDS, ...
+   FAIL  lvs          11 of 12 items passed, 1409 s       (GDS streamed again)
+           fail pending/*: nothing fails under the pending row vld:lvs: remove the row
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   faults       no [[fault]] is listed for this run
@@ -209,8 +216,20 @@ The misses, each with its pending row:
   height (416.54 um) below their database outline, so the cells differed
   and the connections were not compared. KLayout's DEF reader put their
   origin at the DEF location. Commit ``9e0d627`` moves every macro onto its
-  DEF outline, and the GDS was streamed again with it.
+  DEF outline. On the GDS streamed again with it every LVS item passed,
+  and the only failure left was the pending row, which has been removed.
 - ``record``: no whole run with ``--record`` yet.
+- ``drc``: the deck on the first GDS was stopped once the GDS was found
+  wrong; its run on the second GDS is described below if it ended.
+
+The comparison with the RTL passed on this final netlist, with 321
+compare points left to random cycles. A scratch run of the same check on
+the synthesized netlist of the same RTL had failed in 4,064 s on the
+flip-flops that synthesis merged (36 without a partner, one compared from
+a state the design never reaches), and passed in 514 s, as a full proof,
+once they were kept apart; commit ``a782185`` makes that the flow's
+synthesis. Why the final netlist passes where its synthesized netlist
+failed was not looked into.
 
 Power is 131.9 mW on the bench workload at tt (57.6 mW of it the SRAMs'
 stated figures), and the static drop 0.34 % (6.1 mV), with the grid fed
