@@ -64,7 +64,12 @@ slack of -7.6 ns is that of a detoured net and is pessimistic.
 ``runs/congestion.png`` is this run's picture. A scratch repair on this
 database placed 1,262 more diodes on 972 nets, rerouted them in 110 s and
 left 96 nets over the ratio; commit ``ea7e0ff`` adds that round to the
-stage, and it has not run inside the stage yet.
+stage. After detailed routing, the stage of commit ``5a16062`` was run once
+more on this run's clock database in a scratch folder (eight threads, about
+23 minutes): the second round placed 1,209 diodes on 941 nets, leaving out
+the trunk nets and the 174 that keep their first route, and 201 nets stayed
+over the ratio on the final global routes, with the same overflow (0) and
+the same timing estimate as above.
 
 Detailed routing
 ----------------
