@@ -197,6 +197,9 @@ whole run and no row in ``runs/signoff.csv``.
            (sky130_sram_2kbyte_1rw1r_32x512_8) is not at (391.69, 1796.07) in the GDS, ...
    FAIL  lvs          11 of 12 items passed, 1409 s       (GDS streamed again)
            fail pending/*: nothing fails under the pending row vld:lvs: remove the row
+   PASS  drc          3 of 3 items passed, 2952 s         (GDS streamed again)
+           note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+           note: density was not checked
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   faults       no [[fault]] is listed for this run
@@ -225,7 +228,8 @@ The misses, each with its pending row:
   and the only failure left was the pending row, which has been removed.
 - ``record``: no whole run with ``--record`` yet.
 - ``drc``: the deck on the first GDS was stopped once the GDS was found
-  wrong; its run on the second GDS is described below if it ended.
+  wrong. On the second GDS it passed in 49 minutes, with the SRAMs as
+  black boxes and density not checked.
 
 The comparison with the RTL passed on this final netlist, with 321
 compare points left to random cycles. A scratch run of the same check on

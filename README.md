@@ -26,9 +26,9 @@ trunks on met4 and met5.
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Clock transitions | 0.35 ns on clock pins | 50 of 13,335 clock pins above 0.35 ns at ss on the routed database (worst 0.87 ns at a group driver of the shared area); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | run r19, `make check-grade DB=build/vld/final.odb` |
 | Global routing | no overflow | 0 overflow, 12.0 m; signals on met1 to met4 except 59 nets that keep a route with met5 to avoid 2 to 3 mm detours | run r19 |
-| Detailed routing, DRC, GDS | clean | 0 router violations after 14 passes (1 h 30 min), sign-off `routing` passes; 861 nets break the antenna rule (repair stopped on DRT-1231); `lvs` passes on the GDS streamed with flipped macros corrected | run r19 |
+| Detailed routing, DRC, GDS | clean | 0 router violations after 14 passes (1 h 30 min), sign-off `routing` passes; 861 nets break the antenna rule (repair stopped on DRT-1231); `drc` (density not checked) and `lvs` pass on the GDS streamed with flipped macros corrected | run r19 |
 | Static IR drop and power | 3 % per rail | 0.34 % (6.1 mV) at tt with the grid fed over all its met5 pin shapes; 131.9 mW on the bench workload | run r19, sign-off `power` and `ir` |
-| Sign-off | SIGNOFF PASS | not signed off: every group ran on run r19's final database in parallel pieces; slack, electrical, clocks and antenna fail and record has no row; rtl, lvs (on the corrected GDS) and every other group pass or have nothing to judge; drc had not finished when this was written | run r19, `runs/r19_first_routed_pass.rst` |
+| Sign-off | SIGNOFF PASS | not signed off: every group ran on run r19's final database in parallel pieces; slack, electrical, clocks and antenna fail and record has no row; rtl, drc and lvs (on the corrected GDS) and every other group pass or have nothing to judge | run r19, `runs/r19_first_routed_pass.rst` |
 
 The design is not signed off. Run r19 took the RTL of `fab2955` through
 detailed routing to a final database, SPEF and GDS for the first time, and
@@ -37,7 +37,8 @@ no single whole run yet, so `record` has no row). Detailed routing ended
 with no violation, and placement, grid, macros, routing, power, IR drop,
 structure, crossings, equivalence, gate-level simulation, constraints and
 exceptions pass, and so do the comparison with the RTL and, on the GDS
-streamed again with the flipped SRAMs moved onto their outlines, LVS. The
+streamed again with the flipped SRAMs moved onto their outlines, DRC and
+LVS. The
 misses stand in `signoff/pending` with their figures and causes: setup and
 hold slack, transitions, clock skew at the ports, and 861 nets over the
 antenna ratio (the repair stage stopped on DRT-1231). Commit `a782185`
