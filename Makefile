@@ -96,7 +96,7 @@ endef
 # Clock trees and timing repair
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.hash: $(SETUP) flow/corners.tcl flow/cts.tcl $(CONSTRAINTS) $(BUILD)/placed.odb FORCE
+$(BUILD)/cts.hash: $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_shift.tcl $(CONSTRAINTS) $(BUILD)/placed.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
@@ -105,6 +105,9 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	@grep -E '^Clock tree' $(LOGS)/cts.log
 	@grep -E 'register clock arrival' $(BUILD)/reports/cts_tree.txt
 	@cat $(BUILD)/reports/cts_timing.txt.summary
+	@echo "flow: hold repair in the shift mode"
+	$(call run_stage,flow/cts_shift.tcl,cts_shift)
+	@cat $(BUILD)/reports/cts_shift_before_repair.txt.summary $(BUILD)/reports/cts_shift_timing.txt.summary
 
 # Global routing, antenna repair and the congestion picture
 global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
@@ -136,9 +139,20 @@ $(BUILD)/route_wires.odb: $(BUILD)/route_wires.hash
 $(BUILD)/routed.hash: $(SETUP) flow/corners.tcl flow/route_antenna.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/route_wires.odb FORCE
 	$(hash_inputs)
 
+# A route that stops on a pin without access point writes a resume point and ends with status 3, and
+# the stage then goes on from it in a new session, at most three times.
 $(BUILD)/routed.odb: $(BUILD)/routed.hash
 	@echo "flow: antenna repair on the detailed routes"
-	$(call run_stage,flow/route_antenna.tcl,route_antenna)
+	@start=$$(date +%s); resume=""; rm -f $(BUILD)/route_antenna_resume.odb $(LOGS)/route_antenna_[0-9].log; \
+	for session in 1 2 3 4; do \
+		status=0; ROUTE_RESUME=$$resume $(OPENROAD) flow/route_antenna.tcl > $(LOGS)/route_antenna_$$session.log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		resume=$$(sed -n 's/^Route: resume round \([0-9]\)$$/\1/p' $(LOGS)/route_antenna_$$session.log); \
+		if [ $$status -ne 3 ] || [ -z "$$resume" ] || [ $$session -eq 4 ]; then tail -20 $(LOGS)/route_antenna_$$session.log; exit 1; fi; \
+		grep '^Route:' $(LOGS)/route_antenna_$$session.log; \
+	done; \
+	cat $(LOGS)/route_antenna_*.log > $(LOGS)/route_antenna.log; \
+	echo "flow: route_antenna took $$(( $$(date +%s) - start )) s in $$session sessions" | tee $(LOGS)/route_antenna.time
 	@grep -E 'Number of violations|Antenna diodes|ANT-' $(LOGS)/route_antenna.log | tail -6
 
 # Fill, final database, netlist, parasitics and GDS
@@ -385,7 +399,7 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock-layers check-
 
 signoff: $(BUILD)/final.gds
 	@failed=0; \
-	signoff run signoff/vld.toml --out build/signoff/vld || failed=1; \
+	signoff run signoff/vld.toml --record --out build/signoff/vld || failed=1; \
 	$(MAKE) --no-print-directory -k own-checks || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: the sign-off command or an own check failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"

@@ -147,3 +147,43 @@ proc restore_net_guides {saved} {
         }
     }
 }
+
+# Detailed route that hands over to a new session when a pin has no access point
+# On a routed database the router stopped with DRT-1231 on reset pins of flops that nothing had touched,
+# in run r19 and again on the same two pins with no change at all. It names those pins only in its log,
+# so the route's output is kept in a file, the wires of the nets on the named pins are removed, the
+# database is written as the stage's resume point and the session ends with status 3. A second route in
+# the same session, after the stop, left 8,800 violations that did not fall, so the route starts again
+# in a new session (the Makefile's loop). Any other error or an unreadable pin name ends the stage.
+proc detailed_route_or_resume {log resume_db round args} {
+    set block [ord::get_db_block]
+    if {![catch {tee -file $log [list detailed_route {*}$args]} result]} {
+        return
+    }
+    if {$result ne "DRT-1231"} {
+        error $result
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "DRT-1231 names pin $pin, which is not in the database"
+        }
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {[dict size $nets] == 0} {
+        error "DRT-1231 without a pin in $log"
+    }
+    foreach {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "Route: a pin of net $name has no access point, its wires are removed"
+    }
+    write_db $resume_db
+    puts "Route: resume round $round"
+    exit 3
+}

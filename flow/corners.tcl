@@ -1,9 +1,9 @@
 # Stages at two corners
 
-# Read a stage's database at the slow and the fast corner with the functional constraints
+# Read a stage's database at the slow and the fast corner with a mode's constraints, func unless named
 # The SRAMs have one typical view, which serves both corners. OpenSTA warns that the library
 # already exists when it is read for the second corner, and then uses it there too.
-proc read_stage_corners {name} {
+proc read_stage_corners {name {mode func}} {
     global build cell_lib sram_lib threads dont_use
     set_thread_count $threads
     define_corners slow fast
@@ -14,7 +14,7 @@ proc read_stage_corners {name} {
     }
     unsuppress_message STA 1140
     read_db [expr {[file dirname $name] eq "." ? [file join $build $name] : $name}]
-    read_constraints func
+    read_constraints $mode
     set_dont_use $dont_use
 
     # Estimate wires before routing
@@ -60,4 +60,20 @@ proc report_corners {path} {
     puts $channel $summary
     close $channel
     return $summary
+}
+
+# Repair hold at both corners
+# The fast role has no aging derate, and the slow role adds it to the late clock paths, which in sign-off
+# makes hold worse at ss than at ff (run r19: -0.54 ns at ss against -0.14 ns at ff). Derates apply to
+# every corner of a session, so the repair runs once with each role; the second run also reads ff with
+# the aging derate, which can only add delay there. The delay cells are free for these runs only.
+proc repair_hold_both_roles {margin} {
+    set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+    unset_dont_use $delay_cells
+    foreach role {fast slow} {
+        use_grade_role $role
+        repair_timing -hold -hold_margin $margin
+    }
+    set_dont_use $delay_cells
+    use_grade_role slow
 }

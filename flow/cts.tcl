@@ -10,23 +10,26 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDefUnits])} }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
 
 # Tree cells and their loads
-# The clock slew limit of 0.35 ns at ss decides the loads: 55 fF for a leaf buffer (clkbuf_4), 45 fF for
-# the largest kit clock gate (sdlclkp_4), whose clusters broke the limit at 65 fF, and 100 fF for a group
-# buffer. Twenty register clock pins alone take 47 fF, so a leaf cluster holds at most 20 and fewer where
-# they lie apart. A trunk buffer (clkbuf_16) drives two branches of up to 500 um, and the tap trees get
-# at least as many levels as halving the region's span down to 400 um takes.
+# The leaf loads are set by the 150 ps limit on clock pin slew at tt, which the flow does not time. The
+# leaf cells' slew at tt is about 0.64 of that at ss, and extraction adds 10 to 15 %, so leaf nets are
+# held to about 0.2 ns at ss: 55 fF for a leaf buffer (clkbuf_8) and 32 fF for the largest kit clock gate
+# (sdlclkp_4). A group buffer drives 100 fF, within the 0.35 ns clock limit at ss. Twenty register clock
+# pins alone take 47 fF, so a leaf cluster holds at most 20 and fewer where they lie apart. A trunk buffer
+# (clkbuf_16) drives two branches of up to 500 um, and the tap trees get at least as many levels as
+# halving the region's span down to 400 um takes.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set group_cell sky130_fd_sc_hd__clkbuf_8
-set leaf_cell sky130_fd_sc_hd__clkbuf_4
+set leaf_cell sky130_fd_sc_hd__clkbuf_8
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set leaf_size 20
 set leaf_load 0.055
-set gate_load 0.045
+set gate_load 0.032
 set group_size 12
 set group_load 0.100
 set branch_fanout 8
 set trunk_step 500.0
 set tap_span 400.0
+set shared_span 1200.0
 
 # Wire capacitance of a cluster's net, estimated from its half perimeter
 # A net of n pins in a box is taken as 1 + 0.15 sqrt(n) times the half perimeter, at the flow's
@@ -187,6 +190,18 @@ proc span_of {pins} {
     um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# Halve pins along the longer side of their box until each part spans at most limit um
+proc split_by_span {pins limit} {
+    if {[llength $pins] <= 1 || [span_of $pins] <= $limit} {
+        return [list $pins]
+    }
+    set parts {}
+    foreach half [split_by_location $pins [expr {([llength $pins] + 1) / 2}]] {
+        lappend parts {*}[split_by_span $half $limit]
+    }
+    return $parts
+}
+
 proc distance {from to} {
     expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
@@ -223,7 +238,7 @@ proc add_gate_copy {gate copy cell pins} {
 # and a balanced trunk runs from the root buffer beside the port's pin to the taps. Every sink of a clock
 # is therefore the same number of cells from the port, and every net above the last level is a trunk net.
 proc build_clock_tree {port} {
-    global trunk_cell group_cell leaf_cell gate_cell leaf_size leaf_load gate_load group_size group_load branch_fanout trunk_step tap_span
+    global trunk_cell group_cell leaf_cell gate_cell leaf_size leaf_load gate_load group_size group_load branch_fanout trunk_step tap_span shared_span
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $port] getNet]
 
@@ -313,6 +328,18 @@ proc build_clock_tree {port} {
         }
     }
 
+    # Split the shared area into parts of at most the shared span, each with a tap of its own
+    # Its registers lie across the whole band, from the stream ports on the west edge to the event port
+    # on the east edge, and one tap at their centroid left the ports' registers 1 ns after the mean.
+    if {[dict exists $group shared] && [span_of [dict get $group shared]] > $shared_span} {
+        set parts [split_by_span [dict get $group shared] $shared_span]
+        dict unset group shared
+        set part 0
+        foreach pins $parts {
+            dict set group shared[incr part] $pins
+        }
+    }
+
     # Taps with balanced trees down to the group drivers, all regions at one depth
     set region_depth 1
     dict for {region pins} $group {
@@ -380,6 +407,175 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 
+# Input of a tree cell that takes the clock
+proc clock_input {inst} {
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm CLK]
+    }
+    return $iterm
+}
+
+# Register clock arrivals at the slow corner below each tree cell of a clock
+# Each register's arrival, midway between early and late as sign-off takes it, is listed under every
+# cell on its way up to the root, and so is each macro's. The group drivers, two cells above the
+# registers, are returned too, each with the tap above it.
+proc arrivals_below {clock} {
+    set latencies [::clock_arrival::latencies]
+    set below {}
+    set groups {}
+    if {![dict exists $latencies $clock]} {
+        return [list $below $groups]
+    }
+    dict for {pin corners} [dict get $latencies $clock] {
+        set time [sta::time_sta_ui [dict get $corners slow]]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set chain {}
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set name [[$driver getInst] getName]
+            dict lappend below $name $time
+            lappend chain $name
+            set input [clock_input [$driver getInst]]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        set tap [lsearch -inline -regexp $chain "^${clock}_tap_\[a-z0-9\]+\$"]
+        if {[llength $chain] > 2 && $tap ne ""} {
+            dict set groups [lindex $chain 1] $tap
+        }
+    }
+    return [list $below $groups]
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Delay cells for a given delay at the slow corner
+# The figures are the cells' Liberty delays at ss into a delay cell's input, with the derates; the
+# choice of at most five cells that comes closest is taken, and the buffer last so that it drives the
+# tree cell.
+set pad_delays {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.89
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.41
+    sky130_fd_sc_hd__clkbuf_2 0.23
+}
+proc pad_cells {delay} {
+    global pad_delays
+    lassign [dict values $pad_delays] long medium short buffer
+    set best {0 0 0 0}
+    set best_error $delay
+    for {set a 0} {$a <= 5} {incr a} {
+        for {set b 0} {$a + $b <= 5} {incr b} {
+            for {set c 0} {$a + $b + $c <= 5} {incr c} {
+                for {set d 0} {$a + $b + $c + $d <= 5} {incr d} {
+                    set error [expr {abs($delay - $a * $long - $b * $medium - $c * $short - $d * $buffer) + 0.01 * ($a + $b + $c + $d)}]
+                    if {$error < $best_error} {
+                        set best_error $error
+                        set best [list $a $b $c $d]
+                    }
+                }
+            }
+        }
+    }
+    set cells {}
+    foreach count $best cell [dict keys $pad_delays] {
+        lappend cells {*}[lrepeat $count $cell]
+    }
+    return $cells
+}
+
+# Put delay cells in front of a tree cell's clock input, each beside the cell on a net of its own
+set pads 0
+proc add_pads {port iterm cells} {
+    global pads
+    set block [ord::get_db_block]
+    lassign [[$iterm getInst] getLocation] x y
+    foreach cell $cells {
+        set name ${port}_pad_[incr pads]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$inst findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$inst findITerm X] connect $net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Delay each tree cell of a level up to a target, from the mean arrival of its registers
+proc pad_level {port cells target below} {
+    set added 0
+    foreach name $cells {
+        set inst [[ord::get_db_block] findInst $name]
+        set delay [expr {$target - [mean [dict get $below $name]]}]
+        set chain [pad_cells $delay]
+        if {![llength $chain]} continue
+        add_pads $port [clock_input $inst] $chain
+        incr added [llength $chain]
+    }
+    return $added
+}
+
+# Balance a clock tree by delay
+# Every register is the same number of cells from the port, but the taps stand at different distances
+# from the root and the tap trees' branches differ in length. The tree is timed with placement
+# estimates, and the taps and then the group drivers are delayed up to the latest group driver's mean
+# register arrival at ss. The group drivers are the cells two levels above the registers. A second
+# round corrects the first one's estimated cell delays.
+proc balance_clock_tree {port} {
+    estimate_parasitics -placement
+    lassign [arrivals_below $port] below groups
+    if {![dict size $groups]} return
+    set group_means [dict map {name tap} $groups {mean [dict get $below $name]}]
+    set target [tcl::mathfunc::max {*}[dict values $group_means]]
+    set times [concat {*}[lmap name [dict keys $groups] {dict get $below $name}]]
+    set before [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+
+    # Delay each tap by what its latest group lacks
+    set latest {}
+    dict for {name tap} $groups {
+        set time [dict get $group_means $name]
+        if {![dict exists $latest $tap] || [dict get $latest $tap] < $time} {
+            dict set latest $tap $time
+        }
+    }
+    set added 0
+    dict for {tap time} $latest {
+        set chain [pad_cells [expr {$target - $time}]]
+        if {[llength $chain]} {
+            add_pads $port [clock_input [[ord::get_db_block] findInst $tap]] $chain
+            incr added [llength $chain]
+        }
+    }
+    puts "Clock tree $port: $added delay cells at [dict size $latest] taps"
+
+    # Delay the group drivers, then correct once
+    foreach round {1 2} {
+        estimate_parasitics -placement
+        lassign [arrivals_below $port] below
+        set added [pad_level $port [dict keys $groups] $target $below]
+        puts "Clock tree $port: $added delay cells at [dict size $groups] group drivers, round $round"
+    }
+    estimate_parasitics -placement
+    lassign [arrivals_below $port] below
+    set times [concat {*}[lmap name [dict keys $groups] {dict get $below $name}]]
+    puts [format "Clock tree %s: register arrival at ss %s before balancing, %.3f to %.3f ns after" \
+        $port $before [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Balance the trees by delay
+set_propagated_clock [all_clocks]
+foreach port {clk ring_clk stc_clk} {
+    balance_clock_tree $port
+}
+detailed_placement -max_displacement {1000 500}
+check_placement -verbose
+
 # Give the trunk nets the double width and spacing rule
 use_grade_role slow
 grade_create_trunk_rule clock_trunk
@@ -434,13 +630,8 @@ if {[remove_repair_strings]} {
     repair_timing -setup -repair_tns 0 -skip_buffering
 }
 
-# Hold at the fast corner, without the aging derate
-use_grade_role fast
-set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.05
-set_dont_use $delay_cells
-use_grade_role slow
+# Hold at both corners, in the functional mode here and in the shift mode in cts_shift.tcl
+repair_hold_both_roles 0.05
 
 # Legalize the repair cells
 detailed_placement -max_displacement {1000 500}

@@ -54,10 +54,10 @@ foreach net $trunk_nets {
 source [file join [file dirname [info script]] antenna.tcl]
 set reports [file join $build reports]
 file mkdir $reports
-proc route_with_trunk_range {} {
+proc route_with_trunk_range {args} {
     global reports
     set_trunk_layers
-    global_route -congestion_iterations 30 -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose
+    global_route -congestion_iterations 30 -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose {*}$args
 }
 proc route_below_met5 {trunk_nets} {
     global reports
@@ -76,6 +76,29 @@ proc route_below_met5 {trunk_nets} {
 }
 route_with_trunk_range
 
+# Repair on the parasitics of the global routes
+# The clock stage repairs on estimated wires. On run r19's global routes 10,936 pins broke the 0.75 ns
+# transition limit, and 12,161 on its extracted final database, so slew, capacitance and hold are repaired
+# again here, with a margin on the limits for what extraction adds. The routes' parasitics are written out
+# and read back over the placement estimate, because repair_design on the router's own estimate routes
+# again after every buffer and had placed none after 35 minutes. Nets that the repair changes take the
+# placement estimate. The repair runs inside an incremental route, so that the nets that it and the
+# legalization change are routed again.
+estimate_parasitics -global_routing -spef_file [file join $reports global_route_first.spef]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $reports global_route_first_$corner.spef]
+}
+report_into [file join $reports global_route_electrical_before_repair.txt] {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_hold_both_roles 0.05
+detailed_placement -max_displacement {1000 500}
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file [file join $reports global_route_congestion.rpt]
+check_placement -verbose
+
 # Antenna diodes before detailed routing
 # A diode goes on every gate pin that breaks the rule on these routes, beside its gate, with every other
 # cell held in place. In r14, 1,278 of the 1,462 nets that broke the rule on the detailed routes had
@@ -83,7 +106,12 @@ route_with_trunk_range
 set antenna_nets [check_antennas -report_file [file join $reports global_route_antenna_first.txt]]
 puts "Antennas: $antenna_nets nets break the rule on the first global routes"
 connect_antenna_diodes [place_antenna_diodes [antenna_violations [file join $reports global_route_antenna_first.txt]] {}]
-route_with_trunk_range
+
+# Route again for the trunk guides
+# Only the trunk nets keep this route's guides, and the signal nets take theirs from the route below met5.
+# After the repair cells and diodes this route kept about 7,100 overflows on met1 and met3 (31 on met4
+# and 21 on met5), so it may end congested.
+route_with_trunk_range -allow_congestion
 set routed_nets [lmap net [$block getNets] {if {![llength [$net getGuides]]} continue; set net}]
 set first_guides [save_net_guides $routed_nets]
 set is_trunk [dict create]
@@ -96,8 +124,8 @@ puts "Trunk guides: kept from the route with the clock range on [llength $trunk_
 
 # Take back the first route of nets that the second one sent far round
 # Without met5 the router cleared its last overflows by detours of 2 to 3 mm on about 170 nets (a
-# 0.47 pF load on one of the parser's nets). Those nets keep their route with met5 open instead, and the
-# clock layer check counts any of them that reaches met5.
+# 0.47 pF load on one of the parser's nets). Those nets take their first route back unless it reaches
+# met5, since every signal net must stay on met1 to met4 (run r19 kept 59 such nets on met5).
 proc pin_span {net} {
     set xs {}
     set ys {}
@@ -123,15 +151,27 @@ proc guide_length {net} {
 }
 set detour_limit [expr {round(300 * [$block getDefUnits])}]
 set detoured {}
+proc reaches_met5 {guides} {
+    foreach guide $guides {
+        if {[[lindex $guide 0] getName] eq "met5"} {
+            return 1
+        }
+    }
+    return 0
+}
+set kept_detours 0
 foreach net $routed_nets {
     if {[dict exists $is_trunk $net] || ![dict exists $first_guides $net]} continue
     if {[guide_length $net] > 2.5 * [pin_span $net] + $detour_limit} {
+        if {[reaches_met5 [dict get $first_guides $net]]} {
+            incr kept_detours
+            continue
+        }
         lappend detoured $net
     }
 }
 restore_net_guides [dict filter $first_guides script {net guides} {expr {[lsearch -exact $detoured $net] >= 0}}]
-set on_met5 [llength [lmap net $detoured {if {![llength [lmap guide [$net getGuides] {if {[[$guide getLayer] getName] ne "met5"} continue; set guide}]]} continue; set net}]]
-puts "Detours: [llength $detoured] nets take their first route back, $on_met5 of them with met5"
+puts "Detours: [llength $detoured] nets take their first route back, and $kept_detours keep the detour, since their first route reaches met5"
 
 # Place diodes again for what breaks the rule on the final routes
 # Only the nets that get a diode are routed again, below met5. The trunk nets and the nets that kept their
@@ -140,9 +180,11 @@ puts "Detours: [llength $detoured] nets take their first route back, $on_met5 of
 set antenna_report [file join $reports global_route_antenna_second.txt]
 if {[check_antennas -report_file $antenna_report]} {
     set placed [place_antenna_diodes [antenna_violations $antenna_report] [concat $trunk_nets $detoured]]
+    # Bound the incremental route's congestion passes
+    # On a map that kept 139 overflows, the default of 50 passes ran for over 45 minutes in run r22.
     global_route -start_incremental
     connect_antenna_diodes $placed
-    global_route -end_incremental -congestion_report_file [file join $reports global_route_congestion.rpt]
+    global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file [file join $reports global_route_congestion.rpt]
 
     # Put back the kept guides, in case the router saved its own copy over them
     restore_net_guides [dict filter $first_guides script {net guides} {
