@@ -496,15 +496,26 @@ placement. The ``clk`` tree starts at a root buffer inside the core beside
 the north pin, in the channel west of ``ps_seq``. A balanced trunk of
 ``sky130_fd_sc_hd__clkbuf_16`` buffers runs from the root to one tap buffer
 in each region, which is each lane (the registers of ``g_lane[i].u_lane``)
-and the shared area. A tap stands at the centroid of its region's group
-drivers, and a balanced tree of the same depth in every region runs from it
-down to them. Each group driver feeds the last level, which is a clock gate
-or a leaf buffer that drives one leaf cluster. Every register and macro
-clock pin of a clock is therefore the same number of cells from its port.
-The ``ring_clk`` and ``stc_clk`` trees are built the same way from their
-north pins, with the shared area as their only region.
+and each part of the shared area. The shared area spans the core from the
+stream ports on the west edge to the event port on the east edge, so it is
+split into parts of at most 1,200 um. A tap stands at the centroid of its
+region's group drivers, and a balanced tree of the same depth in every
+region runs from it down to them. Each group driver feeds the last level,
+which is a clock gate or a leaf buffer that drives one leaf cluster. Every
+register and macro clock pin of a clock is therefore the same number of
+cells from its port. The ``ring_clk`` and ``stc_clk`` trees are built the
+same way from their north pins, with the shared area as their only region.
 
-The clock transition limit of 0.35 ns at ss sets the sizes, as follows.
+Equal depth is not equal delay. Once the tree is placed, it is timed at ss,
+and delay cells (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1`` and
+``clkbuf_2``, at most five) are put in front of each tap and then of each
+group driver until its registers' mean arrival meets that of the latest
+group. Registers on port paths must arrive within 0.5 ns of the mean, and
+run r23 shows the spread that this leaves.
+
+The clock transition limit of 0.35 ns at ss and the 150 ps limit on clock
+pins at tt set the sizes, as follows. Slew at tt is about 0.64 of that at
+ss, so the leaf nets are held to about 0.2 ns at ss.
 
 .. list-table::
    :header-rows: 1
@@ -519,14 +530,13 @@ The clock transition limit of 0.35 ns at ss sets the sizes, as follows.
      - ``clkbuf_8``
      - up to 12 last-level cells within about 100 fF
    * - Last level
-     - ``sdlclkp_4`` (gate copy) or ``clkbuf_4``
-     - one leaf cluster of up to 20 clock pins within about 65 fF
+     - ``sdlclkp_4`` (gate copy) or ``clkbuf_8``
+     - one leaf cluster of up to 20 clock pins within 32 fF (gate) or 55 fF (buffer)
 
 Clock gates are copied so that each copy drives exactly one leaf cluster,
 which makes the gates the last level. A cluster holds at most 20 clock pins,
-and fewer where they lie apart, because the largest kit clock gate reaches
-the transition limit at about 65 fF and 20 register clock pins alone take
-47 fF. Every copy
+and fewer where they lie apart or behind a gate, because 20 register clock
+pins alone take 47 fF. Every copy
 takes the enable and test enable of its gate. The buffer model has one gate
 in front of further gates. Its copies stand at the group level and drive the
 copies of the inner gates and the leaf buffers of its own registers.

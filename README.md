@@ -26,27 +26,44 @@ trunks on met4 and met5.
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Clock transitions | 0.35 ns on clock pins | 50 of 13,335 clock pins above 0.35 ns at ss on the routed database (worst 0.87 ns at a group driver of the shared area); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | run r19, `make check-grade DB=build/vld/final.odb` |
 | Global routing | no overflow | 0 overflow, 12.0 m; signals on met1 to met4 except 59 nets that keep a route with met5 to avoid 2 to 3 mm detours | run r19 |
-| Detailed routing, DRC, GDS | clean | 0 router violations after 14 passes (1 h 30 min), sign-off `routing` passes; 861 nets break the antenna rule (repair stopped on DRT-1231); `drc` (density not checked) and `lvs` pass on the GDS streamed with flipped macros corrected | run r19 |
+| Detailed routing, DRC, GDS | clean | 0 router violations after 14 passes (1 h 30 min), sign-off `routing` passes; `drc` (density not checked) and `lvs` pass on the GDS streamed with flipped macros corrected; 861 nets break the antenna rule; two repair rounds on those routes left 68 (sign-off `antenna`) but opened 41 clock trunk nets (sign-off `routing` fails), so that database is not used | runs r19 and r24 |
 | Static IR drop and power | 3 % per rail | 0.34 % (6.1 mV) at tt with the grid fed over all its met5 pin shapes; 131.9 mW on the bench workload | run r19, sign-off `power` and `ir` |
 | Sign-off | SIGNOFF PASS | not signed off: every group ran on run r19's final database in parallel pieces; slack, electrical, clocks and antenna fail and record has no row; rtl, drc and lvs (on the corrected GDS) and every other group pass or have nothing to judge | run r19, `runs/r19_first_routed_pass.rst` |
 
-The design is not signed off. Run r19 took the RTL of `fab2955` through
-detailed routing to a final database, SPEF and GDS for the first time, and
-ran every group of the sign-off command on it in parallel pieces (there is
-no single whole run yet, so `record` has no row). Detailed routing ended
-with no violation, and placement, grid, macros, routing, power, IR drop,
-structure, crossings, equivalence, gate-level simulation, constraints and
-exceptions pass, and so do the comparison with the RTL and, on the GDS
-streamed again with the flipped SRAMs moved onto their outlines, DRC and
-LVS. The
-misses stand in `signoff/pending` with their figures and causes: setup and
-hold slack, transitions, clock skew at the ports, and 861 nets over the
-antenna ratio (the repair stage stopped on DRT-1231). Commit `a782185`
-keeps equal flip-flops apart in synthesis, since a scratch comparison of a
-synthesized netlist with the RTL failed on merged ones; its netlist places
-at -2.55 ns (run r21). The own clock-layer check fails on 4,594 trunk segments
-below met4 and 80 signal segments on met5, and the grade check on 50 clock
-pins above 0.35 ns.
+The design is not signed off. Run r19 took the RTL of `fab2955`
+through detailed routing to a final database, SPEF and GDS, and ran every
+group of the sign-off command on it in parallel pieces (there is no single
+whole run yet, so `record` has no row). Detailed routing ended with no
+violation, and placement, grid, macros, routing, power, IR drop,
+structure, crossings, equivalence, gate-level simulation, the comparison
+with the RTL, constraints, exceptions, DRC and LVS pass. The misses stand
+in `signoff/pending` with their figures and causes: setup and hold slack,
+transitions, clock skew at the ports, and 861 nets over the antenna ratio.
+The own clock-layer check fails on 4,594 trunk segments below met4 and 80
+signal segments on met5, and the grade check on 50 clock pins above
+0.35 ns.
+
+The flow has since been changed for each of those misses, and none of the
+changes has been routed yet:
+
+- The clock stage repairs hold with both grade roles and again in the
+  shift mode, and the global-route stage repairs slew, capacitance and
+  hold on its own parasitics (run r22, which stopped in global routing).
+- The clock stage balances the clk tree by delay and gives the shared
+  area's stream registers taps of their own (run r23: every port register
+  within 0.15 ns of the mean at ss on placement estimates, at a cost of
+  0.28 ns of setup). With it, global routing ends with 140 overflows below
+  met5, 181 nets over the antenna ratio and 3,230 slew or capacitance
+  misses, against r19's 0, 996 and 10,936 (run r25).
+- The antenna stage goes on in a new session when the router stops on
+  DRT-1231, which it did even on r19's routes with nothing changed. On
+  r19's routes it then cut the nets over the ratio from 861 to 68 (run
+  r24), but it opened 41 clock trunk nets and sent the rerouted signals
+  onto met5, so the incremental route on routed trunks must be replaced.
+
+Commit `a782185` keeps equal flip-flops apart in synthesis, since a scratch
+comparison of a synthesized netlist with the RTL failed on merged ones; its
+netlist places at -2.55 ns (runs r21 and r22).
 
 The RTL is frozen at commit `eb8ed2e` (see `runs/r12_frozen_rtl_placement.rst`),
 and later RTL changes need a reason from a report, a review or a failing
@@ -87,8 +104,8 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
 | `make picture` | The layout picture of the placed database |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
-| `make cts`, `make global_route`, `make route`, `make final` | The clock trees, global routing with antenna diodes and the congestion picture, detailed routing, antenna repair with the clock layer check, and fill with the final database, netlist, SPEF and GDS. Run r19 reached the GDS; its antenna repair stopped on DRT-1231, and the stages after detailed routing were run directly from their scripts. `FLOW_THREADS` sets the thread count (6 unless you give another) |
-| `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml` and then every own check (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist), and fails at the end if any failed; not yet run as one command (run r19 ran its parts one by one) |
+| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with repair on its parasitics, antenna diodes and the congestion picture, detailed routing, the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. Run r19 reached the GDS with an earlier version of these stages; the present ones have run as far as global routing (runs r22 and r25). `FLOW_THREADS` sets the thread count (6 unless you give another) |
+| `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` and then every own check (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist), and fails at the end if any failed; not yet run as one command (run r19 ran its parts one by one) |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make check-grade` | The grade's derates and transition limits as the timer applies them, in one session per corner, on the final database unless you name another (`DB=build/vld/cts.odb`), and its self-test `check-grade-selftest` on damaged constraints |
 | `make views` | The hand-off views of the final database in `build/vld/views`, with a Liberty model for each corner of `VIEW_CORNERS` (all three unless you name fewer) |
