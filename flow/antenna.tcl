@@ -11,10 +11,16 @@ set antenna_diode_master sky130_fd_sc_hd__diode_2
 # Gate pins that break the rule, from a report of check_antennas
 # Returns a list of {net pin} pairs, the pin as instance/terminal. A report line that is neither a net, a
 # pin, a layer nor a ratio stops the flow, so that a changed report format is never read as no violation.
-proc antenna_violations {report} {
+# With a margin in percent, the report must come from check_antennas -verbose, which lists every pin with
+# each ratio before its required ratio, and a pin is also taken where a ratio exceeds the required one
+# less the margin (a required ratio of 0 is no rule).
+proc antenna_violations {report {margin 0}} {
     set pairs {}
+    set seen [dict create]
     set net ""
     set pin ""
+    set ratio ""
+    set scale [expr {1.0 - $margin / 100.0}]
     set channel [open $report]
     while {[gets $channel line] >= 0} {
         set text [string trim $line]
@@ -23,15 +29,20 @@ proc antenna_violations {report} {
             set pin ""
         } elseif {[regexp {^Pin: +(\S+) +\(\S+\)$} $text -> pin]} {
         } elseif {[regexp {^Layer: +\S+$} $text]} {
-        } elseif {[regexp {^(Partial|Cumulative) area ratio: +[0-9.]+$} $text]} {
-        } elseif {[regexp {^Required ratio: +[0-9.]+ \([A-Za-z ]+\)( \(VIOLATED\))?$} $text -> violated]} {
+        } elseif {[regexp {^(Partial|Cumulative) area ratio: +([0-9.]+)$} $text -> kind ratio]} {
+        } elseif {[regexp {^Required ratio: +([0-9.]+) \([A-Za-z ]+\)( \(VIOLATED\))?$} $text -> required violated]} {
+            if {$violated eq "" && $margin > 0 && $ratio ne "" && $required > 0 && $ratio > $required * $scale} {
+                set violated marginal
+            }
+            set ratio ""
             if {$violated ne ""} {
                 if {$net eq "" || $pin eq ""} {
                     close $channel
                     error "antenna report $report: a violation outside a net and pin"
                 }
                 set pair [list $net $pin]
-                if {[lsearch -exact $pairs $pair] < 0} {
+                if {![dict exists $seen $pair]} {
+                    dict set seen $pair 1
                     lappend pairs $pair
                 }
             }
@@ -186,4 +197,21 @@ proc detailed_route_or_resume {log resume_db round args} {
     write_db $resume_db
     puts "Route: resume round $round"
     exit 3
+}
+
+# Gate pins that break the rule or come within a margin of it, on the present routes
+# The verbose report of check_antennas lists every pin of every net (about 70 lines a net), so it is read
+# and then replaced by the list of the pins taken, one net and pin a line. Returns the number of nets that
+# break the rule and the pairs.
+proc antenna_pins_with_margin {report margin} {
+    set nets [check_antennas -verbose -report_file $report]
+    set pairs [antenna_violations $report $margin]
+    file delete $report
+    set channel [open $report.pins w]
+    puts $channel "# gate pins over the antenna ratio less $margin %, from check_antennas -verbose"
+    foreach pair $pairs {
+        puts $channel [join $pair " "]
+    }
+    close $channel
+    return [list $nets $pairs]
 }

@@ -63,6 +63,12 @@ proc route_below_met5 {trunk_nets} {
     global reports
     set_routing_layers -signal met1-met4 -clock met1-met4
 
+    # Give the signal layers more of their tracks than the first route, which had met5 as well
+    # With the first route's reductions this route kept 140 overflows in the central band (met2 55, met3 52,
+    # met4 17, met1 16) and sent 227 nets round (run r25). Met1 keeps its reduction, where the pins crowd.
+    set_global_routing_layer_adjustment met2 0.28
+    set_global_routing_layer_adjustment met3 0.05
+
     # Leave the trunk nets out, marked special, since their guides come from the route with the clock range
     # Routed along with the rest, they left 5 overflows after 30 iterations.
     foreach net $trunk_nets {
@@ -103,9 +109,13 @@ check_placement -verbose
 # A diode goes on every gate pin that breaks the rule on these routes, beside its gate, with every other
 # cell held in place. In r14, 1,278 of the 1,462 nets that broke the rule on the detailed routes had
 # broken it on the global routes already. The route is then run again with the diodes.
-set antenna_nets [check_antennas -report_file [file join $reports global_route_antenna_first.txt]]
-puts "Antennas: $antenna_nets nets break the rule on the first global routes"
-connect_antenna_diodes [place_antenna_diodes [antenna_violations [file join $reports global_route_antenna_first.txt]] {}]
+# The detailed routes differ from the global ones, so that pins near the limit on the guides break it after
+# detailed routing: on run r19's routes 861 nets broke the rule. Every pin within 30 % of its limit on the
+# guides therefore gets a diode.
+set antenna_margin 30
+lassign [antenna_pins_with_margin [file join $reports global_route_antenna_first.txt] $antenna_margin] antenna_nets pairs
+puts "Antennas: $antenna_nets nets break the rule on the first global routes, [llength $pairs] pins within $antenna_margin % of it"
+connect_antenna_diodes [place_antenna_diodes $pairs {}]
 
 # Route again for the trunk guides
 # Only the trunk nets keep this route's guides, and the signal nets take theirs from the route below met5.
@@ -177,9 +187,10 @@ puts "Detours: [llength $detoured] nets take their first route back, and $kept_d
 # Only the nets that get a diode are routed again, below met5. The trunk nets and the nets that kept their
 # first route get none, since the router's own copy of their routes is not the kept one. On run r19's routes
 # a scratch round took 110 s and left 96 of 996 nets over the ratio.
-set antenna_report [file join $reports global_route_antenna_second.txt]
-if {[check_antennas -report_file $antenna_report]} {
-    set placed [place_antenna_diodes [antenna_violations $antenna_report] [concat $trunk_nets $detoured]]
+lassign [antenna_pins_with_margin [file join $reports global_route_antenna_second.txt] $antenna_margin] antenna_nets pairs
+puts "Antennas: $antenna_nets nets break the rule on the final global routes before the second round, [llength $pairs] pins within $antenna_margin % of it"
+if {[llength $pairs]} {
+    set placed [place_antenna_diodes $pairs [concat $trunk_nets $detoured]]
     # Bound the incremental route's congestion passes
     # On a map that kept 139 overflows, the default of 50 passes ran for over 45 minutes in run r22.
     global_route -start_incremental
