@@ -231,7 +231,7 @@ on the macros' typical-only Liberty and is an estimate.
      - 106,197
      - ``r21_kept_flops_placement.rst``
    * - r22
-     - ``d58cf9f`` and the working tree of ``bbf8c44``
+     - hold and global-route repair of ``5eef058``, before its clock balance
      - global routing, stopped in its second diode round
      - -2.55 (placed), -2.57 (clock stage)
      - -4,190 (placed), -4,364 (clock stage)
@@ -241,7 +241,7 @@ on the macros' typical-only Liberty and is an estimate.
      - 106,197 synthesized
      - ``r22_repair_on_global_routes.rst``
    * - r23
-     - clock stage of ``d6f2b07`` on r22's placed database
+     - clock stage of ``5eef058`` on r22's placed database
      - clock trees and timing repair
      - -2.86 (clock stage)
      - -5,313 (clock stage)
@@ -251,7 +251,7 @@ on the macros' typical-only Liberty and is an estimate.
      - 1,439 more tree cells than r22
      - ``r23_clock_balance.rst``
    * - r24
-     - antenna stage of ``bbf8c44`` on r19's detailed routes
+     - antenna stage of ``5eef058`` with its repair rounds on, on r19's detailed routes
      - antenna repair, final database and GDS; ``antenna``, ``routing`` and ``lvs``
      - -5.17 (extracted)
      - -9,041 (extracted)
@@ -261,7 +261,7 @@ on the macros' typical-only Liberty and is an estimate.
      - r19's and 1,193 diodes
      - ``r24_antenna_repair_resumed.rst``
    * - r25
-     - ``d6f2b07`` from r22's placed database
+     - ``5eef058`` from r22's placed database
      - global routing
      - -6.51 (global routing)
      - -12,958 (global routing)

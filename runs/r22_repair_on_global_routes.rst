@@ -4,8 +4,9 @@ Repair on the global routes
 Run r19 reached the GDS with 12,161 pins over the 0.75 ns transition limit
 and hold misses at ss and in the shift mode, because the flow repaired only
 on estimated wires and only at ff in the functional mode. This run rebuilt
-the block with ``make global_route`` from commit ``d58cf9f`` and the
-working-tree changes that became ``bbf8c44``, at eight threads. It was
+the block with ``make global_route`` from the hold repair and the
+global-route repair that commit ``5eef058`` holds, before that commit's
+clock balance and bounded incremental routes, at eight threads. It was
 stopped in global routing, so it has no routed database.
 
 Synthesis, placement and clock trees
@@ -109,7 +110,7 @@ congested. 222 nets took back their earlier route after a detour, and
 none of those reached met5. The second diode round then placed 1,205
 diodes on 945 nets, and its incremental route, with the default of 50
 congestion passes on a map that kept 139 overflows, had not ended after
-45 minutes. The run was stopped there. Commit ``d6f2b07`` bounds every
+45 minutes. The run was stopped there. Commit ``5eef058`` bounds every
 incremental route to 10 passes and lets it end congested.
 
 Not run

@@ -20,7 +20,7 @@ Their groups arrived at 4.8 to 5.1 ns at ss against a mean of 4.06 ns.
 Changes
 -------
 
-Commit ``d6f2b07`` changes the clock stage in three ways:
+Commit ``5eef058`` changes the clock stage in three ways:
 
 - The shared area is split into parts of at most 1,200 um, each with its
   own tap (17 taps in all, and a trunk of six levels instead of four).
@@ -47,8 +47,8 @@ at four threads, with placement estimates:
    :header-rows: 1
 
    * - Figure
-     - Stage of ``bbf8c44``
-     - Stage of ``d6f2b07``
+     - Stage without the balance (run r22)
+     - Stage of ``5eef058``
    * - clk at ss, arrival (ns)
      - 3.513 to 5.137, mean 4.056, spread 1.624
      - 4.659 to 5.044, mean 4.873, spread 0.385

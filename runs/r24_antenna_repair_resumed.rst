@@ -4,7 +4,8 @@ Antenna repair resumed in a new session
 Run r19's antenna stage stopped with DRT-1231 after it had placed 1,089
 diodes, so its routed database had no repair and 861 nets broke the rule.
 This run took r19's detailed routes (``route_wires.odb``) through the
-antenna stage of commit ``bbf8c44`` at four threads, outside ``make``,
+antenna stage of commit ``5eef058`` with its two repair rounds on (the
+commit leaves them out after this run) at four threads, outside ``make``,
 with a shell loop equal to the Makefile's.
 
 Cause of the stop

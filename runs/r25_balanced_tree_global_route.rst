@@ -2,7 +2,7 @@ Global routing with the balanced tree
 =====================================
 
 This run took run r22's placed database through the clock stage and the
-global-route stage of commit ``d6f2b07`` with ``make global_route`` at
+global-route stage of commit ``5eef058`` with ``make global_route`` at
 eight threads. It stopped there by plan, since detailed routing did not fit
 in the time left.
 
