@@ -370,6 +370,11 @@ picture: $(BUILD)/placed.odb
 	$(OPENROAD) $(BUILD)/write_def.tcl
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_picture.py $(BUILD)/placed.def $(BUILD)/layout.png
 
+# Picture of the routed layout, from the final database's DEF
+.PHONY: routed-picture
+routed-picture: $(BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.def $(BUILD)/routed.png
+
 # Netlist simulations of scan shift and four-state reset
 # NETLIST names the netlist to simulate, the placed one unless you give another (NETLIST=build/vld/final.v).
 .PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest
@@ -390,8 +395,9 @@ reset-sim-selftest:
 	tb/netlist/run.sh reset-selftest $(NETLIST)
 
 # Sign-off of the whole block
-# Rebuilds the block to GDS, runs the sign-off command and then every own check. A failing step does not
-# stop the others, and the target fails at the end if any did.
+# Rebuilds the block to GDS and runs the sign-off command with every own check beside it; the own checks'
+# output ($(BUILD)/own_checks.log) follows the command's. A failing step does not stop the others, and the
+# target fails at the end if any did.
 .PHONY: signoff own-checks coef-bound
 
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock-layers check-clock-layers-selftest \
@@ -399,8 +405,10 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock-layers check-
 
 signoff: $(BUILD)/final.gds
 	@failed=0; \
+	$(MAKE) --no-print-directory -k own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/vld.toml --record --out build/signoff/vld || failed=1; \
-	$(MAKE) --no-print-directory -k own-checks || failed=1; \
+	wait $$own || failed=1; \
+	echo "signoff: own checks"; cat $(BUILD)/own_checks.log; \
 	if [ $$failed -ne 0 ]; then echo "signoff: the sign-off command or an own check failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
 
