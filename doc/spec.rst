@@ -555,9 +555,9 @@ check-clock-layers`` holds the routed database to these rules. A trunk
 shape below met4 must lie within 2 um of a pin of its net, and every met4
 and met5 shape of a trunk net must have twice the minimum width.
 
-The clock stage on the placement of commit ``0a17e63`` built the trees below,
-with the arrivals at the register and macro clock pins from placement
-parasitics.
+The clock stage of commit ``5eef058`` on the placement of run r26 built the
+trees below, with the arrivals at the register and macro clock pins from
+placement parasitics (the stage's report ``cts_tree.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -568,20 +568,20 @@ parasitics.
      - Spread at ss
      - Spread at ff
    * - ``clk``
-     - 960 (841 gate copies)
-     - 3.56 to 4.61 ns (4.01 ns)
-     - 1.06 ns
-     - 0.45 ns
+     - 2,255 (169 leaf buffers), 17 taps, 389 delay cells
+     - 4.659 to 5.044 ns (4.873 ns)
+     - 0.385 ns
+     - 0.160 ns
    * - ``ring_clk``
-     - 9
-     - 2.35 to 2.51 ns (2.44 ns)
-     - 0.17 ns
-     - 0.09 ns
+     - 8
+     - 2.425 to 2.448 ns (2.437 ns)
+     - 0.023 ns
+     - 0.011 ns
    * - ``stc_clk``
-     - 9
-     - 2.43 to 2.61 ns (2.56 ns)
-     - 0.19 ns
-     - 0.09 ns
+     - 13, 2 delay cells
+     - 2.486 to 2.582 ns (2.522 ns)
+     - 0.096 ns
+     - 0.041 ns
 
 Test
 ----

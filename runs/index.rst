@@ -270,3 +270,13 @@ on the macros' typical-only Liberty and is an estimate.
      - not routed
      - 1,439 more tree cells than r22
      - ``r25_balanced_tree_global_route.rst``
+   * - r26
+     - ``a450c75`` to the clock stage, ``21d42c5`` from global routing
+     - whole rebuild to GDS, whole sign-off run
+     - -2.55 (placed), -2.86 (clock stage), -7.33 (global routing), -7.42 (extracted)
+     - -4,190 (placed), -13,285 (global routing), -13,068 (extracted)
+     - -0.018 at ff (extracted)
+     - 0
+     - 0 router violations after 44 passes; 241 antenna nets
+     - 126,073 cells besides 5,783 diodes, 55,333 taps and 396,406 fillers
+     - ``r26_full_rebuild_routed.rst``

@@ -1,0 +1,17 @@
+name,figure,value
+vld,bench_cycles,30140
+vld,bench_event_latency_cycles,8
+vld,bench_lane_mbps,235.4
+vld,cell_area_um2,1.3867e+06
+vld,core_area_um2,6.15868e+06
+vld,die_area_um2,6.31619e+06
+vld,excepted_endpoints,14876
+vld,exceptions,16
+vld,hold_slack_ns,-0.309746
+vld,max_delays_ns,12.5
+vld,period_ns,12.5
+vld,power_mw,145.304
+vld,setup_slack_ns,-8.47464
+vld,synth_cells,106197
+vld,timed_endpoints,63693
+vld,wire_length_um,9.42699e+06

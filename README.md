@@ -15,7 +15,7 @@ trunks on met4 and met5.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | placed: worst slack -2.14 ns, TNS -3,124 ns (run r18), and -2.55 ns with the flip-flops of `a782185` kept apart (run r21); routed and extracted: setup -5.59 ns at ss with 4,930 of 24,277 endpoints missing, hold -0.54 ns at ss, -0.14 ns at ff and -1.74 ns in shift mode | runs r18 and r19 (RTL of `fab2955`), sign-off `slack` |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | placed: worst slack -2.14 ns, TNS -3,124 ns (run r18), and -2.55 ns with the flip-flops of `a782185` kept apart (runs r21 and r26); routed and extracted: setup -8.47 ns at ss with 5,768 of 25,027 endpoints missing, hold -0.17 ns at ss and -0.003 ns at ff in func mode, -0.31 ns in shift mode | run r18, run r26 (`21d42c5`, RTL of `fab2955`), sign-off `slack` |
 | Lane throughput | at least 50 Mbit/s | 235 Mbit/s | bench run `workload`, `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, which is 5 from the decode | bench run `latency`, `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `tb/unit/coef_vld/run.sh` on `eb8ed2e` |
@@ -24,42 +24,41 @@ trunks on met4 and met5.
 | Scan | eight chains balanced within one flop | 8 chains of 1,405 or 1,406 flops, 2 lockup latches | run r12 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; survivors listed below | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `signoff run --only lock,design,bench,mutants,coverage` on the RTL of `fab2955` |
-| Clock transitions | 0.35 ns on clock pins | 50 of 13,335 clock pins above 0.35 ns at ss on the routed database (worst 0.87 ns at a group driver of the shared area); the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | run r19, `make check-grade DB=build/vld/final.odb` |
-| Global routing | no overflow | 0 overflow, 12.0 m; signals on met1 to met4 except 59 nets that keep a route with met5 to avoid 2 to 3 mm detours | run r19 |
-| Detailed routing, DRC, GDS | clean | 0 router violations after 14 passes (1 h 30 min), sign-off `routing` passes; `drc` (density not checked) and `lvs` pass on the GDS streamed with flipped macros corrected; 861 nets break the antenna rule; two repair rounds on those routes left 68 (sign-off `antenna`) but opened 41 clock trunk nets (sign-off `routing` fails), so that database is not used | runs r19 and r24 |
-| Static IR drop and power | 3 % per rail | 0.34 % (6.1 mV) at tt with the grid fed over all its met5 pin shapes; 131.9 mW on the bench workload | run r19, sign-off `power` and `ir` |
-| Sign-off | SIGNOFF PASS | not signed off: every group ran on run r19's final database in parallel pieces; slack, electrical, clocks and antenna fail and record has no row; rtl, drc and lvs (on the corrected GDS) and every other group pass or have nothing to judge | run r19, `runs/r19_first_routed_pass.rst` |
+| Clock transitions | 0.35 ns on clock pins | 15 of 15,063 clock pins above 0.35 ns at ss on the final database (worst 0.90 ns at a clock gate copy of the event queue), 1 at tt and at ff; the timer does not hold clock pins to this limit, so `make check-grade` measures the slews | run r26, `make check-grade` in `make signoff` |
+| Global routing | no overflow | 0 overflow after repair and two diode rounds; signal guides on met1 to met4 only, with 89 nets kept on detours below met5 (their first route reached met5); 164 nets over the antenna ratio on the guides | run r26 (`21d42c5`), `runs/congestion_r26.png` |
+| Detailed routing, DRC, GDS | clean | 0 router violations after 44 passes (2 h 58 min at 14 threads); sign-off `routing`, `drc` (density not checked, SRAMs as black boxes) and `lvs` pass; 241 nets break the antenna rule (sign-off `antenna`), against 861 on r19's routes | run r26 (`21d42c5`) |
+| Static IR drop and power | 3 % per rail | 0.35 % (6.38 mV on VPWR, 6.35 mV on VGND) at tt with the grid fed over all its met5 pin shapes; 145.3 mW on the bench workload | run r26, sign-off `power` and `ir` |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL in the whole run, 25 groups passed; slack, electrical and antenna open; clocks and record failed only on their pending rows, which no longer had a miss and have since been removed (`runs/signoff.csv` now has the run's figures) | run r26, `runs/r26_full_rebuild_routed.rst` |
 
-The design is not signed off. Run r19 took the RTL of `fab2955`
-through detailed routing to a final database, SPEF and GDS, and ran every
-group of the sign-off command on it in parallel pieces (there is no single
-whole run yet, so `record` has no row). Detailed routing ended with no
-violation, and placement, grid, macros, routing, power, IR drop,
-structure, crossings, equivalence, gate-level simulation, the comparison
-with the RTL, constraints, exceptions, DRC and LVS pass. The misses stand
-in `signoff/pending` with their figures and causes: setup and hold slack,
-transitions, clock skew at the ports, and 861 nets over the antenna ratio.
-The own clock-layer check fails on 4,594 trunk segments below met4 and 80
-signal segments on met5, and the grade check on 50 clock pins above
-0.35 ns.
+The design is not signed off. Run r26 rebuilt the block from the
+committed files with `make` on an empty build folder, through detailed
+routing to a final database, SPEF and GDS, and ran `make signoff`: one
+whole run of the sign-off command with `--record`, and every own check
+beside it. Detailed routing ended with no violation, and 25 groups passed,
+among them routing, DRC, LVS and the comparison with the RTL, while
+`clocks` passed every item but its pending row. The verdict was SIGNOFF
+FAIL only because the pending rows of `clocks` and `record` had nothing
+left under them; both rows are removed since, and no run has been made
+with the corrected list, whose open groups would be slack, electrical
+and antenna.
+The misses stand in `signoff/pending` with their figures and causes:
+setup slack (-8.47 ns at ss) and hold (-0.31 ns in the shift mode),
+5,621 pins over the transition limit, and 241 nets over the antenna ratio.
+The own clock-layer check fails on 3,349 trunk segments below met4 and
+227 signal segments on met5, which the detailed router lays although the
+global guides keep every signal below met5, and the grade check on 15
+clock pins above 0.35 ns at ss (worst 0.90 ns at a clock gate copy of the
+event queue), where the timer does not apply the clock pin limit.
 
-The flow has since been changed for each of those misses, and none of the
-changes has been routed yet:
-
-- The clock stage repairs hold with both grade roles and again in the
-  shift mode, and the global-route stage repairs slew, capacitance and
-  hold on its own parasitics (run r22, which stopped in global routing).
-- The clock stage balances the clk tree by delay and gives the shared
-  area's stream registers taps of their own (run r23: every port register
-  within 0.15 ns of the mean at ss on placement estimates, at a cost of
-  0.28 ns of setup). With it, global routing ends with 140 overflows below
-  met5, 181 nets over the antenna ratio and 3,230 slew or capacitance
-  misses, against r19's 0, 996 and 10,936 (run r25).
-- The antenna stage goes on in a new session when the router stops on
-  DRT-1231, which it did even on r19's routes with nothing changed. On
-  r19's routes it then cut the nets over the ratio from 861 to 68 (run
-  r24), but it opened 41 clock trunk nets and sent the rerouted signals
-  onto met5, so the incremental route on routed trunks must be replaced.
+Since run r19 the flow repairs hold with both grade roles and in the
+shift mode, repairs slew, capacitance and hold on the first global routes,
+balances the clk tree by delay (every port register within 0.5 ns of the
+mean: sign-off `clocks` now passes), routes the signals below met5 with
+no overflow, and gives a diode at global routing to every gate pin within
+30 % of its antenna ratio (runs r22 to r26). What it still lacks is a
+repair after detailed routing: the antenna repair on detailed routes is
+left out, since its incremental route opened clock trunk nets in run r24,
+and no timing or slew repair runs on the extracted routes.
 
 Commit `a782185` keeps equal flip-flops apart in synthesis, since a scratch
 comparison of a synthesized netlist with the RTL failed on merged ones; its
@@ -102,10 +101,10 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make bench` | Runs the top-level testbench in Verilator |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
-| `make picture` | The layout picture of the placed database |
+| `make picture`, `make routed-picture` | The layout picture of the placed database, and of the final database (`runs/routed.png`) |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
-| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with repair on its parasitics, antenna diodes and the congestion picture, detailed routing, the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. Run r19 reached the GDS with an earlier version of these stages; the present ones have run as far as global routing (runs r22 and r25). `FLOW_THREADS` sets the thread count (6 unless you give another) |
-| `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` and then every own check (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist), and fails at the end if any failed; not yet run as one command (run r19 ran its parts one by one) |
+| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with repair on its parasitics, antenna diodes and the congestion picture, detailed routing, the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. Run r26 took the present stages from an empty build folder to the GDS. `FLOW_THREADS` sets the thread count (6 unless you give another) |
+| `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` with every own check beside it (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist; their output in `build/vld/own_checks.log` follows the command's), and fails at the end if any failed; run as one command in run r26 |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make check-grade` | The grade's derates and transition limits as the timer applies them, in one session per corner, on the final database unless you name another (`DB=build/vld/cts.odb`), and its self-test `check-grade-selftest` on damaged constraints |
 | `make views` | The hand-off views of the final database in `build/vld/views`, with a Liberty model for each corner of `VIEW_CORNERS` (all three unless you name fewer) |
