@@ -94,8 +94,7 @@ route_with_trunk_range
 # again here, with a margin on the limits for what extraction adds. The routes' parasitics are written out
 # and read back over the placement estimate, because repair_design on the router's own estimate routes
 # again after every buffer and had placed none after 35 minutes. Nets that the repair changes take the
-# placement estimate. The repair runs inside an incremental route, so that the nets that it and the
-# legalization change are routed again.
+# placement estimate.
 estimate_parasitics -global_routing -spef_file [file join $reports global_route_first.spef]
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -104,7 +103,6 @@ foreach corner {slow fast} {
 report_into [file join $reports global_route_electrical_before_repair.txt] {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup on the routes
@@ -117,8 +115,13 @@ repair_timing -setup -repair_tns 100 -verbose
 # Repair hold and legalize
 repair_hold_both_roles 0.05
 detailed_placement -max_displacement {1000 500}
-global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file [file join $reports global_route_congestion.rpt]
 check_placement -verbose
+
+# Route the repaired design again for the antenna check
+# The repair used to run inside an incremental route, but on the padded placement the incremental route
+# stopped on a net that the setup repair had changed (GRT-0267, disconnected segments), so the whole
+# design is routed again instead, which took about 7 minutes for the first route.
+route_with_trunk_range -allow_congestion
 
 # Antenna diodes before detailed routing
 # A diode goes on every gate pin that breaks the rule on these routes, beside its gate, with every other
