@@ -162,7 +162,7 @@ $(BUILD)/routed.odb: $(BUILD)/routed.hash
 .PHONY: eco route-trunks route-held-trunks
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.hash: $(SETUP) flow/corners.tcl flow/eco.tcl flow/eco_route.tcl flow/held_nets.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/routed.odb FORCE
+$(BUILD)/eco.hash: $(SETUP) flow/corners.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/held_nets.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/routed.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash

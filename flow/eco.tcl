@@ -18,7 +18,7 @@ source [file join $platform setRC.tcl]
 # Find the clock trunks
 # Trunk nets and their buffers stay out of every repair, and their wires are never removed. The
 # incremental detailed route of run r24 opened 41 trunk nets, so changed nets are routed in an OpenROAD
-# process of their own (eco_route.tcl), in which every other net is a fixed special net.
+# process of their own (eco_route.tcl), in which the trunks are fixed special nets.
 set trunk_nets [lmap net [$block getNets] {if {[$net getNonDefaultRule] eq "NULL"} continue; set net}]
 
 # Keep the trunk nets and tree buffers out of the repair
@@ -45,11 +45,17 @@ foreach net $trunk_nets {
 }
 
 # Extract parasitics for both corners
-define_process_corner -ext_model_index 0 X
+# The extraction runs on a copy of the database in a process of its own (eco_extract.tcl), since it
+# reorders the wires that the next round's route reads.
 proc extract_and_read {spef} {
-    global platform
-    extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-    write_spef $spef
+    global build root eco_folder
+    set eco_db [file join $eco_folder extract.odb]
+    write_db $eco_db
+    set log [file join $build logs eco_extract_[file rootname [file tail $spef]].log]
+    if {[catch {exec env ECO_DB=$eco_db ECO_SPEF=$spef openroad -no_init -no_splash -exit [file join $root flow eco_extract.tcl] > $log 2>@1} result]} {
+        error "ECO: the extraction process failed, see $log: $result"
+    }
+    file delete $eco_db
     estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
@@ -125,45 +131,103 @@ proc inst_places {} {
     return $places
 }
 
-# Route nets in a separate process
-proc route_held {round attempt nets} {
-    global build root eco_folder
-    set name round_${round}_$attempt
-    set eco_def [file join $eco_folder $name.def]
-    set eco_nets [file join $eco_folder $name.nets]
-    set eco_wires [file join $eco_folder $name.wires]
-    set eco_reports [file join $eco_folder $name]
-    file mkdir $eco_reports
-    write_def $eco_def
-    set channel [open $eco_nets w]
-    puts $channel [join $nets \n]
-    close $channel
-    set log [file join $build logs eco_route_$name.log]
-    set start [clock seconds]
-    if {[catch {exec env ECO_DEF=$eco_def ECO_NETS=$eco_nets ECO_WIRES=$eco_wires ECO_REPORTS=$eco_reports \
-            openroad -no_init -no_splash -exit [file join $root flow eco_route.tcl] > $log 2>@1} result]} {
-        error "ECO round $round: the routing process failed, see $log: $result"
+# Find the ordinary nets with wires on a layer
+# The detailed route put a few signal segments on met5, where one of them shorts a supply strap (run r33).
+proc nets_on_layer {layer_name} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set hit 0
+        while {!$hit} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+            switch -- $opcode \
+                $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+                    if {[[$decoder getLayer] getName] eq $layer_name} { set hit 1 }
+                } $odb::dbWireDecoder_TECH_VIA {
+                    if {[[[$decoder getTechVia] getTopLayer] getName] eq $layer_name} { set hit 1 }
+                } $odb::dbWireDecoder_VIA {
+                    if {[[[$decoder getVia] getTopLayer] getName] eq $layer_name} { set hit 1 }
+                }
+        }
+        rename $decoder {}
+        if {$hit} {
+            lappend found [$net getName]
+        }
     }
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
+    return $found
+}
+
+# Route nets in a separate process
+# The process holds the trunks and routes the nets without wires among the others (eco_route.tcl), and
+# the wires of every ordinary net come back, since its later passes may reroute neighbours. The router
+# can stop on a pin without an access point (DRT-1231) on a net that still has its wires; that net's
+# wires are then removed too and the process runs again, at most three times more.
+proc route_round {round nets} {
+    global build root eco_folder
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        set name round_${round}_$attempt
+        set eco_db [file join $eco_folder $name.odb]
+        set eco_nets [file join $eco_folder $name.nets]
+        set eco_wires [file join $eco_folder $name.wires]
+        set eco_reports [file join $eco_folder $name]
+        file mkdir $eco_reports
+        write_db $eco_db
+        set channel [open $eco_nets w]
+        puts $channel [join $nets \n]
+        close $channel
+        set log [file join $build logs eco_route_$name.log]
+        set start [clock seconds]
+        set failed [catch {exec env ECO_DB=$eco_db ECO_NETS=$eco_nets ECO_WIRES=$eco_wires ECO_REPORTS=$eco_reports \
+            openroad -no_init -no_splash -exit [file join $root flow eco_route.tcl] > $log 2>@1} result]
+        file delete $eco_db
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        if {!$failed} break
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {![llength $pins] || $attempt == 4} {
+            error "ECO round $round: the routing process failed, see $log: $result"
+        }
+        set opened {}
+        foreach {line pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "ECO round $round: DRT-1231 names pin $pin, which is not in the database"
+            }
+            set net [$iterm getNet]
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                error "ECO round $round: DRT-1231 names pin $pin of trunk net [$net getName]"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {[lsearch -exact $nets [$net getName]] < 0} {
+                lappend nets [$net getName]
+                lappend opened [$net getName]
+            }
+        }
+        puts "ECO round $round: route $attempt stopped on pins without access points after [expr {[clock seconds] - $start}] s, nets routed again: $opened"
+    }
     set counts [regexp -all -inline {Number of violations = (\d+)} $text]
     if {![llength $counts]} {
         error "ECO round $round: no violation count in $log"
     }
-    set drc_count [lindex $counts end]
-    set blocking [dict create]
-    if {$drc_count > 0} {
-        set channel [open [file join $eco_reports eco_drc.rpt]]
-        foreach {match source} [regexp -all -inline {net:(\S+)} [read $channel]] {
-            dict set blocking $source 1
-        }
-        close $channel
+    if {![regexp {ECO route: wires of (\d+) nets written, (\d+) listed nets left without wires} $text match written unrouted]} {
+        error "ECO round $round: no wire count in $log"
     }
-    set routed [read_wires $eco_wires]
-    puts "ECO round $round: route $attempt of [llength $nets] nets took [expr {[clock seconds] - $start}] s, wires of $routed nets taken back"
-    file delete $eco_def
-    list $drc_count [dict keys $blocking]
+    set drc_count [lindex $counts end]
+    set read [read_wires $eco_wires]
+    if {$read != $written} {
+        error "ECO round $round: $written nets written by the routing process, $read read back"
+    }
+    puts "ECO round $round: route $attempt of [llength $nets] nets took [expr {[clock seconds] - $start}] s, wires of $read nets taken back, $unrouted listed nets without wires"
+    list $drc_count $unrouted
 }
 
 # Judge the routed database first
@@ -216,11 +280,17 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     connect_antenna_diodes [place_antenna_diodes $antenna_pairs $trunk_nets]
     global_connect
 
-    # Remove the wires of every net whose pins changed or moved
+    # Remove the wires of every net whose pins changed or moved, and of every signal net on met5
     set changed [dict keys [changed_nets $pins_before]]
     set opened [lmap name $changed {if {![dict exists $is_trunk $name]} continue; set name}]
     if {[llength $opened]} {
         error "ECO round $round changed the pins of trunk nets: [lrange $opened 0 9]"
+    }
+    set on_met5 [nets_on_layer met5]
+    foreach name $on_met5 {
+        if {[lsearch -exact $changed $name] < 0} {
+            lappend changed $name
+        }
     }
     foreach name $changed {
         set net [$block findNet $name]
@@ -228,29 +298,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "ECO round $round: [llength $changed] nets to route, [expr {[clock seconds] - $start}] s"
+    puts "ECO round $round: [llength $changed] nets to route, [llength $on_met5] of them signal nets on met5, [expr {[clock seconds] - $start}] s"
     if {![llength $changed]} break
 
-    # Route the changed nets in a process of their own and take their wires back
-    # A route that leaves violations against held nets is run again with those nets released as well,
-    # at most twice. A trunk net is never released.
-    set to_route $changed
-    for {set attempt 1} {1} {incr attempt} {
-        lassign [route_held $round $attempt $to_route] drc_count blocking
-        set released [lmap name $blocking {if {[dict exists $is_trunk $name] || [lsearch -exact $to_route $name] >= 0} continue; set name}]
-        puts "ECO round $round: route $attempt left $drc_count violations, [llength $released] held nets in them to release"
-        if {$drc_count == 0 || $attempt == 3 || ![llength $released]} break
-        foreach name $released {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend to_route $name
-        }
-    }
-    if {$drc_count != 0} {
-        puts "ECO round $round: the routing process left $drc_count violations"
+    # Route the nets without wires in a process of their own and take the wires back
+    lassign [route_round $round $changed] drc_count unrouted
+    if {$drc_count != 0 || $unrouted != 0} {
+        puts "ECO round $round: the routing process left $drc_count violations and $unrouted listed nets without wires"
     }
 
     # Judge the round on new parasitics
@@ -258,8 +312,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set next [round_figures $round $drc_count]
     puts "ECO round $round took [expr {[clock seconds] - $start}] s"
     write_stage_db eco_round_$round.odb
-    if {$drc_count != 0} {
-        error "ECO round $round: $drc_count violations left after routing, database written as eco_round_$round.odb"
+    if {$drc_count != 0 || $unrouted != 0} {
+        error "ECO round $round: $drc_count violations and $unrouted nets without wires left after routing, database written as eco_round_$round.odb"
     }
     if {![improved $figures $next]} {
         set figures $next
