@@ -156,9 +156,10 @@ $(BUILD)/routed.odb: $(BUILD)/routed.hash
 	echo "flow: route_antenna took $$(( $$(date +%s) - start )) s in $$session sessions" | tee $(LOGS)/route_antenna.time
 	@grep -E 'Number of violations|Antenna diodes|ANT-' $(LOGS)/route_antenna.log | tail -6
 
-# Trials that are not yet in the chain to the final database (run r30)
-# The ECO rounds repair the detailed routes with the clock trunks held, but their route did not converge.
-# The trunk-first route lays the trunks alone, and the signal route around them was not run to its end.
+# Trials that are not yet in the chain to the final database (runs r30 and r34)
+# The ECO rounds repair the detailed routes and route the changed nets incrementally with the clock trunks
+# held, but no round has yet routed clean. The trunk-first route lays the trunks alone, and the signal
+# route around them was not run to its end.
 .PHONY: eco route-trunks route-held-trunks
 eco: $(BUILD)/eco.odb
 

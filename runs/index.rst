@@ -350,3 +350,13 @@ on the macros' typical-only Liberty and is an estimate.
      - 1 met5 short left after 60 passes
      - 111,929 placed
      - ``r33_present_rtl_routed.rst``
+   * - r34
+     - ``9a27180`` to the clock stage, ``2a92c2b`` for global routing (clean build); working tree of ``05f86ec`` (ECO trial)
+     - clean build from an empty build folder through global routing; ECO round on r33's routed database
+     - -2.98 (placed), -3.380 (clock stage), -5.672 (global routing); ECO round 1 repair estimate -3.833
+     - -4,007.65 (placed), -5,197.0 (clock stage), -10,251.0 (global routing)
+     - +0.056 at ff (global routing)
+     - 38
+     - ECO round 1 not routed clean (see record)
+     - 109,384 synthesized
+     - ``r34_clean_build_and_eco_route.rst``

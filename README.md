@@ -15,7 +15,7 @@ trunks on met4 and met5.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | placed: -2.96 ns, TNS -3,950 ns (run r31); on the global routes as detailed routing follows them -6.32 ns, and -5.75 ns with the setup repair now in the stage (run r32); routed and extracted (run r33): setup -7.99 ns at ss with 5,666 of 25,706 endpoints missing, hold -0.060 ns at ss and -0.020 ns at ff in both modes (4 endpoints on one scan path) | runs r31, r32, r33 (RTL of `2587427`), sign-off `slack` |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | placed: -2.96 ns, TNS -3,950 ns (run r31); on the global routes as detailed routing follows them -6.32 ns, and -5.75 ns with the setup repair now in the stage (run r32); routed and extracted (run r33): setup -7.99 ns at ss with 5,666 of 25,706 endpoints missing, hold -0.060 ns at ss and -0.020 ns at ff in both modes (4 endpoints on one scan path); a clean build of the present flow to global routing (run r34, commit `2a92c2b`): placed -2.98 ns, -5.672 ns on the global routes with 38 overflows | runs r31, r32, r33 (RTL of `2587427`), r34, sign-off `slack` |
 | Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on `2978957` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance; an H.264 macroblock whose last byte the start-code stage holds as a possible trailing zero reaches the decoder up to 105 cycles later (design review row 30, a listed miss) | bench run `latency`, `tb/unit/bs_frontend/run.sh listed-misses` on `2978957` |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `2978957` |
@@ -53,10 +53,19 @@ the first routes, which gains 0.58 ns and 26 % of the total at the cost of
 every pass: its last passes work on met1 shorts in the few tiles that cells
 fill to 60 to 72 %, and placement now pads the cells of every tile over half
 full (run r33; its effect on the route has not been measured yet). The ECO
-stage on the detailed routes and the trunk-first route hold the trunks
-unchanged, but neither has routed clean (run r30), so the flow still ends
-at the detailed routes with no repair after them, and the own clock-layer
-and grade checks fail.
+stage on the detailed routes now holds only the clock trunks and lets the
+detailed router route the changed nets incrementally among the others, and
+it reroutes the signal nets that reach met5 with met4 as the top layer; on
+r33's routes its first round did not yet route clean (run r34). The
+trunk-first route has not routed clean either (run r30), so the flow still
+ends at the detailed routes with no repair after them, and the own
+clock-layer and grade checks fail.
+
+A clean build of the present flow from an empty build folder (run r34)
+found that the global-route stage stopped on the padded placement, in the
+incremental route around its repair (GRT-0267); the stage now routes the
+repaired design again in full, and the build reached the end of global
+routing in about 2 hours at six threads.
 
 Four mutants of the draw over all modules survive the top-level bench
 although the sign-off thresholds are met. Two of them, the neighbour chase
@@ -95,7 +104,7 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` with every own check beside it (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist; their output in `build/vld/own_checks.log` follows the command's), and fails at the end if any failed; run as one command in run r26 |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database, keep-outs judged on rows and legalized cells |
 | `make route-probe` | Routes a placed database globally on met1 to met4 without repair (ideal clocks) and reports overflow, route length against the half-perimeter, detoured nets and setup on the routes, to judge a placement idea (`PROBE_DB` names another database) |
-| `make eco`, `make route-trunks`, `make route-held-trunks` | Trials outside the chain to the final database (run r30): ECO rounds on the detailed routes with the clock trunks held as special nets, the clock trunks routed alone, and the signal route around the held trunks. None has yet reached a clean result |
+| `make eco`, `make route-trunks`, `make route-held-trunks` | Trials outside the chain to the final database (runs r30 and r34): ECO rounds on the detailed routes, each repairing on extracted parasitics and routing the changed nets incrementally with the clock trunks held as special nets; the clock trunks routed alone; and the signal route around the held trunks. None has yet reached a clean result |
 | `make check-grade` | The grade's derates and transition limits as the timer applies them, in one session per corner, on the final database unless you name another (`DB=build/vld/cts.odb`), and its self-test `check-grade-selftest` on damaged constraints. The timer holds propagated clock pins to the data limit (it applies a clock's `-clock_path` limit only to ideal clock pins, whose check it skips), so the check reads the clock limit back from the timer's constraints and measures every clock pin's slew against 0.35 ns |
 | `make views` | The hand-off views of the final database in `build/vld/views`, with a Liberty model for each corner of `VIEW_CORNERS` (all three unless you name fewer) |
 | `make views-selftest`, `make release-record`, `make release-record-selftest` | The views check on damaged views; the release record, which compares ports of each Liberty model with the block's own timing and the abstract with the floorplan and lists the views' checksums, and its self-test on a swapped model and a widened abstract |
@@ -107,7 +116,9 @@ folder outside the checkout if you want to keep results between checkouts.
 
 No release has been made. Release 1.0 will be cut from a clean checkout by
 `make signoff`, `make views` and `signoff run signoff/vld.toml --release`,
-and recorded in `runs/release_1.0.rst`. The views and the release record
+and recorded in `runs/release_1.0.rst`. A clean build for it has reached
+global routing (run r34); detailed routing takes about 3 hours more and
+sign-off about 50 minutes. The views and the release record
 have been run on r26's final database only (`doc/integration.rst`).
 
 ## Layout of the repository
