@@ -360,3 +360,13 @@ on the macros' typical-only Liberty and is an estimate.
      - ECO round 1 not routed clean (see record)
      - 109,384 synthesized
      - ``r34_clean_build_and_eco_route.rst``
+   * - release 1.0
+     - ``448d3d7`` (clean checkout, empty build folder)
+     - ``make signoff``, ``make views``, ``signoff run --release``
+     - -6.761 (sign-off, extracted); -5.873 (final, OpenROAD); -5.672 (global routing)
+     - -13,220 (sign-off)
+     - -0.126 at ss, -0.027 at ff (sign-off)
+     - 38
+     - 4 router violations after 60 passes; DRC passes, LVS and routing fail on two shorts
+     - 109,384 synthesized, 135,923 placed (sign-off)
+     - ``release_1.0.rst``

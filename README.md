@@ -9,63 +9,53 @@ long-life grade: 80 MHz at ss, 1.60 V, 100 C with a 6 % aging derate on top
 of on-chip variation, tighter transition limits and double-width clock
 trunks on met4 and met5.
 
-![Final layout of run r33 with the cells colored by unit](runs/units_r33.png)
+![Final layout of release 1.0 with the cells colored by unit](runs/units_release_1.0.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | placed: -2.96 ns, TNS -3,950 ns (run r31); on the global routes as detailed routing follows them -6.32 ns, and -5.75 ns with the setup repair now in the stage (run r32); routed and extracted (run r33): setup -7.99 ns at ss with 5,666 of 25,706 endpoints missing, hold -0.060 ns at ss and -0.020 ns at ff in both modes (4 endpoints on one scan path); a clean build of the present flow to global routing (run r34, commit `2a92c2b`): placed -2.98 ns, -5.672 ns on the global routes with 38 overflows | runs r31, r32, r33 (RTL of `2587427`), r34, sign-off `slack` |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | release 1.0 (commit `448d3d7`, clean checkout, empty build folder): placed -2.98 ns, clock stage -3.380 ns, global routes -5.672 ns with 38 overflows, sign-off -6.761 ns at ss with 5,576 of 25,702 endpoints missing; hold -0.126 ns at ss, -0.027 ns at ff (lane 1's H.264 parser into a scan input), scan_out[7] -0.059 ns at ff in shift | release 1.0, sign-off `slack`; earlier runs r31 to r34 |
 | Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on `2978957` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance; an H.264 macroblock whose last byte the start-code stage holds as a possible trailing zero reaches the decoder up to 105 cycles later (design review row 30, a listed miss) | bench run `latency`, `tb/unit/bs_frontend/run.sh listed-misses` on `2978957` |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `2978957` |
-| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs | run r31 (`2587427`), `flow/cell_report.tcl` |
+| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs | release 1.0 (`448d3d7`), sign-off `size` |
 | Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze | run r12 |
-| Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | run r33, `tb/netlist/run.sh` |
+| Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | release 1.0, `tb/netlist/run.sh` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 20 of 20 in control; the same four survivors as before, two caught by unit benches and two proved equivalent | `make function` on `2978957` |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.3 % of lines, 93.4 % of branches | `make function` on `2978957` |
-| Clock transitions | 0.35 ns on clock pins | 17 of 15,717 clock pins above 0.35 ns at ss on r33's final database, worst 0.58 ns at a tap buffer's input; 3 above at tt, none at ff | run r33, `flow/check_grade.tcl` |
-| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | r33's final database at ss: clk insertion 5.133 to 5.913 ns (mean 5.537 ns), 89 port registers within 0.279 ns of the mean; ring_clk within 0.019 ns | run r33, `flow/check_grade.tcl` |
-| Global routing | no overflow, setup no worse than -0.3 ns after repair | with setup repair on the first routes: 51 overflows in the route below met5 and -5.75 ns, TNS -8,074 ns on the written guides (run r32, on r31's clock database); without it 31 overflows and -6.32 ns (run r31, read again in run r32; the stage had reported -9.14 ns from routes that detailed routing does not follow) | runs r31 and r32, `runs/congestion_r31.png` |
-| Detailed routing, DRC, GDS | clean | 1 router violation left after 60 passes (2 h 55 min at ten threads), a met5 short between a signal and a VPWR strap; the last passes worked in the densest tiles (60 to 72 % of cell area); 304 nets break the antenna rule; the clock-layer check finds 7,746 trunk segments below met4 away from pins and 25 signal segments on met5 | run r33 |
-| Static IR drop and power | 3 % per rail | 0.36 % (6.46 mV on VPWR, 6.42 mV on VGND) at tt with the grid fed over all its met5 pin shapes; 148.5 mW on the bench workload | run r33, sign-off `power` and `ir` |
+| Clock transitions | 0.35 ns on clock pins | 21 of 15,699 clock pins above 0.35 ns at ss, worst 0.593 ns at a clock-gate copy of lane 1's parser; 6 above at tt, none at ff | release 1.0, `flow/check_grade.tcl` |
+| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | at ss: clk insertion 4.923 to 6.189 ns (mean 5.395 ns), 89 port registers within 0.375 ns of the mean; ring_clk within 0.020 ns | release 1.0, `flow/check_grade.tcl` |
+| Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes | release 1.0 and run r34 (same figures), `runs/congestion_r34.png` |
+| Detailed routing, DRC, GDS | clean | DRC passes; 4 router violations left after 60 passes (1 h 31 min at twelve threads, against 2 h 55 min for r33 before placement padded the dense tiles): a signal on met5 across a VPWR strap at ps_seq's south edge, and a clock trunk net that crosses the event-queue SRAM; LVS and routing fail on these two shorts; 325 nets break the antenna rule; the clock-layer check finds 7,752 trunk segments below met4 away from pins and 50 signal segments on met5 | release 1.0 |
+| Static IR drop and power | 3 % per rail | 0.36 % (6.46 mV) at tt with the grid fed over all its met5 pin shapes; 148.7 mW on the bench workload | release 1.0, sign-off `power` and `ir` |
 | CI | about 20 minutes | 1,632 s (27.2 minutes) on a clean checkout of `e053ad1` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
-| Sign-off | SIGNOFF PASS | not signed off: on the present RTL's routed database (run r33, from a scratch checkout) 23 groups pass, slack, electrical and antenna are open, and LVS and routing fail on the one met5 short that detailed routing left | run r33 |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on release 1.0 (`make signoff` from a clean checkout); 24 groups pass, slack, electrical and antenna are open, routing and LVS fail on two shorts | release 1.0 |
 
-The design is not signed off. Run r33 took the present RTL (the round
-under the freeze, `doc/spec.rst`, section *RTL freeze*) through detailed
-routing and a whole `signoff run` from a scratch checkout: setup misses by
-7.99 ns at ss, 6,691 pins break the transition limit and 304 nets the
-antenna rule, and these stand in `signoff/pending` with their causes. LVS
-and routing fail on one short between a signal that the detailed router
-laid on met5 and a supply strap. The
-shift-mode hold misses of run r26 are gone, and what is left of hold is
-one scan path of the event queue (-0.060 ns). The parsers' next-element
-format and the windows already miss by about 2.9 ns at placement on their
-logic alone, and no placement or floorplan change has recovered the 2 to
-3 ns that the routes add (runs r29 and r32).
+The design is not signed off. Release 1.0 (commit `448d3d7`) was built
+from a clean checkout with an empty build folder by `make signoff` in
+3 h 48 min at twelve threads, and `signoff run --release` ends in SIGNOFF
+FAIL: setup misses by 6.76 ns at ss, hold by 0.126 ns on one path of lane
+1's parser into a scan input, 6,905 pins break the transition limit and
+325 nets the antenna rule, and these stand in `signoff/pending` with their
+causes. Routing and LVS fail on two shorts that detailed routing left: a
+signal that leaves the crowded band under the `ps_seq` SRAM's pins on met5
+across a supply strap (run r33 left one at the same spot), and a clock
+trunk net whose tap buffer the clock stage placed across the event-queue
+SRAM from its driver. The parsers' next-element format and the windows
+already miss by about 2.9 ns at placement on their logic alone, and no
+placement or floorplan change has recovered the 2 to 3 ns that the routes
+add (runs r29 and r32).
 
-The global-route stage now times itself on the guides that detailed
-routing follows, in a session of its own, which reads r31's routes at
--6.32 ns where the stage had reported -9.14 ns, and it repairs setup on
-the first routes, which gains 0.58 ns and 26 % of the total at the cost of
-20 more overflows (run r32). Detailed routing writes its violations after
-every pass: its last passes work on met1 shorts in the few tiles that cells
-fill to 60 to 72 %, and placement now pads the cells of every tile over half
-full (run r33; its effect on the route has not been measured yet). The ECO
-stage on the detailed routes now holds only the clock trunks and lets the
-detailed router route the changed nets incrementally among the others, and
-it reroutes the signal nets that reach met5 with met4 as the top layer; on
-r33's routes its first round did not yet route clean (run r34). The
-trunk-first route has not routed clean either (run r30), so the flow still
-ends at the detailed routes with no repair after them, and the own
-clock-layer and grade checks fail.
-
-A clean build of the present flow from an empty build folder (run r34)
-found that the global-route stage stopped on the padded placement, in the
-incremental route around its repair (GRT-0267); the stage now routes the
-repaired design again in full, and the build reached the end of global
-routing in about 2 hours at six threads.
+Placement now pads the cells of every tile over half full, and detailed
+routing of release 1.0 took 1 h 31 min where run r33 took 2 h 55 min. The
+global-route stage times itself on the guides that detailed routing follows
+and repairs setup on the first routes (run r32), and it routes the repaired
+design again in full (run r34). The flow still ends at the detailed routes
+with no repair after them: the ECO stage, which holds only the clock trunks
+and routes the changed nets incrementally among the others, did not route
+clean on r33's routes (run r34), and the trunk-first route did not either
+(run r30). The own clock-layer and grade checks fail.
 
 Four mutants of the draw over all modules survive the top-level bench
 although the sign-off thresholds are met. Two of them, the neighbour chase
@@ -98,7 +88,7 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make proofs` | The equivalence proofs of the mutants that no input can expose, in Yosys (`tb/formal/run.sh`) |
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
-| `make picture`, `make routed-picture`, `make unit-picture` | The layout picture of the placed database, and of the final database (`runs/routed.png`), and the final database with its cells colored by unit and its macros labeled (`runs/units_r33.png`) |
+| `make picture`, `make routed-picture`, `make unit-picture` | The layout picture of the placed database, and of the final database (`runs/routed.png`), and the final database with its cells colored by unit and its macros labeled (`runs/units_release_1.0.png`, `runs/routed_release_1.0.png`) |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
 | `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with repair on its parasitics, antenna diodes and the congestion picture, detailed routing, the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. Run r26 took the present stages from an empty build folder to the GDS. `FLOW_THREADS` sets the thread count (6 unless you give another) |
 | `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` with every own check beside it (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist; their output in `build/vld/own_checks.log` follows the command's), and fails at the end if any failed; run as one command in run r26 |
@@ -114,12 +104,14 @@ folder outside the checkout if you want to keep results between checkouts.
 
 ## Release
 
-No release has been made. Release 1.0 will be cut from a clean checkout by
-`make signoff`, `make views` and `signoff run signoff/vld.toml --release`,
-and recorded in `runs/release_1.0.rst`. A clean build for it has reached
-global routing (run r34); detailed routing takes about 3 hours more and
-sign-off about 50 minutes. The views and the release record
-have been run on r26's final database only (`doc/integration.rst`).
+Release 1.0 is commit `448d3d7`, and it is **not signed off** (SIGNOFF FAIL,
+with the open items above). It was cut from a fresh clone with an empty
+build folder by `make signoff`, `make views` and
+`signoff run signoff/vld.toml --release`; every view passed `make views`
+and the release record (`make release-record`) matched the models' port
+timing to the block's within 41 ps and the abstract to the floorplan.
+`runs/release_1.0.rst` gives the stage times, the verdicts, the own checks
+and the views' checksums. No view is committed.
 
 ## Layout of the repository
 
