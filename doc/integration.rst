@@ -7,11 +7,12 @@ macros, its own power grid, clock trees and eight scan chains. It runs at
 port behaviour is specified in the interface specification. These notes give
 what you need to place and time the block in the chip.
 
-The block is not signed off. The views, the port and clock figures and the
-power figures below come from run r26 (commit ``21d42c5``, run record *Full
-rebuild to GDS and a whole sign-off run*), the last database for which the
-views were written. The open items in the section *Not signed off* come from
-run r33, which routed the present RTL (run record *Present RTL routed*).
+The block is not signed off. The views, the port, clock and power figures
+and the open items below come from release 1.0 (commit ``448d3d7``, run
+record *Release 1.0*), built from a clean checkout with an empty build
+folder. The pin position ranges by edge were read from the abstract of run
+r26 and agree with the abstract of release 1.0, and the release record
+compares every pin of that abstract with the floorplan.
 Figures that
 pass through an SRAM rest on the macros' typical-only view with the grade's
 derate and are estimates, as are power and IR drop, which take each SRAM at
@@ -41,7 +42,7 @@ The pins lie in groups on the edges that face their neighbours in the chip:
 the stream inputs face the demultiplexer on the west edge, the event port
 faces the event consumer on the east edge, and the ring, clocks and resets
 come from the north. The positions are the centres of the pins along their
-edge, from the abstract of run r26.
+edge, from the abstract of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -109,27 +110,27 @@ drop was measured with every pin held at the supply.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r26, tt, bench workload)
+   * - Figure (release 1.0, tt, bench workload)
      - ``VPWR``
      - ``VGND``
    * - Static IR drop, worst
-     - 6.38 mV (0.35 %)
-     - 6.35 mV (0.35 %)
+     - 6.46 mV (0.36 %)
+     - 6.46 mV (0.36 %)
    * - Worst point
-     - a clock group buffer at (1663.59, 1006.40)
-     - a lane 0 clock tap at (1537.32, 987.36)
+     - a lane 0 clock tap at (1502.36, 919.36)
+     - a clock group buffer at (1541.69, 916.64)
    * - Current
-     - 80.7 mA
-     - 80.7 mA
+     - 82.6 mA
+     - 82.6 mA
    * - Mean current per pin
-     - 1.09 mA
-     - 1.09 mA
+     - 1.12 mA
+     - 1.12 mA
 
-The current is the block's power of 145.3 mW on the bench workload over
+The current is the block's power of 148.7 mW on the bench workload over
 the 1.80 V supply. The specification limits the static IR drop to 3 % of
 the supply on each rail. The drops of the chip's grid and the block's
 grid add, so the limit must be shared out between them. With the block's
-0.35 %, your grid may drop up to 2.65 % (47.7 mV) to the block's pins.
+0.36 %, your grid may drop up to 2.64 % (47.5 mV) to the block's pins.
 
 Clocks
 ------
@@ -164,38 +165,38 @@ uncertainty is 0.4 ns and hold uncertainty 50 ps on every clock in both
 modes.
 
 Each clock port drives its own balanced tree inside the block. The insertion
-delay below is the mean arrival at the registers, from the sign-off run of
-r26. The Liberty models carry the same delay as their
+delay below is the mean arrival at the registers, from the grade check of
+release 1.0. The Liberty models carry the same delay as their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, with the grade's
 derates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r26)
+   * - Figure (release 1.0)
      - ss
      - tt
      - ff
    * - ``clk`` insertion delay (mean)
-     - 5.393 ns
-     - 2.885 ns
-     - 1.930 ns
+     - 5.395 ns
+     - 2.972 ns
+     - 2.037 ns
    * - ``clk`` port registers, farthest from the mean
-     - 0.395 ns
-     - 0.189 ns
-     - 0.116 ns
+     - 0.375 ns
+     - 0.186 ns
+     - 0.138 ns
    * - ``ring_clk`` insertion delay (mean)
-     - 2.528 ns
-     - 1.367 ns
-     - 0.921 ns
+     - 2.517 ns
+     - 1.399 ns
+     - 0.964 ns
    * - ``stc_clk`` insertion delay (mean)
-     - 2.859 ns
-     - 1.543 ns
-     - 1.029 ns
+     - 2.551 ns
+     - 1.418 ns
+     - 0.979 ns
    * - Clock pin transition, worst
-     -
-     - 133 ps
-     -
+     - 0.593 ns
+     - 0.392 ns
+     - 0.301 ns
 
 The tree structure and its derivation are in the specification, section
 *Clock structure*.
@@ -298,8 +299,8 @@ arrive while it sends its response are not forwarded.
 Scan
 ----
 
-The block has full scan in eight chains of 1,410 flops each (11,280 scan
-flops in run r26), stitched by placement. A lockup latch stands wherever a
+The block has full scan in eight chains of 1,448 or 1,449 flops (11,585
+scan flops in release 1.0), stitched by placement. A lockup latch stands wherever a
 chain changes clock domain, so the chains shift with the three clocks in
 phase. ``scan_en`` selects the scan path of every flop and opens every clock
 gate.
@@ -314,8 +315,9 @@ To shift the chains, you:
 4. apply each bit on ``scan_in[7:0]`` and strobe ``scan_out[7:0]`` before
    the rising edge.
 
-A bit applied before edge 1 leaves at ``scan_out`` after 1,410 edges. The
-shift simulations of the placed and the final netlists of run r26
+A bit applied before edge 1 leaves at ``scan_out`` after 1,448 or 1,449
+edges, by chain. The shift simulations of the placed and the final netlists
+of release 1.0
 (``make scan-sim-placed`` and ``make scan-sim-final``) passed every chain
 this way. Capture was not simulated, and no test patterns are handed over.
 
@@ -401,39 +403,39 @@ than 50 ps later or 10 ps earlier than the block, or when the size or a pin
 differs by more than 5 nm. ``make release-record-selftest`` shows it failing
 on the typical model in place of the slow one and on a wider abstract.
 
-``make views`` wrote the views of run r26's final database in 12 min 48 s,
-one run at a time, and ``make release-record`` passed on them. Their
+``make -j3 views`` wrote the views of release 1.0's final database in
+4 min at four threads a run, and ``make release-record`` passed on them. Their
 checksums stand in the release record.
 
 .. list-table::
    :header-rows: 1
 
-   * - View (run r26)
+   * - View (release 1.0)
      - Size (bytes)
      - Run time
    * - ``vld.gds``
-     - 230,970,844
+     - 240,523,096
      - copy of the final GDS
    * - ``vld.lef``
      - 54,593
-     - 22 s
+     - 23 s
    * - ``vld_ss_100C_1v60.spef``, ``vld_tt_025C_1v80.spef``,
        ``vld_ff_n40C_1v95.spef``
-     - 224,798,105, 221,047,570, 218,203,326
-     - 90 s, 106 s, 101 s
+     - 237,759,700, 233,690,484, 230,714,042
+     - 76 s, 81 s, 72 s
    * - ``vld_ss_100C_1v60.lib``, ``vld_tt_025C_1v80.lib``,
        ``vld_ff_n40C_1v95.lib``
-     - 186,133, 186,078, 186,082
-     - 155 s, 130 s, 150 s
+     - 186,138, 186,078, 186,082
+     - 112 s, 113 s, 109 s
    * - ``vld_scan.v``, ``vld.v``
-     - 23,068,575, 42,134,910
+     - 23,576,055, 42,792,425
      - copies of the placed and the final netlist
 
 The release record compared these ports (in ns). A setup figure is the
 model's setup time against the rising edge at the clock pin (``clk``, and
 ``ring_clk`` for the ring ports), and a clock-to-output figure the delay
 from that edge to the output with the 15 fF load and the output's own wire.
-The slow models read up to 31 ps late on ports behind heavily loaded
+The slow models read up to 41 ps late on ports behind heavily loaded
 drivers, on the safe side.
 
 .. list-table::
@@ -449,84 +451,84 @@ drivers, on the safe side.
      - ff block
    * - ``es_data[0]``
      - setup
-     - -2.806
-     - -2.809
-     - -1.759
-     - -1.760
-     - -1.215
-     - -1.215
+     - -2.988
+     - -2.991
+     - -1.847
+     - -1.847
+     - -1.269
+     - -1.269
    * - ``es_valid[2]``
      - setup
-     - -2.080
-     - -2.086
-     - -1.376
-     - -1.377
-     - -0.978
-     - -0.978
+     - -2.513
+     - -2.519
+     - -1.622
+     - -1.623
+     - -1.143
+     - -1.143
    * - ``es_dts[98]``
      - setup
-     - -2.693
-     - -2.696
-     - -1.688
-     - -1.688
-     - -1.169
-     - -1.169
+     - -2.971
+     - -2.975
+     - -1.848
+     - -1.849
+     - -1.275
+     - -1.276
    * - ``ev_ready``
      - setup
-     - 2.043
-     - 2.012
-     - 0.756
-     - 0.752
-     - 0.332
-     - 0.332
+     - 2.235
+     - 2.194
+     - 0.742
+     - 0.737
+     - 0.321
+     - 0.317
    * - ``ring_in_valid``
      - setup
-     - 1.782
-     - 1.770
-     - 0.694
-     - 0.693
-     - 0.352
-     - 0.352
+     - 2.005
+     - 1.987
+     - 0.756
+     - 0.755
+     - 0.376
+     - 0.377
    * - ``es_ready[0]``
      - clock to output
-     - 6.697
-     - 6.682
-     - 3.479
-     - 3.478
-     - 2.329
-     - 2.329
+     - 7.173
+     - 7.159
+     - 3.688
+     - 3.688
+     - 2.447
+     - 2.447
    * - ``es_ready[2]``
      - clock to output
-     - 6.983
-     - 6.968
-     - 3.590
-     - 3.589
-     - 2.382
-     - 2.382
+     - 7.165
+     - 7.152
+     - 3.688
+     - 3.688
+     - 2.451
+     - 2.451
    * - ``ev_valid``
      - clock to output
-     - 8.041
-     - 8.020
-     - 4.127
-     - 4.126
-     - 2.733
-     - 2.734
+     - 8.065
+     - 8.044
+     - 4.129
+     - 4.128
+     - 2.720
+     - 2.720
    * - ``ev_data[31]``
      - clock to output
-     - 7.541
-     - 7.527
-     - 3.855
-     - 3.853
-     - 2.567
-     - 2.567
+     - 7.830
+     - 7.815
+     - 3.995
+     - 3.994
+     - 2.655
+     - 2.656
    * - ``ring_out_valid``
      - clock to output
-     - 5.033
-     - 5.024
-     - 2.541
-     - 2.541
-     - 1.660
-     - 1.662
+     - 4.887
+     - 4.875
+     - 2.483
+     - 2.483
+     - 1.649
+     - 1.649
 
 Derates of the grade
 --------------------
@@ -568,48 +570,48 @@ no cell meets.
 Not signed off
 --------------
 
-The sign-off run of r33 on the present RTL left the groups below open or
-failed. Each item stands in ``signoff/pending`` or failed one of the block's
-own checks.
+Release 1.0 left the groups below open or failed. Each item stands in
+``signoff/pending`` or failed one of the block's own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in run r33
+     - Figure in release 1.0
      - Effect for you
    * - Setup slack (``vld:slack``)
-     - -7.99 ns at ss in ``func``, 5,666 of 25,706 endpoints (13,850 ns in
-       all), worst from lane 1's H.264 parser state into lane 1's
-       neighbour store
+     - -6.761 ns at ss in ``func``, 5,576 of 25,702 endpoints (13,220 ns in
+       all), worst inside lane 1's H.264 parser
      - The block does not run at 80 MHz at ss with the grade. The worst
        paths are inside the block.
    * - Hold slack (``vld:slack``)
-     - -0.060 ns at ss (4 endpoints) and -0.020 ns at ff (2) in both modes,
-       on one scan path of the event queue
-     - Internal only. The shift-mode misses of run r26 at ``scan_out[7]`` and
-       the ring node's write data are gone.
+     - -0.126 ns at ss and -0.027 ns at ff in both modes (6 and 3
+       endpoints), lane 1's H.264 parser into a scan input; ``scan_out[7]``
+       -0.059 ns at ff and -0.027 ns at tt in ``shift``
+     - ``scan_out[7]`` needs 60 ps more hold at your capture register in
+       the shift mode at ff; the rest is internal.
    * - Transition and capacitance (``vld:electrical``)
-     - 6,691 pins over 0.75 ns and 45 over their capacitance limit at ss,
-       worst 4.73 ns
+     - 6,905 pins over 0.75 ns and 50 over their capacitance limit at ss,
+       worst 4.80 ns
      - Internal only.
    * - Antenna (``vld:antenna``)
-     - 304 nets over the ratio
+     - 325 nets over the ratio
      - The GDS breaks the antenna rule on those nets.
    * - LVS and routing
-     - one short between a signal on met5 and a ``VPWR`` strap, the one
-       violation that detailed routing left
+     - two shorts that detailed routing left: a signal on met5 across a
+       ``VPWR`` strap at the south edge of ``ps_seq``, and a clock trunk
+       net across the event-queue SRAM's met4 obstruction and a met5 strap
      - The GDS is not usable as it stands.
    * - Clock layers (own check)
-     - 7,746 trunk segments below met4 away from pins and 25 signal
+     - 7,752 trunk segments below met4 away from pins and 50 signal
        segments on met5
      - Internal only. The abstract blocks met1 to met5 over the whole
        block.
    * - Clock pin transition (own check)
-     - 17 of 15,717 clock pins over 0.35 ns at ss, worst 0.58 ns
+     - 21 of 15,699 clock pins over 0.35 ns at ss, worst 0.593 ns; 6 at tt
      - Internal only.
    * - Placed slack (``placed_wns``)
-     - -2.96 ns at placement against -0.63 ns allowed (run r31)
+     - -2.98 ns at placement against -0.63 ns allowed
      - None beyond the setup slack.
 
 DRC (density not checked, SRAMs as black boxes), the power grid, IR drop

@@ -546,7 +546,10 @@ both the west and the east ends. Signals route on met1 to met4.
 
 The static IR drop budget is 3 % of the supply on each of ``VPWR`` and
 ``VGND``, 54 mV at the typical corner's 1.80 V, with each SRAM taken at
-6 mW. The block is one level, so the whole budget is its own. A chip that
+6 mW. The block is one level, so the whole budget is its own.
+Release 1.0 drops 6.46 mV (0.36 %) on each rail at tt with 148.7 mW on the
+bench workload, the worst points at clock buffers near the middle of the
+die (1502.36, 919.36 and 1541.69, 916.64 um). A chip that
 adds its own grid drop above the block must share the limit out between the
 levels, because the drops add.
 
@@ -650,9 +653,46 @@ cells, ``clk`` arrived at ss between 3.691 and 5.320 ns.
      - 0.136 ns
      - 0.053 ns
 
-The routed figures (insertion delay and the port registers' spread on the
-extracted layout) are measured by ``make check-grade`` and given in the
-integration notes with the run that made them.
+On the routed and extracted layout of release 1.0, ``make check-grade``
+measured the arrivals below. The spread at the registers is two to three
+times that of the clock stage, since the routes of the leaf nets and the
+repairs after the tree add delay unevenly. The port registers stay within
+0.5 ns of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, release 1.0
+     - ss
+     - tt
+     - ff
+   * - ``clk`` arrival (mean)
+     - 4.923 to 6.189 ns (5.395 ns)
+     - 2.729 to 3.422 ns (2.972 ns)
+     - 1.863 to 2.343 ns (2.037 ns)
+   * - ``clk`` port registers, farthest from the mean
+     - 0.375 ns
+     - 0.186 ns
+     - 0.138 ns
+   * - ``ring_clk`` arrival (mean)
+     - 2.503 to 2.537 ns (2.517 ns)
+     - 1.390 to 1.412 ns (1.399 ns)
+     - 0.958 to 0.975 ns (0.964 ns)
+   * - ``stc_clk`` arrival (mean)
+     - 2.472 to 2.638 ns (2.551 ns)
+     - 1.373 to 1.468 ns (1.418 ns)
+     - 0.947 to 1.013 ns (0.979 ns)
+   * - Clock pins over 0.35 ns
+     - 21 of 15,699, worst 0.593 ns
+     - 6, worst 0.392 ns
+     - none, worst 0.301 ns
+
+Release 1.0 also shows where the structure breaks the layer rules. The
+detailed router left 7,752 trunk segments below met4 away from pins, and
+one tap-level buffer of the shared area (``clk_tap_shared16_1_1``) lies in
+the channel between the event-queue and buffer-model SRAMs while its driver
+lies north of the event-queue SRAM, so that trunk net crosses the macro and
+shorts its met4 obstruction.
 
 Test
 ----
