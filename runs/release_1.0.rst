@@ -233,7 +233,9 @@ tt and ff agree within 5 ps. The abstract against the floorplan:
 View checksums
 --------------
 
-No view is committed. They were made from commit ``448d3d7``:
+No view is committed. They were made from commit ``448d3d7``; the release
+record notes one changed file in the clone, ``runs/signoff.csv``, which
+``make signoff`` had written:
 
 .. code-block:: text
 
@@ -258,7 +260,7 @@ Not run or not checked
 - No ECO stage ran: the flow ends at the detailed routes, with no repair of
   setup, hold, slew, capacitance or antennas after them.
 - The congestion picture of this run was not drawn (``make signoff`` does
-  not build it); the global routes are those of run r34, whose map is
-  ``congestion_r34.png``.
+  not build it); the global-route figures equal those of run r34, whose map
+  is ``congestion_r34.png``, but the two route files were not compared.
 - The SRAMs are black boxes in LVS (the kit's layout), and their timing
   rests on the typical-only Liberty with the grade's derates.
