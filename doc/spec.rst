@@ -489,6 +489,12 @@ Rounded to the sites and rows, the core is 3039.22 um by 2026.40 um. This
 outline is frozen from RTL freeze on, and a later netlist keeps it and
 reports the utilization that it gives.
 
+In release 1.0 the present RTL (109,384 synthesized cells) starts placement
+at 48.4 % and ends at 55.0 % of the core with 135,923 placed cells, after
+taps, scan, the clock trees, repair buffers, hold cells and diodes. Its
+routes are 9.84 m long (met1 2.87 m, met2 3.02 m, met3 2.66 m, met4 1.26 m,
+met5 0.04 m), from sign-off's ``placement`` and ``routing`` groups.
+
 Each macro row is then moved onto the routing grid (the read-port edge about
 0.8 um above a multiple of 6.9 um) on the side away from the die edge, so
 that its edge channel is at least 40 um wide.
