@@ -219,8 +219,18 @@ proc span_of {pins} {
 }
 
 # Halve pins along the longer side of their box until each part spans at most limit um
+# A part whose box reaches across a macro is halved too. Its tap tree would otherwise join pins on both
+# sides of the macro, and where the macro reaches the core's edge the only straight way runs over it: in
+# release 1.0 the event queue's tap north of the event store drove a branch buffer south of it, and the
+# trunk shorted the macro's met4 obstruction and a met5 strap.
+proc box_crosses_macro {pins} {
+    set points [lmap iterm $pins {pin_location $iterm}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    crosses_macro [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
 proc split_by_span {pins limit} {
-    if {[llength $pins] <= 1 || [span_of $pins] <= $limit} {
+    if {[llength $pins] <= 1 || ([span_of $pins] <= $limit && ![box_crosses_macro $pins])} {
         return [list $pins]
     }
     set parts {}
@@ -365,6 +375,18 @@ proc build_clock_tree {port} {
         set part 0
         foreach pins $parts {
             dict set group shared[incr part] $pins
+        }
+    }
+
+    # Split a lane whose group drivers lie on two sides of a macro, for the same reason
+    # A lane's cells can reach past the east column's macros, above or below them.
+    foreach region [dict keys $group] {
+        if {![string match lane* $region] || ![box_crosses_macro [dict get $group $region]]} continue
+        set parts [split_by_span [dict get $group $region] 1e9]
+        dict unset group $region
+        set part 0
+        foreach pins $parts {
+            dict set group ${region}part[incr part] $pins
         }
     }
 

@@ -244,6 +244,45 @@ soft_blockage [expr {[um [$evq_box xMin]] - $mouth}] [um [$evq_box yMax]] [um [$
 soft_blockage [expr {[um [$bucket_box xMin]] - $mouth}] [um [$bucket_box yMax]] $right [um [$evq_box yMin]]
 soft_blockage [expr {[um [$bucket_box xMin]] - $mouth}] [um [$ps_pic_box yMax]] [um [$ps_pic_box xMax]] [um [$bucket_box yMin]]
 
+# Soft blockages in front of the read ports
+# Runs r33 and release 1.0 left a short at the same spot, where the router took a signal onto met5 over
+# the south edge of ps_seq: the read port's met4 pins and the logic packed against the keep-out leave its
+# band too few tracks. A further band of logic-free rows in front of each read port's pins gives the
+# pins' wires room. The read ports face the lanes: the north row's south edge, the south row's north edge
+# and the event store's north edge.
+set pin_band 10.0
+proc read_port_band {inst edge} {
+    global halo pin_band
+    set box [$inst getBBox]
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set y [expr {$edge eq "south" ? [$pin yMin] - [$box yMin] : [$box yMax] - [$pin yMax]}]
+        if {$y < [dbu 2.0]} {
+            lappend xs [um [$pin xMin]] [um [$pin xMax]]
+        }
+    }
+    if {![llength $xs]} {
+        error "[$inst getName]: no pins on its $edge edge"
+    }
+    set x1 [expr {[tcl::mathfunc::min {*}$xs] - $halo}]
+    set x2 [expr {[tcl::mathfunc::max {*}$xs] + $halo}]
+    if {$edge eq "south"} {
+        set y2 [expr {[um [$box yMin]] - $halo}]
+        soft_blockage $x1 [expr {$y2 - $pin_band}] $x2 $y2
+    } else {
+        set y1 [expr {[um [$box yMax]] + $halo}]
+        soft_blockage $x1 $y1 $x2 [expr {$y1 + $pin_band}]
+    }
+    return [format "%s %s edge %.1f to %.1f um" [$inst getName] $edge $x1 $x2]
+}
+set bands {}
+foreach inst $north_row { lappend bands [read_port_band $inst south] }
+foreach inst $south_row { lappend bands [read_port_band $inst north] }
+lappend bands [read_port_band $evq north]
+puts "Read-port bands, $pin_band um beyond the keep-out:\n  [join $bands "\n  "]"
+
 # Place pins along an edge, in the given order
 # Vertical edges take met3 and horizontal edges met2, both on the routing tracks.
 proc place_pins_along {names edge from to} {

@@ -113,7 +113,10 @@ use_grade_role slow
 repair_timing -setup -repair_tns 100 -verbose
 
 # Repair hold and legalize
-repair_hold_both_roles 0.05
+# The margin covers what detailed routing adds to hold: release 1.0 repaired to 0.05 ns here and signed off
+# at -0.126 ns at ss (a scan input in lane 1's parser) and -0.027 ns at ff, with +0.056 ns at ff on these
+# routes.
+repair_hold_both_roles 0.10
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 
