@@ -236,6 +236,14 @@ extract_and_read [file join $eco_folder round_0.spef]
 set figures [round_figures 0 -]
 puts "ECO round 0 took [expr {[clock seconds] - $start}] s"
 set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
+set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
+set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 10}]
+foreach repair $repairs {
+    if {$repair ni {design setup hold}} {
+        error "ECO_REPAIRS: unknown repair $repair"
+    }
+}
+puts "ECO: repairs $repairs, design margin $design_margin %"
 set is_trunk [dict create]
 foreach net $trunk_nets {
     dict set is_trunk [$net getName] 1
@@ -246,10 +254,18 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set pins_before [net_pins]
     set places_before [inst_places]
 
-    # Repair slew, capacitance, setup and hold
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -repair_tns 0 -skip_gate_cloning -verbose
-    repair_hold_both_roles 0.02
+    # Repair slew, capacitance, setup and hold, or the repairs that ECO_REPAIRS names
+    # A round of all four changed about 6,200 nets, too many for an incremental route (run r34), so a
+    # trial can take fewer at once, for example "design hold" with ECO_DESIGN_MARGIN=0.
+    if {"design" in $repairs} {
+        repair_design -slew_margin $design_margin -cap_margin $design_margin
+    }
+    if {"setup" in $repairs} {
+        repair_timing -setup -repair_tns 0 -skip_gate_cloning -verbose
+    }
+    if {"hold" in $repairs} {
+        repair_hold_both_roles 0.02
+    }
 
     # Legalize only the new and changed cells
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

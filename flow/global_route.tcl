@@ -86,7 +86,10 @@ proc route_below_met5 {trunk_nets} {
         $net clearSpecial
     }
 }
-route_with_trunk_range
+# The first route only gives the repair its parasitics, so it may end congested too: on the placement
+# with soft blockages in front of the read ports it kept 7,912 overflows on met1 and met3 after 30
+# iterations (at most 8 in a tile), where release 1.0's first route had ended clean.
+route_with_trunk_range -allow_congestion
 
 # Repair on the parasitics of the global routes
 # The clock stage repairs on estimated wires. On run r19's global routes 10,936 pins broke the 0.75 ns
