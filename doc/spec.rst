@@ -525,7 +525,13 @@ reached through channels of at least 40 um on the die side of each row and
 between the core's west edge and the first macro of each row, and through
 the 60 um channels between the macros. Each macro has a 10 um keep-out. The
 channels, their mouths and the edge channels carry soft blockages, which keep
-logic out and leave the rows to repair buffers.
+logic out and leave the rows to repair buffers. A further soft blockage of
+10 um beyond the keep-out stands in front of the read port of every row
+SRAM and of the event-queue SRAM, so that the read port's met4 pins have
+room for their wires, and the detailed route sees met5 obstructed over a
+strip of 20 um along each SRAM edge with pins (run r35; run r33 and release
+1.0 each left a signal on met5 across a supply strap at the south edge of
+``ps_seq``).
 
 The lanes are not fenced into regions. The placer refused the regions of run
 r03, and regions held during global placement alone (run r27) kept each lane
@@ -699,6 +705,13 @@ one tap-level buffer of the shared area (``clk_tap_shared16_1_1``) lies in
 the channel between the event-queue and buffer-model SRAMs while its driver
 lies north of the event-queue SRAM, so that trunk net crosses the macro and
 shorts its met4 obstruction.
+
+Since run r35 the clock stage halves a part of the shared area, or a lane,
+whose group drivers lie on two sides of a macro, until no part's box
+reaches across one, and each part gets its own tap: run r35's ``clk`` tree
+has 54 taps with 3 levels below them and a trunk of 7 levels, and no
+tap-tree net whose pins lie across a macro. Its register arrivals at ss
+after balancing span 4.624 to 5.004 ns at the clock stage.
 
 Test
 ----

@@ -26,8 +26,8 @@ trunks on met4 and met5.
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.3 % of lines, 93.4 % of branches | `make function` on `2978957` |
 | Clock transitions | 0.35 ns on clock pins | 21 of 15,699 clock pins above 0.35 ns at ss, worst 0.593 ns at a clock-gate copy of lane 1's parser; 6 above at tt, none at ff | release 1.0, `flow/check_grade.tcl` |
 | Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | at ss: clk insertion 4.923 to 6.189 ns (mean 5.395 ns), 89 port registers within 0.375 ns of the mean; ring_clk within 0.020 ns | release 1.0, `flow/check_grade.tcl` |
-| Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes | release 1.0 and run r34 (same figures), `runs/congestion_r34.png` |
-| Detailed routing, DRC, GDS | clean | DRC passes; 4 router violations left after 60 passes (1 h 31 min at twelve threads, against 2 h 55 min for r33 before placement padded the dense tiles): a signal on met5 across a VPWR strap at ps_seq's south edge, and a clock trunk net that crosses the event-queue SRAM; LVS and routing fail on these two shorts; 325 nets break the antenna rule; the clock-layer check finds 7,752 trunk segments below met4 away from pins and 50 signal segments on met5 | release 1.0 |
+| Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png` |
+| Detailed routing, DRC, GDS | clean | DRC passes; 4 router violations left after 60 passes (1 h 31 min at twelve threads, against 2 h 55 min for r33 before placement padded the dense tiles): a signal on met5 across a VPWR strap at ps_seq's south edge, and a clock trunk net that crosses the event-queue SRAM; LVS and routing fail on these two shorts; 325 nets break the antenna rule; the clock-layer check finds 7,752 trunk segments below met4 away from pins and 50 signal segments on met5; run r35: no router violation after 38 passes (2 h 18 min), 286 antenna nets, its sign-off not ended | release 1.0; run r35 (`0ba652b`) |
 | Static IR drop and power | 3 % per rail | 0.36 % (6.46 mV) at tt with the grid fed over all its met5 pin shapes; 148.7 mW on the bench workload | release 1.0, sign-off `power` and `ir` |
 | CI | about 20 minutes | 1,632 s (27.2 minutes) on a clean checkout of `e053ad1` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on release 1.0 (`make signoff` from a clean checkout); 24 groups pass, slack, electrical and antenna are open, routing and LVS fail on two shorts | release 1.0 |
@@ -46,6 +46,21 @@ SRAM from its driver. The parsers' next-element format and the windows
 already miss by about 2.9 ns at placement on their logic alone, and no
 placement or floorplan change has recovered the 2 to 3 ns that the routes
 add (runs r29 and r32).
+
+Run r35 (commits `aaceae4` and `0ba652b`, from an empty build folder) puts
+a fix at the cause of each short into the flow: the clock stage gives a
+separate tap to the registers on each side of a macro, soft blockages keep
+logic 10 um further from the SRAMs' read-port pins, and the detailed route
+sees met5 obstructed over the SRAMs' pin edges. It also repairs hold on the
+global routes to 0.10 ns. It placed at -2.31 ns, the clock stage read
+-2.795 ns and the global routes -4.856 ns (total -8,977 ns, hold +0.130 ns
+at ff), each better than release 1.0, but with 185 overflows instead of 38.
+Its detailed route ended with no violation after 38 passes (2 h 18 min at
+twelve threads), where release 1.0's left its two shorts after 60, and
+OpenROAD's final timing reads -5.904 ns at ss and hold +0.117 ns at ff;
+286 nets break the antenna rule. Its sign-off run had not ended when the
+working period did, so LVS and the routing group have not yet judged it
+(`runs/r35_shorts_at_their_causes.rst`).
 
 Placement now pads the cells of every tile over half full, and detailed
 routing of release 1.0 took 1 h 31 min where run r33 took 2 h 55 min. The
