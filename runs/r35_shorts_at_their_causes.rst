@@ -167,18 +167,54 @@ report finds 286 nets over the ratio (release 1.0: 325).
 Sign-off
 ~~~~~~~~
 
-``make signoff`` had started ``signoff run --record`` on this database
-when the working period ended; the groups that had finished by then
-passed (lock, design, bench, size, structure, placement, crossings,
-coverage, mutants, grid, gatesim) and antenna failed on 286 nets, which
-the pending row keeps open. Routing, LVS, DRC, slack and electrical, and
-the own checks (clock layers, grade), had not reported.
+``make signoff`` ran ``signoff run --record`` on this database; when the
+working period ended, 28 minutes in, these groups had reported (DRC, the
+record and the own checks had not):
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1700 s
+   PASS  routing      6 of 6 items passed, 1726 s
+   OPEN  slack        39 of 45 items passed, 1067 s
+   OPEN  electrical   7 of 19 items passed, 1062 s
+   OPEN  antenna      0 of 1 items passed, 538 s
+
+LVS and routing pass, where release 1.0 failed both on its two shorts.
+Lock, design, bench, size, structure, placement, crossings, coverage,
+mutants, grid, gatesim, equiv, power, macros, parasitics, IR, corners,
+constrained, clocks, exceptions and SDC pass as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run r35
+     - Release 1.0
+   * - Setup at ss, func
+     - -6.544 ns, 5,404 of 25,706 endpoints, 11,870 ns in all; lane 1's
+       H.264 parser state into the address of lane 1's neighbour SRAM
+     - -6.761 ns, 5,576, 13,220 ns
+   * - Hold, func
+     - passes at every corner
+     - -0.126 ns at ss, -0.027 ns at ff
+   * - Hold, shift
+     - -0.107 ns at ss, -0.045 ns at tt, -0.075 ns at ff on the ring
+       node's write data into ``level_limit[39]``; ``scan_out[7]`` -0.040 ns
+       at ff and -0.00003 ns at tt
+     - ``scan_out[7]`` -0.059 ns at ff
+   * - Slew and capacitance at ss
+     - 6,080 and 41 pins; worst 9.16 ns at ``gain6787/A``, a net that also
+       carries a diode
+     - 6,905 and 50
+   * - Antenna
+     - 286 nets
+     - 325 nets
 
 Not run or not checked
 ----------------------
 
-- The sign-off run did not end (above); no sign-off figure of this run
-  stands anywhere in the repository but the antenna count.
+- The sign-off run did not end (above): DRC, the record and the own
+  checks did not report, and ``runs/signoff.csv`` still holds release 1.0.
 - The own clock-layer and grade checks did not run on the final database.
 - The run was made in the working checkout, not a fresh clone; its build
   folder was empty when it started.

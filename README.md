@@ -59,7 +59,9 @@ Its detailed route ended with no violation after 38 passes (2 h 18 min at
 twelve threads), where release 1.0's left its two shorts after 60, and
 OpenROAD's final timing reads -5.904 ns at ss and hold +0.117 ns at ff;
 286 nets break the antenna rule. Its sign-off run had not ended when the
-working period did, so LVS and the routing group have not yet judged it
+working period did, but LVS and routing had passed, hold in func passed at
+every corner, and setup read -6.544 ns at ss; hold in shift misses by
+0.107 ns on the ring node's write data, and DRC had not reported
 (`runs/r35_shorts_at_their_causes.rst`).
 
 Placement now pads the cells of every tile over half full, and detailed
