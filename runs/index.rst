@@ -372,10 +372,10 @@ on the macros' typical-only Liberty and is an estimate.
      - ``release_1.0.rst``
    * - r35
      - ``aaceae4`` to the clock stage, ``0ba652b`` from global routing (build folder empty at the start)
-     - fixes at the causes of release 1.0's two shorts, hold margin 0.10 ns on the global routes; detailed routing, final database; sign-off: LVS and routing pass, setup -6.544, DRC not reported
+     - fixes at the causes of release 1.0's two shorts, hold margin 0.10 ns on the global routes; detailed routing, final database; sign-off: SIGNOFF OPEN, DRC, LVS and routing pass, setup -6.544; grade check passes
      - -2.31 (placed), -2.795 (clock stage), -4.856 (global routing), -5.904 (final, OpenROAD)
      - -2,854.30 (placed), -3,849.8 (clock stage), -8,977.2 (global routing), -9,955.1 (final)
-     - +0.130 at ff (global routing), +0.117 at ff (final, OpenROAD)
+     - +0.130 at ff (global routing), +0.117 at ff (final, OpenROAD); func passes, shift -0.107 at ss (sign-off)
      - 185
      - detailed route clean after 38 passes (2 h 18 min); 286 antenna nets
      - 109,384 synthesized

@@ -167,22 +167,28 @@ report finds 286 nets over the ratio (release 1.0: 325).
 Sign-off
 ~~~~~~~~
 
-``make signoff`` ran ``signoff run --record`` on this database; when the
-working period ended, 28 minutes in, these groups had reported (DRC, the
-record and the own checks had not):
+``make signoff`` ran ``signoff run --record`` on this database. The first
+attempt had reached LVS and routing when the working period ended; the
+next working period ran ``make signoff`` again in the same build folder at
+eight threads (every stage's inputs were unchanged, so only the sign-off
+command and the own checks ran), and it ended after 2,801 s:
 
 .. code-block:: text
 
-   PASS  lvs          11 of 11 items passed, 1700 s
-   PASS  routing      6 of 6 items passed, 1726 s
-   OPEN  slack        39 of 45 items passed, 1067 s
-   OPEN  electrical   7 of 19 items passed, 1062 s
-   OPEN  antenna      0 of 1 items passed, 538 s
+   PASS  lvs          11 of 11 items passed, 1705 s
+   PASS  routing      6 of 6 items passed, 1854 s
+   PASS  drc          3 of 3 items passed, 2801 s
+   OPEN  slack        39 of 45 items passed, 1150 s
+   OPEN  electrical   7 of 19 items passed, 1149 s
+   OPEN  antenna      0 of 1 items passed, 388 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN vld (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-LVS and routing pass, where release 1.0 failed both on its two shorts.
-Lock, design, bench, size, structure, placement, crossings, coverage,
-mutants, grid, gatesim, equiv, power, macros, parasitics, IR, corners,
-constrained, clocks, exceptions and SDC pass as well.
+LVS, routing and DRC pass, where release 1.0 failed LVS and routing on its
+two shorts. Lock, design, bench, size, structure, placement, crossings,
+coverage, mutants, grid, gatesim, equiv, power (151.8 mW), macros,
+parasitics, IR, corners, constrained, clocks, exceptions, SDC, RTL and
+goals pass as well. The three open groups stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -202,22 +208,55 @@ constrained, clocks, exceptions and SDC pass as well.
        node's write data into ``level_limit[39]``; ``scan_out[7]`` -0.040 ns
        at ff and -0.00003 ns at tt
      - ``scan_out[7]`` -0.059 ns at ff
-   * - Slew and capacitance at ss
-     - 6,080 and 41 pins; worst 9.16 ns at ``gain6787/A``, a net that also
-       carries a diode
-     - 6,905 and 50
+   * - Slew and capacitance
+     - ss: 6,080 and 41 pins, worst 9.16 ns at ``gain6787/A``, a net that
+       also carries a diode; tt: 872 and 18; ff: 361 and 16
+     - ss: 6,905 and 50
    * - Antenna
      - 286 nets
      - 325 nets
 
+The shift-mode hold miss is a functional path that the shift mode times:
+the ring node's write-data register (clocked by ``ring_clk``, at 2.485 ns
+at ss) into a configuration register's D pin (``clk``, at 5.666 ns), which
+the shift mode times as one test clock. Two delay cells of 1.15 and 0.45 ns
+from the clock stage's shift repair stand on it, and the 3.18 ns of skew
+between the two trees at ss outgrew them by 0.107 ns after routing. The
+flow repairs hold in the shift mode only in the clock stage, on estimated
+wires.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan on the placed database
+     - passes
+   * - Clock layers on the routed database
+     - fails: 8,109 trunk segments below met4 away from pins, 6 signal
+       segments on met5 (release 1.0: 7,752 and 50); trunk width and rule pass
+   * - Grade, each corner
+     - passes: every clock pin at or below 0.35 ns (worst 0.344 ns at ss, at a
+       clock-gate copy of lane 0's parser; release 1.0 had 21 pins over),
+       derates and limits as the grade sets them, port registers of clk
+       within 0.266 ns of their mean of 5.099 ns at ss (ring_clk 0.048 ns)
+   * - 2k+2 bound
+     - passes
+   * - Scan shift of the placed and final netlists, four-state reset of the
+       final netlist
+     - pass
+
+The own checks' self-tests failed their damaged inputs as they should.
+
 Not run or not checked
 ----------------------
 
-- The sign-off run did not end (above): DRC, the record and the own
-  checks did not report, and ``runs/signoff.csv`` still holds release 1.0.
-- The own clock-layer and grade checks did not run on the final database.
 - The run was made in the working checkout, not a fresh clone; its build
-  folder was empty when it started.
+  folder was empty when it started, and the sign-off command ran in a
+  second working period on the same build folder.
 - The clock stage's change was judged by pin boxes, not by the routed
   trunks; the trunk above the taps still has 22 nets whose pin box reaches
   over a macro.

@@ -2,16 +2,16 @@ name,figure,value
 vld,bench_cycles,30140
 vld,bench_event_latency_cycles,8
 vld,bench_lane_mbps,235.4
-vld,cell_area_um2,1.42019e+06
+vld,cell_area_um2,1.43764e+06
 vld,core_area_um2,6.15868e+06
 vld,die_area_um2,6.31619e+06
-vld,excepted_endpoints,15398
+vld,excepted_endpoints,15434
 vld,exceptions,16
-vld,hold_slack_ns,-0.125911
+vld,hold_slack_ns,-0.10672
 vld,max_delays_ns,12.5
 vld,period_ns,12.5
-vld,power_mw,148.692
-vld,setup_slack_ns,-6.76095
+vld,power_mw,151.801
+vld,setup_slack_ns,-6.54353
 vld,synth_cells,109384
-vld,timed_endpoints,65718
-vld,wire_length_um,9.84082e+06
+vld,timed_endpoints,65744
+vld,wire_length_um,9.80747e+06

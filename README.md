@@ -24,13 +24,13 @@ trunks on met4 and met5.
 | Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | release 1.0, `tb/netlist/run.sh` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 20 of 20 in control; the same four survivors as before, two caught by unit benches and two proved equivalent | `make function` on `2978957` |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.3 % of lines, 93.4 % of branches | `make function` on `2978957` |
-| Clock transitions | 0.35 ns on clock pins | 21 of 15,699 clock pins above 0.35 ns at ss, worst 0.593 ns at a clock-gate copy of lane 1's parser; 6 above at tt, none at ff | release 1.0, `flow/check_grade.tcl` |
-| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | at ss: clk insertion 4.923 to 6.189 ns (mean 5.395 ns), 89 port registers within 0.375 ns of the mean; ring_clk within 0.020 ns | release 1.0, `flow/check_grade.tcl` |
+| Clock transitions | 0.35 ns on clock pins | release 1.0: 21 of 15,699 clock pins above 0.35 ns at ss, worst 0.593 ns at a clock-gate copy of lane 1's parser; 6 above at tt, none at ff. Run r35: none above at any corner, worst 0.344 ns at ss | release 1.0 and run r35, `flow/check_grade.tcl` |
+| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | at ss: clk insertion 4.923 to 6.189 ns (mean 5.395 ns), 89 port registers within 0.375 ns of the mean; ring_clk within 0.020 ns. Run r35 at ss: 89 port registers within 0.266 ns of the mean of 5.099 ns, ring_clk within 0.048 ns | release 1.0 and run r35, `flow/check_grade.tcl` |
 | Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png` |
-| Detailed routing, DRC, GDS | clean | DRC passes; 4 router violations left after 60 passes (1 h 31 min at twelve threads, against 2 h 55 min for r33 before placement padded the dense tiles): a signal on met5 across a VPWR strap at ps_seq's south edge, and a clock trunk net that crosses the event-queue SRAM; LVS and routing fail on these two shorts; 325 nets break the antenna rule; the clock-layer check finds 7,752 trunk segments below met4 away from pins and 50 signal segments on met5; run r35: no router violation after 38 passes (2 h 18 min), 286 antenna nets, its sign-off not ended | release 1.0; run r35 (`0ba652b`) |
+| Detailed routing, DRC, GDS | clean | DRC passes; 4 router violations left after 60 passes (1 h 31 min at twelve threads, against 2 h 55 min for r33 before placement padded the dense tiles): a signal on met5 across a VPWR strap at ps_seq's south edge, and a clock trunk net that crosses the event-queue SRAM; LVS and routing fail on these two shorts; 325 nets break the antenna rule; the clock-layer check finds 7,752 trunk segments below met4 away from pins and 50 signal segments on met5; run r35: no router violation after 38 passes (2 h 18 min), DRC, LVS and routing pass, 286 antenna nets, the clock-layer check finds 8,109 trunk segments below met4 away from pins and 6 signal segments on met5 | release 1.0; run r35 (`0ba652b`) |
 | Static IR drop and power | 3 % per rail | 0.36 % (6.46 mV) at tt with the grid fed over all its met5 pin shapes; 148.7 mW on the bench workload | release 1.0, sign-off `power` and `ir` |
 | CI | about 20 minutes | 1,632 s (27.2 minutes) on a clean checkout of `e053ad1` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on release 1.0 (`make signoff` from a clean checkout); 24 groups pass, slack, electrical and antenna are open, routing and LVS fail on two shorts | release 1.0 |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on release 1.0 (`make signoff` from a clean checkout); 24 groups pass, slack, electrical and antenna are open, routing and LVS fail on two shorts. Run r35: SIGNOFF OPEN, 26 groups pass (DRC, LVS and routing among them), slack, electrical and antenna open | release 1.0; run r35 (`0ba652b`) |
 
 The design is not signed off. Release 1.0 (commit `448d3d7`) was built
 from a clean checkout with an empty build folder by `make signoff` in
@@ -57,11 +57,14 @@ global routes to 0.10 ns. It placed at -2.31 ns, the clock stage read
 at ff), each better than release 1.0, but with 185 overflows instead of 38.
 Its detailed route ended with no violation after 38 passes (2 h 18 min at
 twelve threads), where release 1.0's left its two shorts after 60, and
-OpenROAD's final timing reads -5.904 ns at ss and hold +0.117 ns at ff;
-286 nets break the antenna rule. Its sign-off run had not ended when the
-working period did, but LVS and routing had passed, hold in func passed at
-every corner, and setup read -6.544 ns at ss; hold in shift misses by
-0.107 ns on the ring node's write data, and DRC had not reported
+OpenROAD's final timing reads -5.904 ns at ss and hold +0.117 ns at ff.
+Its sign-off ends in SIGNOFF OPEN: 26 groups pass, DRC, LVS and routing
+among them, and slack, electrical and antenna stay open. Setup reads
+-6.544 ns at ss, hold in func passes at every corner, hold in shift misses
+by 0.107 ns on the ring node's write data into a configuration register,
+6,080 pins break the transition limit at ss and 286 nets the antenna rule.
+Of the own checks, the grade check now passes (every clock pin at or below
+0.35 ns, worst 0.344 ns) and the clock-layer check still fails
 (`runs/r35_shorts_at_their_causes.rst`).
 
 Placement now pads the cells of every tile over half full, and detailed
@@ -72,7 +75,7 @@ design again in full (run r34). The flow still ends at the detailed routes
 with no repair after them: the ECO stage, which holds only the clock trunks
 and routes the changed nets incrementally among the others, did not route
 clean on r33's routes (run r34), and the trunk-first route did not either
-(run r30). The own clock-layer and grade checks fail.
+(run r30). The own clock-layer check fails.
 
 Four mutants of the draw over all modules survive the top-level bench
 although the sign-off thresholds are met. Two of them, the neighbour chase
