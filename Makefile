@@ -112,7 +112,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 # Global routing, antenna repair and the congestion picture
 global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
 
-$(BUILD)/global_route.hash: $(SETUP) flow/corners.tcl flow/global_route.tcl flow/global_route_timing.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/cts.odb FORCE
+$(BUILD)/global_route.hash: $(SETUP) flow/corners.tcl flow/global_route.tcl flow/global_route_timing.tcl flow/guides.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/cts.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.hash
@@ -137,7 +137,30 @@ $(BUILD)/route_wires.odb: $(BUILD)/route_wires.hash
 	$(call run_stage,flow/route.tcl,route)
 	@grep -E 'Number of violations' $(LOGS)/route.log | tail -1
 
-$(BUILD)/routed.hash: $(SETUP) flow/corners.tcl flow/route_antenna.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/route_wires.odb FORCE
+# ECO repair on the extracted detailed routes, new guides, and the detailed route again
+.PHONY: eco
+eco: $(BUILD)/eco_wires.odb
+
+$(BUILD)/eco.hash: $(SETUP) flow/corners.tcl flow/eco.tcl flow/eco_extract.tcl flow/guides.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/route_wires.odb FORCE
+	$(hash_inputs)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	@echo "flow: ECO repair on the detailed routes"
+	$(call run_stage,flow/eco.tcl,eco)
+	@grep -E '^ECO' $(LOGS)/eco.log
+
+$(BUILD)/eco_wires.hash: $(SETUP) flow/corners.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/eco.odb FORCE
+	$(hash_inputs)
+
+$(BUILD)/eco_wires.odb: export ROUTE_FROM := eco
+$(BUILD)/eco_wires.odb: export ROUTE_TO := eco_wires
+$(BUILD)/eco_wires.odb: export ROUTE_REPORT := eco_route_drc
+$(BUILD)/eco_wires.odb: $(BUILD)/eco_wires.hash
+	@echo "flow: detailed routing after the ECO repair"
+	$(call run_stage,flow/route.tcl,eco_route)
+	@grep -E 'Number of violations' $(LOGS)/eco_route.log | tail -1
+
+$(BUILD)/routed.hash: $(SETUP) flow/corners.tcl flow/route_antenna.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/eco_wires.odb FORCE
 	$(hash_inputs)
 
 # A route that stops on a pin without access point writes a resume point and ends with status 3, and
@@ -156,21 +179,9 @@ $(BUILD)/routed.odb: $(BUILD)/routed.hash
 	echo "flow: route_antenna took $$(( $$(date +%s) - start )) s in $$session sessions" | tee $(LOGS)/route_antenna.time
 	@grep -E 'Number of violations|Antenna diodes|ANT-' $(LOGS)/route_antenna.log | tail -6
 
-# Trials that are not yet in the chain to the final database (runs r30 and r34)
-# The ECO rounds repair the detailed routes and route the changed nets incrementally with the clock trunks
-# held, but no round has yet routed clean. The trunk-first route lays the trunks alone, and the signal
-# route around them was not run to its end.
-.PHONY: eco route-trunks route-held-trunks
-eco: $(BUILD)/eco.odb
-
-$(BUILD)/eco.hash: $(SETUP) flow/corners.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/held_nets.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/routed.odb FORCE
-	$(hash_inputs)
-
-$(BUILD)/eco.odb: $(BUILD)/eco.hash
-	@echo "flow: ECO rounds on the detailed routes"
-	$(call run_stage,flow/eco.tcl,eco)
-	@grep -E '^ECO round [0-9]+:' $(LOGS)/eco.log
-
+# Trials that are not yet in the chain to the final database (run r30)
+# The trunk-first route lays the trunks alone, and the signal route around them was not run to its end.
+.PHONY: route-trunks route-held-trunks
 route-trunks: $(BUILD)/route_trunks.odb
 
 $(BUILD)/route_trunks.hash: $(SETUP) flow/corners.tcl flow/route_trunks.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE

@@ -47,45 +47,11 @@ foreach net $trunk_nets {
 }
 
 # Route
-# The global router puts signal nets on met5 as soon as the clock range reaches it: r14's guides gave 1,492
-# signal nets 221 mm of met5, although every signal net's own range ends at met4. So the trunk nets take
-# their guides from a route with the clock range, and every other net from a route whose layers end at
-# met4; the trunk nets' guides are then put back.
-source [file join [file dirname [info script]] antenna.tcl]
+# The procedures that lay the final guides are shared with the ECO stage (guides.tcl).
+source [file join [file dirname [info script]] guides.tcl]
 set reports [file join $build reports]
 file mkdir $reports
-proc route_with_trunk_range {args} {
-    global reports
-    set_trunk_layers
-    global_route -congestion_iterations 30 -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose {*}$args
-}
-proc route_below_met5 {trunk_nets} {
-    global reports
-    set_routing_layers -signal met1-met4 -clock met1-met4
 
-    # Give the signal layers more of their tracks than the first route, which had met5 as well
-    # With the first route's reductions this route kept 140 overflows in the central band (met2 55, met3 52,
-    # met4 17, met1 16) and sent 227 nets round (run r25). Met1 keeps its reduction, where the pins crowd.
-    set_global_routing_layer_adjustment met2 0.28
-    set_global_routing_layer_adjustment met3 0.05
-
-    # Leave the trunk nets out, marked special, since their guides come from the route with the clock range
-    # Routed along with the rest, they left 5 overflows after 30 iterations.
-    foreach net $trunk_nets {
-        $net setSpecial
-    }
-
-    # Route by slack and layer resistance as well as by congestion
-    # Without it the router cleared the band's hot spots by sending nets round, critical ones as often as
-    # any: four nets on r26's worst path ran through the empty corner east of ps_pic, at 0.12 to 0.21 pF
-    # each. With -resistance_aware the router weighs the timer's slack and each layer's resistance, and the
-    # probe's worst slack on r26's placement went from -6.36 to -4.52 ns (run r29).
-    global_route -congestion_iterations 50 -allow_congestion -resistance_aware \
-        -congestion_report_file [file join $reports global_route_congestion.rpt] -verbose
-    foreach net $trunk_nets {
-        $net clearSpecial
-    }
-}
 # The first route only gives the repair its parasitics, so it may end congested too: on the placement
 # with soft blockages in front of the read ports it kept 7,912 overflows on met1 and met3 after 30
 # iterations (at most 8 in a tile), where release 1.0's first route had ended clean.
@@ -123,118 +89,8 @@ repair_hold_both_roles 0.10
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 
-# Route the repaired design again for the antenna check
-# The repair used to run inside an incremental route, but on the padded placement the incremental route
-# stopped on a net that the setup repair had changed (GRT-0267, disconnected segments), so the whole
-# design is routed again instead, which took about 7 minutes for the first route.
-route_with_trunk_range -allow_congestion
-
-# Antenna diodes before detailed routing
-# A diode goes on every gate pin that breaks the rule on these routes, beside its gate, with every other
-# cell held in place. In r14, 1,278 of the 1,462 nets that broke the rule on the detailed routes had
-# broken it on the global routes already. The route is then run again with the diodes.
-# The detailed routes differ from the global ones, so that pins near the limit on the guides break it after
-# detailed routing: on run r19's routes 861 nets broke the rule. Every pin within 30 % of its limit on the
-# guides therefore gets a diode.
-set antenna_margin 30
-lassign [antenna_pins_with_margin [file join $reports global_route_antenna_first.txt] $antenna_margin] antenna_nets pairs
-puts "Antennas: $antenna_nets nets break the rule on the first global routes, [llength $pairs] pins within $antenna_margin % of it"
-connect_antenna_diodes [place_antenna_diodes $pairs {}]
-
-# Route again for the trunk guides
-# Only the trunk nets keep this route's guides, and the signal nets take theirs from the route below met5.
-# After the repair cells and diodes this route kept about 7,100 overflows on met1 and met3 (31 on met4
-# and 21 on met5), so it may end congested.
-route_with_trunk_range -allow_congestion
-set routed_nets [lmap net [$block getNets] {if {![llength [$net getGuides]]} continue; set net}]
-set first_guides [save_net_guides $routed_nets]
-set is_trunk [dict create]
-foreach net $trunk_nets {
-    dict set is_trunk $net 1
-}
-route_below_met5 $trunk_nets
-restore_net_guides [dict filter $first_guides script {net guides} {dict exists $is_trunk $net}]
-puts "Trunk guides: kept from the route with the clock range on [llength $trunk_nets] nets"
-
-# Take back the first route of nets that the second one sent far round
-# Without met5 the router cleared its last overflows by detours of 2 to 3 mm on about 170 nets (a
-# 0.47 pF load on one of the parser's nets). Those nets take their first route back unless it reaches
-# met5, since every signal net must stay on met1 to met4 (run r19 kept 59 such nets on met5).
-proc pin_span {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yCenter]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yCenter]
-    }
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-proc guide_length {net} {
-    set length 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set length [expr {$length + abs([$box dx] - [$box dy])}]
-    }
-    return $length
-}
-set detour_limit [expr {round(300 * [$block getDefUnits])}]
-set detoured {}
-proc reaches_met5 {guides} {
-    foreach guide $guides {
-        if {[[lindex $guide 0] getName] eq "met5"} {
-            return 1
-        }
-    }
-    return 0
-}
-set kept_detours 0
-foreach net $routed_nets {
-    if {[dict exists $is_trunk $net] || ![dict exists $first_guides $net]} continue
-    if {[guide_length $net] > 2.5 * [pin_span $net] + $detour_limit} {
-        if {[reaches_met5 [dict get $first_guides $net]]} {
-            incr kept_detours
-            continue
-        }
-        lappend detoured $net
-    }
-}
-restore_net_guides [dict filter $first_guides script {net guides} {expr {[lsearch -exact $detoured $net] >= 0}}]
-puts "Detours: [llength $detoured] nets take their first route back, and $kept_detours keep the detour, since their first route reaches met5"
-
-# Place diodes again for what breaks the rule on the final routes
-# Only the nets that get a diode are routed again, below met5. The trunk nets and the nets that kept their
-# first route get none, since the router's own copy of their routes is not the kept one. On run r19's routes
-# a scratch round took 110 s and left 96 of 996 nets over the ratio.
-lassign [antenna_pins_with_margin [file join $reports global_route_antenna_second.txt] $antenna_margin] antenna_nets pairs
-puts "Antennas: $antenna_nets nets break the rule on the final global routes before the second round, [llength $pairs] pins within $antenna_margin % of it"
-if {[llength $pairs]} {
-    set placed [place_antenna_diodes $pairs [concat $trunk_nets $detoured]]
-    # Bound the incremental route's congestion passes
-    # On a map that kept 139 overflows, the default of 50 passes ran for over 45 minutes in run r22.
-    global_route -start_incremental
-    connect_antenna_diodes $placed
-    global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file [file join $reports global_route_congestion.rpt]
-
-    # Put back the kept guides, in case the router saved its own copy over them
-    restore_net_guides [dict filter $first_guides script {net guides} {
-        expr {[dict exists $is_trunk $net] || [lsearch -exact $detoured $net] >= 0}
-    }]
-}
-set_trunk_layers
-
-# What still breaks the rule is repaired after detailed routing
-set antenna_nets [check_antennas -report_file [file join $build reports global_route_antenna.txt]]
-puts "Antennas: $antenna_nets nets break the rule on the final global routes, repaired after detailed routing"
-foreach net $trunk_nets {
-    $net setNonDefaultRule $trunk_rule
-}
-puts "Trunk rule: restored on [llength $trunk_nets] nets"
+# Lay the final guides, with antenna diodes, detours taken back and the trunk rule restored
+lay_guides $trunk_nets $trunk_rule
 check_placement -verbose
 global_connect
 check_supply_pins

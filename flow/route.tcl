@@ -3,7 +3,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-read_stage_corners global_route.odb
+# The stage routes the global-route stage's guides, and again the ECO stage's (ROUTE_FROM and ROUTE_TO)
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "global_route"}]
+set route_to [expr {[info exists ::env(ROUTE_TO)] ? $::env(ROUTE_TO) : "route_wires"}]
+set route_report [expr {[info exists ::env(ROUTE_REPORT)] ? $::env(ROUTE_REPORT) : "route_drc"}]
+read_stage_corners $route_from.odb
 set reports [file join $build reports]
 
 # Open met5 to the detailed router
@@ -48,11 +52,11 @@ puts "Route: met5 obstructed over [llength $strips] pin-edge strips of the SRAMs
 # Route along the global guides
 # Each pass writes its violations, so that the last ones can be found on the die.
 detailed_route \
-    -output_drc [file join $reports route_drc.rpt] -drc_report_iter_step 1 -verbose 1
+    -output_drc [file join $reports $route_report.rpt] -drc_report_iter_step 1 -verbose 1
 foreach obstruction $strips {
     odb::dbObstruction_destroy $obstruction
 }
 if {[llength [$block getObstructions]]} {
     error "route: [llength [$block getObstructions]] obstructions left in the database"
 }
-write_stage_db route_wires.odb
+write_stage_db $route_to.odb

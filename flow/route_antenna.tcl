@@ -5,10 +5,10 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 set reports [file join $build reports]
 
-# Start from the detailed routes, or from the resume point of a route that stopped
+# Start from the detailed routes after the ECO repair, or from the resume point of a route that stopped
 set resume_db [file join $build route_antenna_resume.odb]
 set resume_round [expr {[info exists ::env(ROUTE_RESUME)] ? $::env(ROUTE_RESUME) : ""}]
-read_stage_corners [expr {$resume_round eq "" ? "route_wires.odb" : $resume_db}]
+read_stage_corners [expr {$resume_round eq "" ? "eco_wires.odb" : $resume_db}]
 
 # Repair antennas that the detailed routes made
 # Each round puts a diode beside every gate pin that breaks the rule, with every other cell held in place,

@@ -110,11 +110,11 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
 | `make picture`, `make routed-picture`, `make unit-picture` | The layout picture of the placed database, and of the final database (`runs/routed.png`), and the final database with its cells colored by unit and its macros labeled (`runs/units_release_1.0.png`, `runs/routed_release_1.0.png`) |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
-| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with repair on its parasitics, antenna diodes and the congestion picture, detailed routing, the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. Run r26 took the present stages from an empty build folder to the GDS. `FLOW_THREADS` sets the thread count (6 unless you give another) |
+| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with repair on its parasitics, antenna diodes and the congestion picture, detailed routing, the ECO stage (repair on the extracted detailed routes, new guides for the changed nets, and a second full detailed route; `make eco` stops there), the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. `FLOW_THREADS` sets the thread count (6 unless you give another) |
 | `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` with every own check beside it (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist; their output in `build/vld/own_checks.log` follows the command's), and fails at the end if any failed; run as one command in run r26 |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database, keep-outs judged on rows and legalized cells |
 | `make route-probe` | Routes a placed database globally on met1 to met4 without repair (ideal clocks) and reports overflow, route length against the half-perimeter, detoured nets and setup on the routes, to judge a placement idea (`PROBE_DB` names another database) |
-| `make eco`, `make route-trunks`, `make route-held-trunks` | Trials outside the chain to the final database (runs r30 and r34): ECO rounds on the detailed routes, each repairing on extracted parasitics and routing the changed nets incrementally with the clock trunks held as special nets; the clock trunks routed alone; and the signal route around the held trunks. None has yet reached a clean result |
+| `make route-trunks`, `make route-held-trunks` | Trials outside the chain to the final database (run r30): the clock trunks routed alone, and the signal route around the held trunks. Neither has reached a clean result |
 | `make check-grade` | The grade's derates and transition limits as the timer applies them, in one session per corner, on the final database unless you name another (`DB=build/vld/cts.odb`), and its self-test `check-grade-selftest` on damaged constraints. The timer holds propagated clock pins to the data limit (it applies a clock's `-clock_path` limit only to ideal clock pins, whose check it skips), so the check reads the clock limit back from the timer's constraints and measures every clock pin's slew against 0.35 ns |
 | `make views` | The hand-off views of the final database in `build/vld/views`, with a Liberty model for each corner of `VIEW_CORNERS` (all three unless you name fewer) |
 | `make views-selftest`, `make release-record`, `make release-record-selftest` | The views check on damaged views; the release record, which compares ports of each Liberty model with the block's own timing and the abstract with the floorplan and lists the views' checksums, and its self-test on a swapped model and a widened abstract |
