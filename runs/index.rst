@@ -380,3 +380,13 @@ on the macros' typical-only Liberty and is an estimate.
      - detailed route clean after 38 passes (2 h 18 min); 286 antenna nets
      - 109,384 synthesized
      - ``r35_shorts_at_their_causes.rst``
+   * - r36
+     - ``214bc23`` (ECO stage on r35's detailed routes; earlier stages those of r35)
+     - ECO stage: repair on the extracted detailed routes, diodes, new guides for changed nets, second detailed route (not ended in the working period)
+     - -5.904 (r35's routes extracted), -3.587 (estimate after the ECO repair)
+     - -9,955.1 (r35's routes), -7,103.9 (estimate after the repair)
+     - +0.116 at ff (estimate after the repair)
+     - 35 (ECO guides' route below met5)
+     - second detailed route: 297 violations after 16 passes when the working period ended
+     - 109,384 synthesized
+     - ``r36_eco_stage.rst``

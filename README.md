@@ -71,11 +71,19 @@ Placement now pads the cells of every tile over half full, and detailed
 routing of release 1.0 took 1 h 31 min where run r33 took 2 h 55 min. The
 global-route stage times itself on the guides that detailed routing follows
 and repairs setup on the first routes (run r32), and it routes the repaired
-design again in full (run r34). The flow still ends at the detailed routes
-with no repair after them: the ECO stage, which holds only the clock trunks
-and routes the changed nets incrementally among the others, did not route
-clean on r33's routes (run r34), and the trunk-first route did not either
-(run r30). The own clock-layer check fails.
+design again in full (run r34).
+
+Run r36 (commit `214bc23`) puts an ECO stage into the chain after the
+first detailed route: it repairs slew, capacitance, setup and hold on the
+extracted detailed routes, puts a diode at each pin over the antenna ratio,
+gives the changed nets new guides (the others keep theirs) and routes the
+block again in full, since the incremental route of run r34 did not
+converge. On r35's routes the repair took OpenROAD's estimate from
+-5.904 ns to -3.587 ns at ss and from 4,565 to 694 slew violators. The
+second detailed route converges more slowly than r35's, in the same two
+dense spots, and had 297 violations left after 16 passes when the working
+period ended; its figures after routing and its sign-off are still to come
+(`runs/r36_eco_stage.rst`). The own clock-layer check fails.
 
 Four mutants of the draw over all modules survive the top-level bench
 although the sign-off thresholds are met. Two of them, the neighbour chase
