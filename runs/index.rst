@@ -387,6 +387,6 @@ on the macros' typical-only Liberty and is an estimate.
      - -9,955.1 (r35's routes), -7,103.9 (estimate after the repair)
      - +0.116 at ff (estimate after the repair)
      - 35 (ECO guides' route below met5)
-     - second detailed route: 297 violations after 16 passes when the working period ended
+     - second detailed route: 115 violations after 22 passes when the working period ended (stopped)
      - 109,384 synthesized
      - ``r36_eco_stage.rst``

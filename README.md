@@ -81,8 +81,8 @@ block again in full, since the incremental route of run r34 did not
 converge. On r35's routes the repair took OpenROAD's estimate from
 -5.904 ns to -3.587 ns at ss and from 4,565 to 694 slew violators. The
 second detailed route converges more slowly than r35's, in the same two
-dense spots, and had 297 violations left after 16 passes when the working
-period ended; its figures after routing and its sign-off are still to come
+dense spots, and had 115 violations left after 22 passes (r35: 6) when the
+working period ended; its figures after routing and its sign-off are still to come
 (`runs/r36_eco_stage.rst`). The own clock-layer check fails.
 
 Four mutants of the draw over all modules survive the top-level bench
