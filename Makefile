@@ -141,10 +141,16 @@ $(BUILD)/route_wires.odb: $(BUILD)/route_wires.hash
 .PHONY: eco
 eco: $(BUILD)/eco_wires.odb
 
-$(BUILD)/eco.hash: $(SETUP) flow/corners.tcl flow/eco.tcl flow/eco_extract.tcl flow/guides.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/route_wires.odb FORCE
+$(BUILD)/eco.hash: $(SETUP) flow/corners.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/guides.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/route_wires.odb FORCE
 	$(hash_inputs)
 
+# Extraction, hold repair in the shift mode, then the functional repair with new guides, each a process
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
+	@echo "flow: extraction of the detailed routes"
+	$(call run_stage,flow/eco_extract.tcl,eco_extract)
+	@echo "flow: hold repair in the shift mode on the detailed routes"
+	$(call run_stage,flow/eco_shift.tcl,eco_shift)
+	@grep -E '^ECO shift' $(LOGS)/eco_shift.log
 	@echo "flow: ECO repair on the detailed routes"
 	$(call run_stage,flow/eco.tcl,eco)
 	@grep -E '^ECO' $(LOGS)/eco.log

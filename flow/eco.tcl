@@ -3,66 +3,40 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] guides.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set ::clock_tree_built 1
-read_stage_corners route_wires.odb
+# The stage's first two processes name nets apart from cells and extract the detailed routes
+# (eco_extract.tcl), and repair hold in the shift mode on them (eco_shift.tcl).
+set eco_folder [file join $build eco]
+read_stage_corners [file join $eco_folder shift.odb]
 free_test_controls
 set block [ord::get_db_block]
 set reports [file join $build reports]
-set eco_folder [file join $build eco]
-file mkdir $reports $eco_folder
+file mkdir $reports
 set guide_prefix eco
 
 # Layer resistance and capacitance of the kit's correlation, for the estimate of changed nets
 source [file join $platform setRC.tcl]
 
-# Find the clock trunks
-# Trunk nets and their buffers stay out of every repair. A clock gate is kept at its size by the dont-use
-# list instead, since a dont-touch gate stops the repair of its enable's net (RSZ-3006).
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets [lmap net [$block getNets] {if {[$net getNonDefaultRule] eq "NULL"} continue; set net}]
-set trunk_cells [dict create]
-foreach net $trunk_nets {
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-        if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} continue
-        dict set trunk_cells [$iterm getInst] 1
-    }
-}
-foreach inst [dict keys $trunk_cells] {
-    $inst setDoNotTouch 1
-}
-set_dont_use sky130_fd_sc_hd__sdlclkp_*
-puts "ECO: [llength $trunk_nets] trunk nets and [dict size $trunk_cells] tree buffers held"
+# Hold the clock trunks
+hold_trunks
 
-# Name nets apart from cells
-# A SPEF reader takes a node such as clk_leaf_25:1 for a pin of the cell clk_leaf_25 and drops it, so
-# the clock nets that share a cell's name would lose their parasitics (the final stage does the same).
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
-        error "net $name shares its name with a cell and cannot be renamed"
-    }
-    incr renamed
-}
-puts "ECO: $renamed nets renamed"
-
-# Extract the detailed routes
-# OpenRCX runs on a copy of the database in a process of its own (eco_extract.tcl), since it reorders
-# the wires. Nets that the repair changes take the placement estimate.
-set eco_db [file join $eco_folder extract.odb]
-set eco_spef [file join $eco_folder routed.spef]
-write_db $eco_db
-set log [file join $build logs eco_extract.log]
-if {[catch {exec env ECO_DB=$eco_db ECO_SPEF=$eco_spef openroad -no_init -no_splash -exit [file join $root flow eco_extract.tcl] > $log 2>@1} result]} {
-    error "ECO: the extraction process failed, see $log: $result"
-}
-file delete $eco_db
+# Parasitics of the detailed routes
+# Nets that the repair changes take the placement estimate. The shift mode's hold repair changed a few
+# nets before; they read the extraction of their routes before it until this stage changes them too.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $eco_spef
+    read_spef -corner $corner [file join $eco_folder routed.spef]
 }
+set shift_changed [dict create]
+set channel [open [file join $eco_folder shift_changed_nets.txt]]
+foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne ""} {
+        dict set shift_changed $name 1
+    }
+}
+close $channel
+puts "ECO: [dict size $shift_changed] nets changed by the shift mode's hold repair"
 
 # Figures of the detailed routes
 proc eco_figures {label} {
@@ -82,32 +56,15 @@ puts "ECO routed: $antenna_nets nets break the antenna rule"
 # setup and left 4,607 pins over their transition limit (nets of 0.4 to 1.1 pF). The margins are smaller
 # here, since the parasitics are the extracted ones.
 # Record each net's pins and guides, and each cell's place, before the repair
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        foreach bterm [$net getBTerms] {
-            lappend list [$bterm getName]
-        }
-        dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-}
+# The nets that the shift mode's repair changed keep no guides, since theirs follow their old pins.
 set pins_before [net_pins]
 set guides_before [dict create]
 foreach {net guides} [save_net_guides [lmap net [$block getNets] {if {[$net isSpecial] || ![llength [$net getGuides]]} continue; set net}]] {
+    if {[dict exists $shift_changed [$net getName]]} continue
     dict set guides_before [$net getName] $guides
 }
 puts "ECO: guides of [dict size $guides_before] nets kept from the detailed routes' global route"
-set places_before [dict create]
-foreach inst [$block getInsts] {
-    dict set places_before $inst "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-}
+set places_before [cell_places]
 repair_design -slew_margin 10 -cap_margin 10
 use_grade_role slow
 repair_timing -setup -repair_tns 100 -verbose
@@ -115,22 +72,7 @@ repair_hold_both_roles 0.05
 eco_figures repaired
 
 # Legalize only the new and changed cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $places_before $inst] && [dict get $places_before $inst] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set moving [expr {[llength [$block getInsts]] - [llength $locked]}]
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "ECO: $moving new or changed cells legalized among [llength $locked] held ones"
+legalize_changed $places_before
 
 # Diodes on the gate pins that broke the antenna rule on the detailed routes
 # A net that the repair changed is routed anew, so its report no longer holds; the global routes below
@@ -162,11 +104,28 @@ foreach net [$block getNets] {
     $net clearGuides
 }
 puts "ECO: wires of $removed nets removed"
-foreach net $trunk_nets {
-    $net setDoNotTouch 0
+release_trunks
+
+# Diodes from the global routes only on changed nets
+# The guides' antenna check reads more nets over the ratio than the detailed routes do: in run r36 it put
+# 2,682 diodes on 2,147 nets, where 286 nets broke the rule on the detailed routes (and got their diodes
+# above). Each of those diodes also took its net's old guides away, and in the two tiles where the
+# second detailed route spent its last passes, at 65 to 68 % cell area, diodes were three quarters of
+# the cells that the stage added. A net with unchanged pins keeps its old guides, so its detailed route
+# and its antenna ratio stay as they were; only changed and new nets take diodes from the global routes.
+set diode_nets [dict create]
+foreach name [changed_nets $pins_before] {
+    dict set diode_nets $name 1
 }
-foreach inst [dict keys $trunk_cells] {
-    $inst setDoNotTouch 0
+foreach name [dict keys $shift_changed] {
+    dict set diode_nets $name 1
+}
+puts "ECO: [dict size $diode_nets] changed or new nets may take diodes from the global routes"
+rename place_antenna_diodes place_antenna_diodes_on_all_nets
+proc place_antenna_diodes {pairs skip_nets} {
+    global diode_nets
+    set pairs [lmap pair $pairs {if {![dict exists $diode_nets [lindex $pair 0]]} continue; set pair}]
+    place_antenna_diodes_on_all_nets $pairs $skip_nets
 }
 lay_guides $trunk_nets $trunk_rule
 set kept {}
