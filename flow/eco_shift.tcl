@@ -21,6 +21,21 @@ foreach corner {slow fast} {
 # routes broke hold or nearly did: the clock trunks, which set the skew, are held and routed as before.
 set margin 0.03
 puts "ECO shift routed: [report_corners [file join $reports eco_shift_routed.txt]]"
+
+# Hold paths between clocks to more margin
+# On r35's final routes sign-off read the ring node's write data into u_cfg_regs.level_limit[39] at
+# -0.107 ns at ss, where OpenROAD read -0.054 ns on the same routes with its own extraction: sign-off's
+# capture clock arrived 0.20 ns later and its launch clock 0.10 ns later, on trees whose lengths differ
+# by 3.2 ns. A path between two of the three clocks runs between trees that share no buffer, so no
+# reconvergence credit takes back such a difference; for this repair those paths take 0.10 ns more hold
+# uncertainty than the mode's 0.05 ns (scan_out[7], launched by ring_clk, is one of them).
+set crossing_margin 0.10
+foreach from {clk ring_clk stc_clk} {
+    foreach to {clk ring_clk stc_clk} {
+        if {$from eq $to} continue
+        set_clock_uncertainty -hold [expr {0.05 + $crossing_margin}] -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
 set pins_before [net_pins]
 set places_before [cell_places]
 repair_hold_both_roles $margin
