@@ -390,3 +390,13 @@ on the macros' typical-only Liberty and is an estimate.
      - second detailed route: 115 violations after 22 passes when the working period ended (stopped)
      - 109,384 synthesized
      - ``r36_eco_stage.rst``
+   * - r37
+     - ``6a461a0`` (r37a) and ``59c5aff`` (r37b); ECO stage on r35's detailed routes, earlier stages those of r35
+     - ECO stage with shift-mode hold repair (paths between clocks to 0.15 ns in r37b) and diodes from the global routes only on changed nets; r37a's second detailed route stopped after 13 passes
+     - -5.904 (r35's routes extracted), -3.587 (estimate after the ECO repair, r37a)
+     - -9,955.1 (r35's routes), -7,103.9 (estimate after the repair, r37a)
+     - shift: -0.180 at ff and -0.073 in the slow role on the extracted routes with the crossing uncertainty, repaired by 13 delay cells (r37b)
+     - 48 (r37a's ECO guides, route below met5)
+     - second detailed route: 370 violations after 13 passes (r37a, stopped; r36: 375)
+     - 109,384 synthesized
+     - ``r37_eco_shift_hold_and_diodes.rst``

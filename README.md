@@ -80,10 +80,21 @@ gives the changed nets new guides (the others keep theirs) and routes the
 block again in full, since the incremental route of run r34 did not
 converge. On r35's routes the repair took OpenROAD's estimate from
 -5.904 ns to -3.587 ns at ss and from 4,565 to 694 slew violators. The
-second detailed route converges more slowly than r35's, in the same two
-dense spots, and had 115 violations left after 22 passes (r35: 6) when the
-working period ended; its figures after routing and its sign-off are still to come
-(`runs/r36_eco_stage.rst`). The own clock-layer check fails.
+second detailed route converged more slowly than r35's first, and had 115
+violations left after 22 passes (r35: 6) when it was stopped
+(`runs/r36_eco_stage.rst`).
+
+Run r37 (commits `6a461a0` and `59c5aff`) adds hold repair in the shift
+mode to the ECO stage, on the extracted routes, with 0.10 ns more margin on
+paths between clocks, since sign-off reads r35's ring write data 0.053 ns
+worse than OpenROAD on the same routes. It also keeps the stage's diodes
+from the global routes off nets whose detailed routes it keeps (r36 put
+2,682 there). The second detailed route kept pace with r36's pass for pass
+all the same, with its last violations in lane 1's and lane 2's parsers,
+the densest tiles of the die (65 to 68 % cell area, a quarter of it repair
+buffers), where the first route also spent its last passes. Its sign-off
+is still to come (`runs/r37_eco_shift_hold_and_diodes.rst`). The own
+clock-layer check fails.
 
 Four mutants of the draw over all modules survive the top-level bench
 although the sign-off thresholds are met. Two of them, the neighbour chase
@@ -118,7 +129,7 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
 | `make picture`, `make routed-picture`, `make unit-picture` | The layout picture of the placed database, and of the final database (`runs/routed.png`), and the final database with its cells colored by unit and its macros labeled (`runs/units_release_1.0.png`, `runs/routed_release_1.0.png`) |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
-| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with repair on its parasitics, antenna diodes and the congestion picture, detailed routing, the ECO stage (repair on the extracted detailed routes, new guides for the changed nets, and a second full detailed route; `make eco` stops there), the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. `FLOW_THREADS` sets the thread count (6 unless you give another) |
+| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with repair on its parasitics, antenna diodes and the congestion picture, detailed routing, the ECO stage (hold repair in the shift mode and then slew, capacitance, setup and hold repair in the functional mode on the extracted detailed routes, new guides and diodes for the changed nets, and a second full detailed route; `make eco` stops there), the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. `FLOW_THREADS` sets the thread count (6 unless you give another) |
 | `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` with every own check beside it (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist; their output in `build/vld/own_checks.log` follows the command's), and fails at the end if any failed; run as one command in run r26 |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database, keep-outs judged on rows and legalized cells |
 | `make route-probe` | Routes a placed database globally on met1 to met4 without repair (ideal clocks) and reports overflow, route length against the half-perimeter, detoured nets and setup on the routes, to judge a placement idea (`PROBE_DB` names another database) |
