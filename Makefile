@@ -138,6 +138,8 @@ $(BUILD)/route_wires.odb: $(BUILD)/route_wires.hash
 	@grep -E 'Number of violations' $(LOGS)/route.log | tail -1
 
 # ECO repair on the extracted detailed routes, new guides, and the detailed route again
+# Outside the chain to the final database: its second detailed route did not end in a working period
+# (runs r36 and r37), and the antenna stage reads the first detailed routes.
 .PHONY: eco
 eco: $(BUILD)/eco_wires.odb
 
@@ -166,7 +168,7 @@ $(BUILD)/eco_wires.odb: $(BUILD)/eco_wires.hash
 	$(call run_stage,flow/route.tcl,eco_route)
 	@grep -E 'Number of violations' $(LOGS)/eco_route.log | tail -1
 
-$(BUILD)/routed.hash: $(SETUP) flow/corners.tcl flow/route_antenna.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/eco_wires.odb FORCE
+$(BUILD)/routed.hash: $(SETUP) flow/corners.tcl flow/route_antenna.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/route_wires.odb FORCE
 	$(hash_inputs)
 
 # A route that stops on a pin without access point writes a resume point and ends with status 3, and
@@ -270,12 +272,18 @@ ci-floorplan: $(BUILD)/global_place.odb
 ci-floorplan-selftest: $(BUILD)/global_place.odb
 	$(call floorplan_selftest,$(BUILD)/global_place.odb,global)
 
+# The damaged flow copy opens met5 to signals in the detailed route and leaves met5 open there.
 define floorplan_selftest
 	@mkdir -p $(BUILD)/selftest
 	PLACED_DB=$(1) DAMAGED_DB=$(BUILD)/selftest/damaged.odb $(OPENROAD) flow/damage_floorplan.tcl
+	@rm -rf $(BUILD)/selftest/flow && cp -r flow $(BUILD)/selftest/flow
+	sed -i -e 's/^set_trunk_layers$$/set_routing_layers -signal met1-met5 -clock met4-met5/' \
+		-e 's/^set obstructions \[close_met5_to_signals .*/set obstructions {}/' $(BUILD)/selftest/flow/route.tcl
 	@if START_DB=$(BUILD)/global_place.odb PLACED_DB=$(BUILD)/selftest/damaged.odb PLACEMENT_STAGE=$(2) \
-		$(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/selftest/check.log 2>&1; then \
+		FLOW_DIR=$(BUILD)/selftest/flow $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/selftest/check.log 2>&1; then \
 		echo "check-floorplan-selftest: the check passed a damaged database"; exit 1; fi
+	@grep -q "FAIL.*routing layers.*route.tcl:[0-9]* routes signals on met1-met5; route.tcl does not close met5" $(BUILD)/selftest/check.log || \
+		{ echo "check-floorplan-selftest: no routing layers failure on the damaged flow"; exit 1; }
 	@for finding in 'orientation' 'pin side' 'keep-out' 'chain'; do \
 		grep -q "FAIL.*$$finding" $(BUILD)/selftest/check.log || { echo "check-floorplan-selftest: no $$finding failure"; exit 1; }; done
 	@grep FAIL $(BUILD)/selftest/check.log

@@ -292,31 +292,51 @@ if {$chained != $scan_flops} {
 verdict "scan chain" [expr {[llength $chain_faults] > 0}] \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] {; }] : "$chain_count chains of $lengths flops, $scan_flops scan flops"}]
 
-# Check signal routing layers
-set channel [open [file join $root flow setup.tcl]]
-set setup_text [read $channel]
-close $channel
+# Check the signal layer range of every routing stage
+# The chain to the final database routes in these scripts. Each set_routing_layers must end the signal
+# range at met4, and the detailed routing stage must keep met5 closed to signals outside the trunks'
+# corridors. The routed wires themselves are counted on the routed database by the clock layer check
+# (its signal layers item), since this check runs before routing.
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : [file join $root flow]}]
+set routing_scripts {setup.tcl corners.tcl global_route.tcl guides.tcl route.tcl eco.tcl eco_common.tcl
+    eco_extract.tcl eco_shift.tcl route_antenna.tcl finish.tcl}
 set layer_faults {}
-if {![regexp {set_routing_layers -signal met1-met4\M} $setup_text]} {
-    lappend layer_faults "flow/setup.tcl does not route signals on met1-met4"
-}
-set high 0
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    $decoder begin [$net getWire]
-    for {set opcode [$decoder next]} {$opcode != $::odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
-        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]
-            && [[$decoder getLayer] getName] ni $signal_layers} {
-            incr high
+set ranges 0
+foreach script $routing_scripts {
+    set path [file join $flow_dir $script]
+    if {![file readable $path]} {
+        lappend layer_faults "$script not found"
+        continue
+    }
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    set number 0
+    foreach line $lines {
+        incr number
+        if {![regexp {^\s*set_routing_layers\M(.*)$} $line -> arguments]} continue
+        incr ranges
+        if {![regexp -- {-signal\s+(met\d)-(met\d)} $arguments -> bottom top]} {
+            lappend layer_faults "$script:$number sets no signal range"
+        } elseif {$top ni $signal_layers || $bottom ni $signal_layers} {
+            lappend layer_faults "$script:$number routes signals on $bottom-$top"
         }
     }
 }
-if {$high} {
-    lappend layer_faults "$high signal wire segments above met4"
+set route_text ""
+if {[file readable [file join $flow_dir route.tcl]]} {
+    set channel [open [file join $flow_dir route.tcl]]
+    set route_text [read $channel]
+    close $channel
+}
+if {![regexp {\n[^#\n]*\[close_met5_to_signals\M} $route_text]} {
+    lappend layer_faults "route.tcl does not close met5 to signals"
+}
+if {!$ranges} {
+    lappend layer_faults "no set_routing_layers found"
 }
 verdict "routing layers" [expr {[llength $layer_faults] > 0}] \
-    [expr {[llength $layer_faults] ? [join $layer_faults {; }] : "signals on [join $signal_layers {, }]"}]
+    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] {; }] : "$ranges signal ranges end at met4 in [llength $routing_scripts] scripts"}]
 
 if {$failures} {
     puts "check-floorplan: $failures checks failed"

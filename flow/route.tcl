@@ -10,22 +10,66 @@ set route_report [expr {[info exists ::env(ROUTE_REPORT)] ? $::env(ROUTE_REPORT)
 read_stage_corners $route_from.odb
 set reports [file join $build reports]
 
-# Open met5 to the detailed router
-# The detailed router takes one layer range for every net, so it gets met1 to met5, and the global
-# guides keep the signals on met1 to met4 and the trunks on met4 and met5. The antenna repair that follows
-# is a stage of its own (route_antenna.tcl), so that it starts again from these wires.
-set_routing_layers -signal met1-met5 -clock met4-met5
+# Give the detailed router met5 for the trunks only
+# The detailed router takes one layer range for every net, the widest of the signal and clock ranges, so
+# met5 is open to it. To keep signals on met1 to met4, met5 is obstructed for the route everywhere except
+# in corridors around the trunk nets' met5 guides, one met5 pitch wider on each side. A signal can then
+# reach met5 only inside a corridor, and the count after the route gives those segments.
+set_trunk_layers
+set block [ord::get_db_block]
+set met5 [[ord::get_db_tech] findLayer met5]
+set dbu [$block getDefUnits]
+set trunk_nets [lmap net [$block getNets] {if {[$net getNonDefaultRule] eq "NULL"} continue; set net}]
+proc close_met5_to_signals {block met5 trunk_nets margin} {
+    set die [$block getDieArea]
+    set corridors {}
+    set edges [list [$die yMin] [$die yMax]]
+    foreach net $trunk_nets {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ne "met5"} continue
+            set box [$guide getBox]
+            set x1 [expr {max([$die xMin], [$box xMin] - $margin)}]
+            set x2 [expr {min([$die xMax], [$box xMax] + $margin)}]
+            set y1 [expr {max([$die yMin], [$box yMin] - $margin)}]
+            set y2 [expr {min([$die yMax], [$box yMax] + $margin)}]
+            lappend corridors [list $x1 $y1 $x2 $y2]
+            lappend edges $y1 $y2
+        }
+    }
 
-# Keep signals off met5 over the SRAMs' pin edges
+    # Cut the die into bands at every corridor edge and obstruct what no corridor covers in each band
+    set edges [lsort -integer -unique $edges]
+    set obstructions {}
+    foreach y1 [lrange $edges 0 end-1] y2 [lrange $edges 1 end] {
+        set spans {}
+        foreach corridor $corridors {
+            lassign $corridor cx1 cy1 cx2 cy2
+            if {$cy1 <= $y1 && $cy2 >= $y2} { lappend spans [list $cx1 $cx2] }
+        }
+        set x [$die xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span sx1 sx2
+            if {$sx1 > $x} {
+                lappend obstructions [odb::dbObstruction_create $block $met5 $x $y1 $sx1 $y2]
+            }
+            set x [expr {max($x, $sx2)}]
+        }
+        if {$x < [$die xMax]} {
+            lappend obstructions [odb::dbObstruction_create $block $met5 $x $y1 [$die xMax] $y2]
+        }
+    }
+    puts "Route: met5 closed to signals by [llength $obstructions] obstructions outside [llength $corridors] trunk corridors"
+    return $obstructions
+}
+set obstructions [close_met5_to_signals $block $met5 $trunk_nets [expr {round(3.4 * $dbu)}]]
+
+# Keep met5 clear over the SRAMs' pin edges
 # Runs r33 and release 1.0 each ended with a signal on met5 across a VPWR strap 8.8 um inside the south
 # edge of ps_seq, where the read port's met4 pins lie, after 60 passes. Met5 there serves only the grid's
 # straps and the pins' access from above, which the pins, on the macro's edge, do not need. For the route
 # only, met5 is obstructed over a strip of 20 um along each SRAM edge that has pins (the read port's and
-# the write port's); the obstructions are removed before the database is written.
-set block [ord::get_db_block]
-set met5 [[ord::get_db_tech] findLayer met5]
-set strip [expr {round(20.0 * [$block getDefUnits])}]
-set strips {}
+# the write port's), trunk corridors included.
+set strip [expr {round(20.0 * $dbu)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -44,19 +88,43 @@ foreach inst [$block getInsts] {
             set y1 [expr {[$box yMax] - $strip}]
             set y2 [$box yMax]
         }
-        lappend strips [odb::dbObstruction_create $block $met5 [$box xMin] $y1 [$box xMax] $y2]
+        lappend obstructions [odb::dbObstruction_create $block $met5 [$box xMin] $y1 [$box xMax] $y2]
     }
 }
-puts "Route: met5 obstructed over [llength $strips] pin-edge strips of the SRAMs"
 
 # Route along the global guides
 # Each pass writes its violations, so that the last ones can be found on the die.
 detailed_route \
     -output_drc [file join $reports $route_report.rpt] -drc_report_iter_step 1 -verbose 1
-foreach obstruction $strips {
+foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }
 if {[llength [$block getObstructions]]} {
     error "route: [llength [$block getObstructions]] obstructions left in the database"
 }
+
+# Count signal wire segments on met5
+set trunk_names [dict create]
+foreach net $trunk_nets {
+    dict set trunk_names [$net getName] 1
+}
+set decoder [odb::dbWireDecoder]
+set high_segments 0
+set high_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]] || [$net getWire] eq "NULL"} continue
+    set segments 0
+    $decoder begin [$net getWire]
+    for {set opcode [$decoder next]} {$opcode != $::odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]
+            && [[$decoder getLayer] getName] eq "met5"} {
+            incr segments
+        }
+    }
+    if {$segments} {
+        incr high_segments $segments
+        incr high_nets
+    }
+}
+puts "Route: $high_segments signal wire segments on met5 in $high_nets nets"
 write_stage_db $route_to.odb

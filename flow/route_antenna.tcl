@@ -5,10 +5,10 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 set reports [file join $build reports]
 
-# Start from the detailed routes after the ECO repair, or from the resume point of a route that stopped
+# Start from the detailed routes, or from the resume point of a route that stopped
 set resume_db [file join $build route_antenna_resume.odb]
 set resume_round [expr {[info exists ::env(ROUTE_RESUME)] ? $::env(ROUTE_RESUME) : ""}]
-read_stage_corners [expr {$resume_round eq "" ? "eco_wires.odb" : $resume_db}]
+read_stage_corners [expr {$resume_round eq "" ? "route_wires.odb" : $resume_db}]
 
 # Repair antennas that the detailed routes made
 # Each round puts a diode beside every gate pin that breaks the rule, with every other cell held in place,
@@ -53,7 +53,7 @@ for {set round $first_round} {$round <= $repair_rounds} {incr round} {
         connect_antenna_diodes $placed
         global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file [file join $reports route_antenna_congestion.rpt]
     }
-    set_routing_layers -signal met1-met5 -clock met4-met5
+    set_trunk_layers
     detailed_route_or_resume [file join $reports route_antenna_drt_$round.log] $resume_db $round -droute_end_iter 20 \
         -output_drc [file join $reports route_drc.rpt] -verbose 1
 }
