@@ -142,14 +142,17 @@ the rest of the plan is sound.
      - Placed timing at the slow corner within 5 % of the period, with the
        loop's worst path in the run record.
    * - 10
-     - The kit's Liberty gives 142 address, mask and control pins of the
-       eight macros a 0.04 ns transition limit, which no cell meets. Repair
-       stops at the slow corner and the electrical check fails.
+     - The kit's Liberty gives the 152 address and mask pins of the seven
+       macros a 0.04 ns transition limit, which no cell meets. Repair stops
+       at the slow corner and the electrical check fails.
      - high
-     - The flow reads a run-time copy of the view without the limit. The
-       constraints put 0.2 ns on those pins, with a buffer placed beside each
-       pin group, and the pins are listed for sign-off with that reason.
-     - Sign-off electrical check on the final layout.
+     - The flow reads a run-time copy of the view with 0.2 ns on the address,
+       mask and control pins, so its repair holds them to 0.2 ns. The
+       constraints cannot state a limit on a pin, so the 152 pins are listed
+       for sign-off with that reason, and sign-off holds them to the
+       constraints' 0.75 ns.
+     - Sign-off electrical check on the final layout; the flow's final
+       timing report for the 0.2 ns.
    * - 11
      - A front-end clock gate drives about 300 flops, so the tree builder
        adds buffers below it. The nets from the tap to the gate and from the

@@ -452,9 +452,13 @@ Timing budgets
 
 The aging derate, the transition limits and the clock trunk rule are applied
 by one grade script that the constraints and the flow both read. The flow
-reads a run-time copy of the SRAM Liberty without the 0.04 ns limit, and the
-pins are listed for sign-off with that reason and held to the constraints'
-0.2 ns.
+reads a run-time copy of the SRAM Liberty that puts 0.2 ns on the address,
+mask and control pins in place of the kit's 0.04 ns, so its repair holds
+those pins to 0.2 ns. OpenSTA accepts no transition limit on a single pin, so
+the constraints cannot state the 0.2 ns. The 152 address and mask pins that
+carry the 0.04 ns limit are listed for sign-off with that reason, and sign-off
+holds them to the constraints' 0.75 ns data limit. The control pins carry
+the Liberty's default of 0.5 ns at sign-off.
 
 Floorplan
 ---------

@@ -69,6 +69,11 @@ input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
 
 # Latches
+# The SRAMs' address and mask pins carry a 0.04 ns limit in the kit's Liberty
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the kit's SRAM Liberty puts 0.04 ns on the address and mask pins of both ports, which no sky130_fd_sc_hd cell can drive; the flow repairs these pins to 0.2 ns through its copy of the SRAM Liberty, and OpenSTA accepts no transition limit on a pin, so the constraints cannot state the 0.2 ns"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
