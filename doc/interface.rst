@@ -772,17 +772,25 @@ sequence header missing until the next good one.
      - TRUNCATED
 
 ``SYNTAX_TRUNCATED`` carries the element's id where the table gives it one,
-``0x93`` for the other fields of the sequence header, ``0x96`` for the other
-fields of extensions, and 0 for every other element. Because of the slice
-end rule, a ``macroblock_address_increment`` with no matching codeword gives
+``0x85`` for ``profile_and_level_indication``, ``0x86`` for
+``chroma_format``, ``0x93`` for the other fields of the sequence header,
+``0x96`` for ``extension_start_code_identifier`` and the other fields of
+extensions, and 0 for every other element. An extension segment that ends
+inside its identifier counts as an extension of another kind, so a sequence
+header before it still has no sequence extension. Because of the slice end
+rule, a ``macroblock_address_increment`` with no matching codeword gives
 its own event only at a slice's first macroblock.
 
 A picture start code after a sequence header or sequence extension with a
 fault gives ``MISSING_PS`` with detail 0, and a slice without a picture
-coding extension for its picture gives detail 1. The lane then skips to the
-next sequence header or picture start code. Pictures before the first
-sequence header after ``rst_n`` or after an enable of the lane are skipped in
-the same way without an event, and their picture start codes still count.
+coding extension for its picture gives detail 1. The lane then skips the
+picture's slices, but still reads and checks its picture coding extension.
+Pictures before the first sequence header after ``rst_n`` or after an enable
+of the lane are skipped in the same way without an event, and their picture
+start codes still count. A picture has its coding extension once the fields
+from ``f_code`` to ``composite_display_flag`` of one of its picture coding
+extensions have been read without a fault. A later fault in that extension,
+or in a further extension of the picture, leaves it in force.
 
 Unsupported streams
 ~~~~~~~~~~~~~~~~~~~

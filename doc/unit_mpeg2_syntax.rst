@@ -221,10 +221,13 @@ detail 0. A slice
 of a picture that has an unsupported reason gives ``UNSUPPORTED`` with the
 reason, a slice of a picture without a good picture coding extension gives
 ``MISSING_PS`` with detail 1, and both skip the picture's further slices
-without an event. So a fault in the picture coding extension leads to
-``MISSING_PS`` at the picture's first slice. A fault in the picture header
-skips the picture's slices without a further event, and a picture coding
-extension after it is checked as if no picture type used any ``f_code``.
+without an event. A picture has a good picture coding extension once
+``S_PIC_EXT_FLAGS`` has taken the codeword of one of its extensions (``f_code``
+to ``composite_display_flag``) without a fault. A later fault in the composite
+fields, or in a further extension of the picture, does not take it away. A
+fault in the picture header skips the picture's slices without a further
+event, and a picture coding extension after it is checked as if no picture
+type used any ``f_code``.
 Slices before the first picture start code after a clear are skipped without
 an event.
 
