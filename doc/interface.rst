@@ -329,7 +329,7 @@ H.264
 The lane parses NAL units of type 7 (SPS), 8 (PPS), 1 and 5 (slices). Types
 2, 3 and 4 are unsupported. Every other type is skipped without an event. A
 NAL unit with ``forbidden_zero_bit`` set gives ``SYNTAX_MARKER`` and is
-skipped.
+skipped. An empty NAL unit (two start codes in a row) gives no event.
 
 Supported syntax is the CAVLC syntax of the Baseline, Main and High profiles
 (``profile_idc`` 66, 77 and 100), 4:2:0, 8 bits, in frame, field and MBAFF
@@ -362,10 +362,10 @@ of the NAL unit is skipped.
 
 After ``rst_n`` and at every enable of the lane, every parameter set of the
 lane is unknown until it arrives. A slice whose PPS is unknown, or whose PPS
-refers to an unknown SPS, is skipped to the end of its NAL unit without an
-event. Such a slice still counts for the picture count when its
-``first_mb_in_slice`` is 0. A slice on a parameter set that a fault has made
-missing gives ``MISSING_PS``.
+passes its own checks but refers to an unknown SPS, is skipped to the end of
+its NAL unit without an event. Such a slice still counts for the picture
+count when its ``first_mb_in_slice`` is 0. A slice on a parameter set that a
+fault has made missing gives ``MISSING_PS``.
 
 .. list-table:: H.264 checks
    :header-rows: 1
@@ -802,9 +802,13 @@ again from the next slice with ``first_mb_in_slice`` equal to 0 (H.264) or
 the next picture start code (MPEG-2). Parameter sets are still read while
 slices are skipped. When several reasons apply to one slice, the event gives
 the first of CABAC, slice groups, chroma format, bit depth, profile and
-picture size. A parameter set whose id lies beyond the lane's slice of
-the parameter-set store is reported once, when the parameter set arrives, and
-slices that refer to it are skipped without an event.
+picture size. The slice type is checked before the PPS, so an SP or SI slice
+gives ``UNSUPPORTED`` 6 whatever its PPS. The PPS is judged before the SPS.
+An unknown PPS skips the slice, a missing one gives ``MISSING_PS``, and its
+own reasons (CABAC, slice groups) give ``UNSUPPORTED``. The SPS is then
+judged in the same way. A parameter set whose id lies beyond the lane's
+slice of the parameter-set store is reported once, when the parameter set
+arrives, and slices that refer to it are skipped without an event.
 
 .. list-table::
    :header-rows: 1
