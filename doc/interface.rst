@@ -891,7 +891,7 @@ minus its DTS, modulo 2^33, is below 2^32.
   the fullness and to the current access unit. Words before the first access
   unit are not counted. A word with ``es_dts_valid`` starts a new access unit,
   whose index is one more than the previous (the first after the lane is
-  enabled is 1).
+  enabled is 1). The index counts modulo 2^18.
 * When an access unit is due and a later one has started, its bits leave
   the bucket. Access units leave in the order in which they started, so one
   whose DTS is earlier than that of an access unit before it leaves right
@@ -904,18 +904,28 @@ minus its DTS, modulo 2^33, is below 2^32.
 * A new access unit whose DTS is not later than the previous one's (their
   difference modulo 2^33 is 0 or at least 2^32) gives ``DTS_ORDER``.
 
+An access unit that falls due at a step of the time base leaves the bucket,
+or is reported as underflowed when no later one has started, within
+9 ``LANES`` + 14 ``clk`` cycles (41 at three lanes) of the ``stc_clk`` edge
+at which the base steps. Each further access unit due at the same step takes
+one more service of 9 ``LANES`` cycles, and so does a start of the lane that
+the model takes during the service. A word or start within that time may be
+judged against the time before the step.
+
 Model limits
 ~~~~~~~~~~~~
 
-The model holds 64 pending access units for ``LANES`` of 3 or 4, and 32 for
-5, counting the one that is starting. A stream stays within this when no
-more access units than that have started and are not yet due. For a steady
-rate of *R* access units a second and a delay of at most *D* seconds from an
+The model holds 65 pending access units for ``LANES`` of 3 or 4, and 33 for
+5, counting the one that is starting. One place is for a due access unit
+that has not yet left, so a stream stays within this when no more than 64
+(32) access units have started and are not yet due. For a steady rate of
+*R* access units a second and a delay of at most *D* seconds from an
 access unit's first byte to its DTS, that is ceil(*D* x *R*), so 64 covers
 1 s at 60 access units a second and 2.5 s at 25. The model also needs each
-DTS to be at most 8191 ticks later than the largest DTS before it, and each
-access unit to be at most 524,287 bytes. The second limit holds for every
-stream that does not overflow a ``BUFFER_SIZE`` of 4,194,303 bits or less.
+DTS to be at most 8191 ticks later than the largest DTS since the model last
+started or restarted, and each access unit to be at most 524,287 bytes. The
+second limit holds for every stream that does not overflow a ``BUFFER_SIZE``
+of 4,194,303 bits or less.
 A stream within these limits never gives ``BUFFER_RANGE``.
 
 A start that breaks one of the limits restarts the model and gives
@@ -923,9 +933,10 @@ A start that breaks one of the limits restarts the model and gives
 ``BUFFER_UNDERFLOW``. These are the cases:
 
 * a start that finds 65 access units pending (33 for ``LANES`` of 5),
-* a DTS more than 8191 ticks after the largest DTS before it,
+* a DTS more than 8191 ticks after that largest DTS,
 * an access unit before the start of more than 524,287 bytes,
-* a start with further starts folded into it (see below).
+* a start with further starts folded into it, which takes the index of the
+  last of them (see below).
 
 After the restart the start is the only pending access unit, and the
 fullness counts from its first word. The access units before it are
@@ -943,8 +954,10 @@ least 2 ``LANES`` cycles apart (6 at three lanes), and two starts in
 consecutive cycles on every lane at once are also taken. A start that finds
 both places of its lane taken is a limit of the block. It is counted in the
 index, but it is not checked for DTS order or underflow, and its bits join
-the access unit before it, which then restarts the model with
-``BUFFER_RANGE`` and the index of the folded start.
+the access unit before it, whose start is still waiting and restarts the
+model as listed above. Five starts of one DTS in consecutive cycles, while no
+other lane has a start waiting, give ``DTS_ORDER`` 2, 3 and 5 and
+``BUFFER_RANGE`` 5.
 
 Time-base restart
 ~~~~~~~~~~~~~~~~~
