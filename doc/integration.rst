@@ -282,7 +282,11 @@ timing.
 The block's own side of each budget (for example 12.5 - 5.0 - 0.4 = 7.1 ns
 from a stream input to its first register) is derived in the specification,
 section *Timing budgets*. Every input and output other than the clocks,
-resets and scan ports is registered at the pin.
+resets and scan ports is registered at the pin, with two exceptions.
+``ev_ready`` drives the event queue's port logic in the same cycle, within
+the 6.5 ns (12.5 - 5.6 - 0.4) that its budget leaves. ``ring_in_valid`` and
+``ring_in_data`` enter the ring node's packet decode, within 27.6 ns
+(50 - 22 - 0.4).
 
 Register ring
 -------------

@@ -115,9 +115,10 @@ Ports
      - Scan chains.
 
 Every input and output, other than the clocks, resets and scan ports, is
-registered at the pin. A transfer on a valid/ready pair happens at a rising
-edge of ``clk`` at which both are high. The sender holds valid and the data
-until the transfer.
+registered at the pin, except ``ev_ready``, ``ring_in_valid`` and
+``ring_in_data`` (integration notes, section *Port budgets*). A transfer on a
+valid/ready pair happens at a rising edge of ``clk`` at which both are high.
+The sender holds valid and the data until the transfer.
 
 Stream input
 ------------
@@ -180,14 +181,14 @@ event port. The first word has bit 31 set and the second has it clear.
      - ``detail``
      - Depends on the code.
 
-The picture count of a lane is cleared while the lane is disabled and counts
-modulo 2^20. In H.264 it is incremented at each slice header whose
-``first_mb_in_slice`` is 0, as soon as that field is read, so that the
-slice's own events carry the new count. In MPEG-2 it is incremented at each
-picture start code. The macroblock address is CurrMbAddr in H.264 (which in
-MBAFF is twice the pair address, plus one for the bottom macroblock) and in
-MPEG-2 the row number times ``mb_width`` plus the column, counted in the
-field for a field picture.
+The picture count of a lane is cleared while the lane is disabled and when
+its standard changes, and counts modulo 2^20. In H.264 it is incremented at
+each slice header whose ``first_mb_in_slice`` is 0, as soon as that field is
+read, so that the slice's own events carry the new count. In MPEG-2 it is
+incremented at each picture start code. The macroblock address is CurrMbAddr
+in H.264 (which in MBAFF is twice the pair address, plus one for the bottom
+macroblock) and in MPEG-2 the row number times ``mb_width`` plus the column,
+counted in the field for a field picture.
 
 A lane event carries the address of the macroblock being parsed. In H.264
 that is CurrMbAddr from the ``mb_skip_run`` (or, in I slices, the
@@ -1027,7 +1028,8 @@ discarded.
      - ``response``: 0 in a request, 1 in a response
    * - 0
      - 6
-     - ``write``: 1 for a write, 0 for a read
+     - ``write``: 1 for a write, 0 for a read, and in a response the
+       request's value
    * - 0
      - 5
      - ``not_ready``: in a response, the core was in reset
@@ -1061,9 +1063,9 @@ the node answers at once with ``not_ready`` set, and nothing is written.
 Registers
 ---------
 
-Registers are 32 bits wide and live in the core domain. A write takes effect
-in the core at one clock edge. A lane sees the new value from then on,
-whatever data it is parsing.
+Registers are 32 bits wide and live in the core domain. Bits that a register
+does not define read as 0. A write takes effect in the core at one clock
+edge. A lane sees the new value from then on, whatever data it is parsing.
 
 .. list-table:: Block registers
    :header-rows: 1
