@@ -252,9 +252,20 @@ A 4x4 block with k nonzero coefficients takes at most 2k + 2 cycles: one for
 ``coeff_token``, one for all trailing-one signs, one for each other level,
 one for ``total_zeros`` and at most k - 1 for ``run_before``. A block with
 k = 0 may spend its second cycle on the next block's nC, so nC is never
-computed inside the loop. The throughput that follows is far above the
-50 Mbit/s that one program can carry, because a codeword holds several bits
-on average and the lane takes up to 32 bits a cycle.
+computed inside the loop.
+
+Every codeword holds at least one bit. An H.264 coded macroblock also takes
+cycles that consume no bits: one for each block call, one more for each block
+that the coded block pattern leaves out, and one for the macroblock (two after
+a skip run), at most 52 in all. A P_L0_16x16 macroblock with zero motion
+vector differences and ``coded_block_pattern`` 0 is five one-bit codewords
+and takes 54 cycles, so a stream of them runs at 1.48 million macroblocks a
+second, or 7.4 Mbit/s. A 50 Mbit/s stream leaves 30 million cycles a second
+beyond one for each bit, which is 52 cycles for each of 577,000 coded
+macroblocks. The lane therefore keeps up with any 50 Mbit/s stream of up to
+577,000 coded macroblocks a second, which covers the 522,240 of level 4.2.
+The 983,040 macroblocks a second that level 5.1 allows at the supported sizes
+lie beyond this bound.
 
 Neighbour counts
 ~~~~~~~~~~~~~~~~
