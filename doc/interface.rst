@@ -115,9 +115,10 @@ Ports
      - Scan chains.
 
 Every input and output, other than the clocks, resets and scan ports, is
-registered at the pin. A transfer on a valid/ready pair happens at a rising
-edge of ``clk`` at which both are high. The sender holds valid and the data
-until the transfer.
+registered at the pin, except ``ev_ready``, ``ring_in_valid`` and
+``ring_in_data`` (integration notes, section *Port budgets*). A transfer on a
+valid/ready pair happens at a rising edge of ``clk`` at which both are high.
+The sender holds valid and the data until the transfer.
 
 Stream input
 ------------
@@ -180,14 +181,14 @@ event port. The first word has bit 31 set and the second has it clear.
      - ``detail``
      - Depends on the code.
 
-The picture count of a lane is cleared while the lane is disabled and counts
-modulo 2^20. In H.264 it is incremented at each slice header whose
-``first_mb_in_slice`` is 0, as soon as that field is read, so that the
-slice's own events carry the new count. In MPEG-2 it is incremented at each
-picture start code. The macroblock address is CurrMbAddr in H.264 (which in
-MBAFF is twice the pair address, plus one for the bottom macroblock) and in
-MPEG-2 the row number times ``mb_width`` plus the column, counted in the
-field for a field picture.
+The picture count of a lane is cleared while the lane is disabled and when
+its standard changes, and counts modulo 2^20. In H.264 it is incremented at
+each slice header whose ``first_mb_in_slice`` is 0, as soon as that field is
+read, so that the slice's own events carry the new count. In MPEG-2 it is
+incremented at each picture start code. The macroblock address is CurrMbAddr
+in H.264 (which in MBAFF is twice the pair address, plus one for the bottom
+macroblock) and in MPEG-2 the row number times ``mb_width`` plus the column,
+counted in the field for a field picture.
 
 A lane event carries the address of the macroblock being parsed. In H.264
 that is CurrMbAddr from the ``mb_skip_run`` (or, in I slices, the
@@ -329,7 +330,7 @@ H.264
 The lane parses NAL units of type 7 (SPS), 8 (PPS), 1 and 5 (slices). Types
 2, 3 and 4 are unsupported. Every other type is skipped without an event. A
 NAL unit with ``forbidden_zero_bit`` set gives ``SYNTAX_MARKER`` and is
-skipped.
+skipped. An empty NAL unit (two start codes in a row) gives no event.
 
 Supported syntax is the CAVLC syntax of the Baseline, Main and High profiles
 (``profile_idc`` 66, 77 and 100), 4:2:0, 8 bits, in frame, field and MBAFF
@@ -362,10 +363,10 @@ of the NAL unit is skipped.
 
 After ``rst_n`` and at every enable of the lane, every parameter set of the
 lane is unknown until it arrives. A slice whose PPS is unknown, or whose PPS
-refers to an unknown SPS, is skipped to the end of its NAL unit without an
-event. Such a slice still counts for the picture count when its
-``first_mb_in_slice`` is 0. A slice on a parameter set that a fault has made
-missing gives ``MISSING_PS``.
+passes its own checks but refers to an unknown SPS, is skipped to the end of
+its NAL unit without an event. Such a slice still counts for the picture
+count when its ``first_mb_in_slice`` is 0. A slice on a parameter set that a
+fault has made missing gives ``MISSING_PS``.
 
 .. list-table:: H.264 checks
    :header-rows: 1
@@ -772,17 +773,25 @@ sequence header missing until the next good one.
      - TRUNCATED
 
 ``SYNTAX_TRUNCATED`` carries the element's id where the table gives it one,
-``0x93`` for the other fields of the sequence header, ``0x96`` for the other
-fields of extensions, and 0 for every other element. Because of the slice
-end rule, a ``macroblock_address_increment`` with no matching codeword gives
+``0x85`` for ``profile_and_level_indication``, ``0x86`` for
+``chroma_format``, ``0x93`` for the other fields of the sequence header,
+``0x96`` for ``extension_start_code_identifier`` and the other fields of
+extensions, and 0 for every other element. An extension segment that ends
+inside its identifier counts as an extension of another kind, so a sequence
+header before it still has no sequence extension. Because of the slice end
+rule, a ``macroblock_address_increment`` with no matching codeword gives
 its own event only at a slice's first macroblock.
 
 A picture start code after a sequence header or sequence extension with a
 fault gives ``MISSING_PS`` with detail 0, and a slice without a picture
-coding extension for its picture gives detail 1. The lane then skips to the
-next sequence header or picture start code. Pictures before the first
-sequence header after ``rst_n`` or after an enable of the lane are skipped in
-the same way without an event, and their picture start codes still count.
+coding extension for its picture gives detail 1. The lane then skips the
+picture's slices, but still reads and checks its picture coding extension.
+Pictures before the first sequence header after ``rst_n`` or after an enable
+of the lane are skipped in the same way without an event, and their picture
+start codes still count. A picture has its coding extension once the fields
+from ``f_code`` to ``composite_display_flag`` of one of its picture coding
+extensions have been read without a fault. A later fault in that extension,
+or in a further extension of the picture, leaves it in force.
 
 Unsupported streams
 ~~~~~~~~~~~~~~~~~~~
@@ -794,9 +803,13 @@ again from the next slice with ``first_mb_in_slice`` equal to 0 (H.264) or
 the next picture start code (MPEG-2). Parameter sets are still read while
 slices are skipped. When several reasons apply to one slice, the event gives
 the first of CABAC, slice groups, chroma format, bit depth, profile and
-picture size. A parameter set whose id lies beyond the lane's slice of
-the parameter-set store is reported once, when the parameter set arrives, and
-slices that refer to it are skipped without an event.
+picture size. The slice type is checked before the PPS, so an SP or SI slice
+gives ``UNSUPPORTED`` 6 whatever its PPS. The PPS is judged before the SPS.
+An unknown PPS skips the slice, a missing one gives ``MISSING_PS``, and its
+own reasons (CABAC, slice groups) give ``UNSUPPORTED``. The SPS is then
+judged in the same way. A parameter set whose id lies beyond the lane's
+slice of the parameter-set store is reported once, when the parameter set
+arrives, and slices that refer to it are skipped without an event.
 
 .. list-table::
    :header-rows: 1
@@ -879,7 +892,7 @@ minus its DTS, modulo 2^33, is below 2^32.
   the fullness and to the current access unit. Words before the first access
   unit are not counted. A word with ``es_dts_valid`` starts a new access unit,
   whose index is one more than the previous (the first after the lane is
-  enabled is 1).
+  enabled is 1). The index counts modulo 2^18.
 * When an access unit is due and a later one has started, its bits leave
   the bucket. Access units leave in the order in which they started, so one
   whose DTS is earlier than that of an access unit before it leaves right
@@ -892,18 +905,28 @@ minus its DTS, modulo 2^33, is below 2^32.
 * A new access unit whose DTS is not later than the previous one's (their
   difference modulo 2^33 is 0 or at least 2^32) gives ``DTS_ORDER``.
 
+An access unit that falls due at a step of the time base leaves the bucket,
+or is reported as underflowed when no later one has started, within
+9 ``LANES`` + 14 ``clk`` cycles (41 at three lanes) of the ``stc_clk`` edge
+at which the base steps. Each further access unit due at the same step takes
+one more service of 9 ``LANES`` cycles, and so does a start of the lane that
+the model takes during the service. A word or start within that time may be
+judged against the time before the step.
+
 Model limits
 ~~~~~~~~~~~~
 
-The model holds 64 pending access units for ``LANES`` of 3 or 4, and 32 for
-5, counting the one that is starting. A stream stays within this when no
-more access units than that have started and are not yet due. For a steady
-rate of *R* access units a second and a delay of at most *D* seconds from an
+The model holds 65 pending access units for ``LANES`` of 3 or 4, and 33 for
+5, counting the one that is starting. One place is for a due access unit
+that has not yet left, so a stream stays within this when no more than 64
+(32) access units have started and are not yet due. For a steady rate of
+*R* access units a second and a delay of at most *D* seconds from an
 access unit's first byte to its DTS, that is ceil(*D* x *R*), so 64 covers
 1 s at 60 access units a second and 2.5 s at 25. The model also needs each
-DTS to be at most 8191 ticks later than the largest DTS before it, and each
-access unit to be at most 524,287 bytes. The second limit holds for every
-stream that does not overflow a ``BUFFER_SIZE`` of 4,194,303 bits or less.
+DTS to be at most 8191 ticks later than the largest DTS since the model last
+started or restarted, and each access unit to be at most 524,287 bytes. The
+second limit holds for every stream that does not overflow a ``BUFFER_SIZE``
+of 4,194,303 bits or less.
 A stream within these limits never gives ``BUFFER_RANGE``.
 
 A start that breaks one of the limits restarts the model and gives
@@ -911,9 +934,10 @@ A start that breaks one of the limits restarts the model and gives
 ``BUFFER_UNDERFLOW``. These are the cases:
 
 * a start that finds 65 access units pending (33 for ``LANES`` of 5),
-* a DTS more than 8191 ticks after the largest DTS before it,
+* a DTS more than 8191 ticks after that largest DTS,
 * an access unit before the start of more than 524,287 bytes,
-* a start with further starts folded into it (see below).
+* a start with further starts folded into it, which takes the index of the
+  last of them (see below).
 
 After the restart the start is the only pending access unit, and the
 fullness counts from its first word. The access units before it are
@@ -931,8 +955,10 @@ least 2 ``LANES`` cycles apart (6 at three lanes), and two starts in
 consecutive cycles on every lane at once are also taken. A start that finds
 both places of its lane taken is a limit of the block. It is counted in the
 index, but it is not checked for DTS order or underflow, and its bits join
-the access unit before it, which then restarts the model with
-``BUFFER_RANGE`` and the index of the folded start.
+the access unit before it, whose start is still waiting and restarts the
+model as listed above. Five starts of one DTS in consecutive cycles, while no
+other lane has a start waiting, give ``DTS_ORDER`` 2, 3 and 5 and
+``BUFFER_RANGE`` 5.
 
 Time-base restart
 ~~~~~~~~~~~~~~~~~
@@ -1002,7 +1028,8 @@ discarded.
      - ``response``: 0 in a request, 1 in a response
    * - 0
      - 6
-     - ``write``: 1 for a write, 0 for a read
+     - ``write``: 1 for a write, 0 for a read, and in a response the
+       request's value
    * - 0
      - 5
      - ``not_ready``: in a response, the core was in reset
@@ -1036,9 +1063,9 @@ the node answers at once with ``not_ready`` set, and nothing is written.
 Registers
 ---------
 
-Registers are 32 bits wide and live in the core domain. A write takes effect
-in the core at one clock edge. A lane sees the new value from then on,
-whatever data it is parsing.
+Registers are 32 bits wide and live in the core domain. Bits that a register
+does not define read as 0. A write takes effect in the core at one clock
+edge. A lane sees the new value from then on, whatever data it is parsing.
 
 .. list-table:: Block registers
    :header-rows: 1
