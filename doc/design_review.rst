@@ -277,16 +277,17 @@ the rest of the plan is sound.
        arrives. The optional PPS fields from ``transform_8x8_mode_flag`` on
        are tested in the same way.
      - high
-     - None needed. The H.264 syntax parser decides ``more_rbsp_data()``
-       only with ``win_end`` and waits while the window holds a one
-       followed by zeros without the end of the NAL unit, as its chapter
-       states.
+     - The H.264 syntax parser decides ``more_rbsp_data()`` only with
+       ``win_end`` and waits while the window holds a one followed by
+       zeros, or no bits at all, without the end of the NAL unit, as its
+       chapter states.
      - Unit bench of ``h264_syntax`` (I, P, B and MBAFF slices with and
        without a final skip run, and a PPS with and without the optional
        fields, each with its last word and then its end held back 60
-       cycles). Bench run ``review`` (lane 1, a gap of 51 cycles after
-       every slice and PPS) and run ``reset_ring`` (lane 2, the same after
-       every MPEG-2 slice).
+       cycles, and the word-gap cases, whose last element ends a word
+       with one word every 50 cycles). Bench run ``review`` (lane 1, a gap
+       of 51 cycles after every slice and PPS) and run ``reset_ring`` (lane
+       2, the same after every MPEG-2 slice).
    * - 21
      - A legal 1080-line Level 4 H.264 stream at 8 Mbit/s with a 16 Mbit
        CPB and 25 pictures a second keeps about 2 s of data, or 50 access

@@ -205,10 +205,10 @@ read as one codeword. The states are grouped by syntax structure as follows.
        read, and skips the rest of the NAL unit.
 
 ``more_rbsp_data()`` is false when the window holds a one followed only by
-zeros and ``win_end`` is set. When the window holds that pattern without
-``win_end``, the parser waits, because more bytes may still follow. Any other
-rest, a rest without the stop bit included, is more data, and the reference
-model reads it the same way. A window
+zeros and ``win_end`` is set. When the window holds that pattern, or no bits
+at all, without ``win_end``, the parser waits, because more bytes may still
+follow. Any other rest, a rest without the stop bit included, is more data,
+and the reference model reads it the same way. A window
 that shows ``win_first`` outside ``S_IDLE`` belongs to the next segment, so
 the parser treats the current segment as ended.
 
@@ -489,11 +489,15 @@ checks table, the unsupported reasons and missing parameter sets, PPS with
 every slice group map type (legal, with a fault in a later field and cut
 inside the map, 300 slice group ids, CABAC ranked ahead of slice groups),
 ``first_mb_in_slice`` from 4096 to 8191 in MBAFF frames, and PPS scaling
-lists after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one. It
-compares every record, every block call and, for the P and MBAFF slices,
-every ``mb_start``, ``skip_start`` and field flag. ``run.sh`` builds it with
-Verilator and runs it once with a full window and three times with a paced
-window, random store grants and a slowly drained record FIFO.
+lists after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one. Its
+word-gap cases give the window one 32-bit word every 50 cycles and end an
+I_PCM macroblock or a PPS's optional fields on a word, so that the window is
+empty when ``more_rbsp_data()`` is decided. The bench compares every record,
+every block call and, for the P, MBAFF and word-gap slices, every
+``mb_start``, ``skip_start`` and field flag. ``run.sh`` builds it with
+Verilator and runs it once with a full window, three times with a paced
+window, random store grants and a slowly drained record FIFO, and twice more
+with one word every 1 to 60 cycles in place of the paced window.
 
 .. code-block:: sh
 
@@ -501,10 +505,10 @@ window, random store grants and a slowly drained record FIFO.
    tb/unit/h264_syntax/run.sh listed-misses
    tb/unit/h264_syntax/run.sh bad
 
-The first command runs the four runs and then the listed miss of the bench,
+The first command runs the six runs and then the listed miss of the bench,
 the case ``12 PPS scaling lists after a switch of the standard`` (design
-review, row 32), which must still fail in each run. The second runs the
-listed miss alone (``run.sh normal`` runs the four runs alone). The third
+review, row 32), which must still fail in each of its four runs. The second
+runs the listed miss alone (``run.sh normal`` runs the six runs alone). The third
 injects a wrong table entry into the bench and passes only if the bench then
 fails.
 

@@ -617,7 +617,7 @@ without a mode runs the bench and then its listed misses, so
 
 Row 31 of the design review is fixed in the bench. ``h264_syntax_tb``
 declares the outputs ``rec_early`` and ``rec_block_armed``, so it builds on
-the present RTL and passes its four runs. The scripts of ``h264_syntax``
+the present RTL and passes its normal runs. The scripts of ``h264_syntax``
 and ``lane`` remove the last binary before they build and fail when
 Verilator fails, as the other bench scripts fail when their build fails, so
 a bench that does not build never runs an old binary.

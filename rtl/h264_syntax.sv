@@ -226,7 +226,8 @@ module h264_syntax
     seg_end = segment_over || win_end;
     head = win_data[63:32];
     tail_only = !segment_over && win_data[63] && win_data[62:0] == 63'd0;
-    more_known = !tail_only || seg_end;
+    // Wait on an empty window too, because its stop bit may still be on the way
+    more_known = (!tail_only && win_bits != 7'd0) || seg_end;
     more_data = !tail_only;
   end
 

@@ -201,6 +201,112 @@
     end
   endtask
 
+  // offset of the stop bit in the last closed NAL unit
+  function automatic int stop_bit_offset();
+    int last;
+    last = seg_start[seg_count - 1] + seg_len[seg_count - 1] - 1;
+    while (!stream[last]) begin
+      last--;
+    end
+    return last - seg_start[seg_count - 1];
+  endfunction
+
+  // Slices and a PPS whose last element ends a word, so that the window is
+  // empty when more_rbsp_data() is decided, with one word every 50 cycles
+  task automatic word_gap_cases();
+    string name;
+    int qp_values[6] = '{0, 1, -1, 2, 5, -12};
+    bit found;
+
+    for (int variant = 0; variant < 3; variant++) begin
+      // Find a slice header whose I_PCM samples start and end on a word
+      found = 1'b0;
+      for (int frame_bits = 0; frame_bits < 13 && !found; frame_bits++) begin
+        foreach (qp_values[q]) begin
+          start_test();
+          gap_low = 50;
+          gap_high = 50;
+          check_context = 1'b1;
+          if (variant == 0) begin
+            c_width_m1 = 0;
+            c_height_m1 = 0;
+          end
+          if (variant == 2) begin
+            c_slice_type = 5;
+            c_nal_type = 1;
+            c_ref_idc = 2;
+          end
+          c_log2_frame_num = frame_bits;
+          c_qp_delta = qp_values[q];
+          headers();
+          slice_header(frame_mbs);
+          if (variant == 2) begin
+            skip_run(0, 0);
+          end
+          mb_begin();
+          put_ue(variant == 2 ? 30 : 25);
+          if ((wr_pos - nal_base + 7) / 8 % 4 == 0) begin
+            found = 1'b1;
+            break;
+          end
+        end
+      end
+      if (!found) begin
+        $fatal(1, "no slice header puts the PCM samples on a word");
+      end
+
+      expect_slice(0, 1'b1);
+      while ((wr_pos - nal_base) % 8 != 0) begin
+        put_bits(0, 1);
+      end
+      put_random(384 * 8);
+      expect_mb(0);
+      slice_end();
+      case (variant)
+        0:       name = "word gaps, I_PCM ends the picture";
+        1:       name = "word gaps, I_PCM ends an I slice";
+        default: name = "word gaps, I_PCM ends a P slice";
+      endcase
+      run_test(name);
+    end
+
+    // Find a PPS with options whose second_chroma_qp_index_offset ends a word
+    // A scaling list of five deltas gives the PPS an even length before its stop bit.
+    found = 1'b0;
+    for (int ref_l0 = 0; ref_l0 < 32 && !found; ref_l0++) begin
+      for (int second_qp = -12; second_qp <= 12; second_qp++) begin
+        start_test();
+        gap_low = 50;
+        gap_high = 50;
+        c_profile = 100;
+        c_more = 1;
+        c_pic_scaling = 1;
+        c_list_end = 4;
+        c_ref_l0 = ref_l0;
+        c_second_qp = second_qp;
+        headers();
+        if (stop_bit_offset() % 32 == 0) begin
+          found = 1'b1;
+          break;
+        end
+      end
+    end
+    if (!found) begin
+      $fatal(1, "no PPS puts its stop bit at the start of a word");
+    end
+
+    slice_header(frame_mbs);
+    expect_slice(0, 1'b1);
+    mb_begin();
+    put_ue(1);
+    put_ue(0);
+    put_se(0);
+    residual(1'b1, 6'h00);
+    expect_mb(0);
+    slice_end();
+    run_test("word gaps, PPS options end a word");
+  endtask
+
   // PPS with slice groups, read through the slice group map to the end
   task automatic slice_group_cases();
     string name;
@@ -1014,6 +1120,7 @@
     run_test("slice data after the last macroblock");
 
     trailing_bit_cases();
+    word_gap_cases();
     slice_group_cases();
     mbaff_first_mb_cases();
     chroma_444_cases();

@@ -95,6 +95,13 @@ module h264_syntax_tb;
   bit bad_tail;
   int seed;
 
+  // word gaps of the run, and of the current test
+  int run_gap_low;
+  int run_gap_high;
+  int gap_low;
+  int gap_high;
+  int gap_wait;
+
   // stream under construction
   bit stream [MAX_BITS];
   int seg_start [MAX_SEGMENTS];
@@ -357,6 +364,7 @@ module h264_syntax_tb;
   bit c_direct_8x8;
   bit c_crop;
   int c_delta_scale_bad;
+  int c_list_end;
   int c_pps_sps_id;
   bit c_cabac;
   int c_slice_groups;
@@ -417,6 +425,7 @@ module h264_syntax_tb;
     c_direct_8x8 = 1;
     c_crop = 0;
     c_delta_scale_bad = 0;
+    c_list_end = 5;
     c_pps_sps_id = 0;
     c_cabac = 0;
     c_slice_groups = 0;
@@ -479,7 +488,7 @@ module h264_syntax_tb;
       if (next != 0) begin
         if (c_delta_scale_bad != 0) begin
           delta = c_delta_scale_bad;
-        end else if (j == 5) begin
+        end else if (j == c_list_end) begin
           delta = -last;
         end else begin
           delta = j % 3;
@@ -801,7 +810,16 @@ module h264_syntax_tb;
         if (seg_hold[seg_index] != 0 && delivered >= seg_len[seg_index] - tail) begin
           held <= held + 1;
         end
-        if (pace_window) begin
+
+        // Deliver one 32-bit word after each gap, as a demux that sends a slow program
+        if (gap_high != 0) begin
+          if (gap_wait > 1) begin
+            gap_wait <= gap_wait - 1;
+          end else if (delivered < limit) begin
+            delivered <= delivered + 32 > limit ? limit : delivered + 32;
+            gap_wait <= $urandom_range(gap_high, gap_low);
+          end
+        end else if (pace_window) begin
           int step;
           step = 8 * $urandom_range(4, 0);
           delivered <= delivered + step > limit ? limit : delivered + step;
@@ -1038,6 +1056,8 @@ module h264_syntax_tb;
     check_context = 1'b0;
     pic_counter = 0;
     switch_after_sps = 1'b0;
+    gap_low = run_gap_low;
+    gap_high = run_gap_high;
     defaults();
     for (int i = 0; i < 128; i++) begin
       seq_store[i] = 32'd0;
@@ -1055,6 +1075,7 @@ module h264_syntax_tb;
     bit_ptr = 0;
     delivered = 0;
     held = 0;
+    gap_wait = 0;
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     cycles = 0;
@@ -1140,6 +1161,15 @@ module h264_syntax_tb;
     bad_tail = $test$plusargs("bad_tail");
     if (bad_tail) begin
       $display("injecting one more bit before each held slice's trailing bits");
+    end
+    if (!$value$plusargs("gap_low=%d", run_gap_low)) begin
+      run_gap_low = 1;
+    end
+    if (!$value$plusargs("gap_high=%d", run_gap_high)) begin
+      run_gap_high = 0;
+    end
+    if (run_gap_high != 0) begin
+      $display("delivering one word every %0d to %0d cycles", run_gap_low, run_gap_high);
     end
     pace_window = $test$plusargs("pace");
     pace_records = $test$plusargs("pace");

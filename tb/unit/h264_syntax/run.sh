@@ -4,7 +4,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build="${BUILD_DIR:-$root/build/unit}/h264_syntax"
-# Run the four normal runs, the listed misses, both, or the two faulty inputs of "bad"
+# Run the six normal runs, the listed misses, both, or the two faulty inputs of "bad"
 mode=${1:-both}
 case "$mode" in
   both|normal|listed-misses|bad) ;;
@@ -57,6 +57,9 @@ if [ "$mode" != listed-misses ]; then
   run plain +seed=1 || status=1
   for seed in 2 3 4; do
     run "paced_$seed" +pace +seed=$seed || status=1
+  done
+  for seed in 5 6; do
+    run "gapped_$seed" +pace +gap_high=60 +seed=$seed || status=1
   done
 fi
 
