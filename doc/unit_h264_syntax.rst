@@ -141,9 +141,10 @@ the codeword. Checks of wide values are made one cycle later from a register
 that holds the decoded field. These are the PPS id and its store limit, the
 slice's PPS id, ``num_ref_frames_in_pic_order_cnt_cycle``, ``idr_pic_id``, the
 weights of ``pred_weight_table``, ``slice_qp_delta``, ``delta_scale`` and
-``mb_skip_run``. In that cycle the parser takes no bits and raises no pulse
-that a fault would void. The address update of a skip run and the next value
-of a scaling list are made in the same check cycle.
+``mb_skip_run``. A failed check holds the parser in that cycle, so it takes
+no bits and raises no pulse that the fault would void. A passed check lets the
+next codeword be decoded in the same cycle. The address update of a skip run
+and the next value of a scaling list are made in the same check cycle.
 
 State machine
 -------------
@@ -220,7 +221,9 @@ A parsed SPS is written as two words at word address ``4 * id`` and
 address ``id`` of the ``ps_pic`` slice. A parameter set with an id beyond the
 slice (``SPS_IDS``, ``PPS_IDS``) is reported as ``UNSUPPORTED`` reason 7 and is
 not written. A fault after the id has been read writes a zero word, which
-makes the parameter set missing.
+makes the parameter set missing. This includes a fault in
+``seq_parameter_set_id``, which is decoded in the cycle of the PPS id's range
+check.
 
 .. list-table:: SPS word 0
    :header-rows: 1
@@ -488,13 +491,14 @@ with scaling lists and 8x8 transforms, one case for each row of the H.264
 checks table, the unsupported reasons and missing parameter sets, PPS with
 every slice group map type (legal, with a fault in a later field and cut
 inside the map, 300 slice group ids, CABAC ranked ahead of slice groups),
-``first_mb_in_slice`` from 4096 to 8191 in MBAFF frames, and PPS scaling
-lists after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one. Its
-word-gap cases give the window one 32-bit word every 50 cycles and end an
-I_PCM macroblock or a PPS's optional fields on a word, so that the window is
-empty when ``more_rbsp_data()`` is decided. The bench compares every record,
-every block call and, for the P, MBAFF and word-gap slices, every
-``mb_start``, ``skip_start`` and field flag. ``run.sh`` builds it with
+``first_mb_in_slice`` from 4096 to 8191 in MBAFF frames, PPS scaling lists
+after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one, and a PPS replaced
+by one with a fault in ``seq_parameter_set_id``. Its word-gap cases give the
+window one 32-bit word every 50 cycles and end an I_PCM macroblock or a PPS's
+optional fields on a word, so that the window is empty when
+``more_rbsp_data()`` is decided. The bench compares every record, every block
+call and, for the P, MBAFF and word-gap slices, every ``mb_start``,
+``skip_start`` and field flag. ``run.sh`` builds it with
 Verilator and runs it once with a full window, three times with a paced
 window, random store grants and a slowly drained record FIFO, and twice more
 with one word every 1 to 60 cycles in place of the paced window.

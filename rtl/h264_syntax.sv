@@ -2617,7 +2617,8 @@ module h264_syntax
       end
       if (state == S_IDLE) begin
         ps_invalidate <= 1'b0;
-      end else if (fault && ps_id_read && state < S_SH_FIRST_MB && late_kind != LATE_PPS_ID) begin
+      end else if (fault && ps_id_read && state < S_SH_FIRST_MB
+                   && !(late_kind == LATE_PPS_ID && late_fault)) begin
         ps_invalidate <= 1'b1;
       end
     end

@@ -905,6 +905,56 @@
     c_pps_sps_id = 32;
     pps(0);
     ps_fault("seq_parameter_set_id in PPS", EV_SYNTAX_RANGE, EL_PPS_SPS_ID);
+
+    // Replace a valid PPS 4 with one whose seq_parameter_set_id is faulty
+    for (int variant = 0; variant < 3; variant++) begin
+      string name;
+      start_test();
+      c_pps_sps_id = 2;
+      c_pps_id = 4;
+      sps(2);
+      pps(4);
+      frame_mbs = (c_width_m1 + 1) * (c_height_m1 + 1);
+      slice_header(frame_mbs);
+      expect_slice(0, 1'b1);
+      mb_begin();
+      put_ue(1);
+      put_ue(0);
+      put_se(0);
+      residual(1'b1, 6'h00);
+      expect_mb(0);
+      slice_end();
+      case (variant)
+        0: begin
+          c_pps_sps_id = 40;
+          pps(4);
+          expect_fault(EV_SYNTAX_RANGE, EL_PPS_SPS_ID, MB_ADDR_NONE);
+          name = "PPS replaced with seq_parameter_set_id 40";
+        end
+        1: begin
+          nal_begin(3, 8);
+          put_ue(4);
+          put_bits(0, 40);
+          put_bits(1, 1);
+          put_bits(0, 40);
+          nal_end();
+          expect_fault(EV_SYNTAX_VLC, EL_PPS_SPS_ID, MB_ADDR_NONE);
+          name = "PPS replaced with a 40-zero seq_parameter_set_id";
+        end
+        default: begin
+          nal_begin(3, 8);
+          put_ue(4);
+          nal_end_truncated_ue();
+          expect_fault(EV_SYNTAX_TRUNCATED, EL_PPS_SPS_ID, MB_ADDR_NONE);
+          name = "PPS replaced, cut in seq_parameter_set_id";
+        end
+      endcase
+      slice_header(frame_mbs);
+      put_ue(0);
+      slice_end();
+      expect_fault(EV_MISSING_PS, 4, MB_ADDR_NONE);
+      run_test(name);
+    end
     start_test();
     c_slice_groups = 8;
     pps(0);
