@@ -333,7 +333,9 @@ before any record of the slice. A slice of a picture that was found
 unsupported is skipped after ``first_mb_in_slice`` unless that value is 0.
 A redundant slice (``redundant_pic_cnt`` above 0) is skipped without an
 event. A data partition A NAL unit is read to ``first_mb_in_slice`` and then
-reported as unsupported reason 3. SP and SI slices give reason 6.
+reported as unsupported reason 3. Its picture counts as unsupported also when
+the partition starts it, so the picture's later slices are skipped. SP and SI
+slices give reason 6.
 
 ``pic_start`` pulses in the cycle in which the slice record is accepted, with
 ``pic_width_mbs``, ``pic_mbaff``, ``pic_high_profile`` and ``slice_first_mb``
@@ -492,16 +494,17 @@ checks table, the unsupported reasons and missing parameter sets, PPS with
 every slice group map type (legal, with a fault in a later field and cut
 inside the map, 300 slice group ids, CABAC ranked ahead of slice groups),
 ``first_mb_in_slice`` from 4096 to 8191 in MBAFF frames, PPS scaling lists
-after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one, and a PPS replaced
-by one with a fault in ``seq_parameter_set_id``. Its word-gap cases give the
-window one 32-bit word every 50 cycles and end an I_PCM macroblock or a PPS's
-optional fields on a word, so that the window is empty when
+after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one, a PPS replaced by
+one with a fault in ``seq_parameter_set_id``, and a data partition A at
+macroblock 0 followed by two slices of its picture. Its word-gap cases give
+the window one 32-bit word every 50 cycles and end an I_PCM macroblock or a
+PPS's optional fields on a word, so that the window is empty when
 ``more_rbsp_data()`` is decided. The bench compares every record, every block
 call and, for the P, MBAFF and word-gap slices, every ``mb_start``,
-``skip_start`` and field flag. ``run.sh`` builds it with
-Verilator and runs it once with a full window, three times with a paced
-window, random store grants and a slowly drained record FIFO, and twice more
-with one word every 1 to 60 cycles in place of the paced window.
+``skip_start`` and field flag. ``run.sh`` builds it with Verilator and runs
+it once with a full window, three times with a paced window, random store
+grants and a slowly drained record FIFO, and twice more with one word every
+1 to 60 cycles in place of the paced window.
 
 .. code-block:: sh
 

@@ -2661,9 +2661,6 @@ module h264_syntax
       skip_picture <= 1'b0;
       pic_count <= 20'd0;
     end else begin
-      if (fault && fault_sets_picture) begin
-        skip_picture <= 1'b1;
-      end
       case (state)
         S_SH_FIRST_MB: begin
           if (done) begin
@@ -2767,6 +2764,11 @@ module h264_syntax
           end
         end
       endcase
+
+      // Mark the picture last, so that a fault wins over the clear at a new picture
+      if (fault && fault_sets_picture) begin
+        skip_picture <= 1'b1;
+      end
     end
   end
 

@@ -769,6 +769,41 @@
     expect_fault(EV_UNSUPPORTED, UNS_PARTITIONING, MB_ADDR_NONE);
     run_test("data partitioning");
 
+    // Skip the picture's later slices after partition A at macroblock 0
+    start_test();
+    headers();
+    nal_begin(2, 2);
+    put_ue(0);
+    put_ue(7);
+    nal_end();
+    pic_counter = 1;
+    expect_fault(EV_UNSUPPORTED, UNS_PARTITIONING, MB_ADDR_NONE);
+    c_nal_type = 1;
+    c_ref_idc = 2;
+    for (int first = 3; first <= 6; first += 3) begin
+      c_first_mb = first;
+      slice_header(frame_mbs);
+      for (int mb = 0; mb < 3; mb++) begin
+        put_ue(25);
+        while ((wr_pos - nal_base) % 8 != 0) begin
+          put_bits(0, 1);
+        end
+        put_random(384 * 8);
+      end
+      slice_end();
+    end
+    c_first_mb = 0;
+    slice_header(frame_mbs);
+    expect_slice(0, 1'b1);
+    mb_begin();
+    put_ue(1);
+    put_ue(0);
+    put_se(0);
+    residual(1'b1, 6'h00);
+    expect_mb(0);
+    slice_end();
+    run_test("data partition A at macroblock 0 skips its picture");
+
     start_test();
     c_profile = 100;
     c_chroma = 2;
