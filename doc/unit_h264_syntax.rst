@@ -141,9 +141,10 @@ the codeword. Checks of wide values are made one cycle later from a register
 that holds the decoded field. These are the PPS id and its store limit, the
 slice's PPS id, ``num_ref_frames_in_pic_order_cnt_cycle``, ``idr_pic_id``, the
 weights of ``pred_weight_table``, ``slice_qp_delta``, ``delta_scale`` and
-``mb_skip_run``. In that cycle the parser takes no bits and raises no pulse
-that a fault would void. The address update of a skip run and the next value
-of a scaling list are made in the same check cycle.
+``mb_skip_run``. A failed check holds the parser in that cycle, so it takes
+no bits and raises no pulse that the fault would void. A passed check lets the
+next codeword be decoded in the same cycle. The address update of a skip run
+and the next value of a scaling list are made in the same check cycle.
 
 State machine
 -------------
@@ -205,10 +206,10 @@ read as one codeword. The states are grouped by syntax structure as follows.
        read, and skips the rest of the NAL unit.
 
 ``more_rbsp_data()`` is false when the window holds a one followed only by
-zeros and ``win_end`` is set. When the window holds that pattern without
-``win_end``, the parser waits, because more bytes may still follow. Any other
-rest, a rest without the stop bit included, is more data, and the reference
-model reads it the same way. A window
+zeros and ``win_end`` is set. When the window holds that pattern, or no bits
+at all, without ``win_end``, the parser waits, because more bytes may still
+follow. Any other rest, a rest without the stop bit included, is more data,
+and the reference model reads it the same way. A window
 that shows ``win_first`` outside ``S_IDLE`` belongs to the next segment, so
 the parser treats the current segment as ended.
 
@@ -220,7 +221,9 @@ A parsed SPS is written as two words at word address ``4 * id`` and
 address ``id`` of the ``ps_pic`` slice. A parameter set with an id beyond the
 slice (``SPS_IDS``, ``PPS_IDS``) is reported as ``UNSUPPORTED`` reason 7 and is
 not written. A fault after the id has been read writes a zero word, which
-makes the parameter set missing.
+makes the parameter set missing. This includes a fault in
+``seq_parameter_set_id``, which is decoded in the cycle of the PPS id's range
+check.
 
 .. list-table:: SPS word 0
    :header-rows: 1
@@ -330,7 +333,9 @@ before any record of the slice. A slice of a picture that was found
 unsupported is skipped after ``first_mb_in_slice`` unless that value is 0.
 A redundant slice (``redundant_pic_cnt`` above 0) is skipped without an
 event. A data partition A NAL unit is read to ``first_mb_in_slice`` and then
-reported as unsupported reason 3. SP and SI slices give reason 6.
+reported as unsupported reason 3. Its picture counts as unsupported also when
+the partition starts it, so the picture's later slices are skipped. SP and SI
+slices give reason 6.
 
 ``pic_start`` pulses in the cycle in which the slice record is accepted, with
 ``pic_width_mbs``, ``pic_mbaff``, ``pic_high_profile`` and ``slice_first_mb``
@@ -488,12 +493,18 @@ with scaling lists and 8x8 transforms, one case for each row of the H.264
 checks table, the unsupported reasons and missing parameter sets, PPS with
 every slice group map type (legal, with a fault in a later field and cut
 inside the map, 300 slice group ids, CABAC ranked ahead of slice groups),
-``first_mb_in_slice`` from 4096 to 8191 in MBAFF frames, and PPS scaling
-lists after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one. It
-compares every record, every block call and, for the P and MBAFF slices,
-every ``mb_start``, ``skip_start`` and field flag. ``run.sh`` builds it with
-Verilator and runs it once with a full window and three times with a paced
-window, random store grants and a slowly drained record FIFO.
+``first_mb_in_slice`` from 4096 to 8191 in MBAFF frames, PPS scaling lists
+after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one, a PPS replaced by
+one with a fault in ``seq_parameter_set_id``, and a data partition A at
+macroblock 0 followed by two slices of its picture. Its word-gap cases give
+the window one 32-bit word every 50 cycles and end an I_PCM macroblock or a
+PPS's optional fields on a word, so that the window is empty when
+``more_rbsp_data()`` is decided. The bench compares every record, every block
+call and, for the P, MBAFF and word-gap slices, every ``mb_start``,
+``skip_start`` and field flag. ``run.sh`` builds it with Verilator and runs
+it once with a full window, three times with a paced window, random store
+grants and a slowly drained record FIFO, and twice more with one word every
+1 to 60 cycles in place of the paced window.
 
 .. code-block:: sh
 
@@ -501,10 +512,10 @@ window, random store grants and a slowly drained record FIFO.
    tb/unit/h264_syntax/run.sh listed-misses
    tb/unit/h264_syntax/run.sh bad
 
-The first command runs the four runs and then the listed miss of the bench,
+The first command runs the six runs and then the listed miss of the bench,
 the case ``12 PPS scaling lists after a switch of the standard`` (design
-review, row 32), which must still fail in each run. The second runs the
-listed miss alone (``run.sh normal`` runs the four runs alone). The third
+review, row 32), which must still fail in each of its four runs. The second
+runs the listed miss alone (``run.sh normal`` runs the six runs alone). The third
 injects a wrong table entry into the bench and passes only if the bench then
 fails.
 

@@ -617,7 +617,7 @@ without a mode runs the bench and then its listed misses, so
 
 Row 31 of the design review is fixed in the bench. ``h264_syntax_tb``
 declares the outputs ``rec_early`` and ``rec_block_armed``, so it builds on
-the present RTL and passes its four runs. The scripts of ``h264_syntax``
+the present RTL and passes its normal runs. The scripts of ``h264_syntax``
 and ``lane`` remove the last binary before they build and fail when
 Verilator fails, as the other bench scripts fail when their build fails, so
 a bench that does not build never runs an old binary.
@@ -665,6 +665,14 @@ model and design on seeds 1 to 120 (four pictures each, lane
 explains, and no seed gave the exact event of the first report, whose seed
 and picture count are not known. The ``no_stop_bit`` case gives that event
 directly.
+
+The reference model drops a data partition A NAL unit before its slice
+header. It therefore does not count a picture that a partition A starts, and
+after an unsupported picture it gives no ``UNSUPPORTED`` 3 for such a
+partition. The H.264 parser counts that picture, as for any slice header with
+``first_mb_in_slice`` 0, and reports the partition. The top-level bench has
+one partition A, at ``first_mb_in_slice`` 2, so no case shows the
+difference.
 
 Fixed faults
 ------------

@@ -226,7 +226,8 @@ module h264_syntax
     seg_end = segment_over || win_end;
     head = win_data[63:32];
     tail_only = !segment_over && win_data[63] && win_data[62:0] == 63'd0;
-    more_known = !tail_only || seg_end;
+    // Wait on an empty window too, because its stop bit may still be on the way
+    more_known = (!tail_only && win_bits != 7'd0) || seg_end;
     more_data = !tail_only;
   end
 
@@ -2616,7 +2617,8 @@ module h264_syntax
       end
       if (state == S_IDLE) begin
         ps_invalidate <= 1'b0;
-      end else if (fault && ps_id_read && state < S_SH_FIRST_MB && late_kind != LATE_PPS_ID) begin
+      end else if (fault && ps_id_read && state < S_SH_FIRST_MB
+                   && !(late_kind == LATE_PPS_ID && late_fault)) begin
         ps_invalidate <= 1'b1;
       end
     end
@@ -2659,9 +2661,6 @@ module h264_syntax
       skip_picture <= 1'b0;
       pic_count <= 20'd0;
     end else begin
-      if (fault && fault_sets_picture) begin
-        skip_picture <= 1'b1;
-      end
       case (state)
         S_SH_FIRST_MB: begin
           if (done) begin
@@ -2765,6 +2764,11 @@ module h264_syntax
           end
         end
       endcase
+
+      // Mark the picture last, so that a fault wins over the clear at a new picture
+      if (fault && fault_sets_picture) begin
+        skip_picture <= 1'b1;
+      end
     end
   end
 
