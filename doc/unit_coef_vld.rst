@@ -226,9 +226,11 @@ Column tracker
 
 The SRAM address needs the column of the macroblock (the pair in MBAFF), and
 the unit has no divider. It keeps one address whose column is known
-(``pos_unit``, ``pos_col``) and a target (``target_unit``), which is the
-slice's first macroblock at ``pic_start`` and the macroblock address at
-``mb_start``. While a skip run waits for its first column, the run's last
+(``pos_unit``, ``pos_col``) and a target (``target_unit``). The target is
+the slice's first macroblock at ``pic_start``, the last macroblock of a skip
+run when the run is taken, and the macroblock address at ``mb_start``, so it
+never lies behind the known address, however late the next ``mb_start``
+comes. While a skip run waits for its first column, the run's last
 macroblock is the goal instead, so the tracker never passes it. Each cycle the
 known address moves towards the goal by eight rows or by one row, and a
 distance below one row is added to the column with one wrap. The next address
@@ -458,7 +460,8 @@ module would and models the window and the SRAM, including its read timing.
 For every block it checks the cycle bound, TotalCoeff, the bits consumed and,
 one cycle after the block's last codeword, the running ``mb_max_level`` and
 ``mb_run_fault``. It also checks that no
-word is read in the cycle it is written, and that ``nbr_ready`` comes by the
+word is read in the cycle it is written, that every read takes the word of
+the current macroblock's column, and that ``nbr_ready`` comes by the
 third cycle for the next macroblock address, except within one row after a
 skip run, where a pending zero write may hold it. Skip runs are handed over
 only while ``skip_ready`` is high.
@@ -496,6 +499,11 @@ only while ``skip_ready`` is high.
    * - MPEG-2
      - 240 macroblocks with Tables B.14 and B.15, escapes and runs past
        coefficient 63
+   * - Gaps
+     - 6 pictures, frame and MBAFF, 5 to 120 macroblocks wide, 30 % of
+       macroblocks skipped. The macroblock after each skip run starts 0 to
+       160 cycles after the run (exactly 140 in two pictures), as it does
+       under slow input.
    * - Faults
      - one hand-built block for each fault in the table above, and for each
        kind of run fault

@@ -244,12 +244,22 @@ module coef_neighbours (
   // Move the column tracker towards its goal
   // The tracker keeps one address whose column is known and steps by eight rows, then by rows, so no divider is needed.
   // The last macroblock of a skip run whose first column is not known yet is the goal before any macroblock, so the
-  // tracker never passes it.
+  // tracker never passes it. The target moves to that macroblock when the run is taken, so the goal stays at or ahead
+  // of the tracker once the run's column is found. A goal behind the tracker would wrap the distance and send the
+  // tracker round the whole address space.
   logic        zero_waits_column;
   logic [12:0] zero_last;
   logic [12:0] zero_last_unit;
   logic [12:0] goal_unit;
+  logic        skip_take;
+  logic [12:0] skip_end;
+  logic [12:0] skip_last;
+  logic [12:0] skip_last_unit;
 
+  assign skip_take = skip_start && !mpeg2 && !zero_valid && skip_count != 13'd0;
+  assign skip_end = skip_first + skip_count;
+  assign skip_last = skip_end - 13'd1;
+  assign skip_last_unit = mbaff ? {1'b0, skip_last[12:1]} : skip_last;
   assign row_mbs = mbaff ? {6'd0, width, 1'b0} : {7'd0, width};
   assign zero_last = zero_end - 13'd1;
   assign zero_last_unit = mbaff ? {1'b0, zero_last[12:1]} : zero_last;
@@ -291,6 +301,8 @@ module coef_neighbours (
         pos_unit <= pos_unit + {6'd0, width};
       if (event_start)
         target_unit <= start_unit;
+      else if (skip_take)
+        target_unit <= skip_last_unit;
     end
   end
 
@@ -570,9 +582,7 @@ module coef_neighbours (
   // still pending is newer than every pending zero write below it, so those writes are dropped.
   logic        entry_write;
   logic        zero_write;
-  logic        skip_take;
   logic        zero_extend;
-  logic [12:0] skip_end;
   logic [12:0] chase_next;
   logic        chase;
   logic [6:0]  write_col_next;
@@ -583,8 +593,6 @@ module coef_neighbours (
   assign entry_write = write_pending && write_addr_ok;
   assign zero_write = zero_valid && zero_resolved && !entry_write;
   assign skip_ready = mpeg2 || !zero_valid;
-  assign skip_take = skip_start && !mpeg2 && !zero_valid && skip_count != 13'd0;
-  assign skip_end = skip_first + skip_count;
 
   // Queue a zero entry whose column is not known yet as a one-macroblock run, or add it to the run it follows
   assign zero_extend = zero_waits_column && zero_end == cur_addr;

@@ -225,6 +225,23 @@ module coef_vld_tb;
     nbr_p1_rdata <= 'x;
   end
 
+  // Check that every read takes the word of the current macroblock's column
+  int column_reads = 0;
+
+  always @(posedge clk) begin
+    int column;
+    if (rst_n && nbr_p1_en && !mpeg2) begin
+      column = (pic_mbaff ? int'(mb_addr) / 2 : int'(mb_addr)) % int'(pic_width_mbs);
+      column_reads++;
+      if (int'(nbr_p1_addr[8:1]) != column) begin
+        if (errors < 20)
+          $display("ERROR %0t: neighbour read of macroblock %0d at column %0d, expected column %0d", $time, mb_addr,
+                   nbr_p1_addr[8:1], column);
+        errors++;
+      end
+    end
+  end
+
   always @(negedge clk) begin
     if (read_pending)
       nbr_p1_rdata <= #3 sram[read_addr];
@@ -622,6 +639,7 @@ module coef_vld_tb;
     bit b15;
     int first_block;
     int block_count;
+    int delay;
   } event_t;
 
   block_t blocks [$];
@@ -729,7 +747,11 @@ module coef_vld_tb;
 
   // Generate one H.264 picture as slices of skipped and coded macroblocks
   // With long_runs, skip runs of up to two rows alternate with one to three coded macroblocks, half of them empty.
+  // A macroblock after a skip run starts skip_gap_min to skip_gap_max idle cycles after the run when
+  // skip_gap_max is above 0.
   int stale_above;
+  int skip_gap_min = 0;
+  int skip_gap_max = 0;
 
   function automatic void gen_h264_picture(input int columns, input int rows, input bit mbaff, input bit high,
                                            input int skip_percent, input bit gaps, input bit long_runs);
@@ -746,6 +768,7 @@ module coef_vld_tb;
     int     run_left;
     int     coded_left;
     bit     skipped_at [MAX_MBS];
+    bit     after_skip;
     event_t e;
     width = columns;
     mbaff_on = mbaff;
@@ -795,6 +818,7 @@ module coef_vld_tb;
         run_count++;
         continue;
       end
+      after_skip = run_count > 0;
       if (run_count > 0) begin
         e = '{what: EV_SKIP, addr: run_first, count: run_count, default: 0};
         events.push_back(e);
@@ -811,6 +835,8 @@ module coef_vld_tb;
       e = '{what: EV_MB, addr: addr, field: pair_field[addr], field_late: mbaff && $urandom_range(0, 3) == 0,
             pcm: pcm, intra: $urandom_range(0, 1), first_block: first_block,
             block_count: blocks.size() - first_block, default: 0};
+      if (after_skip && skip_gap_max > 0)
+        e.delay = $urandom_range(skip_gap_min, skip_gap_max);
       events.push_back(e);
     end
     if (run_count > 0) begin
@@ -1053,6 +1079,8 @@ module coef_vld_tb;
           // An above entry whose zero write is still pending may hold nbr_ready, so the row after a run is left out.
           plain = e.addr == previous + 1 && !e.field_late && !e.pcm && e.addr >= skip_end + columns * (mbaff ? 2 : 1);
           previous = e.addr;
+          repeat (e.delay)
+            step();
           mb_start = 1'b1;
           mb_addr = 13'(e.addr);
           mb_field = e.field_late ? !e.field : e.field;
@@ -1156,6 +1184,7 @@ module coef_vld_tb;
   // Tests
   int seed;
   int pictures;
+  int errors_before;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -1255,6 +1284,33 @@ module coef_vld_tb;
     end
     pace = 0;
 
+    // Macroblocks that start long after a skip run, as under slow input
+    for (int p = 0; p < 6; p++) begin
+      int  columns;
+      int  rows;
+      bit  mbaff;
+      case (p)
+        0, 1:    begin columns = 5;   rows = 6; end
+        2:       begin columns = 13;  rows = 8; end
+        3:       begin columns = 120; rows = 3; end
+        4:       begin columns = 7;   rows = 5; end
+        default: begin columns = 13;  rows = 8; end
+      endcase
+      mbaff = p == 2 || p == 4;
+      skip_gap_min = p == 0 || p == 4 ? 140 : 0;
+      skip_gap_max = p == 0 || p == 4 ? 140 : 160;
+      new_stream();
+      gen_h264_picture(columns, rows, mbaff, 1'b0, 30, 1'b0, p == 5);
+      $display("  gaps %0d: %0d x %0d %s, %0d blocks, %0d bits, %0d to %0d idle cycles after each skip run", p,
+               columns, rows, mbaff ? "MBAFF pairs" : "macroblocks", blocks.size(), total_bits, skip_gap_min,
+               skip_gap_max);
+      errors_before = errors;
+      drive_events(1'b0, columns, mbaff, 1'b0);
+      $display("  gaps %0d: %0d errors", p, errors - errors_before);
+    end
+    skip_gap_min = 0;
+    skip_gap_max = 0;
+
     // Faults and run faults
     $display("  fault cases");
     put_bits(0, 16);
@@ -1337,6 +1393,8 @@ module coef_vld_tb;
     $display("coef_vld_tb: %0d H.264 pictures, nbr_ready at most %0d cycles after mb_start (%0d after the next address), %0d cycles simulated",
              pictures, ready_latency_max, plain_ready_max, cycle_count);
     check(plain_ready_max <= 3, $sformatf("nbr_ready %0d cycles after mb_start of the next address", plain_ready_max));
+    $display("coef_vld_tb: %0d neighbour reads at the current macroblock's column", column_reads);
+    check(column_reads > 0, "no neighbour read was checked for its column");
     $display("coef_vld_tb: %0d blocks beyond 2k+2 cycles under a paced window", bound_misses);
     $display("coef_vld_tb: %0d blocks after a left-out block checked against 2k+2 cycles", gap_blocks);
     check(gap_blocks > 0, "no block after a left-out block ran under an unpaced window");
