@@ -504,6 +504,14 @@ only while ``skip_ready`` is high.
        macroblocks skipped. The macroblock after each skip run starts 0 to
        160 cycles after the run (exactly 140 in two pictures), as it does
        under slow input.
+   * - Late slices
+     - 7 frames of 120 x 68 macroblocks, each with a slice that starts at
+       8071, 8072, 8073, 8100, 8131, 8158 or 8159 below a slice of I_PCM
+       macroblocks, whose words the later slice must not use. As in the
+       chase run, the first I_PCM macroblock ends within four cycles, here
+       while the column tracker is still more than 4,096 addresses short of
+       it, and the earlier slice's last macroblock reads its word. The run
+       fails unless every frame reaches that state.
    * - Faults
      - one hand-built block for each fault in the table above, and for each
        kind of run fault

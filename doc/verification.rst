@@ -545,7 +545,7 @@ caught by ``make function``, which runs the top-level bench alone.
        fits then anyway. The module alone, with any ``room`` vector, is not
        equivalent.
      - ``tb/formal/run.sh``, proof ``coef_run_before_fits`` on the whole
-       ``coef_vld``: 3,044 of 3,044 matched signals proved.
+       ``coef_vld``: 3,111 of 3,111 matched signals proved.
    * - ``coef_neighbours`` of lane 1, ``load_pending`` inverted
      - Caught by the top-level bench since the SRAM models follow the
        kit's read timing. The inverted register loads the above entry two

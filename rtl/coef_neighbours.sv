@@ -52,7 +52,7 @@ module coef_neighbours (
   logic [6:0]   width;
   logic         mbaff;
   logic [12:0]  slice_unit;
-  logic [12:0]  slice_unit_above;
+  logic [13:0]  slice_unit_above;
 
   // current macroblock
   logic [12:0]  cur_addr;
@@ -110,6 +110,8 @@ module coef_neighbours (
   logic         write_field;
 
   // Register the picture parameters
+  // The first unit of the row below the slice start takes 14 bits, because a slice can start at 8072 or later in a
+  // frame 120 macroblocks wide.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       width <= 7'd1;
@@ -127,7 +129,7 @@ module coef_neighbours (
       width <= pic_width_mbs;
       mbaff <= pic_mbaff;
       slice_unit <= pic_mbaff ? {1'b0, slice_first_mb[12:1]} : slice_first_mb;
-      slice_unit_above <= (pic_mbaff ? {1'b0, slice_first_mb[12:1]} : slice_first_mb) + {6'd0, pic_width_mbs};
+      slice_unit_above <= {1'b0, pic_mbaff ? {1'b0, slice_first_mb[12:1]} : slice_first_mb} + {7'd0, pic_width_mbs};
     end
   end
 
@@ -383,7 +385,7 @@ module coef_neighbours (
       case_at_pos[e] = case_unit[e] == pos_unit;
       case_col_known[e] = case_at_pos[e] || case_unit[e] == pos_unit + 13'd1;
       case_col[e] = case_at_pos[e] ? pos_col : next_col;
-      case_unit_above[e] = case_unit[e] >= slice_unit_above;
+      case_unit_above[e] = {1'b0, case_unit[e]} >= slice_unit_above;
       case_left_avail[e] = case_col[e] != 7'd0 && case_unit[e] > slice_unit;
       case_above_field[e] = case_at_pos[e] ? alt_field[0] : alt_field[1];
       case_above_unit[e] = case_unit[e] - {6'd0, width};
@@ -513,8 +515,9 @@ module coef_neighbours (
 
   // Queue the entry of a coded macroblock
   // A macroblock without blocks can end before its column is known. Its entry then waits until the tracker is
-  // within a row of it, and is dropped once a newer macroblock of the same column has passed.
-  logic [12:0] write_delta;
+  // within a row of it, and is dropped once a newer macroblock of the same column has passed. The distance takes a
+  // sign bit above the 13 address bits, because the tracker can be more than 4,096 units short of the entry.
+  logic [13:0] write_delta;
   logic [12:0] write_back;
   logic        write_behind;
   logic        write_resolved;
@@ -522,10 +525,10 @@ module coef_neighbours (
   logic [7:0]  write_sum;
   logic [6:0]  write_col;
 
-  assign write_delta = write_unit - pos_unit;
+  assign write_delta = {1'b0, write_unit} - {1'b0, pos_unit};
   assign write_back = pos_unit - write_unit;
-  assign write_behind = write_delta[12];
-  assign write_resolved = write_behind ? write_back <= {6'd0, width} : write_delta < {6'd0, width};
+  assign write_behind = write_delta[13];
+  assign write_resolved = write_behind ? write_back <= {6'd0, width} : write_delta < {7'd0, width};
   assign write_obsolete = write_behind && write_back > {6'd0, width};
 
   always_comb begin

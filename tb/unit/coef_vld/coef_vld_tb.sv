@@ -122,7 +122,7 @@ module coef_vld_tb;
   localparam int DCC_LEN [12] = '{2, 2, 2, 3, 4, 5, 6, 7, 8, 9, 10, 10};
 
   localparam int MAX_BITS = 1 << 22;
-  localparam int MAX_MBS = 2048;
+  localparam int MAX_MBS = 8192;
 
   // clock and reset
   logic clk = 1'b0;
@@ -199,6 +199,15 @@ module coef_vld_tb;
       if (!dut.u_neighbours.write_mb[9])
         chases_bit9_clear++;
     end
+  end
+
+  // Count the entries that wait for a column more than 4,096 units ahead of the column tracker
+  int far_entries = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_neighbours.end_write && !dut.u_neighbours.cur_col_valid &&
+        int'(dut.u_neighbours.cur_addr) - int'(dut.u_neighbours.pos_unit) >= 4096)
+      far_entries++;
   end
 
   // Model the neighbour row SRAM
@@ -640,6 +649,7 @@ module coef_vld_tb;
     int first_block;
     int block_count;
     int delay;
+    bit pcm_fast;
   } event_t;
 
   block_t blocks [$];
@@ -901,6 +911,44 @@ module coef_vld_tb;
     end
   endfunction
 
+  // Generate the last slices of a 120 x 68 frame, the second one starting at first
+  // The first slice holds the row above the second one in I_PCM macroblocks, whose words hold counts of 16 where
+  // the second slice must see no above neighbour. Its first I_PCM macroblock ends while the column tracker is still
+  // more than 4,096 addresses short of it, and its word is read by the first slice's last macroblock.
+  function automatic void gen_late_slices(input int first);
+    int     first_block;
+    bit     pcm;
+    event_t e;
+    width = 120;
+    mbaff_on = 1'b0;
+    high_on = 1'b0;
+    slice_first = first - 121;
+    e = '{what: EV_PICTURE, addr: slice_first, default: 0};
+    events.push_back(e);
+    for (int addr = first - 121; addr < 120 * 68; addr++) begin
+      if (addr == first) begin
+        slice_first = first;
+        e = '{what: EV_PICTURE, addr: first, default: 0};
+        events.push_back(e);
+      end
+      pair_field[addr] = 1'b0;
+      first_block = blocks.size();
+      if (addr < first - 1) begin
+        for (int i = 0; i < 24; i++)
+          counts[addr][i] = 16;
+        e = '{what: EV_MB, addr: addr, pcm: 1'b1, first_block: first_block, block_count: 0, default: 0};
+        e.pcm_fast = addr == first - 121;
+        e.delay = addr == first - 120 ? 30 : 0;
+      end
+      else begin
+        gen_h264_mb(addr, 1'b0, 1'b0, addr == first - 1 || addr == first, pcm);
+        e = '{what: EV_MB, addr: addr, pcm: pcm, intra: $urandom_range(0, 1), first_block: first_block,
+              block_count: blocks.size() - first_block, default: 0};
+      end
+      events.push_back(e);
+    end
+  endfunction
+
   // Generate MPEG-2 macroblocks of six blocks
   function automatic void gen_mpeg2(input int macroblocks, input bit b15);
     event_t e;
@@ -1102,7 +1150,7 @@ module coef_vld_tb;
             mb_pcm = 1'b0;
             latency++;
           end
-          repeat ($urandom_range(0, 2)) begin
+          repeat (e.pcm_fast ? 0 : $urandom_range(0, 2)) begin
             step();
             latency++;
           end
@@ -1182,9 +1230,12 @@ module coef_vld_tb;
   endtask
 
   // Tests
+  localparam int LATE_FIRSTS [7] = '{8071, 8072, 8073, 8100, 8131, 8158, 8159};
+
   int seed;
   int pictures;
   int errors_before;
+  int far_before;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -1310,6 +1361,20 @@ module coef_vld_tb;
     end
     skip_gap_min = 0;
     skip_gap_max = 0;
+
+    // Slices that start in the last row of a 120 x 68 frame
+    far_before = far_entries;
+    foreach (LATE_FIRSTS[n]) begin
+      new_stream();
+      gen_late_slices(LATE_FIRSTS[n]);
+      $display("  late slice at %0d: %0d blocks, %0d bits", LATE_FIRSTS[n], blocks.size(), total_bits);
+      errors_before = errors;
+      drive_events(1'b0, 120, 1'b0, 1'b0);
+      $display("  late slice at %0d: %0d errors", LATE_FIRSTS[n], errors - errors_before);
+    end
+    check(far_entries - far_before == $size(LATE_FIRSTS),
+          $sformatf("%0d of %0d late slices began with an entry far ahead of the column tracker",
+                    far_entries - far_before, $size(LATE_FIRSTS)));
 
     // Faults and run faults
     $display("  fault cases");
