@@ -52,7 +52,7 @@ module coef_neighbours (
   logic [6:0]   width;
   logic         mbaff;
   logic [12:0]  slice_unit;
-  logic [12:0]  slice_unit_above;
+  logic [13:0]  slice_unit_above;
 
   // current macroblock
   logic [12:0]  cur_addr;
@@ -110,6 +110,8 @@ module coef_neighbours (
   logic         write_field;
 
   // Register the picture parameters
+  // The first unit of the row below the slice start takes 14 bits, because a slice can start at 8072 or later in a
+  // frame 120 macroblocks wide.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       width <= 7'd1;
@@ -127,7 +129,7 @@ module coef_neighbours (
       width <= pic_width_mbs;
       mbaff <= pic_mbaff;
       slice_unit <= pic_mbaff ? {1'b0, slice_first_mb[12:1]} : slice_first_mb;
-      slice_unit_above <= (pic_mbaff ? {1'b0, slice_first_mb[12:1]} : slice_first_mb) + {6'd0, pic_width_mbs};
+      slice_unit_above <= {1'b0, pic_mbaff ? {1'b0, slice_first_mb[12:1]} : slice_first_mb} + {7'd0, pic_width_mbs};
     end
   end
 
@@ -244,12 +246,22 @@ module coef_neighbours (
   // Move the column tracker towards its goal
   // The tracker keeps one address whose column is known and steps by eight rows, then by rows, so no divider is needed.
   // The last macroblock of a skip run whose first column is not known yet is the goal before any macroblock, so the
-  // tracker never passes it.
+  // tracker never passes it. The target moves to that macroblock when the run is taken, so the goal stays at or ahead
+  // of the tracker once the run's column is found. A goal behind the tracker would wrap the distance and send the
+  // tracker round the whole address space.
   logic        zero_waits_column;
   logic [12:0] zero_last;
   logic [12:0] zero_last_unit;
   logic [12:0] goal_unit;
+  logic        skip_take;
+  logic [12:0] skip_end;
+  logic [12:0] skip_last;
+  logic [12:0] skip_last_unit;
 
+  assign skip_take = skip_start && !mpeg2 && !zero_valid && skip_count != 13'd0;
+  assign skip_end = skip_first + skip_count;
+  assign skip_last = skip_end - 13'd1;
+  assign skip_last_unit = mbaff ? {1'b0, skip_last[12:1]} : skip_last;
   assign row_mbs = mbaff ? {6'd0, width, 1'b0} : {7'd0, width};
   assign zero_last = zero_end - 13'd1;
   assign zero_last_unit = mbaff ? {1'b0, zero_last[12:1]} : zero_last;
@@ -291,6 +303,8 @@ module coef_neighbours (
         pos_unit <= pos_unit + {6'd0, width};
       if (event_start)
         target_unit <= start_unit;
+      else if (skip_take)
+        target_unit <= skip_last_unit;
     end
   end
 
@@ -371,7 +385,7 @@ module coef_neighbours (
       case_at_pos[e] = case_unit[e] == pos_unit;
       case_col_known[e] = case_at_pos[e] || case_unit[e] == pos_unit + 13'd1;
       case_col[e] = case_at_pos[e] ? pos_col : next_col;
-      case_unit_above[e] = case_unit[e] >= slice_unit_above;
+      case_unit_above[e] = {1'b0, case_unit[e]} >= slice_unit_above;
       case_left_avail[e] = case_col[e] != 7'd0 && case_unit[e] > slice_unit;
       case_above_field[e] = case_at_pos[e] ? alt_field[0] : alt_field[1];
       case_above_unit[e] = case_unit[e] - {6'd0, width};
@@ -501,8 +515,9 @@ module coef_neighbours (
 
   // Queue the entry of a coded macroblock
   // A macroblock without blocks can end before its column is known. Its entry then waits until the tracker is
-  // within a row of it, and is dropped once a newer macroblock of the same column has passed.
-  logic [12:0] write_delta;
+  // within a row of it, and is dropped once a newer macroblock of the same column has passed. The distance takes a
+  // sign bit above the 13 address bits, because the tracker can be more than 4,096 units short of the entry.
+  logic [13:0] write_delta;
   logic [12:0] write_back;
   logic        write_behind;
   logic        write_resolved;
@@ -510,10 +525,10 @@ module coef_neighbours (
   logic [7:0]  write_sum;
   logic [6:0]  write_col;
 
-  assign write_delta = write_unit - pos_unit;
+  assign write_delta = {1'b0, write_unit} - {1'b0, pos_unit};
   assign write_back = pos_unit - write_unit;
-  assign write_behind = write_delta[12];
-  assign write_resolved = write_behind ? write_back <= {6'd0, width} : write_delta < {6'd0, width};
+  assign write_behind = write_delta[13];
+  assign write_resolved = write_behind ? write_back <= {6'd0, width} : write_delta < {7'd0, width};
   assign write_obsolete = write_behind && write_back > {6'd0, width};
 
   always_comb begin
@@ -570,9 +585,7 @@ module coef_neighbours (
   // still pending is newer than every pending zero write below it, so those writes are dropped.
   logic        entry_write;
   logic        zero_write;
-  logic        skip_take;
   logic        zero_extend;
-  logic [12:0] skip_end;
   logic [12:0] chase_next;
   logic        chase;
   logic [6:0]  write_col_next;
@@ -583,8 +596,6 @@ module coef_neighbours (
   assign entry_write = write_pending && write_addr_ok;
   assign zero_write = zero_valid && zero_resolved && !entry_write;
   assign skip_ready = mpeg2 || !zero_valid;
-  assign skip_take = skip_start && !mpeg2 && !zero_valid && skip_count != 13'd0;
-  assign skip_end = skip_first + skip_count;
 
   // Queue a zero entry whose column is not known yet as a one-macroblock run, or add it to the run it follows
   assign zero_extend = zero_waits_column && zero_end == cur_addr;

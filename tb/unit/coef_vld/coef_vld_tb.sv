@@ -122,7 +122,7 @@ module coef_vld_tb;
   localparam int DCC_LEN [12] = '{2, 2, 2, 3, 4, 5, 6, 7, 8, 9, 10, 10};
 
   localparam int MAX_BITS = 1 << 22;
-  localparam int MAX_MBS = 2048;
+  localparam int MAX_MBS = 8192;
 
   // clock and reset
   logic clk = 1'b0;
@@ -201,6 +201,15 @@ module coef_vld_tb;
     end
   end
 
+  // Count the entries that wait for a column more than 4,096 units ahead of the column tracker
+  int far_entries = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_neighbours.end_write && !dut.u_neighbours.cur_col_valid &&
+        int'(dut.u_neighbours.cur_addr) - int'(dut.u_neighbours.pos_unit) >= 4096)
+      far_entries++;
+  end
+
   // Model the neighbour row SRAM
   // The address is taken at a rising edge, and the data follows 3 ns after the next falling edge.
   logic [31:0] sram [512];
@@ -223,6 +232,23 @@ module coef_vld_tb;
     read_pending <= nbr_p1_en;
     read_addr <= nbr_p1_addr;
     nbr_p1_rdata <= 'x;
+  end
+
+  // Check that every read takes the word of the current macroblock's column
+  int column_reads = 0;
+
+  always @(posedge clk) begin
+    int column;
+    if (rst_n && nbr_p1_en && !mpeg2) begin
+      column = (pic_mbaff ? int'(mb_addr) / 2 : int'(mb_addr)) % int'(pic_width_mbs);
+      column_reads++;
+      if (int'(nbr_p1_addr[8:1]) != column) begin
+        if (errors < 20)
+          $display("ERROR %0t: neighbour read of macroblock %0d at column %0d, expected column %0d", $time, mb_addr,
+                   nbr_p1_addr[8:1], column);
+        errors++;
+      end
+    end
   end
 
   always @(negedge clk) begin
@@ -622,6 +648,8 @@ module coef_vld_tb;
     bit b15;
     int first_block;
     int block_count;
+    int delay;
+    bit pcm_fast;
   } event_t;
 
   block_t blocks [$];
@@ -729,7 +757,11 @@ module coef_vld_tb;
 
   // Generate one H.264 picture as slices of skipped and coded macroblocks
   // With long_runs, skip runs of up to two rows alternate with one to three coded macroblocks, half of them empty.
+  // A macroblock after a skip run starts skip_gap_min to skip_gap_max idle cycles after the run when
+  // skip_gap_max is above 0.
   int stale_above;
+  int skip_gap_min = 0;
+  int skip_gap_max = 0;
 
   function automatic void gen_h264_picture(input int columns, input int rows, input bit mbaff, input bit high,
                                            input int skip_percent, input bit gaps, input bit long_runs);
@@ -746,6 +778,7 @@ module coef_vld_tb;
     int     run_left;
     int     coded_left;
     bit     skipped_at [MAX_MBS];
+    bit     after_skip;
     event_t e;
     width = columns;
     mbaff_on = mbaff;
@@ -795,6 +828,7 @@ module coef_vld_tb;
         run_count++;
         continue;
       end
+      after_skip = run_count > 0;
       if (run_count > 0) begin
         e = '{what: EV_SKIP, addr: run_first, count: run_count, default: 0};
         events.push_back(e);
@@ -811,6 +845,8 @@ module coef_vld_tb;
       e = '{what: EV_MB, addr: addr, field: pair_field[addr], field_late: mbaff && $urandom_range(0, 3) == 0,
             pcm: pcm, intra: $urandom_range(0, 1), first_block: first_block,
             block_count: blocks.size() - first_block, default: 0};
+      if (after_skip && skip_gap_max > 0)
+        e.delay = $urandom_range(skip_gap_min, skip_gap_max);
       events.push_back(e);
     end
     if (run_count > 0) begin
@@ -872,6 +908,44 @@ module coef_vld_tb;
       e = '{what: EV_MB, addr: addr, pcm: 1'b1, first_block: blocks.size(), block_count: 0, default: 0};
       events.push_back(e);
       addr++;
+    end
+  endfunction
+
+  // Generate the last slices of a 120 x 68 frame, the second one starting at first
+  // The first slice holds the row above the second one in I_PCM macroblocks, whose words hold counts of 16 where
+  // the second slice must see no above neighbour. Its first I_PCM macroblock ends while the column tracker is still
+  // more than 4,096 addresses short of it, and its word is read by the first slice's last macroblock.
+  function automatic void gen_late_slices(input int first);
+    int     first_block;
+    bit     pcm;
+    event_t e;
+    width = 120;
+    mbaff_on = 1'b0;
+    high_on = 1'b0;
+    slice_first = first - 121;
+    e = '{what: EV_PICTURE, addr: slice_first, default: 0};
+    events.push_back(e);
+    for (int addr = first - 121; addr < 120 * 68; addr++) begin
+      if (addr == first) begin
+        slice_first = first;
+        e = '{what: EV_PICTURE, addr: first, default: 0};
+        events.push_back(e);
+      end
+      pair_field[addr] = 1'b0;
+      first_block = blocks.size();
+      if (addr < first - 1) begin
+        for (int i = 0; i < 24; i++)
+          counts[addr][i] = 16;
+        e = '{what: EV_MB, addr: addr, pcm: 1'b1, first_block: first_block, block_count: 0, default: 0};
+        e.pcm_fast = addr == first - 121;
+        e.delay = addr == first - 120 ? 30 : 0;
+      end
+      else begin
+        gen_h264_mb(addr, 1'b0, 1'b0, addr == first - 1 || addr == first, pcm);
+        e = '{what: EV_MB, addr: addr, pcm: pcm, intra: $urandom_range(0, 1), first_block: first_block,
+              block_count: blocks.size() - first_block, default: 0};
+      end
+      events.push_back(e);
     end
   endfunction
 
@@ -1053,6 +1127,8 @@ module coef_vld_tb;
           // An above entry whose zero write is still pending may hold nbr_ready, so the row after a run is left out.
           plain = e.addr == previous + 1 && !e.field_late && !e.pcm && e.addr >= skip_end + columns * (mbaff ? 2 : 1);
           previous = e.addr;
+          repeat (e.delay)
+            step();
           mb_start = 1'b1;
           mb_addr = 13'(e.addr);
           mb_field = e.field_late ? !e.field : e.field;
@@ -1074,7 +1150,7 @@ module coef_vld_tb;
             mb_pcm = 1'b0;
             latency++;
           end
-          repeat ($urandom_range(0, 2)) begin
+          repeat (e.pcm_fast ? 0 : $urandom_range(0, 2)) begin
             step();
             latency++;
           end
@@ -1154,8 +1230,12 @@ module coef_vld_tb;
   endtask
 
   // Tests
+  localparam int LATE_FIRSTS [7] = '{8071, 8072, 8073, 8100, 8131, 8158, 8159};
+
   int seed;
   int pictures;
+  int errors_before;
+  int far_before;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -1255,6 +1335,47 @@ module coef_vld_tb;
     end
     pace = 0;
 
+    // Macroblocks that start long after a skip run, as under slow input
+    for (int p = 0; p < 6; p++) begin
+      int  columns;
+      int  rows;
+      bit  mbaff;
+      case (p)
+        0, 1:    begin columns = 5;   rows = 6; end
+        2:       begin columns = 13;  rows = 8; end
+        3:       begin columns = 120; rows = 3; end
+        4:       begin columns = 7;   rows = 5; end
+        default: begin columns = 13;  rows = 8; end
+      endcase
+      mbaff = p == 2 || p == 4;
+      skip_gap_min = p == 0 || p == 4 ? 140 : 0;
+      skip_gap_max = p == 0 || p == 4 ? 140 : 160;
+      new_stream();
+      gen_h264_picture(columns, rows, mbaff, 1'b0, 30, 1'b0, p == 5);
+      $display("  gaps %0d: %0d x %0d %s, %0d blocks, %0d bits, %0d to %0d idle cycles after each skip run", p,
+               columns, rows, mbaff ? "MBAFF pairs" : "macroblocks", blocks.size(), total_bits, skip_gap_min,
+               skip_gap_max);
+      errors_before = errors;
+      drive_events(1'b0, columns, mbaff, 1'b0);
+      $display("  gaps %0d: %0d errors", p, errors - errors_before);
+    end
+    skip_gap_min = 0;
+    skip_gap_max = 0;
+
+    // Slices that start in the last row of a 120 x 68 frame
+    far_before = far_entries;
+    foreach (LATE_FIRSTS[n]) begin
+      new_stream();
+      gen_late_slices(LATE_FIRSTS[n]);
+      $display("  late slice at %0d: %0d blocks, %0d bits", LATE_FIRSTS[n], blocks.size(), total_bits);
+      errors_before = errors;
+      drive_events(1'b0, 120, 1'b0, 1'b0);
+      $display("  late slice at %0d: %0d errors", LATE_FIRSTS[n], errors - errors_before);
+    end
+    check(far_entries - far_before == $size(LATE_FIRSTS),
+          $sformatf("%0d of %0d late slices began with an entry far ahead of the column tracker",
+                    far_entries - far_before, $size(LATE_FIRSTS)));
+
     // Faults and run faults
     $display("  fault cases");
     put_bits(0, 16);
@@ -1337,6 +1458,8 @@ module coef_vld_tb;
     $display("coef_vld_tb: %0d H.264 pictures, nbr_ready at most %0d cycles after mb_start (%0d after the next address), %0d cycles simulated",
              pictures, ready_latency_max, plain_ready_max, cycle_count);
     check(plain_ready_max <= 3, $sformatf("nbr_ready %0d cycles after mb_start of the next address", plain_ready_max));
+    $display("coef_vld_tb: %0d neighbour reads at the current macroblock's column", column_reads);
+    check(column_reads > 0, "no neighbour read was checked for its column");
     $display("coef_vld_tb: %0d blocks beyond 2k+2 cycles under a paced window", bound_misses);
     $display("coef_vld_tb: %0d blocks after a left-out block checked against 2k+2 cycles", gap_blocks);
     check(gap_blocks > 0, "no block after a left-out block ran under an unpaced window");
