@@ -647,6 +647,17 @@ queue's input FIFO while the SRAM has room, so a queue that drops events as
 soon as that FIFO is full passes it. Such a queue fails the ``event_queue``
 unit bench.
 
+The ``coef_vld`` unit bench fails with seed 6 (``nbr_ready 4 cycles after
+mb_start of the next address``, MBAFF picture 12, macroblock 47). The slice
+starts at an I_PCM macroblock that the bench ends within four cycles, before
+the column tracker reaches its pair, and the bench's three-cycle bound on
+``nbr_ready`` makes no exception after a slice start. The unit stalls one
+cycle and gives the right counts. The unit also holds one waiting I_PCM
+entry, so a second I_PCM that ends while the first one's entry still waits
+replaces it. From the H.264 parser an I_PCM macroblock takes at least 96
+cycles and the tracker needs about 17, so neither state is reached at the
+ports. The default seed and seeds 2 to 5 pass, and CI runs the default seed.
+
 A probe of the ``stc_time`` unit bench that releases the core reset with the
 toggle high, rather than low as the bench does, shows ``time_valid`` once,
 at the load after ``rst_n`` (one value within six ``clk`` cycles of the
