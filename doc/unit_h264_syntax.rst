@@ -160,7 +160,9 @@ read as one codeword. The states are grouped by syntax structure as follows.
    * - NAL header
      - ``S_IDLE``
      - Waits for ``win_first`` and reads the header byte. Types 7, 8, 1, 5
-       and 2 are parsed. Every other type goes to ``S_SKIP``.
+       and 2 are parsed. Every other type goes to ``S_SKIP``. A window
+       without ``win_first`` holds the rest of a segment that was open when
+       ``LANE_CONFIG`` switched from MPEG-2, and the parser skips it.
    * - SPS
      - ``S_SPS_*``, ``S_LIST_FLAG``, ``S_DELTA_SCALE``
      - ``profile_idc``, the constraint flags and ``level_idc`` are one 24-bit

@@ -568,13 +568,22 @@ next value, as ``cfg_regs`` does, and clears lane 2's next value in the cycle
 in which the checks hold one of its records, so the disable lands between two
 events of that record. It then pulses ``rst_n``, and later disables and
 enables every lane, and each time sends programs whose first picture comes
-before their parameter sets or sequence header. It fails if the arbiter offers
-a record of a disabled lane, if a disabled lane gets a store grant, holds
-``es_ready`` low or feeds the buffer model, or if any lane's events differ
-from the model's. The first picture of each program must give no event, so the
-expected events are the model's for the rest of the program, with the picture
-count one higher. Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 40 s with
-the build) or give seeds as arguments.
+before their parameter sets or sequence header. The first picture of each
+such program must give no event, so the expected events are the model's for
+the rest of the program, with the picture count one higher.
+
+In a fourth phase, lanes 0 and 2 are enabled in MPEG-2 and take the start of
+a sequence header (cut inside ``vertical_size_value``) or of a sequence
+extension, and lane 1 is enabled in H.264 and takes the start of a PPS. After
+2,000 cycles ``LANE_CONFIG`` of every lane is switched to the other standard,
+with the lanes enabled, and each lane is sent a program of that standard,
+whose events must be the model's for that program alone.
+
+The bench fails if the arbiter offers a record of a disabled lane, if a
+disabled lane gets a store grant, holds ``es_ready`` low or feeds the buffer
+model, if an enabled lane with words left takes none for 50,000 cycles, or if
+any lane's events differ from the model's. Run ``tb/unit/lane/run.sh`` (seeds
+1 and 2, about 40 s with the build) or give seeds as arguments.
 
 Synthesis estimate
 ------------------

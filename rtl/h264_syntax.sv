@@ -3095,7 +3095,10 @@ module h264_syntax
     mb_pcm = pcm_pulse;
     mb_i16_no_ac = mb_end && mb_is_i16 && mb_cbp[3:0] == 4'd0;
     m2_intra_vlc_format = 1'b0;
-    skip_segment = (state == S_SKIP || (state == S_PS_WRITE && ps_written)) && active && !win_first;
+    // A window without its first bit in S_IDLE holds the rest of a segment that
+    // was open when LANE_CONFIG switched from MPEG-2, so that segment is skipped.
+    skip_segment = (state == S_IDLE || state == S_SKIP || (state == S_PS_WRITE && ps_written)) && active
+                   && !win_first;
   end
 
   // Capture the fault fields in every cycle before the fault state

@@ -10,6 +10,7 @@ module lane_tb;
   localparam int MAX_EVENTS = 1024;
   localparam int IDLE_CYCLES = 3000;
   localparam int TIMEOUT = 400000;
+  localparam int STALL_CYCLES = 50000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -379,9 +380,17 @@ module lane_tb;
   task automatic wait_idle(input string phase);
     int quiet;
     int cycles;
+    int stalled [LANES];
+    int taken [LANES];
+    bit stuck;
     quiet = 0;
     cycles = 0;
-    while (quiet < IDLE_CYCLES && cycles < TIMEOUT) begin
+    stuck = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      stalled[n] = 0;
+      taken[n] = word_next[n];
+    end
+    while (quiet < IDLE_CYCLES && cycles < TIMEOUT && !stuck) begin
       @(posedge clk);
       cycles++;
       quiet++;
@@ -392,6 +401,22 @@ module lane_tb;
       end
       if (rec_valid != '0 || event_valid || arb_valid) begin
         quiet = 0;
+      end
+
+      // Stop at a lane that has words left and takes none for STALL_CYCLES
+      for (int n = 0; n < LANES; n++) begin
+        if (lane_enable[n] && feed_on[n] && word_next[n] < word_count[n] && word_next[n] == taken[n]) begin
+          stalled[n]++;
+        end else begin
+          stalled[n] = 0;
+        end
+        taken[n] = word_next[n];
+        if (stalled[n] == STALL_CYCLES) begin
+          $display("ERROR: %s lane %0d took no word in %0d cycles, %0d of %0d words taken, es_ready %0d",
+                   phase, n, STALL_CYCLES, word_next[n], word_count[n], port_ready[n]);
+          errors++;
+          stuck = 1'b1;
+        end
       end
     end
     if (cycles >= TIMEOUT) begin
@@ -417,10 +442,22 @@ module lane_tb;
     end
   endtask
 
-  task automatic start_all(input string name);
+  // Load the named streams of the given lanes, with none for the others, and enable every lane
+  task automatic start_lanes(input string name, input logic [LANES-1:0] lanes);
+    // Let every driver give up its last word, which a disabled lane takes at once
     for (int n = 0; n < LANES; n++) begin
-      load_words(n, $sformatf("lane%0d_%s", n, name));
-      load_events(n, $sformatf("lane%0d_%s", n, name));
+      feed_on[n] = 1'b0;
+    end
+    wait (port_valid == '0);
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        load_words(n, $sformatf("lane%0d_%s", n, name));
+        load_events(n, $sformatf("lane%0d_%s", n, name));
+      end else begin
+        word_count[n] = 0;
+        word_next[n] = 0;
+        wanted_count[n] = 0;
+      end
     end
     clear_seen();
     @(posedge clk);
@@ -428,6 +465,10 @@ module lane_tb;
     for (int n = 0; n < LANES; n++) begin
       feed_on[n] = 1'b1;
     end
+  endtask
+
+  task automatic start_all(input string name);
+    start_lanes(name, '1);
   endtask
 
   // Disable lane 2 in mid-traffic, then enable it for a new program
@@ -512,6 +553,39 @@ module lane_tb;
     end
   endtask
 
+  // Switch LANE_CONFIG of enabled lanes while a segment of the other standard is open
+  // Lanes 0 and 2 take the start of an MPEG-2 sequence header or extension and
+  // lane 1 the start of an H.264 PPS. After 2,000 cycles each lane is
+  // switched to the other standard and sent a program of it, whose events
+  // must be the model's for that program alone.
+  task automatic phase_switch();
+    $display("phase 4: LANE_CONFIG switched with a segment of the other standard open");
+    @(posedge clk);
+    enable_set <= '0;
+    repeat (50) @(posedge clk);
+    lane_mpeg2 <= 3'b101;
+    start_all("switch_head");
+    for (int n = 0; n < LANES; n++) begin
+      wait (word_next[n] == word_count[n]);
+    end
+    repeat (2000) @(posedge clk);
+    for (int n = 0; n < LANES; n++) begin
+      feed_on[n] = 1'b0;
+      $display("phase 4: lane %0d took %0d words of the first standard", n, word_next[n]);
+    end
+    @(posedge clk);
+    lane_mpeg2 <= 3'b010;
+    for (int n = 0; n < LANES; n++) begin
+      load_words(n, $sformatf("lane%0d_switch_tail", n));
+      load_events(n, $sformatf("lane%0d_switch_tail", n));
+      feed_on[n] = 1'b1;
+    end
+    wait_idle("phase 4");
+    for (int n = 0; n < LANES; n++) begin
+      compare("phase 4", n, 1'b0);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -534,6 +608,7 @@ module lane_tb;
     phase_disable();
     phase_reset();
     phase_enable();
+    phase_switch();
     if (errors == 0) begin
       $display("PASS lane: seed %0d, %0d cycles", seed, cycle);
     end else begin

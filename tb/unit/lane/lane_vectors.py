@@ -61,6 +61,17 @@ def mpeg2_program(seed, pictures, **options):
     return units
 
 
+def segment_cut(data, segment, rng, payload=None):
+    """Returns a byte offset inside the given start-code segment, after its value byte.
+
+    payload gives the number of bytes kept after the value byte, else it is random.
+    """
+    starts = [i for i in range(len(data) - 3) if data[i:i + 3] == b"\x00\x00\x01"]
+    if payload is not None:
+        return starts[segment] + 4 + payload
+    return rng.randint(starts[segment] + 5, starts[segment + 1] - 2)
+
+
 def write_stream(folder, name, data, events, rng):
     words = words_of(data, rng)
     with open(os.path.join(folder, name + ".vec"), "w") as out:
@@ -107,6 +118,28 @@ def main():
             early = early.removesuffix(MPEG2_END)
         data = tail_bytes(rng) + early + program
         write_stream(folder, f"lane{lane}_b", data, expected(lane, program, 1), rng)
+
+    # Programs after a switch of LANE_CONFIG with a segment of the other standard open
+    # Lanes 0 and 2 start in MPEG-2 and are cut inside the sequence header, in
+    # the middle of vertical_size_value, or inside its extension. Lane 1 starts
+    # in H.264 and is cut inside the PPS. No picture is counted before the switch.
+    heads = {
+        0: (b"".join(mpeg2_program(41, 2, width=11, height=9)), 0, 2),
+        1: (b"".join(h264_program(42, 2, profile=77, width=6, height=4, bframes=False)), 1, None),
+        2: (b"".join(mpeg2_program(43, 2, width=8, height=6)), 1, None),
+    }
+    tails = {
+        0: h264_program(44, 4, profile=100, width=5, height=4),
+        1: mpeg2_program(45, 4, width=11, height=9),
+        2: h264_program(46, 4, profile=77, width=6, height=4, bframes=False),
+    }
+    for lane in range(3):
+        head, segment, payload = heads[lane]
+        cut = segment_cut(head, segment, rng, payload)
+        write_stream(folder, f"lane{lane}_switch_head", head[:cut], [], rng)
+        data = b"".join(tails[lane])
+        write_stream(folder, f"lane{lane}_switch_tail", data, expected(lane, data, 0), rng)
+
 
 
 if __name__ == "__main__":
