@@ -328,7 +328,11 @@ Slices
 ------
 
 The picture count is incremented when ``first_mb_in_slice`` is read as 0,
-before any record of the slice. A slice of a picture that was found
+before any record of the slice. The next slice record carries
+``new_picture``, whether it is that slice's own or, when that slice was
+skipped without an event (an unknown PPS or SPS, a PPS id beyond the store, a
+redundant slice), the record of a later slice of the picture. The legality
+checks therefore start the picture's address order afresh either way. A slice of a picture that was found
 unsupported is skipped after ``first_mb_in_slice`` unless that value is 0.
 A redundant slice (``redundant_pic_cnt`` above 0) is skipped without an
 event. A data partition A NAL unit is read to ``first_mb_in_slice`` and then

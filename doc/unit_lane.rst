@@ -572,12 +572,18 @@ before their parameter sets or sequence header. The first picture of each
 such program must give no event, so the expected events are the model's for
 the rest of the program, with the picture count one higher.
 
-In a fourth phase, lanes 0 and 2 are enabled in MPEG-2 and take the start of
-a sequence header (cut inside ``vertical_size_value``) or of a sequence
-extension, and lane 1 is enabled in H.264 and takes the start of a PPS. After
-2,000 cycles ``LANE_CONFIG`` of every lane is switched to the other standard,
-with the lanes enabled, and each lane is sent a program of that standard,
-whose events must be the model's for that program alone.
+Two more phases follow. In the first, lanes 0 and 2 are enabled in MPEG-2 and
+take the start of a sequence header (cut inside ``vertical_size_value``) or
+of a sequence extension, and lane 1 is enabled in H.264 and takes the start
+of a PPS. After 2,000 cycles ``LANE_CONFIG`` of every lane is switched to the
+other standard, with the lanes enabled, and each lane is sent a program of
+that standard, whose events must be the model's for that program alone. In
+the second, the H.264 lanes get pictures whose first slice is skipped
+without an event: it refers to a PPS that never arrives, to a PPS id beyond
+the store, to a PPS whose SPS never arrives, or it is a redundant slice.
+Each such picture follows a picture whose every macroblock is coded, so a
+lane that checks the next slice's address against the previous picture gives
+``MB_ADDRESS``.
 
 The bench fails if the arbiter offers a record of a disabled lane, if a
 disabled lane gets a store grant, holds ``es_ready`` low or feeds the buffer

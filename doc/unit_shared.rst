@@ -122,8 +122,10 @@ which stall their lanes when they fill.
 
 For each lane the unit keeps the address of the last coded macroblock of the
 picture with a valid flag, and ``MB_COUNT``. A slice record with
-``new_picture`` clears the flag, and so do a slice that raised ``MB_ADDRESS``
-and a fault record with macroblock address 8191 (a fault in a parameter set,
+``new_picture`` clears the flag. The parsers set ``new_picture`` on the first
+slice record of a picture, also when the slice that started the picture sent
+no record. A slice that raised ``MB_ADDRESS`` clears the flag too, and so
+does a fault record with macroblock address 8191 (a fault in a parameter set,
 in a slice header or at the end of the slice data). A slice whose header
 breaks off therefore leaves the next slice unchecked, even when its
 ``first_mb_in_slice`` of 0 has counted a new picture. ``MB_COUNT`` counts

@@ -3121,6 +3121,24 @@ module h264_syntax
     end
   end
 
+  // Hold each picture start until the next slice record
+  // A slice with first_mb_in_slice 0 that is skipped without an event sends
+  // no record, so the next slice record carries its picture start to the
+  // legality checks, which restart their address order with it.
+  logic picture_started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture_started <= 1'b0;
+    end else if (clear) begin
+      picture_started <= 1'b0;
+    end else if (state == S_SH_FIRST_MB && done && code_zero) begin
+      picture_started <= 1'b1;
+    end else if (pic_start) begin
+      picture_started <= 1'b0;
+    end
+  end
+
   // records
   always_comb begin
     rec = '0;
@@ -3137,7 +3155,7 @@ module h264_syntax
       rec_early = active && late_kind == LATE_NONE;
       rec.kind = REC_SLICE;
       rec.mb_addr = slice_first_mb;
-      rec.new_picture = first_mb == 14'd0;
+      rec.new_picture = picture_started;
     end else begin
       // Fill the macroblock fields whether or not a record is due, so that
       // only the valid flag waits for the block end.

@@ -586,6 +586,21 @@ module lane_tb;
     end
   endtask
 
+  // Send pictures whose first slice is skipped without an event
+  // Each follows a picture whose last coded macroblock lies above the first
+  // macroblock of its next slice, which must not give MB_ADDRESS.
+  task automatic phase_skipped();
+    $display("phase 5: pictures whose first slice is skipped without an event");
+    @(posedge clk);
+    enable_set <= '0;
+    repeat (50) @(posedge clk);
+    start_lanes("skipped", 3'b101);
+    wait_idle("phase 5");
+    for (int n = 0; n < LANES; n++) begin
+      compare("phase 5", n, 1'b0);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -609,6 +624,7 @@ module lane_tb;
     phase_reset();
     phase_enable();
     phase_switch();
+    phase_skipped();
     if (errors == 0) begin
       $display("PASS lane: seed %0d, %0d cycles", seed, cycle);
     end else begin

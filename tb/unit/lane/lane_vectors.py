@@ -9,7 +9,8 @@ root = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, root)
 
 from model.analyzer import LaneConfig, parse_lane  # noqa: E402
-from model.h264_gen import H264Generator  # noqa: E402
+from model.bits import BitWriter  # noqa: E402
+from model.h264_gen import H264Generator, nal_unit  # noqa: E402
 from model.lanes import H264_END, MPEG2_END, Word, h264_bytes  # noqa: E402
 from model.mpeg2_gen import Mpeg2Generator  # noqa: E402
 
@@ -70,6 +71,59 @@ def segment_cut(data, segment, rng, payload=None):
     if payload is not None:
         return starts[segment] + 4 + payload
     return rng.randint(starts[segment] + 5, starts[segment + 1] - 2)
+
+
+def redundant_slice(generator, pps_id):
+    """A P slice with first_mb_in_slice 0 and redundant_pic_cnt 1, cut after that field."""
+    sps = generator.sps
+    pps = generator.pps
+    writer = BitWriter()
+    writer.ue(0)
+    writer.ue(5)
+    writer.ue(pps_id)
+    writer.u(generator.frame_num, sps.log2_max_frame_num)
+    if sps.poc_type == 0:
+        writer.u((4 * generator.picture_index) % (1 << sps.log2_max_poc_lsb), sps.log2_max_poc_lsb)
+        if pps.bottom_field_poc:
+            writer.se(0)
+    writer.ue(1)
+    writer.u(generator.rng.getrandbits(16) | 0x8000, 16)
+    writer.trailing()
+    return nal_unit(1, 0, writer)[0]
+
+
+def plain_slice(pps_id, rng):
+    """The first fields of an I slice with first_mb_in_slice 0, then random bits."""
+    writer = BitWriter()
+    writer.ue(0)
+    writer.ue(7)
+    writer.ue(pps_id)
+    writer.u(rng.getrandbits(16) | 0x8000, 16)
+    writer.trailing()
+    return nal_unit(1, 2, writer)[0]
+
+
+def skipped_first_slices(seed, width, height):
+    """Pictures whose first slice is skipped without an event, each after a picture of coded macroblocks.
+
+    PPS 2 is the stream's own. The first slices refer to PPS 9, which never
+    arrives, to PPS 200, beyond the lane's slice of the store, to PPS 5, whose
+    SPS 7 never arrives, and to PPS 2 as a redundant slice.
+    """
+    generator = H264Generator(seed, profile=77, width=width, height=height, bframes=False, slices=(2, 3),
+                              skip_rate=0.0, pcm_rate=0.0, pps_id=2)
+    generator.pps.redundant_pic_cnt = True
+    units = generator.access_units(1)
+    units[0].append(generator.pps_nal(overrides={"pps_id": 5, "sps_id": 7}))
+    rng = random.Random(seed)
+    for pps_id in (9, 200, 5, None):
+        first = plain_slice(pps_id, rng) if pps_id is not None else redundant_slice(generator, 2)
+        picture = generator.next_picture()[0]
+        units.append([first] + picture[1:])
+        units += generator.next_picture()
+    units = h264_bytes(units, random.Random(seed))
+    units[-1] += H264_END
+    return units
 
 
 def write_stream(folder, name, data, events, rng):
@@ -140,6 +194,10 @@ def main():
         data = b"".join(tails[lane])
         write_stream(folder, f"lane{lane}_switch_tail", data, expected(lane, data, 0), rng)
 
+    # Pictures whose first slice is skipped without an event, on the H.264 lanes
+    for lane, (seed, width, height) in {0: (53, 4, 2), 2: (54, 5, 3)}.items():
+        data = b"".join(skipped_first_slices(seed, width, height))
+        write_stream(folder, f"lane{lane}_skipped", data, expected(lane, data, 0), rng)
 
 
 if __name__ == "__main__":
