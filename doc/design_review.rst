@@ -23,7 +23,7 @@ Later findings are kept in the same table:
   written.
 * Rows 30 to 32 come from a review of the chapters that the RTL timing round
   and the six fault fixes after row 29 changed. Each is shown by a directed
-  test that fails on the present design.
+  test, which still fails for row 30.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -492,11 +492,11 @@ the rest of the plan is sound.
        instead of ``UNSUPPORTED`` (reason 4), against the rule that the SPS
        is taken as it stands in the lane.
      - low
-     - Open. The marks can be cleared by the lane clear alone, since the
-       sweep at the next enable makes every SPS unknown, or the interface
-       can ask for a disable around a change of ``LANE_CONFIG``.
-     - Unit bench of ``h264_syntax``, case ``12 PPS scaling lists after a
+     - Fixed. Only the lane clear empties the marks, since the sweep at the
+       next enable makes every SPS unknown. While the H.264 module is
+       inactive, a write grant clears the mark of SPS 0 alone, because every
+       write of the MPEG-2 parser goes to word 0 of SPS 0.
+     - Unit bench of ``h264_syntax``, cases ``12 PPS scaling lists after a
        switch of the standard`` (the module inactive for 4 cycles after the
-       SPS write). Fails on the present design in all four runs, with a
-       ``SYNTAX_MARKER`` record of detail 42 and an extra ``MISSING_PS``
-       record where one ``UNSUPPORTED`` record is expected.
+       SPS write) and ``8 PPS scaling lists after a switch that replaced SPS
+       0``, in all four runs.

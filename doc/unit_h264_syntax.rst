@@ -319,10 +319,15 @@ with the grant decoded directly.
 The PPS reads six scaling list flags, or with ``transform_8x8_mode_flag``
 eight, or twelve after an SPS with ``chroma_format_idc`` 3. The parser keeps
 one bit for each SPS id (``sps_444``), which the SPS write sets from the
-chroma format and the zero word of a faulty SPS clears, and every clear
-empties, as the store's sweep makes every SPS unknown. The PPS reads the bit
-of its ``seq_parameter_set_id`` in ``S_PPS_T8X8``, so the count follows the
-SPS that the lane holds when the PPS arrives, as in the reference model.
+chroma format and the zero word of a faulty SPS clears. The lane clear
+empties the bits, as the store's sweep at the next enable makes every SPS
+unknown. The bits stay while the module is inactive, because a switch of
+``LANE_CONFIG`` to MPEG-2 and back leaves the stored SPS in place. Only word 0
+of SPS 0 changes meanwhile, since every write of the MPEG-2 parser goes there,
+so a write grant while the module is inactive clears the bit of SPS 0. The PPS
+reads the bit of its ``seq_parameter_set_id`` in ``S_PPS_T8X8``, so the count
+follows the SPS that the lane holds when the PPS arrives, as in the reference
+model.
 
 Slices
 ------
@@ -495,24 +500,22 @@ checks table, the unsupported reasons and missing parameter sets, PPS with
 every slice group map type (legal, with a fault in a later field and cut
 inside the map, 300 slice group ids, CABAC ranked ahead of slice groups),
 ``first_mb_in_slice`` from 4096 to 8191 in MBAFF frames, and PPS scaling
-lists after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one. It
-compares every record, every block call and, for the P and MBAFF slices,
-every ``mb_start``, ``skip_start`` and field flag. ``run.sh`` builds it with
+lists after a 4:4:4 SPS, after a 4:2:0 SPS that replaced one, and after the
+module was inactive for four cycles, as a switch of ``LANE_CONFIG`` to MPEG-2
+and back makes it, with and without a write of the MPEG-2 parser to SPS 0
+meanwhile. It compares every record, every block call and, for the P and
+MBAFF slices, every ``mb_start``, ``skip_start`` and field flag. ``run.sh`` builds it with
 Verilator and runs it once with a full window and three times with a paced
 window, random store grants and a slowly drained record FIFO.
 
 .. code-block:: sh
 
    tb/unit/h264_syntax/run.sh
-   tb/unit/h264_syntax/run.sh listed-misses
    tb/unit/h264_syntax/run.sh bad
 
-The first command runs the four runs and then the listed miss of the bench,
-the case ``12 PPS scaling lists after a switch of the standard`` (design
-review, row 32), which must still fail in each run. The second runs the
-listed miss alone (``run.sh normal`` runs the four runs alone). The third
-injects a wrong table entry into the bench and passes only if the bench then
-fails.
+The first command runs the four runs. The second injects a wrong table entry
+into the bench, and then one more bit before the held trailing bits, and
+passes only if the bench fails each time.
 
 Synthesis
 ---------

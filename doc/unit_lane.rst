@@ -321,16 +321,17 @@ Header parser shell
 -------------------
 
 ``hdr_parser`` holds ``h264_syntax`` (``u_h264``) and ``mpeg2_syntax``
-(``u_mpeg2``). The module whose ``active`` input is low holds its reset
-state. Every output of the shell is the active module's output, except the
-neighbour unit's context below. The selects are two copies of ``mpeg2`` of
-their own, ``mpeg2_select_block`` for the outputs toward ``coef_vld`` and
-``mpeg2_select_record`` for the store requests and the records, so that the
-copy that drives the syntax modules' ``active`` inputs does not also drive
-some 200 multiplexers. The lane's ``take_len`` is ``coef_take_len`` while
-``blk_start`` or ``blk_busy`` is high and the active syntax module's
-``take_len`` otherwise. The owner comes from registers, so the selection is
-one AND-OR gate on each length bit.
+(``u_mpeg2``). The module whose ``active`` input is low holds its reset state,
+apart from the H.264 module's 4:4:4 marks of the stored SPS (see the chapter
+*H.264 syntax parser*). Every output of the shell is the active module's
+output, except the neighbour unit's context below. The selects are two copies
+of ``mpeg2`` of their own, ``mpeg2_select_block`` for the outputs toward
+``coef_vld`` and ``mpeg2_select_record`` for the store requests and the
+records, so that the copy that drives the syntax modules' ``active`` inputs
+does not also drive some 200 multiplexers. The lane's ``take_len`` is
+``coef_take_len`` while ``blk_start`` or ``blk_busy`` is high and the active
+syntax module's ``take_len`` otherwise. The owner comes from registers, so the
+selection is one AND-OR gate on each length bit.
 
 ``coef_vld`` reads ``pic_start``, ``pic_width_mbs``, ``pic_mbaff``,
 ``slice_first_mb``, ``mb_addr``, ``mb_field``, ``mb_field_valid``,

@@ -607,13 +607,6 @@ without a mode runs the bench and then its listed misses, so
      - Seeds 1, 2 and 3 give 15, 29 and 34 H.264 bytes decodable up to 54,
        105 and 105 cycles after their word. The MPEG-2 slices stay within
        3 cycles.
-   * - 32
-     - ``h264_syntax`` unit bench, case ``12 PPS scaling lists after a
-       switch of the standard``
-     - ``tb/unit/h264_syntax/run.sh listed-misses``
-     - Each of the four runs gives ``SYNTAX_MARKER`` with detail 42 where
-       ``UNSUPPORTED`` with reason 4 is expected, and an extra
-       ``MISSING_PS`` record.
 
 Row 31 of the design review is fixed in the bench. ``h264_syntax_tb``
 declares the outputs ``rec_early`` and ``rec_block_armed``, so it builds on
@@ -621,6 +614,10 @@ the present RTL and passes its four runs. The scripts of ``h264_syntax``
 and ``lane`` remove the last binary before they build and fail when
 Verilator fails, as the other bench scripts fail when their build fails, so
 a bench that does not build never runs an old binary.
+
+Row 32 of the design review is fixed in the design. Its case, ``12 PPS
+scaling lists after a switch of the standard``, runs in the normal runs of
+the ``h264_syntax`` bench, which has no listed miss.
 
 What is not checked
 -------------------

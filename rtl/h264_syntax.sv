@@ -2535,13 +2535,20 @@ module h264_syntax
   end
 
   // Mark each SPS written with chroma_format_idc 3
-  // A PPS reads 12 scaling lists after such an SPS, and the store sweep at
-  // every enable leaves no SPS known, so a clear empties the marks.
+  // A PPS reads 12 scaling lists after such an SPS. The store sweep at every
+  // enable leaves no SPS known, so the lane clear empties the marks. A switch
+  // to MPEG-2 and back leaves the stored SPS in place, so the marks stay while
+  // the module is inactive. Every write of the MPEG-2 parser meanwhile goes to
+  // word 0 of SPS 0, so its grant clears that mark.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sps_444 <= 32'd0;
-    end else if (clear) begin
+    end else if (lane_clear) begin
       sps_444 <= 32'd0;
+    end else if (!active) begin
+      if (ps_wr_gnt) begin
+        sps_444[0] <= 1'b0;
+      end
     end else if (state == S_PS_WRITE && !ps_is_pic && ps_wr_gnt) begin
       sps_444[ps_id[4:0]] <= !ps_invalidate && sps_chroma_format == 2'd3;
     end

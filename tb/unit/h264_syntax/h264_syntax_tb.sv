@@ -920,7 +920,7 @@ module h264_syntax_tb;
   end
 
   always_comb begin
-    ps_wr_gnt = ps_wr_req && (!pace_store || draw[0]);
+    ps_wr_gnt = (ps_wr_req && (!pace_store || draw[0])) || mpeg2_write;
     ps_rd_gnt = ps_rd_req && (!pace_store || draw[1]);
   end
 
@@ -929,7 +929,9 @@ module h264_syntax_tb;
       read_delay <= 2'd0;
       ps_rd_valid <= 1'b0;
     end else begin
-      if (ps_wr_gnt) begin
+      if (mpeg2_write) begin
+        seq_store[0] <= 32'h4000_0000;
+      end else if (ps_wr_gnt) begin
         if (ps_wr_pic) begin
           pic_store[ps_wr_addr] <= ps_wr_data;
         end else begin
@@ -1007,9 +1009,13 @@ module h264_syntax_tb;
 
   // Switch the module off for a few cycles after its first SPS write
   // This is what a LANE_CONFIG write to MPEG-2 and back does to the H.264
-  // module of an enabled lane, whose stored parameter sets stay valid.
+  // module of an enabled lane, whose stored parameter sets stay valid. With
+  // switch_writes_sps0 the store grants one write meanwhile, as it does to the
+  // MPEG-2 parser's unknown mark in word 0 of SPS 0.
   bit switch_after_sps = 1'b0;
+  bit switch_writes_sps0 = 1'b0;
   bit switch_done;
+  bit mpeg2_write = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -1017,7 +1023,11 @@ module h264_syntax_tb;
     end else if (switch_after_sps && !switch_done && dut.ps_written && !dut.ps_is_pic) begin
       switch_done <= 1'b1;
       active <= 1'b0;
-      repeat (4) @(posedge clk);
+      repeat (2) @(posedge clk);
+      mpeg2_write <= switch_writes_sps0;
+      @(posedge clk);
+      mpeg2_write <= 1'b0;
+      @(posedge clk);
       active <= 1'b1;
     end
   end
@@ -1038,6 +1048,7 @@ module h264_syntax_tb;
     check_context = 1'b0;
     pic_counter = 0;
     switch_after_sps = 1'b0;
+    switch_writes_sps0 = 1'b0;
     defaults();
     for (int i = 0; i < 128; i++) begin
       seq_store[i] = 32'd0;
@@ -1151,17 +1162,6 @@ module h264_syntax_tb;
     end
     errors = 0;
     tests_run = 0;
-
-    // Run the listed misses alone and stop there
-    // The normal cases stay outside the branch, because Verilator splits the
-    // initial block's code only at its top level. A branch around them gives
-    // one C++ function of 48 MB, which takes about 18 minutes to compile.
-    if ($test$plusargs("listed_misses")) begin
-      $display("running the listed misses");
-      listed_miss_cases();
-      finish_run();
-      forever @(posedge clk);
-    end
 
     run_cases();
     finish_run();

@@ -4,11 +4,11 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build="${BUILD_DIR:-$root/build/unit}/h264_syntax"
-# Run the four normal runs, the listed misses, both, or the two faulty inputs of "bad"
-mode=${1:-both}
+# Run the four normal runs, or the two faulty inputs of "bad"
+mode=${1:-normal}
 case "$mode" in
-  both|normal|listed-misses|bad) ;;
-  *) echo "usage: run.sh [normal|listed-misses|bad]"; exit 1 ;;
+  normal|bad) ;;
+  *) echo "usage: run.sh [normal|bad]"; exit 1 ;;
 esac
 
 command -v verilator >/dev/null 2>&1 || { echo "FAIL: verilator not found"; exit 1; }
@@ -53,52 +53,10 @@ if [ "$mode" = "bad" ]; then
 fi
 
 status=0
-if [ "$mode" != listed-misses ]; then
-  run plain +seed=1 || status=1
-  for seed in 2 3 4; do
-    run "paced_$seed" +pace +seed=$seed || status=1
-  done
-fi
-
-# Run the listed misses, which must fail exactly as listed
-# Row 32 of the design review: after a switch of the standard and back, the
-# PPS on a 4:4:4 SPS reads 8 scaling list flags instead of 12.
-listed() {
-  log="$build/listed_$1.log"
-  shift
-  echo "running the listed misses with $*"
-  timeout 120 "$build/obj/Vh264_syntax_tb" +listed_misses "$@" > "$log" 2>&1
-  code=$?
-  grep -E '^(FAIL|ERROR|PASS|pass)' "$log" | head -20
-  case_name="12 PPS scaling lists after a switch of the standard"
-  miss="$case_name (design review row 32)"
-  if [ $code -ne 0 ]; then
-    echo "FAIL: the listed-miss run ended with exit code $code"
-    return 1
-  fi
-  if grep -q '^PASS h264_syntax' "$log"; then
-    echo "FAIL: listed miss now passes: $miss"
-    echo "  The case must be moved off the list of listed misses and run in the normal run."
-    return 1
-  fi
-  if [ "$(grep -c '^ERROR' "$log")" -eq 3 ] &&
-     grep -q "^ERROR: $case_name gave 2 records, expected 1\$" "$log" &&
-     grep -q "^ERROR: $case_name record 0: kind 2 .* code 03 detail 42\$" "$log" &&
-     grep -q "^ERROR: $case_name extra record kind 2 code 05 detail 0 " "$log" &&
-     grep -q '^FAIL h264_syntax: 2 errors in 1 tests$' "$log"; then
-    echo "listed miss still fails: $miss, SYNTAX_MARKER detail 42 and an extra MISSING_PS record"
-    return 0
-  fi
-  echo "FAIL: the listed miss failed in another way than listed: $miss"
-  return 1
-}
-
-if [ "$mode" != normal ]; then
-  listed plain +seed=1 || status=1
-  for seed in 2 3 4; do
-    listed "paced_$seed" +pace +seed=$seed || status=1
-  done
-fi
+run plain +seed=1 || status=1
+for seed in 2 3 4; do
+  run "paced_$seed" +pace +seed=$seed || status=1
+done
 
 if [ $status -eq 0 ]; then
   echo "PASS h264_syntax unit bench, mode $mode"
