@@ -24,6 +24,8 @@ Later findings are kept in the same table:
 * Rows 30 to 32 come from a review of the chapters that the RTL timing round
   and the six fault fixes after row 29 changed. Each is shown by a directed
   test, which still fails for row 30.
+* Rows 33 and 34 are open faults found while switches of ``LANE_CONFIG``
+  were tested.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -500,3 +502,35 @@ the rest of the plan is sound.
        switch of the standard`` (the module inactive for 4 cycles after the
        SPS write) and ``8 PPS scaling lists after a switch that replaced SPS
        0``, in all four runs.
+   * - 33
+     - Lane 0 parses an MPEG-2 program of two pictures, and ``LANE_CONFIG``
+       is then written to H.264 with the lane enabled, followed by an H.264
+       program. Each syntax module keeps its own picture count and clears it
+       while the other standard is selected, so the H.264 events carry
+       counts from 1 and ``PICTURE_COUNT`` starts again, while the interface
+       clears the count only while the lane is disabled. The switch from
+       H.264 to MPEG-2 does the same.
+     - low
+     - Open. The two modules can share one count, or the interface can state
+       that a switch of the standard clears the count.
+     - Unit bench of the lane, listed miss (``tb/unit/lane/run.sh
+       listed-misses``), lanes 0 and 1. Fails on the present design: every
+       event after the switch is right apart from its picture count, which
+       starts again from 1.
+   * - 34
+     - Lane 0 runs in H.264 with SPS 0 and PPS 0 stored, and ``LANE_CONFIG``
+       is written to MPEG-2 and back with the lane enabled. The MPEG-2 parser
+       writes its sequence word, or the unknown mark after its clear, into
+       word 0 of SPS 0, its only word in ``ps_seq``. The next slices on PPS 0
+       are then skipped without an event, or give ``MISSING_PS`` with 131072,
+       until SPS 0 arrives again, against the rule that only an enable makes
+       parameter sets unknown. The MPEG-2 sequence likewise becomes unknown
+       at a switch to H.264 and back.
+     - low
+     - Open. The interface can state that a switch of the standard makes
+       SPS 0 and the MPEG-2 sequence unknown, or the MPEG-2 parser can be
+       given a word of its own in the store.
+     - Unit bench of the lane, listed miss (``tb/unit/lane/run.sh
+       listed-misses``), lane 2, with MPEG-2 selected for 200 cycles and no
+       word. Fails on the present design: the 115 events of the program's
+       last three pictures are missing.

@@ -589,8 +589,21 @@ lane that checks the next slice's address against the previous picture gives
 The bench fails if the arbiter offers a record of a disabled lane, if a
 disabled lane gets a store grant, holds ``es_ready`` low or feeds the buffer
 model, if an enabled lane with words left takes none for 50,000 cycles, or if
-any lane's events differ from the model's. Run ``tb/unit/lane/run.sh`` (seeds
-1 and 2, about 40 s with the build) or give seeds as arguments.
+any lane's events differ from the model's.
+
+The listed-miss phase runs on its own after ``rst_n``. Lane 0 parses two
+MPEG-2 pictures and lane 1 two H.264 pictures, and both are then switched to
+the other standard and sent a program of it, whose events must carry the
+picture count on from 2 (design review, row 33). Lane 2 parses the parameter
+sets and the first picture of an H.264 program, is switched to MPEG-2 for 200
+cycles and back without a word, and is sent the rest of the program, which
+must give the model's events for it (row 34). Both still fail, and the
+chapter *Verification* lists them.
+
+Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 45 s with the build) or
+give seeds as arguments. It runs the bench and then its listed misses, which
+must still fail as listed. ``run.sh normal`` and ``run.sh listed-misses`` run
+one of the two.
 
 Synthesis estimate
 ------------------

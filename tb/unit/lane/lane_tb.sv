@@ -344,8 +344,11 @@ module lane_tb;
   endfunction
 
   // Compare a lane's events with the expected ones, in full or as a prefix
-  task automatic compare(input string phase, input int lane, input bit prefix);
+  // With ignore_picture the picture count of each event is left out.
+  task automatic compare(input string phase, input int lane, input bit prefix, input bit ignore_picture = 1'b0);
     int mismatches;
+    logic [58:0] mask;
+    mask = ignore_picture ? {8'hFF, 20'd0, 31'h7FFF_FFFF} : '1;
     mismatches = 0;
     if (seen_count[lane] > MAX_EVENTS) begin
       $display("ERROR: %s lane %0d: %0d events, more than the bench keeps", phase, lane, seen_count[lane]);
@@ -358,7 +361,7 @@ module lane_tb;
       errors++;
     end
     for (int i = 0; i < seen_count[lane] && i < wanted_count[lane]; i++) begin
-      if (seen[lane][i] != wanted[lane][i]) begin
+      if ((seen[lane][i] & mask) != (wanted[lane][i] & mask)) begin
         if (mismatches < 5) begin
           $display("ERROR: %s lane %0d event %0d: %s", phase, lane, i, event_text(seen[lane][i]));
           $display("       expected:         %s", event_text(wanted[lane][i]));
@@ -601,6 +604,44 @@ module lane_tb;
     end
   endtask
 
+  // Listed misses of design review rows 33 and 34: switches of LANE_CONFIG
+  // Lane 0 parses two MPEG-2 pictures and lane 1 two H.264 pictures, and both
+  // are then switched to the other standard and sent a program of it, whose
+  // events must carry the picture count from where it stood (row 33). Lane 2
+  // parses the parameter sets and the first picture of an H.264 program, is
+  // switched to MPEG-2 for 200 cycles and back, and is sent the rest of the
+  // program, whose slices must use the parameter sets from before (row 34).
+  task automatic phase_switch_listed();
+    $display("listed misses: picture count and parameter sets across a switch of LANE_CONFIG (design review rows 33 and 34)");
+    @(posedge clk);
+    enable_set <= '0;
+    repeat (50) @(posedge clk);
+    lane_mpeg2 <= 3'b001;
+    start_all("count_head");
+    wait_idle("count before the switch");
+    for (int n = 0; n < LANES; n++) begin
+      compare("count before the switch", n, 1'b0);
+      feed_on[n] = 1'b0;
+    end
+    @(posedge clk);
+    lane_mpeg2 <= 3'b110;
+    repeat (200) @(posedge clk);
+    lane_mpeg2 <= 3'b010;
+    for (int n = 0; n < LANES; n++) begin
+      load_words(n, $sformatf("lane%0d_count_tail", n));
+      load_events(n, $sformatf("lane%0d_count_tail", n));
+      seen_count[n] = 0;
+      feed_on[n] = 1'b1;
+    end
+    wait_idle("count after the switch");
+    for (int n = 0; n < LANES; n++) begin
+      compare("count after the switch, apart from the picture count,", n, 1'b0, 1'b1);
+    end
+    for (int n = 0; n < LANES; n++) begin
+      compare("count after the switch", n, 1'b0);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -620,11 +661,15 @@ module lane_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
-    phase_disable();
-    phase_reset();
-    phase_enable();
-    phase_switch();
-    phase_skipped();
+    if ($test$plusargs("listed_misses")) begin
+      phase_switch_listed();
+    end else begin
+      phase_disable();
+      phase_reset();
+      phase_enable();
+      phase_switch();
+      phase_skipped();
+    end
     if (errors == 0) begin
       $display("PASS lane: seed %0d, %0d cycles", seed, cycle);
     end else begin

@@ -34,14 +34,21 @@ def words_of(data, rng):
     return words
 
 
-def expected(lane, data, picture_offset):
+def model_events(lane, data, picture_offset, mpeg2):
+    """Returns the model's events of one program and the picture count after it."""
     bench_words = [Word(int.from_bytes(data[i:i + 4].ljust(4, b"\x00"), "big"), len(data[i:i + 4]))
                    for i in range(0, len(data), 4)]
     mb_bits_limit, level_limit = LIMITS[lane]
-    config = LaneConfig(mpeg2=lane in MPEG2_LANES, mb_bits_limit=mb_bits_limit, level_limit=level_limit)
-    events, _ = parse_lane(lane, bench_words, config)
-    return [(event.code, (event.picture + picture_offset) % (1 << 20), event.mb, event.detail)
-            for event in events]
+    config = LaneConfig(mpeg2=mpeg2, mb_bits_limit=mb_bits_limit, level_limit=level_limit)
+    events, legality = parse_lane(lane, bench_words, config)
+    return ([(event.code, (event.picture + picture_offset) % (1 << 20), event.mb, event.detail)
+             for event in events], legality.picture)
+
+
+def expected(lane, data, picture_offset, mpeg2=None):
+    if mpeg2 is None:
+        mpeg2 = lane in MPEG2_LANES
+    return model_events(lane, data, picture_offset, mpeg2)[0]
 
 
 def tail_bytes(rng):
@@ -193,6 +200,33 @@ def main():
         write_stream(folder, f"lane{lane}_switch_head", head[:cut], [], rng)
         data = b"".join(tails[lane])
         write_stream(folder, f"lane{lane}_switch_tail", data, expected(lane, data, 0), rng)
+
+    # Programs of both standards with pictures counted before the switch (listed miss)
+    # Lane 0 parses two MPEG-2 pictures and lane 1 two H.264 pictures, and each
+    # then switches to the other standard. The count goes on across the switch.
+    counted = {
+        0: (mpeg2_program(47, 2, width=8, height=6), True, h264_program(48, 3, profile=77, width=5, height=3)),
+        1: (h264_program(49, 2, profile=77, width=6, height=4, bframes=False), False,
+            mpeg2_program(50, 3, width=8, height=6)),
+    }
+    for lane, (head_units, mpeg2, tail_units) in counted.items():
+        head = b"".join(head_units)
+        events, pictures = model_events(lane, head, 0, mpeg2)
+        write_stream(folder, f"lane{lane}_count_head", head, events, rng)
+        tail = b"".join(tail_units)
+        write_stream(folder, f"lane{lane}_count_tail", tail, expected(lane, tail, pictures, not mpeg2), rng)
+
+    # An H.264 program split by a switch to MPEG-2 and back (listed miss)
+    # Lane 2 gets the parameter sets and the first picture, is switched to
+    # MPEG-2 and back without a word, and gets the rest of the program, whose
+    # slices still refer to the parameter sets from before the switch.
+    units = h264_program(51, 4, profile=77, width=6, height=4, bframes=False)
+    head = units[0]
+    program = b"".join(units)
+    events = expected(2, program, 0)
+    head_count = len(expected(2, head, 0))
+    write_stream(folder, "lane2_count_head", head, events[:head_count], rng)
+    write_stream(folder, "lane2_count_tail", program[len(head):], events[head_count:], rng)
 
     # Pictures whose first slice is skipped without an event, on the H.264 lanes
     for lane, (seed, width, height) in {0: (53, 4, 2), 2: (54, 5, 3)}.items():
