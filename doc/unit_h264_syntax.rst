@@ -161,7 +161,9 @@ read as one codeword. The states are grouped by syntax structure as follows.
    * - NAL header
      - ``S_IDLE``
      - Waits for ``win_first`` and reads the header byte. Types 7, 8, 1, 5
-       and 2 are parsed. Every other type goes to ``S_SKIP``.
+       and 2 are parsed. Every other type goes to ``S_SKIP``. A window
+       without ``win_first`` holds the rest of a segment that was open when
+       ``LANE_CONFIG`` switched from MPEG-2, and the parser skips it.
    * - SPS
      - ``S_SPS_*``, ``S_LIST_FLAG``, ``S_DELTA_SCALE``
      - ``profile_idc``, the constraint flags and ``level_idc`` are one 24-bit
@@ -320,16 +322,25 @@ with the grant decoded directly.
 The PPS reads six scaling list flags, or with ``transform_8x8_mode_flag``
 eight, or twelve after an SPS with ``chroma_format_idc`` 3. The parser keeps
 one bit for each SPS id (``sps_444``), which the SPS write sets from the
-chroma format and the zero word of a faulty SPS clears, and every clear
-empties, as the store's sweep makes every SPS unknown. The PPS reads the bit
-of its ``seq_parameter_set_id`` in ``S_PPS_T8X8``, so the count follows the
-SPS that the lane holds when the PPS arrives, as in the reference model.
+chroma format and the zero word of a faulty SPS clears. The lane clear
+empties the bits, as the store's sweep at the next enable makes every SPS
+unknown. The bits stay while the module is inactive, because a switch of
+``LANE_CONFIG`` to MPEG-2 and back leaves the stored SPS in place. Only word 0
+of SPS 0 changes meanwhile, since every write of the MPEG-2 parser goes there,
+so a write grant while the module is inactive clears the bit of SPS 0. The PPS
+reads the bit of its ``seq_parameter_set_id`` in ``S_PPS_T8X8``, so the count
+follows the SPS that the lane holds when the PPS arrives, as in the reference
+model.
 
 Slices
 ------
 
 The picture count is incremented when ``first_mb_in_slice`` is read as 0,
-before any record of the slice. A slice of a picture that was found
+before any record of the slice. The next slice record carries
+``new_picture``, whether it is that slice's own or, when that slice was
+skipped without an event (an unknown PPS or SPS, a PPS id beyond the store, a
+redundant slice), the record of a later slice of the picture. The legality
+checks therefore start the picture's address order afresh either way. A slice of a picture that was found
 unsupported is skipped after ``first_mb_in_slice`` unless that value is 0.
 A redundant slice (``redundant_pic_cnt`` above 0) is skipped without an
 event. A data partition A NAL unit is read to ``first_mb_in_slice`` and then
@@ -494,30 +505,28 @@ checks table, the unsupported reasons and missing parameter sets, PPS with
 every slice group map type (legal, with a fault in a later field and cut
 inside the map, 300 slice group ids, CABAC ranked ahead of slice groups),
 ``first_mb_in_slice`` from 4096 to 8191 in MBAFF frames, PPS scaling lists
-after a 4:4:4 SPS and after a 4:2:0 SPS that replaced one, a PPS replaced by
-one with a fault in ``seq_parameter_set_id``, and a data partition A at
-macroblock 0 followed by two slices of its picture. Its word-gap cases give
-the window one 32-bit word every 50 cycles and end an I_PCM macroblock or a
-PPS's optional fields on a word, so that the window is empty when
-``more_rbsp_data()`` is decided. The bench compares every record, every block
-call and, for the P, MBAFF and word-gap slices, every ``mb_start``,
-``skip_start`` and field flag. ``run.sh`` builds it with Verilator and runs
-it once with a full window, three times with a paced window, random store
-grants and a slowly drained record FIFO, and twice more with one word every
-1 to 60 cycles in place of the paced window.
+after a 4:4:4 SPS, after a 4:2:0 SPS that replaced one, and after the module
+was inactive for four cycles, as a switch of ``LANE_CONFIG`` to MPEG-2 and
+back makes it, with and without a write of the MPEG-2 parser to SPS 0
+meanwhile, a PPS replaced by one with a fault in ``seq_parameter_set_id``,
+and a data partition A at macroblock 0 followed by two slices of its picture.
+Its word-gap cases give the window one 32-bit word every 50 cycles and end an
+I_PCM macroblock or a PPS's optional fields on a word, so that the window is
+empty when ``more_rbsp_data()`` is decided. The bench compares every record,
+every block call and, for the P, MBAFF and word-gap slices, every
+``mb_start``, ``skip_start`` and field flag. ``run.sh`` builds it with
+Verilator and runs it once with a full window, three times with a paced
+window, random store grants and a slowly drained record FIFO, and twice more
+with one word every 1 to 60 cycles in place of the paced window.
 
 .. code-block:: sh
 
    tb/unit/h264_syntax/run.sh
-   tb/unit/h264_syntax/run.sh listed-misses
    tb/unit/h264_syntax/run.sh bad
 
-The first command runs the six runs and then the listed miss of the bench,
-the case ``12 PPS scaling lists after a switch of the standard`` (design
-review, row 32), which must still fail in each of its four runs. The second
-runs the listed miss alone (``run.sh normal`` runs the six runs alone). The third
-injects a wrong table entry into the bench and passes only if the bench then
-fails.
+The first command runs the six runs. The second injects a wrong table entry
+into the bench, and then one more bit before the held trailing bits, and
+passes only if the bench fails each time.
 
 Synthesis
 ---------

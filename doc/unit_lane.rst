@@ -321,16 +321,17 @@ Header parser shell
 -------------------
 
 ``hdr_parser`` holds ``h264_syntax`` (``u_h264``) and ``mpeg2_syntax``
-(``u_mpeg2``). The module whose ``active`` input is low holds its reset
-state. Every output of the shell is the active module's output, except the
-neighbour unit's context below. The selects are two copies of ``mpeg2`` of
-their own, ``mpeg2_select_block`` for the outputs toward ``coef_vld`` and
-``mpeg2_select_record`` for the store requests and the records, so that the
-copy that drives the syntax modules' ``active`` inputs does not also drive
-some 200 multiplexers. The lane's ``take_len`` is ``coef_take_len`` while
-``blk_start`` or ``blk_busy`` is high and the active syntax module's
-``take_len`` otherwise. The owner comes from registers, so the selection is
-one AND-OR gate on each length bit.
+(``u_mpeg2``). The module whose ``active`` input is low holds its reset state,
+apart from the H.264 module's 4:4:4 marks of the stored SPS (see the chapter
+*H.264 syntax parser*). Every output of the shell is the active module's
+output, except the neighbour unit's context below. The selects are two copies
+of ``mpeg2`` of their own, ``mpeg2_select_block`` for the outputs toward
+``coef_vld`` and ``mpeg2_select_record`` for the store requests and the
+records, so that the copy that drives the syntax modules' ``active`` inputs
+does not also drive some 200 multiplexers. The lane's ``take_len`` is
+``coef_take_len`` while ``blk_start`` or ``blk_busy`` is high and the active
+syntax module's ``take_len`` otherwise. The owner comes from registers, so the
+selection is one AND-OR gate on each length bit.
 
 ``coef_vld`` reads ``pic_start``, ``pic_width_mbs``, ``pic_mbaff``,
 ``slice_first_mb``, ``mb_addr``, ``mb_field``, ``mb_field_valid``,
@@ -568,13 +569,41 @@ next value, as ``cfg_regs`` does, and clears lane 2's next value in the cycle
 in which the checks hold one of its records, so the disable lands between two
 events of that record. It then pulses ``rst_n``, and later disables and
 enables every lane, and each time sends programs whose first picture comes
-before their parameter sets or sequence header. It fails if the arbiter offers
-a record of a disabled lane, if a disabled lane gets a store grant, holds
-``es_ready`` low or feeds the buffer model, or if any lane's events differ
-from the model's. The first picture of each program must give no event, so the
-expected events are the model's for the rest of the program, with the picture
-count one higher. Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 40 s with
-the build) or give seeds as arguments.
+before their parameter sets or sequence header. The first picture of each
+such program must give no event, so the expected events are the model's for
+the rest of the program, with the picture count one higher.
+
+Two more phases follow. In the first, lanes 0 and 2 are enabled in MPEG-2 and
+take the start of a sequence header (cut inside ``vertical_size_value``) or
+of a sequence extension, and lane 1 is enabled in H.264 and takes the start
+of a PPS. After 2,000 cycles ``LANE_CONFIG`` of every lane is switched to the
+other standard, with the lanes enabled, and each lane is sent a program of
+that standard, whose events must be the model's for that program alone. In
+the second, the H.264 lanes get pictures whose first slice is skipped
+without an event: it refers to a PPS that never arrives, to a PPS id beyond
+the store, to a PPS whose SPS never arrives, or it is a redundant slice.
+Each such picture follows a picture whose every macroblock is coded, so a
+lane that checks the next slice's address against the previous picture gives
+``MB_ADDRESS``.
+
+The bench fails if the arbiter offers a record of a disabled lane, if a
+disabled lane gets a store grant, holds ``es_ready`` low or feeds the buffer
+model, if an enabled lane with words left takes none for 50,000 cycles, or if
+any lane's events differ from the model's.
+
+The listed-miss phase runs on its own after ``rst_n``. Lane 0 parses two
+MPEG-2 pictures and lane 1 two H.264 pictures, and both are then switched to
+the other standard and sent a program of it, whose events must carry the
+picture count on from 2 (design review, row 33). Lane 2 parses the parameter
+sets and the first picture of an H.264 program, is switched to MPEG-2 for 200
+cycles and back without a word, and is sent the rest of the program, which
+must give the model's events for it (row 34). Both still fail, and the
+chapter *Verification* lists them.
+
+Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 45 s with the build) or
+give seeds as arguments. It runs the bench and then its listed misses, which
+must still fail as listed. ``run.sh normal`` and ``run.sh listed-misses`` run
+one of the two.
 
 Synthesis estimate
 ------------------

@@ -2536,13 +2536,20 @@ module h264_syntax
   end
 
   // Mark each SPS written with chroma_format_idc 3
-  // A PPS reads 12 scaling lists after such an SPS, and the store sweep at
-  // every enable leaves no SPS known, so a clear empties the marks.
+  // A PPS reads 12 scaling lists after such an SPS. The store sweep at every
+  // enable leaves no SPS known, so the lane clear empties the marks. A switch
+  // to MPEG-2 and back leaves the stored SPS in place, so the marks stay while
+  // the module is inactive. Every write of the MPEG-2 parser meanwhile goes to
+  // word 0 of SPS 0, so its grant clears that mark.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sps_444 <= 32'd0;
-    end else if (clear) begin
+    end else if (lane_clear) begin
       sps_444 <= 32'd0;
+    end else if (!active) begin
+      if (ps_wr_gnt) begin
+        sps_444[0] <= 1'b0;
+      end
     end else if (state == S_PS_WRITE && !ps_is_pic && ps_wr_gnt) begin
       sps_444[ps_id[4:0]] <= !ps_invalidate && sps_chroma_format == 2'd3;
     end
@@ -3099,7 +3106,10 @@ module h264_syntax
     mb_pcm = pcm_pulse;
     mb_i16_no_ac = mb_end && mb_is_i16 && mb_cbp[3:0] == 4'd0;
     m2_intra_vlc_format = 1'b0;
-    skip_segment = (state == S_SKIP || (state == S_PS_WRITE && ps_written)) && active && !win_first;
+    // A window without its first bit in S_IDLE holds the rest of a segment that
+    // was open when LANE_CONFIG switched from MPEG-2, so that segment is skipped.
+    skip_segment = (state == S_IDLE || state == S_SKIP || (state == S_PS_WRITE && ps_written)) && active
+                   && !win_first;
   end
 
   // Capture the fault fields in every cycle before the fault state
@@ -3122,6 +3132,24 @@ module h264_syntax
     end
   end
 
+  // Hold each picture start until the next slice record
+  // A slice with first_mb_in_slice 0 that is skipped without an event sends
+  // no record, so the next slice record carries its picture start to the
+  // legality checks, which restart their address order with it.
+  logic picture_started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture_started <= 1'b0;
+    end else if (clear) begin
+      picture_started <= 1'b0;
+    end else if (state == S_SH_FIRST_MB && done && code_zero) begin
+      picture_started <= 1'b1;
+    end else if (pic_start) begin
+      picture_started <= 1'b0;
+    end
+  end
+
   // records
   always_comb begin
     rec = '0;
@@ -3138,7 +3166,7 @@ module h264_syntax
       rec_early = active && late_kind == LATE_NONE;
       rec.kind = REC_SLICE;
       rec.mb_addr = slice_first_mb;
-      rec.new_picture = first_mb == 14'd0;
+      rec.new_picture = picture_started;
     end else begin
       // Fill the macroblock fields whether or not a record is due, so that
       // only the valid flag waits for the block end.

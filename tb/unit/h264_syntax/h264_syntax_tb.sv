@@ -938,7 +938,7 @@ module h264_syntax_tb;
   end
 
   always_comb begin
-    ps_wr_gnt = ps_wr_req && (!pace_store || draw[0]);
+    ps_wr_gnt = (ps_wr_req && (!pace_store || draw[0])) || mpeg2_write;
     ps_rd_gnt = ps_rd_req && (!pace_store || draw[1]);
   end
 
@@ -947,7 +947,9 @@ module h264_syntax_tb;
       read_delay <= 2'd0;
       ps_rd_valid <= 1'b0;
     end else begin
-      if (ps_wr_gnt) begin
+      if (mpeg2_write) begin
+        seq_store[0] <= 32'h4000_0000;
+      end else if (ps_wr_gnt) begin
         if (ps_wr_pic) begin
           pic_store[ps_wr_addr] <= ps_wr_data;
         end else begin
@@ -1025,9 +1027,13 @@ module h264_syntax_tb;
 
   // Switch the module off for a few cycles after its first SPS write
   // This is what a LANE_CONFIG write to MPEG-2 and back does to the H.264
-  // module of an enabled lane, whose stored parameter sets stay valid.
+  // module of an enabled lane, whose stored parameter sets stay valid. With
+  // switch_writes_sps0 the store grants one write meanwhile, as it does to the
+  // MPEG-2 parser's unknown mark in word 0 of SPS 0.
   bit switch_after_sps = 1'b0;
+  bit switch_writes_sps0 = 1'b0;
   bit switch_done;
+  bit mpeg2_write = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -1035,7 +1041,11 @@ module h264_syntax_tb;
     end else if (switch_after_sps && !switch_done && dut.ps_written && !dut.ps_is_pic) begin
       switch_done <= 1'b1;
       active <= 1'b0;
-      repeat (4) @(posedge clk);
+      repeat (2) @(posedge clk);
+      mpeg2_write <= switch_writes_sps0;
+      @(posedge clk);
+      mpeg2_write <= 1'b0;
+      @(posedge clk);
       active <= 1'b1;
     end
   end
@@ -1058,6 +1068,7 @@ module h264_syntax_tb;
     switch_after_sps = 1'b0;
     gap_low = run_gap_low;
     gap_high = run_gap_high;
+    switch_writes_sps0 = 1'b0;
     defaults();
     for (int i = 0; i < 128; i++) begin
       seq_store[i] = 32'd0;
@@ -1181,17 +1192,6 @@ module h264_syntax_tb;
     end
     errors = 0;
     tests_run = 0;
-
-    // Run the listed misses alone and stop there
-    // The normal cases stay outside the branch, because Verilator splits the
-    // initial block's code only at its top level. A branch around them gives
-    // one C++ function of 48 MB, which takes about 18 minutes to compile.
-    if ($test$plusargs("listed_misses")) begin
-      $display("running the listed misses");
-      listed_miss_cases();
-      finish_run();
-      forever @(posedge clk);
-    end
 
     run_cases();
     finish_run();

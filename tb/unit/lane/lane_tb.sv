@@ -10,6 +10,7 @@ module lane_tb;
   localparam int MAX_EVENTS = 1024;
   localparam int IDLE_CYCLES = 3000;
   localparam int TIMEOUT = 400000;
+  localparam int STALL_CYCLES = 50000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -343,8 +344,11 @@ module lane_tb;
   endfunction
 
   // Compare a lane's events with the expected ones, in full or as a prefix
-  task automatic compare(input string phase, input int lane, input bit prefix);
+  // With ignore_picture the picture count of each event is left out.
+  task automatic compare(input string phase, input int lane, input bit prefix, input bit ignore_picture = 1'b0);
     int mismatches;
+    logic [58:0] mask;
+    mask = ignore_picture ? {8'hFF, 20'd0, 31'h7FFF_FFFF} : '1;
     mismatches = 0;
     if (seen_count[lane] > MAX_EVENTS) begin
       $display("ERROR: %s lane %0d: %0d events, more than the bench keeps", phase, lane, seen_count[lane]);
@@ -357,7 +361,7 @@ module lane_tb;
       errors++;
     end
     for (int i = 0; i < seen_count[lane] && i < wanted_count[lane]; i++) begin
-      if (seen[lane][i] != wanted[lane][i]) begin
+      if ((seen[lane][i] & mask) != (wanted[lane][i] & mask)) begin
         if (mismatches < 5) begin
           $display("ERROR: %s lane %0d event %0d: %s", phase, lane, i, event_text(seen[lane][i]));
           $display("       expected:         %s", event_text(wanted[lane][i]));
@@ -379,9 +383,17 @@ module lane_tb;
   task automatic wait_idle(input string phase);
     int quiet;
     int cycles;
+    int stalled [LANES];
+    int taken [LANES];
+    bit stuck;
     quiet = 0;
     cycles = 0;
-    while (quiet < IDLE_CYCLES && cycles < TIMEOUT) begin
+    stuck = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      stalled[n] = 0;
+      taken[n] = word_next[n];
+    end
+    while (quiet < IDLE_CYCLES && cycles < TIMEOUT && !stuck) begin
       @(posedge clk);
       cycles++;
       quiet++;
@@ -392,6 +404,22 @@ module lane_tb;
       end
       if (rec_valid != '0 || event_valid || arb_valid) begin
         quiet = 0;
+      end
+
+      // Stop at a lane that has words left and takes none for STALL_CYCLES
+      for (int n = 0; n < LANES; n++) begin
+        if (lane_enable[n] && feed_on[n] && word_next[n] < word_count[n] && word_next[n] == taken[n]) begin
+          stalled[n]++;
+        end else begin
+          stalled[n] = 0;
+        end
+        taken[n] = word_next[n];
+        if (stalled[n] == STALL_CYCLES) begin
+          $display("ERROR: %s lane %0d took no word in %0d cycles, %0d of %0d words taken, es_ready %0d",
+                   phase, n, STALL_CYCLES, word_next[n], word_count[n], port_ready[n]);
+          errors++;
+          stuck = 1'b1;
+        end
       end
     end
     if (cycles >= TIMEOUT) begin
@@ -417,10 +445,22 @@ module lane_tb;
     end
   endtask
 
-  task automatic start_all(input string name);
+  // Load the named streams of the given lanes, with none for the others, and enable every lane
+  task automatic start_lanes(input string name, input logic [LANES-1:0] lanes);
+    // Let every driver give up its last word, which a disabled lane takes at once
     for (int n = 0; n < LANES; n++) begin
-      load_words(n, $sformatf("lane%0d_%s", n, name));
-      load_events(n, $sformatf("lane%0d_%s", n, name));
+      feed_on[n] = 1'b0;
+    end
+    wait (port_valid == '0);
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        load_words(n, $sformatf("lane%0d_%s", n, name));
+        load_events(n, $sformatf("lane%0d_%s", n, name));
+      end else begin
+        word_count[n] = 0;
+        word_next[n] = 0;
+        wanted_count[n] = 0;
+      end
     end
     clear_seen();
     @(posedge clk);
@@ -428,6 +468,10 @@ module lane_tb;
     for (int n = 0; n < LANES; n++) begin
       feed_on[n] = 1'b1;
     end
+  endtask
+
+  task automatic start_all(input string name);
+    start_lanes(name, '1);
   endtask
 
   // Disable lane 2 in mid-traffic, then enable it for a new program
@@ -512,6 +556,92 @@ module lane_tb;
     end
   endtask
 
+  // Switch LANE_CONFIG of enabled lanes while a segment of the other standard is open
+  // Lanes 0 and 2 take the start of an MPEG-2 sequence header or extension and
+  // lane 1 the start of an H.264 PPS. After 2,000 cycles each lane is
+  // switched to the other standard and sent a program of it, whose events
+  // must be the model's for that program alone.
+  task automatic phase_switch();
+    $display("phase 4: LANE_CONFIG switched with a segment of the other standard open");
+    @(posedge clk);
+    enable_set <= '0;
+    repeat (50) @(posedge clk);
+    lane_mpeg2 <= 3'b101;
+    start_all("switch_head");
+    for (int n = 0; n < LANES; n++) begin
+      wait (word_next[n] == word_count[n]);
+    end
+    repeat (2000) @(posedge clk);
+    for (int n = 0; n < LANES; n++) begin
+      feed_on[n] = 1'b0;
+      $display("phase 4: lane %0d took %0d words of the first standard", n, word_next[n]);
+    end
+    @(posedge clk);
+    lane_mpeg2 <= 3'b010;
+    for (int n = 0; n < LANES; n++) begin
+      load_words(n, $sformatf("lane%0d_switch_tail", n));
+      load_events(n, $sformatf("lane%0d_switch_tail", n));
+      feed_on[n] = 1'b1;
+    end
+    wait_idle("phase 4");
+    for (int n = 0; n < LANES; n++) begin
+      compare("phase 4", n, 1'b0);
+    end
+  endtask
+
+  // Send pictures whose first slice is skipped without an event
+  // Each follows a picture whose last coded macroblock lies above the first
+  // macroblock of its next slice, which must not give MB_ADDRESS.
+  task automatic phase_skipped();
+    $display("phase 5: pictures whose first slice is skipped without an event");
+    @(posedge clk);
+    enable_set <= '0;
+    repeat (50) @(posedge clk);
+    start_lanes("skipped", 3'b101);
+    wait_idle("phase 5");
+    for (int n = 0; n < LANES; n++) begin
+      compare("phase 5", n, 1'b0);
+    end
+  endtask
+
+  // Listed misses of design review rows 33 and 34: switches of LANE_CONFIG
+  // Lane 0 parses two MPEG-2 pictures and lane 1 two H.264 pictures, and both
+  // are then switched to the other standard and sent a program of it, whose
+  // events must carry the picture count from where it stood (row 33). Lane 2
+  // parses the parameter sets and the first picture of an H.264 program, is
+  // switched to MPEG-2 for 200 cycles and back, and is sent the rest of the
+  // program, whose slices must use the parameter sets from before (row 34).
+  task automatic phase_switch_listed();
+    $display("listed misses: picture count and parameter sets across a switch of LANE_CONFIG (design review rows 33 and 34)");
+    @(posedge clk);
+    enable_set <= '0;
+    repeat (50) @(posedge clk);
+    lane_mpeg2 <= 3'b001;
+    start_all("count_head");
+    wait_idle("count before the switch");
+    for (int n = 0; n < LANES; n++) begin
+      compare("count before the switch", n, 1'b0);
+      feed_on[n] = 1'b0;
+    end
+    @(posedge clk);
+    lane_mpeg2 <= 3'b110;
+    repeat (200) @(posedge clk);
+    lane_mpeg2 <= 3'b010;
+    for (int n = 0; n < LANES; n++) begin
+      load_words(n, $sformatf("lane%0d_count_tail", n));
+      load_events(n, $sformatf("lane%0d_count_tail", n));
+      seen_count[n] = 0;
+      feed_on[n] = 1'b1;
+    end
+    wait_idle("count after the switch");
+    for (int n = 0; n < LANES; n++) begin
+      compare("count after the switch, apart from the picture count,", n, 1'b0, 1'b1);
+    end
+    for (int n = 0; n < LANES; n++) begin
+      compare("count after the switch", n, 1'b0);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -531,9 +661,15 @@ module lane_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
-    phase_disable();
-    phase_reset();
-    phase_enable();
+    if ($test$plusargs("listed_misses")) begin
+      phase_switch_listed();
+    end else begin
+      phase_disable();
+      phase_reset();
+      phase_enable();
+      phase_switch();
+      phase_skipped();
+    end
     if (errors == 0) begin
       $display("PASS lane: seed %0d, %0d cycles", seed, cycle);
     end else begin

@@ -9,7 +9,8 @@ root = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, root)
 
 from model.analyzer import LaneConfig, parse_lane  # noqa: E402
-from model.h264_gen import H264Generator  # noqa: E402
+from model.bits import BitWriter  # noqa: E402
+from model.h264_gen import H264Generator, nal_unit  # noqa: E402
 from model.lanes import H264_END, MPEG2_END, Word, h264_bytes  # noqa: E402
 from model.mpeg2_gen import Mpeg2Generator  # noqa: E402
 
@@ -33,14 +34,21 @@ def words_of(data, rng):
     return words
 
 
-def expected(lane, data, picture_offset):
+def model_events(lane, data, picture_offset, mpeg2):
+    """Returns the model's events of one program and the picture count after it."""
     bench_words = [Word(int.from_bytes(data[i:i + 4].ljust(4, b"\x00"), "big"), len(data[i:i + 4]))
                    for i in range(0, len(data), 4)]
     mb_bits_limit, level_limit = LIMITS[lane]
-    config = LaneConfig(mpeg2=lane in MPEG2_LANES, mb_bits_limit=mb_bits_limit, level_limit=level_limit)
-    events, _ = parse_lane(lane, bench_words, config)
-    return [(event.code, (event.picture + picture_offset) % (1 << 20), event.mb, event.detail)
-            for event in events]
+    config = LaneConfig(mpeg2=mpeg2, mb_bits_limit=mb_bits_limit, level_limit=level_limit)
+    events, legality = parse_lane(lane, bench_words, config)
+    return ([(event.code, (event.picture + picture_offset) % (1 << 20), event.mb, event.detail)
+             for event in events], legality.picture)
+
+
+def expected(lane, data, picture_offset, mpeg2=None):
+    if mpeg2 is None:
+        mpeg2 = lane in MPEG2_LANES
+    return model_events(lane, data, picture_offset, mpeg2)[0]
 
 
 def tail_bytes(rng):
@@ -58,6 +66,70 @@ def mpeg2_program(seed, pictures, **options):
     generator = Mpeg2Generator(seed, **options)
     units = generator.access_units(pictures)
     units[-1] += MPEG2_END
+    return units
+
+
+def segment_cut(data, segment, rng, payload=None):
+    """Returns a byte offset inside the given start-code segment, after its value byte.
+
+    payload gives the number of bytes kept after the value byte, else it is random.
+    """
+    starts = [i for i in range(len(data) - 3) if data[i:i + 3] == b"\x00\x00\x01"]
+    if payload is not None:
+        return starts[segment] + 4 + payload
+    return rng.randint(starts[segment] + 5, starts[segment + 1] - 2)
+
+
+def redundant_slice(generator, pps_id):
+    """A P slice with first_mb_in_slice 0 and redundant_pic_cnt 1, cut after that field."""
+    sps = generator.sps
+    pps = generator.pps
+    writer = BitWriter()
+    writer.ue(0)
+    writer.ue(5)
+    writer.ue(pps_id)
+    writer.u(generator.frame_num, sps.log2_max_frame_num)
+    if sps.poc_type == 0:
+        writer.u((4 * generator.picture_index) % (1 << sps.log2_max_poc_lsb), sps.log2_max_poc_lsb)
+        if pps.bottom_field_poc:
+            writer.se(0)
+    writer.ue(1)
+    writer.u(generator.rng.getrandbits(16) | 0x8000, 16)
+    writer.trailing()
+    return nal_unit(1, 0, writer)[0]
+
+
+def plain_slice(pps_id, rng):
+    """The first fields of an I slice with first_mb_in_slice 0, then random bits."""
+    writer = BitWriter()
+    writer.ue(0)
+    writer.ue(7)
+    writer.ue(pps_id)
+    writer.u(rng.getrandbits(16) | 0x8000, 16)
+    writer.trailing()
+    return nal_unit(1, 2, writer)[0]
+
+
+def skipped_first_slices(seed, width, height):
+    """Pictures whose first slice is skipped without an event, each after a picture of coded macroblocks.
+
+    PPS 2 is the stream's own. The first slices refer to PPS 9, which never
+    arrives, to PPS 200, beyond the lane's slice of the store, to PPS 5, whose
+    SPS 7 never arrives, and to PPS 2 as a redundant slice.
+    """
+    generator = H264Generator(seed, profile=77, width=width, height=height, bframes=False, slices=(2, 3),
+                              skip_rate=0.0, pcm_rate=0.0, pps_id=2)
+    generator.pps.redundant_pic_cnt = True
+    units = generator.access_units(1)
+    units[0].append(generator.pps_nal(overrides={"pps_id": 5, "sps_id": 7}))
+    rng = random.Random(seed)
+    for pps_id in (9, 200, 5, None):
+        first = plain_slice(pps_id, rng) if pps_id is not None else redundant_slice(generator, 2)
+        picture = generator.next_picture()[0]
+        units.append([first] + picture[1:])
+        units += generator.next_picture()
+    units = h264_bytes(units, random.Random(seed))
+    units[-1] += H264_END
     return units
 
 
@@ -107,6 +179,59 @@ def main():
             early = early.removesuffix(MPEG2_END)
         data = tail_bytes(rng) + early + program
         write_stream(folder, f"lane{lane}_b", data, expected(lane, program, 1), rng)
+
+    # Programs after a switch of LANE_CONFIG with a segment of the other standard open
+    # Lanes 0 and 2 start in MPEG-2 and are cut inside the sequence header, in
+    # the middle of vertical_size_value, or inside its extension. Lane 1 starts
+    # in H.264 and is cut inside the PPS. No picture is counted before the switch.
+    heads = {
+        0: (b"".join(mpeg2_program(41, 2, width=11, height=9)), 0, 2),
+        1: (b"".join(h264_program(42, 2, profile=77, width=6, height=4, bframes=False)), 1, None),
+        2: (b"".join(mpeg2_program(43, 2, width=8, height=6)), 1, None),
+    }
+    tails = {
+        0: h264_program(44, 4, profile=100, width=5, height=4),
+        1: mpeg2_program(45, 4, width=11, height=9),
+        2: h264_program(46, 4, profile=77, width=6, height=4, bframes=False),
+    }
+    for lane in range(3):
+        head, segment, payload = heads[lane]
+        cut = segment_cut(head, segment, rng, payload)
+        write_stream(folder, f"lane{lane}_switch_head", head[:cut], [], rng)
+        data = b"".join(tails[lane])
+        write_stream(folder, f"lane{lane}_switch_tail", data, expected(lane, data, 0), rng)
+
+    # Programs of both standards with pictures counted before the switch (listed miss)
+    # Lane 0 parses two MPEG-2 pictures and lane 1 two H.264 pictures, and each
+    # then switches to the other standard. The count goes on across the switch.
+    counted = {
+        0: (mpeg2_program(47, 2, width=8, height=6), True, h264_program(48, 3, profile=77, width=5, height=3)),
+        1: (h264_program(49, 2, profile=77, width=6, height=4, bframes=False), False,
+            mpeg2_program(50, 3, width=8, height=6)),
+    }
+    for lane, (head_units, mpeg2, tail_units) in counted.items():
+        head = b"".join(head_units)
+        events, pictures = model_events(lane, head, 0, mpeg2)
+        write_stream(folder, f"lane{lane}_count_head", head, events, rng)
+        tail = b"".join(tail_units)
+        write_stream(folder, f"lane{lane}_count_tail", tail, expected(lane, tail, pictures, not mpeg2), rng)
+
+    # An H.264 program split by a switch to MPEG-2 and back (listed miss)
+    # Lane 2 gets the parameter sets and the first picture, is switched to
+    # MPEG-2 and back without a word, and gets the rest of the program, whose
+    # slices still refer to the parameter sets from before the switch.
+    units = h264_program(51, 4, profile=77, width=6, height=4, bframes=False)
+    head = units[0]
+    program = b"".join(units)
+    events = expected(2, program, 0)
+    head_count = len(expected(2, head, 0))
+    write_stream(folder, "lane2_count_head", head, events[:head_count], rng)
+    write_stream(folder, "lane2_count_tail", program[len(head):], events[head_count:], rng)
+
+    # Pictures whose first slice is skipped without an event, on the H.264 lanes
+    for lane, (seed, width, height) in {0: (53, 4, 2), 2: (54, 5, 3)}.items():
+        data = b"".join(skipped_first_slices(seed, width, height))
+        write_stream(folder, f"lane{lane}_skipped", data, expected(lane, data, 0), rng)
 
 
 if __name__ == "__main__":
