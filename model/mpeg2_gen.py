@@ -128,7 +128,17 @@ class Mpeg2Generator:
         writer.u(0, 1)
         writer.flag(self.progressive)
         writer.flag(self.progressive)
-        writer.u(0, 1)
+        composite = values.get("composite_display")
+        writer.flag(composite is not None)
+        if composite is not None:
+            writer.u(composite, 20)
+
+        # Keep the first cut bits alone to end the segment inside a field
+        cut = values.get("cut")
+        if cut is not None:
+            whole = writer
+            writer = BitWriter()
+            writer.bits(whole.text()[:cut])
         return segment(0xB5, writer)
 
     # Pictures

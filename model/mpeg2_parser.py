@@ -131,8 +131,9 @@ class Mpeg2Parser:
             reader.u(1, EL_M2_EXTENSION)
             intra_vlc_format = reader.u(1, EL_M2_EXTENSION)
             reader.u(4, EL_M2_EXTENSION)
-            if reader.u(1, EL_M2_EXTENSION):
-                reader.u(20, EL_M2_EXTENSION)
+            composite_display = reader.u(1, EL_M2_EXTENSION)
+
+            # Take the fields once composite_display_flag is read, so a later fault keeps them
             if picture is not None:
                 picture.f_code = f_code
                 picture.structure = structure
@@ -140,6 +141,8 @@ class Mpeg2Parser:
                 picture.concealment = concealment
                 picture.intra_vlc_format = intra_vlc_format
                 picture.extension = True
+            if composite_display:
+                reader.u(20, EL_M2_EXTENSION)
 
     def picture_header(self, reader):
         self.legality.new_picture()

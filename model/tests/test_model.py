@@ -259,6 +259,47 @@ class Streams(unittest.TestCase):
         self.assertEqual([(event.code, event.detail) for event in found],
                          [(events.SYNTAX_RANGE, events.EL_M2_HORIZONTAL_SIZE), (events.MISSING_PS, 0)])
 
+    def mpeg2_picture_with_extensions(self, extensions):
+        """An I picture whose header is followed by picture coding extensions, one for each
+        dict of extensions, then its slices. Returns the lane's events and macroblock count."""
+        generator = Mpeg2Generator(12, width=6, height=4)
+        header = generator.sequence_header()
+        picture = generator.picture(1, 0, 3, None, extension=False)
+        state = generator.picture_state
+        split = len(generator.picture_header(1, 0))
+        inserted = b"".join(generator.picture_extension(state, values) for values in extensions)
+        stream = header + picture[:split] + inserted + picture[split:] + MPEG2_END
+        found, legality = self.analyse([stream], True)
+        return [(event.code, event.detail) for event in found], legality.mb_count
+
+    def test_mpeg2_coding_extension_holds_from_its_composite_display_flag(self):
+        composite = 0xDB6DB
+        whole, count = self.mpeg2_picture_with_extensions([{"composite_display": composite}])
+        self.assertEqual(whole, [])
+        self.assertEqual(count, 24)
+
+        # Cut inside the composite display fields, which follow the flag (bit 34)
+        for cut in (40, 48):
+            with self.subTest(cut=cut):
+                found, cut_count = self.mpeg2_picture_with_extensions(
+                    [{"composite_display": composite, "cut": cut}])
+                self.assertEqual(found, [(events.SYNTAX_TRUNCATED, events.EL_M2_EXTENSION)])
+                self.assertEqual(cut_count, count)
+
+        # Cut before the flag
+        found, cut_count = self.mpeg2_picture_with_extensions([{"composite_display": composite, "cut": 32}])
+        self.assertEqual(found, [(events.SYNTAX_TRUNCATED, events.EL_M2_EXTENSION), (events.MISSING_PS, 1)])
+        self.assertEqual(cut_count, 0)
+
+    def test_mpeg2_fault_in_a_further_extension_keeps_the_coding_extension(self):
+        found, count = self.mpeg2_picture_with_extensions([{}, {"f_code": 0}])
+        self.assertEqual(found, [(events.SYNTAX_RANGE, events.EL_M2_F_CODE)])
+        self.assertEqual(count, 24)
+
+        found, count = self.mpeg2_picture_with_extensions([{}, {"cut": 16}])
+        self.assertEqual(found, [(events.SYNTAX_TRUNCATED, events.EL_M2_F_CODE)])
+        self.assertEqual(count, 24)
+
 
 class TruncationIds(unittest.TestCase):
     """A NAL unit that ends inside an element without an id of its own reports
