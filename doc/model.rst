@@ -106,7 +106,9 @@ frame, field, 16x8 and dual-prime motion, concealment motion vectors,
 ``dct_type``, coded block patterns, both DCT tables with escapes, and skipped
 macroblocks where the standard allows them. Its options are ``width``,
 ``height``, ``progressive``, ``field_pictures``, ``bframes``, ``dual_prime``,
-``skip_rate``, ``density``, ``level_limit`` and ``mb_bits_limit``.
+``skip_rate``, ``density``, ``level_limit`` and ``mb_bits_limit``. Its picture
+coding extension can also carry the composite display fields (value
+``composite_display``) and can be cut after a number of bits (``cut``).
 
 A fault is planted by passing a description such as
 ``{"element": "mb_qp_delta", "value": 30}`` for a picture. The generator
@@ -311,7 +313,10 @@ or sequence header.
        which gives no event, and has ``MISSING_PS`` 0 after a sequence
        header with a fault. It adds negative escape levels above the limit, a wide
        P picture with every ``macroblock_address_increment`` from 1 to 35,
-       and coded_block_pattern values that run through 1 to 63.
+       and coded_block_pattern values that run through 1 to 63. Each lane
+       ends with P pictures whose coding extension carries composite display
+       fields, ends inside them or ends before ``composite_display_flag``,
+       and one with a second coding extension that has ``f_code`` 0.
    * - ``review``
      - Skip runs across rows and a PPS id beyond the store, with a slice on
        it in the middle of lane 0 and as its last NAL unit, MBAFF

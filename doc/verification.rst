@@ -221,7 +221,8 @@ Runs
    * - ``faults_mpeg2``
      - One fault for each row of the MPEG-2 checks and each MPEG-2
        unsupported reason, every address increment and coded block pattern
-       codeword, on every lane.
+       codeword, and picture coding extensions cut on either side of
+       ``composite_display_flag``, on every lane.
      - 5 %, 85 % high
    * - ``review``
      - The cases of the design review: skip runs across rows, MBAFF

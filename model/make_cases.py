@@ -794,6 +794,37 @@ def mpeg2_increment_sweep(lane, seed):
     generator.layout = None
 
 
+def mpeg2_extension_faults(lane, seed):
+    """Picture coding extensions with composite display fields, cut ones and a second one."""
+    lane.next_generator(seed, width=6, height=4)
+    generator = lane.generator
+    lane.picture(1, prefix=generator.sequence_header())
+
+    # Insert the extensions between the picture header and the slices
+    def picture(extensions, planted, note):
+        lane.take_planted()
+        lane.temporal += 1
+        unit = generator.picture(2, lane.temporal, 3, None, extension=False)
+        split = len(generator.picture_header(2, lane.temporal))
+        inserted = b"".join(generator.picture_extension(generator.picture_state, values) for values in extensions)
+        lane.extra(unit[:split] + inserted + unit[split:], note=note)
+        lane.planted += [Planted(code, detail, NO_MB, note) for code, detail in planted]
+
+    composite = 0xDB6DB
+    picture([{"composite_display": composite}], [], "a P picture whose coding extension carries composite "
+            "display fields")
+    picture([{"composite_display": composite, "cut": 48}], [(SYNTAX_TRUNCATED, EL_M2_EXTENSION)],
+            "a P picture whose coding extension ends inside its composite display fields, then its slices "
+            "(TRUNCATED 0x96, the slices are parsed)")
+    picture([{"composite_display": composite, "cut": 32}],
+            [(SYNTAX_TRUNCATED, EL_M2_EXTENSION), (MISSING_PS, 1)],
+            "a P picture whose coding extension ends before composite_display_flag (TRUNCATED 0x96, "
+            "then MISSING_PS 1)")
+    picture([{}, {"f_code": 0}], [(SYNTAX_RANGE, EL_M2_F_CODE)],
+            "a P picture with a second coding extension with f_code 0 (the slices are parsed)")
+    lane.picture(2)
+
+
 def case_faults_mpeg2(root):
     print("case faults_mpeg2")
     builds = []
@@ -806,6 +837,7 @@ def case_faults_mpeg2(root):
         groups = [mpeg2_slice_faults, mpeg2_legality_faults, mpeg2_increment_sweep]
         for group in groups[number % 3:] + groups[:number % 3]:
             group(lane, seed + groups.index(group) + 1)
+        mpeg2_extension_faults(lane, seed + 4)
         seen = lane.coverage()
         builds.append(lane.build())
         text.append(f"Lane {number}: " + "; ".join(lane.notes) + f". {seen}")
@@ -816,10 +848,11 @@ def case_faults_mpeg2(root):
                  "codeword (coded_block_pattern values run through 1 to 63 in turn). The lanes take "
                  "the same groups in turn from different seeds: headers first, then slice and "
                  "macroblock faults, legality faults and the increment picture in a lane-dependent "
-                 "order. Each lane has LEVEL_LIMIT 1000 and MB_BITS_LIMIT 1500, and every generator "
-                 "keeps its legal macroblocks within them. dct_dc_size and dmvector have complete "
-                 "code tables, so no codeword can fail to match and those rows are not planted. DTS "
-                 "values lie far ahead of the lane's time.\n" + "\n".join(text))
+                 "order, and picture coding extensions last. Each lane has LEVEL_LIMIT 1000 and "
+                 "MB_BITS_LIMIT 1500, and every generator keeps its legal macroblocks within them. "
+                 "dct_dc_size and dmvector have complete code tables, so no codeword can fail to "
+                 "match and those rows are not planted. DTS values lie far ahead of the lane's "
+                 "time.\n" + "\n".join(text))
 
 
 def standard_lanes(seed, faulty=True):
