@@ -670,6 +670,15 @@ replaces it. From the H.264 parser an I_PCM macroblock takes at least 96
 cycles and the tracker needs about 17, so neither state is reached at the
 ports. The default seed and seeds 2 to 5 pass, and CI runs the default seed.
 
+An MPEG-2 sequence header or sequence extension that arrives inside a
+picture, after its picture header, is judged differently by the model and by
+reading the parser's RTL. On a fault the model clears its sequence and skips
+the rest of the picture's slices without an event, and even a good sequence
+header there changes how the model judges the rest of the picture. The parser
+keeps what it read at the picture start code and parses those slices. No
+case and no unit-bench test sends such a stream, so the difference is not
+checked, and the specification does not state the case.
+
 A probe of the ``stc_time`` unit bench that releases the core reset with the
 toggle high, rather than low as the bench does, shows ``time_valid`` once,
 at the load after ``rst_n`` (one value within six ``clk`` cycles of the
