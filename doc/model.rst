@@ -179,8 +179,10 @@ The model reads these points of the specification as follows.
 * A picture start code after an MPEG-2 sequence header without a sequence
   extension is taken as an MPEG-1 stream and gives ``UNSUPPORTED`` 6 at its
   first slice, not ``MISSING_PS``.
-* An H.264 data partition A gives ``UNSUPPORTED`` 3 without being parsed, so
-  it does not change the picture count.
+* An H.264 data partition A is read to ``first_mb_in_slice`` as a slice is,
+  so one with ``first_mb_in_slice`` 0 starts a picture. It then gives
+  ``UNSUPPORTED`` 3, unless its picture is already being skipped. Partitions
+  B and C begin with ``slice_id`` and are skipped without an event.
 * ``MB_ADDRESS`` compares with the last coded macroblock, so skipped
   macroblocks do not count. An MPEG-2 slice's first macroblock address
   includes its first address increment.

@@ -666,14 +666,6 @@ explains, and no seed gave the exact event of the first report, whose seed
 and picture count are not known. The ``no_stop_bit`` case gives that event
 directly.
 
-The reference model drops a data partition A NAL unit before its slice
-header. It therefore does not count a picture that a partition A starts, and
-after an unsupported picture it gives no ``UNSUPPORTED`` 3 for such a
-partition. The H.264 parser counts that picture, as for any slice header with
-``first_mb_in_slice`` 0, and reports the partition. The top-level bench has
-one partition A, at ``first_mb_in_slice`` 2, so no case shows the
-difference.
-
 Fixed faults
 ------------
 

@@ -58,12 +58,9 @@ class H264Parser:
         if header & 0x80:
             self.emit(SYNTAX_MARKER, NO_MB, EL_FORBIDDEN_ZERO_BIT)
             return
-        if nal_type == 2:
-            if not self.skip_picture:
-                self.emit(UNSUPPORTED, NO_MB, UNS_PARTITIONING)
-                self.skip_picture = True
-            return
-        if nal_type not in (1, 5, 7, 8):
+
+        # Skip other types, partitions B and C included, without an event
+        if nal_type not in (1, 2, 5, 7, 8):
             return
         rbsp = remove_emulation_prevention(data[1:])
         if nal_type == 7:
@@ -240,6 +237,9 @@ class H264Parser:
             self.legality.new_picture()
             self.skip_picture = False
         elif self.skip_picture:
+            return
+        if nal_type == 2:
+            self.unsupported(UNS_PARTITIONING)
             return
         slice_type = reader.ue(EL_SLICE_TYPE)
         check(slice_type > 9, EL_SLICE_TYPE)

@@ -405,5 +405,81 @@ class TruncationIds(unittest.TestCase):
         self.assert_truncated(build, events.EL_REF_IDX)
 
 
+class DataPartitions(unittest.TestCase):
+    """Partition A is read to first_mb_in_slice like a slice header, and B and C are
+    skipped without an event."""
+
+    def setUp(self):
+        self.generator = H264Generator(12, profile=77, width=3, height=3, mode="frame", slices=(3, 3),
+                                       bframes=False)
+        self.coded = 0
+
+    def picture(self, kind="P", parsed=True):
+        nals = list(self.generator.next_picture(kind=kind)[0])
+        if parsed:
+            self.coded += len(self.generator.mb_log)
+        return nals
+
+    def header_only(self, nal_type, first_value, slice_type=5):
+        writer = BitWriter()
+        writer.ue(first_value)
+        writer.ue(slice_type)
+        writer.ue(0)
+        writer.u(0xA5, 8)
+        writer.trailing()
+        return nal_unit(nal_type, 2, writer)[0]
+
+    def partitioned_picture(self):
+        nals = self.picture(parsed=False)
+        self.assertGreater(len(nals), 1)
+        nals[0] = bytes([(nals[0][0] & 0xE0) | 2]) + nals[0][1:]
+        return nals
+
+    def analyse(self, pictures):
+        units = [b"".join(b"\x00\x00\x00\x01" + nal for nal in nals) for nals in pictures]
+        units[-1] += H264_END
+        found, legality = parse_lane(0, pack_words(units, [0] * len(units)), LaneConfig())
+        return [(event.code, event.detail, event.picture) for event in found], legality
+
+    def test_partition_a_that_starts_a_picture_counts_it(self):
+        first = self.picture("I")
+        partitioned = self.partitioned_picture()
+        last = self.picture()
+        found, legality = self.analyse([first, partitioned, last])
+        print(f"partition A at macroblock 0: {found}, picture count {legality.picture}")
+        self.assertEqual(found, [(events.UNSUPPORTED, events.UNS_PARTITIONING, 2)])
+        self.assertEqual((legality.picture, legality.mb_count), (3, self.coded))
+
+    def test_partition_a_after_an_unsupported_picture(self):
+        first = self.picture("I")
+        special = [self.header_only(1, 0, slice_type=3), self.header_only(2, 3)]
+        partitioned = self.partitioned_picture()
+        last = self.picture()
+        found, legality = self.analyse([first, special, partitioned, last])
+        print(f"partition A after an SP picture: {found}, picture count {legality.picture}")
+        self.assertEqual(found, [(events.UNSUPPORTED, events.UNS_PROFILE, 2),
+                                 (events.UNSUPPORTED, events.UNS_PARTITIONING, 3)])
+        self.assertEqual((legality.picture, legality.mb_count), (4, self.coded))
+
+    def test_partition_a_cut_inside_first_mb_in_slice(self):
+        first = self.picture("I")
+        found, legality = self.analyse([first, [b"\x22\x00\x80"]])
+        self.assertEqual(found, [(events.SYNTAX_TRUNCATED, events.EL_FIRST_MB_IN_SLICE, 1)])
+        self.assertEqual(legality.picture, 1)
+
+    def test_partitions_b_and_c_give_no_event(self):
+        first = self.picture("I")
+
+        # Write slice_id 0 first, which a parser that took it for first_mb_in_slice would count
+        partitions = [self.header_only(3, 0), self.header_only(4, 0)]
+        partitioned = self.partitioned_picture()
+        partitioned[1:1] = partitions
+        last = self.picture()
+        found, legality = self.analyse([first, partitions, partitioned, last])
+        print(f"partitions B and C alone and after partition A: {found}, picture count {legality.picture}")
+        self.assertEqual(found, [(events.UNSUPPORTED, events.UNS_PARTITIONING, 2)])
+        self.assertEqual((legality.picture, legality.mb_count), (3, self.coded))
+
+
 if __name__ == "__main__":
     unittest.main()
