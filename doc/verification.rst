@@ -206,8 +206,11 @@ Runs
      - 10 %, 70 % high
    * - ``faults_h264``
      - One fault for each row of the H.264 checks and each unsupported
-       reason, slices that end inside their last I_PCM sample word, inside
-       ``frame_num``, an intra prediction mode, an ``mvd_l0`` and the
+       reason, data partitions A, B and C after a picture's slices and a
+       picture of three slices whose first is a data partition A with
+       ``first_mb_in_slice`` 0, slices that end inside their last I_PCM
+       sample word, inside ``frame_num``, an intra prediction mode, an
+       ``mvd_l0`` and the
        trailing-one signs or a ``level_suffix`` (each with the id of the
        H.264 truncation table),
        pictures on parameter sets with counted lists (a 100-entry picture

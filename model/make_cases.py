@@ -316,6 +316,23 @@ class H264FaultLane:
         writer.trailing()
         return nal_unit(nal_type, 2, writer)[0]
 
+    def partitioned_picture(self, note):
+        """Codes a P picture of three slices and sends its first slice as a data partition A."""
+        self.take_planted()
+        slices = self.generator.slices
+        self.generator.slices = (3, 3)
+        nals = self.generator.next_picture(kind="P")[0]
+        self.generator.slices = slices
+        if len(nals) < 2 or any(nal[0] & 31 != 1 for nal in nals):
+            raise AssertionError(f"lane {self.lane}: no picture of type 1 slices to partition")
+        nals[0] = bytes([(nals[0][0] & 0xE0) | 2]) + nals[0][1:]
+        self.units.append(nals)
+
+        # Drop what the generator planted in the picture, whose slices the lane skips
+        self.seen = len(self.generator.planted)
+        self.planted.append(Planted(UNSUPPORTED, UNS_PARTITIONING, NO_MB, note))
+        self.notes.append(note)
+
     def build(self):
         data = h264_bytes(self.units, self.rng)
         data[-1] += H264_END
@@ -378,6 +395,9 @@ def h264_parameter_faults(lane, seed):
     lane.extra([lane.special_slice(2, 0, 0, nal_type=2), lane.special_slice(2, 0, 0, nal_type=3),
                 lane.special_slice(2, 0, 0, nal_type=4)],
                UNSUPPORTED, UNS_PARTITIONING, "data partitions A, B and C after a picture's slices (UNSUPPORTED 3)")
+    lane.partitioned_picture("picture of three slices whose first is a data partition A at macroblock 0 "
+                             "(UNSUPPORTED 3)")
+    lane.picture()
     special_sps = [
         (12, {"profile_idc": 122, "chroma_format_idc": 2}, UNS_CHROMA_FORMAT, "4:2:2 (UNSUPPORTED 4)"),
         (13, {"profile_idc": 110, "bit_depth_luma": 2}, UNS_BIT_DEPTH, "10-bit luma (UNSUPPORTED 5)"),
