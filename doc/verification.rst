@@ -206,8 +206,11 @@ Runs
      - 10 %, 70 % high
    * - ``faults_h264``
      - One fault for each row of the H.264 checks and each unsupported
-       reason, slices that end inside their last I_PCM sample word, inside
-       ``frame_num``, an intra prediction mode, an ``mvd_l0`` and the
+       reason, data partitions A, B and C after a picture's slices and a
+       picture of three slices whose first is a data partition A with
+       ``first_mb_in_slice`` 0, slices that end inside their last I_PCM
+       sample word, inside ``frame_num``, an intra prediction mode, an
+       ``mvd_l0`` and the
        trailing-one signs or a ``level_suffix`` (each with the id of the
        H.264 truncation table),
        pictures on parameter sets with counted lists (a 100-entry picture
@@ -697,14 +700,6 @@ model and design on seeds 1 to 120 (four pictures each, lane
 explains, and no seed gave the exact event of the first report, whose seed
 and picture count are not known. The ``no_stop_bit`` case gives that event
 directly.
-
-The reference model drops a data partition A NAL unit before its slice
-header. It therefore does not count a picture that a partition A starts, and
-after an unsupported picture it gives no ``UNSUPPORTED`` 3 for such a
-partition. The H.264 parser counts that picture, as for any slice header with
-``first_mb_in_slice`` 0, and reports the partition. The top-level bench has
-one partition A, at ``first_mb_in_slice`` 2, so no case shows the
-difference.
 
 Fixed faults
 ------------
