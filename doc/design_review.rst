@@ -24,8 +24,8 @@ Later findings are kept in the same table:
 * Rows 30 to 32 come from a review of the chapters that the RTL timing round
   and the six fault fixes after row 29 changed. Each is shown by a directed
   test, which still fails for row 30.
-* Rows 33 and 34 are open faults found while switches of ``LANE_CONFIG``
-  were tested.
+* Rows 33 and 34 are faults found while switches of ``LANE_CONFIG`` were
+  tested. Row 34 is open.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -511,16 +511,19 @@ the rest of the plan is sound.
        is then written to H.264 with the lane enabled, followed by an H.264
        program. Each syntax module keeps its own picture count and clears it
        while the other standard is selected, so the H.264 events carry
-       counts from 1 and ``PICTURE_COUNT`` starts again, while the interface
-       clears the count only while the lane is disabled. The switch from
+       counts from 1 and ``PICTURE_COUNT`` starts again, where the interface
+       cleared the count only while the lane was disabled. The switch from
        H.264 to MPEG-2 does the same.
      - low
-     - Open. The two modules can share one count, or the interface can state
-       that a switch of the standard clears the count.
-     - Unit bench of the lane, listed miss (``tb/unit/lane/run.sh
-       listed-misses``), lanes 0 and 1. Fails on the present design: every
-       event after the switch is right apart from its picture count, which
-       starts again from 1.
+     - Fixed in the interface, which states that the picture count is also
+       cleared when the lane's standard changes. ``MB_COUNT`` goes on
+       across the switch. The design is unchanged.
+     - Unit bench of the lane, phase 6 of the normal run
+       (``tb/unit/lane/run.sh normal``), lanes 0 and 1. Each lane gets a
+       program of its first standard, of the other and of the first again,
+       with a switch of ``LANE_CONFIG`` before the second and the third.
+       The events and ``PICTURE_COUNT`` of every program count from 1, and
+       ``MB_COUNT`` adds up over the three programs.
    * - 34
      - Lane 0 runs in H.264 with SPS 0 and PPS 0 stored, and ``LANE_CONFIG``
        is written to MPEG-2 and back with the lane enabled. The MPEG-2 parser

@@ -573,7 +573,7 @@ before their parameter sets or sequence header. The first picture of each
 such program must give no event, so the expected events are the model's for
 the rest of the program, with the picture count one higher.
 
-Two more phases follow. In the first, lanes 0 and 2 are enabled in MPEG-2 and
+Three more phases follow. In the first, lanes 0 and 2 are enabled in MPEG-2 and
 take the start of a sequence header (cut inside ``vertical_size_value``) or
 of a sequence extension, and lane 1 is enabled in H.264 and takes the start
 of a PPS. After 2,000 cycles ``LANE_CONFIG`` of every lane is switched to the
@@ -584,24 +584,30 @@ without an event: it refers to a PPS that never arrives, to a PPS id beyond
 the store, to a PPS whose SPS never arrives, or it is a redundant slice.
 Each such picture follows a picture whose every macroblock is coded, so a
 lane that checks the next slice's address against the previous picture gives
-``MB_ADDRESS``.
+``MB_ADDRESS``. In the last, lane 0 is enabled in MPEG-2 and lane 1 in H.264,
+and each parses a program of two pictures, is switched to the other standard
+and sent a program of it, and is switched back and sent a program of the
+first standard. Every switch clears the picture count, so the events of each
+program must be the model's for that program alone. After each program the
+bench also reads ``picture_count``, which must equal the program's picture
+count, and the legality unit's ``mb_count``, which must equal the coded
+macroblocks of all programs since the enable.
 
 The bench fails if the arbiter offers a record of a disabled lane, if a
 disabled lane gets a store grant, holds ``es_ready`` low or feeds the buffer
-model, if an enabled lane with words left takes none for 50,000 cycles, or if
-any lane's events differ from the model's.
+model, if an enabled lane with words left takes none for 50,000 cycles, if
+any lane's events differ from the model's, or if a count of the last phase
+differs.
 
-The listed-miss phase runs on its own after ``rst_n``. Lane 0 parses two
-MPEG-2 pictures and lane 1 two H.264 pictures, and both are then switched to
-the other standard and sent a program of it, whose events must carry the
-picture count on from 2 (design review, row 33). Lane 2 parses the parameter
-sets and the first picture of an H.264 program, is switched to MPEG-2 for 200
-cycles and back without a word, and is sent the rest of the program, which
-must give the model's events for it (row 34). Both still fail, and the
-chapter *Verification* lists them.
+The listed-miss phase runs on its own after ``rst_n``. Lane 2 parses the
+parameter sets and the first picture of an H.264 program, is switched to
+MPEG-2 for 200 cycles and back without a word, and is sent the rest of the
+program, which must give the model's events for it, with the picture count
+starting again from 1 (design review, row 34). It still fails, and the
+chapter *Verification* lists it.
 
 Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 45 s with the build) or
-give seeds as arguments. It runs the bench and then its listed misses, which
+give seeds as arguments. It runs the bench and then its listed miss, which
 must still fail as listed. ``run.sh normal`` and ``run.sh listed-misses`` run
 one of the two.
 

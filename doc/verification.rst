@@ -607,14 +607,6 @@ without a mode runs the bench and then its listed misses, so
      - Seeds 1, 2 and 3 give 15, 29 and 34 H.264 bytes decodable up to 54,
        105 and 105 cycles after their word. The MPEG-2 slices stay within
        3 cycles.
-   * - 33
-     - ``lane`` unit bench, lanes 0 and 1 of the listed-miss phase: after
-       two pictures of one standard and a switch of ``LANE_CONFIG``, the
-       events of a program of the other standard carry the picture count
-       from 3 on.
-     - ``tb/unit/lane/run.sh listed-misses``
-     - Every event after the switch is right apart from its picture count,
-       which starts again from 1.
    * - 34
      - ``lane`` unit bench, lane 2 of the listed-miss phase: the slices of
        an H.264 program after a switch to MPEG-2 and back use the

@@ -344,11 +344,8 @@ module lane_tb;
   endfunction
 
   // Compare a lane's events with the expected ones, in full or as a prefix
-  // With ignore_picture the picture count of each event is left out.
-  task automatic compare(input string phase, input int lane, input bit prefix, input bit ignore_picture = 1'b0);
+  task automatic compare(input string phase, input int lane, input bit prefix);
     int mismatches;
-    logic [58:0] mask;
-    mask = ignore_picture ? {8'hFF, 20'd0, 31'h7FFF_FFFF} : '1;
     mismatches = 0;
     if (seen_count[lane] > MAX_EVENTS) begin
       $display("ERROR: %s lane %0d: %0d events, more than the bench keeps", phase, lane, seen_count[lane]);
@@ -361,7 +358,7 @@ module lane_tb;
       errors++;
     end
     for (int i = 0; i < seen_count[lane] && i < wanted_count[lane]; i++) begin
-      if ((seen[lane][i] & mask) != (wanted[lane][i] & mask)) begin
+      if (seen[lane][i] != wanted[lane][i]) begin
         if (mismatches < 5) begin
           $display("ERROR: %s lane %0d event %0d: %s", phase, lane, i, event_text(seen[lane][i]));
           $display("       expected:         %s", event_text(wanted[lane][i]));
@@ -377,6 +374,27 @@ module lane_tb;
     end
     $display("%s lane %0d: %0d events, %0d expected, %0d mismatches", phase, lane, seen_count[lane],
              wanted_count[lane], mismatches);
+  endtask
+
+  // Check PICTURE_COUNT and MB_COUNT of a lane against the named stream's counts
+  task automatic check_counts(input string phase, input int lane, input string name);
+    int file;
+    int pictures;
+    int macroblocks;
+    file = $fopen({vectors, "/", name, ".cnt"}, "r");
+    if (file == 0) begin
+      $display("ERROR: cannot open %s/%s.cnt", vectors, name);
+      $finish;
+    end
+    void'($fscanf(file, "%d %d", pictures, macroblocks));
+    $fclose(file);
+    if (picture_count[lane] != 20'(pictures) || mb_count[lane] != 32'(macroblocks)) begin
+      $display("ERROR: %s lane %0d: PICTURE_COUNT %0d and MB_COUNT %0d, expected %0d and %0d", phase, lane,
+               picture_count[lane], mb_count[lane], pictures, macroblocks);
+      errors++;
+    end else begin
+      $display("%s lane %0d: PICTURE_COUNT %0d and MB_COUNT %0d as expected", phase, lane, pictures, macroblocks);
+    end
   endtask
 
   // Wait until every lane has sent its words and gone quiet
@@ -604,42 +622,69 @@ module lane_tb;
     end
   endtask
 
-  // Listed misses of design review rows 33 and 34: switches of LANE_CONFIG
-  // Lane 0 parses two MPEG-2 pictures and lane 1 two H.264 pictures, and both
-  // are then switched to the other standard and sent a program of it, whose
-  // events must carry the picture count from where it stood (row 33). Lane 2
-  // parses the parameter sets and the first picture of an H.264 program, is
-  // switched to MPEG-2 for 200 cycles and back, and is sent the rest of the
-  // program, whose slices must use the parameter sets from before (row 34).
-  task automatic phase_switch_listed();
-    $display("listed misses: picture count and parameter sets across a switch of LANE_CONFIG (design review rows 33 and 34)");
+  // Switch LANE_CONFIG after counted pictures, and switch it back
+  // Lane 0 starts in MPEG-2 and lane 1 in H.264. Each parses two pictures, is
+  // switched to the other standard and sent a program of it, and is switched
+  // back and sent a program of the first standard. Every switch clears the
+  // picture count, so each program's events count from 1, and MB_COUNT goes on.
+  task automatic phase_count();
+    string part;
+    $display("phase 6: picture count and MB_COUNT across switches of LANE_CONFIG");
     @(posedge clk);
     enable_set <= '0;
     repeat (50) @(posedge clk);
     lane_mpeg2 <= 3'b001;
-    start_all("count_head");
-    wait_idle("count before the switch");
-    for (int n = 0; n < LANES; n++) begin
-      compare("count before the switch", n, 1'b0);
-      feed_on[n] = 1'b0;
+    start_lanes("count_a", 3'b011);
+    for (int step = 0; step < 3; step++) begin
+      part = step == 0 ? "a" : step == 1 ? "b" : "c";
+
+      // Switch both lanes and send the next program
+      if (step != 0) begin
+        for (int n = 0; n < LANES; n++) begin
+          feed_on[n] = 1'b0;
+        end
+        @(posedge clk);
+        lane_mpeg2 <= lane_mpeg2 ^ 3'b011;
+        for (int n = 0; n < 2; n++) begin
+          load_words(n, $sformatf("lane%0d_count_%s", n, part));
+          load_events(n, $sformatf("lane%0d_count_%s", n, part));
+          seen_count[n] = 0;
+          feed_on[n] = 1'b1;
+        end
+      end
+
+      wait_idle($sformatf("phase 6 program %s", part));
+      for (int n = 0; n < 2; n++) begin
+        compare($sformatf("phase 6 program %s", part), n, 1'b0);
+        check_counts($sformatf("phase 6 program %s", part), n, $sformatf("lane%0d_count_%s", n, part));
+      end
     end
+  endtask
+
+  // Listed miss of design review row 34: parameter sets across a switch of LANE_CONFIG
+  // Lane 2 parses the parameter sets and the first picture of an H.264
+  // program, is switched to MPEG-2 for 200 cycles and back, and is sent the
+  // rest of the program, whose slices must use the parameter sets from before.
+  task automatic phase_sets_listed();
+    $display("listed miss: parameter sets across a switch of LANE_CONFIG (design review row 34)");
     @(posedge clk);
-    lane_mpeg2 <= 3'b110;
+    enable_set <= '0;
+    repeat (50) @(posedge clk);
+    lane_mpeg2 <= 3'b000;
+    start_lanes("sets_head", 3'b100);
+    wait_idle("sets before the switch");
+    compare("sets before the switch", 2, 1'b0);
+    feed_on[2] = 1'b0;
+    @(posedge clk);
+    lane_mpeg2 <= 3'b100;
     repeat (200) @(posedge clk);
-    lane_mpeg2 <= 3'b010;
-    for (int n = 0; n < LANES; n++) begin
-      load_words(n, $sformatf("lane%0d_count_tail", n));
-      load_events(n, $sformatf("lane%0d_count_tail", n));
-      seen_count[n] = 0;
-      feed_on[n] = 1'b1;
-    end
-    wait_idle("count after the switch");
-    for (int n = 0; n < LANES; n++) begin
-      compare("count after the switch, apart from the picture count,", n, 1'b0, 1'b1);
-    end
-    for (int n = 0; n < LANES; n++) begin
-      compare("count after the switch", n, 1'b0);
-    end
+    lane_mpeg2 <= 3'b000;
+    load_words(2, "lane2_sets_tail");
+    load_events(2, "lane2_sets_tail");
+    seen_count[2] = 0;
+    feed_on[2] = 1'b1;
+    wait_idle("sets after the switch");
+    compare("sets after the switch", 2, 1'b0);
   endtask
 
   initial begin
@@ -662,13 +707,14 @@ module lane_tb;
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
     if ($test$plusargs("listed_misses")) begin
-      phase_switch_listed();
+      phase_sets_listed();
     end else begin
       phase_disable();
       phase_reset();
       phase_enable();
       phase_switch();
       phase_skipped();
+      phase_count();
     end
     if (errors == 0) begin
       $display("PASS lane: seed %0d, %0d cycles", seed, cycle);

@@ -35,14 +35,14 @@ def words_of(data, rng):
 
 
 def model_events(lane, data, picture_offset, mpeg2):
-    """Returns the model's events of one program and the picture count after it."""
+    """Returns the model's events of one program, its picture count and its coded macroblocks."""
     bench_words = [Word(int.from_bytes(data[i:i + 4].ljust(4, b"\x00"), "big"), len(data[i:i + 4]))
                    for i in range(0, len(data), 4)]
     mb_bits_limit, level_limit = LIMITS[lane]
     config = LaneConfig(mpeg2=mpeg2, mb_bits_limit=mb_bits_limit, level_limit=level_limit)
     events, legality = parse_lane(lane, bench_words, config)
     return ([(event.code, (event.picture + picture_offset) % (1 << 20), event.mb, event.detail)
-             for event in events], legality.picture)
+             for event in events], legality.picture, legality.mb_count)
 
 
 def expected(lane, data, picture_offset, mpeg2=None):
@@ -146,6 +146,12 @@ def write_stream(folder, name, data, events, rng):
     print(f"lane_vectors: {name}: {len(words)} words, {len(events)} events")
 
 
+def write_counts(folder, name, pictures, macroblocks):
+    with open(os.path.join(folder, name + ".cnt"), "w") as out:
+        out.write(f"{pictures} {macroblocks}\n")
+    print(f"lane_vectors: {name}: PICTURE_COUNT {pictures}, MB_COUNT {macroblocks}")
+
+
 def main():
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
@@ -201,32 +207,42 @@ def main():
         data = b"".join(tails[lane])
         write_stream(folder, f"lane{lane}_switch_tail", data, expected(lane, data, 0), rng)
 
-    # Programs of both standards with pictures counted before the switch (listed miss)
-    # Lane 0 parses two MPEG-2 pictures and lane 1 two H.264 pictures, and each
-    # then switches to the other standard. The count goes on across the switch.
+    # Programs of one standard, the other and the first again, with switches of LANE_CONFIG between them
+    # Lane 0 starts in MPEG-2 and lane 1 in H.264. Each switch of the standard
+    # clears the picture count, so every program counts its pictures from 1,
+    # while MB_COUNT adds up over the three programs.
     counted = {
-        0: (mpeg2_program(47, 2, width=8, height=6), True, h264_program(48, 3, profile=77, width=5, height=3)),
-        1: (h264_program(49, 2, profile=77, width=6, height=4, bframes=False), False,
-            mpeg2_program(50, 3, width=8, height=6)),
+        0: (True, [mpeg2_program(47, 2, width=8, height=6),
+                   h264_program(48, 3, profile=77, width=5, height=3),
+                   mpeg2_program(55, 2, width=11, height=9)]),
+        1: (False, [h264_program(49, 2, profile=77, width=6, height=4, bframes=False),
+                    mpeg2_program(50, 3, width=8, height=6),
+                    h264_program(56, 2, profile=100, width=5, height=4)]),
     }
-    for lane, (head_units, mpeg2, tail_units) in counted.items():
-        head = b"".join(head_units)
-        events, pictures = model_events(lane, head, 0, mpeg2)
-        write_stream(folder, f"lane{lane}_count_head", head, events, rng)
-        tail = b"".join(tail_units)
-        write_stream(folder, f"lane{lane}_count_tail", tail, expected(lane, tail, pictures, not mpeg2), rng)
+    for lane, (mpeg2, programs) in counted.items():
+        macroblocks = 0
+        for part, units in zip("abc", programs):
+            data = b"".join(units)
+            events, pictures, coded = model_events(lane, data, 0, mpeg2)
+            macroblocks += coded
+            write_stream(folder, f"lane{lane}_count_{part}", data, events, rng)
+            write_counts(folder, f"lane{lane}_count_{part}", pictures, macroblocks)
+            mpeg2 = not mpeg2
 
     # An H.264 program split by a switch to MPEG-2 and back (listed miss)
     # Lane 2 gets the parameter sets and the first picture, is switched to
     # MPEG-2 and back without a word, and gets the rest of the program, whose
-    # slices still refer to the parameter sets from before the switch.
+    # slices still refer to the parameter sets from before the switch. The
+    # switch clears the picture count, so the rest counts its pictures from 1.
     units = h264_program(51, 4, profile=77, width=6, height=4, bframes=False)
     head = units[0]
     program = b"".join(units)
     events = expected(2, program, 0)
-    head_count = len(expected(2, head, 0))
-    write_stream(folder, "lane2_count_head", head, events[:head_count], rng)
-    write_stream(folder, "lane2_count_tail", program[len(head):], events[head_count:], rng)
+    head_events, head_pictures, _ = model_events(2, head, 0, False)
+    tail_events = [(code, (picture - head_pictures) % (1 << 20), mb, detail)
+                   for code, picture, mb, detail in events[len(head_events):]]
+    write_stream(folder, "lane2_sets_head", head, head_events, rng)
+    write_stream(folder, "lane2_sets_tail", program[len(head):], tail_events, rng)
 
     # Pictures whose first slice is skipped without an event, on the H.264 lanes
     for lane, (seed, width, height) in {0: (53, 4, 2), 2: (54, 5, 3)}.items():

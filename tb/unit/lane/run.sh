@@ -49,17 +49,15 @@ if [ "$mode" != listed-misses ]; then
     log="$build/run_$seed.log"
     echo "running seed $seed"
     timeout 600 "$build/obj/Vlane_tb" +seed=$seed +vectors="$build/vectors" > "$log" 2>&1
-    grep -E '^(phase|ERROR|PASS|FAIL|  )' "$log" | head -60
+    grep -E '^(phase|ERROR|PASS|FAIL|  )' "$log" | head -80
     grep -q '^PASS lane' "$log" || status=1
   done
 fi
 
-# Run the listed misses, which must fail exactly as listed
-# Row 33 of the design review: each syntax module clears its picture count
-# while the other standard is selected, so the count restarts at a switch.
-# Row 34: the MPEG-2 parser writes word 0 of SPS 0, so the H.264 slices after
-# a switch to MPEG-2 and back find their SPS unknown and give no event.
-miss33="picture count across a switch of LANE_CONFIG (design review row 33)"
+# Run the listed miss, which must fail exactly as listed
+# Row 34 of the design review: the MPEG-2 parser writes word 0 of SPS 0, so the
+# H.264 slices after a switch to MPEG-2 and back find their SPS unknown and
+# give no event.
 miss34="parameter sets across a switch of LANE_CONFIG (design review row 34)"
 if [ "$mode" != normal ]; then
   seed=${seeds%% *}
@@ -67,30 +65,22 @@ if [ "$mode" != normal ]; then
   echo "running the listed misses with seed $seed"
   timeout 600 "$build/obj/Vlane_tb" +seed=$seed +vectors="$build/vectors" +listed_misses > "$log" 2>&1
   code=$?
-  grep -E '^(listed|count|ERROR|PASS|FAIL)' "$log" | head -30
-  after="count after the switch"
-  apart="$after, apart from the picture count,"
+  grep -E '^(listed|sets|ERROR|PASS|FAIL)' "$log" | head -30
+  after="sets after the switch"
   errors=$(grep -c '^ERROR' "$log")
-  counts=$(grep -c "^ERROR: $after lane [012] event [0-9]*: " "$log")
-  kept=$(grep -c "^$apart lane [01]: \([0-9]*\) events, \1 expected, 0 mismatches\$" "$log")
-  lost=$(grep -c "^ERROR: \($after\|$apart\) lane 2: 0 events, expected *[1-9][0-9]*\$" "$log")
-  kept2=$(grep -c "^$apart lane 2: \([0-9]*\) events, \1 expected, 0 mismatches\$" "$log")
+  lost=$(grep -c "^ERROR: $after lane 2: 0 events, expected *[1-9][0-9]*\$" "$log")
+  kept=$(grep -c "^$after lane 2: \([0-9]*\) events, \1 expected, 0 mismatches\$" "$log")
   if [ $code -ne 0 ]; then
     echo "FAIL: the listed-miss run ended with exit code $code"
     status=1
-  elif grep -q '^PASS lane' "$log" || { [ "$kept" -eq 2 ] && [ "$counts" -eq 0 ]; }; then
-    echo "FAIL: listed miss now passes: $miss33"
-    echo "  The check must be moved off the list of listed misses and run in the normal run."
-    status=1
-  elif [ "$kept2" -eq 1 ]; then
+  elif grep -q '^PASS lane' "$log" || { [ "$kept" -eq 1 ] && [ "$errors" -eq 0 ]; }; then
     echo "FAIL: listed miss now passes: $miss34"
     echo "  The check must be moved off the list of listed misses and run in the normal run."
     status=1
-  elif [ "$kept" -eq 2 ] && [ "$counts" -ge 1 ] && [ "$lost" -eq 2 ] && [ "$errors" -eq $((counts + lost)) ]; then
-    echo "listed miss still fails: $miss33, events right apart from their picture count"
+  elif [ "$lost" -eq 1 ] && [ "$errors" -eq 1 ]; then
     echo "listed miss still fails: $miss34, no event from the slices after the switch"
   else
-    echo "FAIL: the listed misses failed in another way than listed ($errors errors, $counts of them picture counts, $lost lost programs)"
+    echo "FAIL: the listed miss failed in another way than listed ($errors errors, $lost for the lost events)"
     status=1
   fi
 fi

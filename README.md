@@ -101,7 +101,7 @@ although the sign-off thresholds are met. Two of them, the neighbour chase
 and the time-base toggle synchronizer, are caught by the `coef_vld` and
 `stc_time` unit benches, and the other two, the record pop without its
 valid term and the run_before fit, are proved equivalent by
-`tb/formal/run.sh`. Design review rows 30, 33 and 34 are open faults kept as
+`tb/formal/run.sh`. Design review rows 30 and 34 are open faults kept as
 listed misses: CI runs their tests and expects them to fail
 (`doc/verification.rst`). Rows 18, 28 and 29 are also open. The
 specification starts at `doc/spec.rst`.
