@@ -763,21 +763,23 @@ fail.
    * - ``buf_model``
      - far-apart DTS on lanes with their own offsets, DTS order, underflow
        and the late unit leaving, overflow once and again, the overflow
-       threshold to the byte, 64 pending access units of a long delay with
-       the fullness to the byte after 30 have left, the 66th pending unit
-       with ``BUFFER_RANGE`` and the restarted model, DTS steps of 8191 and
-       8192 ticks, access units of 524,287 and 524,288 bytes, four lanes
-       whose words and starts arrive in the same cycles with a fault on
-       three of them, fourteen access units a few cycles apart, two starts
-       in consecutive cycles on all lanes with faults and the pair leaving
-       one by one, four starts in consecutive cycles beyond the start
-       places, the time-base restart with its clearing and the index
+       threshold to the byte, 64 (32) pending access units of a long delay
+       with the fullness to the byte after 30 have left, the 66th (34th)
+       pending unit with ``BUFFER_RANGE`` and the restarted model, DTS steps
+       of 8191 and 8192 ticks, access units of 524,287 and 524,288 bytes,
+       four lanes whose words and starts arrive in the same cycles with a
+       fault on three of them, fourteen access units a few cycles apart, two
+       starts in consecutive cycles on all lanes with faults and the pair
+       leaving one by one, four starts in consecutive cycles beyond the
+       start places, the time-base restart with its clearing and the index
        counting on, a restart with the old offsets left in place (the lanes
        suspended, DTS order still checked, one lane armed again by its
        offset write), an access unit started while suspended and overdue
        under the new offset that gives no event in the services after the
-       offset write, the index after a disable, and the register strobe
-       of ``TIME_OFFSET_LOW`` alone
+       offset write, the index after a disable, and the register strobe of
+       ``TIME_OFFSET_LOW`` alone. ``run.sh`` runs it with four lanes and
+       with five (``run.sh four`` or ``five`` alone), and the figures in
+       parentheses are those of five lanes
    * - ``ring_node``
      - reads and writes of the registers, bad addresses, forwarding, a
        packet cut short, the core in reset, the ring reset at each phase of

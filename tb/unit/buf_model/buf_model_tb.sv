@@ -3,7 +3,15 @@
 module buf_model_tb;
   import vld_pkg::*;
 
+`ifdef LANES_FIVE
+  localparam int LANES = 5;
+`else
   localparam int LANES = 4;
+`endif
+  localparam logic [LANES-1:0] ALL_LANES = '1;
+
+  // Pending access units that the ring of a lane holds
+  localparam int RING = (LANES <= 4) ? 64 : 32;
 
   // One service of a lane takes 9 cycles, so a lane is served every WINDOW cycles.
   localparam int WINDOW = 9 * LANES;
@@ -116,16 +124,20 @@ module buf_model_tb;
     end
   end
 
-  task automatic fail(input string message);
-    $display("FAIL %0t: %s", $time, message);
+  // Print the first 100 faults only, because the sweeps can give thousands
+  function automatic void fail(input string message);
+    if (errors < 100) begin
+      $display("FAIL %0t: %s", $time, message);
+    end
     errors++;
-  endtask
+  endfunction
 
   // Compare the events of a phase with the expected list, in order within each lane
-  task automatic expect_events(input string phase, input logic [28:0] expected[$]);
+  function automatic int compare_events(input string phase, input logic [28:0] expected[$]);
     logic [28:0] got[$];
     logic [28:0] want[$];
-    repeat (3 * WINDOW) @(negedge clk);
+    int errors_before;
+    errors_before = errors;
     if (seen.size() != expected.size()) begin
       fail($sformatf("%s: %0d events, expected %0d", phase, seen.size(), expected.size()));
     end
@@ -145,8 +157,14 @@ module buf_model_tb;
         end
       end
     end
-    $display("buf_model_tb:   %s: %0d events checked", phase, expected.size());
     seen.delete();
+    return errors - errors_before;
+  endfunction
+
+  task automatic expect_events(input string phase, input logic [28:0] expected[$]);
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events(phase, expected));
+    $display("buf_model_tb:   %s: %0d events checked", phase, expected.size());
   endtask
 
   function automatic logic [28:0] ev(input int lane, input logic [7:0] code, input int detail);
@@ -358,20 +376,20 @@ module buf_model_tb;
     expected.push_back(ev(0, EV_BUF_OVERFLOW, 1));
     expect_events("fullness one byte above", expected);
 
-    // Hold 64 access units pending, the most that the ring must hold
+    // Hold as many access units pending as the ring must hold
     // None is due until the time base moves, so nothing is reported.
     $display("buf_model_tb: long buffer delay");
     restart_lanes(4'b0001);
     buffer_size[0] = '1;
     set_time(33'd0, 1'b0);
-    series(0, 1, 64, 33'd100000, 3600);
+    series(0, 1, RING, 33'd100000, 3600);
     expected.delete();
-    expect_events("64 pending access units", expected);
-    // Units 1 to 30 leave one by one, and the fullness is that of units 31 to 64 to the byte.
+    expect_events($sformatf("%0d pending access units", RING), expected);
+    // Units 1 to 30 leave one by one, and the fullness is that of the rest to the byte.
     set_time(33'(100000 + 3600 * 30), 1'b0);
     idle(40 * WINDOW);
     fullness = 0;
-    for (int au = 31; au <= 64; au++) begin
+    for (int au = 31; au <= RING; au++) begin
       fullness += unit_bytes(au);
     end
     buffer_size[0] = 32'(8 * (fullness + 8));
@@ -379,42 +397,43 @@ module buf_model_tb;
     send(4'b0001, 2, 1'b0, dts);
     expect_events("fullness after 30 left, at the size", expected);
     send(4'b0001, 1, 1'b0, dts);
-    expected.push_back(ev(0, EV_BUF_OVERFLOW, 64));
+    expected.push_back(ev(0, EV_BUF_OVERFLOW, RING));
     expect_events("fullness after 30 left, one word above", expected);
     // The rest leave in DTS order, and only the newest is reported as underflowed.
     buffer_size[0] = '1;
-    set_time(33'(100000 + 3600 * 64), 1'b0);
+    set_time(33'(100000 + 3600 * RING), 1'b0);
     idle(40 * WINDOW);
     expected.delete();
-    expected.push_back(ev(0, EV_BUF_UNDERFLOW, 64));
+    expected.push_back(ev(0, EV_BUF_UNDERFLOW, RING));
     expect_events("long delay drained", expected);
 
-    // Start one access unit beyond the ring, so that the 66th finds 65 pending
-    // The model restarts at that unit, so it holds only unit 66 and its own bytes.
+    // Start one access unit beyond the ring, so that the last one finds one more pending than
+    // the ring holds
+    // The model restarts at that unit, so it holds only that unit and its own bytes.
     $display("buf_model_tb: pending access units beyond the ring");
     restart_lanes(4'b0001);
     buffer_size[0] = '1;
     set_time(33'd0, 1'b0);
-    series(0, 1, 65, 33'd100000, 3600);
+    series(0, 1, RING + 1, 33'd100000, 3600);
     expected.delete();
-    expect_events("65 pending access units", expected);
-    series(0, 66, 66, 33'd100000, 3600);
-    expected.push_back(ev(0, EV_BUF_RANGE, 66));
+    expect_events($sformatf("%0d pending access units", RING + 1), expected);
+    series(0, RING + 2, RING + 2, 33'd100000, 3600);
+    expected.push_back(ev(0, EV_BUF_RANGE, RING + 2));
     expect_events("ring full", expected);
-    buffer_size[0] = 32'(8 * (unit_bytes(66) + 4));
+    buffer_size[0] = 32'(8 * (unit_bytes(RING + 2) + 4));
     send(4'b0001, 1, 1'b0, dts);
     expected.delete();
     expect_events("after the restart, at the size", expected);
     send(4'b0001, 1, 1'b0, dts);
-    expected.push_back(ev(0, EV_BUF_OVERFLOW, 66));
+    expected.push_back(ev(0, EV_BUF_OVERFLOW, RING + 2));
     expect_events("after the restart, one word above", expected);
-    // Units 1 to 65 are gone, so unit 66 is the newest when it is due and underflows.
+    // The units before are gone, so the last one is the newest when it is due and underflows.
     buffer_size[0] = '1;
-    set_time(33'(100000 + 3600 * 66), 1'b0);
+    set_time(33'(100000 + 3600 * (RING + 2)), 1'b0);
     idle(4 * WINDOW);
     expected.delete();
-    expected.push_back(ev(0, EV_BUF_UNDERFLOW, 66));
-    expect_events("only unit 66 held", expected);
+    expected.push_back(ev(0, EV_BUF_UNDERFLOW, RING + 2));
+    expect_events($sformatf("only unit %0d held", RING + 2), expected);
 
     // DTS steps at the limit of an entry and one tick beyond it
     $display("buf_model_tb: DTS step beyond the entry");
@@ -552,13 +571,13 @@ module buf_model_tb;
     // index 3 or 4, depending on the order in which the lanes are served. The fifth start steps
     // back and shows that every start was counted.
     $display("buf_model_tb: starts beyond the queue");
-    restart_lanes(4'b1111);
+    restart_lanes(ALL_LANES);
     set_time(33'd0, 1'b0);
     for (int n = 0; n < LANES; n++) begin
       first_dts[n] = 33'(100000 + 1000 * n);
       other_dts[n] = 33'(100000 + 1000 * n + 100);
     end
-    starts_in_a_row(4'b1111, 4, first_dts, other_dts);
+    starts_in_a_row(ALL_LANES, 4, first_dts, other_dts);
     idle(3 * WINDOW);
     for (int n = 0; n < LANES; n++) begin
       got_lane = seen.find(x) with (x[28:26] == 3'(n));
@@ -573,7 +592,7 @@ module buf_model_tb;
     for (int n = 0; n < LANES; n++) begin
       dts[n] = 33'(100000 + 1000 * n + 50);
     end
-    send(4'b1111, 2, 1'b1, dts);
+    send(ALL_LANES, 2, 1'b1, dts);
     expected.delete();
     for (int n = 0; n < LANES; n++) begin
       expected.push_back(ev(n, EV_DTS_ORDER, 5));
@@ -707,7 +726,7 @@ module buf_model_tb;
     register_write(16'h0012, 32'd1);
     register_write(16'h0023, 32'd5);
     register_write(16'h0031, 32'd7);
-    register_write(16'h0051, 32'd7);
+    register_write(16'(16 * (LANES + 1) + 1), 32'd7);
     register_write(16'h0011, 32'd7);
     if (strobes.size() != 2 || strobes[0] != 4'b0100 || strobes[1] != 4'b0001) begin
       fail($sformatf("offset strobes: %0d seen, expected lane 2 then lane 0", strobes.size()));
