@@ -222,9 +222,9 @@ removes the head when it is due.
      - 31
      - bytes since the lane was enabled, modulo 2^31
    * - start places
-     - 2 x 72
-     - DTS, ``total`` before the start word, void and blind flags, and the
-       count of starts folded into it
+     - 2 x 71
+     - DTS, ``total`` before the start word, blind flag, and the count of
+       starts folded into it
    * - ``index``
      - 18
      - index of the newest start that the engine has taken
@@ -388,9 +388,8 @@ register is busy and the start has an event, the engine waits in cycle 2.
 
    * - Case
      - Outcome
-   * - void (waiting at a time-base restart)
-     - counted in the index, nothing else
-   * - blind (arrived while the lane was suspended)
+   * - blind (arrived while the lane was suspended, or waiting or at the
+       engine at a time-base restart)
      - counted in the index and checked for DTS order
    * - the model holds no head
      - the start becomes the head and is checked for underflow
@@ -466,6 +465,9 @@ index sampled at step 5, in the order time base, DTS order, underflow,
 overflow, ``BUFFER_RANGE``. The engine's events go first when both are ready
 in one cycle. When the register is busy at the end of a service, the
 service's events wait in the lane's ``events`` bits for its next service.
+A waiting ``TIME_BASE`` also goes into the output register with the
+engine's next load for the lane, so that it leaves ahead of the events of
+starts that the engine finishes after the restart.
 
 .. list-table:: Rules of the implementation
    :header-rows: 1
@@ -484,8 +486,10 @@ service's events wait in the lane's ``events`` bits for its next service.
      - counts modulo 2^34
    * - a word or a start in the cycle of a time-base restart
      - not counted
-   * - starts still waiting at a time-base restart
-     - counted in the index, nothing else
+   * - starts waiting or at the engine at a time-base restart
+     - counted in the index and checked for DTS order. A ``DTS_ORDER`` that
+       the engine loads at the restart's edge leaves before ``TIME_BASE``,
+       later ones after it
    * - ``TIME_OFFSET_LOW`` written in the cycle of a time-base restart
      - the lane stays suspended
    * - ``TIME_OFFSET`` or ``BUFFER_SIZE`` written while no lane is active
@@ -776,10 +780,12 @@ fail.
        suspended, DTS order still checked, one lane armed again by its
        offset write), an access unit started while suspended and overdue
        under the new offset that gives no event in the services after the
-       offset write, the index after a disable, and the register strobe of
-       ``TIME_OFFSET_LOW`` alone. ``run.sh`` runs it with four lanes and
-       with five (``run.sh four`` or ``five`` alone), and the figures in
-       parentheses are those of five lanes
+       offset write, the index after a disable, the register strobe of
+       ``TIME_OFFSET_LOW`` alone, and a start in each of the 90 cycles
+       around a time-base restart, whose DTS order must still be checked.
+       ``run.sh`` runs it with four lanes and with five (``run.sh four`` or
+       ``five`` alone), and the figures in parentheses are those of five
+       lanes
    * - ``ring_node``
      - reads and writes of the registers, bad addresses, forwarding, a
        packet cut short, the core in reset, the ring reset at each phase of

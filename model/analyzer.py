@@ -111,12 +111,16 @@ def parse_lane(lane, words, config, lanes=LANES):
     return events, legality
 
 
-def buffer_model(lane, words, config, lanes=LANES):
+def buffer_model(lane, words, config, lanes=LANES, index=0, previous_dts=None, suspended=False):
     """Returns the buffer-model events (S = 1) of one lane.
 
     The lane's time is taken as TIME_OFFSET, which holds while every DTS lies
     more than 2^20 ticks away from it, and other streams are refused. Starts
     are taken to be far enough apart that none is folded into another.
+
+    A part of a lane's words after a time-base restart starts with the index
+    and the DTS of the access unit before it, since the order check runs on
+    across the restart. A suspended part only counts and orders its starts.
     """
     events = []
     ring_entries = 32 if lanes == 5 else 64
@@ -125,8 +129,7 @@ def buffer_model(lane, words, config, lanes=LANES):
     overflowing = False
     pending = []
     tail_dts = None
-    index = 0
-    previous_dts = None
+    first_index = index
 
     def due(dts):
         distance = (time - dts) % TIME_MODULUS
@@ -145,6 +148,8 @@ def buffer_model(lane, words, config, lanes=LANES):
                 if step == 0 or step >= TIME_HALF:
                     emit(DTS_ORDER, index)
             previous_dts = word.dts
+            if suspended:
+                continue
             # Access units leave in ring order, each under the largest DTS up to it.
             while pending and due(pending[0][1]):
                 fullness -= pending.pop(0)[2]
@@ -167,7 +172,7 @@ def buffer_model(lane, words, config, lanes=LANES):
                 emit(BUFFER_UNDERFLOW, index)
             if beyond:
                 emit(BUFFER_RANGE, index)
-        if index == 0:
+        if index == first_index or suspended:
             continue
         bits = 8 * word.size
         fullness += bits

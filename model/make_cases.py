@@ -6,7 +6,7 @@ import random
 import sys
 
 from . import lanes as lanes_module
-from .analyzer import Event, LaneConfig, Legality, buffer_model, lane_bytes, parse_lane
+from .analyzer import LaneConfig, Legality, buffer_model, lane_bytes, parse_lane
 from .events import *
 from .bits import BitReader, BitWriter, add_emulation_prevention, split_segments
 from .h264_gen import H264Generator, Planted, nal_unit
@@ -1006,9 +1006,8 @@ def case_reset_stc(root, builds, notes):
         # checked against their new offsets below.
         if build.lane == EARLY_REARM_LANE:
             rearm[build.lane] = (old, 1)
-            for event in buffer_model(build.lane, build.words[starts[before]:], LaneConfig(time_offset=old)):
-                events.append(Event(event.source, event.lane, event.code, event.picture, event.mb,
-                                    event.detail + before))
+            events += buffer_model(build.lane, build.words[starts[before]:], LaneConfig(time_offset=old),
+                                   index=before, previous_dts=build.words[starts[before - 1]].dts)
             notes[build.lane] += (f" Access units 1 to {before} have DTS 2^24 ticks ahead of the lane's "
                                   "time. The bench writes TIME_OFFSET_LOW with the unchanged offset within "
                                   "15 stc_clk cycles after the restart, so the later access units, which "
@@ -1018,9 +1017,11 @@ def case_reset_stc(root, builds, notes):
             continue
         new = (dts[before + between] + (1 << 24)) % (1 << 33)
         rearm[build.lane] = (new, 0)
-        for event in buffer_model(build.lane, build.words[starts[before + between]:], LaneConfig(time_offset=new)):
-            events.append(Event(event.source, event.lane, event.code, event.picture, event.mb,
-                                event.detail + before + between))
+        events += buffer_model(build.lane, build.words[starts[before]:starts[before + between]], build.config,
+                               index=before, previous_dts=build.words[starts[before - 1]].dts, suspended=True)
+        events += buffer_model(build.lane, build.words[starts[before + between]:], LaneConfig(time_offset=new),
+                               index=before + between,
+                               previous_dts=build.words[starts[before + between - 1]].dts)
         notes[build.lane] += (f" Access units 1 to {before} have DTS 2^24 ticks ahead of the lane's time. "
                               f"The next {between}, from a word with flag bit 2 that the bench releases "
                               "after the restart, have DTS 2^32 + 2^23 ticks ahead, which is about "

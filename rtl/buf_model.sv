@@ -111,7 +111,6 @@ module buf_model
   logic [LANES-1:0]                 queue_busy;
   logic [LANES-1:0][32:0]           queue_dts;
   logic [LANES-1:0][TOTAL_BITS-1:0] queue_total;
-  logic [LANES-1:0]                 queue_void;
   logic [LANES-1:0]                 queue_blind;
   logic [LANES-1:0][EXTRA_BITS-1:0] queue_extra;
 
@@ -122,7 +121,7 @@ module buf_model
   logic                  engine_done;
   logic                  engine_load;
   logic [LANES-1:0]      engine_pop;
-  logic                  engine_void;
+  logic                  engine_blind_now;
   logic                  engine_store;
   logic                  engine_restart;
   logic                  engine_beyond;
@@ -133,8 +132,8 @@ module buf_model
   logic [32:0]           engine_work_dts;
   logic [TOTAL_BITS-1:0] engine_work_total;
   logic [EXTRA_BITS-1:0] engine_work_extra;
-  logic                  engine_work_void;
   logic                  engine_work_blind;
+  logic                  engine_waiting;
 
   // Service results
   logic                  head_due;
@@ -175,13 +174,13 @@ module buf_model
     logic                       push;
     logic                       fold;
     logic                       pop;
-    logic [DEPTH-1:0]           slot_void;
     logic [DEPTH-1:0]           slot_blind;
     logic [DEPTH-1:0][EXTRA_BITS-1:0] slot_extra;
     logic [DEPTH-1:0][32:0]           slot_dts;
     logic [DEPTH-1:0][TOTAL_BITS-1:0] slot_total;
     logic                       finish;
-    logic                       finish_kept;
+    logic                       ring_store;
+    logic                       ring_restart;
     logic                       head_leaves;
 
     assign clear = !lane_enable[n] || restart;
@@ -190,7 +189,8 @@ module buf_model
     assign word_bytes = bm_bits[n][5:3];
     assign pop = engine_pop[n];
     assign finish = engine_done && engine_hot[n] && lane_enable[n];
-    assign finish_kept = finish && !engine_void;
+    assign ring_store = finish && engine_store && !engine_blind_now;
+    assign ring_restart = finish && engine_restart && !engine_blind_now;
     assign head_leaves = commit_kept && lane_hot[n] && head_due;
     assign push = start && (count != DEPTH[$bits(count)-1:0] || pop);
     assign fold = start && !push;
@@ -228,20 +228,18 @@ module buf_model
       assign slot_dts[k] = dts;
       assign slot_total[k] = bytes_before;
 
-      // Mark queued starts void at a restart, blind while the lane is suspended, and count
-      // starts folded into the newest
+      // Mark queued starts blind while the lane is suspended or when a restart finds them
+      // waiting, and count starts folded into the newest
       always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-          slot_void[k] <= 1'b0;
           slot_blind[k] <= 1'b0;
           slot_extra[k] <= '0;
         end else if (push && write_pointer == 1'(k)) begin
-          slot_void[k] <= 1'b0;
           slot_blind[k] <= suspended[n];
           slot_extra[k] <= '0;
         end else begin
           if (restart) begin
-            slot_void[k] <= 1'b1;
+            slot_blind[k] <= 1'b1;
           end
           if (fold && write_pointer != 1'(k) && slot_extra[k] != EXTRA_MAX) begin
             slot_extra[k] <= slot_extra[k] + 1'b1;
@@ -277,7 +275,6 @@ module buf_model
     assign queue_busy[n] = count != '0;
     assign queue_dts[n] = slot_dts[read_pointer];
     assign queue_total[n] = slot_total[read_pointer];
-    assign queue_void[n] = slot_void[read_pointer];
     assign queue_blind[n] = slot_blind[read_pointer];
     assign queue_extra[n] = slot_extra[read_pointer];
 
@@ -292,7 +289,7 @@ module buf_model
 
     clk_gate u_dts_gate (
       .clk         (gated_clk),
-      .enable      (finish_kept),
+      .enable      (finish),
       .test_enable (scan_en),
       .gated_clk   (newest_clk)
     );
@@ -316,13 +313,13 @@ module buf_model
 
     clk_gate u_head_gate (
       .clk         (gated_clk),
-      .enable      ((finish_kept && engine_restart) || head_leaves),
+      .enable      (ring_restart || head_leaves),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
     always_ff @(posedge head_clk) begin
-      if (finish_kept && engine_restart) begin
+      if (ring_restart) begin
         head_dts_held <= engine_work_dts;
         head_count_held <= engine_work_total;
       end else begin
@@ -351,6 +348,15 @@ module buf_model
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         has_previous[n] <= 1'b0;
+      end else if (!lane_enable[n]) begin
+        has_previous[n] <= 1'b0;
+      end else if (finish) begin
+        has_previous[n] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
         suspended[n] <= 1'b0;
         stored[n] <= 1'b0;
         head_pointer[n] <= '0;
@@ -358,7 +364,6 @@ module buf_model
         tail_underflow[n] <= 1'b0;
         overflowing[n] <= 1'b0;
       end else if (!lane_enable[n]) begin
-        has_previous[n] <= 1'b0;
         suspended[n] <= 1'b0;
         stored[n] <= 1'b0;
         head_pointer[n] <= '0;
@@ -376,14 +381,11 @@ module buf_model
         if (time_offset_written[n]) begin
           suspended[n] <= 1'b0;
         end
-        if (finish_kept) begin
-          has_previous[n] <= 1'b1;
-        end
-        if (finish_kept && engine_store) begin
+        if (ring_store) begin
           tail_pointer[n] <= tail_pointer[n] + 1'b1;
           tail_underflow[n] <= engine_events[BIT_UNDERFLOW];
         end
-        if (finish_kept && engine_restart) begin
+        if (ring_restart) begin
           stored[n] <= 1'b1;
           head_pointer[n] <= tail_pointer[n];
           tail_underflow[n] <= engine_events[BIT_UNDERFLOW];
@@ -414,6 +416,9 @@ module buf_model
           lane_events[n] <= '0;
         end else if (commit && !service_void && lane_hot[n]) begin
           lane_events[n] <= lane_events[n] | found_now;
+        end
+        if (engine_load && output_free && engine_hot[n]) begin
+          lane_events[n][BIT_TIME_BASE] <= 1'b0;
         end
         if (restart) begin
           lane_events[n][BIT_TIME_BASE] <= 1'b1;
@@ -678,6 +683,7 @@ module buf_model
     engine_last_dts = '0;
     engine_tail_dts = '0;
     engine_tail_count = '0;
+    engine_waiting = 1'b0;
     engine_tail_underflow = 1'b0;
     engine_head_pointer = '0;
     engine_tail_pointer = '0;
@@ -691,6 +697,7 @@ module buf_model
       engine_last_dts = engine_last_dts | (last_dts[n] & {33{engine_hot[n]}});
       engine_tail_dts = engine_tail_dts | (tail_dts[n] & {33{engine_hot[n]}});
       engine_tail_count = engine_tail_count | (tail_count[n] & {TOTAL_BITS{engine_hot[n]}});
+      engine_waiting = engine_waiting | (lane_events[n][BIT_TIME_BASE] & engine_hot[n]);
       engine_tail_underflow = engine_tail_underflow | (tail_underflow[n] & engine_hot[n]);
       engine_head_pointer = engine_head_pointer | (head_pointer[n] & {POINTER_BITS{engine_hot[n]}});
       engine_tail_pointer = engine_tail_pointer | (tail_pointer[n] & {POINTER_BITS{engine_hot[n]}});
@@ -742,17 +749,19 @@ module buf_model
   assign folded = engine_work_extra != '0;
   assign entry_fits = engine_stored && !step_far && size_fits && !ring_full && !folded;
   assign head_lost = engine_stored && !(entries == '0 && engine_tail_underflow);
-  assign engine_void = engine_work_void || restart;
+
+  // Check a start that a restart finds at the engine, or in its last cycle, for DTS order only
+  assign engine_blind_now = engine_work_blind || restart;
 
   always_comb begin
     engine_events = '0;
     engine_events[BIT_ORDER] = engine_previous && order_fault;
-    engine_events[BIT_UNDERFLOW] = engine_due;
-    engine_events[BIT_BEYOND] = engine_beyond;
+    engine_events[BIT_UNDERFLOW] = engine_due && !engine_blind_now;
+    engine_events[BIT_BEYOND] = engine_beyond && !engine_blind_now;
   end
 
   // Finish a start once the output register can take its events
-  assign engine_load = engine_busy && engine_second && engine_enabled && !engine_void && |engine_events;
+  assign engine_load = engine_busy && engine_second && engine_enabled && |engine_events;
   assign engine_done = engine_busy && engine_second && (!engine_load || output_free);
 
   // Pick the next lane with a waiting start, in turn after the one served last
@@ -786,20 +795,17 @@ module buf_model
   logic [32:0]           picked_dts;
   logic [TOTAL_BITS-1:0] picked_total;
   logic [EXTRA_BITS-1:0] picked_extra;
-  logic                  picked_void;
   logic                  picked_blind;
 
   always_comb begin
     picked_dts = '0;
     picked_total = '0;
     picked_extra = '0;
-    picked_void = 1'b0;
     picked_blind = 1'b0;
     for (int n = 0; n < LANES; n++) begin
       picked_dts = picked_dts | (queue_dts[n] & {33{picked[n]}});
       picked_total = picked_total | (queue_total[n] & {TOTAL_BITS{picked[n]}});
       picked_extra = picked_extra | (queue_extra[n] & {EXTRA_BITS{picked[n]}});
-      picked_void = picked_void | (queue_void[n] & picked[n]);
       picked_blind = picked_blind | (queue_blind[n] & picked[n]);
     end
   end
@@ -814,7 +820,6 @@ module buf_model
       engine_work_dts <= '0;
       engine_work_total <= '0;
       engine_work_extra <= '0;
-      engine_work_void <= 1'b0;
       engine_work_blind <= 1'b0;
       engine_store <= 1'b0;
       engine_restart <= 1'b0;
@@ -832,12 +837,11 @@ module buf_model
         engine_work_dts <= picked_dts;
         engine_work_total <= picked_total;
         engine_work_extra <= picked_extra;
-        engine_work_void <= picked_void || restart;
-        engine_work_blind <= picked_blind;
+        engine_work_blind <= picked_blind || restart;
       end
     end else begin
       if (restart) begin
-        engine_work_void <= 1'b1;
+        engine_work_blind <= 1'b1;
       end
       if (!engine_second) begin
         engine_second <= 1'b1;
@@ -862,7 +866,7 @@ module buf_model
 
   assign read_enable = step[STEP_TIME] && lane_active && lane_stored && lane_entries;
   assign read_address = 8'((int'(lane) << POSITION_BITS) | int'(lane_head_pointer[POSITION_BITS-1:0]));
-  assign write_enable = engine_busy && engine_second && engine_enabled && !engine_void && engine_store;
+  assign write_enable = engine_busy && engine_second && engine_enabled && !engine_blind_now && engine_store;
   assign write_address = 8'((int'(engine_lane) << POSITION_BITS)
                             | int'(engine_tail_pointer[POSITION_BITS-1:0]));
 
@@ -931,7 +935,7 @@ module buf_model
       output_lane <= '0;
       output_index <= '0;
     end else if (engine_load && output_free) begin
-      output_events <= engine_events;
+      output_events <= engine_events | (EVENT_BITS'(engine_waiting) << BIT_TIME_BASE);
       output_lane <= engine_lane;
       output_index <= engine_index;
     end else if (commit_load) begin

@@ -5,11 +5,11 @@ import re
 import unittest
 
 from model import events, h264_tables, mpeg2_tables
-from model.analyzer import LaneConfig, parse_lane
+from model.analyzer import LaneConfig, buffer_model, parse_lane
 from model.bits import (BitReader, BitWriter, CodeTable, SyntaxFault, add_emulation_prevention,
                         remove_emulation_prevention, split_segments)
 from model.h264_gen import H264Generator, nal_unit, write_level_code
-from model.lanes import H264_END, MPEG2_END, pack_words
+from model.lanes import H264_END, MPEG2_END, Word, pack_words
 from model.mpeg2_gen import Mpeg2Generator
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -258,6 +258,28 @@ class Streams(unittest.TestCase):
         found, _ = self.analyse([broken + units[1]], True)
         self.assertEqual([(event.code, event.detail) for event in found],
                          [(events.SYNTAX_RANGE, events.EL_M2_HORIZONTAL_SIZE), (events.MISSING_PS, 0)])
+
+
+class BufferModel(unittest.TestCase):
+    def units(self, *dts_values):
+        words = []
+        for dts in dts_values:
+            words += [Word(0, 4, 1, dts), Word(0, 4)]
+        return words
+
+    def found(self, result):
+        return [(event.code, event.detail) for event in result]
+
+    def test_order_check_runs_on_across_a_restart(self):
+        config = LaneConfig(time_offset=1000)
+        result = buffer_model(0, self.units(5000000, 5003600), config, index=7, previous_dts=5000000)
+        self.assertEqual(self.found(result), [(events.DTS_ORDER, 8)])
+
+    def test_suspended_part_only_orders_its_starts(self):
+        config = LaneConfig(time_offset=1 << 32, buffer_size=8)
+        result = buffer_model(0, self.units(2000, 1000, 3000), config, index=2, previous_dts=1500,
+                              suspended=True)
+        self.assertEqual(self.found(result), [(events.DTS_ORDER, 4)])
 
 
 class TruncationIds(unittest.TestCase):

@@ -267,6 +267,63 @@ module buf_model_tb;
     lane_enable = lanes;
   endtask
 
+  // Start an access unit some cycles into a window whose time-base restart comes in cycle
+  // RESTART_CYCLE, then write the offset and send a probe
+  // Units 1 and 2 carry DTS 5,000,000, so unit 2 gives DTS_ORDER. The engine finishes a start
+  // three cycles after its word, so the starts of cycles RESTART_CYCLE - 3 to
+  // RESTART_CYCLE - 1 are still at the engine at the restart.
+  localparam int RESTART_CYCLE = 45;
+
+  task automatic start_near_restart(input int cycle, input logic [32:0] raced_dts,
+                                    input logic [32:0] probe_dts);
+    logic [28:0] wanted[$];
+    int          index;
+    restart_lanes(4'b0001);
+    time_offset = '0;
+    buffer_size[0] = '1;
+    set_time(33'd0, 1'b0);
+    unit_one(0, 2, 33'd5000000);
+    unit_one(0, 2, 33'd5000000);
+    for (int c = 0; c < 2 * RESTART_CYCLE; c++) begin
+      @(negedge clk);
+      bm_valid = c == cycle;
+      bm_bits[0] = 6'd32;
+      bm_au_start[0] = c == cycle;
+      bm_au_dts[0] = raced_dts;
+      time_valid = c == RESTART_CYCLE;
+      time_restart = c == RESTART_CYCLE;
+      time_base = '0;
+    end
+    @(negedge clk);
+    bm_valid = '0;
+    bm_au_start = '0;
+    time_valid = 1'b0;
+    time_restart = 1'b0;
+    idle(2 * WINDOW);
+    write_offset(0, 33'd0);
+    unit_one(0, 2, probe_dts);
+    idle(2 * WINDOW);
+
+    // List the expected events in the order in which they are found
+    wanted.push_back(ev(0, EV_DTS_ORDER, 2));
+    index = 3;
+    if (cycle <= RESTART_CYCLE - 3 && raced_dts <= 33'd5000000) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, 3));
+    end
+    wanted.push_back(ev(0, EV_TIME_BASE, 0));
+    if (cycle > RESTART_CYCLE - 3 && cycle != RESTART_CYCLE && raced_dts <= 33'd5000000) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, 3));
+    end
+    if (cycle != RESTART_CYCLE) begin
+      index = 4;
+    end
+    if (probe_dts <= ((cycle == RESTART_CYCLE) ? 33'd5000000 : raced_dts)) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, index));
+    end
+    void'(compare_events($sformatf("start in cycle %0d, DTS %0d then %0d", cycle, raced_dts, probe_dts),
+                         wanted));
+  endtask
+
   logic [28:0] expected[$];
   logic [LANES-1:0][32:0] dts;
   logic [32:0] first_dts[LANES];
@@ -732,6 +789,24 @@ module buf_model_tb;
       fail($sformatf("offset strobes: %0d seen, expected lane 2 then lane 0", strobes.size()));
     end
     $display("buf_model_tb:   offset strobes: %0d checked", strobes.size());
+
+    // Starts around a time-base restart keep their DTS order check
+    $display("buf_model_tb: starts around a time-base restart");
+    for (int order = 0; order < 2; order++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int cycle = 0; cycle < 2 * RESTART_CYCLE; cycle++) begin
+        if (order == 0) begin
+          start_near_restart(cycle, 33'd5000000, 33'd5000000);
+        end else begin
+          start_near_restart(cycle, 33'd4000000, 33'd4500000);
+        end
+      end
+      $display("buf_model_tb:   %0s, start in cycles 0 to %0d: %0d errors",
+               order ? "DTS back then forward" : "equal DTS", 2 * RESTART_CYCLE - 1, errors - errors_before);
+    end
+    time_offset = '0;
+    buffer_size = '1;
 
 `ifdef BAD_INPUT
     expected.delete();
