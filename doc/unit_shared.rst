@@ -247,9 +247,9 @@ removes the head when it is due.
    * - ``tail_underflow``, ``overflowing``
      - 1, 1
      - underflow of the newest access unit reported, overflow reported
-   * - ``events``
-     - 5
-     - events found by the service and not yet in the output register
+   * - ``time_base_waiting``
+     - 1
+     - ``TIME_BASE`` not yet in the output register
 
 The counts are in bytes because ``bm_bits`` is always a multiple of 8. The
 fullness is the counted bytes minus ``head_count``, so no count is ever
@@ -372,16 +372,26 @@ takes two cycles:
      -
      - lane time minus the DTS (due), the DTS minus ``last_dts`` (order),
        the DTS minus ``tail_dts`` and the bytes of the tail (entry), the
-       entries in the ring, the new index
+       entries in the ring, the new index, and ``BUFFER_SIZE`` / 8 minus
+       the fullness before the start (overflow)
    * - 2
      - the entry at ``tail_pointer``, when it fits
-     - ``DTS_ORDER``, ``BUFFER_UNDERFLOW`` and ``BUFFER_RANGE`` with the new
-       index into the output register, then the ring registers, ``index``
-       and ``last_dts``
+     - ``BUFFER_OVERFLOW`` with the index before the start into the output
+       register, then ``DTS_ORDER``, ``BUFFER_UNDERFLOW`` and
+       ``BUFFER_RANGE`` with the new index, then the ring registers,
+       ``index`` and ``last_dts``
 
 The lane time is formed in carry-save form from the time base, the offset
 and the negated DTS, so the due check takes one adder. When the output
 register is busy and the start has an event, the engine waits in cycle 2.
+
+The fullness before the start is the ``total`` stored with the start minus
+``head_count``. It holds the last bytes of the access unit before the start,
+which no service may have seen, because the engine can take the start before
+the lane's next service. When it is above ``BUFFER_SIZE`` and the lane has
+not reported the overflow yet, the engine loads ``BUFFER_OVERFLOW`` with the
+index before the start first, and its own events in a later cycle. When it
+is not, the lane's overflow is cleared as a service would clear it.
 
 .. list-table:: Outcome of a start
    :header-rows: 1
@@ -451,23 +461,24 @@ the engine writes only at ``tail_pointer`` of a ring that is not full, so a
 write and a read of one word never meet in one cycle. The counted bytes are
 ``total``, or, while a start of the lane waits, the count stored with the
 oldest waiting start, so that an overflow carries the index that was
-current when its bytes arrived.
+current when its bytes arrived. The bytes between a service and a start that
+the engine takes before the next service are checked by the engine.
 
 In each service the head leaves when it is due and the ring holds an entry,
 so at most one access unit leaves per service. The newest access unit is
 reported as underflowed when it is due, no start of the lane is waiting,
-and the engine has not taken one. A service during which the engine
-finished a start of the same lane commits nothing, and the next service
-repeats its work.
+and the engine has not taken one. A service commits nothing, and the next
+service repeats its work, when the engine finished a start of the same lane
+during the service or holds one at its last step, or when the service found
+an event that the output register cannot take at the end of the service.
 
 The events of a service go into the output register together with the
 index sampled at step 5, in the order time base, DTS order, underflow,
 overflow, ``BUFFER_RANGE``. The engine's events go first when both are ready
-in one cycle. When the register is busy at the end of a service, the
-service's events wait in the lane's ``events`` bits for its next service.
-A waiting ``TIME_BASE`` also goes into the output register with the
-engine's next load for the lane, so that it leaves ahead of the events of
-starts that the engine finishes after the restart.
+in one cycle. A ``TIME_BASE`` waits in ``time_base_waiting`` until the
+lane's next service or the engine's next load for the lane takes it, so
+that it leaves ahead of the events of starts that the engine finishes after
+the restart.
 
 .. list-table:: Rules of the implementation
    :header-rows: 1
@@ -781,8 +792,11 @@ fail.
        offset write), an access unit started while suspended and overdue
        under the new offset that gives no event in the services after the
        offset write, the index after a disable, the register strobe of
-       ``TIME_OFFSET_LOW`` alone, and a start in each of the 90 cycles
-       around a time-base restart, whose DTS order must still be checked.
+       ``TIME_OFFSET_LOW`` alone, a start in each of the 90 cycles around a
+       time-base restart, whose DTS order must still be checked, and an
+       overflow in the last word before a start at 0 to 9 ``LANES`` + 4 idle
+       cycles and at every phase of the service, with rising and falling DTS
+       and with the output register free or held by another lane's event.
        ``run.sh`` runs it with four lanes and with five (``run.sh four`` or
        ``five`` alone), and the figures in parentheses are those of five
        lanes

@@ -105,7 +105,7 @@ module buf_model
   logic [LANES-1:0][POINTER_BITS-1:0] tail_pointer;
   logic [LANES-1:0]                   tail_underflow;
   logic [LANES-1:0]                   overflowing;
-  logic [LANES-1:0][EVENT_BITS-1:0]   lane_events;
+  logic [LANES-1:0]                   time_base_waiting;
 
   // Start queues, as seen by the engine
   logic [LANES-1:0]                 queue_busy;
@@ -133,6 +133,8 @@ module buf_model
   logic [TOTAL_BITS-1:0] engine_work_total;
   logic [EXTRA_BITS-1:0] engine_work_extra;
   logic                  engine_work_blind;
+  logic                  engine_over;
+  logic                  engine_boundary;
   logic                  engine_waiting;
 
   // Service results
@@ -147,6 +149,8 @@ module buf_model
   logic                  commit_kept;
   logic                  commit_load;
   logic                  engine_here_now;
+  logic                  service_clean;
+  logic                  found_any;
   logic                  found_underflow;
   logic                  found_overflow;
   logic [EVENT_BITS-1:0] found_now;
@@ -160,8 +164,6 @@ module buf_model
 
   assign output_free = output_events == '0;
   assign commit = step[STEP_COMMIT] && lane_active;
-  assign commit_kept = commit && !service_void && !touched && !engine_here_now;
-  assign commit_load = commit && !service_void && output_free && !engine_load;
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     logic                       word;
@@ -385,6 +387,12 @@ module buf_model
           tail_pointer[n] <= tail_pointer[n] + 1'b1;
           tail_underflow[n] <= engine_events[BIT_UNDERFLOW];
         end
+        if (finish && !engine_blind_now && !engine_over) begin
+          overflowing[n] <= 1'b0;
+        end
+        if (engine_load && output_free && engine_boundary && engine_hot[n]) begin
+          overflowing[n] <= 1'b1;
+        end
         if (ring_restart) begin
           stored[n] <= 1'b1;
           head_pointer[n] <= tail_pointer[n];
@@ -405,24 +413,16 @@ module buf_model
       end
     end
 
-    // Keep events until the output register takes them
+    // Keep TIME_BASE until the lane's next service or start takes it to the output register
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_events[n] <= '0;
+        time_base_waiting[n] <= 1'b0;
       end else if (!lane_enable[n]) begin
-        lane_events[n] <= '0;
-      end else begin
-        if (commit_load && lane_hot[n]) begin
-          lane_events[n] <= '0;
-        end else if (commit && !service_void && lane_hot[n]) begin
-          lane_events[n] <= lane_events[n] | found_now;
-        end
-        if (engine_load && output_free && engine_hot[n]) begin
-          lane_events[n][BIT_TIME_BASE] <= 1'b0;
-        end
-        if (restart) begin
-          lane_events[n][BIT_TIME_BASE] <= 1'b1;
-        end
+        time_base_waiting[n] <= 1'b0;
+      end else if (restart) begin
+        time_base_waiting[n] <= 1'b1;
+      end else if ((commit_load && lane_hot[n]) || (engine_load && output_free && engine_hot[n])) begin
+        time_base_waiting[n] <= 1'b0;
       end
     end
   end
@@ -433,7 +433,7 @@ module buf_model
   logic                   head_removed;
   logic                   activity;
 
-  assign activity = (|bm_valid) | time_valid | (enable_seen != lane_enable) | (|lane_events)
+  assign activity = (|bm_valid) | time_valid | (enable_seen != lane_enable) | (|time_base_waiting)
                     | (|output_events) | head_removed | (|queue_busy) | engine_busy
                     | (|time_offset_written);
 
@@ -491,7 +491,7 @@ module buf_model
   logic                     lane_queue_busy;
   logic [TOTAL_BITS-1:0]    lane_queue_total;
   logic                     lane_pending_engine;
-  logic [EVENT_BITS-1:0]    lane_waiting;
+  logic                     lane_waiting;
   logic [17:0]              lane_index;
   logic                     lane_entries;
   logic                     output_enabled;
@@ -512,7 +512,7 @@ module buf_model
     lane_queue_busy = 1'b0;
     lane_queue_total = '0;
     lane_pending_engine = 1'b0;
-    lane_waiting = '0;
+    lane_waiting = 1'b0;
     lane_index = '0;
     output_enabled = lane_enable[0];
     for (int n = 0; n < LANES; n++) begin
@@ -530,7 +530,7 @@ module buf_model
       lane_queue_busy = lane_queue_busy | (queue_busy[n] & lane_hot[n]);
       lane_pending_engine = lane_pending_engine | (engine_busy & engine_hot[n] & lane_hot[n]);
       lane_queue_total = lane_queue_total | (queue_total[n] & {TOTAL_BITS{lane_hot[n]}});
-      lane_waiting = lane_waiting | (lane_events[n] & {EVENT_BITS{lane_hot[n]}});
+      lane_waiting = lane_waiting | (time_base_waiting[n] & lane_hot[n]);
       lane_index = lane_index | (index[n] & {18{lane_hot[n]}});
       if (output_lane == 3'(n)) begin
         output_enabled = lane_enable[n];
@@ -652,10 +652,19 @@ module buf_model
 
   assign head_removed = commit_kept && head_due;
 
+  assign commit_load = commit && !service_void && output_free && !engine_load;
+
+  // Commit a service only when its events can leave at once
+  // Events that waited would leave after those of a start that the engine finishes meanwhile,
+  // so such a service repeats its work at the next service instead.
+  assign service_clean = commit && !service_void && !touched && !lane_pending_engine;
+  assign commit_kept = service_clean && (!found_any || commit_load);
+
   // Drop the service's findings when a start of the same lane has overtaken them
   assign engine_here_now = engine_done && |(engine_hot & lane_hot);
-  assign found_underflow = commit_kept && events_found[BIT_UNDERFLOW] && !lane_queue_busy
-                           && !lane_pending_engine;
+  assign found_any = (events_found[BIT_UNDERFLOW] && !lane_queue_busy)
+                     || (events_found[BIT_OVERFLOW] && !lane_overflowing);
+  assign found_underflow = commit_kept && events_found[BIT_UNDERFLOW] && !lane_queue_busy;
   assign found_overflow = commit_kept && events_found[BIT_OVERFLOW] && !lane_overflowing;
 
   always_comb begin
@@ -669,6 +678,9 @@ module buf_model
   logic [32:0]             engine_last_dts;
   logic [32:0]             engine_tail_dts;
   logic [TOTAL_BITS-1:0]   engine_tail_count;
+  logic [TOTAL_BITS-1:0]   engine_head_count;
+  logic [28:0]             engine_size;
+  logic                    engine_overflowing;
   logic                    engine_tail_underflow;
   logic [POINTER_BITS-1:0] engine_head_pointer;
   logic [POINTER_BITS-1:0] engine_tail_pointer;
@@ -683,6 +695,9 @@ module buf_model
     engine_last_dts = '0;
     engine_tail_dts = '0;
     engine_tail_count = '0;
+    engine_head_count = '0;
+    engine_size = '0;
+    engine_overflowing = 1'b0;
     engine_waiting = 1'b0;
     engine_tail_underflow = 1'b0;
     engine_head_pointer = '0;
@@ -697,7 +712,10 @@ module buf_model
       engine_last_dts = engine_last_dts | (last_dts[n] & {33{engine_hot[n]}});
       engine_tail_dts = engine_tail_dts | (tail_dts[n] & {33{engine_hot[n]}});
       engine_tail_count = engine_tail_count | (tail_count[n] & {TOTAL_BITS{engine_hot[n]}});
-      engine_waiting = engine_waiting | (lane_events[n][BIT_TIME_BASE] & engine_hot[n]);
+      engine_head_count = engine_head_count | (head_count[n] & {TOTAL_BITS{engine_hot[n]}});
+      engine_size = engine_size | (buffer_size[n][31:3] & {29{engine_hot[n]}});
+      engine_overflowing = engine_overflowing | (overflowing[n] & engine_hot[n]);
+      engine_waiting = engine_waiting | (time_base_waiting[n] & engine_hot[n]);
       engine_tail_underflow = engine_tail_underflow | (tail_underflow[n] & engine_hot[n]);
       engine_head_pointer = engine_head_pointer | (head_pointer[n] & {POINTER_BITS{engine_hot[n]}});
       engine_tail_pointer = engine_tail_pointer | (tail_pointer[n] & {POINTER_BITS{engine_hot[n]}});
@@ -728,6 +746,8 @@ module buf_model
   logic                    ring_full;
   logic                    folded;
   logic                    entry_fits;
+  logic [TOTAL_BITS-1:0]   boundary_fullness;
+  logic [32:0]             boundary_room;
 
   assign due_carry_free = time_base ^ engine_offset ^ ~engine_work_dts;
   assign due_carries = (time_base & engine_offset) | (time_base & ~engine_work_dts)
@@ -750,7 +770,13 @@ module buf_model
   assign entry_fits = engine_stored && !step_far && size_fits && !ring_full && !folded;
   assign head_lost = engine_stored && !(entries == '0 && engine_tail_underflow);
 
-  // Check a start that a restart finds at the engine, or in its last cycle, for DTS order only
+  // Check the fullness before the start
+  // Its last bytes may not have met a service yet. Their overflow leaves ahead of the start's
+  // own events, with the index before the start.
+  assign boundary_fullness = engine_work_total - engine_head_count;
+  assign boundary_room = {4'b0000, engine_size} - {2'b00, boundary_fullness};
+
+  // Treat a start at the engine during a restart as blind
   assign engine_blind_now = engine_work_blind || restart;
 
   always_comb begin
@@ -760,9 +786,12 @@ module buf_model
     engine_events[BIT_BEYOND] = engine_beyond && !engine_blind_now;
   end
 
-  // Finish a start once the output register can take its events
-  assign engine_load = engine_busy && engine_second && engine_enabled && |engine_events;
-  assign engine_done = engine_busy && engine_second && (!engine_load || output_free);
+  // Load the overflow before the start first, then finish the start once the output register
+  // can take its events
+  assign engine_boundary = engine_over && !engine_overflowing && !engine_blind_now;
+  assign engine_load = engine_busy && engine_second && engine_enabled
+                       && (engine_boundary || engine_events != '0);
+  assign engine_done = engine_busy && engine_second && (!engine_load || (output_free && !engine_boundary));
 
   // Pick the next lane with a waiting start, in turn after the one served last
   logic [LANES-1:0] picked;
@@ -821,6 +850,7 @@ module buf_model
       engine_work_total <= '0;
       engine_work_extra <= '0;
       engine_work_blind <= 1'b0;
+      engine_over <= 1'b0;
       engine_store <= 1'b0;
       engine_restart <= 1'b0;
       engine_beyond <= 1'b0;
@@ -852,6 +882,7 @@ module buf_model
         engine_keep_tail <= entry_fits && step_back;
         engine_entry <= {step_value, size_sum[SIZE_BITS-1:0]};
         engine_due <= !due_sum[32] && !engine_work_blind;
+        engine_over <= engine_stored && boundary_room[32] && !engine_work_blind;
         order_fault <= order_sum[32] || order_sum[32:0] == 33'd0;
         engine_index <= engine_lane_index + 18'(engine_work_extra) + 18'd1;
       end
@@ -898,7 +929,7 @@ module buf_model
   logic [EVENT_BITS-1:0] chosen;
   logic                  taken;
 
-  assign commit_events = lane_waiting | found_now;
+  assign commit_events = found_now | (EVENT_BITS'(lane_waiting) << BIT_TIME_BASE);
 
   always_comb begin
     chosen = '0;
@@ -934,6 +965,10 @@ module buf_model
       output_events <= '0;
       output_lane <= '0;
       output_index <= '0;
+    end else if (engine_load && output_free && engine_boundary) begin
+      output_events <= (EVENT_BITS'(1) << BIT_OVERFLOW) | (EVENT_BITS'(engine_waiting) << BIT_TIME_BASE);
+      output_lane <= engine_lane;
+      output_index <= engine_lane_index;
     end else if (engine_load && output_free) begin
       output_events <= engine_events | (EVENT_BITS'(engine_waiting) << BIT_TIME_BASE);
       output_lane <= engine_lane;

@@ -267,6 +267,71 @@ module buf_model_tb;
     lane_enable = lanes;
   endtask
 
+  // Send one access unit of whole words on lane 0 in consecutive cycles
+  task automatic words_in_a_row(input int words, input logic [32:0] dts);
+    for (int w = 0; w < words; w++) begin
+      @(negedge clk);
+      bm_valid = 1;
+      bm_bits[0] = 6'd32;
+      bm_au_start[0] = w == 0;
+      bm_au_dts[0] = dts;
+    end
+  endtask
+
+  // Pass the buffer size with the last word of access unit 1, and start access unit 2 some
+  // idle cycles after that word
+  // Unit 1 holds 1,004 bytes against a size of 1,000. Uncounted words before it move the
+  // service's phase. Unit 2 is due once the time steps, so it underflows as the newest.
+  // With held set, an underflow of lane 1 waits at the output from before unit 1 until 60
+  // cycles after the start of unit 2.
+  task automatic overflow_before_start(input int lead, input int gap, input logic step_back,
+                                       input logic held);
+    logic [28:0] wanted[$];
+    logic [32:0] second_dts;
+    string       phase;
+    restart_lanes(held ? 4'b0011 : 4'b0001);
+    time_offset = '0;
+    buffer_size[0] = 32'd8000;
+    set_time(33'd0, 1'b0);
+    second_dts = step_back ? 33'd4000 : 33'd6000;
+    if (held) begin
+      event_ready = 1'b0;
+      send_one(1, 1, 1'b1, 33'd0);
+    end
+    for (int w = 0; w < lead; w++) begin
+      @(negedge clk);
+      bm_valid = 1;
+      bm_bits[0] = 6'd32;
+      bm_au_start[0] = 1'b0;
+    end
+    words_in_a_row(251, 33'd5000);
+    repeat (gap) begin
+      @(negedge clk);
+      bm_valid = '0;
+      bm_au_start = '0;
+    end
+    words_in_a_row(4, second_dts);
+    @(negedge clk);
+    bm_valid = '0;
+    bm_au_start = '0;
+    if (held) begin
+      idle(56);
+      event_ready = 1'b1;
+      wanted.push_back(ev(1, EV_BUF_UNDERFLOW, 1));
+    end
+    idle(2 * WINDOW);
+    set_time(33'd7000, 1'b0);
+    wanted.push_back(ev(0, EV_BUF_OVERFLOW, 1));
+    if (step_back) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, 2));
+    end
+    wanted.push_back(ev(0, EV_BUF_UNDERFLOW, 2));
+    phase = $sformatf("%0s DTS, output %0s, %0d words ahead, %0d idle cycles before unit 2",
+                      step_back ? "falling" : "rising", held ? "held" : "free", lead, gap);
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events(phase, wanted));
+  endtask
+
   // Start an access unit some cycles into a window whose time-base restart comes in cycle
   // RESTART_CYCLE, then write the offset and send a probe
   // Units 1 and 2 carry DTS 5,000,000, so unit 2 gives DTS_ORDER. The engine finishes a start
@@ -789,6 +854,21 @@ module buf_model_tb;
       fail($sformatf("offset strobes: %0d seen, expected lane 2 then lane 0", strobes.size()));
     end
     $display("buf_model_tb:   offset strobes: %0d checked", strobes.size());
+
+    // Overflow in the last word before a start, at every phase of the service
+    $display("buf_model_tb: overflow in the last word before a start");
+    for (int variant = 0; variant < 4; variant++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int lead = 0; lead < WINDOW; lead++) begin
+        for (int gap = 0; gap <= WINDOW + 4; gap++) begin
+          overflow_before_start(lead, gap, variant[0], variant[1]);
+        end
+      end
+      $display("buf_model_tb:   %0s DTS, output %0s, 0 to %0d words ahead, 0 to %0d idle cycles: %0d errors",
+               variant[0] ? "falling" : "rising", variant[1] ? "held" : "free", WINDOW - 1, WINDOW + 4,
+               errors - errors_before);
+    end
 
     // Starts around a time-base restart keep their DTS order check
     $display("buf_model_tb: starts around a time-base restart");
