@@ -222,9 +222,9 @@ removes the head when it is due.
      - 31
      - bytes since the lane was enabled, modulo 2^31
    * - start places
-     - 2 x 71
-     - DTS, ``total`` before the start word, blind flag, and the count of
-       starts folded into it
+     - 2 x 72
+     - DTS, ``total`` before the start word, blind and stepped flags, and
+       the count of starts folded into it
    * - ``index``
      - 18
      - index of the newest start that the engine has taken
@@ -357,7 +357,8 @@ Start engine
 ^^^^^^^^^^^^
 
 A start word puts its DTS and the lane's ``total`` into a free start place
-of its lane, marked blind while the lane is suspended. The engine picks the
+of its lane, marked blind while the lane is suspended. The place is marked
+stepped when the time base steps while its start waits. The engine picks the
 next lane with a waiting start, in turn after the lane it served last, and
 moves that start into its working register, which frees the place. It then
 takes two cycles:
@@ -372,26 +373,33 @@ takes two cycles:
      -
      - lane time minus the DTS (due), the DTS minus ``last_dts`` (order),
        the DTS minus ``tail_dts`` and the bytes of the tail (entry), the
-       entries in the ring, the new index, and ``BUFFER_SIZE`` / 8 minus
-       the fullness before the start (overflow)
+       entries in the ring, the new index, lane time minus ``last_dts``
+       (access unit before due), and ``BUFFER_SIZE`` / 8 minus the fullness
+       before the start (overflow)
    * - 2
      - the entry at ``tail_pointer``, when it fits
-     - ``BUFFER_OVERFLOW`` with the index before the start into the output
-       register, then ``DTS_ORDER``, ``BUFFER_UNDERFLOW`` and
-       ``BUFFER_RANGE`` with the new index, then the ring registers,
-       ``index`` and ``last_dts``
+     - ``BUFFER_UNDERFLOW`` and ``BUFFER_OVERFLOW`` of the access unit
+       before, with the index before the start, into the output register,
+       then ``DTS_ORDER``, ``BUFFER_UNDERFLOW`` and ``BUFFER_RANGE`` with the
+       new index, then the ring registers, ``index`` and ``last_dts``
 
 The lane time is formed in carry-save form from the time base, the offset
 and the negated DTS, so the due check takes one adder. When the output
 register is busy and the start has an event, the engine waits in cycle 2.
 
-The fullness before the start is the ``total`` stored with the start minus
-``head_count``. It holds the last bytes of the access unit before the start,
-which no service may have seen, because the engine can take the start before
-the lane's next service. When it is above ``BUFFER_SIZE`` and the lane has
-not reported the overflow yet, the engine loads ``BUFFER_OVERFLOW`` with the
-index before the start first, and its own events in a later cycle. When it
-is not, the lane's overflow is cleared as a service would clear it.
+The engine can take a start before the lane's next service, so it checks
+the access unit before the start itself, as a service would have done just
+before the start word. The fullness before the start is the ``total``
+stored with the start minus ``head_count``. When it is above
+``BUFFER_SIZE`` and the lane has not reported the overflow yet, the engine
+reports ``BUFFER_OVERFLOW``, and when it is not, the lane's overflow flag
+is cleared. The access unit before is reported as underflowed when it is
+due, has not been reported, and the start is not marked stepped and the
+time base does not step in cycle 1. A start that waited across a time step
+cannot tell whether the unit was due before it arrived. Since time steps lie
+888 cycles apart, a unit that was due before that step has been seen by a
+service. These events go into the output register first, with the index
+before the start, and the start's own events follow in a later cycle.
 
 .. list-table:: Outcome of a start
    :header-rows: 1
@@ -409,8 +417,8 @@ is not, the lane's overflow is cleared as a service would clear it.
        more than 524,287 bytes, or starts were folded into this one
      - the model restarts: the start becomes the only access unit and
        ``BUFFER_RANGE`` is reported with its index, except when the head
-       was the only access unit and had already underflowed, which loses
-       nothing
+       was the only access unit and has underflowed, before or at this
+       start, which loses nothing
 
 Service
 ^^^^^^^
@@ -466,11 +474,12 @@ the engine takes before the next service are checked by the engine.
 
 In each service the head leaves when it is due and the ring holds an entry,
 so at most one access unit leaves per service. The newest access unit is
-reported as underflowed when it is due, no start of the lane is waiting,
-and the engine has not taken one. A service commits nothing, and the next
-service repeats its work, when the engine finished a start of the same lane
-during the service or holds one at its last step, or when the service found
-an event that the output register cannot take at the end of the service.
+reported as underflowed when it is due, no start of the lane is waiting, and
+the engine has not taken one (the engine checks it at the next start). A
+service commits nothing, and the next service repeats its work, when the
+engine finished a start of the same lane during the service or holds one at
+its last step, or when the service found an event that the output register
+cannot take at the end of the service.
 
 The events of a service go into the output register together with the
 index sampled at step 5, in the order time base, DTS order, underflow,
@@ -796,10 +805,12 @@ fail.
        time-base restart, whose DTS order must still be checked, and an
        overflow in the last word before a start at 0 to 9 ``LANES`` + 4 idle
        cycles and at every phase of the service, with rising and falling DTS
-       and with the output register free or held by another lane's event.
-       ``run.sh`` runs it with four lanes and with five (``run.sh four`` or
-       ``five`` alone), and the figures in parentheses are those of five
-       lanes
+       and with the output register free or held by another lane's event,
+       and an access unit that becomes due by a time step from 9 ``LANES`` +
+       4 cycles before to 8 cycles after the next start, at every phase of
+       the service. ``run.sh`` runs it with four lanes and with five
+       (``run.sh four`` or ``five`` alone), and the figures in parentheses
+       are those of five lanes
    * - ``ring_node``
      - reads and writes of the registers, bad addresses, forwarding, a
        packet cut short, the core in reset, the ring reset at each phase of

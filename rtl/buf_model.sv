@@ -112,6 +112,7 @@ module buf_model
   logic [LANES-1:0][32:0]           queue_dts;
   logic [LANES-1:0][TOTAL_BITS-1:0] queue_total;
   logic [LANES-1:0]                 queue_blind;
+  logic [LANES-1:0]                 queue_stepped;
   logic [LANES-1:0][EXTRA_BITS-1:0] queue_extra;
 
   // Engine that checks each start and appends it to the ring
@@ -133,8 +134,10 @@ module buf_model
   logic [TOTAL_BITS-1:0] engine_work_total;
   logic [EXTRA_BITS-1:0] engine_work_extra;
   logic                  engine_work_blind;
+  logic                  engine_work_stepped;
+  logic                  engine_late;
   logic                  engine_over;
-  logic                  engine_boundary;
+  logic [EVENT_BITS-1:0] before_events;
   logic                  engine_waiting;
 
   // Service results
@@ -177,6 +180,7 @@ module buf_model
     logic                       fold;
     logic                       pop;
     logic [DEPTH-1:0]           slot_blind;
+    logic [DEPTH-1:0]           slot_stepped;
     logic [DEPTH-1:0][EXTRA_BITS-1:0] slot_extra;
     logic [DEPTH-1:0][32:0]           slot_dts;
     logic [DEPTH-1:0][TOTAL_BITS-1:0] slot_total;
@@ -231,17 +235,22 @@ module buf_model
       assign slot_total[k] = bytes_before;
 
       // Mark queued starts blind while the lane is suspended or when a restart finds them
-      // waiting, and count starts folded into the newest
+      // waiting, mark those that see the time step, and count starts folded into the newest
       always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
           slot_blind[k] <= 1'b0;
+          slot_stepped[k] <= 1'b0;
           slot_extra[k] <= '0;
         end else if (push && write_pointer == 1'(k)) begin
           slot_blind[k] <= suspended[n];
+          slot_stepped[k] <= 1'b0;
           slot_extra[k] <= '0;
         end else begin
           if (restart) begin
             slot_blind[k] <= 1'b1;
+          end
+          if (time_valid) begin
+            slot_stepped[k] <= 1'b1;
           end
           if (fold && write_pointer != 1'(k) && slot_extra[k] != EXTRA_MAX) begin
             slot_extra[k] <= slot_extra[k] + 1'b1;
@@ -278,6 +287,7 @@ module buf_model
     assign queue_dts[n] = slot_dts[read_pointer];
     assign queue_total[n] = slot_total[read_pointer];
     assign queue_blind[n] = slot_blind[read_pointer];
+    assign queue_stepped[n] = slot_stepped[read_pointer];
     assign queue_extra[n] = slot_extra[read_pointer];
 
     // Keep the newest DTS, and the tail's DTS and byte count, behind their own gate
@@ -390,8 +400,11 @@ module buf_model
         if (finish && !engine_blind_now && !engine_over) begin
           overflowing[n] <= 1'b0;
         end
-        if (engine_load && output_free && engine_boundary && engine_hot[n]) begin
+        if (engine_load && output_free && before_events[BIT_OVERFLOW] && engine_hot[n]) begin
           overflowing[n] <= 1'b1;
+        end
+        if (engine_load && output_free && before_events[BIT_UNDERFLOW] && engine_hot[n]) begin
+          tail_underflow[n] <= 1'b1;
         end
         if (ring_restart) begin
           stored[n] <= 1'b1;
@@ -732,6 +745,10 @@ module buf_model
   logic [32:0]             due_carry_free;
   logic [32:0]             due_carries;
   logic [33:0]             due_sum;
+  logic [32:0]             late_carry_free;
+  logic [32:0]             late_carries;
+  logic [33:0]             late_sum;
+  logic                    tail_late;
   logic [33:0]             order_sum;
   logic [33:0]             step_sum;
   logic [STEP_BITS-1:0]    step_value;
@@ -753,6 +770,15 @@ module buf_model
   assign due_carries = (time_base & engine_offset) | (time_base & ~engine_work_dts)
                        | (engine_offset & ~engine_work_dts);
   assign due_sum = {1'b0, due_carry_free} + {due_carries, 1'b1};
+
+  // Check whether the access unit before the start became due before the start arrived
+  // A start that waited across a time step cannot tell, and since the steps lie 888 cycles
+  // apart, the service has then seen the unit due already.
+  assign late_carry_free = time_base ^ engine_offset ^ ~engine_last_dts;
+  assign late_carries = (time_base & engine_offset) | (time_base & ~engine_last_dts)
+                        | (engine_offset & ~engine_last_dts);
+  assign late_sum = {1'b0, late_carry_free} + {late_carries, 1'b1};
+  assign tail_late = engine_stored && !late_sum[32] && !engine_work_stepped && !time_valid;
   assign order_sum = {1'b0, engine_work_dts} + {1'b0, ~engine_last_dts} + 34'd1;
 
   // Fit the DTS step from the tail and the bytes of the tail into one ring entry
@@ -768,7 +794,7 @@ module buf_model
   assign ring_full = entries[POSITION_BITS];
   assign folded = engine_work_extra != '0;
   assign entry_fits = engine_stored && !step_far && size_fits && !ring_full && !folded;
-  assign head_lost = engine_stored && !(entries == '0 && engine_tail_underflow);
+  assign head_lost = engine_stored && !(entries == '0 && (engine_tail_underflow || tail_late));
 
   // Check the fullness before the start
   // Its last bytes may not have met a service yet. Their overflow leaves ahead of the start's
@@ -786,12 +812,18 @@ module buf_model
     engine_events[BIT_BEYOND] = engine_beyond && !engine_blind_now;
   end
 
-  // Load the overflow before the start first, then finish the start once the output register
-  // can take its events
-  assign engine_boundary = engine_over && !engine_overflowing && !engine_blind_now;
+  // Load the events of the access unit before the start first, then finish the start once the
+  // output register can take its own
+  always_comb begin
+    before_events = '0;
+    before_events[BIT_UNDERFLOW] = engine_late && !engine_tail_underflow && !engine_blind_now;
+    before_events[BIT_OVERFLOW] = engine_over && !engine_overflowing && !engine_blind_now;
+  end
+
   assign engine_load = engine_busy && engine_second && engine_enabled
-                       && (engine_boundary || engine_events != '0);
-  assign engine_done = engine_busy && engine_second && (!engine_load || (output_free && !engine_boundary));
+                       && (before_events != '0 || engine_events != '0);
+  assign engine_done = engine_busy && engine_second
+                       && (!engine_load || (output_free && before_events == '0));
 
   // Pick the next lane with a waiting start, in turn after the one served last
   logic [LANES-1:0] picked;
@@ -825,17 +857,20 @@ module buf_model
   logic [TOTAL_BITS-1:0] picked_total;
   logic [EXTRA_BITS-1:0] picked_extra;
   logic                  picked_blind;
+  logic                  picked_stepped;
 
   always_comb begin
     picked_dts = '0;
     picked_total = '0;
     picked_extra = '0;
     picked_blind = 1'b0;
+    picked_stepped = 1'b0;
     for (int n = 0; n < LANES; n++) begin
       picked_dts = picked_dts | (queue_dts[n] & {33{picked[n]}});
       picked_total = picked_total | (queue_total[n] & {TOTAL_BITS{picked[n]}});
       picked_extra = picked_extra | (queue_extra[n] & {EXTRA_BITS{picked[n]}});
       picked_blind = picked_blind | (queue_blind[n] & picked[n]);
+      picked_stepped = picked_stepped | (queue_stepped[n] & picked[n]);
     end
   end
 
@@ -850,6 +885,8 @@ module buf_model
       engine_work_total <= '0;
       engine_work_extra <= '0;
       engine_work_blind <= 1'b0;
+      engine_work_stepped <= 1'b0;
+      engine_late <= 1'b0;
       engine_over <= 1'b0;
       engine_store <= 1'b0;
       engine_restart <= 1'b0;
@@ -868,6 +905,7 @@ module buf_model
         engine_work_total <= picked_total;
         engine_work_extra <= picked_extra;
         engine_work_blind <= picked_blind || restart;
+        engine_work_stepped <= picked_stepped || time_valid;
       end
     end else begin
       if (restart) begin
@@ -882,6 +920,7 @@ module buf_model
         engine_keep_tail <= entry_fits && step_back;
         engine_entry <= {step_value, size_sum[SIZE_BITS-1:0]};
         engine_due <= !due_sum[32] && !engine_work_blind;
+        engine_late <= tail_late && !engine_work_blind;
         engine_over <= engine_stored && boundary_room[32] && !engine_work_blind;
         order_fault <= order_sum[32] || order_sum[32:0] == 33'd0;
         engine_index <= engine_lane_index + 18'(engine_work_extra) + 18'd1;
@@ -965,8 +1004,8 @@ module buf_model
       output_events <= '0;
       output_lane <= '0;
       output_index <= '0;
-    end else if (engine_load && output_free && engine_boundary) begin
-      output_events <= (EVENT_BITS'(1) << BIT_OVERFLOW) | (EVENT_BITS'(engine_waiting) << BIT_TIME_BASE);
+    end else if (engine_load && output_free && before_events != '0) begin
+      output_events <= before_events | (EVENT_BITS'(engine_waiting) << BIT_TIME_BASE);
       output_lane <= engine_lane;
       output_index <= engine_lane_index;
     end else if (engine_load && output_free) begin

@@ -332,6 +332,53 @@ module buf_model_tb;
     void'(compare_events(phase, wanted));
   endtask
 
+  // Make access unit 1 due with a time step right after its words, and start access unit 2
+  // some cycles after the step, or before it with a negative gap
+  // Unit 1 underflows only when it has no later start as it becomes due. Uncounted words before
+  // it move the service's phase.
+  task automatic due_before_start(input int lead, input int gap, input logic step_back);
+    logic [28:0] wanted[$];
+    string       phase;
+    restart_lanes(4'b0001);
+    time_offset = '0;
+    buffer_size[0] = '1;
+    set_time(33'd0, 1'b0);
+    for (int w = 0; w < lead; w++) begin
+      @(negedge clk);
+      bm_valid = 1;
+      bm_bits[0] = 6'd32;
+      bm_au_start[0] = 1'b0;
+    end
+    words_in_a_row(4, 33'd5000);
+    for (int c = (gap < 0) ? gap : 0; c <= ((gap < 0) ? 0 : gap) + 1; c++) begin
+      @(negedge clk);
+      bm_valid = c == gap || c == gap + 1;
+      bm_au_start[0] = c == gap;
+      bm_au_dts[0] = step_back ? 33'd4000 : 33'd6000;
+      time_valid = c == 0;
+      if (c == 0) begin
+        time_base = 33'd5000;
+      end
+    end
+    @(negedge clk);
+    bm_valid = '0;
+    bm_au_start = '0;
+    time_valid = 1'b0;
+    idle(2 * WINDOW);
+    set_time(33'd7000, 1'b0);
+    if (gap > 0) begin
+      wanted.push_back(ev(0, EV_BUF_UNDERFLOW, 1));
+    end
+    if (step_back) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, 2));
+    end
+    wanted.push_back(ev(0, EV_BUF_UNDERFLOW, 2));
+    phase = $sformatf("%0s DTS, %0d words ahead, start %0d cycles after the step",
+                      step_back ? "falling" : "rising", lead, gap);
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events(phase, wanted));
+  endtask
+
   // Start an access unit some cycles into a window whose time-base restart comes in cycle
   // RESTART_CYCLE, then write the offset and send a probe
   // Units 1 and 2 carry DTS 5,000,000, so unit 2 gives DTS_ORDER. The engine finishes a start
@@ -868,6 +915,22 @@ module buf_model_tb;
       $display("buf_model_tb:   %0s DTS, output %0s, 0 to %0d words ahead, 0 to %0d idle cycles: %0d errors",
                variant[0] ? "falling" : "rising", variant[1] ? "held" : "free", WINDOW - 1, WINDOW + 4,
                errors - errors_before);
+    end
+
+    // Underflow of an access unit that becomes due just before the next start
+    $display("buf_model_tb: access unit due just before a start");
+    for (int back = 0; back < 2; back++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int lead = 0; lead < WINDOW; lead++) begin
+        for (int gap = -8; gap <= WINDOW + 4; gap++) begin
+          if (gap != 0) begin
+            due_before_start(lead, gap, back[0]);
+          end
+        end
+      end
+      $display("buf_model_tb:   %0s DTS, 0 to %0d words ahead, start -8 to %0d cycles after the step: %0d errors",
+               back ? "falling" : "rising", WINDOW - 1, WINDOW + 4, errors - errors_before);
     end
 
     // Starts around a time-base restart keep their DTS order check
