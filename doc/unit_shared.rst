@@ -225,8 +225,8 @@ removes the head when it is due.
      - bytes since the lane was enabled, modulo 2^31
    * - start places
      - 2 x 72
-     - DTS, ``total`` before the start word, void and blind flags, and the
-       count of starts folded into it
+     - DTS, ``total`` before the start word, blind and stepped flags, and
+       the count of starts folded into it
    * - ``index``
      - 18
      - index of the newest start that the engine has taken
@@ -249,9 +249,9 @@ removes the head when it is due.
    * - ``tail_underflow``, ``overflowing``
      - 1, 1
      - underflow of the newest access unit reported, overflow reported
-   * - ``events``
-     - 5
-     - events found by the service and not yet in the output register
+   * - ``time_base_waiting``
+     - 1
+     - ``TIME_BASE`` not yet in the output register
 
 The counts are in bytes because ``bm_bits`` is always a multiple of 8. The
 fullness is the counted bytes minus ``head_count``, so no count is ever
@@ -359,7 +359,8 @@ Start engine
 ^^^^^^^^^^^^
 
 A start word puts its DTS and the lane's ``total`` into a free start place
-of its lane, marked blind while the lane is suspended. The engine picks the
+of its lane, marked blind while the lane is suspended. The place is marked
+stepped when the time base steps while its start waits. The engine picks the
 next lane with a waiting start, in turn after the lane it served last, and
 moves that start into its working register, which frees the place. It then
 takes two cycles:
@@ -374,25 +375,41 @@ takes two cycles:
      -
      - lane time minus the DTS (due), the DTS minus ``last_dts`` (order),
        the DTS minus ``tail_dts`` and the bytes of the tail (entry), the
-       entries in the ring, the new index
+       entries in the ring, the new index, lane time minus ``last_dts``
+       (access unit before due), and ``BUFFER_SIZE`` / 8 minus the fullness
+       before the start (overflow)
    * - 2
      - the entry at ``tail_pointer``, when it fits
-     - ``DTS_ORDER``, ``BUFFER_UNDERFLOW`` and ``BUFFER_RANGE`` with the new
-       index into the output register, then the ring registers, ``index``
-       and ``last_dts``
+     - ``BUFFER_UNDERFLOW`` and ``BUFFER_OVERFLOW`` of the access unit
+       before, with the index before the start, into the output register,
+       then ``DTS_ORDER``, ``BUFFER_UNDERFLOW`` and ``BUFFER_RANGE`` with the
+       new index, then the ring registers, ``index`` and ``last_dts``
 
 The lane time is formed in carry-save form from the time base, the offset
 and the negated DTS, so the due check takes one adder. When the output
 register is busy and the start has an event, the engine waits in cycle 2.
+
+The engine can take a start before the lane's next service, so it checks
+the access unit before the start itself, as a service would have done just
+before the start word. The fullness before the start is the ``total``
+stored with the start minus ``head_count``. When it is above
+``BUFFER_SIZE`` and the lane has not reported the overflow yet, the engine
+reports ``BUFFER_OVERFLOW``, and when it is not, the lane's overflow flag
+is cleared. The access unit before is reported as underflowed when it is
+due, has not been reported, and the start is not marked stepped and the
+time base does not step in cycle 1. A start that waited across a time step
+cannot tell whether the unit was due before it arrived. Since time steps lie
+888 cycles apart, a unit that was due before that step has been seen by a
+service. These events go into the output register first, with the index
+before the start, and the start's own events follow in a later cycle.
 
 .. list-table:: Outcome of a start
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - void (waiting at a time-base restart)
-     - counted in the index, nothing else
-   * - blind (arrived while the lane was suspended)
+   * - blind (arrived while the lane was suspended, or waiting or at the
+       engine at a time-base restart)
      - counted in the index and checked for DTS order
    * - the model holds no head
      - the start becomes the head and is checked for underflow
@@ -402,8 +419,8 @@ register is busy and the start has an event, the engine waits in cycle 2.
        more than 524,287 bytes, or starts were folded into this one
      - the model restarts: the start becomes the only access unit and
        ``BUFFER_RANGE`` is reported with its index, except when the head
-       was the only access unit and had already underflowed, which loses
-       nothing
+       was the only access unit and has underflowed, before or at this
+       start, which loses nothing
 
 Service
 ^^^^^^^
@@ -454,20 +471,25 @@ the engine writes only at ``tail_pointer`` of a ring that is not full, so a
 write and a read of one word never meet in one cycle. The counted bytes are
 ``total``, or, while a start of the lane waits, the count stored with the
 oldest waiting start, so that an overflow carries the index that was
-current when its bytes arrived.
+current when its bytes arrived. The bytes between a service and a start that
+the engine takes before the next service are checked by the engine.
 
 In each service the head leaves when it is due and the ring holds an entry,
 so at most one access unit leaves per service. The newest access unit is
-reported as underflowed when it is due, no start of the lane is waiting,
-and the engine has not taken one. A service during which the engine
-finished a start of the same lane commits nothing, and the next service
-repeats its work.
+reported as underflowed when it is due, no start of the lane is waiting, and
+the engine has not taken one (the engine checks it at the next start). A
+service commits nothing, and the next service repeats its work, when the
+engine finished a start of the same lane during the service or holds one at
+its last step, or when the service found an event that the output register
+cannot take at the end of the service.
 
 The events of a service go into the output register together with the
 index sampled at step 5, in the order time base, DTS order, underflow,
 overflow, ``BUFFER_RANGE``. The engine's events go first when both are ready
-in one cycle. When the register is busy at the end of a service, the
-service's events wait in the lane's ``events`` bits for its next service.
+in one cycle. A ``TIME_BASE`` waits in ``time_base_waiting`` until the
+lane's next service or the engine's next load for the lane takes it, so
+that it leaves ahead of the events of starts that the engine finishes after
+the restart.
 
 .. list-table:: Rules of the implementation
    :header-rows: 1
@@ -486,8 +508,10 @@ service's events wait in the lane's ``events`` bits for its next service.
      - counts modulo 2^34
    * - a word or a start in the cycle of a time-base restart
      - not counted
-   * - starts still waiting at a time-base restart
-     - counted in the index, nothing else
+   * - starts waiting or at the engine at a time-base restart
+     - counted in the index and checked for DTS order. A ``DTS_ORDER`` that
+       the engine loads at the restart's edge leaves before ``TIME_BASE``,
+       later ones after it
    * - ``TIME_OFFSET_LOW`` written in the cycle of a time-base restart
      - the lane stays suspended
    * - ``TIME_OFFSET`` or ``BUFFER_SIZE`` written while no lane is active
@@ -765,21 +789,30 @@ fail.
    * - ``buf_model``
      - far-apart DTS on lanes with their own offsets, DTS order, underflow
        and the late unit leaving, overflow once and again, the overflow
-       threshold to the byte, 64 pending access units of a long delay with
-       the fullness to the byte after 30 have left, the 66th pending unit
-       with ``BUFFER_RANGE`` and the restarted model, DTS steps of 8191 and
-       8192 ticks, access units of 524,287 and 524,288 bytes, four lanes
-       whose words and starts arrive in the same cycles with a fault on
-       three of them, fourteen access units a few cycles apart, two starts
-       in consecutive cycles on all lanes with faults and the pair leaving
-       one by one, four starts in consecutive cycles beyond the start
-       places, the time-base restart with its clearing and the index
+       threshold to the byte, 64 (32) pending access units of a long delay
+       with the fullness to the byte after 30 have left, the 66th (34th)
+       pending unit with ``BUFFER_RANGE`` and the restarted model, DTS steps
+       of 8191 and 8192 ticks, access units of 524,287 and 524,288 bytes,
+       four lanes whose words and starts arrive in the same cycles with a
+       fault on three of them, fourteen access units a few cycles apart, two
+       starts in consecutive cycles on all lanes with faults and the pair
+       leaving one by one, four starts in consecutive cycles beyond the
+       start places, the time-base restart with its clearing and the index
        counting on, a restart with the old offsets left in place (the lanes
        suspended, DTS order still checked, one lane armed again by its
        offset write), an access unit started while suspended and overdue
        under the new offset that gives no event in the services after the
-       offset write, the index after a disable, and the register strobe
-       of ``TIME_OFFSET_LOW`` alone
+       offset write, the index after a disable, the register strobe of
+       ``TIME_OFFSET_LOW`` alone, a start in each of the 90 cycles around a
+       time-base restart, whose DTS order must still be checked, and an
+       overflow in the last word before a start at 0 to 9 ``LANES`` + 4 idle
+       cycles and at every phase of the service, with rising and falling DTS
+       and with the output register free or held by another lane's event,
+       and an access unit that becomes due by a time step from 9 ``LANES`` +
+       4 cycles before to 8 cycles after the next start, at every phase of
+       the service. ``run.sh`` runs it with four lanes and with five
+       (``run.sh four`` or ``five`` alone), and the figures in parentheses
+       are those of five lanes
    * - ``ring_node``
      - reads and writes of the registers, bad addresses, forwarding, a
        packet cut short, the core in reset, the ring reset at each phase of

@@ -105,14 +105,14 @@ module buf_model
   logic [LANES-1:0][POINTER_BITS-1:0] tail_pointer;
   logic [LANES-1:0]                   tail_underflow;
   logic [LANES-1:0]                   overflowing;
-  logic [LANES-1:0][EVENT_BITS-1:0]   lane_events;
+  logic [LANES-1:0]                   time_base_waiting;
 
   // Start queues, as seen by the engine
   logic [LANES-1:0]                 queue_busy;
   logic [LANES-1:0][32:0]           queue_dts;
   logic [LANES-1:0][TOTAL_BITS-1:0] queue_total;
-  logic [LANES-1:0]                 queue_void;
   logic [LANES-1:0]                 queue_blind;
+  logic [LANES-1:0]                 queue_stepped;
   logic [LANES-1:0][EXTRA_BITS-1:0] queue_extra;
 
   // Engine that checks each start and appends it to the ring
@@ -122,7 +122,7 @@ module buf_model
   logic                  engine_done;
   logic                  engine_load;
   logic [LANES-1:0]      engine_pop;
-  logic                  engine_void;
+  logic                  engine_blind_now;
   logic                  engine_store;
   logic                  engine_restart;
   logic                  engine_beyond;
@@ -133,8 +133,12 @@ module buf_model
   logic [32:0]           engine_work_dts;
   logic [TOTAL_BITS-1:0] engine_work_total;
   logic [EXTRA_BITS-1:0] engine_work_extra;
-  logic                  engine_work_void;
   logic                  engine_work_blind;
+  logic                  engine_work_stepped;
+  logic                  engine_late;
+  logic                  engine_over;
+  logic [EVENT_BITS-1:0] before_events;
+  logic                  engine_waiting;
 
   // Service results
   logic                  head_due;
@@ -148,6 +152,8 @@ module buf_model
   logic                  commit_kept;
   logic                  commit_load;
   logic                  engine_here_now;
+  logic                  service_clean;
+  logic                  found_any;
   logic                  found_underflow;
   logic                  found_overflow;
   logic [EVENT_BITS-1:0] found_now;
@@ -161,8 +167,6 @@ module buf_model
 
   assign output_free = output_events == '0;
   assign commit = step[STEP_COMMIT] && lane_active;
-  assign commit_kept = commit && !service_void && !touched && !engine_here_now;
-  assign commit_load = commit && !service_void && output_free && !engine_load;
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     logic                       word;
@@ -175,13 +179,14 @@ module buf_model
     logic                       push;
     logic                       fold;
     logic                       pop;
-    logic [DEPTH-1:0]           slot_void;
     logic [DEPTH-1:0]           slot_blind;
+    logic [DEPTH-1:0]           slot_stepped;
     logic [DEPTH-1:0][EXTRA_BITS-1:0] slot_extra;
     logic [DEPTH-1:0][32:0]           slot_dts;
     logic [DEPTH-1:0][TOTAL_BITS-1:0] slot_total;
     logic                       finish;
-    logic                       finish_kept;
+    logic                       ring_store;
+    logic                       ring_restart;
     logic                       head_leaves;
 
     assign clear = !lane_enable[n] || restart;
@@ -190,7 +195,8 @@ module buf_model
     assign word_bytes = bm_bits[n][5:3];
     assign pop = engine_pop[n];
     assign finish = engine_done && engine_hot[n] && lane_enable[n];
-    assign finish_kept = finish && !engine_void;
+    assign ring_store = finish && engine_store && !engine_blind_now;
+    assign ring_restart = finish && engine_restart && !engine_blind_now;
     assign head_leaves = commit_kept && lane_hot[n] && head_due;
     assign push = start && (count != DEPTH[$bits(count)-1:0] || pop);
     assign fold = start && !push;
@@ -228,20 +234,23 @@ module buf_model
       assign slot_dts[k] = dts;
       assign slot_total[k] = bytes_before;
 
-      // Mark queued starts void at a restart, blind while the lane is suspended, and count
-      // starts folded into the newest
+      // Mark queued starts blind while the lane is suspended or when a restart finds them
+      // waiting, mark those that see the time step, and count starts folded into the newest
       always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-          slot_void[k] <= 1'b0;
           slot_blind[k] <= 1'b0;
+          slot_stepped[k] <= 1'b0;
           slot_extra[k] <= '0;
         end else if (push && write_pointer == 1'(k)) begin
-          slot_void[k] <= 1'b0;
           slot_blind[k] <= suspended[n];
+          slot_stepped[k] <= 1'b0;
           slot_extra[k] <= '0;
         end else begin
           if (restart) begin
-            slot_void[k] <= 1'b1;
+            slot_blind[k] <= 1'b1;
+          end
+          if (time_valid) begin
+            slot_stepped[k] <= 1'b1;
           end
           if (fold && write_pointer != 1'(k) && slot_extra[k] != EXTRA_MAX) begin
             slot_extra[k] <= slot_extra[k] + 1'b1;
@@ -277,8 +286,8 @@ module buf_model
     assign queue_busy[n] = count != '0;
     assign queue_dts[n] = slot_dts[read_pointer];
     assign queue_total[n] = slot_total[read_pointer];
-    assign queue_void[n] = slot_void[read_pointer];
     assign queue_blind[n] = slot_blind[read_pointer];
+    assign queue_stepped[n] = slot_stepped[read_pointer];
     assign queue_extra[n] = slot_extra[read_pointer];
 
     // Keep the newest DTS, and the tail's DTS and byte count, behind their own gate
@@ -292,7 +301,7 @@ module buf_model
 
     clk_gate u_dts_gate (
       .clk         (gated_clk),
-      .enable      (finish_kept),
+      .enable      (finish),
       .test_enable (scan_en),
       .gated_clk   (newest_clk)
     );
@@ -316,13 +325,13 @@ module buf_model
 
     clk_gate u_head_gate (
       .clk         (gated_clk),
-      .enable      ((finish_kept && engine_restart) || head_leaves),
+      .enable      (ring_restart || head_leaves),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
     always_ff @(posedge head_clk) begin
-      if (finish_kept && engine_restart) begin
+      if (ring_restart) begin
         head_dts_held <= engine_work_dts;
         head_count_held <= engine_work_total;
       end else begin
@@ -351,6 +360,15 @@ module buf_model
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         has_previous[n] <= 1'b0;
+      end else if (!lane_enable[n]) begin
+        has_previous[n] <= 1'b0;
+      end else if (finish) begin
+        has_previous[n] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
         suspended[n] <= 1'b0;
         stored[n] <= 1'b0;
         head_pointer[n] <= '0;
@@ -358,7 +376,6 @@ module buf_model
         tail_underflow[n] <= 1'b0;
         overflowing[n] <= 1'b0;
       end else if (!lane_enable[n]) begin
-        has_previous[n] <= 1'b0;
         suspended[n] <= 1'b0;
         stored[n] <= 1'b0;
         head_pointer[n] <= '0;
@@ -376,14 +393,20 @@ module buf_model
         if (time_offset_written[n]) begin
           suspended[n] <= 1'b0;
         end
-        if (finish_kept) begin
-          has_previous[n] <= 1'b1;
-        end
-        if (finish_kept && engine_store) begin
+        if (ring_store) begin
           tail_pointer[n] <= tail_pointer[n] + 1'b1;
           tail_underflow[n] <= engine_events[BIT_UNDERFLOW];
         end
-        if (finish_kept && engine_restart) begin
+        if (finish && !engine_blind_now && !engine_over) begin
+          overflowing[n] <= 1'b0;
+        end
+        if (engine_load && output_free && before_events[BIT_OVERFLOW] && engine_hot[n]) begin
+          overflowing[n] <= 1'b1;
+        end
+        if (engine_load && output_free && before_events[BIT_UNDERFLOW] && engine_hot[n]) begin
+          tail_underflow[n] <= 1'b1;
+        end
+        if (ring_restart) begin
           stored[n] <= 1'b1;
           head_pointer[n] <= tail_pointer[n];
           tail_underflow[n] <= engine_events[BIT_UNDERFLOW];
@@ -403,21 +426,16 @@ module buf_model
       end
     end
 
-    // Keep events until the output register takes them
+    // Keep TIME_BASE until the lane's next service or start takes it to the output register
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_events[n] <= '0;
+        time_base_waiting[n] <= 1'b0;
       end else if (!lane_enable[n]) begin
-        lane_events[n] <= '0;
-      end else begin
-        if (commit_load && lane_hot[n]) begin
-          lane_events[n] <= '0;
-        end else if (commit && !service_void && lane_hot[n]) begin
-          lane_events[n] <= lane_events[n] | found_now;
-        end
-        if (restart) begin
-          lane_events[n][BIT_TIME_BASE] <= 1'b1;
-        end
+        time_base_waiting[n] <= 1'b0;
+      end else if (restart) begin
+        time_base_waiting[n] <= 1'b1;
+      end else if ((commit_load && lane_hot[n]) || (engine_load && output_free && engine_hot[n])) begin
+        time_base_waiting[n] <= 1'b0;
       end
     end
   end
@@ -428,7 +446,7 @@ module buf_model
   logic                   head_removed;
   logic                   activity;
 
-  assign activity = (|bm_valid) | time_valid | (enable_seen != lane_enable) | (|lane_events)
+  assign activity = (|bm_valid) | time_valid | (enable_seen != lane_enable) | (|time_base_waiting)
                     | (|output_events) | head_removed | (|queue_busy) | engine_busy
                     | (|time_offset_written);
 
@@ -486,7 +504,7 @@ module buf_model
   logic                     lane_queue_busy;
   logic [TOTAL_BITS-1:0]    lane_queue_total;
   logic                     lane_pending_engine;
-  logic [EVENT_BITS-1:0]    lane_waiting;
+  logic                     lane_waiting;
   logic [17:0]              lane_index;
   logic                     lane_entries;
   logic                     output_enabled;
@@ -507,7 +525,7 @@ module buf_model
     lane_queue_busy = 1'b0;
     lane_queue_total = '0;
     lane_pending_engine = 1'b0;
-    lane_waiting = '0;
+    lane_waiting = 1'b0;
     lane_index = '0;
     output_enabled = lane_enable[0];
     for (int n = 0; n < LANES; n++) begin
@@ -525,7 +543,7 @@ module buf_model
       lane_queue_busy = lane_queue_busy | (queue_busy[n] & lane_hot[n]);
       lane_pending_engine = lane_pending_engine | (engine_busy & engine_hot[n] & lane_hot[n]);
       lane_queue_total = lane_queue_total | (queue_total[n] & {TOTAL_BITS{lane_hot[n]}});
-      lane_waiting = lane_waiting | (lane_events[n] & {EVENT_BITS{lane_hot[n]}});
+      lane_waiting = lane_waiting | (time_base_waiting[n] & lane_hot[n]);
       lane_index = lane_index | (index[n] & {18{lane_hot[n]}});
       if (output_lane == 3'(n)) begin
         output_enabled = lane_enable[n];
@@ -647,10 +665,19 @@ module buf_model
 
   assign head_removed = commit_kept && head_due;
 
+  assign commit_load = commit && !service_void && output_free && !engine_load;
+
+  // Commit a service only when its events can leave at once
+  // Events that waited would leave after those of a start that the engine finishes meanwhile,
+  // so such a service repeats its work at the next service instead.
+  assign service_clean = commit && !service_void && !touched && !lane_pending_engine;
+  assign commit_kept = service_clean && (!found_any || commit_load);
+
   // Drop the service's findings when a start of the same lane has overtaken them
   assign engine_here_now = engine_done && |(engine_hot & lane_hot);
-  assign found_underflow = commit_kept && events_found[BIT_UNDERFLOW] && !lane_queue_busy
-                           && !lane_pending_engine;
+  assign found_any = (events_found[BIT_UNDERFLOW] && !lane_queue_busy)
+                     || (events_found[BIT_OVERFLOW] && !lane_overflowing);
+  assign found_underflow = commit_kept && events_found[BIT_UNDERFLOW] && !lane_queue_busy;
   assign found_overflow = commit_kept && events_found[BIT_OVERFLOW] && !lane_overflowing;
 
   always_comb begin
@@ -664,6 +691,9 @@ module buf_model
   logic [32:0]             engine_last_dts;
   logic [32:0]             engine_tail_dts;
   logic [TOTAL_BITS-1:0]   engine_tail_count;
+  logic [TOTAL_BITS-1:0]   engine_head_count;
+  logic [28:0]             engine_size;
+  logic                    engine_overflowing;
   logic                    engine_tail_underflow;
   logic [POINTER_BITS-1:0] engine_head_pointer;
   logic [POINTER_BITS-1:0] engine_tail_pointer;
@@ -678,6 +708,10 @@ module buf_model
     engine_last_dts = '0;
     engine_tail_dts = '0;
     engine_tail_count = '0;
+    engine_head_count = '0;
+    engine_size = '0;
+    engine_overflowing = 1'b0;
+    engine_waiting = 1'b0;
     engine_tail_underflow = 1'b0;
     engine_head_pointer = '0;
     engine_tail_pointer = '0;
@@ -691,6 +725,10 @@ module buf_model
       engine_last_dts = engine_last_dts | (last_dts[n] & {33{engine_hot[n]}});
       engine_tail_dts = engine_tail_dts | (tail_dts[n] & {33{engine_hot[n]}});
       engine_tail_count = engine_tail_count | (tail_count[n] & {TOTAL_BITS{engine_hot[n]}});
+      engine_head_count = engine_head_count | (head_count[n] & {TOTAL_BITS{engine_hot[n]}});
+      engine_size = engine_size | (buffer_size[n][31:3] & {29{engine_hot[n]}});
+      engine_overflowing = engine_overflowing | (overflowing[n] & engine_hot[n]);
+      engine_waiting = engine_waiting | (time_base_waiting[n] & engine_hot[n]);
       engine_tail_underflow = engine_tail_underflow | (tail_underflow[n] & engine_hot[n]);
       engine_head_pointer = engine_head_pointer | (head_pointer[n] & {POINTER_BITS{engine_hot[n]}});
       engine_tail_pointer = engine_tail_pointer | (tail_pointer[n] & {POINTER_BITS{engine_hot[n]}});
@@ -707,6 +745,10 @@ module buf_model
   logic [32:0]             due_carry_free;
   logic [32:0]             due_carries;
   logic [33:0]             due_sum;
+  logic [32:0]             late_carry_free;
+  logic [32:0]             late_carries;
+  logic [33:0]             late_sum;
+  logic                    tail_late;
   logic [33:0]             order_sum;
   logic [33:0]             step_sum;
   logic [STEP_BITS-1:0]    step_value;
@@ -721,11 +763,22 @@ module buf_model
   logic                    ring_full;
   logic                    folded;
   logic                    entry_fits;
+  logic [TOTAL_BITS-1:0]   boundary_fullness;
+  logic [32:0]             boundary_room;
 
   assign due_carry_free = time_base ^ engine_offset ^ ~engine_work_dts;
   assign due_carries = (time_base & engine_offset) | (time_base & ~engine_work_dts)
                        | (engine_offset & ~engine_work_dts);
   assign due_sum = {1'b0, due_carry_free} + {due_carries, 1'b1};
+
+  // Check whether the access unit before the start became due before the start arrived
+  // A start that waited across a time step cannot tell, and since the steps lie 888 cycles
+  // apart, the service has then seen the unit due already.
+  assign late_carry_free = time_base ^ engine_offset ^ ~engine_last_dts;
+  assign late_carries = (time_base & engine_offset) | (time_base & ~engine_last_dts)
+                        | (engine_offset & ~engine_last_dts);
+  assign late_sum = {1'b0, late_carry_free} + {late_carries, 1'b1};
+  assign tail_late = engine_stored && !late_sum[32] && !engine_work_stepped && !time_valid;
   assign order_sum = {1'b0, engine_work_dts} + {1'b0, ~engine_last_dts} + 34'd1;
 
   // Fit the DTS step from the tail and the bytes of the tail into one ring entry
@@ -741,19 +794,36 @@ module buf_model
   assign ring_full = entries[POSITION_BITS];
   assign folded = engine_work_extra != '0;
   assign entry_fits = engine_stored && !step_far && size_fits && !ring_full && !folded;
-  assign head_lost = engine_stored && !(entries == '0 && engine_tail_underflow);
-  assign engine_void = engine_work_void || restart;
+  assign head_lost = engine_stored && !(entries == '0 && (engine_tail_underflow || tail_late));
+
+  // Check the fullness before the start
+  // Its last bytes may not have met a service yet. Their overflow leaves ahead of the start's
+  // own events, with the index before the start.
+  assign boundary_fullness = engine_work_total - engine_head_count;
+  assign boundary_room = {4'b0000, engine_size} - {2'b00, boundary_fullness};
+
+  // Treat a start at the engine during a restart as blind
+  assign engine_blind_now = engine_work_blind || restart;
 
   always_comb begin
     engine_events = '0;
     engine_events[BIT_ORDER] = engine_previous && order_fault;
-    engine_events[BIT_UNDERFLOW] = engine_due;
-    engine_events[BIT_BEYOND] = engine_beyond;
+    engine_events[BIT_UNDERFLOW] = engine_due && !engine_blind_now;
+    engine_events[BIT_BEYOND] = engine_beyond && !engine_blind_now;
   end
 
-  // Finish a start once the output register can take its events
-  assign engine_load = engine_busy && engine_second && engine_enabled && !engine_void && |engine_events;
-  assign engine_done = engine_busy && engine_second && (!engine_load || output_free);
+  // Load the events of the access unit before the start first, then finish the start once the
+  // output register can take its own
+  always_comb begin
+    before_events = '0;
+    before_events[BIT_UNDERFLOW] = engine_late && !engine_tail_underflow && !engine_blind_now;
+    before_events[BIT_OVERFLOW] = engine_over && !engine_overflowing && !engine_blind_now;
+  end
+
+  assign engine_load = engine_busy && engine_second && engine_enabled
+                       && (before_events != '0 || engine_events != '0);
+  assign engine_done = engine_busy && engine_second
+                       && (!engine_load || (output_free && before_events == '0));
 
   // Pick the next lane with a waiting start, in turn after the one served last
   logic [LANES-1:0] picked;
@@ -786,21 +856,21 @@ module buf_model
   logic [32:0]           picked_dts;
   logic [TOTAL_BITS-1:0] picked_total;
   logic [EXTRA_BITS-1:0] picked_extra;
-  logic                  picked_void;
   logic                  picked_blind;
+  logic                  picked_stepped;
 
   always_comb begin
     picked_dts = '0;
     picked_total = '0;
     picked_extra = '0;
-    picked_void = 1'b0;
     picked_blind = 1'b0;
+    picked_stepped = 1'b0;
     for (int n = 0; n < LANES; n++) begin
       picked_dts = picked_dts | (queue_dts[n] & {33{picked[n]}});
       picked_total = picked_total | (queue_total[n] & {TOTAL_BITS{picked[n]}});
       picked_extra = picked_extra | (queue_extra[n] & {EXTRA_BITS{picked[n]}});
-      picked_void = picked_void | (queue_void[n] & picked[n]);
       picked_blind = picked_blind | (queue_blind[n] & picked[n]);
+      picked_stepped = picked_stepped | (queue_stepped[n] & picked[n]);
     end
   end
 
@@ -814,8 +884,10 @@ module buf_model
       engine_work_dts <= '0;
       engine_work_total <= '0;
       engine_work_extra <= '0;
-      engine_work_void <= 1'b0;
       engine_work_blind <= 1'b0;
+      engine_work_stepped <= 1'b0;
+      engine_late <= 1'b0;
+      engine_over <= 1'b0;
       engine_store <= 1'b0;
       engine_restart <= 1'b0;
       engine_beyond <= 1'b0;
@@ -832,12 +904,12 @@ module buf_model
         engine_work_dts <= picked_dts;
         engine_work_total <= picked_total;
         engine_work_extra <= picked_extra;
-        engine_work_void <= picked_void || restart;
-        engine_work_blind <= picked_blind;
+        engine_work_blind <= picked_blind || restart;
+        engine_work_stepped <= picked_stepped || time_valid;
       end
     end else begin
       if (restart) begin
-        engine_work_void <= 1'b1;
+        engine_work_blind <= 1'b1;
       end
       if (!engine_second) begin
         engine_second <= 1'b1;
@@ -848,6 +920,8 @@ module buf_model
         engine_keep_tail <= entry_fits && step_back;
         engine_entry <= {step_value, size_sum[SIZE_BITS-1:0]};
         engine_due <= !due_sum[32] && !engine_work_blind;
+        engine_late <= tail_late && !engine_work_blind;
+        engine_over <= engine_stored && boundary_room[32] && !engine_work_blind;
         order_fault <= order_sum[32] || order_sum[32:0] == 33'd0;
         engine_index <= engine_lane_index + 18'(engine_work_extra) + 18'd1;
       end
@@ -862,7 +936,7 @@ module buf_model
 
   assign read_enable = step[STEP_TIME] && lane_active && lane_stored && lane_entries;
   assign read_address = 8'((int'(lane) << POSITION_BITS) | int'(lane_head_pointer[POSITION_BITS-1:0]));
-  assign write_enable = engine_busy && engine_second && engine_enabled && !engine_void && engine_store;
+  assign write_enable = engine_busy && engine_second && engine_enabled && !engine_blind_now && engine_store;
   assign write_address = 8'((int'(engine_lane) << POSITION_BITS)
                             | int'(engine_tail_pointer[POSITION_BITS-1:0]));
 
@@ -894,7 +968,7 @@ module buf_model
   logic [EVENT_BITS-1:0] chosen;
   logic                  taken;
 
-  assign commit_events = lane_waiting | found_now;
+  assign commit_events = found_now | (EVENT_BITS'(lane_waiting) << BIT_TIME_BASE);
 
   always_comb begin
     chosen = '0;
@@ -930,8 +1004,12 @@ module buf_model
       output_events <= '0;
       output_lane <= '0;
       output_index <= '0;
+    end else if (engine_load && output_free && before_events != '0) begin
+      output_events <= before_events | (EVENT_BITS'(engine_waiting) << BIT_TIME_BASE);
+      output_lane <= engine_lane;
+      output_index <= engine_lane_index;
     end else if (engine_load && output_free) begin
-      output_events <= engine_events;
+      output_events <= engine_events | (EVENT_BITS'(engine_waiting) << BIT_TIME_BASE);
       output_lane <= engine_lane;
       output_index <= engine_index;
     end else if (commit_load) begin

@@ -3,7 +3,15 @@
 module buf_model_tb;
   import vld_pkg::*;
 
+`ifdef LANES_FIVE
+  localparam int LANES = 5;
+`else
   localparam int LANES = 4;
+`endif
+  localparam logic [LANES-1:0] ALL_LANES = '1;
+
+  // Pending access units that the ring of a lane holds
+  localparam int RING = (LANES <= 4) ? 64 : 32;
 
   // One service of a lane takes 9 cycles, so a lane is served every WINDOW cycles.
   localparam int WINDOW = 9 * LANES;
@@ -116,16 +124,20 @@ module buf_model_tb;
     end
   end
 
-  task automatic fail(input string message);
-    $display("FAIL %0t: %s", $time, message);
+  // Print the first 100 faults only, because the sweeps can give thousands
+  function automatic void fail(input string message);
+    if (errors < 100) begin
+      $display("FAIL %0t: %s", $time, message);
+    end
     errors++;
-  endtask
+  endfunction
 
   // Compare the events of a phase with the expected list, in order within each lane
-  task automatic expect_events(input string phase, input logic [28:0] expected[$]);
+  function automatic int compare_events(input string phase, input logic [28:0] expected[$]);
     logic [28:0] got[$];
     logic [28:0] want[$];
-    repeat (3 * WINDOW) @(negedge clk);
+    int errors_before;
+    errors_before = errors;
     if (seen.size() != expected.size()) begin
       fail($sformatf("%s: %0d events, expected %0d", phase, seen.size(), expected.size()));
     end
@@ -145,8 +157,14 @@ module buf_model_tb;
         end
       end
     end
-    $display("buf_model_tb:   %s: %0d events checked", phase, expected.size());
     seen.delete();
+    return errors - errors_before;
+  endfunction
+
+  task automatic expect_events(input string phase, input logic [28:0] expected[$]);
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events(phase, expected));
+    $display("buf_model_tb:   %s: %0d events checked", phase, expected.size());
   endtask
 
   function automatic logic [28:0] ev(input int lane, input logic [7:0] code, input int detail);
@@ -247,6 +265,175 @@ module buf_model_tb;
     lane_enable = '0;
     idle(4);
     lane_enable = lanes;
+  endtask
+
+  // Send one access unit of whole words on lane 0 in consecutive cycles
+  task automatic words_in_a_row(input int words, input logic [32:0] dts);
+    for (int w = 0; w < words; w++) begin
+      @(negedge clk);
+      bm_valid = 1;
+      bm_bits[0] = 6'd32;
+      bm_au_start[0] = w == 0;
+      bm_au_dts[0] = dts;
+    end
+  endtask
+
+  // Pass the buffer size with the last word of access unit 1, and start access unit 2 some
+  // idle cycles after that word
+  // Unit 1 holds 1,004 bytes against a size of 1,000. Uncounted words before it move the
+  // service's phase. Unit 2 is due once the time steps, so it underflows as the newest.
+  // With held set, an underflow of lane 1 waits at the output from before unit 1 until 60
+  // cycles after the start of unit 2.
+  task automatic overflow_before_start(input int lead, input int gap, input logic step_back,
+                                       input logic held);
+    logic [28:0] wanted[$];
+    logic [32:0] second_dts;
+    string       phase;
+    restart_lanes(held ? 4'b0011 : 4'b0001);
+    time_offset = '0;
+    buffer_size[0] = 32'd8000;
+    set_time(33'd0, 1'b0);
+    second_dts = step_back ? 33'd4000 : 33'd6000;
+    if (held) begin
+      event_ready = 1'b0;
+      send_one(1, 1, 1'b1, 33'd0);
+    end
+    for (int w = 0; w < lead; w++) begin
+      @(negedge clk);
+      bm_valid = 1;
+      bm_bits[0] = 6'd32;
+      bm_au_start[0] = 1'b0;
+    end
+    words_in_a_row(251, 33'd5000);
+    repeat (gap) begin
+      @(negedge clk);
+      bm_valid = '0;
+      bm_au_start = '0;
+    end
+    words_in_a_row(4, second_dts);
+    @(negedge clk);
+    bm_valid = '0;
+    bm_au_start = '0;
+    if (held) begin
+      idle(56);
+      event_ready = 1'b1;
+      wanted.push_back(ev(1, EV_BUF_UNDERFLOW, 1));
+    end
+    idle(2 * WINDOW);
+    set_time(33'd7000, 1'b0);
+    wanted.push_back(ev(0, EV_BUF_OVERFLOW, 1));
+    if (step_back) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, 2));
+    end
+    wanted.push_back(ev(0, EV_BUF_UNDERFLOW, 2));
+    phase = $sformatf("%0s DTS, output %0s, %0d words ahead, %0d idle cycles before unit 2",
+                      step_back ? "falling" : "rising", held ? "held" : "free", lead, gap);
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events(phase, wanted));
+  endtask
+
+  // Make access unit 1 due with a time step right after its words, and start access unit 2
+  // some cycles after the step, or before it with a negative gap
+  // Unit 1 underflows only when it has no later start as it becomes due. Uncounted words before
+  // it move the service's phase.
+  task automatic due_before_start(input int lead, input int gap, input logic step_back);
+    logic [28:0] wanted[$];
+    string       phase;
+    restart_lanes(4'b0001);
+    time_offset = '0;
+    buffer_size[0] = '1;
+    set_time(33'd0, 1'b0);
+    for (int w = 0; w < lead; w++) begin
+      @(negedge clk);
+      bm_valid = 1;
+      bm_bits[0] = 6'd32;
+      bm_au_start[0] = 1'b0;
+    end
+    words_in_a_row(4, 33'd5000);
+    for (int c = (gap < 0) ? gap : 0; c <= ((gap < 0) ? 0 : gap) + 1; c++) begin
+      @(negedge clk);
+      bm_valid = c == gap || c == gap + 1;
+      bm_au_start[0] = c == gap;
+      bm_au_dts[0] = step_back ? 33'd4000 : 33'd6000;
+      time_valid = c == 0;
+      if (c == 0) begin
+        time_base = 33'd5000;
+      end
+    end
+    @(negedge clk);
+    bm_valid = '0;
+    bm_au_start = '0;
+    time_valid = 1'b0;
+    idle(2 * WINDOW);
+    set_time(33'd7000, 1'b0);
+    if (gap > 0) begin
+      wanted.push_back(ev(0, EV_BUF_UNDERFLOW, 1));
+    end
+    if (step_back) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, 2));
+    end
+    wanted.push_back(ev(0, EV_BUF_UNDERFLOW, 2));
+    phase = $sformatf("%0s DTS, %0d words ahead, start %0d cycles after the step",
+                      step_back ? "falling" : "rising", lead, gap);
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events(phase, wanted));
+  endtask
+
+  // Start an access unit some cycles into a window whose time-base restart comes in cycle
+  // RESTART_CYCLE, then write the offset and send a probe
+  // Units 1 and 2 carry DTS 5,000,000, so unit 2 gives DTS_ORDER. The engine finishes a start
+  // three cycles after its word, so the starts of cycles RESTART_CYCLE - 3 to
+  // RESTART_CYCLE - 1 are still at the engine at the restart.
+  localparam int RESTART_CYCLE = 45;
+
+  task automatic start_near_restart(input int cycle, input logic [32:0] raced_dts,
+                                    input logic [32:0] probe_dts);
+    logic [28:0] wanted[$];
+    int          index;
+    restart_lanes(4'b0001);
+    time_offset = '0;
+    buffer_size[0] = '1;
+    set_time(33'd0, 1'b0);
+    unit_one(0, 2, 33'd5000000);
+    unit_one(0, 2, 33'd5000000);
+    for (int c = 0; c < 2 * RESTART_CYCLE; c++) begin
+      @(negedge clk);
+      bm_valid = c == cycle;
+      bm_bits[0] = 6'd32;
+      bm_au_start[0] = c == cycle;
+      bm_au_dts[0] = raced_dts;
+      time_valid = c == RESTART_CYCLE;
+      time_restart = c == RESTART_CYCLE;
+      time_base = '0;
+    end
+    @(negedge clk);
+    bm_valid = '0;
+    bm_au_start = '0;
+    time_valid = 1'b0;
+    time_restart = 1'b0;
+    idle(2 * WINDOW);
+    write_offset(0, 33'd0);
+    unit_one(0, 2, probe_dts);
+    idle(2 * WINDOW);
+
+    // List the expected events in the order in which they are found
+    wanted.push_back(ev(0, EV_DTS_ORDER, 2));
+    index = 3;
+    if (cycle <= RESTART_CYCLE - 3 && raced_dts <= 33'd5000000) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, 3));
+    end
+    wanted.push_back(ev(0, EV_TIME_BASE, 0));
+    if (cycle > RESTART_CYCLE - 3 && cycle != RESTART_CYCLE && raced_dts <= 33'd5000000) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, 3));
+    end
+    if (cycle != RESTART_CYCLE) begin
+      index = 4;
+    end
+    if (probe_dts <= ((cycle == RESTART_CYCLE) ? 33'd5000000 : raced_dts)) begin
+      wanted.push_back(ev(0, EV_DTS_ORDER, index));
+    end
+    void'(compare_events($sformatf("start in cycle %0d, DTS %0d then %0d", cycle, raced_dts, probe_dts),
+                         wanted));
   endtask
 
   logic [28:0] expected[$];
@@ -358,20 +545,20 @@ module buf_model_tb;
     expected.push_back(ev(0, EV_BUF_OVERFLOW, 1));
     expect_events("fullness one byte above", expected);
 
-    // Hold 64 access units pending, the most that the ring must hold
+    // Hold as many access units pending as the ring must hold
     // None is due until the time base moves, so nothing is reported.
     $display("buf_model_tb: long buffer delay");
     restart_lanes(4'b0001);
     buffer_size[0] = '1;
     set_time(33'd0, 1'b0);
-    series(0, 1, 64, 33'd100000, 3600);
+    series(0, 1, RING, 33'd100000, 3600);
     expected.delete();
-    expect_events("64 pending access units", expected);
-    // Units 1 to 30 leave one by one, and the fullness is that of units 31 to 64 to the byte.
+    expect_events($sformatf("%0d pending access units", RING), expected);
+    // Units 1 to 30 leave one by one, and the fullness is that of the rest to the byte.
     set_time(33'(100000 + 3600 * 30), 1'b0);
     idle(40 * WINDOW);
     fullness = 0;
-    for (int au = 31; au <= 64; au++) begin
+    for (int au = 31; au <= RING; au++) begin
       fullness += unit_bytes(au);
     end
     buffer_size[0] = 32'(8 * (fullness + 8));
@@ -379,42 +566,43 @@ module buf_model_tb;
     send(4'b0001, 2, 1'b0, dts);
     expect_events("fullness after 30 left, at the size", expected);
     send(4'b0001, 1, 1'b0, dts);
-    expected.push_back(ev(0, EV_BUF_OVERFLOW, 64));
+    expected.push_back(ev(0, EV_BUF_OVERFLOW, RING));
     expect_events("fullness after 30 left, one word above", expected);
     // The rest leave in DTS order, and only the newest is reported as underflowed.
     buffer_size[0] = '1;
-    set_time(33'(100000 + 3600 * 64), 1'b0);
+    set_time(33'(100000 + 3600 * RING), 1'b0);
     idle(40 * WINDOW);
     expected.delete();
-    expected.push_back(ev(0, EV_BUF_UNDERFLOW, 64));
+    expected.push_back(ev(0, EV_BUF_UNDERFLOW, RING));
     expect_events("long delay drained", expected);
 
-    // Start one access unit beyond the ring, so that the 66th finds 65 pending
-    // The model restarts at that unit, so it holds only unit 66 and its own bytes.
+    // Start one access unit beyond the ring, so that the last one finds one more pending than
+    // the ring holds
+    // The model restarts at that unit, so it holds only that unit and its own bytes.
     $display("buf_model_tb: pending access units beyond the ring");
     restart_lanes(4'b0001);
     buffer_size[0] = '1;
     set_time(33'd0, 1'b0);
-    series(0, 1, 65, 33'd100000, 3600);
+    series(0, 1, RING + 1, 33'd100000, 3600);
     expected.delete();
-    expect_events("65 pending access units", expected);
-    series(0, 66, 66, 33'd100000, 3600);
-    expected.push_back(ev(0, EV_BUF_RANGE, 66));
+    expect_events($sformatf("%0d pending access units", RING + 1), expected);
+    series(0, RING + 2, RING + 2, 33'd100000, 3600);
+    expected.push_back(ev(0, EV_BUF_RANGE, RING + 2));
     expect_events("ring full", expected);
-    buffer_size[0] = 32'(8 * (unit_bytes(66) + 4));
+    buffer_size[0] = 32'(8 * (unit_bytes(RING + 2) + 4));
     send(4'b0001, 1, 1'b0, dts);
     expected.delete();
     expect_events("after the restart, at the size", expected);
     send(4'b0001, 1, 1'b0, dts);
-    expected.push_back(ev(0, EV_BUF_OVERFLOW, 66));
+    expected.push_back(ev(0, EV_BUF_OVERFLOW, RING + 2));
     expect_events("after the restart, one word above", expected);
-    // Units 1 to 65 are gone, so unit 66 is the newest when it is due and underflows.
+    // The units before are gone, so the last one is the newest when it is due and underflows.
     buffer_size[0] = '1;
-    set_time(33'(100000 + 3600 * 66), 1'b0);
+    set_time(33'(100000 + 3600 * (RING + 2)), 1'b0);
     idle(4 * WINDOW);
     expected.delete();
-    expected.push_back(ev(0, EV_BUF_UNDERFLOW, 66));
-    expect_events("only unit 66 held", expected);
+    expected.push_back(ev(0, EV_BUF_UNDERFLOW, RING + 2));
+    expect_events($sformatf("only unit %0d held", RING + 2), expected);
 
     // DTS steps at the limit of an entry and one tick beyond it
     $display("buf_model_tb: DTS step beyond the entry");
@@ -552,13 +740,13 @@ module buf_model_tb;
     // index 3 or 4, depending on the order in which the lanes are served. The fifth start steps
     // back and shows that every start was counted.
     $display("buf_model_tb: starts beyond the queue");
-    restart_lanes(4'b1111);
+    restart_lanes(ALL_LANES);
     set_time(33'd0, 1'b0);
     for (int n = 0; n < LANES; n++) begin
       first_dts[n] = 33'(100000 + 1000 * n);
       other_dts[n] = 33'(100000 + 1000 * n + 100);
     end
-    starts_in_a_row(4'b1111, 4, first_dts, other_dts);
+    starts_in_a_row(ALL_LANES, 4, first_dts, other_dts);
     idle(3 * WINDOW);
     for (int n = 0; n < LANES; n++) begin
       got_lane = seen.find(x) with (x[28:26] == 3'(n));
@@ -573,7 +761,7 @@ module buf_model_tb;
     for (int n = 0; n < LANES; n++) begin
       dts[n] = 33'(100000 + 1000 * n + 50);
     end
-    send(4'b1111, 2, 1'b1, dts);
+    send(ALL_LANES, 2, 1'b1, dts);
     expected.delete();
     for (int n = 0; n < LANES; n++) begin
       expected.push_back(ev(n, EV_DTS_ORDER, 5));
@@ -707,12 +895,61 @@ module buf_model_tb;
     register_write(16'h0012, 32'd1);
     register_write(16'h0023, 32'd5);
     register_write(16'h0031, 32'd7);
-    register_write(16'h0051, 32'd7);
+    register_write(16'(16 * (LANES + 1) + 1), 32'd7);
     register_write(16'h0011, 32'd7);
     if (strobes.size() != 2 || strobes[0] != 4'b0100 || strobes[1] != 4'b0001) begin
       fail($sformatf("offset strobes: %0d seen, expected lane 2 then lane 0", strobes.size()));
     end
     $display("buf_model_tb:   offset strobes: %0d checked", strobes.size());
+
+    // Overflow in the last word before a start, at every phase of the service
+    $display("buf_model_tb: overflow in the last word before a start");
+    for (int variant = 0; variant < 4; variant++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int lead = 0; lead < WINDOW; lead++) begin
+        for (int gap = 0; gap <= WINDOW + 4; gap++) begin
+          overflow_before_start(lead, gap, variant[0], variant[1]);
+        end
+      end
+      $display("buf_model_tb:   %0s DTS, output %0s, 0 to %0d words ahead, 0 to %0d idle cycles: %0d errors",
+               variant[0] ? "falling" : "rising", variant[1] ? "held" : "free", WINDOW - 1, WINDOW + 4,
+               errors - errors_before);
+    end
+
+    // Underflow of an access unit that becomes due just before the next start
+    $display("buf_model_tb: access unit due just before a start");
+    for (int back = 0; back < 2; back++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int lead = 0; lead < WINDOW; lead++) begin
+        for (int gap = -8; gap <= WINDOW + 4; gap++) begin
+          if (gap != 0) begin
+            due_before_start(lead, gap, back[0]);
+          end
+        end
+      end
+      $display("buf_model_tb:   %0s DTS, 0 to %0d words ahead, start -8 to %0d cycles after the step: %0d errors",
+               back ? "falling" : "rising", WINDOW - 1, WINDOW + 4, errors - errors_before);
+    end
+
+    // Starts around a time-base restart keep their DTS order check
+    $display("buf_model_tb: starts around a time-base restart");
+    for (int order = 0; order < 2; order++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int cycle = 0; cycle < 2 * RESTART_CYCLE; cycle++) begin
+        if (order == 0) begin
+          start_near_restart(cycle, 33'd5000000, 33'd5000000);
+        end else begin
+          start_near_restart(cycle, 33'd4000000, 33'd4500000);
+        end
+      end
+      $display("buf_model_tb:   %0s, start in cycles 0 to %0d: %0d errors",
+               order ? "DTS back then forward" : "equal DTS", 2 * RESTART_CYCLE - 1, errors - errors_before);
+    end
+    time_offset = '0;
+    buffer_size = '1;
 
 `ifdef BAD_INPUT
     expected.delete();
