@@ -810,9 +810,17 @@ fail.
        and with the output register free or held by another lane's event,
        and an access unit that becomes due by a time step from 9 ``LANES`` +
        4 cycles before to 8 cycles after the next start, at every phase of
-       the service. ``run.sh`` runs it with four lanes and with five
-       (``run.sh four`` or ``five`` alone), and the figures in parentheses
-       are those of five lanes
+       the service, and 62 (30) starts on every lane at once, 2 ``LANES`` +
+       1 to 11 ``LANES`` cycles apart, each with an event of its own
+       (falling DTS, DTS already due, or falling DTS until a time step
+       makes the newest access unit due), with ``BUFFER_SIZE`` passed in
+       the last word before one start, at three phases of the step, with
+       the output free or held for ``LANES`` cycles twice, which must count
+       every index, give every event in order and no ``BUFFER_RANGE``. The
+       same starts 2 ``LANES`` cycles apart are a listed miss. ``run.sh``
+       runs the bench with four lanes and with five and then the listed
+       miss (``run.sh four``, ``five``, ``normal`` or ``listed-misses``
+       alone), and the figures in parentheses are those of five lanes
    * - ``ring_node``
      - reads and writes of the registers, bad addresses, forwarding, a
        packet cut short, the core in reset, the ring reset at each phase of

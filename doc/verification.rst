@@ -617,6 +617,16 @@ without a mode runs the bench and then its listed misses, so
        parameter sets from before the switch.
      - ``tb/unit/lane/run.sh listed-misses``
      - None of the 115 events after the switch comes.
+   * - 35
+     - ``buf_model`` unit bench, listed miss: 62 (30) starts on every lane
+       at once, 2 ``LANES`` cycles apart, each with an event of its own, in
+       18 phases (three rotations of the lane kinds, three phases of the
+       time step, the output free or held). Every index is counted, every
+       event comes in order and no ``BUFFER_RANGE`` is given.
+     - ``tb/unit/buf_model/run.sh listed-misses``
+     - Four lanes: 112 ``BUFFER_RANGE``, 114 events missing and 145
+       unexpected, in the 9 held phases and in the 3 free phases of one
+       rotation. Five lanes: 89, 93 and 124, in the same 12 phases.
 
 Row 31 of the design review is fixed in the bench. ``h264_syntax_tb``
 declares the outputs ``rec_early`` and ``rec_block_armed``, so it builds on

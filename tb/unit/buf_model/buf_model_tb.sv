@@ -436,6 +436,234 @@ module buf_model_tb;
                          wanted));
   endtask
 
+  // Starts on every lane at once, a fixed spacing apart, each with an event of its own
+  // The lane kinds rotate over the lanes from phase to phase. A falling lane's DTS drop by one
+  // tick at every start and are never due. A due lane's DTS rise and are due at once. A stepped
+  // lane falls until the time step makes unit STEPPED_UNIT due, and its later DTS are due. The
+  // falling and stepped lanes pass their BUFFER_SIZE with the last word of unit OVER_UNIT, and
+  // none of their access units leaves, so their fullness only rises.
+  localparam int BURST = RING - 2;
+  localparam int OVER_UNIT = 2 + BURST / 4;
+  localparam int STEPPED_UNIT = 2 + BURST / 2;
+
+  // Core cycles between two steps of the 90 kHz time base
+  localparam int STEP_CYCLES = 888;
+
+  localparam logic [32:0] TIME_BEFORE = 33'd1000000;
+  localparam logic [32:0] TIME_AFTER = TIME_BEFORE + 33'd100;
+  localparam int KIND_FALLING = 0;
+  localparam int KIND_DUE = 1;
+  localparam int KIND_STEPPED = 2;
+
+  function automatic logic [32:0] burst_dts(input int kind, input int index);
+    if (kind == KIND_DUE) begin
+      return TIME_BEFORE - 33'd10000 + 33'(index);
+    end else if (kind == KIND_FALLING || index < STEPPED_UNIT) begin
+      return TIME_BEFORE + 33'(20000 - index);
+    end else if (index == STEPPED_UNIT) begin
+      return TIME_BEFORE + 33'd50;
+    end
+    return TIME_BEFORE - 33'd1000 + 33'(index - STEPPED_UNIT - 1);
+  endfunction
+
+  // Expected events, with bit 29 set on one that the step's window lets the model leave out
+  function automatic logic [29:0] maybe(input int lane, input logic [7:0] code, input int detail);
+    return {1'b1, ev(lane, code, detail)};
+  endfunction
+
+  function automatic logic [29:0] must(input int lane, input logic [7:0] code, input int detail);
+    return {1'b0, ev(lane, code, detail)};
+  endfunction
+
+  // Match each lane's events against the wanted ones in order, skipping events that may be left out
+  function automatic void match_events(input string phase, input logic [29:0] wanted[$],
+                                       output int missing, output int unexpected, output int beyond);
+    logic [28:0] got[$];
+    logic [29:0] want[$];
+    int          next;
+    int          found;
+    missing = 0;
+    unexpected = 0;
+    beyond = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      got = seen.find(x) with (x[28:26] == 3'(lane));
+      want = wanted.find(x) with (x[28:26] == 3'(lane));
+      next = 0;
+      foreach (got[g]) begin
+        if (got[g][25:18] == EV_BUF_RANGE) begin
+          beyond++;
+        end
+        found = -1;
+        for (int w = next; w < want.size() && found < 0; w++) begin
+          if (want[w][28:0] == got[g]) begin
+            found = w;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("%s: lane %0d event %0d is code %h detail %0d, expected none there",
+                         phase, lane, g, got[g][25:18], got[g][17:0]));
+          unexpected++;
+        end else begin
+          for (int w = next; w < found; w++) begin
+            if (!want[w][29]) begin
+              fail($sformatf("%s: lane %0d code %h detail %0d missing", phase, lane, want[w][25:18],
+                             want[w][17:0]));
+              missing++;
+            end
+          end
+          next = found + 1;
+        end
+      end
+      for (int w = next; w < want.size(); w++) begin
+        if (!want[w][29]) begin
+          fail($sformatf("%s: lane %0d code %h detail %0d missing", phase, lane, want[w][25:18],
+                         want[w][17:0]));
+          missing++;
+        end
+      end
+    end
+    seen.delete();
+  endfunction
+
+  // With held set, event_ready is low for LANES cycles from the start that finds the overflow
+  // and again from the cycle after the time step.
+  task automatic spaced_starts(input int spacing, input int rotation, input int step_phase,
+                               input logic held, output int events, output int missing,
+                               output int unexpected, output int beyond);
+    logic [29:0] wanted[$];
+    int          kind[LANES];
+    int          step_cycle;
+    int          over_cycle;
+    string       phase;
+    restart_lanes(ALL_LANES);
+    time_offset = '0;
+    for (int n = 0; n < LANES; n++) begin
+      kind[n] = (n + rotation) % 3;
+      buffer_size[n] = (kind[n] == KIND_DUE) ? '1 : 32'(32 * spacing * (OVER_UNIT - 1));
+    end
+    set_time(TIME_BEFORE, 1'b0);
+
+    // Start unit 1 alone, then wait as long as the time base does between two steps
+    @(negedge clk);
+    bm_valid = ALL_LANES;
+    for (int n = 0; n < LANES; n++) begin
+      bm_bits[n] = 6'd32;
+      bm_au_start[n] = 1'b1;
+      bm_au_dts[n] = burst_dts(kind[n], 1);
+    end
+    @(negedge clk);
+    bm_valid = '0;
+    bm_au_start = '0;
+    idle(STEP_CYCLES);
+
+    // Send a word on every lane in every cycle, a start every spacing cycles
+    step_cycle = (STEPPED_UNIT - 2) * spacing + step_phase;
+    over_cycle = (OVER_UNIT - 1) * spacing;
+    for (int c = 0; c < BURST * spacing; c++) begin
+      @(negedge clk);
+      bm_valid = ALL_LANES;
+      for (int n = 0; n < LANES; n++) begin
+        bm_au_start[n] = c % spacing == 0;
+        bm_au_dts[n] = burst_dts(kind[n], 2 + c / spacing);
+      end
+      time_valid = c == step_cycle;
+      if (c == step_cycle) begin
+        time_base = TIME_AFTER;
+      end
+      event_ready = !(held && ((c >= over_cycle && c < over_cycle + LANES)
+                               || (c > step_cycle && c <= step_cycle + LANES)));
+    end
+    @(negedge clk);
+    bm_valid = '0;
+    bm_au_start = '0;
+    time_valid = 1'b0;
+    event_ready = 1'b1;
+    idle(4 * WINDOW);
+
+    // Send one more start, whose index shows that every start was counted
+    @(negedge clk);
+    bm_valid = ALL_LANES;
+    for (int n = 0; n < LANES; n++) begin
+      bm_au_start[n] = 1'b1;
+      bm_au_dts[n] = burst_dts(kind[n], BURST + 2);
+    end
+    @(negedge clk);
+    bm_valid = '0;
+    bm_au_start = '0;
+    idle(4 * WINDOW);
+
+    // List each lane's events in the order in which the model finds them
+    // Only the starts up to STEPPED_UNIT come before the step. A unit that the step makes due
+    // while it is the newest may leave without an underflow, because the next start comes
+    // within the window in which the model may judge it against the time before the step.
+    for (int n = 0; n < LANES; n++) begin
+      for (int index = 1; index <= BURST + 2; index++) begin
+        logic [32:0] dts_now;
+        logic [32:0] dts_before;
+        logic [32:0] time_now;
+        dts_now = burst_dts(kind[n], index);
+        dts_before = burst_dts(kind[n], index - 1);
+        time_now = (index <= STEPPED_UNIT) ? TIME_BEFORE : TIME_AFTER;
+        if (index >= 2 && (dts_now == dts_before || (dts_now - dts_before) >= 33'h1_0000_0000)) begin
+          wanted.push_back(must(n, EV_DTS_ORDER, index));
+        end
+        if ((time_now - dts_now) < 33'h1_0000_0000) begin
+          wanted.push_back(must(n, EV_BUF_UNDERFLOW, index));
+        end else if (index == STEPPED_UNIT && (TIME_AFTER - dts_now) < 33'h1_0000_0000) begin
+          wanted.push_back(maybe(n, EV_BUF_UNDERFLOW, index));
+        end
+        if (kind[n] != KIND_DUE && index == OVER_UNIT) begin
+          wanted.push_back(must(n, EV_BUF_OVERFLOW, index));
+        end
+      end
+    end
+    phase = $sformatf("starts %0d cycles apart, kinds rotated by %0d, step %0d cycles after start %0d, output %0s",
+                      spacing, rotation, step_phase, STEPPED_UNIT, held ? "held" : "free");
+    events = wanted.size();
+    match_events(phase, wanted, missing, unexpected, beyond);
+    buffer_size = '1;
+  endtask
+
+  // Run every kind rotation, three step phases and both output modes for some spacings
+  task automatic spacing_sweep(input int first, input int last);
+    int events;
+    int missing;
+    int unexpected;
+    int beyond;
+    int phases;
+    int checked;
+    int missing_sum;
+    int unexpected_sum;
+    int beyond_sum;
+    int step_phase[3];
+    for (int spacing = first; spacing <= last; spacing++) begin
+      phases = 0;
+      checked = 0;
+      missing_sum = 0;
+      unexpected_sum = 0;
+      beyond_sum = 0;
+      step_phase = '{1, spacing / 2, spacing - 1};
+      for (int rotation = 0; rotation < 3; rotation++) begin
+        foreach (step_phase[p]) begin
+          for (int held = 0; held < 2; held++) begin
+            spaced_starts(spacing, rotation, step_phase[p], held[0], events, missing, unexpected, beyond);
+            if (missing + unexpected > 0) begin
+              $display("buf_model_tb:     kinds rotated by %0d, step %0d cycles after start %0d, output %0s: %0d missing, %0d unexpected, %0d BUFFER_RANGE",
+                       rotation, step_phase[p], STEPPED_UNIT, held ? "held" : "free", missing, unexpected, beyond);
+            end
+            phases++;
+            checked += events;
+            missing_sum += missing;
+            unexpected_sum += unexpected;
+            beyond_sum += beyond;
+          end
+        end
+      end
+      $display("buf_model_tb:   starts %0d cycles apart: %0d phases, %0d events, %0d missing, %0d unexpected, %0d BUFFER_RANGE",
+               spacing, phases, checked, missing_sum, unexpected_sum, beyond_sum);
+    end
+  endtask
+
   logic [28:0] expected[$];
   logic [LANES-1:0][32:0] dts;
   logic [32:0] first_dts[LANES];
@@ -450,6 +678,20 @@ module buf_model_tb;
     idle(3);
     rst_n = 1'b1;
     idle(3);
+
+    // Run the listed miss alone
+    if ($test$plusargs("listed_misses")) begin
+      $display("buf_model_tb: listed miss, starts %0d cycles apart on every lane", 2 * LANES);
+      spacing_sweep(2 * LANES, 2 * LANES);
+      if (errors == 0) begin
+        $display("buf_model_tb: PASS");
+      end else begin
+        $display("buf_model_tb: FAIL (%0d errors)", errors);
+      end
+      // Wait here, because $finish ends the simulation only after this time step
+      $finish;
+      @(negedge clk);
+    end
 
     // Far-apart programs on lanes 0 and 1, each with its own time offset
     // Lane 2 carries lane 1's program without an offset, so every access unit is overdue at once.
@@ -950,6 +1192,12 @@ module buf_model_tb;
     end
     time_offset = '0;
     buffer_size = '1;
+
+    // Starts on every lane at once, each with an event, from 2 LANES + 1 to 11 LANES cycles apart
+    // Starts exactly 2 LANES cycles apart are the listed miss.
+    $display("buf_model_tb: starts %0d to %0d cycles apart on every lane, each with an event",
+             2 * LANES + 1, 11 * LANES);
+    spacing_sweep(2 * LANES + 1, 11 * LANES);
 
 `ifdef BAD_INPUT
     expected.delete();

@@ -4,44 +4,102 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 
-# Run the bench with four lanes, with five or both, or expect a wrong event with "bad", which the
-# bench must fail
-mode=${1:-both}
+# Run the bench with four lanes and with five and then the listed miss of both, the normal runs
+# alone ("normal", or "four" or "five" for one build), the listed miss alone, or expect a wrong
+# event with "bad", which the bench must fail
+mode=${1:-all}
 case "$mode" in
-  both|four|five|bad) ;;
-  *) echo "usage: run.sh [four|five|bad]"; exit 1 ;;
+  all|normal|four|five|listed-misses|bad) ;;
+  *) echo "usage: run.sh [normal|four|five|listed-misses|bad]"; exit 1 ;;
 esac
 
 command -v verilator > /dev/null || { echo "buf_model: FAIL (verilator not found)"; exit 1; }
 
-# Build one bench and run it, with the name of the build and its defines
-run() {
-  build="${BUILD_DIR:-$root/build/unit}/buf_model-$1"
+# Build one bench, with the name of the build and its defines
+build() {
+  dir="${BUILD_DIR:-$root/build/unit}/buf_model-$1"
   shift
-  mkdir -p "$build"
-  rm -f "$build/Vbuf_model_tb"
-  echo "buf_model: building in $build"
+  mkdir -p "$dir"
+  rm -f "$dir/Vbuf_model_tb"
+  echo "buf_model: building in $dir"
   verilator --binary --timing -O2 --threads 1 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL "$@" \
-    --top-module buf_model_tb -Mdir "$build" -j 2 \
+    --top-module buf_model_tb -Mdir "$dir" -j 2 \
     "$root/rtl/vld_pkg.sv" "$root/rtl/buf_model.sv" "$root/rtl/cfg_regs.sv" "$root/rtl/sram_256x32.sv" \
     "$root/rtl/clk_gate.sv" "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$root/tb/unit/sdlclkp_model.v" \
-    "$here/buf_model_tb.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "buf_model: FAIL (build)"; return 1; }
-  grep "%Warning" "$build/build.log" | grep -v "buf_model_tb.sv\|tb/models\|sdlclkp_model\|vld_pkg.sv" || true
-  echo "buf_model: running"
-  "$build/Vbuf_model_tb" | tee "$build/run.log"
-  grep -q "^buf_model_tb: PASS" "$build/run.log"
+    "$here/buf_model_tb.sv" > "$dir/build.log" 2>&1 || { cat "$dir/build.log"; echo "buf_model: FAIL (build)"; return 1; }
+  grep "%Warning" "$dir/build.log" | grep -v "buf_model_tb.sv\|tb/models\|sdlclkp_model\|vld_pkg.sv" || true
+}
+
+# Run the normal bench of one build
+run() {
+  echo "buf_model: running the $1 build"
+  "$dir/Vbuf_model_tb" | tee "$dir/run.log"
+  grep -q "^buf_model_tb: PASS" "$dir/run.log"
+}
+
+# Run the listed miss of one build, which must fail exactly as listed
+# Row 35 of the design review: with starts 2 LANES cycles apart on every lane, the extra engine
+# cycles of starts whose access unit before has an event, and short holds of the output, make
+# starts fold into the one before.
+listed() {
+  miss="starts 2 LANES cycles apart on every lane (design review row 35)"
+  echo "buf_model: running the listed miss with $1 lanes"
+  "$dir/Vbuf_model_tb" +listed_misses > "$dir/listed_misses.log" 2>&1
+  code=$?
+  grep "^buf_model_tb: " "$dir/listed_misses.log"
+  errors=$(grep -c "^FAIL" "$dir/listed_misses.log")
+  if [ $code -ne 0 ]; then
+    echo "buf_model: FAIL (the listed-miss run with $1 lanes ended with exit code $code)"
+    return 1
+  elif grep -q "^buf_model_tb: PASS" "$dir/listed_misses.log"; then
+    echo "buf_model: FAIL (listed miss now passes with $1 lanes: $miss)"
+    echo "  The spacing of 2 LANES must be moved off the list of listed misses and into the normal run."
+    return 1
+  elif grep -q "^buf_model_tb:   $2\$" "$dir/listed_misses.log" &&
+       grep -q "^buf_model_tb: FAIL ($3 errors)\$" "$dir/listed_misses.log" && [ "$errors" -ge 1 ]; then
+    echo "buf_model: listed miss still fails with $1 lanes: $miss"
+  else
+    echo "buf_model: FAIL (the listed miss with $1 lanes failed in another way than listed)"
+    return 1
+  fi
 }
 
 if [ "$mode" = "bad" ]; then
-  run bad -DBAD_INPUT
+  build bad -DBAD_INPUT || exit 1
+  run bad
   exit $?
 fi
 
 status=0
 if [ "$mode" != five ]; then
-  run four || status=1
+  if build four; then
+    if [ "$mode" != listed-misses ]; then
+      run four || status=1
+    fi
+    if [ "$mode" = all ] || [ "$mode" = listed-misses ]; then
+      listed four "starts 8 cycles apart: 18 phases, 4656 events, 114 missing, 145 unexpected, 112 BUFFER_RANGE" 259 ||
+        status=1
+    fi
+  else
+    status=1
+  fi
 fi
 if [ "$mode" != four ]; then
-  run five -DLANES_FIVE || status=1
+  if build five -DLANES_FIVE; then
+    if [ "$mode" != listed-misses ]; then
+      run five || status=1
+    fi
+    if [ "$mode" = all ] || [ "$mode" = listed-misses ]; then
+      listed five "starts 10 cycles apart: 18 phases, 2940 events, 93 missing, 124 unexpected, 89 BUFFER_RANGE" 217 ||
+        status=1
+    fi
+  else
+    status=1
+  fi
+fi
+if [ $status -eq 0 ]; then
+  echo "buf_model: PASS, mode $mode"
+else
+  echo "buf_model: FAIL, mode $mode"
 fi
 exit $status
