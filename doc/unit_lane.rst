@@ -573,8 +573,12 @@ a record of a disabled lane, if a disabled lane gets a store grant, holds
 ``es_ready`` low or feeds the buffer model, or if any lane's events differ
 from the model's. The first picture of each program must give no event, so the
 expected events are the model's for the rest of the program, with the picture
-count one higher. Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 40 s with
-the build) or give seeds as arguments.
+count one higher. Last, the MPEG-2 lane gets four streams at full rate in
+words of four bytes, each with an empty picture start code at another byte
+of a word and the next picture right behind it, and must give the model's
+events, ``SYNTAX_TRUNCATED`` with element 0 for the empty picture among them.
+Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 40 s with the build) or
+give seeds as arguments.
 
 Synthesis estimate
 ------------------

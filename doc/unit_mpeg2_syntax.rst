@@ -162,7 +162,12 @@ completes the block's record from ``blk_done`` and ``blk_fault``.
 A segment ends for the parser when the window shows ``win_end`` with no bits
 left, or when it already shows the first bit of the next segment
 (``win_first`` outside ``S_START``). The front end shows a spent segment for
-one cycle only, and a stalled parser can miss that cycle.
+one cycle only, and a stalled parser can miss that cycle. The thermometer is
+empty from then on. The field in which a cut header codeword ends, and
+whether a complete field before it fails its check, are read from the same
+thermometer, so the bits of the next segment never choose the fault. An empty
+picture start code followed at once by the next picture gives
+``SYNTAX_TRUNCATED`` with element 0.
 
 Sequence word
 -------------
@@ -382,6 +387,10 @@ front end does.
      - one case for each row of the checks table except ``dmvector``,
        truncation inside grouped fields, missing and unsupported streams,
        23 zero bits before the segment end, recovery after faults
+   * - empty headers
+     - a sequence header that ends after its start code, one that ends after
+       ``frame_rate_code`` and three empty picture start codes, each followed
+       at once by a segment whose first bits would fail the cut field's check
    * - inactive
      - every output stays low while ``active`` is low
    * - clear in mid-stream
@@ -396,7 +405,9 @@ front end does.
 
 In the held-end cases the window keeps back the last word of each segment
 (one to four bytes) for 60 cycles and then its end for 60 more, as the front
-end does at 50 Mbit/s while the next start code is on its way. A skipped
+end does at 50 Mbit/s while the next start code is on its way. Only cycles
+with ``rec_ready`` high count, because the parser decodes nothing while it is
+low. A skipped
 segment leaves the window empty until its end. The escape case places the
 kept-back word four bits into the last macroblock's escape, so the parser
 sees four zero bits without ``win_end`` and must wait. In the stuffing-byte

@@ -546,17 +546,17 @@ module mpeg2_syntax
         end else begin
           check_fail = 1'b0;
         end
-        if (win_bits < 7'd12) begin
+        if (!room[12]) begin
           element = EL_M2_HORIZONTAL_SIZE;
         end else if (bits[31:20] == '0) begin
           short_code = EV_SYNTAX_RANGE;
           element = EL_M2_HORIZONTAL_SIZE;
-        end else if (win_bits < 7'd24) begin
+        end else if (!room[24]) begin
           element = EL_M2_VERTICAL_SIZE;
         end else if (bits[19:8] == '0) begin
           short_code = EV_SYNTAX_RANGE;
           element = EL_M2_VERTICAL_SIZE;
-        end else if (win_bits < 7'd28) begin
+        end else if (!room[28]) begin
           element = EL_M2_ASPECT_RATIO;
         end else if (bits[7:4] == 4'd0 || bits[7:4] > 4'd4) begin
           short_code = EV_SYNTAX_RANGE;
@@ -573,9 +573,9 @@ module mpeg2_syntax
         check_fail = !bits[13];
         check_code = EV_SYNTAX_MARKER;
         check_element = EL_M2_MARKER_BIT;
-        if (win_bits == 7'd18) begin
+        if (room[18] && !room[19]) begin
           element = EL_M2_MARKER_BIT;
-        end else if (win_bits > 7'd18 && !bits[13]) begin
+        end else if (room[19] && !bits[13]) begin
           short_code = EV_SYNTAX_MARKER;
           element = EL_M2_MARKER_BIT;
         end
@@ -603,11 +603,11 @@ module mpeg2_syntax
         need = 6'd28;
         fits = room[28];
         element = EL_M2_EXTENSION;
-        if (win_bits < 7'd8) begin
+        if (!room[8]) begin
           element = EL_M2_PROFILE_AND_LEVEL;
-        end else if (win_bits >= 7'd9 && win_bits < 7'd11) begin
+        end else if (room[9] && !room[11]) begin
           element = EL_M2_CHROMA_FORMAT;
-        end else if (win_bits == 7'd27) begin
+        end else if (room[27] && !room[28]) begin
           element = EL_M2_MARKER_BIT;
         end
         next_state = S_SEQ_EXT_VBV;
@@ -633,9 +633,9 @@ module mpeg2_syntax
         next_state = (bits[21:19] == 3'(PIC_I)) ? S_PIC_EXTRA : S_PIC_FCODE;
         check_fail = bits[21:19] == 3'd0 || bits[21:19] > 3'd3;
         check_element = EL_M2_PICTURE_CODING_TYPE;
-        if (win_bits >= 7'd10 && win_bits < 7'd13) begin
+        if (room[10] && !room[13]) begin
           element = EL_M2_PICTURE_CODING_TYPE;
-        end else if (win_bits >= 7'd13 && check_fail) begin
+        end else if (room[13] && check_fail) begin
           short_code = EV_SYNTAX_RANGE;
           element = EL_M2_PICTURE_CODING_TYPE;
         end
@@ -668,16 +668,15 @@ module mpeg2_syntax
           check_fail = 1'b0;
         end
         element = EL_M2_F_CODE;
-        if ((win_bits >= 7'd4 && f_code_bad[0]) || (win_bits >= 7'd8 && f_code_bad[1]) ||
-            (win_bits >= 7'd12 && f_code_bad[2])) begin
+        if ((room[4] && f_code_bad[0]) || (room[8] && f_code_bad[1]) || (room[12] && f_code_bad[2])) begin
           short_code = EV_SYNTAX_RANGE;
-        end else if (win_bits < 7'd16) begin
+        end else if (!room[16]) begin
           element = EL_M2_F_CODE;
         end else if (f_code_bad[3]) begin
           short_code = EV_SYNTAX_RANGE;
-        end else if (win_bits < 7'd18) begin
+        end else if (!room[18]) begin
           element = EL_M2_EXTENSION;
-        end else if (win_bits < 7'd20) begin
+        end else if (!room[20]) begin
           element = EL_M2_PICTURE_STRUCTURE;
         end else if (bits[13:12] == 2'd0) begin
           short_code = EV_SYNTAX_RANGE;
@@ -704,9 +703,9 @@ module mpeg2_syntax
         next_state = bits[26] ? S_SLICE_EXTRA : S_MB_ADDR;
         check_fail = bits[31:27] == 5'd0;
         check_element = EL_M2_QUANTISER_SCALE_CODE;
-        if (win_bits >= 7'd5 && check_fail) begin
+        if (room[5] && check_fail) begin
           short_code = EV_SYNTAX_RANGE;
-        end else if (win_bits >= 7'd5) begin
+        end else if (room[5]) begin
           element = EL_NONE;
         end
       end

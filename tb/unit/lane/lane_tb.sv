@@ -206,6 +206,7 @@ module lane_tb;
   int          word_count [LANES];
   int          word_next [LANES];
   bit          feed_on [LANES];
+  bit          full_rate [LANES];
   logic [58:0] wanted [LANES][MAX_EVENTS];
   int          wanted_count [LANES];
   logic [58:0] seen [LANES][MAX_EVENTS];
@@ -226,7 +227,7 @@ module lane_tb;
           word_next[n]++;
         end
         if (!port_valid[n] || port_ready[n]) begin
-          if (feed_on[n] && word_next[n] < word_count[n] && $urandom_range(7, 0) != 0) begin
+          if (feed_on[n] && word_next[n] < word_count[n] && (full_rate[n] || $urandom_range(7, 0) != 0)) begin
             port_valid[n] <= 1'b1;
             port_data[n] <= words[n][word_next[n]][31:0];
             port_bytes[n] <= words[n][word_next[n]][33:32];
@@ -512,6 +513,32 @@ module lane_tb;
     end
   endtask
 
+  // Send lane 1 an empty picture start code at each byte of a word, with the words at full rate
+  task automatic phase_empty_picture();
+    @(posedge clk);
+    enable_set <= '0;
+    for (int n = 0; n < LANES; n++) begin
+      feed_on[n] = 1'b0;
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("phase 4: empty picture start code at byte %0d of a word", phase);
+      repeat (50) @(posedge clk);
+      load_words(1, $sformatf("lane1_empty%0d", phase));
+      load_events(1, $sformatf("lane1_empty%0d", phase));
+      seen_count[1] = 0;
+      full_rate[1] = 1'b1;
+      @(posedge clk);
+      enable_set[1] <= 1'b1;
+      feed_on[1] = 1'b1;
+      wait_idle("phase 4");
+      compare($sformatf("phase 4 byte %0d", phase), 1, 1'b0);
+      @(posedge clk);
+      enable_set[1] <= 1'b0;
+      feed_on[1] = 1'b0;
+    end
+    full_rate[1] = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -525,6 +552,7 @@ module lane_tb;
       word_count[n] = 0;
       word_next[n] = 0;
       feed_on[n] = 1'b0;
+      full_rate[n] = 1'b0;
       seen_count[n] = 0;
     end
     configure();
@@ -534,6 +562,7 @@ module lane_tb;
     phase_disable();
     phase_reset();
     phase_enable();
+    phase_empty_picture();
     if (errors == 0) begin
       $display("PASS lane: seed %0d, %0d cycles", seed, cycle);
     end else begin

@@ -9,6 +9,7 @@ root = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, root)
 
 from model.analyzer import LaneConfig, parse_lane  # noqa: E402
+from model.events import SYNTAX_TRUNCATED  # noqa: E402
 from model.h264_gen import H264Generator  # noqa: E402
 from model.lanes import H264_END, MPEG2_END, Word, h264_bytes  # noqa: E402
 from model.mpeg2_gen import Mpeg2Generator  # noqa: E402
@@ -61,8 +62,10 @@ def mpeg2_program(seed, pictures, **options):
     return units
 
 
-def write_stream(folder, name, data, events, rng):
-    words = words_of(data, rng)
+def write_stream(folder, name, data, events, rng, full_words=False):
+    words = words_of(data, rng) if not full_words else [
+        Word(int.from_bytes(data[i:i + 4].ljust(4, b"\x00"), "big"), len(data[i:i + 4]))
+        for i in range(0, len(data), 4)]
     with open(os.path.join(folder, name + ".vec"), "w") as out:
         out.write(f"{len(words)}\n")
         for word in words:
@@ -107,6 +110,17 @@ def main():
             early = early.removesuffix(MPEG2_END)
         data = tail_bytes(rng) + early + program
         write_stream(folder, f"lane{lane}_b", data, expected(lane, program, 1), rng)
+
+    # Put an empty picture start code at each byte of a word, followed at once by the next picture
+    # Zero stuffing at the end of the first picture's last slice sets the byte.
+    units = mpeg2_program(41, 3, width=4, height=3)
+    for phase in range(4):
+        stuffing = b"\x00" * ((phase - len(units[0])) % 4)
+        data = units[0] + stuffing + b"\x00\x00\x01\x00" + b"".join(units[1:])
+        events = expected(1, data, 0)
+        if not any(code == SYNTAX_TRUNCATED and detail == 0 for code, _, _, detail in events):
+            sys.exit(f"lane_vectors: empty picture at byte {phase}: the model gives no SYNTAX_TRUNCATED 0")
+        write_stream(folder, f"lane1_empty{phase}", data, events, rng, full_words=True)
 
 
 if __name__ == "__main__":

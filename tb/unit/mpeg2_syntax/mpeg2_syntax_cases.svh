@@ -577,6 +577,34 @@
     run_test();
   endtask
 
+  // Headers whose segment ends at a codeword boundary, followed at once by the next segment
+  // The next segment's first bits would fail the cut field's check, so they must not be read.
+  task automatic case_empty_headers();
+    begin_test("headers that end where the next segment begins");
+    open_segment(8'hB3);
+    expect_fault(EV_SYNTAX_TRUNCATED, EL_M2_HORIZONTAL_SIZE, MB_ADDR_NONE);
+    picture_header(1);
+    expect_fault(EV_MISSING_PS, 0, MB_ADDR_NONE);
+    open_segment(8'hB3);
+    put(720, 12);
+    put(576, 12);
+    put(8'h13, 8);
+    expect_fault(EV_SYNTAX_TRUNCATED, EL_M2_SEQUENCE_HEADER, MB_ADDR_NONE);
+    picture_header(1);
+    expect_fault(EV_MISSING_PS, 0, MB_ADDR_NONE);
+    good_sequence(720, 576, 1'b1);
+    for (int i = 0; i < 3; i++) begin
+      pic_count = pic_count + 1;
+      open_segment(8'h00);
+      expect_fault(EV_SYNTAX_TRUNCATED, 0, MB_ADDR_NONE);
+    end
+    picture_header(1);
+    picture_coding_extension(15, 15, 15, 15, 3, 1'b1);
+    slice_header(1, 8);
+    intra_mb(1, 0, 1'b0, 1'b0);
+    run_test();
+  endtask
+
   task automatic case_slice_checks();
     begin_test("slice checks and recovery");
     good_sequence(720, 576, 1'b0);
@@ -1082,6 +1110,7 @@
     case_motion_table();
     case_sequence_checks();
     case_picture_checks();
+    case_empty_headers();
     case_slice_checks();
     case_missing_and_unsupported();
     case_inactive();

@@ -749,7 +749,8 @@ module mpeg2_syntax_tb;
       // Move the window
       if (win_seg < seg_begin.size()) begin
         // Count the cycles that a held segment's last word and end wait
-        if (seg_hold[win_seg] != 0 && segment_end_visible() >= seg_finish[win_seg] - seg_tail[win_seg]) begin
+        // Only cycles with rec_ready count, because the parser decodes nothing while it is low.
+        if (seg_hold[win_seg] != 0 && segment_end_visible() >= seg_finish[win_seg] - seg_tail[win_seg] && rec_ready) begin
           win_held = win_held + 1;
           if (win_held == seg_hold[win_seg] && seg_records[win_seg] >= 0
               && exp_total - exp_kind_q.size() < seg_records[win_seg]) begin
