@@ -22,8 +22,9 @@ Later findings are kept in the same table:
   cases of the interface specification (section *Shared resources*) were
   written.
 * Rows 30 to 32 come from a review of the chapters that the RTL timing round
-  and the six fault fixes after row 29 changed. Each is shown by a directed
-  test that fails on the present design.
+  and the six fault fixes after row 29 changed. Each was shown by a directed
+  test that failed on the design of that time.
+* Row 33 is a fault of the fix of row 30, found while that fix was designed.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -453,16 +454,18 @@ the rest of the plan is sound.
        paragraph of the interface specification excepts only the MPEG-2
        slice of row 17.
      - medium
-     - Open. The held zero bytes of an H.264 NAL unit can be shown to the
-       decoders as provisional bytes and withdrawn when the next bytes make
-       them trailing zeros (a well-formed NAL unit never reads into them
-       then), or the latency paragraph states the exception and its bound.
+     - Fixed. While no further word is in the lane, the window shows the
+       held zeros of an H.264 NAL unit as its next bytes, and it withdraws
+       those not yet taken when the next word makes them trailing zeros or
+       a start code prefix. A well-formed NAL unit never reads into them
+       then. Such a macroblock's event leaves 8 cycles after its word is
+       accepted, with the next word 50 or 400 cycles later.
      - Unit bench of ``bs_frontend``, phases ``h264 paced 51`` and
-       ``mpeg2 paced 51``: latency from the word that carries each byte of
-       an H.264 NAL unit or an MPEG-2 slice. Fails on the present design
-       (seeds 1, 2 and 3: 15, 29 and 34 H.264 bytes decodable up to 54, 105
-       and 105 cycles after their word), and gives at most 3 cycles for the
-       MPEG-2 slices.
+       ``mpeg2 paced 51``: every byte of an H.264 NAL unit or an MPEG-2
+       slice decodable 3 cycles after the word that carries it (seed 1 on
+       the earlier design: 15 H.264 bytes up to 54 cycles). Bench run
+       ``latency``, lane 0, a last I_PCM sample 0x00 as a word of one byte
+       (59 cycles on the earlier design).
    * - 31
      - The timing round gave ``h264_syntax`` the outputs ``rec_early`` and
        ``rec_block_armed``. Its unit bench connects the module with ``.*``
@@ -500,3 +503,21 @@ the rest of the plan is sound.
        SPS write). Fails on the present design in all four runs, with a
        ``SYNTAX_MARKER`` record of detail 42 and an extra ``MISSING_PS``
        record where one ``UNSUPPORTED`` record is expected.
+   * - 33
+     - An H.264 IDR slice is cut after the second last sample of its first
+       I_PCM macroblock, and its last byte ends a word together with the
+       first zero of the next start code, which comes 60 cycles later. The
+       window shows that zero while the lane waits, the parser reads it as
+       the missing sample and completes the macroblock, and the truncation
+       is reported at macroblock 1 with element 0x49 (``mb_type``) instead
+       of macroblock 0 with element 0x51. Any NAL unit whose stop bit the
+       lane has read as part of an element can read into a shown zero in
+       the same way.
+     - low
+     - Open. Before the next word arrives such a zero cannot be told apart
+       from a zero in which a macroblock ends, so the fix of row 30 and
+       this case exclude each other. Only streams that are already faulty
+       are affected, and only when the input pauses right behind the zero.
+     - Unit bench of ``lane``, listed-miss phase. Fails on the present
+       design with ``SYNTAX_TRUNCATED`` at macroblock 1 with element 0x49,
+       and passes on the design before the fix of row 30.

@@ -39,7 +39,9 @@ after edge E3 when the lane has decoded all earlier input.
 The unit bench measures this on every word of a stream paced at one word every
 51 cycles, in both standards. Every byte that continues a segment is decodable
 exactly three cycles after the word that releases it crossed the port. A zero
-byte of an MPEG-2 slice is released by its own word. The first bytes of a
+byte of an MPEG-2 slice is released by its own word, and so is a zero byte
+at the end of an H.264 word (see *Zeros at the end of an H.264 word*). The
+first bytes of a
 segment whose start code arrives in the same word take four cycles, because
 the window first shows the end of the previous segment for one cycle. In
 MPEG-2 the same word can also release the last zero of the previous segment.
@@ -137,10 +139,12 @@ word enters the input register, so the stage starts from registered flags.
      - Kept, and releases the held zeros.
 
 Within a NAL unit at most two zeros can precede a nonzero byte, so at most
-two zeros are held between words. Their release therefore waits for the next
-word, and a zero byte at the end of a word is not decodable before the next
-word arrives, except in an MPEG-2 slice (see below). Bytes before the first
-start code after reset or after a clear are dropped.
+two zeros are held between words. Their release waits for the next word,
+which can come much later, while a macroblock can end in such a zero. The
+window therefore shows the held zeros of an H.264 NAL unit early (see *Zeros
+at the end of an H.264 word*), and an MPEG-2 slice keeps its zeros at once
+(see below). Bytes before the first start code after reset or after a clear
+are dropped.
 
 In MPEG-2 mode (``mpeg2`` = 1) a segment keeps every byte up to the next start
 code prefix. Of a run of n zeros followed by ``01`` (n of 2 or more), the
@@ -211,7 +215,9 @@ edge the window is refilled and then shifted:
 #. The masked bytes are shifted right by ``count_q`` and ORed into the
    window. The count grows by 8 for each byte. The shift is two AND-OR
    stages (whole bytes, then 0 to 7 bits) over one-hot selects decoded from
-   the registered count, in a module of its own (``bs_window_fill``).
+   the registered count, in a module of its own (``bs_window_fill``). Held
+   H.264 zeros that the window shows early raise the count by 8 each and
+   need no data.
 #. The result is shifted left by ``take_len``, and ``take_len`` is
    subtracted from the count.
 
@@ -243,6 +249,58 @@ holds bits of two segments, and every segment ends with one cycle of
 FIFO bytes up to the next first byte and presents the next segment. A
 ``skip_segment`` in the cycle that shows the end of a consumed segment is
 ignored, because the next segment is loaded at that edge.
+
+Zeros at the end of an H.264 word
+---------------------------------
+
+A macroblock can end in a zero byte that ends a stream word, and the next
+word comes about 50 cycles later at 50 Mbit/s, or much later when the demux
+pauses. So that the macroblock's event leaves within the 8 cycles that the
+interface specification gives, the window shows the zeros that the
+start-code stage holds at the end of a word before the next word shows what
+they are.
+
+The stage offers its held zeros (``tail_zeros``, at most two) while no
+further word is in the lane, that is while the input register, the skid
+buffer and the pin register are empty. The window takes them at an edge at
+which every FIFO byte moves into it, its segment is open and they fit
+behind. Bits beyond the count are zero, so the zeros only raise the count,
+and that count comes from registers. The stage counts the zeros that the
+window shows (``shown_q``) and does not push them again when the next word
+releases the run. A one-byte word ``00`` leaves the run open, and its zero
+is shown as well once the lane is idle again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Next bytes after ``xx 00``
+     - The shown zero
+   * - a nonzero byte other than ``01``, or ``00 03``
+     - stays in the NAL unit (with ``00 03`` the ``03`` is an emulation byte)
+   * - ``00 01`` or ``00 00`` (start code, trailing zeros)
+     - is withdrawn
+
+When the next word drops the run, by a third zero or by the ``01`` of a
+start code, the stage asks the window to withdraw the shown zeros
+(``tail_withdraw``) in the first cycle in which that word is in the input
+register, whether or not it is taken then. The window lowers its count by the
+shown zeros that are still in it at that edge (E2 of the dropping word). They
+are the last bits of the window, because no byte of the segment follows
+them. If the consumer takes some of them in the same cycle, the count stops
+at zero (``clamp`` of ``bs_window_advance``), so a consumer that has read
+into them sees the segment end where it stands. The clamp joins the clear in
+the count's last select and leaves the window data alone, because every bit
+behind the shown zeros is zero.
+
+A well-formed NAL unit ends with ``rbsp_stop_one_bit``, and the parsers read
+no bit after it, so a withdrawn zero never changes what they report. A
+decoder takes bits of a shown zero before the next word arrives only in a
+NAL unit whose stop bit it has read as part of an element, or which has
+none. For such a NAL unit, for example a slice cut one I_PCM sample short,
+the lane then reports the truncation at a later element than the interface
+specification gives. This cannot be told apart from a macroblock that ends
+in the zero before the next word arrives, and it is kept as a listed miss
+(design review row 33).
 
 Buffer-model feed
 -----------------
@@ -466,18 +524,23 @@ random gaps or one every 51 cycles. The consumer takes random lengths up to 32
 bits, stalls for up to 40 cycles, and skips segments. The bench also checks
 the buffer-model feed, that the skid buffer never overflows, that a disabled
 lane keeps ``es_ready`` high and drops its words, and a clear in mid-traffic.
-It fails if a coverage point (window full and empty, skid buffer full, FIFO
-full, ``es_ready`` low, skips, emulation bytes, four-byte start codes,
-trailing zeros, short words, MPEG-2 segments ending in zeros, stuffing and
-zero runs inside a segment) is not reached.
+An H.264 segment may show, and its consumer may take, the first two zeros
+behind its NAL unit when each ended a word before the word that drops them.
+The bench accepts them as zero bits until two edges after the port took the
+dropping word, and a segment end at the consumer's position when it has
+taken some. In the two phases paced at one word every 51 cycles every byte
+of an H.264 NAL unit and of an MPEG-2 slice must be decodable three cycles
+after the word that carries it (design review, row 30). The bench fails if a
+coverage point (window full and empty, skid buffer full, FIFO full,
+``es_ready`` low, skips, emulation bytes, four-byte start codes, trailing
+zeros, short words, MPEG-2 segments ending in zeros, stuffing and zero runs
+inside a segment, and held zeros shown, released, released by an emulation
+byte, withdrawn and taken behind the NAL unit) is not reached.
 
-Run ``tb/unit/bs_frontend/run.sh`` (seeds 1 to 3, about 35 s each) or give
-seeds as arguments. It runs the bench and then its listed miss, the latency
-from the word that carries a byte (design review, row 30), which must still
-fail. ``run.sh normal`` and ``run.sh listed-misses`` run one of the two, and
-the chapter *Verification* lists the miss. ``BUILD_DIR`` sets the build
-folder (``build/unit`` by default). ``run.sh --mutant NAME`` runs the bench
-on a copy of the RTL with one fault put in. Each of these runs must fail.
+Run ``tb/unit/bs_frontend/run.sh`` (seeds 1 to 3, about three minutes each)
+or give seeds as arguments. ``BUILD_DIR`` sets the build folder
+(``build/unit`` by default). ``run.sh --mutant NAME`` runs the bench on a
+copy of the RTL with one fault put in. Each of these runs must fail.
 
 .. list-table::
    :header-rows: 1
@@ -496,6 +559,12 @@ on a copy of the RTL with one fault put in. Each of these runs must fail.
      - MPEG-2 keeps the first zero of a start code prefix
    * - ``mpeg2_release_absent``
      - a zero beyond ``es_bytes`` releases the held MPEG-2 zeros
+   * - ``tail_not_shown``
+     - held H.264 zeros wait for the next word
+   * - ``tail_not_withdrawn``
+     - shown zeros stay in the NAL unit when the next word drops them
+   * - ``tail_pushed_again``
+     - a shown zero is pushed again when the next word releases it
 
 The record FIFO has its own bench in ``tb/unit/lane_rec``, written from the
 *Record FIFO* section above. It clocks the FIFO through a ``clk_gate`` that
@@ -578,15 +647,25 @@ words of four bytes, each with an empty picture start code at another byte
 of a word and the next picture right behind it, and must give the model's
 events, ``SYNTAX_TRUNCATED`` with element 0 for the empty picture among them.
 Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 40 s with the build) or
-give seeds as arguments.
+give seeds as arguments. It runs the bench and then its listed miss (design
+review row 33), a slice cut after the second last sample of its first I_PCM
+macroblock whose last byte ends a word with the first zero of the next start
+code, the next word 60 cycles later. That run must still give
+``SYNTAX_TRUNCATED`` at macroblock 1 with element 0x49, where the model
+gives macroblock 0 with element 0x51. ``run.sh normal`` and ``run.sh
+listed-misses`` run one of the two.
 
 Synthesis estimate
 ------------------
 
 The flow's synthesis script (``read_slang``, the delay-driven ABC script
-``flow/abc_delay.script``, ``sky130_fd_sc_hd`` at ss, 1.60 V, 100 C) gives the
+``flow/abc_delay.script``, ``sky130_fd_sc_hd`` at ss, 1.60 V, 100 C) gave the
 front end 4,941 cells (39,100 um2), of which ``bs_window`` takes 3,741 and
-``bs_start_code`` 216. An earlier mapping with the default ABC script gave the
+``bs_start_code`` 216, before the window showed held H.264 zeros early. In a
+synthesis of the front end alone with the same script, flattened, that logic
+adds about 100 cells (3,970 to 4,074), and the path from ``take_len`` to the
+count keeps its slack (1.07 ns before and 1.24 ns after, without wires). These
+are estimates as well. An earlier mapping with the default ABC script gave the
 record FIFO about 950 cells and the parser shell about 250.
 
 A trial placement and repair of the front end alone, with estimated wire

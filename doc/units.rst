@@ -19,7 +19,12 @@ A *segment* is the byte string that follows a start code prefix
 (``00 00 01``) up to the next start code prefix. In H.264 it is a NAL unit
 with its emulation-prevention bytes removed, and zero bytes that precede the
 next start code prefix (``trailing_zero_8bits`` and the ``zero_byte`` of a
-four-byte start code) are not part of it. In MPEG-2 it begins with the start
+four-byte start code) are not part of it. The window can show the first two
+zero bytes behind a NAL unit early, when they end a stream word and no
+further word is in the lane,
+and takes them back when the next word shows what they are, so in H.264
+``win_bits`` can fall without a take. A consumer that has taken some of them
+sees the segment end where it stands. In MPEG-2 a segment begins with the start
 code value byte and keeps every byte up to the next prefix, zero bytes
 included, because a header can end in zero bytes. An MPEG-2 slice (value
 byte 01 to AF) keeps the two zero bytes of the next prefix as well. Bytes

@@ -165,7 +165,9 @@ Runs
      - none, always high
    * - ``latency``
      - Lane 0 with H.264 macroblocks above ``MB_BITS_LIMIT``, each ending
-       at the start of a probe word sent to a drained lane. Lane 1, once
+       at the start of a probe word sent to a drained lane. The first of
+       them ends in a zero byte that is a probe word of its own, and the
+       next word comes 51 cycles later. Lane 1, once
        lane 0 has ended, with MPEG-2 slices whose last macroblock ends in
        the slice's last byte, a zero, which is a probe word of its own, and
        the next start code 51 cycles later. Each probe's event must come
@@ -598,15 +600,6 @@ without a mode runs the bench and then its listed misses, so
      - Check
      - Command
      - Failure on the present design
-   * - 30
-     - ``bs_frontend`` unit bench, phases ``h264 paced 51`` and ``mpeg2
-       paced 51``: every byte of an H.264 NAL unit or an MPEG-2 slice is
-       decodable at most 3 cycles after the word that carries it. The
-       normal run prints the figure as a note.
-     - ``tb/unit/bs_frontend/run.sh listed-misses``
-     - Seeds 1, 2 and 3 give 15, 29 and 34 H.264 bytes decodable up to 54,
-       105 and 105 cycles after their word. The MPEG-2 slices stay within
-       3 cycles.
    * - 32
      - ``h264_syntax`` unit bench, case ``12 PPS scaling lists after a
        switch of the standard``
@@ -614,6 +607,14 @@ without a mode runs the bench and then its listed misses, so
      - Each of the four runs gives ``SYNTAX_MARKER`` with detail 42 where
        ``UNSUPPORTED`` with reason 4 is expected, and an extra
        ``MISSING_PS`` record.
+   * - 33
+     - ``lane`` unit bench, listed-miss phase: an IDR slice cut after the
+       second last sample of its first I_PCM macroblock, whose last byte
+       ends a word with the first zero of the next start code, the next
+       word 60 cycles later
+     - ``tb/unit/lane/run.sh listed-misses``
+     - ``SYNTAX_TRUNCATED`` at macroblock 1 with element 0x49 where
+       macroblock 0 with element 0x51 is expected.
 
 Row 31 of the design review is fixed in the bench. ``h264_syntax_tb``
 declares the outputs ``rec_early`` and ``rec_block_armed``, so it builds on
@@ -734,3 +735,21 @@ model before the fix, and the test stays in.
        earlier design), the ``bs_frontend`` unit bench and the
        ``mpeg2_syntax`` held-end case with a stuffing byte.
      - A slice keeps its zero bytes at once.
+   * - An H.264 macroblock that ends in a zero byte at the end of a word
+       waited for the next word, because the start-code stage held the
+       zero as a possible trailing zero (design review, row 30).
+     - Bench run ``latency``, lane 0 (59 cycles on the zero-byte probe on
+       the earlier design), and the ``bs_frontend`` unit bench, phase
+       ``h264 paced 51`` (seed 1: 15 bytes decodable up to 54 cycles after
+       their own word).
+     - The window shows held H.264 zeros while no further word is in the
+       lane and withdraws them when the next word drops them.
+   * - An MPEG-2 header codeword that a segment ended at a codeword
+       boundary was judged on the next segment's bits, so an empty picture
+       start code gave ``SYNTAX_RANGE`` 0x87 instead of
+       ``SYNTAX_TRUNCATED`` 0.
+     - ``lane`` unit bench, phase 4 (an empty picture start code at each
+       byte of a word, all four failed), and the ``mpeg2_syntax`` unit
+       bench case ``headers that end where the next segment begins``.
+     - The parser chooses the field and the code of a cut header codeword
+       from the thermometer that already masks the next segment.

@@ -1048,17 +1048,36 @@ def case_latency(root):
             for nal_index, offset in generator.unit_marks:
                 marks.append((len(units), nal_index, offset))
             units.append(unit)
+
+    # Make the first last sample that allows it a zero byte, alone in its word
+    # The start-code stage holds a zero that ends a word until the next word
+    # shows whether it is a trailing zero, and the next word comes 51 cycles later.
+    zero_mark = None
+    for unit, nal_index, offset in marks:
+        nal = units[unit][nal_index]
+        after = nal[offset + 1:offset + 3]
+        if nal[offset - 1] != 0 and len(after) == 2 and after[0] > 3 and zero_mark is None:
+            patched = bytearray(nal)
+            patched[offset] = 0
+            units[unit][nal_index] = bytes(patched)
+            zero_mark = (unit, nal_index, offset)
+    if zero_mark is None:
+        raise AssertionError("latency lane 0 has no last PCM sample that can be a zero byte")
     offsets = []
     data = h264_bytes(units, rng, offsets)
     data[-1] += H264_END
     probes = {(unit, offsets[unit][nal_index] + offset) for unit, nal_index, offset in marks}
-    words = pack_words(data, future_dts(config, len(data), rng), rng, 0.0, probes)
+    unit, nal_index, offset = zero_mark
+    waits = {(unit, offsets[unit][nal_index] + offset + 1)}
+    words = pack_words(data, future_dts(config, len(data), rng), rng, 0.0, probes, breaks=waits)
     build = LaneBuild(0, config, words, generator.planted, generator)
     text = ("Lane 0 carries H.264 Main profile P pictures with MB_BITS_LIMIT 400. Each picture after "
             "the first holds one I_PCM macroblock of about 3,090 bits, which violates the limit. "
             "The byte holding the last bit of each such macroblock (its last PCM sample) starts a "
             "word with flag bits 0 and 1, so the bench drains the lane first and measures the "
-            f"latency from that word's acceptance. {len(probes)} probe words, {len(words)} words.")
+            "latency from that word's acceptance. In the first such picture the last sample is a "
+            "zero byte, sent as a word of one byte, and the next word has flag bit 1, so the zero is "
+            f"the last byte that the lane has for 51 cycles. {len(probes)} probe words, {len(words)} words.")
 
     # MPEG-2 slices whose last macroblock ends in a zero byte ahead of the next start code
     config = LaneConfig(mpeg2=True, time_offset=rng.randrange(1 << 33), mb_bits_limit=1, level_limit=2047)

@@ -68,6 +68,9 @@ module bs_frontend (
   logic [5:0]  push_first;
   logic [2:0]  push_count;
   logic        segment_closed;
+  logic [1:0]  tail_zeros;
+  logic        tail_shown;
+  logic [1:0]  tail_withdraw;
 
   // A word reaches this input one edge after the port transfer, and the pin
   // register delays es_ready by one edge. Mirror that register so that a word
@@ -208,7 +211,11 @@ module bs_frontend (
     .push_slots     (push_slots),
     .push_first     (push_first),
     .push_count     (push_count),
-    .segment_closed (segment_closed)
+    .segment_closed (segment_closed),
+    .input_idle     (skid_empty && !accept),
+    .tail_zeros     (tail_zeros),
+    .tail_shown     (tail_shown),
+    .tail_withdraw  (tail_withdraw)
   );
 
   bs_window u_window (
@@ -222,6 +229,9 @@ module bs_frontend (
     .push_count     (push_count),
     .segment_closed (segment_closed),
     .fifo_room      (fifo_room),
+    .tail_zeros     (tail_zeros),
+    .tail_shown     (tail_shown),
+    .tail_withdraw  (tail_withdraw),
     .win_data       (win_data),
     .win_bits       (win_bits),
     .win_next_data  (win_next_data),

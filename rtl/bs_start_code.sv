@@ -19,7 +19,12 @@ module bs_start_code (
   output logic [47:0] push_slots,
   output logic [5:0]  push_first,
   output logic [2:0]  push_count,
-  output logic        segment_closed
+  output logic        segment_closed,
+  // H.264 zeros held at the end of the words taken so far
+  input  logic        input_idle,
+  output logic [1:0]  tail_zeros,
+  input  logic        tail_shown,
+  output logic [1:0]  tail_withdraw
 );
 
   // scan state between words
@@ -28,6 +33,7 @@ module bs_start_code (
   logic       after_prefix_q;
   logic       in_segment_q;
   logic       slice_q;
+  logic [1:0] shown_q;
 
   // bytes present in the word
   logic [3:0] present;
@@ -100,13 +106,46 @@ module bs_start_code (
     end
   end
 
+  // Find what the word makes of the zeros held before it
+  // The run stays open while the word adds zeros short of a third. A
+  // nonzero byte ends it, and drops the zeros only if it completes a start
+  // code. A third zero drops them as trailing zeros.
+  logic run_open;
+  logic run_dropped;
+
+  always_comb begin
+    run_open = 1'b1;
+    run_dropped = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (run_open && present[i]) begin
+        if (!word_zero[i]) begin
+          run_open = 1'b0;
+          run_dropped = start_code[i];
+        end else if (zero_run[i] >= 2'd2) begin
+          run_open = 1'b0;
+          run_dropped = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Offer the held H.264 zeros to the window while no further word is in the lane
+  // A macroblock can end in such a zero, and the next word can come much
+  // later. The window shows them as the next bytes of the NAL unit and
+  // takes them back if the next word drops them. The oldest held zeros are
+  // the ones shown.
+  assign tail_zeros = (!mpeg2 && in_segment_q && !word_valid && input_idle) ? held_q - shown_q : 2'd0;
+  assign tail_withdraw = (!mpeg2 && word_valid && !run_open && run_dropped) ? shown_q : 2'd0;
+
   // Keep a byte unless it ends a start code or is an emulation byte. Keep a
   // zero once the next byte, or the byte after a second zero, releases it.
   // In MPEG-2 any byte but 01 two places on releases the first zero. That
-  // term uses registered flags only, to keep it off the keep path.
+  // term uses registered flags only, to keep it off the keep path. A held
+  // zero that the window already shows is not pushed again.
   always_comb begin
-    push_keep[5] = in_segment_q && held_q == 2'd2 && releases_past_zero[0];
-    push_keep[4] = in_segment_q && held_q != 2'd0 && (releases[0] || (present[0] && word_zero[0] && releases_past_zero[1]));
+    push_keep[5] = in_segment_q && held_q == 2'd2 && shown_q == 2'd0 && releases_past_zero[0];
+    push_keep[4] = in_segment_q && held_q != 2'd0 && shown_q != held_q &&
+                   (releases[0] || (present[0] && word_zero[0] && releases_past_zero[1]));
     for (int i = 0; i < 4; i++) begin
       if (!word_zero[i]) begin
         push_keep[3 - i] = present[i] && in_segment[i] && !start_code[i] && !emulation[i];
@@ -138,6 +177,21 @@ module bs_start_code (
 
   assign word_take = word_valid && ({1'b0, push_count} <= fifo_room);
   assign segment_closed = after_prefix_q;
+
+  // Count the held zeros that the window shows
+  // A withdrawal clears the count at once, while its word may still wait
+  // for room. A word that leaves the run open keeps the count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_q <= '0;
+    end else if (lane_clear || tail_withdraw != 2'd0) begin
+      shown_q <= '0;
+    end else if (word_take) begin
+      shown_q <= run_open ? shown_q : 2'd0;
+    end else if (tail_shown) begin
+      shown_q <= held_q;
+    end
+  end
 
   // advance the scan state with each word taken
   always_ff @(posedge clk or negedge rst_n) begin

@@ -12,6 +12,10 @@ module bs_window (
   input  logic [2:0]  push_count,
   input  logic        segment_closed,
   output logic [3:0]  fifo_room,
+  // held H.264 zeros, shown ahead of their release
+  input  logic [1:0]  tail_zeros,
+  output logic        tail_shown,
+  input  logic [1:0]  tail_withdraw,
   // bit window
   output logic [63:0] win_data,
   output logic [6:0]  win_bits,
@@ -111,6 +115,29 @@ module bs_window (
 
   assign fifo_room = 4'd8 - fifo_count_q + pop_bytes;
 
+  // Show the held zeros behind the last byte of an open segment
+  // Bits at and below the count are zero, so the zeros need only the count.
+  // They join when every FIFO byte moves at this edge and they fit behind.
+  // The count with them comes from registers, so only the select waits for
+  // the byte mask.
+  logic       open_segment;
+  logic [7:0] tail_end;
+
+  assign open_segment = load || (!seek && !end_q);
+  assign tail_end = {1'b0, count_q} + {1'b0, fifo_count_q, 3'b000} + {3'b000, tail_zeros, 3'b000};
+  assign tail_shown = tail_zeros != 2'd0 && open_segment && fill_bytes == fifo_count_q && tail_end <= 8'd64;
+
+  // Take back the shown zeros that the consumer has not taken
+  // They are the last bits of the window, and no byte of the segment waits
+  // in the FIFO behind them. The consumer may take some of them in this
+  // cycle, and the count then stops at zero with the segment's end.
+  logic       withdraw;
+  logic [6:0] withdraw_bits;
+  logic [6:0] count_base;
+
+  assign withdraw = tail_withdraw != 2'd0 && !seek;
+  assign withdraw_bits = (count_q < {2'b00, tail_withdraw, 3'b000}) ? count_q : {2'b00, tail_withdraw, 3'b000};
+
   // place the moving bytes behind the valid bits
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -128,7 +155,8 @@ module bs_window (
     .window_filled (window_filled)
   );
 
-  assign count_filled = count_q + {fill_bytes, 3'b000};
+  assign count_filled = tail_shown ? tail_end[6:0] : count_q + {fill_bytes, 3'b000};
+  assign count_base = withdraw ? count_q - withdraw_bits : count_filled;
 
   // Advance by the consumer's length in a module of its own
   // Synthesis maps every module against its own worst path. Here the refill,
@@ -145,9 +173,10 @@ module bs_window (
   // length does.
   bs_window_advance u_advance (
     .window_filled (window_filled),
-    .count_filled  (count_filled),
+    .count_filled  (count_base),
     .take_len      (take_len),
     .flush         (lane_clear || skip),
+    .clamp         (withdraw),
     .window_next   (window_advanced),
     .count_next    (count_advanced)
   );

@@ -5,6 +5,7 @@ module bs_window_advance (
   input  logic [6:0]  count_filled,
   input  logic [5:0]  take_len,
   input  logic        flush,
+  input  logic        clamp,
   output logic [63:0] window_next,
   output logic [6:0]  count_next
 );
@@ -50,6 +51,11 @@ module bs_window_advance (
     end
   end
 
-  assign count_next = flush ? 7'd0 : count_filled - {1'b0, take_len};
+  // Stop the count at zero under a clamp
+  // A take beyond the count leaves only zero bits, so the window needs no clear.
+  logic [7:0] count_left;
+
+  assign count_left = {1'b0, count_filled} - {2'b00, take_len};
+  assign count_next = (flush || (clamp && count_left[7])) ? 7'd0 : count_left[6:0];
 
 endmodule

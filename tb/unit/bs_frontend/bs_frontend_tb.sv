@@ -108,11 +108,6 @@ module bs_frontend_tb;
   // error count
   int errors = 0;
 
-  // Fail the listed misses of the design review only when asked, so that the
-  // normal run passes on the present design and the listed-miss run shows
-  // that they still fail
-  bit listed_misses = 1'b0;
-
   task automatic fail(input string message);
     errors++;
     if (errors <= 20) begin
@@ -150,6 +145,12 @@ module bs_frontend_tb;
   int cover_zero_end = 0;
   int cover_stuffing = 0;
   int cover_zero_run = 0;
+  int cover_tail_shown = 0;
+  int cover_tail_taken = 0;
+  int cover_tail_withdrawn = 0;
+  int cover_tail_released = 0;
+  int cover_tail_clamped = 0;
+  int cover_tail_emulation = 0;
 
   function automatic byte unsigned random_payload_byte(input int zero_percent);
     if ($urandom_range(99) < zero_percent) begin
@@ -308,6 +309,10 @@ module bs_frontend_tb;
   int           model_carry[$];
   // places of the MPEG-2 zeros that a start code may still take
   int           held_zeros[$];
+  // H.264: raw place of the first zero behind the NAL unit, and of the byte
+  // that drops the run (its third zero or the 01 of the start code), or -1
+  int           model_tail[$];
+  int           model_drop[$];
 
   function automatic bit prefix_at(input int p);
     return p + 2 < raw.size() && raw[p] == 8'h00 && raw[p + 1] == 8'h00 && raw[p + 2] == 8'h01;
@@ -326,6 +331,8 @@ module bs_frontend_tb;
     model_closed = {};
     model_release = {};
     model_carry = {};
+    model_tail = {};
+    model_drop = {};
     model_mpeg2 = is_mpeg2;
     p = 0;
     while (p < raw.size() && !prefix_at(p)) begin
@@ -383,6 +390,8 @@ module bs_frontend_tb;
         end
         model_length.push_back(model_bytes.size() - start);
         model_closed.push_back(q < raw.size());
+        model_tail.push_back(-1);
+        model_drop.push_back(-1);
         // the prefix is the last two zeros of the run
         p = (q < raw.size()) ? q - 2 : q;
       end else begin
@@ -424,6 +433,21 @@ module bs_frontend_tb;
         end
         model_length.push_back(model_bytes.size() - start);
         model_closed.push_back(q < raw.size());
+        // The zeros from the last nonzero byte to the start code's 01 are dropped
+        // by their third zero or by the 01. The first two of them may show
+        // early as the last bytes of the NAL unit.
+        if (q < raw.size()) begin
+          int tail;
+          tail = q;
+          while (tail > value_index + 1 && raw[tail - 1] == 8'h00) begin
+            tail--;
+          end
+          model_tail.push_back(tail);
+          model_drop.push_back((tail + 2 < q + 2) ? tail + 2 : q + 2);
+        end else begin
+          model_tail.push_back(-1);
+          model_drop.push_back(-1);
+        end
         p = q;
       end
     end
@@ -578,6 +602,19 @@ module bs_frontend_tb;
       if (!es_ready && lane_enable) begin
         cover_not_ready++;
       end
+      if (dut.u_window.withdraw) begin
+        cover_tail_withdrawn++;
+      end
+      if (dut.u_window.withdraw && dut.u_window.u_advance.count_left[7]) begin
+        cover_tail_clamped++;
+      end
+      if (dut.u_start_code.word_take && dut.u_start_code.shown_q != 2'd0 && !dut.u_start_code.run_open &&
+          !dut.u_start_code.run_dropped) begin
+        cover_tail_released++;
+        if (dut.u_start_code.emulation != 4'd0) begin
+          cover_tail_emulation++;
+        end
+      end
     end
   end
 
@@ -599,11 +636,39 @@ module bs_frontend_tb;
   int         segments_skipped = 0;
   int         bits_taken = 0;
 
+  // Zeros shown beyond a segment's end are the NAL unit's trailing zeros, taken as bits of value zero
   function automatic bit expected_bit(input int s, input int position);
     byte unsigned b;
+    if (position >= 8 * model_length[s]) begin
+      return 1'b0;
+    end
     b = model_bytes[model_start[s] + position / 8];
     return b[7 - position % 8];
   endfunction
+
+  // Count the zeros behind an H.264 NAL unit that the window may show early
+  // Each of the first two ended a word that the port took before the word with
+  // the byte that drops them.
+  function automatic int early_zeros(input int s);
+    int count;
+    int drop;
+    count = 0;
+    drop = model_drop[s];
+    if (model_tail[s] >= 0) begin
+      for (int k = 0; k < 2; k++) begin
+        int r;
+        r = model_tail[s] + k;
+        if (r < drop && r < raw_edge.size() && (drop >= raw_edge.size() || raw_edge[r] != raw_edge[drop])) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Edges from the port's transfer of the dropping word to the window without the zeros
+  localparam int WITHDRAW_EDGES = 2;
+  int withdraw_lag_max = 0;
 
   always @(negedge clk) begin
     int take;
@@ -647,9 +712,22 @@ module bs_frontend_tb;
       end
 
       if (in_segment) begin
+        int beyond;
+        int shown;
+        int drop;
         segment_bits = 8 * model_length[segment];
-        if (bit_pos + int'(win_bits) > segment_bits) begin
+        // bits beyond the segment's end, taken or shown, and those shown now
+        beyond = bit_pos + int'(win_bits) - segment_bits;
+        shown = (bit_pos > segment_bits) ? int'(win_bits) : beyond;
+        drop = model_drop[segment];
+        if (shown > 0 && drop >= 0 && drop < raw_edge.size() && edge_count - raw_edge[drop] > withdraw_lag_max) begin
+          withdraw_lag_max = edge_count - raw_edge[drop];
+        end
+        if (beyond > 8 * early_zeros(segment)) begin
           fail($sformatf("segment %0d shows %0d bits at bit %0d of %0d", segment, win_bits, bit_pos, segment_bits));
+        end else if (shown > 0 && drop < raw_edge.size() && edge_count > raw_edge[drop] + WITHDRAW_EDGES) begin
+          fail($sformatf("segment %0d still shows %0d trailing zero bits %0d edges after the port took the word that drops them",
+                         segment, shown, edge_count - raw_edge[drop]));
         end else begin
           for (int i = 0; i < int'(win_bits); i++) begin
             if (win_data[63 - i] !== expected_bit(segment, bit_pos + i)) begin
@@ -658,8 +736,15 @@ module bs_frontend_tb;
             end
           end
         end
-        if (win_end && bit_pos + int'(win_bits) != segment_bits) begin
+        if (shown > 0) begin
+          cover_tail_shown++;
+        end
+        // A consumer that took early zeros sees the segment end where it stands
+        if (win_end && bit_pos + int'(win_bits) != ((bit_pos > segment_bits) ? bit_pos : segment_bits)) begin
           fail($sformatf("win_end with %0d of %0d bits", bit_pos + int'(win_bits), segment_bits));
+        end
+        if (win_end && bit_pos > segment_bits) begin
+          cover_tail_taken++;
         end
         if (win_end && !model_closed[segment]) begin
           fail("win_end on an open segment");
@@ -792,6 +877,7 @@ module bs_frontend_tb;
     int missing;
     int carry_max;
     int carry_late;
+    int ahead;
     prepare_phase(name, is_mpeg2, segments, max_length, zero_percent);
     pace = pace_mode;
     short_words = short;
@@ -837,6 +923,7 @@ module bs_frontend_tb;
     missing = 0;
     carry_max = 0;
     carry_late = 0;
+    ahead = 0;
     for (int s = 0; s < model_start.size(); s++) begin
       bit after_end;
       bit carries_macroblocks;
@@ -867,7 +954,10 @@ module bs_frontend_tb;
         end
         // the first bytes of a segment wait one cycle for the end of the last
         new_segment = raw_edge[model_release[index]] == raw_edge[model_release[model_start[s]]];
-        if (new_segment && after_end) begin
+        if (raw_edge[model_carry[index]] != raw_edge[model_release[index]] && late < 3) begin
+          // a held zero that the window showed before the word that releases it
+          ahead++;
+        end else if (new_segment && after_end) begin
           if (late > late_after_end_max) late_after_end_max = late;
         end else if (new_segment) begin
           if (late > late_new_max) late_new_max = late;
@@ -889,15 +979,12 @@ module bs_frontend_tb;
       if (late_after_end_max > 5) begin
         fail($sformatf("segment start latency behind a segment end %0d cycles, expected at most 5", late_after_end_max));
       end
-      $display("  latency from the carrying word to decodable: at most %0d cycles, %0d bytes above 3",
-               carry_max, carry_late);
-      // design review row 30
-      if (carry_late != 0 && listed_misses) begin
+      $display("  latency from the carrying word to decodable: at most %0d cycles, %0d bytes above 3, %0d held zeros shown ahead of their release",
+               carry_max, carry_late, ahead);
+      // A macroblock may end in any such byte, so it must not wait for the next word
+      if (carry_late != 0) begin
         fail($sformatf("phase %s: %0d bytes that can end a macroblock decodable up to %0d cycles after their own word, expected 3",
                        name, carry_late, carry_max));
-      end else if (carry_late != 0) begin
-        $display("  NOTE listed miss (design review row 30): %0d bytes decodable up to %0d cycles after their own word, expected 3",
-                 carry_late, carry_max);
       end
     end
     $display("  segments consumed %0d, skipped %0d, bits taken %0d, errors so far %0d", segments_done, segments_skipped, bits_taken, errors);
@@ -909,8 +996,7 @@ module bs_frontend_tb;
     end
     random_state = seed;
     void'($urandom(random_state));
-    listed_misses = $test$plusargs("listed_misses");
-    $display("bs_frontend bench, seed %0d%s", seed, listed_misses ? ", listed misses" : "");
+    $display("bs_frontend bench, seed %0d", seed);
 
     rst_n = 1'b1;
     #1 rst_n = 1'b0;
@@ -931,17 +1017,6 @@ module bs_frontend_tb;
     run_phase("mpeg2 full rate", 1'b1, 40, 200, 15, PACE_FULL, 1'b1, TAKE_GREEDY, 1'b0, 1'b0);
     disable_lane(20);
     run_phase("mpeg2 paced 51", 1'b1, 12, 40, 25, PACE_51, 1'b1, TAKE_GREEDY, 1'b0, 1'b1);
-
-    // Stop the listed-miss run after the last paced phase
-    // The phases ahead of it are kept, so its streams are those of the normal run.
-    if (listed_misses) begin
-      if (errors == 0) begin
-        $display("PASS bs_frontend seed %0d", seed);
-      end else begin
-        $display("FAIL bs_frontend seed %0d: %0d errors", seed, errors);
-      end
-      $finish;
-    end
 
     disable_lane(20);
     run_phase("mpeg2 stuffing", 1'b1, 40, 60, 40, PACE_RANDOM, 1'b1, TAKE_RANDOM, 1'b1, 1'b0);
@@ -968,10 +1043,15 @@ module bs_frontend_tb;
              cover_window_full, cover_window_empty, cover_skip, cover_not_ready, cover_skid_full, cover_fifo_full, cover_value_zero);
     $display("coverage: MPEG-2 segments ending in zeros %0d, with stuffing %0d, zero runs inside %0d",
              cover_zero_end, cover_stuffing, cover_zero_run);
+    $display("coverage: trailing zeros shown %0d, shown zeros released %0d (by an emulation byte %0d), withdrawn %0d, taken in the cycle of the withdrawal %0d, taken behind the NAL unit %0d",
+             cover_tail_shown, cover_tail_released, cover_tail_emulation, cover_tail_withdrawn, cover_tail_clamped,
+             cover_tail_taken);
+    $display("  trailing zeros seen up to %0d edges after the port took the word that drops them", withdraw_lag_max);
     if (cover_emulation == 0 || cover_four_byte == 0 || cover_trailing == 0 || cover_short_word == 0 ||
         cover_window_full == 0 || cover_window_empty == 0 || cover_skip == 0 || cover_not_ready == 0 ||
         cover_skid_full == 0 || cover_fifo_full == 0 || cover_zero_end == 0 || cover_stuffing == 0 ||
-        cover_zero_run == 0) begin
+        cover_zero_run == 0 || cover_tail_shown == 0 || cover_tail_released == 0 || cover_tail_withdrawn == 0 ||
+        cover_tail_taken == 0 || cover_tail_emulation == 0) begin
       fail("a coverage point was not reached");
     end
 

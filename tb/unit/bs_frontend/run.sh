@@ -9,16 +9,9 @@ mkdir -p "$build"
 
 rtl="$root/rtl/bs_frontend.sv $root/rtl/bs_start_code.sv $root/rtl/bs_window.sv $root/rtl/bs_window_advance.sv $root/rtl/bs_window_fill.sv"
 
-# Run the normal bench, the listed misses, or both
-mode=both
-case "${1:-}" in
-  normal|listed-misses) mode=$1; shift ;;
-esac
-
 # Put one fault into a copy of the RTL, which the bench must fail with seed 1
 mutant=""
 if [ "${1:-}" = "--mutant" ]; then
-  mode=normal
   mutant="${2:?mutant name}"
   shift 2
   build="$build/mutant_$mutant"
@@ -46,6 +39,15 @@ if [ "${1:-}" = "--mutant" ]; then
     mpeg2_keep_prefix)
       # MPEG-2 keeps the first zero of a start code prefix
       sed -i "s/(mpeg2 \&\& present\[i\] \&\& word_zero\[i\])/(mpeg2 \&\& present[i])/" "$build/mutant/bs_start_code.sv" ;;
+    tail_not_shown)
+      # held H.264 zeros wait for the next word, as before the window showed them early
+      sed -i "s/? held_q - shown_q : 2'd0;/? 2'd0 : 2'd0;/" "$build/mutant/bs_start_code.sv" ;;
+    tail_not_withdrawn)
+      # zeros shown early stay in the NAL unit when the next word drops them
+      sed -i "s/assign withdraw = tail_withdraw != 2'd0 \&\& !seek;/assign withdraw = 1'b0;/" "$build/mutant/bs_window.sv" ;;
+    tail_pushed_again)
+      # a zero shown early is pushed into the FIFO again when the next word releases it
+      sed -i "s/ \&\& shown_q != held_q \&\&/ \&\&/" "$build/mutant/bs_start_code.sv" ;;
     *)
       echo "unknown mutant $mutant"
       exit 2 ;;
@@ -76,52 +78,20 @@ fi
 status=0
 
 # Run the bench with every seed
-if [ "$mode" != listed-misses ]; then
-  for seed in $seeds; do
-    echo "running seed $seed"
-    log="$build/seed_$seed.log"
-    timeout 600 vvp -n "$build/bench.vvp" +seed="$seed" > "$log" 2>&1
-    code=$?
-    cat "$log"
-    if [ $code -ne 0 ] || ! grep -q "^PASS bs_frontend seed $seed\$" "$log"; then
-      echo "seed $seed failed (exit code $code)"
-      status=1
-    fi
-  done
-fi
-
-# Run the listed misses, which must fail exactly as listed
-# Row 30 of the design review: the H.264 bytes held by the start-code stage
-# reach the decoder long after the word that carries them.
-miss="carrying-word latency of H.264 bytes (design review row 30)"
-expected="phase h264 paced 51: [0-9]* bytes that can end a macroblock decodable up to [0-9]* cycles after their own word, expected 3"
-if [ "$mode" != normal ]; then
-  for seed in $seeds; do
-    echo "running the listed misses with seed $seed"
-    log="$build/listed_misses_$seed.log"
-    timeout 600 vvp -n "$build/bench.vvp" +seed="$seed" +listed_misses > "$log" 2>&1
-    code=$?
-    grep -E "^(phase|  latency|ERROR|PASS|FAIL)" "$log"
-    errors=$(grep -c "^ERROR" "$log")
-    misses=$(grep -c "^ERROR at edge [0-9]*: $expected\$" "$log")
-    if [ $code -ne 0 ]; then
-      echo "FAIL bs_frontend: the listed-miss run of seed $seed ended with exit code $code"
-      status=1
-    elif grep -q "^PASS bs_frontend seed $seed\$" "$log"; then
-      echo "FAIL bs_frontend: listed miss now passes with seed $seed: $miss"
-      echo "  The miss must be moved off the list of listed misses and checked in the normal run."
-      status=1
-    elif [ "$misses" -ge 1 ] && [ "$misses" -eq "$errors" ] && grep -q "^FAIL bs_frontend seed $seed: $errors errors\$" "$log"; then
-      echo "listed miss still fails with seed $seed: $miss"
-    else
-      echo "FAIL bs_frontend: the listed-miss run of seed $seed failed in another way than listed ($errors errors, $misses of them the listed miss)"
-      status=1
-    fi
-  done
-fi
+for seed in $seeds; do
+  echo "running seed $seed"
+  log="$build/seed_$seed.log"
+  timeout 600 vvp -n "$build/bench.vvp" +seed="$seed" > "$log" 2>&1
+  code=$?
+  cat "$log"
+  if [ $code -ne 0 ] || ! grep -q "^PASS bs_frontend seed $seed\$" "$log"; then
+    echo "seed $seed failed (exit code $code)"
+    status=1
+  fi
+done
 
 if [ $status -eq 0 ]; then
-  echo "PASS bs_frontend: seeds $seeds, mode $mode"
+  echo "PASS bs_frontend: seeds $seeds"
 else
   echo "FAIL bs_frontend"
 fi

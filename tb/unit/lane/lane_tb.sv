@@ -203,6 +203,8 @@ module lane_tb;
 
   // streams and expected events, loaded per phase
   logic [33:0] words [LANES][MAX_WORDS];
+  int          word_wait [LANES][MAX_WORDS];
+  int          idle_cycles [LANES];
   int          word_count [LANES];
   int          word_next [LANES];
   bit          feed_on [LANES];
@@ -225,9 +227,13 @@ module lane_tb;
       end else begin
         if (port_valid[n] && port_ready[n]) begin
           word_next[n]++;
+          idle_cycles[n] = 0;
+        end else if (!port_valid[n]) begin
+          idle_cycles[n]++;
         end
         if (!port_valid[n] || port_ready[n]) begin
-          if (feed_on[n] && word_next[n] < word_count[n] && (full_rate[n] || $urandom_range(7, 0) != 0)) begin
+          if (feed_on[n] && word_next[n] < word_count[n] && (full_rate[n] || $urandom_range(7, 0) != 0) &&
+              idle_cycles[n] >= word_wait[n][word_next[n]]) begin
             port_valid[n] <= 1'b1;
             port_data[n] <= words[n][word_next[n]][31:0];
             port_bytes[n] <= words[n][word_next[n]][33:32];
@@ -298,6 +304,7 @@ module lane_tb;
     int count;
     logic [31:0] data;
     int bytes;
+    int wait_cycles;
     file = $fopen({vectors, "/", name, ".vec"}, "r");
     if (file == 0) begin
       $display("ERROR: cannot open %s/%s.vec", vectors, name);
@@ -309,12 +316,14 @@ module lane_tb;
       $finish;
     end
     for (int i = 0; i < count; i++) begin
-      void'($fscanf(file, "%h %d", data, bytes));
+      void'($fscanf(file, "%h %d %d", data, bytes, wait_cycles));
       words[lane][i] = {2'(bytes), data};
+      word_wait[lane][i] = wait_cycles;
     end
     $fclose(file);
     word_count[lane] = count;
     word_next[lane] = 0;
+    idle_cycles[lane] = 0;
   endtask
 
   task automatic load_events(input int lane, input string name);
@@ -539,6 +548,30 @@ module lane_tb;
     full_rate[1] = 1'b0;
   endtask
 
+  // Listed miss: a slice cut after the second last sample of an I_PCM macroblock
+  // The zero that follows its last byte ends a word, and the next word waits 60
+  // cycles. The window shows that zero early, the parser completes the
+  // macroblock with it, and the truncation moves to the next element.
+  task automatic phase_cut_slice();
+    $display("listed miss: slice cut before the last I_PCM sample, a trailing zero ending a word");
+    @(posedge clk);
+    enable_set <= '0;
+    for (int n = 0; n < LANES; n++) begin
+      feed_on[n] = 1'b0;
+    end
+    repeat (50) @(posedge clk);
+    load_words(0, "lane0_cut");
+    load_events(0, "lane0_cut");
+    seen_count[0] = 0;
+    @(posedge clk);
+    enable_set[0] <= 1'b1;
+    feed_on[0] = 1'b1;
+    full_rate[0] = 1'b1;
+    wait_idle("listed miss");
+    compare("listed miss cut slice", 0, 1'b0);
+    full_rate[0] = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -553,12 +586,22 @@ module lane_tb;
       word_next[n] = 0;
       feed_on[n] = 1'b0;
       full_rate[n] = 1'b0;
+      idle_cycles[n] = 0;
       seen_count[n] = 0;
     end
     configure();
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
+    if ($test$plusargs("listed_misses")) begin
+      phase_cut_slice();
+      if (errors == 0) begin
+        $display("PASS lane: seed %0d, %0d cycles", seed, cycle);
+      end else begin
+        $display("FAIL lane: seed %0d, %0d errors", seed, errors);
+      end
+      $finish;
+    end
     phase_disable();
     phase_reset();
     phase_enable();

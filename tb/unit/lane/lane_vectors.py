@@ -9,7 +9,7 @@ root = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, root)
 
 from model.analyzer import LaneConfig, parse_lane  # noqa: E402
-from model.events import SYNTAX_TRUNCATED  # noqa: E402
+from model.events import EL_PCM_ALIGNMENT_ZERO_BIT, SYNTAX_TRUNCATED  # noqa: E402
 from model.h264_gen import H264Generator  # noqa: E402
 from model.lanes import H264_END, MPEG2_END, Word, h264_bytes  # noqa: E402
 from model.mpeg2_gen import Mpeg2Generator  # noqa: E402
@@ -62,14 +62,28 @@ def mpeg2_program(seed, pictures, **options):
     return units
 
 
-def write_stream(folder, name, data, events, rng, full_words=False):
-    words = words_of(data, rng) if not full_words else [
-        Word(int.from_bytes(data[i:i + 4].ljust(4, b"\x00"), "big"), len(data[i:i + 4]))
-        for i in range(0, len(data), 4)]
+def full_words(data, cuts=()):
+    """Four-byte words, with a new word at each offset in cuts."""
+    words = []
+    position = 0
+    while position < len(data):
+        size = min([4, len(data) - position] + [cut - position for cut in cuts if cut > position])
+        words.append(Word(int.from_bytes(data[position:position + size].ljust(4, b"\x00"), "big"), size))
+        position += size
+    return words
+
+
+def write_stream(folder, name, data, events, rng, words=None, waits=None):
+    """Writes the words (four-byte words of data if given none) and the expected events.
+
+    waits maps a word index to the cycles that the word waits after the last one was taken.
+    """
+    words = words or words_of(data, rng)
+    waits = waits or {}
     with open(os.path.join(folder, name + ".vec"), "w") as out:
         out.write(f"{len(words)}\n")
-        for word in words:
-            out.write(f"{word.data:08X} {word.size - 1}\n")
+        for index, word in enumerate(words):
+            out.write(f"{word.data:08X} {word.size - 1} {waits.get(index, 0)}\n")
     with open(os.path.join(folder, name + ".evt"), "w") as out:
         out.write(f"{len(events)}\n")
         for code, picture, mb, detail in events:
@@ -120,7 +134,25 @@ def main():
         events = expected(1, data, 0)
         if not any(code == SYNTAX_TRUNCATED and detail == 0 for code, _, _, detail in events):
             sys.exit(f"lane_vectors: empty picture at byte {phase}: the model gives no SYNTAX_TRUNCATED 0")
-        write_stream(folder, f"lane1_empty{phase}", data, events, rng, full_words=True)
+        write_stream(folder, f"lane1_empty{phase}", data, events, rng, words=full_words(data))
+
+    # Listed miss: cut a slice after the second last sample of its first I_PCM macroblock
+    # The NAL unit's last byte ends a word together with the first zero of the next
+    # start code, and the next word waits 60 cycles. The window shows that zero early,
+    # and the parser reads it as the missing sample.
+    generator = H264Generator(43, profile=77, width=2, height=1, mode="frame", bframes=False, slices=(1, 1))
+    cut = generator.next_picture({"element": "pcm_truncate"}, kind="I")
+    rest = generator.next_picture(None, kind="P")
+    offsets = []
+    units = h264_bytes(cut + rest, None, offsets)
+    end = offsets[0][-1] + len(cut[0][-1])
+    data = b"".join(units) + H264_END
+    words = full_words(data, (end + 1,))
+    events = expected(0, data, 0)
+    if (SYNTAX_TRUNCATED, 1, 0, EL_PCM_ALIGNMENT_ZERO_BIT) not in events or data[end] != 0:
+        sys.exit("lane_vectors: the cut slice does not end as planned")
+    waits = {index: 60 for index in range(len(words)) if sum(word.size for word in words[:index]) == end + 1}
+    write_stream(folder, "lane0_cut", data, events, rng, words=words, waits=waits)
 
 
 if __name__ == "__main__":

@@ -5,6 +5,12 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tb/unit/lane"
 build="${BUILD_DIR:-$root/build/unit}/lane"
+
+# Run the normal bench, the listed misses, or both
+mode=both
+case "${1:-}" in
+  normal|listed-misses) mode=$1; shift ;;
+esac
 seeds=${*:-1 2}
 
 command -v verilator >/dev/null 2>&1 || { echo "FAIL: verilator not found"; exit 1; }
@@ -38,15 +44,46 @@ if ! verilator --binary --timing -O2 --threads 1 -j 4 -Wno-fatal -Wno-lint -Wno-
 fi
 
 status=0
-for seed in $seeds; do
-  log="$build/run_$seed.log"
-  echo "running seed $seed"
-  timeout 600 "$build/obj/Vlane_tb" +seed=$seed +vectors="$build/vectors" > "$log" 2>&1
-  grep -E '^(phase|ERROR|PASS|FAIL|  )' "$log" | head -60
-  grep -q '^PASS lane' "$log" || status=1
-done
+if [ "$mode" != listed-misses ]; then
+  for seed in $seeds; do
+    log="$build/run_$seed.log"
+    echo "running seed $seed"
+    timeout 600 "$build/obj/Vlane_tb" +seed=$seed +vectors="$build/vectors" > "$log" 2>&1
+    grep -E '^(phase|ERROR|PASS|FAIL|  )' "$log" | head -60
+    grep -q '^PASS lane' "$log" || status=1
+  done
+fi
+
+# Run the listed miss, which must fail exactly as listed
+# A slice cut one I_PCM sample short, whose last byte ends a word with the first
+# zero of the next start code: the window shows that zero before the next word,
+# and the parser reads it as the missing sample.
+miss="slice cut before its last I_PCM sample, with the next start code's first zero ending a word"
+if [ "$mode" != normal ]; then
+  log="$build/listed_misses.log"
+  echo "running the listed miss"
+  timeout 600 "$build/obj/Vlane_tb" +seed=1 +vectors="$build/vectors" +listed_misses > "$log" 2>&1
+  code=$?
+  grep -E '^(listed|ERROR|   |PASS|FAIL)' "$log"
+  if [ $code -ne 0 ]; then
+    echo "FAIL: the listed-miss run ended with exit code $code"
+    status=1
+  elif grep -q '^PASS lane' "$log"; then
+    echo "FAIL: listed miss now passes: $miss"
+    echo "  The miss must be moved off the list of listed misses and checked in the normal run."
+    status=1
+  elif [ "$(grep -c '^ERROR' "$log")" -eq 1 ] &&
+       grep -q '^ERROR: listed miss cut slice lane 0 event 0: code 04 picture 1 mb 1 detail 73$' "$log" &&
+       grep -q '^FAIL lane: seed 1, 1 errors$' "$log"; then
+    echo "listed miss still fails: $miss, SYNTAX_TRUNCATED at macroblock 1 with element 0x49 instead of 0 with 0x51"
+  else
+    echo "FAIL: the listed miss failed in another way than listed: $miss"
+    status=1
+  fi
+fi
+
 if [ $status -eq 0 ]; then
-  echo "PASS lane unit bench"
+  echo "PASS lane unit bench, mode $mode"
 else
   echo "FAIL lane unit bench"
 fi
