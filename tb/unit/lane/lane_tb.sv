@@ -204,9 +204,12 @@ module lane_tb;
 
   // streams and expected events, loaded per phase
   logic [33:0] words [LANES][MAX_WORDS];
+  int          word_wait [LANES][MAX_WORDS];
+  int          idle_cycles [LANES];
   int          word_count [LANES];
   int          word_next [LANES];
   bit          feed_on [LANES];
+  bit          full_rate [LANES];
   logic [58:0] wanted [LANES][MAX_EVENTS];
   int          wanted_count [LANES];
   logic [58:0] seen [LANES][MAX_EVENTS];
@@ -214,6 +217,7 @@ module lane_tb;
   string       vectors;
   int          errors = 0;
   int          seed;
+  int          listed_row;
   longint      cycle = 0;
 
   // Offer each lane's words in order, with random gaps, and hold a word until it is taken
@@ -225,9 +229,13 @@ module lane_tb;
       end else begin
         if (port_valid[n] && port_ready[n]) begin
           word_next[n]++;
+          idle_cycles[n] = 0;
+        end else if (!port_valid[n]) begin
+          idle_cycles[n]++;
         end
         if (!port_valid[n] || port_ready[n]) begin
-          if (feed_on[n] && word_next[n] < word_count[n] && $urandom_range(7, 0) != 0) begin
+          if (feed_on[n] && word_next[n] < word_count[n] && (full_rate[n] || $urandom_range(7, 0) != 0) &&
+              idle_cycles[n] >= word_wait[n][word_next[n]]) begin
             port_valid[n] <= 1'b1;
             port_data[n] <= words[n][word_next[n]][31:0];
             port_bytes[n] <= words[n][word_next[n]][33:32];
@@ -298,6 +306,7 @@ module lane_tb;
     int count;
     logic [31:0] data;
     int bytes;
+    int wait_cycles;
     file = $fopen({vectors, "/", name, ".vec"}, "r");
     if (file == 0) begin
       $display("ERROR: cannot open %s/%s.vec", vectors, name);
@@ -309,12 +318,14 @@ module lane_tb;
       $finish;
     end
     for (int i = 0; i < count; i++) begin
-      void'($fscanf(file, "%h %d", data, bytes));
+      void'($fscanf(file, "%h %d %d", data, bytes, wait_cycles));
       words[lane][i] = {2'(bytes), data};
+      word_wait[lane][i] = wait_cycles;
     end
     $fclose(file);
     word_count[lane] = count;
     word_next[lane] = 0;
+    idle_cycles[lane] = 0;
   endtask
 
   task automatic load_events(input int lane, input string name);
@@ -687,6 +698,57 @@ module lane_tb;
     compare("sets after the switch", 2, 1'b0);
   endtask
 
+  // Send lane 1 an empty picture start code at each byte of a word, with the words at full rate
+  task automatic phase_empty_picture();
+    @(posedge clk);
+    enable_set <= '0;
+    lane_mpeg2 <= 3'b010;
+    for (int n = 0; n < LANES; n++) begin
+      feed_on[n] = 1'b0;
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("phase 7: empty picture start code at byte %0d of a word", phase);
+      repeat (50) @(posedge clk);
+      load_words(1, $sformatf("lane1_empty%0d", phase));
+      load_events(1, $sformatf("lane1_empty%0d", phase));
+      seen_count[1] = 0;
+      full_rate[1] = 1'b1;
+      @(posedge clk);
+      enable_set[1] <= 1'b1;
+      feed_on[1] = 1'b1;
+      wait_idle("phase 7");
+      compare($sformatf("phase 7 byte %0d", phase), 1, 1'b0);
+      @(posedge clk);
+      enable_set[1] <= 1'b0;
+      feed_on[1] = 1'b0;
+    end
+    full_rate[1] = 1'b0;
+  endtask
+
+  // Listed miss of design review row 36: a slice cut after the second last sample of an I_PCM macroblock
+  // The zero that follows its last byte ends a word, and the next word waits 60
+  // cycles. The window shows that zero early, the parser completes the
+  // macroblock with it, and the truncation moves to the next element.
+  task automatic phase_cut_slice();
+    $display("listed miss: slice cut before the last I_PCM sample, a trailing zero ending a word");
+    @(posedge clk);
+    enable_set <= '0;
+    for (int n = 0; n < LANES; n++) begin
+      feed_on[n] = 1'b0;
+    end
+    repeat (50) @(posedge clk);
+    load_words(0, "lane0_cut");
+    load_events(0, "lane0_cut");
+    seen_count[0] = 0;
+    @(posedge clk);
+    enable_set[0] <= 1'b1;
+    feed_on[0] = 1'b1;
+    full_rate[0] = 1'b1;
+    wait_idle("listed miss");
+    compare("listed miss cut slice", 0, 1'b0);
+    full_rate[0] = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -700,6 +762,8 @@ module lane_tb;
       word_count[n] = 0;
       word_next[n] = 0;
       feed_on[n] = 1'b0;
+      full_rate[n] = 1'b0;
+      idle_cycles[n] = 0;
       seen_count[n] = 0;
     end
     configure();
@@ -707,7 +771,14 @@ module lane_tb;
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
     if ($test$plusargs("listed_misses")) begin
-      phase_sets_listed();
+      // Run the listed miss that the plusarg names (design review row)
+      if (!$value$plusargs("listed_misses=%d", listed_row)) listed_row = 0;
+      if (listed_row == 34) phase_sets_listed();
+      else if (listed_row == 36) phase_cut_slice();
+      else begin
+        $display("ERROR: +listed_misses=%0d names no listed miss", listed_row);
+        errors++;
+      end
     end else begin
       phase_disable();
       phase_reset();
@@ -715,6 +786,7 @@ module lane_tb;
       phase_switch();
       phase_skipped();
       phase_count();
+      phase_empty_picture();
     end
     if (errors == 0) begin
       $display("PASS lane: seed %0d, %0d cycles", seed, cycle);

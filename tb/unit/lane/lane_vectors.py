@@ -10,6 +10,7 @@ sys.path.insert(0, root)
 
 from model.analyzer import LaneConfig, parse_lane  # noqa: E402
 from model.bits import BitWriter  # noqa: E402
+from model.events import EL_PCM_ALIGNMENT_ZERO_BIT, SYNTAX_TRUNCATED  # noqa: E402
 from model.h264_gen import H264Generator, nal_unit  # noqa: E402
 from model.lanes import H264_END, MPEG2_END, Word, h264_bytes  # noqa: E402
 from model.mpeg2_gen import Mpeg2Generator  # noqa: E402
@@ -133,12 +134,28 @@ def skipped_first_slices(seed, width, height):
     return units
 
 
-def write_stream(folder, name, data, events, rng):
-    words = words_of(data, rng)
+def full_words(data, cuts=()):
+    """Four-byte words, with a new word at each offset in cuts."""
+    words = []
+    position = 0
+    while position < len(data):
+        size = min([4, len(data) - position] + [cut - position for cut in cuts if cut > position])
+        words.append(Word(int.from_bytes(data[position:position + size].ljust(4, b"\x00"), "big"), size))
+        position += size
+    return words
+
+
+def write_stream(folder, name, data, events, rng, words=None, waits=None):
+    """Writes the words (four-byte words of data if given none) and the expected events.
+
+    waits maps a word index to the cycles that the word waits after the last one was taken.
+    """
+    words = words or words_of(data, rng)
+    waits = waits or {}
     with open(os.path.join(folder, name + ".vec"), "w") as out:
         out.write(f"{len(words)}\n")
-        for word in words:
-            out.write(f"{word.data:08X} {word.size - 1}\n")
+        for index, word in enumerate(words):
+            out.write(f"{word.data:08X} {word.size - 1} {waits.get(index, 0)}\n")
     with open(os.path.join(folder, name + ".evt"), "w") as out:
         out.write(f"{len(events)}\n")
         for code, picture, mb, detail in events:
@@ -248,6 +265,35 @@ def main():
     for lane, (seed, width, height) in {0: (53, 4, 2), 2: (54, 5, 3)}.items():
         data = b"".join(skipped_first_slices(seed, width, height))
         write_stream(folder, f"lane{lane}_skipped", data, expected(lane, data, 0), rng)
+
+    # Put an empty picture start code at each byte of a word, followed at once by the next picture
+    # Zero stuffing at the end of the first picture's last slice sets the byte.
+    units = mpeg2_program(41, 3, width=4, height=3)
+    for phase in range(4):
+        stuffing = b"\x00" * ((phase - len(units[0])) % 4)
+        data = units[0] + stuffing + b"\x00\x00\x01\x00" + b"".join(units[1:])
+        events = expected(1, data, 0)
+        if not any(code == SYNTAX_TRUNCATED and detail == 0 for code, _, _, detail in events):
+            sys.exit(f"lane_vectors: empty picture at byte {phase}: the model gives no SYNTAX_TRUNCATED 0")
+        write_stream(folder, f"lane1_empty{phase}", data, events, rng, words=full_words(data))
+
+    # Listed miss: cut a slice after the second last sample of its first I_PCM macroblock
+    # The NAL unit's last byte ends a word together with the first zero of the next
+    # start code, and the next word waits 60 cycles. The window shows that zero early,
+    # and the parser reads it as the missing sample.
+    generator = H264Generator(43, profile=77, width=2, height=1, mode="frame", bframes=False, slices=(1, 1))
+    cut = generator.next_picture({"element": "pcm_truncate"}, kind="I")
+    rest = generator.next_picture(None, kind="P")
+    offsets = []
+    units = h264_bytes(cut + rest, None, offsets)
+    end = offsets[0][-1] + len(cut[0][-1])
+    data = b"".join(units) + H264_END
+    words = full_words(data, (end + 1,))
+    events = expected(0, data, 0)
+    if (SYNTAX_TRUNCATED, 1, 0, EL_PCM_ALIGNMENT_ZERO_BIT) not in events or data[end] != 0:
+        sys.exit("lane_vectors: the cut slice does not end as planned")
+    waits = {index: 60 for index in range(len(words)) if sum(word.size for word in words[:index]) == end + 1}
+    write_stream(folder, "lane0_cut", data, events, rng, words=words, waits=waits)
 
 
 if __name__ == "__main__":
