@@ -26,8 +26,8 @@ Later findings are kept in the same table:
   test, which still fails for row 30.
 * Rows 33 and 34 are faults found while switches of ``LANE_CONFIG`` were
   tested. Row 34 is open.
-* Row 35 is an open fault found by a stress test of the buffer model's
-  start engine.
+* Row 35 is a fault found by a stress test of the buffer model's start
+  engine. It stays open for long holds of the event output.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -547,24 +547,26 @@ the rest of the plan is sound.
      - Every lane starts an access unit every 2 ``LANES`` cycles (8 with
        four lanes), and each start has an event of its own. On some lanes
        the access unit before one start passed ``BUFFER_SIZE`` in its last
-       word, or a time step made it due. The start engine takes a start
-       every second cycle only while the output register takes the start's
-       events at once. A start whose access unit before it has an event
-       loads that event first and waits for it to leave, which costs two
-       more cycles, and a start with two events of its own costs one. At
-       this spacing the engine has no cycle to spare, so the start places
-       fill and later starts are folded into the one before them, with
-       ``BUFFER_RANGE``, against the interface's rule that such starts are
-       never lost. An output held for ``LANES`` cycles twice in the burst
-       loses starts in every case tried. Because a start with an event
-       cannot finish while the output register is held, a hold of more
-       than 4 ``LANES`` cycles fills both start places of every lane
-       however fast the engine is.
+       word, or a time step made it due. At this spacing the start engine
+       has no cycle to spare. A start whose access unit before it had an
+       event loaded that event first and waited for it to leave, which
+       cost two more cycles, and a start with two events of its own cost
+       one. The start places filled and later starts were folded into the
+       one before them, with ``BUFFER_RANGE``, against the interface's rule
+       that such starts are never lost. An event output that is held
+       stops the engine, so any hold adds to the delay, which does not
+       drain at this spacing.
      - low
-     - Open. The engine can load a start's events together with those of
-       the access unit before it. The interface has to state how long the
-       event path may hold the buffer model at this spacing.
-     - Unit bench of ``buf_model``, listed miss (``tb/unit/buf_model/run.sh
-       listed-misses``). Fails on the present design in 12 of 18 phases
-       with four lanes and with five. The same starts 2 ``LANES`` + 1 to
-       11 ``LANES`` cycles apart pass in the normal run.
+     - Fixed for the output free and for holds of 2 ``LANES`` cycles in
+       all. The engine loads the events of the access unit before a start
+       together with the start's own, with the index before the start in
+       a register of its own, and loads while the last event leaves. Open
+       for longer holds, which the two start places of a lane cannot take
+       up. The interface has to state how long the event path may hold
+       the buffer model at this spacing.
+     - Unit bench of ``buf_model``: the normal run has the starts 2
+       ``LANES`` to 11 ``LANES`` cycles apart with the output free or held
+       for ``LANES`` cycles twice. Listed miss (``tb/unit/buf_model/run.sh
+       listed-misses``) with the output held for 2 ``LANES`` cycles twice,
+       which fails on the present design in the held phases with four
+       lanes and with five.

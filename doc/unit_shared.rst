@@ -381,13 +381,25 @@ takes two cycles:
    * - 2
      - the entry at ``tail_pointer``, when it fits
      - ``BUFFER_UNDERFLOW`` and ``BUFFER_OVERFLOW`` of the access unit
-       before, with the index before the start, into the output register,
-       then ``DTS_ORDER``, ``BUFFER_UNDERFLOW`` and ``BUFFER_RANGE`` with the
-       new index, then the ring registers, ``index`` and ``last_dts``
+       before, with the index before the start, and ``DTS_ORDER``,
+       ``BUFFER_UNDERFLOW`` and ``BUFFER_RANGE`` with the new index, into
+       the output register in one load, and the ring registers, ``index``
+       and ``last_dts``
 
 The lane time is formed in carry-save form from the time base, the offset
-and the negated DTS, so the due check takes one adder. When the output
-register is busy and the start has an event, the engine waits in cycle 2.
+and the negated DTS, so the due check takes one adder. A start with events
+loads them in cycle 2 when the output register is empty, or when it holds
+one event that ``event_ready`` takes in that cycle. Otherwise the engine
+waits in cycle 2. A start therefore takes two cycles while no start loads
+more than two events and the event queue takes an event every cycle.
+
+When every lane starts an access unit every 2 ``LANES`` cycles, the engine
+has no spare cycle, so the cycles in which it waits add up for as long as
+the starts keep coming at that rate. The two start places of each lane take
+up 2 ``LANES`` such cycles in all (6 with three lanes), for example a
+refused event output, and longer waits fold starts (design review row 35).
+One more cycle of spacing gives the engine a spare cycle in every 2
+``LANES`` + 1, in which the delay drains.
 
 The engine can take a start before the lane's next service, so it checks
 the access unit before the start itself, as a service would have done just
@@ -400,8 +412,9 @@ due, has not been reported, and the start is not marked stepped and the
 time base does not step in cycle 1. A start that waited across a time step
 cannot tell whether the unit was due before it arrived. Since time steps lie
 888 cycles apart, a unit that was due before that step has been seen by a
-service. These events go into the output register first, with the index
-before the start, and the start's own events follow in a later cycle.
+service. These events go into the output register in the same cycle as
+the start's own events. Their index is kept in a register of its own
+(``output_before_index``), and they leave first.
 
 .. list-table:: Outcome of a start
    :header-rows: 1
@@ -810,17 +823,18 @@ fail.
        and with the output register free or held by another lane's event,
        and an access unit that becomes due by a time step from 9 ``LANES`` +
        4 cycles before to 8 cycles after the next start, at every phase of
-       the service, and 62 (30) starts on every lane at once, 2 ``LANES`` +
-       1 to 11 ``LANES`` cycles apart, each with an event of its own
+       the service, and 62 (30) starts on every lane at once, 2 ``LANES``
+       to 11 ``LANES`` cycles apart, each with an event of its own
        (falling DTS, DTS already due, or falling DTS until a time step
        makes the newest access unit due), with ``BUFFER_SIZE`` passed in
        the last word before one start, at three phases of the step, with
        the output free or held for ``LANES`` cycles twice, which must count
        every index, give every event in order and no ``BUFFER_RANGE``. The
-       same starts 2 ``LANES`` cycles apart are a listed miss. ``run.sh``
-       runs the bench with four lanes and with five and then the listed
-       miss (``run.sh four``, ``five``, ``normal`` or ``listed-misses``
-       alone), and the figures in parentheses are those of five lanes
+       same starts 2 ``LANES`` cycles apart with the output held for
+       2 ``LANES`` cycles twice are a listed miss. ``run.sh`` runs the
+       bench with four lanes and with five and then the listed miss
+       (``run.sh four``, ``five``, ``normal`` or ``listed-misses`` alone),
+       and the figures in parentheses are those of five lanes
    * - ``ring_node``
      - reads and writes of the registers, bad addresses, forwarding, a
        packet cut short, the core in reset, the ring reset at each phase of

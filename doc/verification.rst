@@ -621,12 +621,12 @@ without a mode runs the bench and then its listed misses, so
      - ``buf_model`` unit bench, listed miss: 62 (30) starts on every lane
        at once, 2 ``LANES`` cycles apart, each with an event of its own, in
        18 phases (three rotations of the lane kinds, three phases of the
-       time step, the output free or held). Every index is counted, every
-       event comes in order and no ``BUFFER_RANGE`` is given.
+       time step, the output free or held for 2 ``LANES`` cycles twice).
+       Every index is counted, every event comes in order and no
+       ``BUFFER_RANGE`` is given.
      - ``tb/unit/buf_model/run.sh listed-misses``
-     - Four lanes: 112 ``BUFFER_RANGE``, 114 events missing and 145
-       unexpected, in the 9 held phases and in the 3 free phases of one
-       rotation. Five lanes: 89, 93 and 124, in the same 12 phases.
+     - Four lanes: 26 ``BUFFER_RANGE``, 31 events missing and 52
+       unexpected, all in the held phases. Five lanes: 35, 39 and 66.
 
 Row 31 of the design review is fixed in the bench. ``h264_syntax_tb``
 declares the outputs ``rec_early`` and ``rec_block_armed``, so it builds on

@@ -160,12 +160,29 @@ module buf_model
   logic                  service_stored;
 
   // Output register of events
+  // The events of the access unit before a start, with their own index, leave ahead of the
+  // start's events.
   logic [EVENT_BITS-1:0] output_events;
+  logic                  output_late;
+  logic                  output_over;
   logic [2:0]            output_lane;
   logic [17:0]           output_index;
+  logic [17:0]           output_before_index;
   logic                  output_free;
+  logic                  output_single;
+  logic                  output_open;
+  logic                  engine_take;
 
-  assign output_free = output_events == '0;
+  logic [EVENT_BITS+1:0] output_all;
+
+  assign output_all = {output_events, output_late, output_over};
+  assign output_free = output_all == '0;
+  assign output_single = !output_free && (output_all & (output_all - 1'b1)) == '0;
+
+  // Let the engine load while the last event leaves, so that a start with two events costs no
+  // more engine cycles than one with a single event
+  assign output_open = output_free || (output_single && event_ready);
+  assign engine_take = engine_load && output_open;
   assign commit = step[STEP_COMMIT] && lane_active;
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
@@ -400,11 +417,8 @@ module buf_model
         if (finish && !engine_blind_now && !engine_over) begin
           overflowing[n] <= 1'b0;
         end
-        if (engine_load && output_free && before_events[BIT_OVERFLOW] && engine_hot[n]) begin
+        if (engine_take && before_events[BIT_OVERFLOW] && engine_hot[n]) begin
           overflowing[n] <= 1'b1;
-        end
-        if (engine_load && output_free && before_events[BIT_UNDERFLOW] && engine_hot[n]) begin
-          tail_underflow[n] <= 1'b1;
         end
         if (ring_restart) begin
           stored[n] <= 1'b1;
@@ -434,7 +448,7 @@ module buf_model
         time_base_waiting[n] <= 1'b0;
       end else if (restart) begin
         time_base_waiting[n] <= 1'b1;
-      end else if ((commit_load && lane_hot[n]) || (engine_load && output_free && engine_hot[n])) begin
+      end else if ((commit_load && lane_hot[n]) || (engine_take && engine_hot[n])) begin
         time_base_waiting[n] <= 1'b0;
       end
     end
@@ -447,7 +461,7 @@ module buf_model
   logic                   activity;
 
   assign activity = (|bm_valid) | time_valid | (enable_seen != lane_enable) | (|time_base_waiting)
-                    | (|output_events) | head_removed | (|queue_busy) | engine_busy
+                    | !output_free | head_removed | (|queue_busy) | engine_busy
                     | (|time_offset_written);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -812,8 +826,7 @@ module buf_model
     engine_events[BIT_BEYOND] = engine_beyond && !engine_blind_now;
   end
 
-  // Load the events of the access unit before the start first, then finish the start once the
-  // output register can take its own
+  // Load the events of the access unit before the start together with the start's own
   always_comb begin
     before_events = '0;
     before_events[BIT_UNDERFLOW] = engine_late && !engine_tail_underflow && !engine_blind_now;
@@ -822,8 +835,7 @@ module buf_model
 
   assign engine_load = engine_busy && engine_second && engine_enabled
                        && (before_events != '0 || engine_events != '0);
-  assign engine_done = engine_busy && engine_second
-                       && (!engine_load || (output_free && before_events == '0));
+  assign engine_done = engine_busy && engine_second && (!engine_load || output_open);
 
   // Pick the next lane with a waiting start, in turn after the one served last
   logic [LANES-1:0] picked;
@@ -966,6 +978,8 @@ module buf_model
   // Move events into the output register, the engine's first
   logic [EVENT_BITS-1:0] commit_events;
   logic [EVENT_BITS-1:0] chosen;
+  logic                  chosen_late;
+  logic                  chosen_over;
   logic                  taken;
 
   assign commit_events = found_now | (EVENT_BITS'(lane_waiting) << BIT_TIME_BASE);
@@ -974,8 +988,18 @@ module buf_model
     chosen = '0;
     event_code = EV_TIME_BASE;
     event_detail = 18'd0;
+    chosen_late = 1'b0;
+    chosen_over = 1'b0;
     if (output_events[BIT_TIME_BASE]) begin
       chosen[BIT_TIME_BASE] = 1'b1;
+    end else if (output_late) begin
+      chosen_late = 1'b1;
+      event_code = EV_BUF_UNDERFLOW;
+      event_detail = output_before_index;
+    end else if (output_over) begin
+      chosen_over = 1'b1;
+      event_code = EV_BUF_OVERFLOW;
+      event_detail = output_before_index;
     end else if (output_events[BIT_ORDER]) begin
       chosen[BIT_ORDER] = 1'b1;
       event_code = EV_DTS_ORDER;
@@ -1002,14 +1026,14 @@ module buf_model
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_events <= '0;
+      output_late <= 1'b0;
+      output_over <= 1'b0;
       output_lane <= '0;
       output_index <= '0;
-    end else if (engine_load && output_free && before_events != '0) begin
-      output_events <= before_events | (EVENT_BITS'(engine_waiting) << BIT_TIME_BASE);
-      output_lane <= engine_lane;
-      output_index <= engine_lane_index;
-    end else if (engine_load && output_free) begin
+    end else if (engine_take) begin
       output_events <= engine_events | (EVENT_BITS'(engine_waiting) << BIT_TIME_BASE);
+      output_late <= before_events[BIT_UNDERFLOW];
+      output_over <= before_events[BIT_OVERFLOW];
       output_lane <= engine_lane;
       output_index <= engine_index;
     end else if (commit_load) begin
@@ -1018,9 +1042,27 @@ module buf_model
       output_index <= service_index;
     end else if (!output_enabled) begin
       output_events <= '0;
+      output_late <= 1'b0;
+      output_over <= 1'b0;
     end else if (taken) begin
       output_events <= output_events & ~chosen;
+      output_late <= output_late && !chosen_late;
+      output_over <= output_over && !chosen_over;
     end
+  end
+
+  // Keep the index of the access unit before the start behind a gate
+  logic before_clk;
+
+  clk_gate u_before_gate (
+    .clk         (gated_clk),
+    .enable      (engine_take),
+    .test_enable (scan_en),
+    .gated_clk   (before_clk)
+  );
+
+  always_ff @(posedge before_clk) begin
+    output_before_index <= engine_lane_index;
   end
 
 endmodule

@@ -525,10 +525,10 @@ module buf_model_tb;
     seen.delete();
   endfunction
 
-  // With held set, event_ready is low for LANES cycles from the start that finds the overflow
+  // With a hold, event_ready is low for that many cycles from the start that finds the overflow
   // and again from the cycle after the time step.
   task automatic spaced_starts(input int spacing, input int rotation, input int step_phase,
-                               input logic held, output int events, output int missing,
+                               input int hold, output int events, output int missing,
                                output int unexpected, output int beyond);
     logic [29:0] wanted[$];
     int          kind[LANES];
@@ -570,8 +570,8 @@ module buf_model_tb;
       if (c == step_cycle) begin
         time_base = TIME_AFTER;
       end
-      event_ready = !(held && ((c >= over_cycle && c < over_cycle + LANES)
-                               || (c > step_cycle && c <= step_cycle + LANES)));
+      event_ready = !((c >= over_cycle && c < over_cycle + hold)
+                      || (c > step_cycle && c <= step_cycle + hold));
     end
     @(negedge clk);
     bm_valid = '0;
@@ -617,15 +617,16 @@ module buf_model_tb;
         end
       end
     end
-    phase = $sformatf("starts %0d cycles apart, kinds rotated by %0d, step %0d cycles after start %0d, output %0s",
-                      spacing, rotation, step_phase, STEPPED_UNIT, held ? "held" : "free");
+    phase = $sformatf("starts %0d cycles apart, kinds rotated by %0d, step %0d cycles after start %0d, output held %0d cycles",
+                      spacing, rotation, step_phase, STEPPED_UNIT, hold);
     events = wanted.size();
     match_events(phase, wanted, missing, unexpected, beyond);
     buffer_size = '1;
   endtask
 
-  // Run every kind rotation, three step phases and both output modes for some spacings
-  task automatic spacing_sweep(input int first, input int last);
+  // Run every kind rotation and three step phases for some spacings, with the output free and
+  // held twice for some cycles
+  task automatic spacing_sweep(input int first, input int last, input int hold);
     int events;
     int missing;
     int unexpected;
@@ -646,7 +647,7 @@ module buf_model_tb;
       for (int rotation = 0; rotation < 3; rotation++) begin
         foreach (step_phase[p]) begin
           for (int held = 0; held < 2; held++) begin
-            spaced_starts(spacing, rotation, step_phase[p], held[0], events, missing, unexpected, beyond);
+            spaced_starts(spacing, rotation, step_phase[p], held * hold, events, missing, unexpected, beyond);
             if (missing + unexpected > 0) begin
               $display("buf_model_tb:     kinds rotated by %0d, step %0d cycles after start %0d, output %0s: %0d missing, %0d unexpected, %0d BUFFER_RANGE",
                        rotation, step_phase[p], STEPPED_UNIT, held ? "held" : "free", missing, unexpected, beyond);
@@ -681,8 +682,9 @@ module buf_model_tb;
 
     // Run the listed miss alone
     if ($test$plusargs("listed_misses")) begin
-      $display("buf_model_tb: listed miss, starts %0d cycles apart on every lane", 2 * LANES);
-      spacing_sweep(2 * LANES, 2 * LANES);
+      $display("buf_model_tb: listed miss, starts %0d cycles apart on every lane, output held %0d cycles twice",
+               2 * LANES, 2 * LANES);
+      spacing_sweep(2 * LANES, 2 * LANES, 2 * LANES);
       if (errors == 0) begin
         $display("buf_model_tb: PASS");
       end else begin
@@ -1193,11 +1195,12 @@ module buf_model_tb;
     time_offset = '0;
     buffer_size = '1;
 
-    // Starts on every lane at once, each with an event, from 2 LANES + 1 to 11 LANES cycles apart
-    // Starts exactly 2 LANES cycles apart are the listed miss.
+    // Start on every lane at once, each start with an event, from 2 LANES to 11 LANES cycles apart
+    // The engine has no spare cycle at 2 LANES, so the output is held for LANES cycles twice, which
+    // is 2 LANES cycles in all.
     $display("buf_model_tb: starts %0d to %0d cycles apart on every lane, each with an event",
-             2 * LANES + 1, 11 * LANES);
-    spacing_sweep(2 * LANES + 1, 11 * LANES);
+             2 * LANES, 11 * LANES);
+    spacing_sweep(2 * LANES, 11 * LANES, LANES);
 
 `ifdef BAD_INPUT
     expected.delete();

@@ -38,11 +38,10 @@ run() {
 }
 
 # Run the listed miss of one build, which must fail exactly as listed
-# Row 35 of the design review: with starts 2 LANES cycles apart on every lane, the extra engine
-# cycles of starts whose access unit before has an event, and short holds of the output, make
-# starts fold into the one before.
+# Row 35 of the design review: at 2 LANES spacing the engine has no spare cycle, so a hold of the
+# output beyond 2 LANES cycles in all fills the start places and folds starts.
 listed() {
-  miss="starts 2 LANES cycles apart on every lane (design review row 35)"
+  miss="output held beyond 2 LANES cycles at 2 LANES spacing (design review row 35)"
   echo "buf_model: running the listed miss with $1 lanes"
   "$dir/Vbuf_model_tb" +listed_misses > "$dir/listed_misses.log" 2>&1
   code=$?
@@ -53,7 +52,7 @@ listed() {
     return 1
   elif grep -q "^buf_model_tb: PASS" "$dir/listed_misses.log"; then
     echo "buf_model: FAIL (listed miss now passes with $1 lanes: $miss)"
-    echo "  The spacing of 2 LANES must be moved off the list of listed misses and into the normal run."
+    echo "  The hold must be moved off the list of listed misses and into the normal run."
     return 1
   elif grep -q "^buf_model_tb:   $2\$" "$dir/listed_misses.log" &&
        grep -q "^buf_model_tb: FAIL ($3 errors)\$" "$dir/listed_misses.log" && [ "$errors" -ge 1 ]; then
@@ -77,8 +76,8 @@ if [ "$mode" != five ]; then
       run four || status=1
     fi
     if [ "$mode" = all ] || [ "$mode" = listed-misses ]; then
-      listed four "starts 8 cycles apart: 18 phases, 4656 events, 114 missing, 145 unexpected, 112 BUFFER_RANGE" 259 ||
-        status=1
+      listed four "starts 8 cycles apart: 18 phases, 4656 events, 31 missing, 52 unexpected, 26 BUFFER_RANGE" \
+        83 || status=1
     fi
   else
     status=1
@@ -90,8 +89,8 @@ if [ "$mode" != four ]; then
       run five || status=1
     fi
     if [ "$mode" = all ] || [ "$mode" = listed-misses ]; then
-      listed five "starts 10 cycles apart: 18 phases, 2940 events, 93 missing, 124 unexpected, 89 BUFFER_RANGE" 217 ||
-        status=1
+      listed five "starts 10 cycles apart: 18 phases, 2940 events, 39 missing, 66 unexpected, 35 BUFFER_RANGE" \
+        105 || status=1
     fi
   else
     status=1
