@@ -28,6 +28,7 @@ Later findings are kept in the same table:
   tested. Row 34 is open.
 * Row 35 is a fault found by a stress test of the buffer model's start
   engine. It stays open for long holds of the event output.
+* Row 36 is an open fault found by the same stress test.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -570,3 +571,23 @@ the rest of the plan is sound.
        listed-misses``) with the output held for 2 ``LANES`` cycles twice,
        which fails on the present design in the held phases with four
        lanes and with five.
+   * - 36
+     - A lane passes ``BUFFER_SIZE`` and reports ``BUFFER_OVERFLOW``. No
+       access unit leaves, so the fullness stays above the size. A start
+       then breaks a model limit (a DTS step above 8191 ticks), and the
+       model restarts at it with ``BUFFER_RANGE``. The restart clears the
+       lane's overflow flag, and the fullness that the model counts from
+       the start's first word soon passes the size again, so the lane
+       reports ``BUFFER_OVERFLOW`` a second time. The interface allows a
+       second report only after the fullness has returned to the size or
+       below, and states that a restart gives no event that the stream
+       does not cause.
+     - low
+     - Open. The model cannot tell after a restart whether the true
+       fullness has returned to the size, so a mend has to keep the
+       overflow flag set until the access units forgotten at the restart
+       have left.
+     - Unit bench of ``buf_model``, listed miss (``tb/unit/buf_model/run.sh
+       listed-misses``), case ``second overflow after a restart``. Fails on
+       the present design with four lanes and with five: a third event,
+       ``BUFFER_OVERFLOW`` with the index of the start that restarted.

@@ -515,6 +515,10 @@ the restart.
    * - a start that finds both start places of its lane taken
      - folded into the newer place, counted in the index, not checked,
        and the engine's start of that place restarts the model
+   * - a model restart with ``BUFFER_RANGE``
+     - clears the lane's overflow flag, so an overflow reported before it
+       is reported again when the model's own count passes the size
+       (design review row 36)
    * - several access units due at once
      - one leaves per service, oldest first
    * - fullness of 2^34 bits or more
@@ -831,10 +835,12 @@ fail.
        the output free or held for ``LANES`` cycles twice, which must count
        every index, give every event in order and no ``BUFFER_RANGE``. The
        same starts 2 ``LANES`` cycles apart with the output held for
-       2 ``LANES`` cycles twice are a listed miss. ``run.sh`` runs the
-       bench with four lanes and with five and then the listed miss
-       (``run.sh four``, ``five``, ``normal`` or ``listed-misses`` alone),
-       and the figures in parentheses are those of five lanes
+       2 ``LANES`` cycles twice, and an overflow that is reported again
+       after a restart although the fullness never returned to the size,
+       are listed misses. ``run.sh`` runs the bench with four lanes and
+       with five and then the listed misses (``run.sh four``, ``five``,
+       ``normal`` or ``listed-misses`` alone), and the figures in
+       parentheses are those of five lanes
    * - ``ring_node``
      - reads and writes of the registers, bad addresses, forwarding, a
        packet cut short, the core in reset, the ring reset at each phase of

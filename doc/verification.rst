@@ -627,6 +627,15 @@ without a mode runs the bench and then its listed misses, so
      - ``tb/unit/buf_model/run.sh listed-misses``
      - Four lanes: 26 ``BUFFER_RANGE``, 31 events missing and 52
        unexpected, all in the held phases. Five lanes: 35, 39 and 66.
+   * - 36
+     - ``buf_model`` unit bench, listed miss ``second overflow after a
+       restart``: unit 1 passes ``BUFFER_SIZE``, unit 2 restarts the model
+       with a DTS step above 8191 ticks and passes the size again with the
+       model's own count. No unit is ever due. Only ``BUFFER_OVERFLOW`` 1
+       and ``BUFFER_RANGE`` 2 may come.
+     - ``tb/unit/buf_model/run.sh listed-misses``
+     - A third event, ``BUFFER_OVERFLOW`` 2, with four lanes and with five
+       (2 errors each).
 
 Row 31 of the design review is fixed in the bench. ``h264_syntax_tb``
 declares the outputs ``rec_early`` and ``rec_block_armed``, so it builds on

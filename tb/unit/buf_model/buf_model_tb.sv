@@ -665,6 +665,26 @@ module buf_model_tb;
     end
   endtask
 
+  // Pass BUFFER_SIZE in unit 1, then restart the model with a DTS step beyond the entry at unit 2
+  // None of the units is ever due, so the fullness never returns to the size, and the model, which
+  // counts only unit 2 after the restart, must not report the overflow again.
+  task automatic overflow_after_restart();
+    logic [28:0] wanted[$];
+    int          errors_before;
+    errors_before = errors;
+    restart_lanes(4'b0001);
+    set_time(33'd0, 1'b0);
+    buffer_size[0] = 32'd160;
+    unit_one(0, 6, 33'd100000);
+    unit_one(0, 2, 33'd108192);
+    send_one(0, 4, 1'b0, '0);
+    wanted.push_back(ev(0, EV_BUF_OVERFLOW, 1));
+    wanted.push_back(ev(0, EV_BUF_RANGE, 2));
+    expect_events("overflow, then a restart", wanted);
+    buffer_size[0] = '1;
+    $display("buf_model_tb:   second overflow after a restart: %0d errors", errors - errors_before);
+  endtask
+
   logic [28:0] expected[$];
   logic [LANES-1:0][32:0] dts;
   logic [32:0] first_dts[LANES];
@@ -680,11 +700,13 @@ module buf_model_tb;
     rst_n = 1'b1;
     idle(3);
 
-    // Run the listed miss alone
+    // Run the listed misses alone
     if ($test$plusargs("listed_misses")) begin
       $display("buf_model_tb: listed miss, starts %0d cycles apart on every lane, output held %0d cycles twice",
                2 * LANES, 2 * LANES);
       spacing_sweep(2 * LANES, 2 * LANES, 2 * LANES);
+      $display("buf_model_tb: listed miss, BUFFER_OVERFLOW again after a restart");
+      overflow_after_restart();
       if (errors == 0) begin
         $display("buf_model_tb: PASS");
       end else begin

@@ -4,8 +4,8 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 
-# Run the bench with four lanes and with five and then the listed miss of both, the normal runs
-# alone ("normal", or "four" or "five" for one build), the listed miss alone, or expect a wrong
+# Run the bench with four lanes and with five and then the listed misses of both, the normal runs
+# alone ("normal", or "four" or "five" for one build), the listed misses alone, or expect a wrong
 # event with "bad", which the bench must fail
 mode=${1:-all}
 case "$mode" in
@@ -37,12 +37,13 @@ run() {
   grep -q "^buf_model_tb: PASS" "$dir/run.log"
 }
 
-# Run the listed miss of one build, which must fail exactly as listed
+# Run the listed misses of one build, which must fail exactly as listed
 # Row 35 of the design review: at 2 LANES spacing the engine has no spare cycle, so a hold of the
 # output beyond 2 LANES cycles in all fills the start places and folds starts.
+# Row 36: after a restart the model reports BUFFER_OVERFLOW again although the fullness never
+# returned to the size.
 listed() {
-  miss="output held beyond 2 LANES cycles at 2 LANES spacing (design review row 35)"
-  echo "buf_model: running the listed miss with $1 lanes"
+  echo "buf_model: running the listed misses with $1 lanes"
   "$dir/Vbuf_model_tb" +listed_misses > "$dir/listed_misses.log" 2>&1
   code=$?
   grep "^buf_model_tb: " "$dir/listed_misses.log"
@@ -50,17 +51,25 @@ listed() {
   if [ $code -ne 0 ]; then
     echo "buf_model: FAIL (the listed-miss run with $1 lanes ended with exit code $code)"
     return 1
-  elif grep -q "^buf_model_tb: PASS" "$dir/listed_misses.log"; then
-    echo "buf_model: FAIL (listed miss now passes with $1 lanes: $miss)"
-    echo "  The hold must be moved off the list of listed misses and into the normal run."
-    return 1
-  elif grep -q "^buf_model_tb:   $2\$" "$dir/listed_misses.log" &&
-       grep -q "^buf_model_tb: FAIL ($3 errors)\$" "$dir/listed_misses.log" && [ "$errors" -ge 1 ]; then
-    echo "buf_model: listed miss still fails with $1 lanes: $miss"
-  else
-    echo "buf_model: FAIL (the listed miss with $1 lanes failed in another way than listed)"
-    return 1
   fi
+  status_listed=0
+  if grep -q "^buf_model_tb:   $2\$" "$dir/listed_misses.log"; then
+    echo "buf_model: listed miss still fails with $1 lanes: output held beyond 2 LANES cycles (design review row 35)"
+  else
+    echo "buf_model: FAIL (listed miss of design review row 35 with $1 lanes no longer fails as listed)"
+    status_listed=1
+  fi
+  if grep -q "^buf_model_tb:   $3\$" "$dir/listed_misses.log"; then
+    echo "buf_model: listed miss still fails with $1 lanes: second overflow after a restart (design review row 36)"
+  else
+    echo "buf_model: FAIL (listed miss of design review row 36 with $1 lanes no longer fails as listed)"
+    status_listed=1
+  fi
+  if ! grep -q "^buf_model_tb: FAIL ($4 errors)\$" "$dir/listed_misses.log" || [ "$errors" -lt 1 ]; then
+    echo "buf_model: FAIL (the listed misses with $1 lanes failed in another way than listed)"
+    status_listed=1
+  fi
+  return $status_listed
 }
 
 if [ "$mode" = "bad" ]; then
@@ -77,7 +86,7 @@ if [ "$mode" != five ]; then
     fi
     if [ "$mode" = all ] || [ "$mode" = listed-misses ]; then
       listed four "starts 8 cycles apart: 18 phases, 4656 events, 31 missing, 52 unexpected, 26 BUFFER_RANGE" \
-        83 || status=1
+        "second overflow after a restart: 2 errors" 85 || status=1
     fi
   else
     status=1
@@ -90,7 +99,7 @@ if [ "$mode" != four ]; then
     fi
     if [ "$mode" = all ] || [ "$mode" = listed-misses ]; then
       listed five "starts 10 cycles apart: 18 phases, 2940 events, 39 missing, 66 unexpected, 35 BUFFER_RANGE" \
-        105 || status=1
+        "second overflow after a restart: 2 errors" 107 || status=1
     fi
   else
     status=1
