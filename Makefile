@@ -272,18 +272,20 @@ ci-floorplan: $(BUILD)/global_place.odb
 ci-floorplan-selftest: $(BUILD)/global_place.odb
 	$(call floorplan_selftest,$(BUILD)/global_place.odb,global)
 
-# The damaged flow copy opens met5 to signals in the detailed route and leaves met5 open there.
+# The damaged flow copy routes signals globally on met1 to met5 and leaves met5 open to signals in the
+# detailed route.
 define floorplan_selftest
 	@mkdir -p $(BUILD)/selftest
 	PLACED_DB=$(1) DAMAGED_DB=$(BUILD)/selftest/damaged.odb $(OPENROAD) flow/damage_floorplan.tcl
 	@rm -rf $(BUILD)/selftest/flow && cp -r flow $(BUILD)/selftest/flow
-	sed -i -e 's/^set_trunk_layers$$/set_routing_layers -signal met1-met5 -clock met4-met5/' \
-		-e 's/^set obstructions \[close_met5_to_signals .*/set obstructions {}/' $(BUILD)/selftest/flow/route.tcl
+	sed -i 's/set_routing_layers -signal met1-met4 -clock met1-met4/set_routing_layers -signal met1-met5 -clock met1-met5/' \
+		$(BUILD)/selftest/flow/guides.tcl
+	sed -i 's/^set obstructions \[close_met5_to_signals .*/set obstructions {}/' $(BUILD)/selftest/flow/route.tcl
 	@if START_DB=$(BUILD)/global_place.odb PLACED_DB=$(BUILD)/selftest/damaged.odb PLACEMENT_STAGE=$(2) \
 		FLOW_DIR=$(BUILD)/selftest/flow $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/selftest/check.log 2>&1; then \
 		echo "check-floorplan-selftest: the check passed a damaged database"; exit 1; fi
-	@grep -q "FAIL.*routing layers.*route.tcl:[0-9]* routes signals on met1-met5; route.tcl does not close met5" $(BUILD)/selftest/check.log || \
-		{ echo "check-floorplan-selftest: no routing layers failure on the damaged flow"; exit 1; }
+	@grep -q "FAIL.*routing layers.*guides.tcl:[0-9]* routes signals on met1-met5; route.tcl:[0-9]* opens met5 to signals without closing it" \
+		$(BUILD)/selftest/check.log || { echo "check-floorplan-selftest: no routing layers failure on the damaged flow"; exit 1; }
 	@for finding in 'orientation' 'pin side' 'keep-out' 'chain'; do \
 		grep -q "FAIL.*$$finding" $(BUILD)/selftest/check.log || { echo "check-floorplan-selftest: no $$finding failure"; exit 1; }; done
 	@grep FAIL $(BUILD)/selftest/check.log

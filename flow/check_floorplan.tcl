@@ -294,9 +294,10 @@ verdict "scan chain" [expr {[llength $chain_faults] > 0}] \
 
 # Check the signal layer range of every routing stage
 # The chain to the final database routes in these scripts. Each set_routing_layers must end the signal
-# range at met4, and the detailed routing stage must keep met5 closed to signals outside the trunks'
-# corridors. The routed wires themselves are counted on the routed database by the clock layer check
-# (its signal layers item), since this check runs before routing.
+# range at met4, except in the detailed route, whose router takes the signal range for the trunks too:
+# there the range may reach met5 only when the script closes met5 to signals outside the trunks'
+# corridors before it routes. The routed wires themselves are counted on the routed database by the clock
+# layer check (its signal layers item), since this check runs before routing.
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : [file join $root flow]}]
 set routing_scripts {setup.tcl corners.tcl global_route.tcl guides.tcl route.tcl eco.tcl eco_common.tcl
     eco_extract.tcl eco_shift.tcl route_antenna.tcl finish.tcl}
@@ -309,34 +310,32 @@ foreach script $routing_scripts {
         continue
     }
     set channel [open $path]
-    set lines [split [read $channel] \n]
+    set text [read $channel]
     close $channel
+    set closed [regexp {\n[^#\n]*\[close_met5_to_signals\M[^\n]*\n(.*)$} $text -> after_closure]
     set number 0
-    foreach line $lines {
+    foreach line [split $text \n] {
         incr number
         if {![regexp {^\s*set_routing_layers\M(.*)$} $line -> arguments]} continue
         incr ranges
         if {![regexp -- {-signal\s+(met\d)-(met\d)} $arguments -> bottom top]} {
             lappend layer_faults "$script:$number sets no signal range"
-        } elseif {$top ni $signal_layers || $bottom ni $signal_layers} {
+        } elseif {$bottom ni $signal_layers} {
             lappend layer_faults "$script:$number routes signals on $bottom-$top"
+        } elseif {$top ni $signal_layers} {
+            if {$script ne "route.tcl" || $top ne "met5"} {
+                lappend layer_faults "$script:$number routes signals on $bottom-$top"
+            } elseif {!$closed || ![regexp {\n\s*detailed_route\M} $after_closure]} {
+                lappend layer_faults "$script:$number opens met5 to signals without closing it before the route"
+            }
         }
     }
-}
-set route_text ""
-if {[file readable [file join $flow_dir route.tcl]]} {
-    set channel [open [file join $flow_dir route.tcl]]
-    set route_text [read $channel]
-    close $channel
-}
-if {![regexp {\n[^#\n]*\[close_met5_to_signals\M} $route_text]} {
-    lappend layer_faults "route.tcl does not close met5 to signals"
 }
 if {!$ranges} {
     lappend layer_faults "no set_routing_layers found"
 }
 verdict "routing layers" [expr {[llength $layer_faults] > 0}] \
-    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] {; }] : "$ranges signal ranges end at met4 in [llength $routing_scripts] scripts"}]
+    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] {; }] : "$ranges signal ranges in [llength $routing_scripts] scripts end at met4, the detailed route's at met5 with met5 closed to signals"}]
 
 if {$failures} {
     puts "check-floorplan: $failures checks failed"

@@ -11,11 +11,12 @@ read_stage_corners $route_from.odb
 set reports [file join $build reports]
 
 # Give the detailed router met5 for the trunks only
-# The detailed router takes one layer range for every net, the widest of the signal and clock ranges, so
-# met5 is open to it. To keep signals on met1 to met4, met5 is obstructed for the route everywhere except
-# in corridors around the trunk nets' met5 guides, one met5 pitch wider on each side. A signal can then
-# reach met5 only inside a corridor, and the count after the route gives those segments.
-set_trunk_layers
+# The detailed router takes the signal range for every net and stops on a trunk guide outside it
+# (DRT-0155), so its range must reach met5. To keep signals on met1 to met4, met5 is obstructed for the
+# route everywhere except in corridors around the trunk nets' met5 guides, one met5 pitch wider on each
+# side. A signal can then reach met5 only inside a corridor, and the count after the route gives those
+# segments.
+set_routing_layers -signal met1-met5 -clock met4-met5
 set block [ord::get_db_block]
 set met5 [[ord::get_db_tech] findLayer met5]
 set dbu [$block getDefUnits]

@@ -17,7 +17,7 @@ trunks on met4 and met5.
 |---|---|---|---|
 | Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | release 1.0 (commit `448d3d7`, clean checkout, empty build folder): placed -2.98 ns, clock stage -3.380 ns, global routes -5.672 ns with 38 overflows, sign-off -6.761 ns at ss with 5,576 of 25,702 endpoints missing; hold -0.126 ns at ss, -0.027 ns at ff (lane 1's H.264 parser into a scan input), scan_out[7] -0.059 ns at ff in shift | release 1.0, sign-off `slack`; earlier runs r31 to r34 |
 | Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on `2978957` |
-| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word, with the next word 50 or 400 cycles later (59 and 409 cycles before the fix of design review row 30) | bench run `latency`; the 400-cycle wait with the bench's drain wait set to 400 |
+| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word, with the next word 50 or 400 cycles later (59 and 409 cycles before the fix of design review row 30) | bench run `latency` (next word 51 cycles later), `make function` on `3e0c548`; the 400-cycle figure from a one-off copy of the bench with its drain wait set to 400 cycles, which is not committed |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `2978957` |
 | Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs | release 1.0 (`448d3d7`), sign-off `size` |
 | Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze | run r12 |
