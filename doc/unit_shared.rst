@@ -827,7 +827,10 @@ fail.
        and with the output register free or held by another lane's event,
        and an access unit that becomes due by a time step from 9 ``LANES`` +
        4 cycles before to 8 cycles after the next start, at every phase of
-       the service, and 62 (30) starts on every lane at once, 2 ``LANES``
+       the service, an overflow on every lane, then ``BUFFER_SIZE`` raised
+       above the fullness at every phase of the service just before the
+       next start, whose words pass the new size and must give a second
+       ``BUFFER_OVERFLOW``, and 62 (30) starts on every lane at once, 2 ``LANES``
        to 11 ``LANES`` cycles apart, each with an event of its own
        (falling DTS, DTS already due, or falling DTS until a time step
        makes the newest access unit due), with ``BUFFER_SIZE`` passed in
@@ -840,7 +843,11 @@ fail.
        are listed misses. ``run.sh`` runs the bench with four lanes and
        with five and then the listed misses (``run.sh four``, ``five``,
        ``normal`` or ``listed-misses`` alone), and the figures in
-       parentheses are those of five lanes
+       parentheses are those of five lanes. ``run.sh mutant
+       select_without_overflow`` leaves a lane's overflow flag out of the
+       service's select, and ``run.sh mutant start_keeps_overflow`` keeps
+       it at a start within the size. Each builds the four-lane bench with
+       the mutant in one lane at a time and must fail every copy
    * - ``ring_node``
      - reads and writes of the registers, bad addresses, forwarding, a
        packet cut short, the core in reset, the ring reset at each phase of

@@ -332,6 +332,29 @@ module buf_model_tb;
     void'(compare_events(phase, wanted));
   endtask
 
+  // Pass BUFFER_SIZE in access unit 1, then raise the size above the fullness one cycle before
+  // access unit 2 starts, and pass the new size with the words of unit 2
+  // The start finds the fullness within the size, so the overflow of unit 2 is a new one. Unit 1
+  // holds 120 bytes against 100, the new size is 128 bytes and unit 2 brings 40. Idle cycles ahead
+  // of the raise move it through the phases of the service.
+  task automatic overflow_after_raise(input int lane, input int lead);
+    logic [28:0] wanted[$];
+    restart_lanes(LANES'(1) << lane);
+    time_offset = '0;
+    buffer_size[lane] = 32'd800;
+    set_time(33'd0, 1'b0);
+    send_one(lane, 30, 1'b1, 33'd100000);
+    idle(GAP + lead);
+    buffer_size[lane] = 32'd1024;
+    send_one(lane, 10, 1'b1, 33'd103600);
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 1));
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 2));
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events($sformatf("lane %0d, size raised %0d cycles after the first service window",
+                                   lane, lead), wanted));
+    buffer_size[lane] = '1;
+  endtask
+
   // Make access unit 1 due with a time step right after its words, and start access unit 2
   // some cycles after the step, or before it with a negative gap
   // Unit 1 underflows only when it has no later start as it becomes due. Uncounted words before
@@ -1181,6 +1204,18 @@ module buf_model_tb;
       $display("buf_model_tb:   %0s DTS, output %0s, 0 to %0d words ahead, 0 to %0d idle cycles: %0d errors",
                variant[0] ? "falling" : "rising", variant[1] ? "held" : "free", WINDOW - 1, WINDOW + 4,
                errors - errors_before);
+    end
+
+    // A start that finds the fullness back within a raised size, on every lane and phase
+    $display("buf_model_tb: overflow after the size is raised at a start");
+    for (int lane = 0; lane < LANES; lane++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int lead = 0; lead < WINDOW; lead++) begin
+        overflow_after_raise(lane, lead);
+      end
+      $display("buf_model_tb:   lane %0d, raised 0 to %0d cycles after the first window: %0d errors",
+               lane, WINDOW - 1, errors - errors_before);
     end
 
     // Underflow of an access unit that becomes due just before the next start

@@ -5,12 +5,19 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 
 # Run the bench with four lanes and with five and then the listed misses of both, the normal runs
-# alone ("normal", or "four" or "five" for one build), the listed misses alone, or expect a wrong
-# event with "bad", which the bench must fail
+# alone ("normal", or "four" or "five" for one build), the listed misses alone, expect a wrong
+# event with "bad", or put a mutant into each lane in turn with "mutant NAME"; the bench must fail
+# "bad" and every mutant
 mode=${1:-all}
+mutant=${2:-}
 case "$mode" in
   all|normal|four|five|listed-misses|bad) ;;
-  *) echo "usage: run.sh [normal|four|five|listed-misses|bad]"; exit 1 ;;
+  mutant)
+    case "$mutant" in
+      select_without_overflow|start_keeps_overflow) ;;
+      *) echo "usage: run.sh mutant select_without_overflow|start_keeps_overflow"; exit 1 ;;
+    esac ;;
+  *) echo "usage: run.sh [normal|four|five|listed-misses|bad|mutant NAME]"; exit 1 ;;
 esac
 
 command -v verilator > /dev/null || { echo "buf_model: FAIL (verilator not found)"; exit 1; }
@@ -24,7 +31,7 @@ build() {
   echo "buf_model: building in $dir"
   verilator --binary --timing -O2 --threads 1 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL "$@" \
     --top-module buf_model_tb -Mdir "$dir" -j 2 \
-    "$root/rtl/vld_pkg.sv" "$root/rtl/buf_model.sv" "$root/rtl/cfg_regs.sv" "$root/rtl/sram_256x32.sv" \
+    "$root/rtl/vld_pkg.sv" "${model_file:-$root/rtl/buf_model.sv}" "$root/rtl/cfg_regs.sv" "$root/rtl/sram_256x32.sv" \
     "$root/rtl/clk_gate.sv" "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$root/tb/unit/sdlclkp_model.v" \
     "$here/buf_model_tb.sv" > "$dir/build.log" 2>&1 || { cat "$dir/build.log"; echo "buf_model: FAIL (build)"; return 1; }
   grep "%Warning" "$dir/build.log" | grep -v "buf_model_tb.sv\|tb/models\|sdlclkp_model\|vld_pkg.sv" || true
@@ -71,6 +78,43 @@ listed() {
   fi
   return $status_listed
 }
+
+# Build the four-lane bench with the mutant in one lane at a time, and expect a failure for each
+if [ "$mode" = mutant ]; then
+  status=0
+  for lane in 0 1 2 3; do
+    dir="${BUILD_DIR:-$root/build/unit}/buf_model-$mutant-$lane"
+    mkdir -p "$dir"
+    model_file="$dir/buf_model.sv"
+    case "$mutant" in
+      # Leave the lane's overflow flag out of the service's select, as survivor 90 does
+      select_without_overflow)
+        sed "s/lane_overflowing = lane_overflowing | (overflowing\[n\] \& lane_hot\[n\]);/lane_overflowing = lane_overflowing | (overflowing[n] \& lane_hot[n] \& (n != $lane));/" \
+          "$root/rtl/buf_model.sv" > "$model_file" ;;
+      # Keep the lane's overflow flag at a start that finds the fullness within the size, as survivor 95 does
+      start_keeps_overflow)
+        sed "s/if (finish \&\& !engine_blind_now \&\& !engine_over) begin/if (finish \&\& !(engine_blind_now || n == $lane) \&\& !engine_over) begin/" \
+          "$root/rtl/buf_model.sv" > "$model_file" ;;
+    esac
+    if cmp -s "$root/rtl/buf_model.sv" "$model_file"; then
+      echo "buf_model: FAIL (the mutant $mutant could not be made)"
+      exit 1
+    fi
+    echo "buf_model: mutant $mutant in lane $lane"
+    build "$mutant-$lane" || exit 1
+    "$dir/Vbuf_model_tb" > "$dir/run.log" 2>&1
+    grep "^FAIL" "$dir/run.log" | head -3
+    grep "^buf_model_tb: FAIL\|^buf_model_tb: PASS" "$dir/run.log"
+    if grep -q "^buf_model_tb: PASS" "$dir/run.log" || ! grep -q "^buf_model_tb: FAIL" "$dir/run.log"; then
+      echo "buf_model: FAIL (the bench passed the mutant $mutant in lane $lane)"
+      status=1
+    fi
+  done
+  if [ $status -eq 0 ]; then
+    echo "buf_model: PASS, mutant $mutant failed in every lane"
+  fi
+  exit $status
+fi
 
 if [ "$mode" = "bad" ]; then
   build bad -DBAD_INPUT || exit 1
