@@ -1301,12 +1301,16 @@ def case_buffer(root):
             word.flags |= lanes_module.FLAG_DRAIN
     small = h264_units(95, 66, width=2, height=2)
     words += pack_words(small, [(offset + (1 << 24) + DTS_STEP * index) % (1 << 33) for index in range(len(small))])
+    config.buffer_size = 8 * sum(len(unit) for unit in small[:40])
     builds.append(LaneBuild(0, config, words, [], None))
     notes.append(f"Lane 0: {len(data)} access units whose DTS lie 2^24 ticks behind the lane's time, "
                  "so each is due at once (BUFFER_UNDERFLOW for every access unit). Each access unit's "
                  f"first word has flag bit 1. Then {len(small)} small access units with DTS 2^24 ticks "
                  "ahead, so nothing more is due, and access unit 66 of them finds 65 pending, one more "
-                 "than the ring holds (BUFFER_RANGE once, and the model starts again from it).")
+                 "than the ring holds (BUFFER_RANGE once, and the model starts again from it). "
+                 f"BUFFER_SIZE is {config.buffer_size} bits, the first 40 small access units, so the "
+                 "bucket passes it in the 41st and stays above it until the restart (BUFFER_OVERFLOW "
+                 "once).")
     small = h264_units(96, 50, width=2, height=2)
     data = h264_units(92, 5)
     small_bits = 8 * sum(len(unit) for unit in small)
@@ -1323,7 +1327,8 @@ def case_buffer(root):
                  "2^32 minus 2^24 minus 72000 and the DTS lie 2^24 ticks ahead and rise by 3600, so they "
                  "cross 2^32 at access unit 21 while the earlier ones still wait.")
     data = h264_units(94, 34, width=2, height=2)
-    config = LaneConfig(time_offset=(1 << 33) - (1 << 24) - 4 * DTS_STEP)
+    config = LaneConfig(time_offset=(1 << 33) - (1 << 24) - 4 * DTS_STEP,
+                        buffer_size=8 * sum(len(unit) for unit in data[:20]))
     start = (config.time_offset + (1 << 24)) % (1 << 33)
     steps = [0, 3600, 1800, 5400, 5400, 9000]
     steps += [steps[-1] + DTS_STEP * index for index in range(1, len(data) - len(steps) + 1)]
@@ -1333,7 +1338,9 @@ def case_buffer(root):
                  "and 9000 ticks, so access units 3 and 5 give DTS_ORDER, and then rise by 3600. "
                  "TIME_OFFSET is 2^33 minus 2^24 minus 14400, so the first DTS lies 2^24 ticks ahead and "
                  "the DTS wrap at 2^33 from access unit 6 on, while the earlier ones still wait. Nothing "
-                 "is due, and the 34 access units fit the ring.")
+                 "is due, and the 34 access units fit the ring. BUFFER_SIZE is "
+                 f"{config.buffer_size} bits, the first 20 access units, so the bucket passes it in "
+                 "access unit 21 and stays above it to the end (BUFFER_OVERFLOW once).")
     write_builds(root, "buffer", builds, "Buffer-model faults; the streams themselves are legal.\n" + "\n".join(notes))
 
 
