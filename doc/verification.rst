@@ -242,8 +242,9 @@ Runs
        (MBAFF) macroblocks with skip runs across rows.
      - none, always high
    * - ``buffer``
-     - Buffer underflow, overflow of ``BUFFER_SIZE``, a full store of
-       pending access units on every lane, ``DTS_ORDER`` events, and
+     - Buffer underflow, overflow of ``BUFFER_SIZE`` on every lane with the
+       fullness held above the size over later access units, a full store
+       of pending access units on every lane, ``DTS_ORDER`` events, and
        pending DTS that cross 2^32 and the 2^33 wrap.
      - 30 %, always high
 
@@ -560,6 +561,36 @@ caught by ``make function``, which runs the top-level bench alone.
      - ``make function``. A copy of the RTL with the register inverted in
        lane 1 fails 9 of the 12 runs on lane 1's events. The ``coef_vld``
        unit bench fails it too.
+   * - ``buf_model``, ``overflowing[n] & lane_hot[n]`` stuck at 0 in the
+       select of ``lane_overflowing``
+     - Caught by the top-level bench and by a unit bench. Without its flag
+       in the select, a lane reports ``BUFFER_OVERFLOW`` again at every
+       service while its fullness stays above ``BUFFER_SIZE``. The
+       ``buffer`` run passed the size on lane 1 alone, so the term of
+       another lane went unchecked. Lanes 0 and 2 of that run now pass
+       their sizes too and stay above them.
+     - Bench run ``buffer``. Copies of the RTL with the term stuck in lane
+       0, 1 or 2 repeat ``BUFFER_OVERFLOW`` 46 of lane 0, 52 of lane 1 or
+       21 of lane 2 and fail. The ``buf_model`` unit bench with ``run.sh mutant
+       select_without_overflow`` fails with the term stuck in each of its
+       four lanes (11,021 to 34,030 errors).
+   * - ``buf_model``, ``engine_blind_now`` stuck at 1 in
+       ``!engine_blind_now``, where a start clears ``overflowing``
+     - Caught by a unit bench. The stuck term keeps a lane's overflow flag
+       at a start that finds the fullness before it within
+       ``BUFFER_SIZE``. While the size stays the same, the fullness falls
+       only when an access unit leaves in a service, and that service
+       clears the flag itself. Only a larger ``BUFFER_SIZE`` written
+       between two services of the lane shows the mutant: the start finds
+       the fullness within the new size, and the next pass of it is not
+       reported. No top-level run changes ``BUFFER_SIZE`` near an
+       overflow, and the top-level bench cannot time a ring write to land
+       within one service window of a start, so the mutant stays a
+       survivor of ``make function``.
+     - ``buf_model`` unit bench, phase ``overflow after the size is raised
+       at a start``, on every lane and at every phase of the service, and
+       ``run.sh mutant start_keeps_overflow``, which fails with the term
+       stuck in each of its four lanes (35 of 36 phases, 70 errors each).
 
 Mutant proofs
 ~~~~~~~~~~~~~
@@ -684,6 +715,16 @@ entry, so a second I_PCM that ends while the first one's entry still waits
 replaces it. From the H.264 parser an I_PCM macroblock takes at least 96
 cycles and the tracker needs about 17, so neither state is reached at the
 ports. The default seed and seeds 2 to 5 pass, and CI runs the default seed.
+
+The buffer model compares the fullness with ``BUFFER_SIZE`` at each
+service of the lane and at each start. When ``BUFFER_SIZE`` is raised to
+the fullness or above after an overflow, and the lane's words pass the new
+size before its next service with no start in between, the lane reports no
+second ``BUFFER_OVERFLOW``, although the interface specification asks for
+one. A probe of the ``buf_model`` unit bench that sends the words of the
+phase ``overflow after the size is raised at a start`` without the start
+lost the second event at 31 or 32 of the 36 phases of the service on each
+of four lanes. No bench checks this case.
 
 An MPEG-2 sequence header or sequence extension that arrives inside a
 picture, after its picture header, is judged differently by the model and by
