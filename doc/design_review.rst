@@ -30,7 +30,8 @@ Later findings are kept in the same table:
   engine. It stays open for long holds of the event output.
 * Row 36 is an open fault of the fix of row 30, found while that fix was
   designed.
-* Row 37 is an open fault found by the buffer model's stress test.
+* Row 37 is an open fault found by the buffer model's stress test, and row
+  38 one found by a probe of its unit bench.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -614,3 +615,19 @@ the rest of the plan is sound.
        listed-misses``), case ``second overflow after a restart``. Fails on
        the present design with four lanes and with five: a third event,
        ``BUFFER_OVERFLOW`` with the index of the start that restarted.
+   * - 38
+     - After a ``BUFFER_OVERFLOW``, ``BUFFER_SIZE`` is raised to the
+       fullness or above, and the lane's words pass the new size before its
+       next service with no start in between. The model compares the
+       fullness with the size only at a service and at a start, so the
+       service that follows finds the flag still set and gives no second
+       ``BUFFER_OVERFLOW``, which the interface asks for once the fullness
+       has been back within the size.
+     - low
+     - Open. Either the flag is cleared when a write of the size finds the
+       fullness within it, or the interface states that a second overflow
+       needs a service or a start between the two.
+     - No bench checks it. A probe of the ``buf_model`` unit bench (the
+       phase ``overflow after the size is raised at a start`` without the
+       start) lost the second event at 31 or 32 of 36 service phases on
+       each of four lanes (chapter *Verification*, What is not checked).
