@@ -341,11 +341,15 @@ newer than every pending zero write up to that word, so the writer drops
 those and goes on after it. This keeps stream order on every word with a
 queue of one run.
 
-A coded macroblock that ends before its column is known (a macroblock
-without blocks right after a long run or a slice start) has an all-zero
-entry. It is added to the queued run when it follows it, or queued as a run
-of one, so no entry waits for the tracker. ``pic_start`` clears the queue,
-because a neighbour in an earlier slice is not available.
+A coded macroblock can end before its column is known when it has no blocks
+and comes right after a long run or a slice start. An all-zero entry is then
+added to the queued run when it follows it, or queued as a run of one. Any
+other entry (an I_PCM macroblock, or a zero entry that the queue cannot take)
+waits in the write register until the tracker comes within a row of it, and
+every fetch waits with it. It is dropped once the tracker has passed it by
+more than a row. ``pic_start`` clears the queue, because a neighbour in an
+earlier slice is not available, and leaves a waiting entry in the write
+register.
 
 Same-address outcome
 --------------------
@@ -512,6 +516,17 @@ only while ``skip_ready`` is high.
        while the column tracker is still more than 4,096 addresses short of
        it, and the earlier slice's last macroblock reads its word. The run
        fails unless every frame reaches that state.
+   * - Overlap
+     - 8 frames of 68 rows, 64, 65, 97 and 120 macroblocks wide. A slice
+       holds one I_PCM macroblock in row 65, which ends within four cycles,
+       so its entry still waits for its column when the next slice starts.
+       That slice starts ``PicWidthInMbs`` - 1 macroblocks before the I_PCM
+       macroblock in one frame of each width and ``PicWidthInMbs`` - 64 (at
+       least 1) in the other, and runs to the macroblock below it. Its first
+       macroblock must get its neighbours, so the waiting entry must find
+       its column with the tracker standing at the slice start. The run
+       fails unless every frame starts its second slice with an entry
+       waiting.
    * - Faults
      - one hand-built block for each fault in the table above, and for each
        kind of run fault
@@ -519,7 +534,9 @@ only while ``skip_ready`` is high.
 The cycle bound is checked while the window keeps up. Under a paced window
 the bench only counts the blocks that wait for bits. ``run.sh --mutant``
 builds a copy of the RTL with one wrong ``coeff_token`` entry, and
-``run.sh --mutant-zero`` one whose zero entries carry a count of 1, and
+``run.sh --mutant-zero`` one whose zero entries carry a count of 1,
 ``run.sh --mutant-chase`` one that holds bit 9 of the entry's address at 1
 where the writer goes on after such an entry write, which drops the rest of
-the run. The bench fails on all three.
+the run, and ``run.sh --mutant-width`` one that holds bit 6 of the width at 0
+where a waiting entry ahead of the tracker finds its column. The bench fails
+on all four.

@@ -507,25 +507,26 @@ caught by ``make function``, which runs the top-level bench alone.
    * - Mutant
      - Outcome
      - Test or proof
-   * - ``coef_neighbours``, ``write_mb[9]`` stuck at 1 in ``chase_next``
-     - Caught by a unit bench. The chase runs when a macroblock's entry
-       write comes before the zero writes of the skip run above it, and the
-       stuck bit moves the writer 512 macroblocks on, so it drops the rest
-       of the run. An I_PCM macroblock right after a long run ends before
-       the column tracker has found the run's last column when the tracker
-       starts far away (a slice start in a tall, narrow picture). The
-       ``coef_vld`` unit bench builds such pictures, and the coded
-       macroblocks after the I_PCM one then read stale counts.
-     - ``coef_vld`` unit bench, chase pictures, and ``run.sh
-       --mutant-chase``, which fails from the first chase picture on
-       (21,336 errors). No top-level run enters the chase. A copy of the
-       RTL that prints every chase and every entry write with its column
-       unknown printed neither in the twelve runs. At the top level an
-       I_PCM macroblock takes at least 96 cycles for its samples, while
-       the tracker finds a run's last column within about 16 cycles in
-       pictures of up to 68 rows. That the chase cannot be reached there
-       is an argument, not a proof, and the mutant stays a survivor of
-       ``make function``.
+   * - ``coef_neighbours`` of lane 2, ``width[6]`` stuck at 0 in
+       ``write_resolved``
+     - Caught by a unit bench. An entry that ends before its column is
+       known waits until the column tracker is at most a row behind it
+       (``write_delta`` below ``width``). The stuck bit shortens that row by
+       64 macroblocks in pictures 64 to 120 macroblocks wide. While the
+       tracker moves on, the entry then finds its column one cycle later
+       from behind, which changes no output. When the tracker stops short of
+       the entry, at a slice that starts less than a row before it, the
+       entry never finds its column and the fetch of the slice's first
+       macroblock waits forever. The late slices of the ``coef_vld`` bench
+       only pass the entry on the way, so the bench as it stood passed the
+       mutant.
+     - ``coef_vld`` unit bench, overlap run, and ``run.sh --mutant-width``,
+       which fails from the first overlap frame on (63,009 errors, the first
+       being ``nbr_ready never rose``). At the top level an I_PCM
+       macroblock takes at least 96 cycles for its samples, while the
+       tracker finds a slice's first column within about 16 cycles, so no
+       entry is expected to wait there. That is an argument, not a proof,
+       and the mutant stays a survivor of ``make function``.
    * - ``sync_2ff`` of ``stc_time``, first stage inverted
      - Caught by a unit bench. The inversion turns a core reset released
        with the toggle low into one extra toggle edge, which raises

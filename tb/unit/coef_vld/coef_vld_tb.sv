@@ -210,6 +210,14 @@ module coef_vld_tb;
       far_entries++;
   end
 
+  // Count the slice starts that find an entry still waiting for its column
+  int waiting_at_slice = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && pic_start && dut.u_neighbours.write_pending && !dut.u_neighbours.write_addr_ok)
+      waiting_at_slice++;
+  end
+
   // Model the neighbour row SRAM
   // The address is taken at a rising edge, and the data follows 3 ns after the next falling edge.
   logic [31:0] sram [512];
@@ -949,6 +957,42 @@ module coef_vld_tb;
     end
   endfunction
 
+  // Generate a slice of one I_PCM macroblock in row 65, then a slice that starts distance macroblocks before it
+  // The I_PCM macroblock ends within four cycles of its slice start, so its entry still waits for its column when
+  // the next slice starts. That slice runs to the macroblock below the I_PCM one, which reads the word that the
+  // later slice has written over it.
+  function automatic void gen_overlap_slices(input int columns, input int distance);
+    int     pcm_addr;
+    int     first_block;
+    bit     pcm;
+    event_t e;
+    width = columns;
+    mbaff_on = 1'b0;
+    high_on = 1'b0;
+    pcm_addr = 65 * columns + $urandom_range(0, columns - 1);
+    slice_first = pcm_addr;
+    e = '{what: EV_PICTURE, addr: pcm_addr, default: 0};
+    events.push_back(e);
+    pair_field[pcm_addr] = 1'b0;
+    for (int i = 0; i < 24; i++)
+      counts[pcm_addr][i] = 16;
+    e = '{what: EV_MB, addr: pcm_addr, pcm: 1'b1, first_block: blocks.size(), block_count: 0, default: 0};
+    e.pcm_fast = 1'b1;
+    events.push_back(e);
+
+    slice_first = pcm_addr - distance;
+    e = '{what: EV_PICTURE, addr: slice_first, default: 0};
+    events.push_back(e);
+    for (int addr = slice_first; addr <= pcm_addr + columns + 1; addr++) begin
+      pair_field[addr] = 1'b0;
+      first_block = blocks.size();
+      gen_h264_mb(addr, 1'b0, 1'b0, addr == slice_first, pcm);
+      e = '{what: EV_MB, addr: addr, pcm: pcm, intra: $urandom_range(0, 1), first_block: first_block,
+            block_count: blocks.size() - first_block, default: 0};
+      events.push_back(e);
+    end
+  endfunction
+
   // Generate MPEG-2 macroblocks of six blocks
   function automatic void gen_mpeg2(input int macroblocks, input bit b15);
     event_t e;
@@ -1231,11 +1275,13 @@ module coef_vld_tb;
 
   // Tests
   localparam int LATE_FIRSTS [7] = '{8071, 8072, 8073, 8100, 8131, 8158, 8159};
+  localparam int OVERLAP_COLUMNS [8] = '{64, 64, 65, 65, 97, 97, 120, 120};
 
   int seed;
   int pictures;
   int errors_before;
   int far_before;
+  int waiting_before;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -1375,6 +1421,25 @@ module coef_vld_tb;
     check(far_entries - far_before == $size(LATE_FIRSTS),
           $sformatf("%0d of %0d late slices began with an entry far ahead of the column tracker",
                     far_entries - far_before, $size(LATE_FIRSTS)));
+
+    // Slices that start less than a row before the waiting entry of the slice before them, 64 to 120 wide
+    waiting_before = waiting_at_slice;
+    foreach (OVERLAP_COLUMNS[n]) begin
+      int columns;
+      int distance;
+      columns = OVERLAP_COLUMNS[n];
+      distance = n % 2 == 0 ? columns - 1 : (columns > 64 ? columns - 64 : 1);
+      new_stream();
+      gen_overlap_slices(columns, distance);
+      $display("  overlap %0d: %0d x 68 macroblocks, slice %0d macroblocks before the entry, %0d blocks, %0d bits", n,
+               columns, distance, blocks.size(), total_bits);
+      errors_before = errors;
+      drive_events(1'b0, columns, 1'b0, 1'b0);
+      $display("  overlap %0d: %0d errors", n, errors - errors_before);
+    end
+    check(waiting_at_slice - waiting_before == $size(OVERLAP_COLUMNS),
+          $sformatf("%0d of %0d overlapping slices started with an entry waiting for its column",
+                    waiting_at_slice - waiting_before, $size(OVERLAP_COLUMNS)));
 
     // Faults and run faults
     $display("  fault cases");

@@ -12,6 +12,7 @@ while [ $# -gt 0 ]; do
     --mutant) mutant=1; shift ;;
     --mutant-zero) mutant=2; shift ;;
     --mutant-chase) mutant=3; shift ;;
+    --mutant-width) mutant=4; shift ;;
     *) echo "run.sh: unknown option $1" >&2; exit 2 ;;
   esac
 done
@@ -37,11 +38,15 @@ if [ "$mutant" != 0 ]; then
     changed=coef_neighbours.sv
     sed -i "s/assign nbr_p0_wdata = entry_write ? write_data : 32'd0;/assign nbr_p0_wdata = entry_write ? write_data : 32'h1111_1111;/" \
       "$build/rtl/$changed"
-  else
+  elif [ "$mutant" = 3 ]; then
     # Hold bit 9 of the entry's address at 1 where the zero writes resume after an entry write
     changed=coef_neighbours.sv
     sed -i "s/assign chase_next = write_mb - row_mbs\[12:0\] + 13'd1;/assign chase_next = {write_mb[12:10], 1'b1, write_mb[8:0]} - row_mbs[12:0] + 13'd1;/" \
       "$build/rtl/$changed"
+  else
+    # Hold bit 6 of the width at 0 where a waiting entry ahead of the column tracker finds its column
+    changed=coef_neighbours.sv
+    sed -i "s/: write_delta < {7'd0, width};/: write_delta < {7'd0, 1'b0, width[5:0]};/" "$build/rtl/$changed"
   fi
   if cmp -s "$root/rtl/$changed" "$build/rtl/$changed"; then
     echo "FAIL coef_vld: the mutant could not be made"
