@@ -536,7 +536,8 @@ coverage point (window full and empty, skid buffer full, FIFO full,
 ``es_ready`` low, skips, emulation bytes, four-byte start codes, trailing
 zeros, short words, MPEG-2 segments ending in zeros, stuffing and zero runs
 inside a segment, and held zeros shown, released, released by an emulation
-byte, withdrawn and taken behind the NAL unit) is not reached.
+byte, withdrawn and taken behind the NAL unit, and one shown zero followed by
+a word that starts with a second zero and keeps the run) is not reached.
 
 Run ``tb/unit/bs_frontend/run.sh`` (seeds 1 to 3, about three minutes each)
 or give seeds as arguments. ``BUILD_DIR`` sets the build folder
@@ -566,6 +567,9 @@ copy of the RTL with one fault put in. Each of these runs must fail.
      - shown zeros stay in the NAL unit when the next word drops them
    * - ``tail_pushed_again``
      - a shown zero is pushed again when the next word releases it
+   * - ``tail_dropped_by_zero``
+     - the first or second zero of a run drops the held zeros, and a third
+       zero does not
 
 The record FIFO has its own bench in ``tb/unit/lane_rec``, written from the
 *Record FIFO* section above. It clocks the FIFO through a ``clk_gate`` that

@@ -553,6 +553,23 @@ caught by ``make function``, which runs the top-level bench alone.
        equivalent.
      - ``tb/formal/run.sh``, proof ``coef_run_before_fits`` on the whole
        ``coef_vld``: 3,111 of 3,111 matched signals proved.
+   * - ``bs_start_code`` of lane 0, ``zero_run[i] >= 2'd2`` inverted in
+       ``run_dropped`` (control logic)
+     - Caught by a unit bench. The H.264 zeros that the window shows early
+       are withdrawn only when the next word drops them, by a third zero or
+       by the ``01`` of a start code. The inverted condition drops them at
+       the first or second zero of a run and keeps them at a third. After a
+       word that ends in one shown zero, a word that starts with ``00 03``,
+       or the one-byte word ``00``, then withdraws that zero, so the byte is
+       lost or shown twice. After two shown zeros a third zero no longer
+       withdraws them.
+     - ``bs_frontend`` unit bench and ``run.sh --mutant
+       tail_dropped_by_zero``, which fails seeds 1, 2 and 3, with seed 1 in
+       the second phase (``segment 6 shows 16 bits at bit 712 of 704``).
+       The bench as it stood caught it already. Its coverage point for one
+       shown zero followed by a word that starts with a second zero and
+       keeps the run makes sure that the case is reached (56 times with
+       seed 1).
    * - ``coef_neighbours`` of lane 1, ``load_pending`` inverted
      - Caught by the top-level bench since the SRAM models follow the
        kit's read timing. The inverted register loads the above entry two

@@ -151,6 +151,7 @@ module bs_frontend_tb;
   int cover_tail_released = 0;
   int cover_tail_clamped = 0;
   int cover_tail_emulation = 0;
+  int cover_tail_second_zero = 0;
 
   function automatic byte unsigned random_payload_byte(input int zero_percent);
     if ($urandom_range(99) < zero_percent) begin
@@ -615,6 +616,11 @@ module bs_frontend_tb;
           cover_tail_emulation++;
         end
       end
+      // one shown zero, then a word that starts with a second zero and keeps the run
+      if (dut.u_start_code.word_take && dut.u_start_code.shown_q != 2'd0 && dut.u_start_code.zero_run_q == 2'd1 &&
+          dut.u_start_code.word_zero[0] && (dut.u_start_code.run_open || !dut.u_start_code.run_dropped)) begin
+        cover_tail_second_zero++;
+      end
     end
   end
 
@@ -1046,12 +1052,13 @@ module bs_frontend_tb;
     $display("coverage: trailing zeros shown %0d, shown zeros released %0d (by an emulation byte %0d), withdrawn %0d, taken in the cycle of the withdrawal %0d, taken behind the NAL unit %0d",
              cover_tail_shown, cover_tail_released, cover_tail_emulation, cover_tail_withdrawn, cover_tail_clamped,
              cover_tail_taken);
+    $display("coverage: one shown zero followed by a second zero that keeps the run %0d", cover_tail_second_zero);
     $display("  trailing zeros seen up to %0d edges after the port took the word that drops them", withdraw_lag_max);
     if (cover_emulation == 0 || cover_four_byte == 0 || cover_trailing == 0 || cover_short_word == 0 ||
         cover_window_full == 0 || cover_window_empty == 0 || cover_skip == 0 || cover_not_ready == 0 ||
         cover_skid_full == 0 || cover_fifo_full == 0 || cover_zero_end == 0 || cover_stuffing == 0 ||
         cover_zero_run == 0 || cover_tail_shown == 0 || cover_tail_released == 0 || cover_tail_withdrawn == 0 ||
-        cover_tail_taken == 0 || cover_tail_emulation == 0) begin
+        cover_tail_taken == 0 || cover_tail_emulation == 0 || cover_tail_second_zero == 0) begin
       fail("a coverage point was not reached");
     end
 

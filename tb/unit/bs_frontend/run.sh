@@ -48,6 +48,10 @@ if [ "${1:-}" = "--mutant" ]; then
     tail_pushed_again)
       # a zero shown early is pushed into the FIFO again when the next word releases it
       sed -i "s/ \&\& shown_q != held_q \&\&/ \&\&/" "$build/mutant/bs_start_code.sv" ;;
+    tail_dropped_by_zero)
+      # a zero byte short of a third zero in a row drops the held zeros
+      sed -i "/run_open = 1'b0;/,/run_dropped = 1'b1;/ s/end else if (zero_run\[i\] >= 2'd2) begin/end else if (!(zero_run[i] >= 2'd2)) begin/" \
+        "$build/mutant/bs_start_code.sv" ;;
     *)
       echo "unknown mutant $mutant"
       exit 2 ;;
