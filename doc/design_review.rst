@@ -31,7 +31,8 @@ Later findings are kept in the same table:
 * Row 36 is an open fault of the fix of row 30, found while that fix was
   designed.
 * Row 37 is an open fault found by the buffer model's stress test, and row
-  38 one found by a probe of its unit bench.
+  38 one found by a probe of its unit bench. Row 39 is an open fault of the
+  neighbour unit found while a mutant test was written.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -631,3 +632,19 @@ the rest of the plan is sound.
        phase ``overflow after the size is raised at a start`` without the
        start) lost the second event at 31 or 32 of 36 service phases on
        each of four lanes (chapter *Verification*, What is not checked).
+   * - 39
+     - In the ``coef_vld`` unit bench, an I_PCM macroblock that ends within
+       four cycles, before the column tracker has found its column, leaves
+       its entry waiting in the neighbour unit's write register. A slice
+       that then starts a row or more before that entry, or a new picture,
+       stops the tracker short of it, and the fetch of the slice's first
+       macroblock waits for ever (``nbr_ready never rose`` at a distance of
+       120 in a frame 120 macroblocks wide).
+     - low
+     - Open. From the H.264 parser an I_PCM macroblock takes at least 96
+       cycles for its samples and the tracker finds a column within about
+       17, so no entry is left waiting at the ports. That is an argument,
+       not a proof. Entries left waiting at ``pic_start`` or at a slice
+       start can be dropped, or the unit's interface can state the limit.
+     - No bench checks it. The ``coef_vld`` bench's overlap run keeps the
+       distance below one row, and a probe at 120 hung.
