@@ -480,7 +480,7 @@ input can expose is listed with its equivalence proof, which
 ``tb/formal/run.sh`` repeats (see *Mutant proofs*).
 
 The figures of ``signoff run signoff/vld.toml --only
-lock,design,bench,mutants,coverage`` on the RTL of commit ``fb105e6`` are
+lock,design,bench,mutants,coverage`` on the RTL of commit ``85d4d18`` are
 these. The lock check found no locked copy of the limits to compare with
 (N/A).
 
@@ -494,13 +494,15 @@ these. The lock check found no locked copy of the limits to compare with
    * - ``mutants``, all modules
      - 26 of 30 caught (86.7 %, bar 85 %), 4 survivors
    * - ``mutants``, control logic
-     - 20 of 20 caught (100 %, bar 70 %), 1 more proved equivalent
+     - 18 of 20 caught (90 %, bar 70 %), 2 survivors
    * - ``coverage``
-     - 97.2 % of lines, 93.6 % of branches
+     - 97.3 % of lines, 93.5 % of branches
 
-The four survivors are the first four rows below. Two are caught by unit
-benches and two are proved equivalent, and none of the four is counted as
-caught by ``make function``, which runs the top-level bench alone.
+The six survivors are the rows below up to the ``bs_start_code`` row and the
+last row: four of all modules and two of the control logic. Four are caught
+by unit benches and two are proved equivalent, and none of the six is
+counted as caught by ``make function``, which runs the top-level bench
+alone.
 
 .. list-table::
    :header-rows: 1

@@ -16,14 +16,14 @@ trunks on met4 and met5.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | release 1.0 (commit `448d3d7`, clean checkout, empty build folder): placed -2.98 ns, clock stage -3.380 ns, global routes -5.672 ns with 38 overflows, sign-off -6.761 ns at ss with 5,576 of 25,702 endpoints missing; hold -0.126 ns at ss, -0.027 ns at ff (lane 1's H.264 parser into a scan input), scan_out[7] -0.059 ns at ff in shift | release 1.0, sign-off `slack`; earlier runs r31 to r34 |
-| Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on `2978957` |
-| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word, with the next word 50 or 400 cycles later (59 and 409 cycles before the fix of design review row 30) | bench run `latency` (next word 51 cycles later), `make function` on `3e0c548`; the 400-cycle figure from a one-off copy of the bench with its drain wait set to 400 cycles, which is not committed |
-| Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `2978957` |
+| Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on `85d4d18` |
+| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word, with the next word 50 or 400 cycles later (59 and 409 cycles before the fix of design review row 30) | bench run `latency` (next word 51 cycles later), `make function` on `85d4d18`; the 400-cycle figure from a one-off copy of the bench with its drain wait set to 400 cycles, which is not committed |
+| Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `85d4d18` |
 | Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs | release 1.0 (`448d3d7`), sign-off `size` |
 | Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze | run r12 |
 | Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | release 1.0, `tb/netlist/run.sh` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 20 of 20 in control; the same four survivors as before, two caught by unit benches and two proved equivalent | `make function` on `2978957` |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.3 % of lines, 93.4 % of branches | `make function` on `2978957` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on `85d4d18` |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.3 % of lines, 93.5 % of branches | `make function` on `85d4d18` |
 | Clock transitions | 0.35 ns on clock pins | release 1.0: 21 of 15,699 clock pins above 0.35 ns at ss, worst 0.593 ns at a clock-gate copy of lane 1's parser; 6 above at tt, none at ff. Run r35: none above at any corner, worst 0.344 ns at ss | release 1.0 and run r35, `flow/check_grade.tcl` |
 | Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | at ss: clk insertion 4.923 to 6.189 ns (mean 5.395 ns), 89 port registers within 0.375 ns of the mean; ring_clk within 0.020 ns. Run r35 at ss: 89 port registers within 0.266 ns of the mean of 5.099 ns, ring_clk within 0.048 ns | release 1.0 and run r35, `flow/check_grade.tcl` |
 | Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png` |
@@ -96,15 +96,18 @@ buffers), where the first route also spent its last passes. Its sign-off
 is still to come (`runs/r37_eco_shift_hold_and_diodes.rst`). The own
 clock-layer check fails.
 
-Four mutants of the draw over all modules survive the top-level bench
-although the sign-off thresholds are met. Two of them, the neighbour chase
-and the time-base toggle synchronizer, are caught by the `coef_vld` and
-`stc_time` unit benches, and the other two, the record pop without its
-valid term and the run_before fit, are proved equivalent by
-`tb/formal/run.sh`. Design review rows 34 to 37 are open faults kept as
-listed misses: CI runs their tests and expects them to fail
-(`doc/verification.rst`). Rows 18, 28 and 29 are also open. The
-specification starts at `doc/spec.rst`.
+Six mutants of the draw survive the top-level bench although the sign-off
+thresholds are met, four over all modules and two in the control logic.
+Four of them (the neighbour unit's row compare, the time-base toggle
+synchronizer, the front end's zero run and the buffer model's blind start)
+are caught by the `coef_vld`, `stc_time`, `bs_frontend` and `buf_model`
+unit benches, and the other two, the record pop without its valid term and
+the run_before fit, are proved equivalent by `tb/formal/run.sh`.
+
+Design review rows 34 to 37 are open faults kept as listed misses: CI runs
+their tests and expects them to fail (`doc/verification.rst`). Rows 38 and
+39 are open faults that no bench checks yet, and rows 18, 28 and 29 are
+also open. The specification starts at `doc/spec.rst`.
 
 The design is flat, so there is no separate timing run across levels: the
 block's own timing is its whole timing.
