@@ -400,3 +400,13 @@ on the macros' typical-only Liberty and is an estimate.
      - second detailed route: 370 violations after 13 passes (r37a, stopped; r36: 375)
      - 109,384 synthesized
      - ``r37_eco_shift_hold_and_diodes.rst``
+   * - r38
+     - ``3e0c548`` to global routing, ``c6b1dd1`` for the detailed route (RTL round at the ports; trial r38a on r35's RTL at ``4fc35f8``)
+     - global routing; detailed route with met5 closed to signals started and stopped with the working period (r38a: same on r35's global routes)
+     - -3.12 (placed), -3.692 (clock stage), -8.223 (global routing)
+     - -4,537.65 (placed), -6,433.0 (clock stage), -12,899.0 (global routing)
+     - +0.105 at ff (clock stage, func), +0.069 (shift), +0.132 at ff (global routing)
+     - 79
+     - trial r38a: 1,105 router violations after pass 9 (r35: 1,179), stopped
+     - 110,024 synthesized
+     - ``r38_rtl_round_and_met5.rst``

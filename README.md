@@ -19,14 +19,14 @@ trunks on met4 and met5.
 | Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on `85d4d18` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word, with the next word 50 or 400 cycles later (59 and 409 cycles before the fix of design review row 30) | bench run `latency` (next word 51 cycles later), `make function` on `85d4d18`; the 400-cycle figure from a one-off copy of the bench with its drain wait set to 400 cycles, which is not committed |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `85d4d18` |
-| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs | release 1.0 (`448d3d7`), sign-off `size` |
+| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs ; run r38 on the mended RTL: 110,024 synthesized cells (100,483 logic cells) | release 1.0 (`448d3d7`), sign-off `size`; run r38 (`3e0c548`), `make synth` |
 | Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze | run r12 |
 | Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | release 1.0, `tb/netlist/run.sh` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on `85d4d18` |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.3 % of lines, 93.5 % of branches | `make function` on `85d4d18` |
 | Clock transitions | 0.35 ns on clock pins | release 1.0: 21 of 15,699 clock pins above 0.35 ns at ss, worst 0.593 ns at a clock-gate copy of lane 1's parser; 6 above at tt, none at ff. Run r35: none above at any corner, worst 0.344 ns at ss | release 1.0 and run r35, `flow/check_grade.tcl` |
 | Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | at ss: clk insertion 4.923 to 6.189 ns (mean 5.395 ns), 89 port registers within 0.375 ns of the mean; ring_clk within 0.020 ns. Run r35 at ss: 89 port registers within 0.266 ns of the mean of 5.099 ns, ring_clk within 0.048 ns | release 1.0 and run r35, `flow/check_grade.tcl` |
-| Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png` |
+| Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns ; run r38 on the mended RTL: 79 overflows and -8.223 ns, TNS -12,899 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png`; run r38 (`3e0c548`), `runs/congestion_r38.png` |
 | Detailed routing, DRC, GDS | clean | DRC passes; 4 router violations left after 60 passes (1 h 31 min at twelve threads, against 2 h 55 min for r33 before placement padded the dense tiles): a signal on met5 across a VPWR strap at ps_seq's south edge, and a clock trunk net that crosses the event-queue SRAM; LVS and routing fail on these two shorts; 325 nets break the antenna rule; the clock-layer check finds 7,752 trunk segments below met4 away from pins and 50 signal segments on met5; run r35: no router violation after 38 passes (2 h 18 min), DRC, LVS and routing pass, 286 antenna nets, the clock-layer check finds 8,109 trunk segments below met4 away from pins and 6 signal segments on met5 | release 1.0; run r35 (`0ba652b`) |
 | Static IR drop and power | 3 % per rail | 0.36 % (6.46 mV) at tt with the grid fed over all its met5 pin shapes; 148.7 mW on the bench workload | release 1.0, sign-off `power` and `ir` |
 | CI | about 20 minutes | 1,632 s (27.2 minutes) on a clean checkout of `e053ad1` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
@@ -95,6 +95,22 @@ the densest tiles of the die (65 to 68 % cell area, a quarter of it repair
 buffers), where the first route also spent its last passes. Its sign-off
 is still to come (`runs/r37_eco_shift_hold_and_diodes.rst`). The own
 clock-layer check fails.
+
+Run r38 lays out the RTL after a round of mends of faults at the ports
+(commit `3e0c548`, detailed route at `c6b1dd1`). The ECO stage of runs r36
+and r37 is left out of the chain (`make eco` still runs it), and the
+detailed route closes met5 to signals outside corridors round the clock
+trunks, since its router takes one layer range for every net. The SRAMs'
+152 address and mask pins are listed for sign-off as macro pins, held to
+the constraints' 0.75 ns there and to 0.2 ns by the flow's repair. The run
+placed at -3.12 ns (r35: -2.31 ns), and its global routes read -8.223 ns
+with 79 overflows, the worst path through one net of lane 1's neighbour
+unit that the final global route sends far round the central band. Its
+detailed route, and a trial of the met5 closure on r35's global routes,
+were stopped with the working period, so the mended RTL has no detailed
+routes, final database or sign-off yet, and the figures of the table above
+for routing and sign-off are still r35's and release 1.0's
+(`runs/r38_rtl_round_and_met5.rst`).
 
 Six mutants of the draw survive the top-level bench although the sign-off
 thresholds are met, four over all modules and two in the control logic.
