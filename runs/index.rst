@@ -407,6 +407,6 @@ on the macros' typical-only Liberty and is an estimate.
      - -4,537.65 (placed), -6,433.0 (clock stage), -12,899.0 (global routing)
      - +0.105 at ff (clock stage, func), +0.069 (shift), +0.132 at ff (global routing)
      - 79
-     - trial r38a: 1,105 router violations after pass 9 (r35: 1,179), stopped
+     - trial r38a: 155 router violations after pass 13 (r35: 224), stopped
      - 110,024 synthesized
      - ``r38_rtl_round_and_met5.rst``

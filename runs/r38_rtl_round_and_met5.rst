@@ -81,8 +81,20 @@ one second to lay. Its passes, against r35's on the same guides:
    * - 9
      - 1,179
      - 1,105
+   * - 10
+     - 454
+     - 475
+   * - 11
+     - 320
+     - 267
+   * - 12
+     - 293
+     - 174
+   * - 13
+     - 224
+     - 155
 
-The trial was stopped after pass 9 with 1,105 violations, where r35 had 1,179. With met5 closed to signals the route converged as fast as r35's in its first 10 passes.
+The trial was stopped after pass 13 with 155 violations, where r35 had 224. With met5 closed to signals the route converged as fast as r35's in its first 14 passes.
 
 Run r38: the mended RTL
 -----------------------
@@ -131,7 +143,7 @@ stage's repair, which ran on the first routes (``runs/congestion_r38.png``).
    setup slow: worst -8.223 ns, total -12899.0 ns; hold fast: worst 0.132 ns, total 0.0 ns
 
 The detailed route of r38 started at eight threads at 05:20 and met5 was
-closed as in the trial. It had not ended its first pass when it was stopped.
+closed as in the trial. It had ended pass 0 with 140,328 violations (r35: 133,032) when it was stopped.
 
 Not run or not checked
 ----------------------
