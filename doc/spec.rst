@@ -642,11 +642,17 @@ register clock pin, so they reach the pins of their cells through via
 stacks. It routes them without the rule, since its track count for the rule
 stalled beside a few trunk buffers and overflowed. The detailed router
 applies the rule's width and spacing on the little used met4 and met5. Leaf
-nets and all other signals route on met1 to met4.
+nets and all other signals route on met1 to met4. The detailed router
+takes one layer range for every net, and a range that ends at met4 stops it
+on the trunks' met5 guides, so its range reaches met5. For the detailed
+route only, met5 is obstructed over strips along the SRAMs' pin edges and
+everywhere outside corridors round the trunks' met5 guides, one met5 pitch
+wider on each side; a signal can then reach met5 only inside a corridor. Run r38 left one signal segment on met5, inside a corridor.
 
 ``make check-clock-layers`` holds the routed database to these rules. A
-trunk shape below met4 must lie within 2 um of a pin of its net, and every
-met4 and met5 shape of a trunk net must have twice the minimum width.
+trunk shape below met4 must lie within 2 um of a pin of its net, every
+met4 and met5 shape of a trunk net must have twice the minimum width, and
+no signal wire may lie above met4.
 
 The clock stage of run r31 (RTL of commit ``2587427``) built the trees
 below, with the arrivals at the register and macro clock pins from

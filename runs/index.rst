@@ -402,11 +402,11 @@ on the macros' typical-only Liberty and is an estimate.
      - ``r37_eco_shift_hold_and_diodes.rst``
    * - r38
      - ``3e0c548`` to global routing, ``c6b1dd1`` for the detailed route (RTL round at the ports; trial r38a on r35's RTL at ``4fc35f8``)
-     - global routing; detailed route with met5 closed to signals started and stopped with the working period (r38a: same on r35's global routes)
-     - -3.12 (placed), -3.692 (clock stage), -8.223 (global routing)
-     - -4,537.65 (placed), -6,433.0 (clock stage), -12,899.0 (global routing)
-     - +0.105 at ff (clock stage, func), +0.069 (shift), +0.132 at ff (global routing)
+     - sign-off (SIGNOFF OPEN: slack, electrical and antenna open); detailed route with met5 closed to signals (r38a: the same on r35's global routes, stopped)
+     - -3.12 (placed), -3.692 (clock stage), -8.223 (global routing), -9.068 (final database); sign-off -10.532 at ss
+     - -4,537.65 (placed), -6,433.0 (clock stage), -12,899.0 (global routing), -14,350.8 (final database); sign-off 16,890
+     - +0.105 at ff (clock stage, func), +0.069 (shift), +0.132 at ff (global routing), +0.085 at ff (final database); sign-off: func passes, shift -0.011 at ff on ``scan_out[7]``
      - 79
-     - trial r38a: 155 router violations after pass 13 (r35: 224), stopped
+     - detailed route clean after pass 27 (1 h 28 min at fourteen threads); 285 antenna nets; DRC, LVS and routing pass; 1 signal segment on met5 (trial r38a: 155 router violations after pass 13, r35: 224, stopped)
      - 110,024 synthesized
      - ``r38_rtl_round_and_met5.rst``

@@ -142,23 +142,167 @@ stage's repair, which ran on the first routes (``runs/congestion_r38.png``).
    Total          2987929       1455069           48.70%             3 /  5 / 79
    setup slow: worst -8.223 ns, total -12899.0 ns; hold fast: worst 0.132 ns, total 0.0 ns
 
-The detailed route of r38 started at eight threads at 05:20 and met5 was
-closed as in the trial. It had ended pass 0 with 140,328 violations (r35: 133,032) when it was stopped.
+The first detailed route of r38 started at eight threads and was stopped
+after pass 0 (140,328 violations, r35: 133,032) with the working period.
+
+Detailed routing and final database
+-----------------------------------
+
+The next working period ran ``make route FLOW_THREADS=14`` and then
+``make signoff FLOW_THREADS=14`` in the same build folder. Every stage up to
+global routing found its inputs unchanged, so the detailed route started
+again from the saved global-route database, with met5 closed as in the
+trial:
+
+.. code-block:: text
+
+   Route: met5 closed to signals by 4006 obstructions outside 2989 trunk corridors
+   Route: 1 signal wire segments on met5 in 1 nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+     - Run r35
+   * - Detailed routing
+     - 5,279 s (1 h 28 min at fourteen threads)
+     - no violation after pass 27
+     - 8,297 s at twelve threads, no violation after pass 38
+   * - Antenna report on the detailed routes
+     - 39 s
+     - 285 nets, 333 pins over the ratio
+     - 286 nets, 337 pins
+   * - Fill, extraction, final timing (OpenROAD)
+     - 149 s
+     - setup -9.068 ns, total -14,350.8 ns; hold at ff +0.085 ns
+     - -5.904 ns, -9,955.1 ns; hold at ff +0.117 ns
+
+.. code-block:: text
+
+   passes 0 to 9:   140,328  68,517  61,992  19,047  6,590  3,356  2,222  1,519  1,202  1,018
+   passes 10 to 19: 390  155  93  62  58  57  57  57  32  21
+   passes 20 to 27: 7  6  6  6  6  6  6  0
+
+With met5 closed to signals the route converged in 28 passes where r35's
+took 39, and in 1 h 28 min at fourteen threads where r35's took 2 h 18 min
+at twelve. The one signal segment left on met5 belongs to ``net1773``, a
+net of lane 1's neighbour unit driven by the repair buffer ``gain1782``,
+at (1976.6, 1504.5) um, inside one of the corridors round the trunks'
+met5 guides, where the closure leaves met5 open.
+
+OpenROAD's final timing is 3.16 ns worse than r35's and 0.85 ns worse than
+its own global routes. Its electrical report lists 5,991 violating pins;
+the worst three (up to 9.26 ns of slew) are on the net of ``_1737_`` in lane
+1's neighbour unit that the global routes already sent round the central
+band.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` ran ``signoff run --record`` on the final database and the
+own checks beside it; the sign-off command took 2,589 s:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 19 items passed, 771 s
+   OPEN  slack        42 of 45 items passed, 774 s
+   OPEN  antenna      0 of 1 items passed, 1005 s
+   PASS  lvs          11 of 11 items passed, 1540 s
+   PASS  routing      6 of 6 items passed, 1683 s
+   PASS  drc          3 of 3 items passed, 2589 s
+   SIGNOFF OPEN vld (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+LVS, routing and DRC pass, as in r35. Lock, design, bench, size, structure,
+placement, coverage, mutants, gatesim, parasitics, corners, grid,
+crossings, power (152.5 mW), equiv, IR, macros, constrained, clocks,
+exceptions, SDC, RTL and goals pass as well. The electrical group notes
+that the 152 listed macro pins are held to the constraints' limits in
+place of their own, so the macro-pin patterns matched every SRAM address
+and mask pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run r38
+     - Run r35
+   * - Setup at ss, func
+     - -10.532 ns, 5,879 of 25,748 endpoints, 16,890 ns in all;
+       ``lane_enable[1]`` of the configuration registers into
+       ``write_addr[3]`` of lane 1's neighbour unit
+     - -6.544 ns, 5,404 of 25,706, 11,870 ns
+   * - Setup at tt, func
+     - -0.295 ns, 4 endpoints, on the same path
+     - passes
+   * - Hold, func
+     - passes at every corner
+     - passes at every corner
+   * - Hold, shift
+     - ``scan_out[7]`` from the ring reset synchronizer -0.011 ns at ff;
+       the ring node's write data into the configuration registers passes
+     - ring write data -0.107 ns at ss, -0.045 ns at tt, -0.075 ns at ff;
+       ``scan_out[7]`` -0.040 ns at ff
+   * - Slew and capacitance
+     - ss: 7,602 and 52 pins, worst 10.34 ns at ``_1739_/B`` and 914.5 fF
+       at ``_1737_/Y`` of lane 1's neighbour unit; tt: 1,010 and 13; ff:
+       342 and 10
+     - ss: 6,080 and 41; tt: 872 and 18; ff: 361 and 16
+   * - Antenna
+     - 285 nets
+     - 286 nets
+
+The worst setup path leaves the configuration register at 6.68 ns and
+reaches ``write_addr[3]`` of lane 1's neighbour unit through four gates
+(the lane's enable gate among them), four buffers from synthesis and twelve
+repair buffers. Two nets of over 0.8 pF each cost most of the miss:
+the net after ``_2921_`` (823.5 fF) gives 4.74 ns to the buffer
+``wire16724``, and the net of ``gain953`` (833.8 fF) gives 3.46 ns to
+``_5230_``. Their routes were not traced.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan on the placed database, with the routing layers of every
+       routing script
+     - passes
+   * - Clock layers on the routed database
+     - fails: 8,333 trunk segments below met4 away from pins (r35: 8,109)
+       and 1 signal segment on met5 (r35: 6); trunk width, rule and
+       routing pass
+   * - Grade, each corner
+     - fails at ss: 27 of 15,738 clock pins above 0.35 ns, worst 0.440 ns
+       at a clock-gate copy of lane 0's parser (r35: none above, worst
+       0.344 ns); derates and limits as the grade sets them; port
+       registers of clk within 0.323 ns of their mean of 5.160 ns at ss
+       (ring_clk 0.018 ns); tt and ff pass
+   * - 2k+2 bound
+     - passes
+   * - Scan shift of the placed and final netlists, four-state reset of the
+       final netlist
+     - pass
+
+The own checks' self-tests failed their damaged inputs as they should. Why
+27 clock pins at ss rose above 0.35 ns where r35 had none was not traced.
 
 Not run or not checked
 ----------------------
 
-- r38's detailed route did not end in the working period and was stopped
-  with the rest of the work, so the RTL round has no detailed routes, antenna
-  report, final database, GDS, views or sign-off yet. Its stages up to global
-  routing are saved in the build folder.
-- The trial's detailed route was stopped in the same way, so the count of
-  signal segments left on met5 after a route with met5 closed, and the
-  clock-layer check on such a route, are still to come.
-- The macro-pin entry of the sign-off configuration names the SRAM pins by
-  pattern (``*.u_macro/addr0*`` and the like). ``signoff validate`` reads
-  it, but no sign-off run has yet matched it against a final database.
-- The ECO stage did not run in this round.
+- The run was made in the working checkout, not a fresh clone; the stages up
+  to global routing ran in one working period and the detailed route, the
+  final database and sign-off in the next, in the same build folder.
+- The ECO stage did not run in this round, so the extracted detailed
+  routes were not repaired; the ECO stage of runs r36 and r37 took r35's
+  estimate from -5.904 to -3.587 ns, but its second detailed route has
+  never ended in a working period.
+- The trial r38a's detailed route was stopped after pass 13.
+- Views (``make views``) were not written from this database.
 - ``.ci/run`` passed on a clean clone of commit ``1912723`` with an empty
   home in 24 min 47 s, while the run and the trial used fourteen threads
   beside it.

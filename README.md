@@ -9,13 +9,13 @@ long-life grade: 80 MHz at ss, 1.60 V, 100 C with a 6 % aging derate on top
 of on-chip variation, tighter transition limits and double-width clock
 trunks on met4 and met5.
 
-![Final layout of release 1.0 with the cells colored by unit](runs/units_release_1.0.png)
+![Final layout of run r38 with the cells colored by unit](runs/units_r38.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | release 1.0 (commit `448d3d7`, clean checkout, empty build folder): placed -2.98 ns, clock stage -3.380 ns, global routes -5.672 ns with 38 overflows, sign-off -6.761 ns at ss with 5,576 of 25,702 endpoints missing; hold -0.126 ns at ss, -0.027 ns at ff (lane 1's H.264 parser into a scan input), scan_out[7] -0.059 ns at ff in shift | release 1.0, sign-off `slack`; earlier runs r31 to r34 |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | run r38 on the present RTL: placed -3.12 ns, clock stage -3.692 ns, global routes -8.223 ns with 79 overflows, final database -9.068 ns (OpenROAD), sign-off -10.532 ns at ss with 5,879 of 25,748 endpoints missing and -0.295 ns at tt on one path; hold in func passes at every corner, scan_out[7] -0.011 ns at ff in shift. Release 1.0: sign-off -6.761 ns at ss; run r35: -6.544 ns | run r38 (`3e0c548`, detailed route at `c6b1dd1`), sign-off `slack`; release 1.0 (`448d3d7`); run r35 (`0ba652b`) |
 | Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on `85d4d18` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word, with the next word 50 or 400 cycles later (59 and 409 cycles before the fix of design review row 30) | bench run `latency` (next word 51 cycles later), `make function` on `85d4d18`; the 400-cycle figure from a one-off copy of the bench with its drain wait set to 400 cycles, which is not committed |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `85d4d18` |
@@ -24,15 +24,36 @@ trunks on met4 and met5.
 | Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | release 1.0, `tb/netlist/run.sh` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on `85d4d18` |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.3 % of lines, 93.5 % of branches | `make function` on `85d4d18` |
-| Clock transitions | 0.35 ns on clock pins | release 1.0: 21 of 15,699 clock pins above 0.35 ns at ss, worst 0.593 ns at a clock-gate copy of lane 1's parser; 6 above at tt, none at ff. Run r35: none above at any corner, worst 0.344 ns at ss | release 1.0 and run r35, `flow/check_grade.tcl` |
-| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | at ss: clk insertion 4.923 to 6.189 ns (mean 5.395 ns), 89 port registers within 0.375 ns of the mean; ring_clk within 0.020 ns. Run r35 at ss: 89 port registers within 0.266 ns of the mean of 5.099 ns, ring_clk within 0.048 ns | release 1.0 and run r35, `flow/check_grade.tcl` |
+| Clock transitions | 0.35 ns on clock pins | run r38: 27 of 15,738 clock pins above 0.35 ns at ss, worst 0.440 ns at a clock-gate copy of lane 0's parser, none above at tt or ff. Run r35: none above at any corner, worst 0.344 ns at ss; release 1.0: 21 above at ss, worst 0.593 ns | run r38, run r35 and release 1.0, `flow/check_grade.tcl` |
+| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | run r38 at ss: clk insertion 4.781 to 5.863 ns (mean 5.160 ns), 89 port registers within 0.323 ns of the mean; ring_clk within 0.018 ns. Run r35: within 0.266 ns; release 1.0: within 0.375 ns | run r38, run r35 and release 1.0, `flow/check_grade.tcl` |
 | Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns ; run r38 on the mended RTL: 79 overflows and -8.223 ns, TNS -12,899 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png`; run r38 (`3e0c548`), `runs/congestion_r38.png` |
-| Detailed routing, DRC, GDS | clean | DRC passes; 4 router violations left after 60 passes (1 h 31 min at twelve threads, against 2 h 55 min for r33 before placement padded the dense tiles): a signal on met5 across a VPWR strap at ps_seq's south edge, and a clock trunk net that crosses the event-queue SRAM; LVS and routing fail on these two shorts; 325 nets break the antenna rule; the clock-layer check finds 7,752 trunk segments below met4 away from pins and 50 signal segments on met5; run r35: no router violation after 38 passes (2 h 18 min), DRC, LVS and routing pass, 286 antenna nets, the clock-layer check finds 8,109 trunk segments below met4 away from pins and 6 signal segments on met5 | release 1.0; run r35 (`0ba652b`) |
-| Static IR drop and power | 3 % per rail | 0.36 % (6.46 mV) at tt with the grid fed over all its met5 pin shapes; 148.7 mW on the bench workload | release 1.0, sign-off `power` and `ir` |
+| Detailed routing, DRC, GDS | clean | run r38: no router violation after 28 passes (1 h 28 min at fourteen threads) with met5 closed to signals outside corridors round the clock trunks; DRC, LVS and routing pass; 285 nets break the antenna rule; the clock-layer check finds 8,333 trunk segments below met4 away from pins and 1 signal segment on met5, inside a trunk corridor. Run r35: no violation after 39 passes, 286 antenna nets, 6 signal segments on met5; release 1.0: two shorts, 50 signal segments on met5 | run r38 (`c6b1dd1`); run r35 (`0ba652b`); release 1.0 |
+| Static IR drop and power | 3 % per rail | run r38: 0.36 % (6.51 mV) at tt with the grid fed over all its met5 pin shapes; 152.5 mW on the bench workload. Release 1.0: 0.36 %, 148.7 mW | run r38 and release 1.0, sign-off `power` and `ir` |
 | CI | about 20 minutes | 1,632 s (27.2 minutes) on a clean checkout of `e053ad1` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on release 1.0 (`make signoff` from a clean checkout); 24 groups pass, slack, electrical and antenna are open, routing and LVS fail on two shorts. Run r35: SIGNOFF OPEN, 26 groups pass (DRC, LVS and routing among them), slack, electrical and antenna open | release 1.0; run r35 (`0ba652b`) |
+| Sign-off | SIGNOFF PASS | not signed off. Run r38 on the present RTL: SIGNOFF OPEN, 26 groups pass (DRC, LVS and routing among them), slack, electrical and antenna open and listed in `signoff/pending`. Release 1.0: SIGNOFF FAIL (routing and LVS on two shorts); run r35: SIGNOFF OPEN | run r38 (`make signoff`); release 1.0; run r35 |
 
-The design is not signed off. Release 1.0 (commit `448d3d7`) was built
+The design is not signed off. Run r38 lays out the present RTL, after a
+round of mends of faults at the ports (commit `3e0c548`, detailed route at
+`c6b1dd1`), and its `make signoff` ends in SIGNOFF OPEN: 26 groups pass,
+DRC, LVS and routing among them, and slack, electrical and antenna stand
+in `signoff/pending` with their causes. Setup misses by 10.53 ns at ss
+(5,879 of 25,748 endpoints) and by 0.29 ns at tt on the same path, from a
+lane-enable register into lane 1's neighbour unit; hold in func passes at
+every corner and in shift misses by 0.011 ns at ff on `scan_out[7]`;
+7,602 pins break the transition limit at ss and 285 nets the antenna rule.
+The run leaves out the ECO stage of runs r36 and r37 (`make eco` still
+runs it), and its detailed route closes met5 to signals outside corridors
+round the clock trunks, since its router takes one layer range for every
+net: the route ended clean after 28 passes (1 h 28 min at fourteen
+threads) with one signal segment on met5, inside a corridor. The SRAMs'
+152 address and mask pins are listed for sign-off as macro pins, held to
+the constraints' 0.75 ns there and to 0.2 ns by the flow's repair. Placed
+at -3.12 ns, the block loses 5.1 ns more on the global routes, where nets
+of the crowded central band go far round, and its own clock-layer and
+grade checks fail (8,333 trunk segments below met4 away from pins; 27
+clock pins above 0.35 ns at ss) (`runs/r38_rtl_round_and_met5.rst`).
+
+Release 1.0 (commit `448d3d7`) was built
 from a clean checkout with an empty build folder by `make signoff` in
 3 h 48 min at twelve threads, and `signoff run --release` ends in SIGNOFF
 FAIL: setup misses by 6.76 ns at ss, hold by 0.126 ns on one path of lane
@@ -95,22 +116,6 @@ the densest tiles of the die (65 to 68 % cell area, a quarter of it repair
 buffers), where the first route also spent its last passes. Its sign-off
 is still to come (`runs/r37_eco_shift_hold_and_diodes.rst`). The own
 clock-layer check fails.
-
-Run r38 lays out the RTL after a round of mends of faults at the ports
-(commit `3e0c548`, detailed route at `c6b1dd1`). The ECO stage of runs r36
-and r37 is left out of the chain (`make eco` still runs it), and the
-detailed route closes met5 to signals outside corridors round the clock
-trunks, since its router takes one layer range for every net. The SRAMs'
-152 address and mask pins are listed for sign-off as macro pins, held to
-the constraints' 0.75 ns there and to 0.2 ns by the flow's repair. The run
-placed at -3.12 ns (r35: -2.31 ns), and its global routes read -8.223 ns
-with 79 overflows, the worst path through one net of lane 1's neighbour
-unit that the final global route sends far round the central band. Its
-detailed route, and a trial of the met5 closure on r35's global routes,
-were stopped with the working period, so the mended RTL has no detailed
-routes, final database or sign-off yet, and the figures of the table above
-for routing and sign-off are still r35's and release 1.0's
-(`runs/r38_rtl_round_and_met5.rst`).
 
 Six mutants of the draw survive the top-level bench although the sign-off
 thresholds are met, four over all modules and two in the control logic.
