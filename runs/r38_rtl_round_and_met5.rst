@@ -303,6 +303,6 @@ Not run or not checked
   never ended in a working period.
 - The trial r38a's detailed route was stopped after pass 13.
 - Views (``make views``) were not written from this database.
-- ``.ci/run`` passed on a clean clone of commit ``1912723`` with an empty
-  home in 24 min 47 s, while the run and the trial used fourteen threads
-  beside it.
+- ``.ci/run`` passed on a clean clone of commit ``bffe94a``, which records
+  this run, with an empty home in 22 min 2 s, while the ECO stage ran
+  beside it at eight threads.

@@ -29,7 +29,7 @@ trunks on met4 and met5.
 | Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns ; run r38 on the mended RTL: 79 overflows and -8.223 ns, TNS -12,899 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png`; run r38 (`3e0c548`), `runs/congestion_r38.png` |
 | Detailed routing, DRC, GDS | clean | run r38: no router violation after 28 passes (1 h 28 min at fourteen threads) with met5 closed to signals outside corridors round the clock trunks; DRC, LVS and routing pass; 285 nets break the antenna rule; the clock-layer check finds 8,333 trunk segments below met4 away from pins and 1 signal segment on met5, inside a trunk corridor. Run r35: no violation after 39 passes, 286 antenna nets, 6 signal segments on met5; release 1.0: two shorts, 50 signal segments on met5 | run r38 (`c6b1dd1`); run r35 (`0ba652b`); release 1.0 |
 | Static IR drop and power | 3 % per rail | run r38: 0.36 % (6.51 mV) at tt with the grid fed over all its met5 pin shapes; 152.5 mW on the bench workload. Release 1.0: 0.36 %, 148.7 mW | run r38 and release 1.0, sign-off `power` and `ir` |
-| CI | about 20 minutes | 1,632 s (27.2 minutes) on a clean checkout of `e053ad1` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
+| CI | about 20 minutes | 1,322 s (22.0 minutes) on a clean clone of `bffe94a` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores, while an ECO stage ran beside it | `.ci/run` |
 | Sign-off | SIGNOFF PASS | not signed off. Run r38 on the present RTL: SIGNOFF OPEN, 26 groups pass (DRC, LVS and routing among them), slack, electrical and antenna open and listed in `signoff/pending`. Release 1.0: SIGNOFF FAIL (routing and LVS on two shorts); run r35: SIGNOFF OPEN | run r38 (`make signoff`); release 1.0; run r35 |
 
 The design is not signed off. Run r38 lays out the present RTL, after a
