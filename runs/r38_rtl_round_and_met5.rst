@@ -291,16 +291,38 @@ Own checks
 The own checks' self-tests failed their damaged inputs as they should. Why
 27 clock pins at ss rose above 0.35 ns where r35 had none was not traced.
 
+ECO stage on r38's routes (trial)
+--------------------------------
+
+``make eco`` (``FLOW_THREADS=8``, the second detailed route restarted at
+fourteen threads) ran on r38's detailed routes, outside the chain to the
+final database. Shift-mode hold repair changed 68 nets (hold at ff from
++0.051 to +0.103 ns). The repair took OpenROAD's estimate from -9.068 ns
+(total -14,350.8 ns; 5,950 slew and 38 capacitance violators at ss) to
+-4.017 ns (total -8,678.6 ns; 765 and 9), with hold at ff +0.116 ns; it
+changed or added 3,363 cells and put diodes at 319 pins. The stage took
+5,653 s, most of it in the incremental global route, which ended with 61
+overflows. The second detailed route, with met5 closed, had these
+violations after each pass when it was stopped with the working period:
+
+.. code-block:: text
+
+   passes 0 to 9:   158,477  76,014  69,540  23,423  9,488  5,568  3,862  3,213  2,668  2,191
+   passes 10 to 19: 1,016  620  301  283  250  242  240  240  178  165
+   passes 20 to 28: 157  122  97  96  95  95  82  78  78
+
+It converged more slowly than r38's first route (21 violations after pass
+19, none after pass 27), so the ECO stage stays out of the chain and has no
+final database or sign-off.
+
 Not run or not checked
 ----------------------
 
 - The run was made in the working checkout, not a fresh clone; the stages up
   to global routing ran in one working period and the detailed route, the
   final database and sign-off in the next, in the same build folder.
-- The ECO stage did not run in this round, so the extracted detailed
-  routes were not repaired; the ECO stage of runs r36 and r37 took r35's
-  estimate from -5.904 to -3.587 ns, but its second detailed route has
-  never ended in a working period.
+- The ECO stage ran only as the trial above, and its second detailed route
+  was stopped after pass 28 with 78 violations.
 - The trial r38a's detailed route was stopped after pass 13.
 - Views (``make views``) were not written from this database.
 - ``.ci/run`` passed on a clean clone of commit ``bffe94a``, which records
