@@ -936,8 +936,8 @@ A start that breaks one of the limits restarts the model and gives
 * a start that finds 65 access units pending (33 for ``LANES`` of 5),
 * a DTS more than 8191 ticks after that largest DTS,
 * an access unit before the start of more than 524,287 bytes,
-* a start with further starts folded into it, which takes the index of the
-  last of them (see below).
+* the first start of the lane that the model takes after a folded start
+  (see below).
 
 After the restart the start is the only pending access unit, and the
 fullness counts from its first word. The access units before it are
@@ -954,9 +954,9 @@ in turn. Starts are therefore never lost when each lane's starts are at
 least 2 ``LANES`` cycles apart (6 at three lanes), and two starts in
 consecutive cycles on every lane at once are also taken. A start that finds
 both places of its lane taken is a limit of the block. It is counted in the
-index, but it is not checked for DTS order or underflow, and its bits join
-the access unit before it, whose start is still waiting and restarts the
-model as listed above. Five starts of one DTS in consecutive cycles, while no
+index but gives no event, and its bits join the access unit before it. The
+next start of the lane that the model takes restarts the model, with its own
+index. Five starts of one DTS in consecutive cycles, while no
 other lane has a start waiting, give ``DTS_ORDER`` 2, 3 and 5 and
 ``BUFFER_RANGE`` 5.
 
