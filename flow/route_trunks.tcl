@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] antenna.tcl]
 set ::clock_tree_built 1
-read_stage_corners global_route.odb
+
+# Route the global-route stage's guides, or the ECO stage's (ROUTE_FROM and ROUTE_TRUNKS)
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "global_route"}]
+set route_trunks [expr {[info exists ::env(ROUTE_TRUNKS)] ? $::env(ROUTE_TRUNKS) : "route_trunks"}]
+read_stage_corners $route_from.odb
 set block [ord::get_db_block]
 set reports [file join $build reports]
 file mkdir $reports
@@ -78,11 +82,11 @@ foreach net $others {
 }
 set_routing_layers -signal met1-met5 -clock met1-met5
 set start [clock seconds]
-detailed_route -output_drc [file join $reports route_trunks_drc.rpt] -verbose 1
+detailed_route -output_drc [file join $reports ${route_trunks}_drc.rpt] -verbose 1
 puts "Trunk route: detailed routing took [expr {[clock seconds] - $start}] s"
 foreach net $others {
     $net clearSpecial
 }
 restore_net_guides $other_guides
 puts "Trunk route: [llength $trunk_nets] trunk nets routed, [llength $others] other nets left for the signal route"
-write_stage_db route_trunks.odb
+write_stage_db $route_trunks.odb
