@@ -109,7 +109,8 @@
       "+test=faults_h264",
       "+test=faults_mpeg2",
       "+test=review",
-      "+test=buffer"
+      "+test=buffer",
+      "+test=switch"
     ]
   },
   "spec": "doc/spec.rst",

@@ -137,7 +137,9 @@ at one edge of ``clk``. Words that cross the port at that edge or later
 follow the new value, and when a lane is disabled the words that it holds are
 discarded too. ``es_ready`` of a disabled lane is high from the second edge
 after the disable. An enabled lane starts as after ``rst_n``. It discards
-bytes up to the next start code and knows no parameter set.
+bytes up to the next start code and knows no parameter set. A switch of
+``LANE_CONFIG`` to the other standard and back leaves every stored SPS and
+PPS and the stored MPEG-2 sequence header of the lane in place.
 
 Event output
 ------------

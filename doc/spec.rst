@@ -376,7 +376,8 @@ the slow corner).
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - SPS and MPEG-2 sequence headers
      - reads at activation
-     - one slice a lane, four words an SPS
+     - one slice a lane, four words an SPS (the first two used), the MPEG-2
+       sequence word at word 2
    * - ``ps_pic``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - PPS

@@ -219,8 +219,11 @@ Parameter-set store
 -------------------
 
 A parsed SPS is written as two words at word address ``4 * id`` and
-``4 * id + 1`` of the lane's ``ps_seq`` slice. A parsed PPS is one word at
-address ``id`` of the ``ps_pic`` slice. A parameter set with an id beyond the
+``4 * id + 1`` of the lane's ``ps_seq`` slice. Words ``4 * id + 2`` and
+``4 * id + 3`` belong to no SPS. Word 2 holds the MPEG-2 parser's sequence
+word (chapter *MPEG-2 syntax parser*, section *Sequence word*), and the
+others are unused. A parsed PPS is one word at address ``id`` of the
+``ps_pic`` slice. A parameter set with an id beyond the
 slice (``SPS_IDS``, ``PPS_IDS``) is reported as ``UNSUPPORTED`` reason 7 and is
 not written. A fault after the id has been read writes a zero word, which
 makes the parameter set missing. This includes a fault in
@@ -325,9 +328,8 @@ one bit for each SPS id (``sps_444``), which the SPS write sets from the
 chroma format and the zero word of a faulty SPS clears. The lane clear
 empties the bits, as the store's sweep at the next enable makes every SPS
 unknown. The bits stay while the module is inactive, because a switch of
-``LANE_CONFIG`` to MPEG-2 and back leaves the stored SPS in place. Only word 0
-of SPS 0 changes meanwhile, since every write of the MPEG-2 parser goes there,
-so a write grant while the module is inactive clears the bit of SPS 0. The PPS
+``LANE_CONFIG`` to MPEG-2 and back leaves every stored SPS in place, and the
+MPEG-2 parser meanwhile writes only word 2 of the slice. The PPS
 reads the bit of its ``seq_parameter_set_id`` in ``S_PPS_T8X8``, so the count
 follows the SPS that the lane holds when the PPS arrives, as in the reference
 model.

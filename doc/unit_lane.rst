@@ -646,7 +646,7 @@ before their parameter sets or sequence header. The first picture of each
 such program must give no event, so the expected events are the model's for
 the rest of the program, with the picture count one higher.
 
-Four more phases follow. In the first, lanes 0 and 2 are enabled in MPEG-2 and
+Five more phases follow. In the first, lanes 0 and 2 are enabled in MPEG-2 and
 take the start of a sequence header (cut inside ``vertical_size_value``) or
 of a sequence extension, and lane 1 is enabled in H.264 and takes the start
 of a PPS. After 2,000 cycles ``LANE_CONFIG`` of every lane is switched to the
@@ -664,11 +664,15 @@ first standard. Every switch clears the picture count, so the events of each
 program must be the model's for that program alone. After each program the
 bench also reads ``picture_count``, which must equal the program's picture
 count, and the legality unit's ``mb_count``, which must equal the coded
-macroblocks of all programs since the enable. In the last, lane 1 is enabled
-in MPEG-2 and gets four streams at full rate in words of four bytes, each
-with an empty picture start code at another byte of a word and the next
+macroblocks of all programs since the enable. In the fourth, lane 1 is
+enabled in MPEG-2 and gets four streams at full rate in words of four bytes,
+each with an empty picture start code at another byte of a word and the next
 picture right behind it, and must give the model's events,
-``SYNTAX_TRUNCATED`` with element 0 for the empty picture among them.
+``SYNTAX_TRUNCATED`` with element 0 for the empty picture among them. In the
+last, lane 2 parses SPS 0, PPS 0 and the first picture of an H.264 program,
+is switched to MPEG-2 for 200 cycles and back without a word, and is sent
+the rest of the program, which must give the model's events for it with the
+picture count starting again from 1.
 
 The bench fails if the arbiter offers a record of a disabled lane, if a
 disabled lane gets a store grant, holds ``es_ready`` low or feeds the buffer
@@ -676,15 +680,11 @@ model, if an enabled lane with words left takes none for 50,000 cycles, if
 any lane's events differ from the model's, or if a count of the third of
 these phases differs.
 
-Each listed-miss phase runs on its own after ``rst_n`` and still fails, and
-the chapter *Verification* lists both. In the first (design review, row 34),
-lane 2 parses the parameter sets and the first picture of an H.264 program,
-is switched to MPEG-2 for 200 cycles and back without a word, and is sent the
-rest of the program, which must give the model's events for it, with the
-picture count starting again from 1. In the second (row 36), lane 0 gets a
-slice cut after the second last sample of its first I_PCM macroblock, whose
-last byte ends a word with the first zero of the next start code, the next
-word 60 cycles later. That run must still give ``SYNTAX_TRUNCATED`` at
+The listed-miss phase runs on its own after ``rst_n`` and still fails, and
+the chapter *Verification* lists it. In it (design review, row 36), lane 0
+gets a slice cut after the second last sample of its first I_PCM
+macroblock, whose last byte ends a word with the first zero of the next
+start code, the next word 60 cycles later. That run must still give ``SYNTAX_TRUNCATED`` at
 macroblock 1 with element 0x49, where the model gives macroblock 0 with
 element 0x51.
 

@@ -172,15 +172,18 @@ picture start code followed at once by the next picture gives
 Sequence word
 -------------
 
-The parser keeps one word in its slice of ``ps_seq``, at word address 0. It
-writes the unknown mark (bit 30 set, every other bit clear) after every
-clear, because the store can still hold the word of another stream or an
-SPS word that the lane wrote in H.264. The store's sweep at each lane enable
-writes the same mark. The write request is the pending flag while the module
-is active, and leaves out the lane clear, because the store ignores the
-requests of a disabled lane, and a clear happens only in the cycle after a
-disable. The parser writes the word at the end of each good
-sequence header, after the first 28 bits of a sequence extension that
+The parser keeps one word in its slice of ``ps_seq``, at word address 2.
+No SPS uses that address, because an SPS takes words ``4 * id`` and
+``4 * id + 1``, so the H.264 parser and the MPEG-2 parser of a lane never
+write each other's words. The store's sweep at each lane enable writes the
+unknown mark (bit 30 set, every other bit clear) there, as into every other
+word. A clear writes nothing and drops a pending write. A switch of
+``LANE_CONFIG`` to H.264 and back therefore leaves the stored sequence in
+place, while a disable is followed by the sweep at the next enable. The
+write request is the pending flag while the module is active, and leaves out
+the lane clear, because the store ignores the requests of a disabled lane,
+and a clear happens only in the cycle after a disable. The parser writes the
+word at the end of each good sequence header, after the first 28 bits of a sequence extension that
 follows a good header, and as zero on any fault in either. A sequence extension
 is always parsed and checked. A write request is held until its grant, and a
 newer word replaces a pending one. At each picture start code the parser reads

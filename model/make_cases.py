@@ -1344,6 +1344,65 @@ def case_buffer(root):
     write_builds(root, "buffer", builds, "Buffer-model faults; the streams themselves are legal.\n" + "\n".join(notes))
 
 
+def case_switch(root):
+    """Programs that a switch of LANE_CONFIG to the other standard and back splits."""
+    print("case switch")
+    rng = random.Random(71)
+    builds = []
+    notes = []
+    events = []
+    marks = {}
+    programs = {
+        0: (False, H264Generator(71, profile=77, width=2, height=1, mode="frame", bframes=False,
+                                 skip_rate=0.0)),
+        1: (True, Mpeg2Generator(72, width=4, height=2, bframes=False)),
+        2: (False, H264Generator(73, profile=77, width=2, height=1, mode="frame", bframes=False,
+                                 skip_rate=0.0, sps_id=5, pps_id=3)),
+    }
+    for lane, (mpeg2, generator) in programs.items():
+        config = LaneConfig(mpeg2=mpeg2, time_offset=rng.randrange(1 << 33), mb_bits_limit=1)
+        units = generator.access_units(3)
+        if mpeg2:
+            units[-1] += MPEG2_END
+        else:
+            units = h264_bytes(units, rng)
+            units[-1] += H264_END
+        dts = future_dts(config, len(units), rng)
+        head = pack_words(units[:1], dts[:1], rng)
+        tail = pack_words(units[1:], dts[1:], rng)
+        tail[0].flags |= lanes_module.FLAG_HOLD
+        words = head + tail
+
+        # Count the tail's pictures from 1, because the switch clears the picture count
+        head_events, head_legality = parse_lane(lane, head, config)
+        parsed, legality = parse_lane(lane, words, config)
+        if [event.line() for event in parsed[:len(head_events)]] != [event.line() for event in head_events]:
+            raise AssertionError(f"switch lane {lane}: the head's events differ in the whole program")
+        for event in parsed[len(head_events):]:
+            event.picture = (event.picture - head_legality.picture) % (1 << 20)
+        tail_events = parsed[len(head_events):]
+        if not head_events or not tail_events or any(event.code != MB_BITS for event in parsed):
+            raise AssertionError(f"switch lane {lane}: events {parsed}")
+        if buffer_model(lane, words, config):
+            raise AssertionError(f"switch lane {lane}: buffer events")
+        events += parsed
+        marks[lane] = (len(head_events), 0)
+        build = LaneBuild(lane, config, words, [], None)
+        build.counts = (legality.mb_count, legality.picture - head_legality.picture)
+        builds.append(build)
+        kind = "MPEG-2 4x2 macroblocks, a sequence header and extension" if mpeg2 else (
+            f"H.264 Main 2x1 macroblocks, SPS {generator.sps.id} and PPS {generator.pps.id}")
+        notes.append(describe_lane(build, f"{kind} and one picture ({len(head_events)} MB_BITS events), "
+                                   f"then two pictures without parameter sets ({len(tail_events)} "
+                                   "MB_BITS events), whose first word has flag bit 2. MB_BITS_LIMIT 1."))
+    text = ("The bench holds every lane at its first word with flag bit 2 until the events before it have "
+            "come, writes each lane's LANE_CONFIG to the other standard, waits 200 cycles, writes it "
+            "back and releases the words. The pictures after the switch must use the parameter sets "
+            "from before it, and PICTURE_COUNT counts them from 1. The line with source 3 of each lane "
+            "gives how many of its events come before the switch.\n" + "\n".join(notes))
+    write_builds(root, "switch", builds, text, events, marks=marks)
+
+
 def split_access_units(data, mpeg2):
     """Cuts a byte stream at the start of each coded picture."""
     starts = [0]
@@ -1413,6 +1472,7 @@ CASES = {
     "backpressure": case_backpressure,
     "review": case_review,
     "buffer": case_buffer,
+    "switch": case_switch,
 }
 
 

@@ -2538,19 +2538,15 @@ module h264_syntax
   // Mark each SPS written with chroma_format_idc 3
   // A PPS reads 12 scaling lists after such an SPS. The store sweep at every
   // enable leaves no SPS known, so the lane clear empties the marks. A switch
-  // to MPEG-2 and back leaves the stored SPS in place, so the marks stay while
-  // the module is inactive. Every write of the MPEG-2 parser meanwhile goes to
-  // word 0 of SPS 0, so its grant clears that mark.
+  // to MPEG-2 and back leaves the stored SPS in place, and the MPEG-2 parser
+  // writes a word that belongs to no SPS, so the marks stay while the module
+  // is inactive.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sps_444 <= 32'd0;
     end else if (lane_clear) begin
       sps_444 <= 32'd0;
-    end else if (!active) begin
-      if (ps_wr_gnt) begin
-        sps_444[0] <= 1'b0;
-      end
-    end else if (state == S_PS_WRITE && !ps_is_pic && ps_wr_gnt) begin
+    end else if (active && state == S_PS_WRITE && !ps_is_pic && ps_wr_gnt) begin
       sps_444[ps_id[4:0]] <= !ps_invalidate && sps_chroma_format == 2'd3;
     end
   end

@@ -88,8 +88,9 @@ module mpeg2_syntax
   localparam logic [1:0] PIC_P = 2'd2;
   localparam logic [1:0] PIC_B = 2'd3;
 
-  // Word of ps_seq that marks the sequence as unknown
-  localparam logic [31:0] UNKNOWN_WORD = 32'h4000_0000;
+  // Address of the sequence word in the lane's slice of ps_seq
+  // Word 2 of a group of four belongs to no SPS, so the H.264 parser's sets stay untouched.
+  localparam logic [6:0] SEQUENCE_ADDRESS = 7'd2;
 
   // sequence word in ps_seq
   typedef struct packed {
@@ -1128,8 +1129,8 @@ module mpeg2_syntax
       seq_width_q <= '0;
       seq_wide_q <= 1'b0;
       seq_vertical_q <= '0;
-      wr_pending_q <= 1'b1;
-      wr_word_q <= UNKNOWN_WORD;
+      wr_pending_q <= 1'b0;
+      wr_word_q <= '0;
       rd_pending_q <= 1'b0;
       rd_wait_q <= 1'b0;
       pic_width_q <= '0;
@@ -1188,8 +1189,8 @@ module mpeg2_syntax
       seq_width_q <= '0;
       seq_wide_q <= 1'b0;
       seq_vertical_q <= '0;
-      wr_pending_q <= 1'b1;
-      wr_word_q <= UNKNOWN_WORD;
+      wr_pending_q <= 1'b0;
+      wr_word_q <= '0;
       rd_pending_q <= 1'b0;
       rd_wait_q <= 1'b0;
       pic_width_q <= '0;
@@ -1532,16 +1533,17 @@ module mpeg2_syntax
   assign skip_count = '0;
 
   // Drive the parameter-set store
-  // Mark the stored word unknown after every clear, because the store keeps the
-  // word that the lane wrote in H.264 or before the clear. The request leaves
-  // out the lane clear, which the store's own lane enable already masks, so
-  // that the disable does not reach the store's arbiter through this module.
+  // A clear writes nothing. The store's sweep at each enable makes the word
+  // unknown, and a switch of the standard must leave it in place. The request
+  // leaves out the lane clear, which the store's own lane enable already
+  // masks, so that the disable does not reach the store's arbiter through
+  // this module.
   assign ps_wr_req = wr_pending_q && active;
   assign ps_wr_pic = 1'b0;
-  assign ps_wr_addr = '0;
+  assign ps_wr_addr = SEQUENCE_ADDRESS;
   assign ps_wr_data = wr_word_q;
   assign ps_rd_req = rd_pending_q && !wr_pending_q;
   assign ps_rd_pic = 1'b0;
-  assign ps_rd_addr = '0;
+  assign ps_rd_addr = SEQUENCE_ADDRESS;
 
 endmodule

@@ -35,6 +35,9 @@ module vld_tb;
   localparam logic [32:0] PROBE_OFFSET = 33'h1_2345_6789;
   localparam int BASE_SEND_LEAD = 3;
 
+  // clk cycles between the two LANE_CONFIG writes of the switch run
+  localparam int SWITCH_CYCLES = 200;
+
   // clk cycles with ev_valid low after which no earlier event is on its way
   localparam int PORT_IDLE_CYCLES = 8;
 
@@ -606,6 +609,59 @@ module vld_tb;
       end
     end
     repeat (QUIET_CYCLES) clock_edge();
+  endtask
+
+  // Switch every held lane to the other standard and back between the two parts of its program
+  // The events of the first parts must all have come, so that the switch finds each parser idle.
+  task automatic run_switch();
+    logic [LANES-1:0] lanes;
+    logic [LANES-1:0] mpeg2;
+    logic [15:0]      address;
+    logic [63:0]      start;
+
+    lanes = lanes_with_holds();
+    start_streams();
+    wait_holding(lanes, "switch");
+    start = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (lanes[lane] && !u_events.first_part_done(lane)) begin
+        clock_edge();
+        if (cycle - start > EVENT_WAIT_CYCLES) begin
+          fail($sformatf("switch: lane %0d: events before the switch missing", lane));
+          stop();
+        end
+      end
+    end
+    wait_port_idle();
+
+    // Read each lane's standard, then write the other one and, later, the first one again
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        ring_read(ADDRESS_LANE_BASE + 16'(16 * lane + OFFSET_LANE_CONFIG), 32'h0, 32'h0);
+        mpeg2[lane] = u_ring.read_data[0];
+      end
+    end
+    $display("[%0t] switch: lanes %b switched to the other standard", $realtime, lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        address = ADDRESS_LANE_BASE + 16'(16 * lane + OFFSET_LANE_CONFIG);
+        ring_write(address, 32'(!mpeg2[lane]));
+      end
+    end
+    repeat (SWITCH_CYCLES) clock_edge();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        address = ADDRESS_LANE_BASE + 16'(16 * lane + OFFSET_LANE_CONFIG);
+        ring_write(address, 32'(mpeg2[lane]));
+      end
+    end
+    $display("[%0t] switch: lanes %b switched back, rest of the programs released", $realtime, lanes);
+    foreach (lane_releases[lane]) begin
+      lane_releases[lane] = 1;
+    end
+    wait_traffic(100);
+    $display("[%0t] all %0d words accepted, waiting for events", $realtime, words_total);
+    wait_events();
   endtask
 
   // Stream every word, then collect every event
@@ -1346,6 +1402,10 @@ module vld_tb;
         gap_percent = 30;
         u_events.ready_percent = 100;
       end
+      "switch": begin
+        gap_percent = 0;
+        u_events.ready_percent = 100;
+      end
       default: begin
         fail($sformatf("unknown run %s", test));
         stop();
@@ -1363,6 +1423,7 @@ module vld_tb;
       "reset_ring": run_reset_ring();
       "reset_stc": run_reset_stc();
       "backpressure": run_backpressure();
+      "switch": run_switch();
       default: run_streams();
     endcase
     check_counters();

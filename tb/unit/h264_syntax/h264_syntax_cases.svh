@@ -442,25 +442,25 @@
     expect_fault(EV_UNSUPPORTED, UNS_CHROMA_FORMAT, MB_ADDR_NONE);
     run_test("12 PPS scaling lists after a switch of the standard");
 
-    // The MPEG-2 parser's write during the switch replaces word 0 of SPS 0
-    // with the unknown mark, so the PPS reads eight lists and its slice is
-    // skipped without a record
+    // The MPEG-2 parser's write during the switch goes to address 2 of the
+    // slice, which belongs to no SPS, so SPS 0 keeps its chroma format and
+    // the PPS after it still reads twelve lists
     start_test();
     switch_after_sps = 1'b1;
-    switch_writes_sps0 = 1'b1;
+    switch_writes_sequence = 1'b1;
     c_profile = 244;
     c_chroma = 3;
-    sps(0);
-    c_chroma = 1;
     c_more = 1;
     c_t8x8 = 1;
     c_pic_scaling = 1;
+    sps(0);
     pps(0);
     frame_mbs = (c_width_m1 + 1) * (c_height_m1 + 1) * (2 - c_frame_mbs_only);
     slice_header(frame_mbs);
     put_ue(0);
     slice_end();
-    run_test("8 PPS scaling lists after a switch that replaced SPS 0");
+    expect_fault(EV_UNSUPPORTED, UNS_CHROMA_FORMAT, MB_ADDR_NONE);
+    run_test("12 PPS scaling lists after a switch with an MPEG-2 write");
   endtask
 
 

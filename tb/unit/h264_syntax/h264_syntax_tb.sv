@@ -948,7 +948,7 @@ module h264_syntax_tb;
       ps_rd_valid <= 1'b0;
     end else begin
       if (mpeg2_write) begin
-        seq_store[0] <= 32'h4000_0000;
+        seq_store[2] <= 32'h4000_0000;
       end else if (ps_wr_gnt) begin
         if (ps_wr_pic) begin
           pic_store[ps_wr_addr] <= ps_wr_data;
@@ -1028,10 +1028,10 @@ module h264_syntax_tb;
   // Switch the module off for a few cycles after its first SPS write
   // This is what a LANE_CONFIG write to MPEG-2 and back does to the H.264
   // module of an enabled lane, whose stored parameter sets stay valid. With
-  // switch_writes_sps0 the store grants one write meanwhile, as it does to the
-  // MPEG-2 parser's unknown mark in word 0 of SPS 0.
+  // switch_writes_sequence the store grants one write meanwhile, as it does to
+  // the MPEG-2 parser's sequence word at address 2 of the slice.
   bit switch_after_sps = 1'b0;
-  bit switch_writes_sps0 = 1'b0;
+  bit switch_writes_sequence = 1'b0;
   bit switch_done;
   bit mpeg2_write = 1'b0;
 
@@ -1042,7 +1042,7 @@ module h264_syntax_tb;
       switch_done <= 1'b1;
       active <= 1'b0;
       repeat (2) @(posedge clk);
-      mpeg2_write <= switch_writes_sps0;
+      mpeg2_write <= switch_writes_sequence;
       @(posedge clk);
       mpeg2_write <= 1'b0;
       @(posedge clk);
@@ -1068,7 +1068,7 @@ module h264_syntax_tb;
     switch_after_sps = 1'b0;
     gap_low = run_gap_low;
     gap_high = run_gap_high;
-    switch_writes_sps0 = 1'b0;
+    switch_writes_sequence = 1'b0;
     defaults();
     for (int i = 0; i < 128; i++) begin
       seq_store[i] = 32'd0;

@@ -672,19 +672,19 @@ module lane_tb;
     end
   endtask
 
-  // Listed miss of design review row 34: parameter sets across a switch of LANE_CONFIG
+  // Keep the parameter sets across a switch of LANE_CONFIG
   // Lane 2 parses the parameter sets and the first picture of an H.264
   // program, is switched to MPEG-2 for 200 cycles and back, and is sent the
   // rest of the program, whose slices must use the parameter sets from before.
-  task automatic phase_sets_listed();
-    $display("listed miss: parameter sets across a switch of LANE_CONFIG (design review row 34)");
+  task automatic phase_sets();
+    $display("phase 8: parameter sets across a switch of LANE_CONFIG to MPEG-2 and back");
     @(posedge clk);
     enable_set <= '0;
     repeat (50) @(posedge clk);
     lane_mpeg2 <= 3'b000;
     start_lanes("sets_head", 3'b100);
-    wait_idle("sets before the switch");
-    compare("sets before the switch", 2, 1'b0);
+    wait_idle("phase 8 before the switch");
+    compare("phase 8 before the switch", 2, 1'b0);
     feed_on[2] = 1'b0;
     @(posedge clk);
     lane_mpeg2 <= 3'b100;
@@ -694,8 +694,8 @@ module lane_tb;
     load_events(2, "lane2_sets_tail");
     seen_count[2] = 0;
     feed_on[2] = 1'b1;
-    wait_idle("sets after the switch");
-    compare("sets after the switch", 2, 1'b0);
+    wait_idle("phase 8 after the switch");
+    compare("phase 8 after the switch", 2, 1'b0);
   endtask
 
   // Send lane 1 an empty picture start code at each byte of a word, with the words at full rate
@@ -773,8 +773,7 @@ module lane_tb;
     if ($test$plusargs("listed_misses")) begin
       // Run the listed miss that the plusarg names (design review row)
       if (!$value$plusargs("listed_misses=%d", listed_row)) listed_row = 0;
-      if (listed_row == 34) phase_sets_listed();
-      else if (listed_row == 36) phase_cut_slice();
+      if (listed_row == 36) phase_cut_slice();
       else begin
         $display("ERROR: +listed_misses=%0d names no listed miss", listed_row);
         errors++;
@@ -787,6 +786,7 @@ module lane_tb;
       phase_skipped();
       phase_count();
       phase_empty_picture();
+      phase_sets();
     end
     if (errors == 0) begin
       $display("PASS lane: seed %0d, %0d cycles", seed, cycle);

@@ -246,7 +246,7 @@ def main():
             write_counts(folder, f"lane{lane}_count_{part}", pictures, macroblocks)
             mpeg2 = not mpeg2
 
-    # An H.264 program split by a switch to MPEG-2 and back (listed miss)
+    # An H.264 program split by a switch to MPEG-2 and back
     # Lane 2 gets the parameter sets and the first picture, is switched to
     # MPEG-2 and back without a word, and gets the rest of the program, whose
     # slices still refer to the parameter sets from before the switch. The

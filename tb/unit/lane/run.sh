@@ -54,37 +54,6 @@ if [ "$mode" != listed-misses ]; then
   done
 fi
 
-# Run the listed miss, which must fail exactly as listed
-# Row 34 of the design review: the MPEG-2 parser writes word 0 of SPS 0, so the
-# H.264 slices after a switch to MPEG-2 and back find their SPS unknown and
-# give no event.
-miss34="parameter sets across a switch of LANE_CONFIG (design review row 34)"
-if [ "$mode" != normal ]; then
-  seed=${seeds%% *}
-  log="$build/listed_misses_34.log"
-  echo "running the listed misses with seed $seed"
-  timeout 600 "$build/obj/Vlane_tb" +seed=$seed +vectors="$build/vectors" +listed_misses=34 > "$log" 2>&1
-  code=$?
-  grep -E '^(listed|sets|ERROR|PASS|FAIL)' "$log" | head -30
-  after="sets after the switch"
-  errors=$(grep -c '^ERROR' "$log")
-  lost=$(grep -c "^ERROR: $after lane 2: 0 events, expected *[1-9][0-9]*\$" "$log")
-  kept=$(grep -c "^$after lane 2: \([0-9]*\) events, \1 expected, 0 mismatches\$" "$log")
-  if [ $code -ne 0 ]; then
-    echo "FAIL: the listed-miss run ended with exit code $code"
-    status=1
-  elif grep -q '^PASS lane' "$log" || { [ "$kept" -eq 1 ] && [ "$errors" -eq 0 ]; }; then
-    echo "FAIL: listed miss now passes: $miss34"
-    echo "  The check must be moved off the list of listed misses and run in the normal run."
-    status=1
-  elif [ "$lost" -eq 1 ] && [ "$errors" -eq 1 ]; then
-    echo "listed miss still fails: $miss34, no event from the slices after the switch"
-  else
-    echo "FAIL: the listed miss failed in another way than listed ($errors errors, $lost for the lost events)"
-    status=1
-  fi
-fi
-
 # Row 36 of the design review: a slice cut one I_PCM sample short, whose last byte ends a word with the first
 # zero of the next start code: the window shows that zero before the next word,
 # and the parser reads it as the missing sample.

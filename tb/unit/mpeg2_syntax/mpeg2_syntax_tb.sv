@@ -833,13 +833,17 @@ module mpeg2_syntax_tb;
       // Serve the parameter-set store
       if (ps_wr_req && ps_wr_gnt) begin
         ps_word <= ps_wr_data;
-        if (ps_wr_pic || ps_wr_addr != 0) begin
+        if (ps_wr_pic || ps_wr_addr != 7'd2) begin
           $display("ERROR %s: write outside the sequence word", test_name);
           test_failures++;
         end
         if (ps_wr_data[15] && check_words) begin
           check_word();
         end
+      end
+      if (ps_rd_req && ps_rd_gnt && (ps_rd_pic || ps_rd_addr != 7'd2)) begin
+        $display("ERROR %s: read outside the sequence word", test_name);
+        test_failures++;
       end
       rd_stage1 <= ps_rd_req && ps_rd_gnt;
       rd_data1 <= ps_word;
@@ -943,6 +947,9 @@ module mpeg2_syntax_tb;
     lane_clear = 1'b1;
     @(negedge clk);
     @(negedge clk);
+
+    // Mark the word unknown, as the store's sweep does at the next enable
+    ps_word = 32'h4000_0000;
     win_seg = 0;
     exp_total = exp_kind_q.size();
     win_pos = (seg_begin.size() > 0) ? seg_begin[0] : 0;
@@ -1069,7 +1076,7 @@ module mpeg2_syntax_tb;
     rd_stage2 = 1'b0;
     rd_data1 = '0;
     rd_data2 = '0;
-    ps_word = '0;
+    ps_word = 32'h4000_0000;
     cv_active = 1'b0;
     cv_step = 8;
     cv_level = 0;
