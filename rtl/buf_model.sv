@@ -13,6 +13,7 @@ module buf_model
   input  logic [LANES-1:0][32:0]  time_offset,
   input  logic [LANES-1:0]        time_offset_written,
   input  logic [LANES-1:0][31:0]  buffer_size,
+  input  logic [LANES-1:0]        buffer_size_written,
 
   input  logic [LANES-1:0]        bm_valid,
   input  logic [LANES-1:0][5:0]   bm_bits,
@@ -139,6 +140,10 @@ module buf_model
   logic                  engine_over;
   logic [EVENT_BITS-1:0] before_events;
   logic                  engine_waiting;
+
+  // Check of a written BUFFER_SIZE against the fullness, in the cycle after the write
+  logic [LANES-1:0]      size_check;
+  logic                  size_holds;
 
   // Service results
   logic                  head_due;
@@ -437,6 +442,12 @@ module buf_model
         end else if (commit_kept && lane_hot[n] && !too_full) begin
           overflowing[n] <= 1'b0;
         end
+
+        // Let a new size that holds the fullness take precedence, because a service or start
+        // that commits in the same cycle compared with the old size
+        if (size_check[n] && size_holds) begin
+          overflowing[n] <= 1'b0;
+        end
       end
     end
 
@@ -462,7 +473,7 @@ module buf_model
 
   assign activity = (|bm_valid) | time_valid | (enable_seen != lane_enable) | (|time_base_waiting)
                     | !output_free | head_removed | (|queue_busy) | engine_busy
-                    | (|time_offset_written);
+                    | (|time_offset_written) | (|buffer_size_written) | (|size_check);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -699,6 +710,44 @@ module buf_model
     found_now[BIT_UNDERFLOW] = found_underflow;
     found_now[BIT_OVERFLOW] = found_overflow;
   end
+
+  // Compare the fullness with a newly written BUFFER_SIZE
+  // A write that raises the size to the fullness or above must clear the overflow flag at once,
+  // since the next word can pass the new size before the lane's next service. The check uses the
+  // bytes from the head's first word on, which at worst still counts a head that is due and not
+  // yet removed, and it holds trivially while the lane holds no access unit. Only one register
+  // is written a cycle, so the lanes share one subtractor.
+  logic [TOTAL_BITS-1:0] check_total;
+  logic [TOTAL_BITS-1:0] check_head;
+  logic [28:0]           check_size;
+  logic                  check_stored;
+  logic [TOTAL_BITS-1:0] check_fullness;
+  logic [TOTAL_BITS:0]   check_room;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_check <= '0;
+    end else begin
+      size_check <= buffer_size_written & lane_enable;
+    end
+  end
+
+  always_comb begin
+    check_total = '0;
+    check_head = '0;
+    check_size = '0;
+    check_stored = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      check_total = check_total | (total[n] & {TOTAL_BITS{size_check[n]}});
+      check_head = check_head | (head_count[n] & {TOTAL_BITS{size_check[n]}});
+      check_size = check_size | (buffer_size[n][31:3] & {29{size_check[n]}});
+      check_stored = check_stored | (stored[n] & size_check[n]);
+    end
+  end
+
+  assign check_fullness = check_total - check_head;
+  assign check_room = {3'b000, check_size} - {1'b0, check_fullness};
+  assign size_holds = !check_stored || !check_room[TOTAL_BITS];
 
   // Engine selects
   logic [32:0]             engine_offset;

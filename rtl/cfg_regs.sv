@@ -21,6 +21,7 @@ module cfg_regs #(
   output logic [LANES-1:0][32:0]  time_offset,
   output logic [LANES-1:0]        time_offset_written,
   output logic [LANES-1:0][31:0]  buffer_size,
+  output logic [LANES-1:0]        buffer_size_written,
   output logic [LANES-1:0][15:0]  mb_bits_limit,
   output logic [LANES-1:0][16:0]  level_limit,
 
@@ -164,6 +165,7 @@ module cfg_regs #(
 
     // Mark the offset written at its low word, which the host writes last
     assign time_offset_written[n] = lane_write && offset == OFFSET_OFFSET_LOW;
+    assign buffer_size_written[n] = lane_write && offset == OFFSET_BUFFER_SIZE;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -76,6 +76,7 @@ module vld
   logic [LANES-1:0][32:0]  time_offset;
   logic [LANES-1:0]        time_offset_written;
   logic [LANES-1:0][31:0]  buffer_size;
+  logic [LANES-1:0]        buffer_size_written;
   logic [LANES-1:0][15:0]  mb_bits_limit;
   logic [LANES-1:0][16:0]  level_limit;
   logic [LANES-1:0][31:0]  mb_count;
@@ -269,6 +270,7 @@ module vld
     .time_offset  (time_offset),
     .time_offset_written (time_offset_written),
     .buffer_size  (buffer_size),
+    .buffer_size_written (buffer_size_written),
     .bm_valid     (bm_valid),
     .bm_bits      (bm_bits),
     .bm_au_start  (bm_au_start),
@@ -397,6 +399,7 @@ module vld
     .time_offset        (time_offset),
     .time_offset_written (time_offset_written),
     .buffer_size        (buffer_size),
+    .buffer_size_written (buffer_size_written),
     .mb_bits_limit      (mb_bits_limit),
     .level_limit        (level_limit),
     .queue_level        (queue_level),

@@ -22,6 +22,7 @@ module buf_model_tb;
   logic [LANES-1:0]        lane_enable = '0;
   logic [LANES-1:0][32:0]  time_offset = '0;
   logic [LANES-1:0][31:0]  buffer_size = '1;
+  logic [LANES-1:0]        buffer_size_written = '0;
   logic [LANES-1:0]        bm_valid = '0;
   logic [LANES-1:0][5:0]   bm_bits = '0;
   logic [LANES-1:0]        bm_au_start = '0;
@@ -48,6 +49,7 @@ module buf_model_tb;
     .time_offset  (time_offset),
     .time_offset_written (time_offset_written),
     .buffer_size  (buffer_size),
+    .buffer_size_written (buffer_size_written),
     .bm_valid     (bm_valid),
     .bm_bits      (bm_bits),
     .bm_au_start  (bm_au_start),
@@ -68,7 +70,9 @@ module buf_model_tb;
   logic [15:0]      register_address = '0;
   logic [31:0]      register_data = '0;
   logic [LANES-1:0] register_strobe;
+  logic [LANES-1:0] register_size_strobe;
   logic [LANES-1:0] strobes[$];
+  logic [LANES-1:0] size_strobes[$];
 
   cfg_regs #(
     .LANES (LANES)
@@ -88,6 +92,7 @@ module buf_model_tb;
     .time_offset         (),
     .time_offset_written (register_strobe),
     .buffer_size         (),
+    .buffer_size_written (register_size_strobe),
     .mb_bits_limit       (),
     .level_limit         (),
     .queue_level         ('0),
@@ -98,6 +103,9 @@ module buf_model_tb;
   always @(posedge clk) begin
     if (register_strobe != '0) begin
       strobes.push_back(register_strobe);
+    end
+    if (register_size_strobe != '0) begin
+      size_strobes.push_back(register_size_strobe);
     end
   end
 
@@ -231,6 +239,15 @@ module buf_model_tb;
     time_offset_written = '0;
   endtask
 
+  // Write a lane's BUFFER_SIZE as the registers do, with the strobe in the cycle before the new value
+  task automatic write_size(input int lane, input logic [31:0] value);
+    @(negedge clk);
+    buffer_size_written[lane] = 1'b1;
+    @(negedge clk);
+    buffer_size[lane] = value;
+    buffer_size_written = '0;
+  endtask
+
   // Bytes of access unit au of a series, one to three words
   function automatic int unit_bytes(input int au);
     return 4 * (1 + au % 3);
@@ -351,6 +368,52 @@ module buf_model_tb;
     wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 2));
     repeat (3 * WINDOW) @(negedge clk);
     void'(compare_events($sformatf("lane %0d, size raised %0d cycles after the first service window",
+                                   lane, lead), wanted));
+    buffer_size[lane] = '1;
+  endtask
+
+  // Pass BUFFER_SIZE in access unit 1, then write a size that holds the fullness, and pass it with
+  // one word some cycles later, before any start or time step
+  // Unit 1 holds 1,005 bytes against a size of 8,000 bits, so the fullness is 8,040 bits, and the
+  // word brings it to 8,072. The fullness was back within the size between the write and the word,
+  // so the word's overflow is a new one.
+  task automatic overflow_after_size_write(input int lane, input logic [31:0] size, input int delay);
+    logic [28:0] wanted[$];
+    restart_lanes(LANES'(1) << lane);
+    time_offset = '0;
+    buffer_size[lane] = 32'd8000;
+    set_time(33'd0, 1'b0);
+    send_one(lane, 251, 1'b1, 33'd1000000);
+    send_bytes(LANES'(1) << lane, 1, 1, 1'b0, '0);
+    idle(300);
+    write_size(lane, size);
+    idle(delay);
+    send_one(lane, 1, 1'b0, 33'd0);
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 1));
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 1));
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events($sformatf("lane %0d, size %0d written %0d cycles before the word", lane, size,
+                                   delay), wanted));
+    buffer_size[lane] = '1;
+  endtask
+
+  // Pass BUFFER_SIZE in access unit 1, write a size above the fullness at a phase of the service,
+  // and pass the new size with words of the same access unit
+  // Unit 1 holds 120 bytes against 100, the new size is 128 bytes and the words bring 40 more.
+  task automatic overflow_after_write(input int lane, input int lead);
+    logic [28:0] wanted[$];
+    restart_lanes(LANES'(1) << lane);
+    time_offset = '0;
+    buffer_size[lane] = 32'd800;
+    set_time(33'd0, 1'b0);
+    send_one(lane, 30, 1'b1, 33'd100000);
+    idle(GAP + lead);
+    write_size(lane, 32'd1024);
+    send_one(lane, 10, 1'b0, 33'd0);
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 1));
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 1));
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events($sformatf("lane %0d, size written %0d cycles after the first service window",
                                    lane, lead), wanted));
     buffer_size[lane] = '1;
   endtask
@@ -1190,6 +1253,10 @@ module buf_model_tb;
       fail($sformatf("offset strobes: %0d seen, expected lane 2 then lane 0", strobes.size()));
     end
     $display("buf_model_tb:   offset strobes: %0d checked", strobes.size());
+    if (size_strobes.size() != 1 || size_strobes[0] != 4'b0010) begin
+      fail($sformatf("size strobes: %0d seen, expected lane 1", size_strobes.size()));
+    end
+    $display("buf_model_tb:   size strobes: %0d checked", size_strobes.size());
 
     // Overflow in the last word before a start, at every phase of the service
     $display("buf_model_tb: overflow in the last word before a start");
@@ -1216,6 +1283,30 @@ module buf_model_tb;
       end
       $display("buf_model_tb:   lane %0d, raised 0 to %0d cycles after the first window: %0d errors",
                lane, WINDOW - 1, errors - errors_before);
+    end
+
+    // A write of BUFFER_SIZE that holds the fullness, then a word that passes it, on every lane and phase
+    $display("buf_model_tb: overflow after a write of BUFFER_SIZE that holds the fullness");
+    for (int lane = 0; lane < LANES; lane++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int lead = 0; lead < WINDOW; lead++) begin
+        overflow_after_write(lane, lead);
+      end
+      $display("buf_model_tb:   lane %0d, written 0 to %0d cycles after the first window: %0d errors",
+               lane, WINDOW - 1, errors - errors_before);
+    end
+    for (int step = 0; step < 2; step++) begin
+      int errors_before;
+      logic [31:0] size;
+      size = step == 0 ? 32'd8040 : 32'd8064;
+      errors_before = errors;
+      for (int delay = 0; delay <= 100; delay++) begin
+        overflow_after_size_write(0, size, delay);
+      end
+      overflow_after_size_write(0, size, 700);
+      $display("buf_model_tb:   lane 0, size %0d, word 0 to 100 and 700 cycles after the write: %0d errors",
+               size, errors - errors_before);
     end
 
     // Underflow of an access unit that becomes due just before the next start
