@@ -508,13 +508,14 @@ the rest of the plan is sound.
        is taken as it stands in the lane.
      - low
      - Fixed. Only the lane clear empties the marks, since the sweep at the
-       next enable makes every SPS unknown. While the H.264 module is
-       inactive, a write grant clears the mark of SPS 0 alone, because every
-       write of the MPEG-2 parser goes to word 0 of SPS 0.
+       next enable makes every SPS unknown. The marks stay while the H.264
+       module is inactive, because the MPEG-2 parser writes only word 2 of
+       the slice, which belongs to no SPS (row 34).
      - Unit bench of ``h264_syntax``, cases ``12 PPS scaling lists after a
        switch of the standard`` (the module inactive for 4 cycles after the
-       SPS write) and ``8 PPS scaling lists after a switch that replaced SPS
-       0``, in all four runs.
+       SPS write) and ``12 PPS scaling lists after a switch with an MPEG-2
+       write`` (SPS 0, one store write granted while inactive), in all six
+       runs.
    * - 33
      - Lane 0 parses an MPEG-2 program of two pictures, and ``LANE_CONFIG``
        is then written to H.264 with the lane enabled, followed by an H.264
@@ -543,13 +544,16 @@ the rest of the plan is sound.
        parameter sets unknown. The MPEG-2 sequence likewise becomes unknown
        at a switch to H.264 and back.
      - low
-     - Open. The interface can state that a switch of the standard makes
-       SPS 0 and the MPEG-2 sequence unknown, or the MPEG-2 parser can be
-       given a word of its own in the store.
-     - Unit bench of the lane, listed miss (``tb/unit/lane/run.sh
-       listed-misses``), lane 2, with MPEG-2 selected for 200 cycles and no
-       word. Fails on the present design: the 115 events of the program's
-       last three pictures are missing.
+     - Fixed. The MPEG-2 parser keeps its sequence word at word 2 of the
+       lane's ``ps_seq`` slice, which no SPS uses, and writes nothing at a
+       clear. The sweep at each enable still makes the word unknown, and the
+       H.264 parser no longer clears the 4:4:4 mark of SPS 0 on a grant
+       while it is inactive.
+     - Top-level run ``switch``: lane 0 (SPS 0, PPS 0) and lane 2 (SPS 5,
+       PPS 3) in H.264 and lane 1 in MPEG-2, switched to the other standard
+       for 200 cycles and back, then two pictures without parameter sets.
+       Unit bench of the lane, last phase of the normal run (lane 2, H.264
+       on SPS 0).
    * - 35
      - Every lane starts an access unit every 2 ``LANES`` cycles (8 with
        four lanes), and each start has an event of its own. On some lanes
@@ -625,13 +629,15 @@ the rest of the plan is sound.
        ``BUFFER_OVERFLOW``, which the interface asks for once the fullness
        has been back within the size.
      - low
-     - Open. Either the flag is cleared when a write of the size finds the
-       fullness within it, or the interface states that a second overflow
-       needs a service or a start between the two.
-     - No bench checks it. A probe of the ``buf_model`` unit bench (the
-       phase ``overflow after the size is raised at a start`` without the
-       start) lost the second event at 31 or 32 of 36 service phases on
-       each of four lanes (chapter *Verification*, What is not checked).
+     - Fixed. A write of ``BUFFER_SIZE`` opens the model's clock gate and
+       is checked against the fullness in the cycle after it, and a size
+       that holds the fullness clears the lane's overflow flag at once.
+     - Unit bench of ``buf_model``, phase ``overflow after a write of
+       BUFFER_SIZE that holds the fullness``, with four lanes and with
+       five: the size written at every phase of the service on every lane
+       and passed by words of the same access unit, and 1,005 bytes against
+       8,000 bits, a write of 8,040 or 8,064 bits and one more word 0 to 100
+       and 700 cycles later.
    * - 39
      - In the ``coef_vld`` unit bench, an I_PCM macroblock that ends within
        four cycles, before the column tracker has found its column, leaves

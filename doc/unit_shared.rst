@@ -26,9 +26,9 @@ load only at a start or when the head leaves. ``scan_en`` opens every gate.
      - a record is offered, an event is in the result register, or a lane
        has just been disabled
    * - ``buf_model``
-     - a stream word arrives, the time steps, an offset is written, a start
-       or an event waits or a head has just left, and for ``LANES`` + 1
-       service times after that
+     - a stream word arrives, the time steps, an offset or a size is
+       written, a start or an event waits or a head has just left, and for
+       ``LANES`` + 1 service times after that
    * - ``ps_store``
      - an enabled lane requests either port, a sweep runs or starts, or
        read data is on its way
@@ -249,6 +249,8 @@ removes the head when it is due.
    * - ``tail_underflow``, ``overflowing``
      - 1, 1
      - underflow of the newest access unit reported, overflow reported
+       (cleared by a service or a start that finds the fullness within
+       ``BUFFER_SIZE``, or by a write of a size that holds it)
    * - ``time_base_waiting``
      - 1
      - ``TIME_BASE`` not yet in the output register
@@ -531,15 +533,25 @@ the restart.
        later ones after it
    * - ``TIME_OFFSET_LOW`` written in the cycle of a time-base restart
      - the lane stays suspended
-   * - ``TIME_OFFSET`` or ``BUFFER_SIZE`` written while no lane is active
+   * - ``TIME_OFFSET`` written while no lane is active
      - used from the next stream word or time step
    * - time base restart or disable during a lane's service
      - what that service found is discarded
 
 The clock gate stays open while a word arrives, the time steps, an offset
-is written, a start or an event waits or a head has just left, and for
-``LANES`` + 1 service times after that, so that every lane gets one
+or a size is written, a start or an event waits or a head has just left,
+and for ``LANES`` + 1 service times after that, so that every lane gets one
 complete service after the last change.
+
+A write of ``BUFFER_SIZE`` (``buffer_size_written`` from ``cfg_regs``) is
+also checked against the fullness in the cycle after the write, because the
+lane's next word can pass the new size before its next service. A size that
+holds the counted bytes minus ``head_count`` clears the lane's overflow flag,
+and this clear takes precedence over a service or start that commits in the
+same cycle, since that one compared with the old size. A head that is due
+but has not left yet still counts, so in that case the flag is left to the
+service that removes the head. The lanes share one subtractor, since only
+one register is written in a cycle.
 
 A restart of the time base empties the model of each enabled lane and
 suspends it. ``total``, the index, ``last_dts`` and ``has_previous`` are
@@ -585,6 +597,28 @@ multiplexers.
    * - 5
      - 64 words
      - 64 *lane* + ``ps_*_addr[5:0]``
+
+The two parsers of a lane share its slices but never a word, so a switch of
+``LANE_CONFIG`` leaves the parameter sets of both standards in place.
+
+.. list-table:: Words of a lane's slice
+   :header-rows: 1
+
+   * - Store
+     - ``ps_*_addr``
+     - Contents
+   * - ``ps_seq``
+     - 4 *id*, 4 *id* + 1
+     - words 0 and 1 of H.264 SPS *id*
+   * - ``ps_seq``
+     - 2
+     - MPEG-2 sequence word
+   * - ``ps_seq``
+     - 4 *id* + 2 for *id* from 1, 4 *id* + 3
+     - unused
+   * - ``ps_pic``
+     - *id*
+     - H.264 PPS *id*
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -819,9 +853,9 @@ fail.
        suspended, DTS order still checked, one lane armed again by its
        offset write), an access unit started while suspended and overdue
        under the new offset that gives no event in the services after the
-       offset write, the index after a disable, the register strobe of
-       ``TIME_OFFSET_LOW`` alone, a start in each of the 90 cycles around a
-       time-base restart, whose DTS order must still be checked, and an
+       offset write, the index after a disable, the register strobes of
+       ``TIME_OFFSET_LOW`` and ``BUFFER_SIZE`` alone, a start in each of the
+       90 cycles around a time-base restart, whose DTS order must still be checked, and an
        overflow in the last word before a start at 0 to 9 ``LANES`` + 4 idle
        cycles and at every phase of the service, with rising and falling DTS
        and with the output register free or held by another lane's event,
@@ -830,6 +864,11 @@ fail.
        the service, an overflow on every lane, then ``BUFFER_SIZE`` raised
        above the fullness at every phase of the service just before the
        next start, whose words pass the new size and must give a second
+       ``BUFFER_OVERFLOW``, the same with the size written through its
+       strobe at every phase and passed by words of the same access unit,
+       an access unit of 1,005 bytes against 8,000 bits followed 300 cycles
+       later by a write of 8,040 or 8,064 bits and 0 to 100 or 700 cycles
+       after it by one word of four bytes, which must give a second
        ``BUFFER_OVERFLOW``, and 62 (30) starts on every lane at once, 2 ``LANES``
        to 11 ``LANES`` cycles apart, each with an event of its own
        (falling DTS, DTS already due, or falling DTS until a time step

@@ -247,6 +247,15 @@ Runs
        of pending access units on every lane, ``DTS_ORDER`` events, and
        pending DTS that cross 2^32 and the 2^33 wrap.
      - 30 %, always high
+   * - ``switch``
+     - Parameter sets across a switch of ``LANE_CONFIG``. Lanes 0 and 2
+       parse an H.264 program on SPS 0 and PPS 0 or on SPS 5 and PPS 3,
+       lane 1 an MPEG-2 program, each with ``MB_BITS_LIMIT`` 1. Once the
+       events of the first picture have come, the bench writes each lane's
+       ``LANE_CONFIG`` to the other standard and, 200 cycles later, back,
+       and releases two more pictures without parameter sets, whose events
+       must come with the picture count starting again from 1.
+     - none, always high
 
 The random idle cycles and ``ev_ready`` pattern do not change the expected
 events, because every case keeps its DTS values more than 2^20 ticks from
@@ -600,13 +609,13 @@ alone.
        at a start that finds the fullness before it within
        ``BUFFER_SIZE``. While the size stays the same, the fullness falls
        only when an access unit leaves in a service, and that service
-       clears the flag itself. Only a larger ``BUFFER_SIZE`` written
-       between two services of the lane shows the mutant: the start finds
-       the fullness within the new size, and the next pass of it is not
-       reported. No top-level run changes ``BUFFER_SIZE`` near an
-       overflow, and the top-level bench cannot time a ring write to land
-       within one service window of a start, so the mutant stays a
-       survivor of ``make function``.
+       clears the flag itself. A write of ``BUFFER_SIZE`` that holds the
+       fullness clears the flag too, so a size raised through the
+       registers does not show the mutant either. The unit bench shows it
+       by raising ``buffer_size`` without the write strobe just before a
+       start: the start finds the fullness within the new size, and the
+       next pass of it is not reported. No top-level run can do that, so
+       the mutant stays a survivor of ``make function``.
      - ``buf_model`` unit bench, phase ``overflow after the size is raised
        at a start``, on every lane and at every phase of the service, and
        ``run.sh mutant start_keeps_overflow``, which fails with the term
@@ -655,12 +664,6 @@ without a mode runs the bench and then its listed misses, so
      - Check
      - Command
      - Failure on the present design
-   * - 34
-     - ``lane`` unit bench, lane 2 of the listed-miss phase: the slices of
-       an H.264 program after a switch to MPEG-2 and back use the
-       parameter sets from before the switch.
-     - ``tb/unit/lane/run.sh listed-misses``
-     - None of the 115 events after the switch comes.
    * - 35
      - ``buf_model`` unit bench, listed miss: 62 (30) starts on every lane
        at once, 2 ``LANES`` cycles apart, each with an event of its own, in
@@ -696,9 +699,16 @@ and ``lane`` remove the last binary before they build and fail when
 Verilator fails, as the other bench scripts fail when their build fails, so
 a bench that does not build never runs an old binary.
 
-Row 32 of the design review is fixed in the design. Its case, ``12 PPS
-scaling lists after a switch of the standard``, runs in the normal runs of
-the ``h264_syntax`` bench, which has no listed miss.
+Row 32 of the design review is fixed in the design. Its cases, ``12 PPS
+scaling lists after a switch of the standard`` and ``12 PPS scaling lists
+after a switch with an MPEG-2 write``, run in the normal runs of the
+``h264_syntax`` bench, which has no listed miss.
+
+Rows 34 and 38 are fixed in the design. Row 34's check runs in the normal
+run of the ``lane`` bench (its last phase) and in the top-level run
+``switch``. Row 38's checks run in the normal runs of the ``buf_model``
+bench (phase ``overflow after a write of BUFFER_SIZE that holds the
+fullness``).
 
 What is not checked
 -------------------
@@ -735,16 +745,6 @@ entry, so a second I_PCM that ends while the first one's entry still waits
 replaces it. From the H.264 parser an I_PCM macroblock takes at least 96
 cycles and the tracker needs about 17, so neither state is reached at the
 ports. The default seed and seeds 2 to 5 pass, and CI runs the default seed.
-
-The buffer model compares the fullness with ``BUFFER_SIZE`` at each
-service of the lane and at each start. When ``BUFFER_SIZE`` is raised to
-the fullness or above after an overflow, and the lane's words pass the new
-size before its next service with no start in between, the lane reports no
-second ``BUFFER_OVERFLOW``, although the interface specification asks for
-one. A probe of the ``buf_model`` unit bench that sends the words of the
-phase ``overflow after the size is raised at a start`` without the start
-lost the second event at 31 or 32 of the 36 phases of the service on each
-of four lanes. No bench checks this case.
 
 An MPEG-2 sequence header or sequence extension that arrives inside a
 picture, after its picture header, is judged differently by the model and by

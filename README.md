@@ -125,10 +125,10 @@ are caught by the `coef_vld`, `stc_time`, `bs_frontend` and `buf_model`
 unit benches, and the other two, the record pop without its valid term and
 the run_before fit, are proved equivalent by `tb/formal/run.sh`.
 
-Design review rows 34 to 37 are open faults kept as listed misses: CI runs
-their tests and expects them to fail (`doc/verification.rst`). Rows 38 and
-39 are open faults that no bench checks yet, and rows 18, 28 and 29 are
-also open. The specification starts at `doc/spec.rst`.
+Design review rows 35 to 37 are open faults kept as listed misses: CI runs
+their tests and expects them to fail (`doc/verification.rst`). Row 39 is an
+open fault that no bench checks yet, and rows 18, 28 and 29 are also open.
+The specification starts at `doc/spec.rst`.
 
 The design is flat, so there is no separate timing run across levels: the
 block's own timing is its whole timing.
