@@ -110,7 +110,8 @@
       "+test=faults_mpeg2",
       "+test=review",
       "+test=buffer",
-      "+test=switch"
+      "+test=switch",
+      "+test=size"
     ]
   },
   "spec": "doc/spec.rst",

@@ -256,6 +256,16 @@ Runs
        and releases two more pictures without parameter sets, whose events
        must come with the picture count starting again from 1.
      - none, always high
+   * - ``size``
+     - ``BUFFER_SIZE`` raised after ``BUFFER_OVERFLOW``. Lane 0 takes an
+       access unit of 1,005 bytes against 8,000 bits at full rate. 300
+       cycles after its overflow the bench writes 8,040 bits (the fullness)
+       or 8,064, and a given number of cycles after the write's response
+       one more word of four bytes, which must give a second
+       ``BUFFER_OVERFLOW``. A disable and an enable empty the model before
+       the next of the 24 steps (8,040 with 10 to 100 cycles in steps of 10
+       and 700, 8,064 with 0 to 60 in steps of 5).
+     - none, always high
 
 The random idle cycles and ``ev_ready`` pattern do not change the expected
 events, because every case keeps its DTS values more than 2^20 ticks from
@@ -708,7 +718,7 @@ Rows 34 and 38 are fixed in the design. Row 34's check runs in the normal
 run of the ``lane`` bench (its last phase) and in the top-level run
 ``switch``. Row 38's checks run in the normal runs of the ``buf_model``
 bench (phase ``overflow after a write of BUFFER_SIZE that holds the
-fullness``).
+fullness``) and in the top-level run ``size``.
 
 What is not checked
 -------------------

@@ -1403,6 +1403,52 @@ def case_switch(root):
     write_builds(root, "switch", builds, text, events, marks=marks)
 
 
+SIZE_SWEEP = [(8040, delay) for delay in list(range(10, 101, 10)) + [700]] + \
+             [(8064, delay) for delay in range(0, 61, 5)]
+
+
+def case_size(root):
+    """BUFFER_SIZE raised after an overflow, then passed by one word, again and again."""
+    print("case size")
+    config = LaneConfig(time_offset=0, buffer_size=8000)
+    unit = b"\xff" * 1005
+    dts = 1 << 32
+    words = []
+    events = []
+    for _ in SIZE_SWEEP:
+        part = pack_words([unit], [dts])
+        part[0].flags |= lanes_module.FLAG_HOLD
+        word = pack_words([b"\xff" * 4], [0])[0]
+        word.dts_valid = 0
+        word.dts = 0
+        word.flags = lanes_module.FLAG_HOLD
+        found = buffer_model(0, part + [word], config)
+        if len(found) != 1 or found[0].code != BUFFER_OVERFLOW or found[0].detail != 1:
+            raise AssertionError(f"size: the access unit gives {found}")
+        if parse_lane(0, part + [word], config)[0]:
+            raise AssertionError("size: the bytes give parser events")
+        words += part + [word]
+        events += [found[0], found[0]]
+    build = LaneBuild(0, config, words, [], None)
+    builds = [build]
+    path = os.path.join(root, "size")
+    os.makedirs(path, exist_ok=True)
+    with open(os.path.join(path, "sweep.reg"), "w") as out:
+        out.write(f"{len(SIZE_SWEEP)}\n")
+        for size, delay in SIZE_SWEEP:
+            out.write(f"{size:08X} {delay}\n")
+    text = ("BUFFER_SIZE raised after BUFFER_OVERFLOW and passed by one word before any start. Lane 0 "
+            "has TIME_OFFSET 0 and BUFFER_SIZE 8000 bits and carries access units of 1,005 bytes (0xFF, "
+            "no start code) with DTS 2^32, each followed by one word of four bytes, every one with flag "
+            "bit 2. For each line of sweep.reg (size, delay) the bench releases the access unit and "
+            "waits for its BUFFER_OVERFLOW 1, waits 300 cycles, writes BUFFER_SIZE with the size, "
+            "waits the delay in cycles after the write's response and releases the word, which must "
+            "give a second BUFFER_OVERFLOW 1. It then disables and enables the lane and writes "
+            "BUFFER_SIZE 8000 again. Sizes 8040 (the fullness) with delays 10 to 100 in steps of 10 "
+            "and 700, and 8064 with delays 0 to 60 in steps of 5.")
+    write_builds(root, "size", builds, text, events)
+
+
 def split_access_units(data, mpeg2):
     """Cuts a byte stream at the start of each coded picture."""
     starts = [0]
@@ -1473,6 +1519,7 @@ CASES = {
     "review": case_review,
     "buffer": case_buffer,
     "switch": case_switch,
+    "size": case_size,
 }
 
 

@@ -19,7 +19,7 @@ TEXT
 }
 
 runs_all=(workload latency reset_core reset_ring reset_stc ring backpressure real
-          faults_h264 faults_mpeg2 review buffer switch)
+          faults_h264 faults_mpeg2 review buffer switch size)
 build=${VLD_BENCH_BUILD:-build/bench}
 jobs=${JOBS:-2}
 bad=0

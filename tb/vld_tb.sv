@@ -38,6 +38,11 @@ module vld_tb;
   // clk cycles between the two LANE_CONFIG writes of the switch run
   localparam int SWITCH_CYCLES = 200;
 
+  // clk cycles from an overflow to the BUFFER_SIZE write of the size run, and the longest wait
+  // for an event there
+  localparam int SIZE_IDLE_CYCLES = 300;
+  localparam int SIZE_EVENT_CYCLES = 4_000;
+
   // clk cycles with ev_valid low after which no earlier event is on its way
   localparam int PORT_IDLE_CYCLES = 8;
 
@@ -659,6 +664,84 @@ module vld_tb;
     foreach (lane_releases[lane]) begin
       lane_releases[lane] = 1;
     end
+    wait_traffic(100);
+    $display("[%0t] all %0d words accepted, waiting for events", $realtime, words_total);
+    wait_events();
+  endtask
+
+  // Wait until the port has given a number of events, and tell whether it did
+  function automatic string size_step(logic [31:0] size, int delay);
+    return $sformatf("size: %0d bits, word %0d cycles after the write", size, delay);
+  endfunction
+
+  task automatic wait_received(int count, string step, output logic arrived);
+    logic [63:0] start;
+    start = cycle;
+    arrived = 1'b1;
+    while (u_events.received < count) begin
+      clock_edge();
+      if (cycle - start > SIZE_EVENT_CYCLES) begin
+        fail($sformatf("%s: %0d events, %0d expected", step, u_events.received, count));
+        arrived = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // Raise lane 0's BUFFER_SIZE after each overflow and pass it with one word, as sweep.reg gives
+  // Each step empties the model by a disable and an enable, so its events repeat those of the first.
+  task automatic run_size();
+    int          file;
+    int          count;
+    int          fields;
+    int          delay;
+    int          wanted;
+    logic [31:0] size;
+    logic [31:0] first_size;
+    logic        arrived;
+    logic [15:0] size_address;
+
+    file = $fopen({folder, "/sweep.reg"}, "r");
+    if (file == 0 || $fscanf(file, "%d\n", count) != 1) begin
+      fail("size: sweep.reg unreadable");
+      stop();
+    end
+    size_address = ADDRESS_LANE_BASE + 16'(OFFSET_BUFFER_SIZE);
+    ring_read(size_address, 32'h0, 32'h0);
+    first_size = u_ring.read_data;
+    start_streams();
+    wanted = 0;
+    for (int step = 0; step < count; step++) begin
+      fields = $fscanf(file, "%h %d\n", size, delay);
+      if (fields != 2) begin
+        fail($sformatf("size: line %0d of sweep.reg unreadable", step + 2));
+        break;
+      end
+
+      // Release the access unit and wait for its overflow
+      lane_releases[0] = 2 * step + 1;
+      wanted++;
+      wait_received(wanted, {size_step(size, delay), ", first overflow"}, arrived);
+      wanted = u_events.received;
+
+      // Raise the size, then pass it with one word
+      repeat (SIZE_IDLE_CYCLES) clock_edge();
+      ring_write(size_address, size);
+      repeat (delay) clock_edge();
+      lane_releases[0] = 2 * step + 2;
+      wanted++;
+      wait_received(wanted, {size_step(size, delay), ", second overflow"}, arrived);
+      wanted = u_events.received;
+      if (arrived) begin
+        $display("[%0t] %s: second overflow", $realtime, size_step(size, delay));
+      end
+
+      // Empty the lane's model for the next step
+      ring_write(ADDRESS_LANE_ENABLE, 32'(enabled_lanes & ~LANES'(1)));
+      ring_write(ADDRESS_LANE_ENABLE, 32'(enabled_lanes));
+      ring_write(size_address, first_size);
+    end
+    $fclose(file);
     wait_traffic(100);
     $display("[%0t] all %0d words accepted, waiting for events", $realtime, words_total);
     wait_events();
@@ -1402,7 +1485,7 @@ module vld_tb;
         gap_percent = 30;
         u_events.ready_percent = 100;
       end
-      "switch": begin
+      "switch", "size": begin
         gap_percent = 0;
         u_events.ready_percent = 100;
       end
@@ -1424,6 +1507,7 @@ module vld_tb;
       "reset_stc": run_reset_stc();
       "backpressure": run_backpressure();
       "switch": run_switch();
+      "size": run_size();
       default: run_streams();
     endcase
     check_counters();
