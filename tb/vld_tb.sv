@@ -669,11 +669,12 @@ module vld_tb;
     wait_events();
   endtask
 
-  // Wait until the port has given a number of events, and tell whether it did
+  // Name a step of the size run
   function automatic string size_step(logic [31:0] size, int delay);
     return $sformatf("size: %0d bits, word %0d cycles after the write", size, delay);
   endfunction
 
+  // Wait until the port has given a number of events, and tell whether it did
   task automatic wait_received(int count, string step, output logic arrived);
     logic [63:0] start;
     start = cycle;
