@@ -612,7 +612,7 @@ alone.
        0, 1 or 2 repeat ``BUFFER_OVERFLOW`` 46 of lane 0, 52 of lane 1 or
        21 of lane 2 and fail. The ``buf_model`` unit bench with ``run.sh mutant
        select_without_overflow`` fails with the term stuck in each of its
-       four lanes (11,021 to 34,030 errors).
+       four lanes (11,157 to 36,297 errors).
    * - ``buf_model``, ``engine_blind_now`` stuck at 1 in
        ``!engine_blind_now``, where a start clears ``overflowing``
      - Caught by a unit bench. The stuck term keeps a lane's overflow flag
