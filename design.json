@@ -109,7 +109,9 @@
       "+test=faults_h264",
       "+test=faults_mpeg2",
       "+test=review",
-      "+test=buffer"
+      "+test=buffer",
+      "+test=switch",
+      "+test=size"
     ]
   },
   "spec": "doc/spec.rst",
