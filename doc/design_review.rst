@@ -28,7 +28,7 @@ Later findings are kept in the same table:
   tested. Row 34 is open.
 * Row 35 is a fault found by a stress test of the buffer model's start
   engine. It stays open for long holds of the event output.
-* Row 36 is an open fault of the fix of row 30, found while that fix was
+* Row 36 is a fault of the fix of row 30, found while that fix was
   designed.
 * Row 37 is an open fault found by the buffer model's stress test, and row
   38 one found by a probe of its unit bench. Row 39 is an open fault of the
@@ -469,9 +469,11 @@ the rest of the plan is sound.
      - Fixed. While no further word is in the lane, the window shows the
        held zeros of an H.264 NAL unit as its next bytes, and it withdraws
        those not yet taken when the next word makes them trailing zeros or
-       a start code prefix. A well-formed NAL unit never reads into them
-       then. Such a macroblock's event leaves 8 cycles after its word is
-       accepted, with the next word 50 or 400 cycles later.
+       a start code prefix. A well-formed NAL unit reads into them only
+       where the next word keeps them as its own bytes. Such a
+       macroblock's event leaves 8 cycles after its word is accepted, with
+       the next word 50 or 400 cycles later. A cut NAL unit can read into
+       zeros that are withdrawn later, which row 36 covers.
      - Unit bench of ``bs_frontend``, phases ``h264 paced 51`` and
        ``mpeg2 paced 51``: every byte of an H.264 NAL unit or an MPEG-2
        slice decodable 3 cycles after the word that carries it (seed 1 on
@@ -588,14 +590,22 @@ the rest of the plan is sound.
        lane has read as part of an element can read into a shown zero in
        the same way.
      - low
-     - Open. Before the next word arrives such a zero cannot be told apart
-       from a zero in which a macroblock ends, so the fix of row 30 and
-       this case exclude each other. Only streams that are already faulty
-       are affected, and only when the input pauses right behind the zero.
-     - Unit bench of ``lane``, listed miss (``tb/unit/lane/run.sh
-       listed-misses``). Fails on the present
-       design with ``SYNTAX_TRUNCATED`` at macroblock 1 with element 0x49,
-       and passes on the design before the fix of row 30.
+     - Fixed. The window tells the H.264 parser when a decoder has read
+       into the shown zeros and when they are withdrawn. The parser notes
+       the element and macroblock of the codeword that first took a shown
+       bit, and a truncation of that NAL unit after the withdrawal carries
+       them. A macroblock that was completed on the zero has sent its
+       events by then, and the interface specification states that the
+       truncation follows them at the same address. Faults that the parser
+       raises on the value of such zeros before the next word arrives stay
+       as raised.
+     - Unit bench of ``lane``, phase 8 of the normal run
+       (``tb/unit/lane/run.sh normal``), stream ``lane0_cut`` with
+       ``SYNTAX_TRUNCATED`` at macroblock 0 with element 0x51 (macroblock
+       1 with 0x49 on the earlier design), and streams of an SPS, a PPS,
+       an IDR and a P slice cut after every byte, each paused 60 cycles
+       behind the next start code's first zero, which gave later elements
+       on the earlier design.
    * - 37
      - A lane passes ``BUFFER_SIZE`` and reports ``BUFFER_OVERFLOW``. No
        access unit leaves, so the fullness stays above the size. A start

@@ -316,7 +316,8 @@ macroblock's last bit. On a word whose first codeword completes a
 macroblock, sent to a lane that has decoded all earlier input, the first
 word appears 8 cycles after the word is accepted. This includes an MPEG-2
 slice whose last macroblock ends in a zero byte at the end of a word, before
-the next start code has arrived.
+the next start code has arrived, and an H.264 macroblock that ends in a zero
+byte at the end of a word, before the next word has arrived.
 
 Parsing rules
 -------------
@@ -581,12 +582,25 @@ limit of this design. A ``level_prefix`` of 18 or more gives magnitudes above
 more than 32 bits.
 
 ``SYNTAX_TRUNCATED`` carries the id of the element in which the NAL unit
-ends. An element with a row in the checks table reports the id of that row,
+ends, also when the input pauses inside the NAL unit or right behind it.
+An element with a row in the checks table reports the id of that row,
 and every other element that the lane reads reports the id in the table
 below. Most of these elements have no id of their own and report the id of
 an element next to them in the syntax, because the lane reads them in one
 codeword with it or in the same parser state. The slice group fields after
 ``num_slice_groups_minus1`` report 0.
+
+A lane decodes the zeros at the end of an accepted word before the next
+word shows whether they belong to the NAL unit (see *Event latency*). When
+the next word shows them to be a start code prefix or trailing zeros, and
+the lane had already read them as part of an element, the NAL unit ends
+inside that element. ``SYNTAX_TRUNCATED`` then names that element and, in
+slice data, its macroblock. If the element completed a macroblock, the
+events of that macroblock have been sent by then, as for a macroblock that
+ends in such a zero, and the macroblock counts in ``MB_COUNT``. The
+truncation follows them with the same macroblock address. Any other
+fault that the lane raised on the value of such zeros before the next word
+arrived is reported as raised.
 
 .. list-table:: H.264 truncation ids of elements without a check
    :header-rows: 1

@@ -294,13 +294,29 @@ behind the shown zeros is zero.
 
 A well-formed NAL unit ends with ``rbsp_stop_one_bit``, and the parsers read
 no bit after it, so a withdrawn zero never changes what they report. A
-decoder takes bits of a shown zero before the next word arrives only in a
-NAL unit whose stop bit it has read as part of an element, or which has
-none. For such a NAL unit, for example a slice cut one I_PCM sample short,
-the lane then reports the truncation at a later element than the interface
-specification gives. This cannot be told apart from a macroblock that ends
-in the zero before the next word arrives, and it is kept as a listed miss
-(design review row 33).
+decoder takes bits of a shown zero that is later withdrawn only in a NAL
+unit that is cut inside an element, for example a slice cut one I_PCM sample
+short, and before the next word arrives this cannot be told apart from a
+macroblock that ends in the zero. The front end therefore tells the H.264
+parser when a decoder has read into the shown zeros and when they are
+withdrawn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``win_tail_taken``
+     - The window holds fewer bits than the shown zeros (``shown_q``), or the
+       clamp acted at the last edge (``beyond_q``). Decoded from registers.
+   * - ``win_tail_dropped``
+     - The window withdrew shown zeros at the last edge (``withdrawn_q``).
+
+The parser notes the element and the macroblock of the codeword taken in
+the cycle before ``win_tail_taken`` first rises, and forgets the note when
+the shown zeros are released. If they are withdrawn instead, the NAL unit
+ended inside the noted element, and a ``SYNTAX_TRUNCATED`` of that NAL unit
+carries the noted element and macroblock (see the H.264 parser's chapter).
 
 Buffer-model feed
 -----------------
@@ -646,7 +662,7 @@ before their parameter sets or sequence header. The first picture of each
 such program must give no event, so the expected events are the model's for
 the rest of the program, with the picture count one higher.
 
-Four more phases follow. In the first, lanes 0 and 2 are enabled in MPEG-2 and
+Five more phases follow. In the first, lanes 0 and 2 are enabled in MPEG-2 and
 take the start of a sequence header (cut inside ``vertical_size_value``) or
 of a sequence extension, and lane 1 is enabled in H.264 and takes the start
 of a PPS. After 2,000 cycles ``LANE_CONFIG`` of every lane is switched to the
@@ -664,11 +680,23 @@ first standard. Every switch clears the picture count, so the events of each
 program must be the model's for that program alone. After each program the
 bench also reads ``picture_count``, which must equal the program's picture
 count, and the legality unit's ``mb_count``, which must equal the coded
-macroblocks of all programs since the enable. In the last, lane 1 is enabled
-in MPEG-2 and gets four streams at full rate in words of four bytes, each
-with an empty picture start code at another byte of a word and the next
+macroblocks of all programs since the enable. In the fourth, lane 1 is
+enabled in MPEG-2 and gets four streams at full rate in words of four bytes,
+each with an empty picture start code at another byte of a word and the next
 picture right behind it, and must give the model's events,
 ``SYNTAX_TRUNCATED`` with element 0 for the empty picture among them.
+
+In the last, lane 0 gets H.264 NAL units cut short, each of whose last
+byte ends a word together with the first zero of the next start code, with
+the next word 60 cycles later. The window shows that zero meanwhile, and
+the lane's events must be the model's, which names the element in which
+each unit really ends. The streams are an SPS cut after its constraint-flag
+byte (``00 00 01 67``, then ``4D 40 00``, 0x10 expected), an SPS, a PPS, an
+IDR slice and a P slice each cut after every byte in turn (slice headers and
+slice data), and a slice cut after the second last sample of its first
+I_PCM macroblock, which the lane completes on the shown zero before it
+reports the truncation at macroblock 0 with element 0x51. The unit streams
+end with whole parameter sets and a picture, whose events must follow.
 
 The bench fails if the arbiter offers a record of a disabled lane, if a
 disabled lane gets a store grant, holds ``es_ready`` low or feeds the buffer
@@ -676,20 +704,15 @@ model, if an enabled lane with words left takes none for 50,000 cycles, if
 any lane's events differ from the model's, or if a count of the third of
 these phases differs.
 
-Each listed-miss phase runs on its own after ``rst_n`` and still fails, and
-the chapter *Verification* lists both. In the first (design review, row 34),
-lane 2 parses the parameter sets and the first picture of an H.264 program,
-is switched to MPEG-2 for 200 cycles and back without a word, and is sent the
+The listed-miss phase runs on its own after ``rst_n`` and still fails, and
+the chapter *Verification* lists it. In it (design review, row 34), lane 2
+parses the parameter sets and the first picture of an H.264 program, is
+switched to MPEG-2 for 200 cycles and back without a word, and is sent the
 rest of the program, which must give the model's events for it, with the
-picture count starting again from 1. In the second (row 36), lane 0 gets a
-slice cut after the second last sample of its first I_PCM macroblock, whose
-last byte ends a word with the first zero of the next start code, the next
-word 60 cycles later. That run must still give ``SYNTAX_TRUNCATED`` at
-macroblock 1 with element 0x49, where the model gives macroblock 0 with
-element 0x51.
+picture count starting again from 1.
 
 Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 45 s with the build) or
-give seeds as arguments. It runs the bench and then its listed misses, which
+give seeds as arguments. It runs the bench and then its listed miss, which
 must still fail as listed. ``run.sh normal`` and ``run.sh listed-misses`` run
 one of the two.
 

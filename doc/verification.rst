@@ -671,14 +671,6 @@ without a mode runs the bench and then its listed misses, so
      - ``tb/unit/buf_model/run.sh listed-misses``
      - Four lanes: 26 ``BUFFER_RANGE``, 31 events missing and 52
        unexpected, all in the held phases. Five lanes: 35, 39 and 66.
-   * - 36
-     - ``lane`` unit bench, second listed-miss phase: an IDR slice cut after
-       the second last sample of its first I_PCM macroblock, whose last byte
-       ends a word with the first zero of the next start code, the next
-       word 60 cycles later
-     - ``tb/unit/lane/run.sh listed-misses``
-     - ``SYNTAX_TRUNCATED`` at macroblock 1 with element 0x49 where
-       macroblock 0 with element 0x51 is expected.
    * - 37
      - ``buf_model`` unit bench, listed miss ``second overflow after a
        restart``: unit 1 passes ``BUFFER_SIZE``, unit 2 restarts the model

@@ -26,6 +26,8 @@ module bs_frontend (
   output logic [6:0]  win_next_bits,
   output logic        win_end,
   output logic        win_first,
+  output logic        win_tail_taken,
+  output logic        win_tail_dropped,
   input  logic [5:0]  take_len,
   input  logic        skip_segment
 );
@@ -71,6 +73,7 @@ module bs_frontend (
   logic [1:0]  tail_zeros;
   logic        tail_shown;
   logic [1:0]  tail_withdraw;
+  logic [1:0]  tail_count;
 
   // A word reaches this input one edge after the port transfer, and the pin
   // register delays es_ready by one edge. Mirror that register so that a word
@@ -215,7 +218,8 @@ module bs_frontend (
     .input_idle     (skid_empty && !accept),
     .tail_zeros     (tail_zeros),
     .tail_shown     (tail_shown),
-    .tail_withdraw  (tail_withdraw)
+    .tail_withdraw  (tail_withdraw),
+    .tail_count     (tail_count)
   );
 
   bs_window u_window (
@@ -232,6 +236,9 @@ module bs_frontend (
     .tail_zeros     (tail_zeros),
     .tail_shown     (tail_shown),
     .tail_withdraw  (tail_withdraw),
+    .tail_count     (tail_count),
+    .tail_taken     (win_tail_taken),
+    .tail_dropped   (win_tail_dropped),
     .win_data       (win_data),
     .win_bits       (win_bits),
     .win_next_data  (win_next_data),

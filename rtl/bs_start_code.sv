@@ -24,7 +24,8 @@ module bs_start_code (
   input  logic        input_idle,
   output logic [1:0]  tail_zeros,
   input  logic        tail_shown,
-  output logic [1:0]  tail_withdraw
+  output logic [1:0]  tail_withdraw,
+  output logic [1:0]  tail_count
 );
 
   // scan state between words
@@ -192,6 +193,8 @@ module bs_start_code (
       shown_q <= held_q;
     end
   end
+
+  assign tail_count = shown_q;
 
   // advance the scan state with each word taken
   always_ff @(posedge clk or negedge rst_n) begin

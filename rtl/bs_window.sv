@@ -16,6 +16,9 @@ module bs_window (
   input  logic [1:0]  tail_zeros,
   output logic        tail_shown,
   input  logic [1:0]  tail_withdraw,
+  input  logic [1:0]  tail_count,
+  output logic        tail_taken,
+  output logic        tail_dropped,
   // bit window
   output logic [63:0] win_data,
   output logic [6:0]  win_bits,
@@ -133,10 +136,32 @@ module bs_window (
   // cycle, and the count then stops at zero with the segment's end.
   logic       withdraw;
   logic [6:0] withdraw_bits;
+  logic [6:0] count_kept;
   logic [6:0] count_base;
+  logic       taken_beyond;
+  logic       beyond_q;
+  logic       withdrawn_q;
 
   assign withdraw = tail_withdraw != 2'd0 && !seek;
   assign withdraw_bits = (count_q < {2'b00, tail_withdraw, 3'b000}) ? count_q : {2'b00, tail_withdraw, 3'b000};
+  assign count_kept = count_q - withdraw_bits;
+
+  // Tell the consumer that it has read into shown zeros, and when they are withdrawn
+  // The shown zeros are the last bits of the window, so fewer bits than
+  // they hold mean that the consumer has read into them. A take into them
+  // in the cycle of their withdrawal is kept for one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beyond_q <= 1'b0;
+      withdrawn_q <= 1'b0;
+    end else begin
+      beyond_q <= taken_beyond && !lane_clear;
+      withdrawn_q <= withdraw && !lane_clear;
+    end
+  end
+
+  assign tail_taken = (tail_count != 2'd0 && count_q < {2'b00, tail_count, 3'b000}) || beyond_q;
+  assign tail_dropped = withdrawn_q;
 
   // place the moving bytes behind the valid bits
   always_comb begin
@@ -156,7 +181,7 @@ module bs_window (
   );
 
   assign count_filled = tail_shown ? tail_end[6:0] : count_q + {fill_bytes, 3'b000};
-  assign count_base = withdraw ? count_q - withdraw_bits : count_filled;
+  assign count_base = withdraw ? count_kept : count_filled;
 
   // Advance by the consumer's length in a module of its own
   // Synthesis maps every module against its own worst path. Here the refill,
@@ -170,7 +195,8 @@ module bs_window (
 
   // The advance also empties the window on a clear or a skip. Both are
   // decoded from registered state, so they reach its selects long before the
-  // length does.
+  // length does. It stops the count at zero when the consumer takes
+  // withdrawn bits.
   bs_window_advance u_advance (
     .window_filled (window_filled),
     .count_filled  (count_base),
@@ -178,7 +204,8 @@ module bs_window (
     .flush         (lane_clear || skip),
     .clamp         (withdraw),
     .window_next   (window_advanced),
-    .count_next    (count_advanced)
+    .count_next    (count_advanced),
+    .clamped       (taken_beyond)
   );
 
   // Give the window's next value to the parser's copy

@@ -7,7 +7,8 @@ module bs_window_advance (
   input  logic        flush,
   input  logic        clamp,
   output logic [63:0] window_next,
-  output logic [6:0]  count_next
+  output logic [6:0]  count_next,
+  output logic        clamped
 );
 
   // Decode the length into two one-hot selects
@@ -56,6 +57,7 @@ module bs_window_advance (
   logic [7:0] count_left;
 
   assign count_left = {1'b0, count_filled} - {2'b00, take_len};
-  assign count_next = (flush || (clamp && count_left[7])) ? 7'd0 : count_left[6:0];
+  assign clamped = clamp && count_left[7];
+  assign count_next = (flush || clamped) ? 7'd0 : count_left[6:0];
 
 endmodule

@@ -15,6 +15,8 @@ module h264_syntax
   input  logic [6:0]   win_bits,
   input  logic         win_end,
   input  logic         win_first,
+  input  logic         win_tail_taken,
+  input  logic         win_tail_dropped,
   output logic [5:0]   take_len,
   output logic         skip_segment,
   // residual blocks
@@ -209,6 +211,14 @@ module h264_syntax
   logic [7:0]  fault_code;
   logic [17:0] fault_detail;
   logic [12:0] fault_mb;
+
+  // note of a read into shown zeros
+  logic [7:0]  taken_element;
+  logic [12:0] taken_mb;
+  logic        cut_noted;
+  logic        cut_dropped;
+  logic [7:0]  cut_element;
+  logic [12:0] cut_mb;
 
   // view of the window
   // A first bit outside the idle state belongs to the next segment, so the current one has ended.
@@ -1548,8 +1558,13 @@ module h264_syntax
           next_state = S_SPS_SIZE;
         end
       end
+      // Hold an SPS that was read into shown zeros until the next word decides them
+      // Only a cut SPS reads into them, because the parser reads no bit of
+      // its last byte after the last element.
       S_SPS_SIZE: begin
-        if (mul_b == 7'd0) begin
+        if (cut_dropped) begin
+          raise(EV_SYNTAX_TRUNCATED, 18'(cut_element), 1'b0);
+        end else if (mul_b == 7'd0 && !cut_noted && !win_tail_taken) begin
           next_state = S_PS_WRITE;
         end
       end
@@ -3132,6 +3147,49 @@ module h264_syntax
     end
   end
 
+  // Note the element that first reads a shown zero
+  // The front end shows the zeros held at the end of a word while no word
+  // waits, and drops them when the next word makes them a start code prefix
+  // or trailing zeros. A unit that the parser read into them ends inside the
+  // element that took the first of them, so a truncation then names that
+  // element and its macroblock. The note is taken from registered state one
+  // cycle after the take, to keep it off the codeword loop.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_element <= 8'h00;
+      taken_mb <= MB_ADDR_NONE;
+    end else begin
+      taken_element <= state == S_MB_RESIDUAL ? blk_fault_element : element;
+      taken_mb <= state >= S_MB_SKIP_RUN ? curr_mb : MB_ADDR_NONE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_noted <= 1'b0;
+      cut_dropped <= 1'b0;
+      cut_element <= 8'h00;
+      cut_mb <= MB_ADDR_NONE;
+    end else if (clear || state == S_IDLE) begin
+      cut_noted <= 1'b0;
+      cut_dropped <= 1'b0;
+    end else begin
+      if (win_tail_taken && !cut_noted) begin
+        cut_noted <= 1'b1;
+        cut_element <= taken_element;
+        cut_mb <= taken_mb;
+      end
+
+      // Forget the note once the next word keeps the zeros
+      if (win_tail_dropped) begin
+        cut_dropped <= cut_noted || win_tail_taken;
+      end else if (!win_tail_taken && !cut_dropped) begin
+        cut_noted <= 1'b0;
+      end
+    end
+  end
+
   // Hold each picture start until the next slice record
   // A slice with first_mb_in_slice 0 that is skipped without an event sends
   // no record, so the next slice record carries its picture start to the
@@ -3162,6 +3220,10 @@ module h264_syntax
       rec.mb_addr = fault_mb;
       rec.code = fault_code;
       rec.detail = fault_detail;
+      if (cut_dropped && fault_code == EV_SYNTAX_TRUNCATED) begin
+        rec.mb_addr = cut_mb;
+        rec.detail = 18'(cut_element);
+      end
     end else if (state == S_SH_DONE) begin
       rec_early = active && late_kind == LATE_NONE;
       rec.kind = REC_SLICE;

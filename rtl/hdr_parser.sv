@@ -17,6 +17,8 @@ module hdr_parser
   input  logic [6:0]   win_next_bits,
   input  logic         win_end,
   input  logic         win_first,
+  input  logic         win_tail_taken,
+  input  logic         win_tail_dropped,
   output logic [5:0]   take_len,
   output logic         skip_segment,
   // residual blocks
@@ -178,6 +180,8 @@ module hdr_parser
     .win_bits            (win_bits),
     .win_end             (win_end),
     .win_first           (win_first),
+    .win_tail_taken      (win_tail_taken),
+    .win_tail_dropped    (win_tail_dropped),
     .take_len            (take_len_h264),
     .skip_segment        (skip_segment_h264),
     .blk_start           (blk_start_h264),

@@ -63,6 +63,8 @@ module vld_lane
   logic [6:0]  win_next_bits;
   logic        win_end;
   logic        win_first;
+  logic        win_tail_taken;
+  logic        win_tail_dropped;
   logic [5:0]  take_len;
   logic        skip_segment;
 
@@ -236,6 +238,8 @@ module vld_lane
     .win_next_bits (win_next_bits),
     .win_end      (win_end),
     .win_first    (win_first),
+    .win_tail_taken   (win_tail_taken),
+    .win_tail_dropped (win_tail_dropped),
     .take_len     (take_len),
     .skip_segment (skip_segment)
   );
@@ -254,6 +258,8 @@ module vld_lane
     .win_next_bits       (win_next_bits),
     .win_end             (win_end),
     .win_first           (win_first),
+    .win_tail_taken      (win_tail_taken),
+    .win_tail_dropped    (win_tail_dropped),
     .take_len            (take_len),
     .skip_segment        (skip_segment),
     .blk_start           (blk_start),

@@ -606,7 +606,7 @@ module bs_frontend_tb;
       if (dut.u_window.withdraw) begin
         cover_tail_withdrawn++;
       end
-      if (dut.u_window.withdraw && dut.u_window.u_advance.count_left[7]) begin
+      if (dut.u_window.taken_beyond) begin
         cover_tail_clamped++;
       end
       if (dut.u_start_code.word_take && dut.u_start_code.shown_q != 2'd0 && !dut.u_start_code.run_open &&

@@ -725,27 +725,36 @@ module lane_tb;
     full_rate[1] = 1'b0;
   endtask
 
-  // Listed miss of design review row 36: a slice cut after the second last sample of an I_PCM macroblock
-  // The zero that follows its last byte ends a word, and the next word waits 60
-  // cycles. The window shows that zero early, the parser completes the
-  // macroblock with it, and the truncation moves to the next element.
-  task automatic phase_cut_slice();
-    $display("listed miss: slice cut before the last I_PCM sample, a trailing zero ending a word");
+  // Send lane 0 units cut short, each ending a word with the next start code's first zero
+  // The next word waits 60 cycles, so the window shows that zero meanwhile.
+  // The parser may read it into the cut element and go on, and every
+  // truncation must still name the element and macroblock in which the unit
+  // ends. Stream lane0_cut cuts a slice before its last I_PCM sample, so that
+  // the macroblock is completed on the shown zero.
+  task automatic phase_paused_cuts();
+    string streams [6] = '{"lane0_paused_brief", "lane0_paused_sps", "lane0_paused_pps", "lane0_paused_idr",
+                           "lane0_paused_p", "lane0_cut"};
     @(posedge clk);
     enable_set <= '0;
     for (int n = 0; n < LANES; n++) begin
       feed_on[n] = 1'b0;
     end
-    repeat (50) @(posedge clk);
-    load_words(0, "lane0_cut");
-    load_events(0, "lane0_cut");
-    seen_count[0] = 0;
-    @(posedge clk);
-    enable_set[0] <= 1'b1;
-    feed_on[0] = 1'b1;
-    full_rate[0] = 1'b1;
-    wait_idle("listed miss");
-    compare("listed miss cut slice", 0, 1'b0);
+    foreach (streams[i]) begin
+      $display("phase 8: %s, units cut short with the input paused behind a zero", streams[i]);
+      repeat (50) @(posedge clk);
+      load_words(0, streams[i]);
+      load_events(0, streams[i]);
+      seen_count[0] = 0;
+      full_rate[0] = 1'b1;
+      @(posedge clk);
+      enable_set[0] <= 1'b1;
+      feed_on[0] = 1'b1;
+      wait_idle("phase 8");
+      compare($sformatf("phase 8 %s", streams[i]), 0, 1'b0);
+      @(posedge clk);
+      enable_set[0] <= 1'b0;
+      feed_on[0] = 1'b0;
+    end
     full_rate[0] = 1'b0;
   endtask
 
@@ -774,7 +783,6 @@ module lane_tb;
       // Run the listed miss that the plusarg names (design review row)
       if (!$value$plusargs("listed_misses=%d", listed_row)) listed_row = 0;
       if (listed_row == 34) phase_sets_listed();
-      else if (listed_row == 36) phase_cut_slice();
       else begin
         $display("ERROR: +listed_misses=%0d names no listed miss", listed_row);
         errors++;
@@ -787,6 +795,7 @@ module lane_tb;
       phase_skipped();
       phase_count();
       phase_empty_picture();
+      phase_paused_cuts();
     end
     if (errors == 0) begin
       $display("PASS lane: seed %0d, %0d cycles", seed, cycle);

@@ -163,6 +163,26 @@ def write_stream(folder, name, data, events, rng, words=None, waits=None):
     print(f"lane_vectors: {name}: {len(words)} words, {len(events)} events")
 
 
+def write_paused(folder, name, parts, ends, rng):
+    """Writes start-code segments in four-byte words, where each segment named in ends closes a word
+    with the first zero of the next start code, and the word after it waits 60 cycles."""
+    data = b"".join(parts) + H264_END
+    stops = []
+    position = 0
+    for index, part in enumerate(parts):
+        position += len(part)
+        if index in ends:
+            stops.append(position + 1)
+    words = full_words(data, stops)
+    starts = {0}
+    for word in words:
+        starts.add(max(starts) + word.size)
+    offsets = sorted(starts)
+    waits = {offsets.index(stop): 60 for stop in stops}
+    write_stream(folder, name, data, expected(0, data, 0), rng, words=words, waits=waits)
+    return data
+
+
 def write_counts(folder, name, pictures, macroblocks):
     with open(os.path.join(folder, name + ".cnt"), "w") as out:
         out.write(f"{pictures} {macroblocks}\n")
@@ -277,10 +297,10 @@ def main():
             sys.exit(f"lane_vectors: empty picture at byte {phase}: the model gives no SYNTAX_TRUNCATED 0")
         write_stream(folder, f"lane1_empty{phase}", data, events, rng, words=full_words(data))
 
-    # Listed miss: cut a slice after the second last sample of its first I_PCM macroblock
+    # Cut a slice after the second last sample of its first I_PCM macroblock
     # The NAL unit's last byte ends a word together with the first zero of the next
     # start code, and the next word waits 60 cycles. The window shows that zero early,
-    # and the parser reads it as the missing sample.
+    # the parser completes the macroblock with it, and the truncation names the sample.
     generator = H264Generator(43, profile=77, width=2, height=1, mode="frame", bframes=False, slices=(1, 1))
     cut = generator.next_picture({"element": "pcm_truncate"}, kind="I")
     rest = generator.next_picture(None, kind="P")
@@ -294,6 +314,31 @@ def main():
         sys.exit("lane_vectors: the cut slice does not end as planned")
     waits = {index: 60 for index in range(len(words)) if sum(word.size for word in words[:index]) == end + 1}
     write_stream(folder, "lane0_cut", data, events, rng, words=words, waits=waits)
+
+    # Cut an SPS, a PPS and slices at every byte, each paused behind the next start code's first zero
+    generator = H264Generator(57, profile=77, width=3, height=2, mode="frame", bframes=False, slices=(1, 1),
+                              pcm_rate=0.0)
+    sets = generator.access_units(1)[0]
+    sps, pps, idr = sets[0], sets[1], sets[2]
+    p_slice = generator.next_picture(None, kind="P")[0][0]
+    picture = generator.next_picture(None, kind="P")[0]
+    brief = [b"\x00\x00\x01\x67\x4d\x40", b"\x00\x00\x01" + sps, b"\x00\x00\x01" + pps]
+    cuts = {
+        "sps": ([], sps, [sps, pps]),
+        "pps": ([sps], pps, [pps]),
+        "idr": ([sps, pps], idr, [idr]),
+        "p": ([sps, pps, idr], p_slice, [p_slice]),
+    }
+    write_paused(folder, "lane0_paused_brief", brief, [0], rng)
+    for name, (head, unit, tail) in cuts.items():
+        parts = [b"\x00\x00\x01" + nal for nal in head]
+        ends = []
+        for length in range(2, len(unit)):
+            if unit[length - 1] != 0:
+                parts.append(b"\x00\x00\x01" + unit[:length])
+                ends.append(len(parts) - 1)
+        parts += [b"\x00\x00\x01" + nal for nal in tail + picture]
+        write_paused(folder, f"lane0_paused_{name}", parts, ends, rng)
 
 
 if __name__ == "__main__":

@@ -85,33 +85,6 @@ if [ "$mode" != normal ]; then
   fi
 fi
 
-# Row 36 of the design review: a slice cut one I_PCM sample short, whose last byte ends a word with the first
-# zero of the next start code: the window shows that zero before the next word,
-# and the parser reads it as the missing sample.
-miss36="slice cut before its last I_PCM sample, with the next start code's first zero ending a word"
-if [ "$mode" != normal ]; then
-  log="$build/listed_misses_36.log"
-  echo "running the listed miss"
-  timeout 600 "$build/obj/Vlane_tb" +seed=1 +vectors="$build/vectors" +listed_misses=36 > "$log" 2>&1
-  code=$?
-  grep -E '^(listed|ERROR|   |PASS|FAIL)' "$log"
-  if [ $code -ne 0 ]; then
-    echo "FAIL: the listed-miss run ended with exit code $code"
-    status=1
-  elif grep -q '^PASS lane' "$log"; then
-    echo "FAIL: listed miss now passes: $miss36"
-    echo "  The miss must be moved off the list of listed misses and checked in the normal run."
-    status=1
-  elif [ "$(grep -c '^ERROR' "$log")" -eq 1 ] &&
-       grep -q '^ERROR: listed miss cut slice lane 0 event 0: code 04 picture 1 mb 1 detail 73$' "$log" &&
-       grep -q '^FAIL lane: seed 1, 1 errors$' "$log"; then
-    echo "listed miss still fails: $miss36, SYNTAX_TRUNCATED at macroblock 1 with element 0x49 instead of 0 with 0x51"
-  else
-    echo "FAIL: the listed miss failed in another way than listed: $miss36"
-    status=1
-  fi
-fi
-
 if [ $status -eq 0 ]; then
   echo "PASS lane unit bench, mode $mode"
 else

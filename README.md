@@ -125,7 +125,7 @@ are caught by the `coef_vld`, `stc_time`, `bs_frontend` and `buf_model`
 unit benches, and the other two, the record pop without its valid term and
 the run_before fit, are proved equivalent by `tb/formal/run.sh`.
 
-Design review rows 34 to 37 are open faults kept as listed misses: CI runs
+Design review rows 34, 35 and 37 are open faults kept as listed misses: CI runs
 their tests and expects them to fail (`doc/verification.rst`). Rows 38 and
 39 are open faults that no bench checks yet, and rows 18, 28 and 29 are
 also open. The specification starts at `doc/spec.rst`.
