@@ -213,7 +213,11 @@ at all, without ``win_end``, the parser waits, because more bytes may still
 follow. Any other rest, a rest without the stop bit included, is more data,
 and the reference model reads it the same way. A window
 that shows ``win_first`` outside ``S_IDLE`` belongs to the next segment, so
-the parser treats the current segment as ended.
+the parser treats the current segment as ended. Both tests feed the
+codeword's length through the available bits, so they read registers of
+their own: the shell's ``win_empty`` and the parser's ``state_idle``, which
+loads beside the state register and is set exactly when the state is
+``S_IDLE``.
 
 Parameter-set store
 -------------------

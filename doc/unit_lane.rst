@@ -418,7 +418,9 @@ registers and the neighbour unit's fetch decision.
 The shell keeps its own copy of the window and its count for the two syntax
 modules. The copy loads the value that the front end's window takes at the
 same edge, so both are equal in every cycle. It takes the syntax modules'
-loads off the window registers, which then feed ``coef_vld`` alone.
+loads off the window registers, which then feed ``coef_vld`` alone. Beside
+the copy it registers whether the next count is zero (``win_empty``), so the
+H.264 module's test of ``more_rbsp_data()`` adds no load to the copied count.
 ``rec_valid`` is formed in the shell without a select, because each module
 holds its record flags low while it is inactive. Each module gives its records
 other than a block's (``rec_early``) and the registered conditions of a

@@ -15,6 +15,7 @@ module h264_syntax
   input  logic [6:0]   win_bits,
   input  logic         win_end,
   input  logic         win_first,
+  input  logic         win_empty,
   input  logic         win_tail_taken,
   input  logic         win_tail_dropped,
   output logic [5:0]   take_len,
@@ -212,6 +213,9 @@ module h264_syntax
   logic [17:0] fault_detail;
   logic [12:0] fault_mb;
 
+  // idle state, registered apart
+  logic        state_idle;
+
   // note of a read into shown zeros
   logic [7:0]  taken_element;
   logic [12:0] taken_mb;
@@ -231,13 +235,13 @@ module h264_syntax
   logic        more_data;
 
   always_comb begin
-    segment_over = win_first && state != S_IDLE;
+    segment_over = win_first && !state_idle;
     bits_avail = segment_over ? 7'd0 : win_bits;
     seg_end = segment_over || win_end;
     head = win_data[63:32];
     tail_only = !segment_over && win_data[63] && win_data[62:0] == 63'd0;
     // Wait on an empty window too, because its stop bit may still be on the way
-    more_known = (!tail_only && win_bits != 7'd0) || seg_end;
+    more_known = (!tail_only && !win_empty) || seg_end;
     more_data = !tail_only;
   end
 
@@ -2184,6 +2188,20 @@ module h264_syntax
       state <= S_IDLE;
     end else begin
       state <= next_state;
+    end
+  end
+
+  // Register the idle state apart for the window's count
+  // The count reaches the length decode through the segment end, so the
+  // idle test there reads one register, not a decode of the widely loaded
+  // state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_idle <= 1'b1;
+    end else if (clear) begin
+      state_idle <= 1'b1;
+    end else begin
+      state_idle <= next_state == S_IDLE;
     end
   end
 

@@ -82,14 +82,21 @@ module hdr_parser
   // registers, which feed coef_vld alone.
   logic [63:0] win_data;
   logic [6:0]  win_bits;
+  logic        win_empty;
 
+  // Register the empty window apart from the count
+  // The H.264 parser's check of more_rbsp_data() waits on an empty window.
+  // A decode of the copied count there lengthens the count's path into the
+  // codeword length, so the check reads a flag of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_data <= '0;
       win_bits <= '0;
+      win_empty <= 1'b1;
     end else begin
       win_data <= win_next_data;
       win_bits <= win_next_bits;
+      win_empty <= win_next_bits == 7'd0;
     end
   end
 
@@ -180,6 +187,7 @@ module hdr_parser
     .win_bits            (win_bits),
     .win_end             (win_end),
     .win_first           (win_first),
+    .win_empty           (win_empty),
     .win_tail_taken      (win_tail_taken),
     .win_tail_dropped    (win_tail_dropped),
     .take_len            (take_len_h264),

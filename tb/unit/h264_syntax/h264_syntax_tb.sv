@@ -79,8 +79,12 @@ module h264_syntax_tb;
   logic         rec_ready;
   logic         lane_clear = 1'b0;
   logic         active = 1'b1;
+  logic         win_empty;
   logic         win_tail_taken = 1'b0;
   logic         win_tail_dropped = 1'b0;
+
+  // The lane registers the empty window beside the count
+  assign win_empty = win_bits == 7'd0;
 
   h264_syntax #(
     .SPS_IDS (SPS_IDS),
