@@ -14,8 +14,10 @@ export FLOW_BUILD := $(BUILD)
 export TMPDIR := /tmp
 
 # RTL from design.json, or the package first and then every module
+# Synthesis depends only on the design's top and sources, so that a change of the bench's runs in
+# design.json redoes no stage.
 ifneq ($(wildcard design.json),)
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(BUILD)/design_sources.json
 else
 RTL := rtl/vld_pkg.sv $(filter-out rtl/vld_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
@@ -34,6 +36,10 @@ endef
 
 # Synthesis
 synth: $(BUILD)/synth.v
+
+$(BUILD)/design_sources.json: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json; d = json.load(open("design.json")); d.pop("bench", None); print(json.dumps(d, indent=1, sort_keys=True))' > $@
 
 $(BUILD)/synth.hash: $(SETUP) flow/synth.tcl flow/abc_delay.script flow/cell_report.tcl flow/synth_timing.tcl $(CONSTRAINTS) $(RTL) FORCE
 	$(hash_inputs)

@@ -294,13 +294,29 @@ behind the shown zeros is zero.
 
 A well-formed NAL unit ends with ``rbsp_stop_one_bit``, and the parsers read
 no bit after it, so a withdrawn zero never changes what they report. A
-decoder takes bits of a shown zero before the next word arrives only in a
-NAL unit whose stop bit it has read as part of an element, or which has
-none. For such a NAL unit, for example a slice cut one I_PCM sample short,
-the lane then reports the truncation at a later element than the interface
-specification gives. This cannot be told apart from a macroblock that ends
-in the zero before the next word arrives, and it is kept as a listed miss
-(design review row 33).
+decoder takes bits of a shown zero that is later withdrawn only in a NAL
+unit that is cut inside an element, for example a slice cut one I_PCM sample
+short, and before the next word arrives this cannot be told apart from a
+macroblock that ends in the zero. The front end therefore tells the H.264
+parser when a decoder has read into the shown zeros and when they are
+withdrawn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``win_tail_taken``
+     - The window holds fewer bits than the shown zeros (``shown_q``), or the
+       clamp acted at the last edge (``beyond_q``). Decoded from registers.
+   * - ``win_tail_dropped``
+     - The window withdrew shown zeros at the last edge (``withdrawn_q``).
+
+The parser notes the element and the macroblock of the codeword taken in
+the cycle before ``win_tail_taken`` first rises, and forgets the note when
+the shown zeros are released. If they are withdrawn instead, the NAL unit
+ended inside the noted element, and a ``SYNTAX_TRUNCATED`` of that NAL unit
+carries the noted element and macroblock (see the H.264 parser's chapter).
 
 Buffer-model feed
 -----------------
@@ -402,7 +418,9 @@ registers and the neighbour unit's fetch decision.
 The shell keeps its own copy of the window and its count for the two syntax
 modules. The copy loads the value that the front end's window takes at the
 same edge, so both are equal in every cycle. It takes the syntax modules'
-loads off the window registers, which then feed ``coef_vld`` alone.
+loads off the window registers, which then feed ``coef_vld`` alone. Beside
+the copy it registers whether the next count is zero (``win_empty``), so the
+H.264 module's test of ``more_rbsp_data()`` adds no load to the copied count.
 ``rec_valid`` is formed in the shell without a select, because each module
 holds its record flags low while it is inactive. Each module gives its records
 other than a block's (``rec_early``) and the registered conditions of a
@@ -669,10 +687,22 @@ enabled in MPEG-2 and gets four streams at full rate in words of four bytes,
 each with an empty picture start code at another byte of a word and the next
 picture right behind it, and must give the model's events,
 ``SYNTAX_TRUNCATED`` with element 0 for the empty picture among them. In the
-last, lane 2 parses SPS 0, PPS 0 and the first picture of an H.264 program,
+fifth, lane 2 parses SPS 0, PPS 0 and the first picture of an H.264 program,
 is switched to MPEG-2 for 200 cycles and back without a word, and is sent
 the rest of the program, which must give the model's events for it with the
 picture count starting again from 1.
+
+In the last, lane 0 gets H.264 NAL units cut short, each of whose last
+byte ends a word together with the first zero of the next start code, with
+the next word 60 cycles later. The window shows that zero meanwhile, and
+the lane's events must be the model's, which names the element in which
+each unit really ends. The streams are an SPS cut after its constraint-flag
+byte (``00 00 01 67``, then ``4D 40 00``, 0x10 expected), an SPS, a PPS, an
+IDR slice and a P slice each cut after every byte in turn (slice headers and
+slice data), and a slice cut after the second last sample of its first
+I_PCM macroblock, which the lane completes on the shown zero before it
+reports the truncation at macroblock 0 with element 0x51. The unit streams
+end with whole parameter sets and a picture, whose events must follow.
 
 The bench fails if the arbiter offers a record of a disabled lane, if a
 disabled lane gets a store grant, holds ``es_ready`` low or feeds the buffer
@@ -680,18 +710,7 @@ model, if an enabled lane with words left takes none for 50,000 cycles, if
 any lane's events differ from the model's, or if a count of the third of
 these phases differs.
 
-The listed-miss phase runs on its own after ``rst_n`` and still fails, and
-the chapter *Verification* lists it. In it (design review, row 36), lane 0
-gets a slice cut after the second last sample of its first I_PCM
-macroblock, whose last byte ends a word with the first zero of the next
-start code, the next word 60 cycles later. That run must still give ``SYNTAX_TRUNCATED`` at
-macroblock 1 with element 0x49, where the model gives macroblock 0 with
-element 0x51.
-
-Run ``tb/unit/lane/run.sh`` (seeds 1 and 2, about 45 s with the build) or
-give seeds as arguments. It runs the bench and then its listed misses, which
-must still fail as listed. ``run.sh normal`` and ``run.sh listed-misses`` run
-one of the two.
+Run ``tb/unit/lane/run.sh`` (seeds 1 and 2) or give seeds as arguments.
 
 Synthesis estimate
 ------------------

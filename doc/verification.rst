@@ -684,14 +684,6 @@ without a mode runs the bench and then its listed misses, so
      - ``tb/unit/buf_model/run.sh listed-misses``
      - Four lanes: 26 ``BUFFER_RANGE``, 31 events missing and 52
        unexpected, all in the held phases. Five lanes: 35, 39 and 66.
-   * - 36
-     - ``lane`` unit bench, second listed-miss phase: an IDR slice cut after
-       the second last sample of its first I_PCM macroblock, whose last byte
-       ends a word with the first zero of the next start code, the next
-       word 60 cycles later
-     - ``tb/unit/lane/run.sh listed-misses``
-     - ``SYNTAX_TRUNCATED`` at macroblock 1 with element 0x49 where
-       macroblock 0 with element 0x51 is expected.
    * - 37
      - ``buf_model`` unit bench, listed miss ``second overflow after a
        restart``: unit 1 passes ``BUFFER_SIZE``, unit 2 restarts the model
@@ -715,7 +707,7 @@ after a switch with an MPEG-2 write``, run in the normal runs of the
 ``h264_syntax`` bench, which has no listed miss.
 
 Rows 34 and 38 are fixed in the design. Row 34's check runs in the normal
-run of the ``lane`` bench (its last phase) and in the top-level run
+run of the ``lane`` bench (phase 8) and in the top-level run
 ``switch``. Row 38's checks run in the normal runs of the ``buf_model``
 bench (phase ``overflow after a write of BUFFER_SIZE that holds the
 fullness``) and in the top-level run ``size``.

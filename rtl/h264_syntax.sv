@@ -15,6 +15,9 @@ module h264_syntax
   input  logic [6:0]   win_bits,
   input  logic         win_end,
   input  logic         win_first,
+  input  logic         win_empty,
+  input  logic         win_tail_taken,
+  input  logic         win_tail_dropped,
   output logic [5:0]   take_len,
   output logic         skip_segment,
   // residual blocks
@@ -210,6 +213,17 @@ module h264_syntax
   logic [17:0] fault_detail;
   logic [12:0] fault_mb;
 
+  // idle state, registered apart
+  logic        state_idle;
+
+  // note of a read into shown zeros
+  logic [7:0]  taken_element;
+  logic [12:0] taken_mb;
+  logic        cut_noted;
+  logic        cut_dropped;
+  logic [7:0]  cut_element;
+  logic [12:0] cut_mb;
+
   // view of the window
   // A first bit outside the idle state belongs to the next segment, so the current one has ended.
   logic        segment_over;
@@ -221,13 +235,13 @@ module h264_syntax
   logic        more_data;
 
   always_comb begin
-    segment_over = win_first && state != S_IDLE;
+    segment_over = win_first && !state_idle;
     bits_avail = segment_over ? 7'd0 : win_bits;
     seg_end = segment_over || win_end;
     head = win_data[63:32];
     tail_only = !segment_over && win_data[63] && win_data[62:0] == 63'd0;
     // Wait on an empty window too, because its stop bit may still be on the way
-    more_known = (!tail_only && win_bits != 7'd0) || seg_end;
+    more_known = (!tail_only && !win_empty) || seg_end;
     more_data = !tail_only;
   end
 
@@ -1548,8 +1562,13 @@ module h264_syntax
           next_state = S_SPS_SIZE;
         end
       end
+      // Hold an SPS that was read into shown zeros until the next word decides them
+      // Only a cut SPS reads into them, because the parser reads no bit of
+      // its last byte after the last element.
       S_SPS_SIZE: begin
-        if (mul_b == 7'd0) begin
+        if (cut_dropped) begin
+          raise(EV_SYNTAX_TRUNCATED, 18'(cut_element), 1'b0);
+        end else if (mul_b == 7'd0 && !cut_noted && !win_tail_taken) begin
           next_state = S_PS_WRITE;
         end
       end
@@ -2169,6 +2188,20 @@ module h264_syntax
       state <= S_IDLE;
     end else begin
       state <= next_state;
+    end
+  end
+
+  // Register the idle state apart for the window's count
+  // The count reaches the length decode through the segment end, so the
+  // idle test there reads one register, not a decode of the widely loaded
+  // state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_idle <= 1'b1;
+    end else if (clear) begin
+      state_idle <= 1'b1;
+    end else begin
+      state_idle <= next_state == S_IDLE;
     end
   end
 
@@ -3128,6 +3161,49 @@ module h264_syntax
     end
   end
 
+  // Note the element that first reads a shown zero
+  // The front end shows the zeros held at the end of a word while no word
+  // waits, and drops them when the next word makes them a start code prefix
+  // or trailing zeros. A unit that the parser read into them ends inside the
+  // element that took the first of them, so a truncation then names that
+  // element and its macroblock. The note is taken from registered state one
+  // cycle after the take, to keep it off the codeword loop.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_element <= 8'h00;
+      taken_mb <= MB_ADDR_NONE;
+    end else begin
+      taken_element <= state == S_MB_RESIDUAL ? blk_fault_element : element;
+      taken_mb <= state >= S_MB_SKIP_RUN ? curr_mb : MB_ADDR_NONE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_noted <= 1'b0;
+      cut_dropped <= 1'b0;
+      cut_element <= 8'h00;
+      cut_mb <= MB_ADDR_NONE;
+    end else if (clear || state == S_IDLE) begin
+      cut_noted <= 1'b0;
+      cut_dropped <= 1'b0;
+    end else begin
+      if (win_tail_taken && !cut_noted) begin
+        cut_noted <= 1'b1;
+        cut_element <= taken_element;
+        cut_mb <= taken_mb;
+      end
+
+      // Forget the note once the next word keeps the zeros
+      if (win_tail_dropped) begin
+        cut_dropped <= cut_noted || win_tail_taken;
+      end else if (!win_tail_taken && !cut_dropped) begin
+        cut_noted <= 1'b0;
+      end
+    end
+  end
+
   // Hold each picture start until the next slice record
   // A slice with first_mb_in_slice 0 that is skipped without an event sends
   // no record, so the next slice record carries its picture start to the
@@ -3158,6 +3234,10 @@ module h264_syntax
       rec.mb_addr = fault_mb;
       rec.code = fault_code;
       rec.detail = fault_detail;
+      if (cut_dropped && fault_code == EV_SYNTAX_TRUNCATED) begin
+        rec.mb_addr = cut_mb;
+        rec.detail = 18'(cut_element);
+      end
     end else if (state == S_SH_DONE) begin
       rec_early = active && late_kind == LATE_NONE;
       rec.kind = REC_SLICE;
