@@ -25,7 +25,7 @@ Later findings are kept in the same table:
   and the six fault fixes after row 29 changed. Each was shown by a directed
   test that failed on the design of that time.
 * Rows 33 and 34 are faults found while switches of ``LANE_CONFIG`` were
-  tested. Row 34 is open.
+  tested.
 * Row 35 is a fault found by a stress test of the buffer model's start
   engine. It stays open for long holds of the event output.
 * Row 36 is a fault of the fix of row 30, found while that fix was
@@ -33,6 +33,8 @@ Later findings are kept in the same table:
 * Row 37 is an open fault found by the buffer model's stress test, and row
   38 one found by a probe of its unit bench. Row 39 is an open fault of the
   neighbour unit found while a mutant test was written.
+* Row 40 is a limit of the fix of row 38, found by reading the mended
+  buffer model.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -665,3 +667,16 @@ the rest of the plan is sound.
        start can be dropped, or the unit's interface can state the limit.
      - No bench checks it. The ``coef_vld`` bench's overlap run keeps the
        distance below one row, and a probe at 120 hung.
+   * - 40
+     - After ``BUFFER_OVERFLOW`` a time step makes the lane's oldest access
+       unit due, and ``BUFFER_SIZE`` is raised to a size that holds the
+       fullness without that unit but not with it, before the service that
+       removes the unit. The check of the written size counts the due unit,
+       so the overflow flag stays set until that service, and a word that
+       passes the new size before it gives no second ``BUFFER_OVERFLOW``.
+     - low
+     - Open. The window lasts from the time step to the lane's next
+       service. The check can leave out a due unit, or the interface can
+       state the window.
+     - No bench checks it. Found by reading ``buf_model.sv`` after the fix
+       of row 38.

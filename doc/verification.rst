@@ -726,6 +726,12 @@ count_every_cycle``).
 their own shift simulation. ``ring_out_data`` and ``ev_data`` are not judged
 while their valid signal is low.
 
+Two cases of the shown zeros of an H.264 NAL unit are not reached by any
+bench. The ``bs_frontend`` bench never has a decoder read into the shown
+zeros in the cycle in which the next word withdraws them, and no bench
+checks the legality unit's events for a slice header that was completed on
+shown zeros and sent as a record before the withdrawal.
+
 A lane counts as drained after a fixed wait, not by observation, so a lane
 that decodes very slowly would show a larger latency rather than an error.
 In ``reset_stc`` the access units before the restart have DTS far ahead of
