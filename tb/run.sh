@@ -7,10 +7,12 @@ cd "$(dirname "$0")/.."
 usage() {
   cat <<'TEXT'
 Usage: tb/run.sh [--no-build] [run ...]
-       tb/run.sh [--no-build] --bad [run]
+       tb/run.sh [--no-build] --bad [case]
   no run names   build, then run every run of the bench
-  --bad          run one run (workload unless named) on three broken copies
-                 of its case, which the bench must fail
+  run            one case, or several joined by + (review+switch), which
+                 the bench runs one after another in one start
+  --bad          run one case (workload unless named) on three broken copies
+                 of it, which the bench must fail
   --no-build     run the bench that was built last
 JOBS sets how many runs go at once (2), each on one simulator thread.
 VLD_RTL_FILES replaces the design file list, and VLD_BENCH_BUILD sets the
@@ -36,6 +38,10 @@ done
 if [ $bad -eq 1 ]; then
   bad_run=${runs[0]:-workload}
   runs=()
+  if [[ "$bad_run" == *+* ]]; then
+    echo "run.sh: --bad takes one case, not the run $bad_run"
+    exit 1
+  fi
 elif [ ${#runs[@]} -eq 0 ]; then
   runs=("${runs_all[@]}")
 fi
@@ -101,11 +107,14 @@ run_one() {
   verdict=$(grep -v '^- ' "$log" | tail -n 1)
   {
     grep -h '^FIGURE' "$log" | sed "s/^/  $label: /" || true
+    if [[ "$name" == *+* ]]; then
+      sed -n 's/^\[.*\] case \(.*\) ends after \([0-9]*\) cycles: \(.*\)$/  \1: \3, \2 cycles/p' "$log"
+    fi
     if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
-      printf '%-14s PASS  %6.1f s\n' "$label" "$seconds"
+      printf '%-16s PASS  %6.1f s\n' "$label" "$seconds"
     else
       grep -m 5 'ERROR' "$log" | sed 's/^/    /' || true
-      printf '%-14s FAIL  %6.1f s  (%s)\n' "$label" "$seconds" "$log"
+      printf '%-16s FAIL  %6.1f s  (%s)\n' "$label" "$seconds" "$log"
     fi
   } > "$build/$label.verdict"
 }

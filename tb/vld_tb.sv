@@ -129,9 +129,17 @@ module vld_tb;
   logic [63:0] cycle = '0;
   logic        core_reset_check = 1'b0;
   logic        stop_requested = 1'b0;
-  string       test;
   string       folder;
   realtime     stc_release = 0.0;
+
+  // cases of the run, the one that runs now and the errors of those that have ended
+  name_list_t  cases;
+  int          case_index = 0;
+  string       case_name;
+  logic        case_open = 1'b0;
+  logic [63:0] case_start = '0;
+  int          case_errors_start = 0;
+  int          case_errors [$];
 
   // configuration writes of config.reg
   logic [15:0] config_address [$];
@@ -206,6 +214,7 @@ module vld_tb;
     ) u_stream (
       .clk           (clk),
       .cycle         (cycle),
+      .case_index    (case_index),
       .run           (stream_run[lane]),
       .restart       (stream_restart),
       .dummy         (stream_dummy),
@@ -340,10 +349,13 @@ module vld_tb;
   logic [15:0] early_address;
   logic [31:0] early_data;
   initial begin
-    wait (early_request);
-    #(EARLY_REARM_DELAY_NS);
-    ring_write(early_address, early_data);
-    early_written = 1'b1;
+    forever begin
+      wait (early_request);
+      #(EARLY_REARM_DELAY_NS);
+      ring_write(early_address, early_data);
+      early_written = 1'b1;
+      wait (!early_request);
+    end
   end
 
   // Report one fault of the run's sequence
@@ -374,10 +386,10 @@ module vld_tb;
     end
   end
 
-  // Stop a run that hangs
+  // Stop a case that hangs
   always @(posedge clk) begin
-    if (cycle == WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+    if (case_open && cycle == case_start + WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: case %s still going after %0d cycles", case_name, WATCHDOG_CYCLES));
       stop_requested = 1'b1;
     end
   end
@@ -508,12 +520,18 @@ module vld_tb;
     $fclose(file);
   endtask
 
-  // Apply every reset and release them apart
-  task automatic power_up();
-    #(POWER_UP_NS);
+  // Apply every reset, set the bench up for the case during it, and release the resets apart
+  // The first case finds ring_rst_n asserted by the ring master at power-up, and every later
+  // case asserts it through the master once the case before has ended.
+  task automatic power_up(int index);
+    if (index != 0) begin
+      ring_packet(COMMAND_ASSERT_RESET);
+    end
     rst_n = 1'b0;
     stc_rst_n = 1'b0;
+    prepare_case(index);
     u_events.watching = 1'b1;
+    u_events.in_reset = 1'b1;
     repeat (4) clock_edge();
     core_reset_check = 1'b1;
     repeat (28) clock_edge();
@@ -525,8 +543,83 @@ module vld_tb;
     #(3.1);
     rst_n = 1'b1;
     ring_packet(COMMAND_RELEASE_RESET);
+    u_events.in_reset = 1'b0;
+    u_events.port_reset();
     $display("[%0t] resets released, ID check", $realtime);
     ring_read(ADDRESS_ID, ID_VALUE);
+  endtask
+
+  // Return the bench to its start and read the files of the case
+  // The lane drivers load their words at the next clk edge.
+  task automatic prepare_case(int index);
+    case_index = index;
+    folder = case_dir(case_name);
+    stream_run = '0;
+    stream_restart = 1'b0;
+    stream_dummy = 1'b0;
+    stream_dummy_dts_valid = 1'b0;
+    stream_dummy_dts = '0;
+    foreach (lane_releases[lane]) begin
+      lane_releases[lane] = 0;
+    end
+    ready_check = '0;
+    early_request = 1'b0;
+    early_written = 1'b0;
+    config_address.delete();
+    config_data.delete();
+    enabled_lanes = '0;
+    count_address.delete();
+    count_data.delete();
+    u_ring.restart();
+    u_events.restart();
+
+    $display("[%0t] case %s from %s", $realtime, case_name, folder);
+    load_config({folder, "/config.reg"});
+    load_counts({folder, "/counts.reg"});
+    u_events.load({folder, "/expect.evt"});
+    set_traffic();
+  endtask
+
+  // Set the idle words and the ev_ready pattern of the case
+  task automatic set_traffic();
+    case (case_name)
+      "workload", "latency", "review", "ring", "reset_core", "switch", "size": begin
+        gap_percent = 0;
+        u_events.ready_percent = 100;
+      end
+      "reset_ring": begin
+        gap_percent = 10;
+        u_events.ready_percent = 100;
+      end
+      "reset_stc": begin
+        gap_percent = 0;
+        u_events.ready_percent = 80;
+      end
+      "backpressure": begin
+        gap_percent = 0;
+        u_events.hold = 1'b1;
+      end
+      "real": begin
+        gap_percent = 10;
+        u_events.ready_percent = 70;
+      end
+      "faults_h264": begin
+        gap_percent = 20;
+        u_events.ready_percent = 60;
+      end
+      "faults_mpeg2": begin
+        gap_percent = 5;
+        u_events.ready_percent = 85;
+      end
+      "buffer": begin
+        gap_percent = 30;
+        u_events.ready_percent = 100;
+      end
+      default: begin
+        fail($sformatf("unknown case %s", case_name));
+        stop();
+      end
+    endcase
   endtask
 
   // Write config.reg over the ring
@@ -1415,93 +1508,29 @@ module vld_tb;
     ring_read(ADDRESS_QUEUE_LEVEL, 32'h0);
   endtask
 
-  // Print the verdict and stop
-  task automatic finish_run();
+  // Add up the errors of every part of the bench
+  function automatic int error_count();
     int errors;
-
-    u_events.final_check();
     errors = bench_errors + ring_errors + event_errors;
     for (int lane = 0; lane < LANES; lane++) begin
       errors += lane_errors[lane];
-      if (lane_words[lane] != 0) begin
-        $display("  lane %0d: %0d of %0d words", lane, lane_accepted[lane], lane_words[lane]);
-      end
     end
-    $display("  events: %0d received, %0d matched, %0d discarded; ring: %0d accesses", 
-             u_events.received, u_events.matched, u_events.discarded, u_ring.accesses);
-    $display("FIGURE cycles %0d", cycle);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("%0d errors", errors);
-      $display("BENCH FAIL");
-    end
-    $finish;
-  endtask
+    return errors;
+  endfunction
 
-  // Run the test named by +test
-  initial begin
-    $timeformat(-9, 1, " ns", 0);
-    test = test_name();
-    folder = case_dir();
-    $display("[%0t] vld_tb: run %s, case %s, clk %.3f ns", $realtime, test, folder, clk_period);
-    load_config({folder, "/config.reg"});
-    load_counts({folder, "/counts.reg"});
-    u_events.load({folder, "/expect.evt"});
-
-    case (test)
-      "workload", "latency", "review", "ring": begin
-        gap_percent = 0;
-        u_events.ready_percent = 100;
-      end
-      "reset_core": begin
-        gap_percent = 0;
-        u_events.ready_percent = 100;
-      end
-      "reset_ring": begin
-        gap_percent = 10;
-        u_events.ready_percent = 100;
-      end
-      "reset_stc": begin
-        gap_percent = 0;
-        u_events.ready_percent = 80;
-      end
-      "backpressure": begin
-        gap_percent = 0;
-        u_events.hold = 1'b1;
-      end
-      "real": begin
-        gap_percent = 10;
-        u_events.ready_percent = 70;
-      end
-      "faults_h264": begin
-        gap_percent = 20;
-        u_events.ready_percent = 60;
-      end
-      "faults_mpeg2": begin
-        gap_percent = 5;
-        u_events.ready_percent = 85;
-      end
-      "buffer": begin
-        gap_percent = 30;
-        u_events.ready_percent = 100;
-      end
-      "switch", "size": begin
-        gap_percent = 0;
-        u_events.ready_percent = 100;
-      end
-      default: begin
-        fail($sformatf("unknown run %s", test));
-        stop();
-      end
-    endcase
-
-    power_up();
-    if (test != "ring") begin
+  // Run one case from its resets to its own verdict
+  task automatic run_case(int index);
+    case_name = cases[index];
+    case_open = 1'b1;
+    case_start = cycle;
+    case_errors_start = error_count();
+    $display("[%0t] case %s starts, %0d of %0d", $realtime, case_name, index + 1, cases.size());
+    power_up(index);
+    if (case_name != "ring") begin
       configure();
     end
 
-    case (test)
+    case (case_name)
       "ring": run_ring();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
@@ -1512,15 +1541,85 @@ module vld_tb;
       default: run_streams();
     endcase
     check_counters();
-    if (test == "reset_core") begin
+    if (case_name == "reset_core") begin
       run_time_base_probe();
     end
 
-    if (test == "workload") begin
+    if (case_name == "workload") begin
       report_lane_mbps();
     end
-    if (test == "latency") begin
+    if (case_name == "latency") begin
       report_latency();
+    end
+    end_case();
+  endtask
+
+  // Check that every expected event came and give the case's verdict
+  task automatic end_case();
+    int errors;
+
+    u_events.final_check();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_words[lane] != 0) begin
+        $display("  lane %0d: %0d of %0d words", lane, lane_accepted[lane], lane_words[lane]);
+      end
+    end
+    $display("  events: %0d received, %0d matched, %0d discarded; ring: %0d accesses",
+             u_events.received, u_events.matched, u_events.discarded, u_ring.accesses);
+    errors = error_count() - case_errors_start;
+    case_errors.push_back(errors);
+    case_open = 1'b0;
+    if (errors == 0) begin
+      $display("[%0t] case %s ends after %0d cycles: PASS", $realtime, case_name, cycle - case_start);
+    end else begin
+      $display("[%0t] case %s ends after %0d cycles: FAIL, %0d errors", $realtime, case_name,
+               cycle - case_start, errors);
+    end
+  endtask
+
+  // Print the verdict of every case and of the run, and stop
+  // A case that a stop left unstarted counts as an error.
+  task automatic finish_run();
+    int errors;
+
+    if (case_open) begin
+      end_case();
+    end
+    errors = error_count();
+    foreach (cases[i]) begin
+      if (i >= case_errors.size()) begin
+        $display("  case %s: not run", cases[i]);
+        errors++;
+      end else if (case_errors[i] == 0) begin
+        $display("  case %s: PASS", cases[i]);
+      end else begin
+        $display("  case %s: FAIL, %0d errors", cases[i], case_errors[i]);
+      end
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Run the cases named by +test one after another
+  // The first case starts at POWER_UP_NS, when the ring master asserts ring_rst_n, so that the
+  // three resets fall together.
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    cases = case_names();
+    $display("[%0t] vld_tb: run %s, clk %.3f ns", $realtime, test_name(), clk_period);
+    #(POWER_UP_NS);
+    if (cases.size() > 1 && $test$plusargs("case=")) begin
+      fail("+case gives the folder of one case, and the run has several");
+      stop();
+    end
+    foreach (cases[index]) begin
+      run_case(index);
     end
     stop();
   end

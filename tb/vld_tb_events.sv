@@ -52,11 +52,17 @@ module vld_tb_events
 
   initial begin
     ev_ready = 1'b0;
+    watching = 1'b0;
+    errors = 0;
+    restart();
+  end
+
+  // Clear the run controls and counts for the next case, keeping the error count
+  function automatic void restart();
     ready_percent = 100;
     hold = 1'b0;
     compare = 1'b1;
     in_reset = 1'b0;
-    watching = 1'b0;
     prefix_only = 1'b0;
     forbidden = '0;
     have_first = 1'b0;
@@ -73,8 +79,9 @@ module vld_tb_events
     probes_measured = 0;
     latency_max = 0;
     latency_min = 0;
-    errors = 0;
-  end
+    port_reset();
+    expected.clear();
+  endfunction
 
   // Report one fault, printing only the first few
   function automatic void fail(string text);

@@ -45,6 +45,7 @@ package vld_tb_pkg;
     COMMAND_SHORT,
     COMMAND_WRITE_WITH_RESET,
     COMMAND_ACROSS_RELEASE,
+    COMMAND_ASSERT_RESET,
     COMMAND_RELEASE_RESET
   } command_kind_t;
 
@@ -76,7 +77,10 @@ package vld_tb_pkg;
     endfunction
   endclass
 
-  // Return the run's name from +test
+  // case names of a run
+  typedef string name_list_t[$];
+
+  // Return the run's name from +test, one case or several joined by +
   function automatic string test_name();
     string name;
     if (!$value$plusargs("test=%s", name)) begin
@@ -85,11 +89,28 @@ package vld_tb_pkg;
     return name;
   endfunction
 
-  // Return the case folder, +case or the run's own folder
-  function automatic string case_dir();
+  // Split the run's name into its cases, in their order
+  function automatic name_list_t case_names();
+    name_list_t names;
+    string      name;
+    int         first;
+
+    name = test_name();
+    first = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name.getc(i) == "+") begin
+        names.push_back(name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
+  // Return a case's folder, +case or the case's own folder
+  function automatic string case_dir(string name);
     string dir;
     if (!$value$plusargs("case=%s", dir)) begin
-      dir = {"tests/cases/", test_name()};
+      dir = {"tests/cases/", name};
     end
     return dir;
   endfunction

@@ -86,6 +86,7 @@ module vld_tb_ring
         COMMAND_WRITE_WITH_RESET: write_with_reset(command.address, command.data,
                                                    command.other_data, command.count);
         COMMAND_ACROSS_RELEASE: send_across_release();
+        COMMAND_ASSERT_RESET: assert_reset();
         COMMAND_RELEASE_RESET: release_reset();
         default: ;
       endcase
@@ -93,6 +94,13 @@ module vld_tb_ring
       completed++;
     end
   end
+
+  // Clear the counts of the last case while no command runs
+  function automatic void restart();
+    accesses = 0;
+    longest_response = 0;
+    read_data = '0;
+  endfunction
 
   // Queue a command and return its ticket
   function automatic int submit(ring_command command);

@@ -7,6 +7,7 @@ module vld_tb_stream
 ) (
   input  logic        clk,
   input  logic [63:0] cycle,
+  input  int          case_index,
   input  logic        run,
   input  logic        restart,
   input  logic        dummy,
@@ -46,6 +47,7 @@ module vld_tb_stream
   logic        offering_dummy;
   logic        dummy_previous;
   logic        carries_stream;
+  int          loaded_index;
 
   initial begin
     es_valid = 1'b0;
@@ -65,12 +67,13 @@ module vld_tb_stream
     offering_dummy = 1'b0;
     dummy_previous = 1'b0;
     errors = 0;
-    load_words();
+    loaded_index = -1;
   end
 
-  // Read lane<N>.vec
+  // Read lane<N>.vec of the case in case_index
   // A lane without a file carries no stream.
   task automatic load_words();
+    name_list_t  names;
     string       path;
     int          file;
     int          count;
@@ -82,7 +85,10 @@ module vld_tb_stream
     logic [7:0]  flags;
     int          holds;
 
-    path = $sformatf("%s/lane%0d.vec", case_dir(), LANE);
+    names = case_names();
+    path = $sformatf("%s/lane%0d.vec", case_dir(names[case_index]), LANE);
+    word_list.delete();
+    hold_number.delete();
     file = $fopen(path, "r");
     carries_stream = file != 0;
     words = 0;
@@ -166,8 +172,37 @@ module vld_tb_stream
     end
   end
 
+  // Drop the state of the last case and load the words of the next one
+  // The run sequence changes the case while the core is in reset, so no word is withdrawn
+  // that the core could still take.
+  task automatic start_case();
+    loaded_index = case_index;
+    es_valid <= 1'b0;
+    es_probe <= 1'b0;
+    index = 0;
+    accepted <= 0;
+    bits <= 0;
+    first_cycle <= '0;
+    last_cycle <= '0;
+    last_accept = '0;
+    dummy_cycle = '0;
+    dummy_pending <= 1'b0;
+    offering_dummy = 1'b0;
+    dummy_previous = dummy;
+    load_words();
+  endtask
+
   // Drive the valid/ready protocol, holding each word until it is taken
   always @(posedge clk) begin
+    if (case_index != loaded_index) begin
+      start_case();
+    end else begin
+      drive_words();
+    end
+  end
+
+  // Take an accepted word and offer the next one
+  task automatic drive_words();
     logic [75:0] next_word;
 
     if (es_valid && es_ready) begin
@@ -220,6 +255,6 @@ module vld_tb_stream
       end
     end
     dummy_previous = dummy;
-  end
+  endtask
 
 endmodule
