@@ -101,17 +101,14 @@
       "+test=workload",
       "+test=latency",
       "+test=reset_core",
-      "+test=reset_ring",
       "+test=reset_stc",
-      "+test=ring",
+      "+test=ring+reset_ring",
       "+test=backpressure",
       "+test=real",
       "+test=faults_h264",
       "+test=faults_mpeg2",
-      "+test=review",
-      "+test=buffer",
-      "+test=switch",
-      "+test=size"
+      "+test=review+switch",
+      "+test=buffer+size"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,7 @@ The top-level testbench ``vld_tb`` drives every port of ``vld`` as the
 interface specification describes it and checks every event word against the
 reference model. It is written from the specification alone and never looks
 inside the design. The cases that it reads are written by the reference model
-into ``tests/cases/<run>/`` (see the chapter *Reference model* for their
+into ``tests/cases/<case>/`` (see the chapter *Reference model* for their
 format).
 
 Running the bench
@@ -18,26 +18,36 @@ The official run is part of sign-off::
 While you work on the design you can use the bench's own script, which builds
 the bench with Verilator (``--binary --timing``, ``-O2``, one simulator
 thread) into ``build/bench/``, starts two runs at a time and prints one
-verdict line for each run::
+verdict line for each run, with a line for each case of a run that has
+several::
 
-   tb/run.sh                  # every run
-   tb/run.sh latency ring     # some runs
-   tb/run.sh --no-build ring  # the bench built last
-   tb/run.sh --bad            # workload on three broken copies of its case
+   tb/run.sh                      # every run
+   tb/run.sh latency ring         # some runs, here of one case each
+   tb/run.sh review+switch        # one run of two cases
+   tb/run.sh --no-build ring      # the bench built last
+   tb/run.sh --bad                # workload on three broken copies of its case
 
-The last form makes three copies of the ``workload`` case (or of the case of
-the run that you name): one with a bit of its first expected event flipped,
-one with its first expected counter value raised by one, and one without
+The last form makes three copies of the ``workload`` case (or of the single
+case that you name): one with a bit of its first expected event flipped, one
+with its first expected counter value raised by one, and one without
 ``counts.reg``. The bench must fail each copy, and the script reports an
 error if it passes one. ``JOBS`` sets how many runs go at once and
 ``VLD_BENCH_BUILD`` another build folder. ``+ring_trace`` on the simulator's
 command line prints every ring byte.
 
-Each run is one start of the simulator with ``+test=<run>``. The bench reads
-the case from ``tests/cases/<run>/``, or from the folder given with
-``+case=<folder>``. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` on its
-last line, after a count of its errors. Every fault is printed as a line that
-starts with ``ERROR``.
+Each run is one start of the simulator with ``+test=<case>``, or with
+several cases joined by ``+`` (``+test=review+switch``), which the bench
+runs one after another. It reads each case from ``tests/cases/<case>/``. A
+run of one case can take its folder from ``+case=<folder>`` instead, and a
+run of several cases with ``+case`` fails. The log names each case as it
+starts (``case switch starts, 2 of 2``) and gives its verdict as it ends
+(``case switch ends after 4844 cycles: PASS``, or ``FAIL`` with the case's
+own count of errors). A fault that stops a case, such as the watchdog or a
+stall, also stops the run, and the cases after it are listed as not run and
+counted as errors. The run ends with the verdict of every case, then
+``BENCH PASS`` or ``BENCH FAIL`` on its last line after a count of its
+errors. It passes only when every case has passed. Every fault is printed as
+a line that starts with ``ERROR``.
 
 Structure
 ---------
@@ -88,6 +98,19 @@ apart, reads ``ID`` and writes ``config.reg`` over the ring. It holds the
 lane is still disabled and gives no ``TIME_BASE`` event. Then the streams
 start.
 
+Each later case of a run starts in the same way once the case before it has
+ended. The ring master asserts ``ring_rst_n`` between two ``ring_clk`` edges
+and the bench asserts ``rst_n`` and ``stc_rst_n`` with it. While the core is
+in reset, the bench returns every part of itself to its start: the lane
+drivers drop their words and load the new case's files, and the event
+monitor, the ring master's counts, the release counts, the steps of the
+``size`` case and the watchdog start again. The bench then reads the case's own
+``config.reg``, ``counts.reg`` and ``expect.evt`` and sets its idle words
+and ``ev_ready`` pattern. The resets are released apart as at power-up, and
+only the SRAMs keep their contents from the case before. All fourteen cases
+pass in a single run, both in the order of the table of cases and in the
+reverse order.
+
 The lane drivers and the event monitor are clocked processes that drive with
 non-blocking assignments, as the design's flops do. The run sequence and the
 ring master wait for an edge inside tasks, and change signals 1 ns after the
@@ -102,8 +125,8 @@ A word with flag bit 1 is offered no earlier than 51 cycles after the lane's
 previous word was taken. This lets the lane decode all earlier input, and a
 case that sets the flag on every word gets a lane paced at one word every 51
 cycles. A latency probe (flag bit 0) waits 200 cycles instead, because one word
-can hold 32 codewords and a lane may have several words buffered. Some runs
-leave random idle cycles between words (see the table of runs). The driver
+can hold 32 codewords and a lane may have several words buffered. Some cases
+leave random idle cycles between words (see the table of cases). The driver
 keeps ``es_valid`` and the word unchanged until ``es_ready`` takes it.
 
 Three more flags let a run sequence steer the lanes.
@@ -147,16 +170,16 @@ until the transfer. It sorts events into classes by source and lane. Codes
 ``0x20`` to ``0x30`` come from the buffer model (S = 1), ``0x31`` from the
 block (S = 2) and every other code from the lane (S = 0). Within a class the
 events must arrive in the order of ``expect.evt``, and classes may
-interleave. At the end every expected event must have arrived, and an event
-that no class expects is an error when it arrives.
+interleave. At the end of each case every expected event must have arrived,
+and an event that no class expects is an error when it arrives.
 
-Runs
-----
+Cases
+-----
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Case
      - What it checks
      - Idle words, ``ev_ready``
    * - ``workload``
@@ -271,7 +294,7 @@ The random idle cycles and ``ev_ready`` pattern do not change the expected
 events, because every case keeps its DTS values more than 2^20 ticks from
 the lane's time.
 
-At the end of every run the bench reads ``QUEUE_LEVEL``, which must be 0,
+At the end of every case the bench reads ``QUEUE_LEVEL``, which must be 0,
 and every register that ``counts.reg`` lists: ``MB_COUNT`` and
 ``PICTURE_COUNT`` of each lane. Each must read exactly the reference model's
 value, which is 0 for a lane without a stream. A case without
@@ -279,6 +302,49 @@ value, which is 0 for a lane without a stream. A case without
 one picture less than the model when a lane ended on a slice that is skipped
 without an event, and the record FIFO was fixed to take the parser's count
 once it is empty.
+
+Runs
+----
+
+Sign-off starts the bench once for each entry of ``"bench"`` ``"plusargs"``
+in ``design.json``, allows at most twelve runs and needs all of them together
+to take less than 40 s. ``tb/run.sh`` starts the same runs. The eleven runs
+below hold the fourteen cases, so a new case can join a run or take a run of
+its own. ``workload`` stays alone because sign-off takes the figure
+``bench_cycles`` and the activity for power from it, and ``latency`` stays
+alone for its figure ``event_latency_cycles``. Each of the three runs of two
+cases pairs cases on a common subject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``+test=``)
+     - Cases
+   * - ``workload``
+     - ``workload``
+   * - ``latency``
+     - ``latency``
+   * - ``reset_core``
+     - ``reset_core``
+   * - ``reset_stc``
+     - ``reset_stc``
+   * - ``ring+reset_ring``
+     - ``ring``, then ``reset_ring``, both on the register ring
+   * - ``backpressure``
+     - ``backpressure``
+   * - ``real``
+     - ``real``
+   * - ``faults_h264``
+     - ``faults_h264``
+   * - ``faults_mpeg2``
+     - ``faults_mpeg2``
+   * - ``review+switch``
+     - ``review``, then ``switch``, both from the design review
+   * - ``buffer+size``
+     - ``buffer``, then ``size``, both on the buffer model
+
+With one simulator thread for each run, the eleven runs take about 10 s
+together, and ``review+switch`` is the longest at about 2 s.
 
 Resets
 ~~~~~~
@@ -405,7 +471,7 @@ Figures
        last codeword, three cycles after the acceptance.
    * - ``cycles``
      - every run
-     - ``clk`` cycles of the run.
+     - ``clk`` cycles of the run, over all of its cases.
 
 Netlist simulations
 -------------------
@@ -605,10 +671,10 @@ alone.
      - Caught by the top-level bench and by a unit bench. Without its flag
        in the select, a lane reports ``BUFFER_OVERFLOW`` again at every
        service while its fullness stays above ``BUFFER_SIZE``. The
-       ``buffer`` run passed the size on lane 1 alone, so the term of
-       another lane went unchecked. Lanes 0 and 2 of that run now pass
+       ``buffer`` case passed the size on lane 1 alone, so the term of
+       another lane went unchecked. Lanes 0 and 2 of that case now pass
        their sizes too and stay above them.
-     - Bench run ``buffer``. Copies of the RTL with the term stuck in lane
+     - Bench case ``buffer``. Copies of the RTL with the term stuck in lane
        0, 1 or 2 repeat ``BUFFER_OVERFLOW`` 46 of lane 0, 52 of lane 1 or
        21 of lane 2 and fail. The ``buf_model`` unit bench with ``run.sh mutant
        select_without_overflow`` fails with the term stuck in each of its
@@ -715,10 +781,12 @@ after a switch with an MPEG-2 write``, run in the normal runs of the
 ``h264_syntax`` bench, which has no listed miss.
 
 Rows 34 and 38 are fixed in the design. Row 34's check runs in the normal
-run of the ``lane`` bench (its last phase) and in the top-level run
-``switch``. Row 38's checks run in the normal runs of the ``buf_model``
-bench (phase ``overflow after a write of BUFFER_SIZE that holds the
-fullness``) and in the top-level run ``size``.
+run of the ``lane`` bench (its last phase) and in the top-level case
+``switch`` (run ``review+switch``). Row 38's checks run in the normal runs
+of the ``buf_model`` bench (phase ``overflow after a write of BUFFER_SIZE
+that holds the fullness``) and in the top-level case ``size`` (run
+``buffer+size``). On the RTL of commit ``8439ba0``, before both mends, the
+runs ``review+switch`` and ``buffer+size`` fail in those cases alone.
 
 What is not checked
 -------------------

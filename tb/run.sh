@@ -20,8 +20,8 @@ build folder (build/bench).
 TEXT
 }
 
-runs_all=(workload latency reset_core reset_ring reset_stc ring backpressure real
-          faults_h264 faults_mpeg2 review buffer switch size)
+runs_all=(workload latency reset_core reset_stc ring+reset_ring backpressure real
+          faults_h264 faults_mpeg2 review+switch buffer+size)
 build=${VLD_BENCH_BUILD:-build/bench}
 jobs=${JOBS:-2}
 bad=0
