@@ -553,7 +553,7 @@ the rest of the plan is sound.
        clear. The sweep at each enable still makes the word unknown, and the
        H.264 parser no longer clears the 4:4:4 mark of SPS 0 on a grant
        while it is inactive.
-     - Top-level run ``switch``: lane 0 (SPS 0, PPS 0) and lane 2 (SPS 5,
+     - Top-level case ``switch`` (run ``review+switch``): lane 0 (SPS 0, PPS 0) and lane 2 (SPS 5,
        PPS 3) in H.264 and lane 1 in MPEG-2, switched to the other standard
        for 200 cycles and back, then two pictures without parameter sets.
        Unit bench of the lane, phase 8 of the normal run (lane 2, H.264
@@ -649,8 +649,8 @@ the rest of the plan is sound.
        five: the size written at every phase of the service on every lane
        and passed by words of the same access unit, and 1,005 bytes against
        8,000 bits, a write of 8,040 or 8,064 bits and one more word 0 to 100
-       and 700 cycles later. Top-level run ``size``, the same case at the
-       ports in 24 steps.
+       and 700 cycles later. Top-level case ``size`` (run ``buffer+size``),
+       the same case at the ports in 24 steps.
    * - 39
      - In the ``coef_vld`` unit bench, an I_PCM macroblock that ends within
        four cycles, before the column tracker has found its column, leaves
