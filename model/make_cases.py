@@ -1403,49 +1403,65 @@ def case_switch(root):
     write_builds(root, "switch", builds, text, events, marks=marks)
 
 
-SIZE_SWEEP = [(8040, delay) for delay in list(range(10, 101, 10)) + [700]] + \
-             [(8064, delay) for delay in range(0, 61, 5)]
+# Steps of the size case: lane, size below the fullness (0 for none), size that holds it, delay
+SIZE_SWEEP = [(0, 0, 8040, delay) for delay in list(range(10, 101, 10)) + [700]] + \
+             [(0, 0, 8064, delay) for delay in range(0, 61, 5)] + \
+             [(1, 0, 8040, 10), (2, 0, 8064, 0)] + \
+             [(lane, 8016, 8072, 20) for lane in range(3)]
+
+
+def size_word():
+    """One held word of four bytes without a start."""
+    word = pack_words([b"\xff" * 4], [0])[0]
+    word.dts_valid = 0
+    word.dts = 0
+    word.flags = lanes_module.FLAG_HOLD
+    return word
 
 
 def case_size(root):
-    """BUFFER_SIZE raised after an overflow, then passed by one word, again and again."""
+    """BUFFER_SIZE raised after an overflow on every lane, to or below the fullness."""
     print("case size")
     config = LaneConfig(time_offset=0, buffer_size=8000)
     unit = b"\xff" * 1005
     dts = 1 << 32
-    words = []
+    words = {lane: [] for lane in range(3)}
     events = []
-    for _ in SIZE_SWEEP:
+    for lane, below, _, _ in SIZE_SWEEP:
         part = pack_words([unit], [dts])
         part[0].flags |= lanes_module.FLAG_HOLD
-        word = pack_words([b"\xff" * 4], [0])[0]
-        word.dts_valid = 0
-        word.dts = 0
-        word.flags = lanes_module.FLAG_HOLD
-        found = buffer_model(0, part + [word], config)
+        part += [size_word() for _ in range(2 if below else 1)]
+        found = buffer_model(lane, part, config)
         if len(found) != 1 or found[0].code != BUFFER_OVERFLOW or found[0].detail != 1:
-            raise AssertionError(f"size: the access unit gives {found}")
-        if parse_lane(0, part + [word], config)[0]:
-            raise AssertionError("size: the bytes give parser events")
-        words += part + [word]
+            raise AssertionError(f"size: lane {lane}: the access unit gives {found}")
+        if parse_lane(lane, part, config)[0]:
+            raise AssertionError(f"size: lane {lane}: the bytes give parser events")
+        if below and 8 * (len(unit) + 4) <= below:
+            raise AssertionError(f"size: lane {lane}: {below} bits hold the fullness")
+        words[lane] += part
         events += [found[0], found[0]]
-    build = LaneBuild(0, config, words, [], None)
-    builds = [build]
+    builds = [LaneBuild(lane, config, words[lane], [], None) for lane in range(3)]
     path = os.path.join(root, "size")
     os.makedirs(path, exist_ok=True)
     with open(os.path.join(path, "sweep.reg"), "w") as out:
         out.write(f"{len(SIZE_SWEEP)}\n")
-        for size, delay in SIZE_SWEEP:
-            out.write(f"{size:08X} {delay}\n")
-    text = ("BUFFER_SIZE raised after BUFFER_OVERFLOW and passed by one word before any start. Lane 0 "
-            "has TIME_OFFSET 0 and BUFFER_SIZE 8000 bits and carries access units of 1,005 bytes (0xFF, "
-            "no start code) with DTS 2^32, each followed by one word of four bytes, every one with flag "
-            "bit 2. For each line of sweep.reg (size, delay) the bench releases the access unit and "
-            "waits for its BUFFER_OVERFLOW 1, waits 300 cycles, writes BUFFER_SIZE with the size, "
-            "waits the delay in cycles after the write's response and releases the word, which must "
-            "give a second BUFFER_OVERFLOW 1. It then disables and enables the lane and writes "
-            "BUFFER_SIZE 8000 again. Sizes 8040 (the fullness) with delays 10 to 100 in steps of 10 "
-            "and 700, and 8064 with delays 0 to 60 in steps of 5.")
+        for lane, below, size, delay in SIZE_SWEEP:
+            out.write(f"{lane} {below:08X} {size:08X} {delay}\n")
+    text = ("BUFFER_SIZE raised after BUFFER_OVERFLOW, to the fullness or above and passed by one word, "
+            "or first below the fullness. Lanes 0 to 2 have TIME_OFFSET 0 and BUFFER_SIZE 8000 bits "
+            "and carry access units of 1,005 bytes (0xFF, no start code) with DTS 2^32, each followed "
+            "by one or two words of four bytes, every one with flag bit 2. Each line of sweep.reg "
+            "(lane, size below the fullness or 0, size, delay) is one step on its lane. The bench "
+            "releases the access unit and waits for its BUFFER_OVERFLOW 1, then waits 300 cycles. "
+            "With a size below the fullness it writes BUFFER_SIZE with it, releases a word the delay "
+            "in cycles after the write's response and waits 300 cycles, during which no event may "
+            "come. It then writes BUFFER_SIZE with the size, releases a word the delay after the "
+            "write's response, which must give a second BUFFER_OVERFLOW 1, disables and enables the "
+            "lane and writes BUFFER_SIZE 8000 again. Lane 0 takes sizes 8040 (the fullness) with "
+            "delays 10 to 100 in steps of 10 and 700, and 8064 with delays 0 to 60 in steps of 5. "
+            "Lane 1 takes 8040 with delay 10 and lane 2 8064 with delay 0. Then every lane takes 8016 "
+            "(three bytes below the fullness) and 8072 (the fullness after one more word), with "
+            "delay 20.")
     write_builds(root, "size", builds, text, events)
 
 

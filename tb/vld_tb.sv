@@ -763,8 +763,8 @@ module vld_tb;
   endtask
 
   // Name a step of the size run
-  function automatic string size_step(logic [31:0] size, int delay);
-    return $sformatf("size: %0d bits, word %0d cycles after the write", size, delay);
+  function automatic string size_step(int lane, logic [31:0] size, int delay);
+    return $sformatf("size: lane %0d, %0d bits, word %0d cycles after the write", lane, size, delay);
   endfunction
 
   // Wait until the port has given a number of events, and tell whether it did
@@ -782,16 +782,18 @@ module vld_tb;
     end
   endtask
 
-  // Raise lane 0's BUFFER_SIZE after each overflow and pass it with one word, as sweep.reg gives
+  // Raise a lane's BUFFER_SIZE after each overflow and pass it with one word, as sweep.reg gives
   // Each step empties the model by a disable and an enable, so its events repeat those of the first.
   task automatic run_size();
     int          file;
     int          count;
     int          fields;
+    int          lane;
     int          delay;
     int          wanted;
+    logic [31:0] below;
     logic [31:0] size;
-    logic [31:0] first_size;
+    logic [31:0] first_size [LANES];
     logic        arrived;
     logic [15:0] size_address;
 
@@ -800,40 +802,55 @@ module vld_tb;
       fail("size: sweep.reg unreadable");
       stop();
     end
-    size_address = ADDRESS_LANE_BASE + 16'(OFFSET_BUFFER_SIZE);
-    ring_read(size_address, 32'h0, 32'h0);
-    first_size = u_ring.read_data;
+    for (int n = 0; n < LANES; n++) begin
+      ring_read(ADDRESS_LANE_BASE + 16'(16 * n + OFFSET_BUFFER_SIZE), 32'h0, 32'h0);
+      first_size[n] = u_ring.read_data;
+    end
     start_streams();
     wanted = 0;
     for (int step = 0; step < count; step++) begin
-      fields = $fscanf(file, "%h %d\n", size, delay);
-      if (fields != 2) begin
+      fields = $fscanf(file, "%d %h %h %d\n", lane, below, size, delay);
+      if (fields != 4 || lane < 0 || lane >= LANES) begin
         fail($sformatf("size: line %0d of sweep.reg unreadable", step + 2));
         break;
       end
+      size_address = ADDRESS_LANE_BASE + 16'(16 * lane + OFFSET_BUFFER_SIZE);
 
       // Release the access unit and wait for its overflow
-      lane_releases[0] = 2 * step + 1;
+      lane_releases[lane]++;
       wanted++;
-      wait_received(wanted, {size_step(size, delay), ", first overflow"}, arrived);
+      wait_received(wanted, {size_step(lane, size, delay), ", first overflow"}, arrived);
       wanted = u_events.received;
-
-      // Raise the size, then pass it with one word
       repeat (SIZE_IDLE_CYCLES) clock_edge();
+
+      // Raise the size below the fullness and add a word, which must give no event
+      if (below != 0) begin
+        ring_write(size_address, below);
+        repeat (delay) clock_edge();
+        lane_releases[lane]++;
+        repeat (SIZE_IDLE_CYCLES) clock_edge();
+        if (u_events.received != wanted) begin
+          fail($sformatf("%s: %0d events after a size of %0d bits, none expected",
+                         size_step(lane, size, delay), u_events.received - wanted, below));
+          wanted = u_events.received;
+        end
+      end
+
+      // Raise the size to hold the fullness, then pass it with one word
       ring_write(size_address, size);
       repeat (delay) clock_edge();
-      lane_releases[0] = 2 * step + 2;
+      lane_releases[lane]++;
       wanted++;
-      wait_received(wanted, {size_step(size, delay), ", second overflow"}, arrived);
+      wait_received(wanted, {size_step(lane, size, delay), ", second overflow"}, arrived);
       wanted = u_events.received;
       if (arrived) begin
-        $display("[%0t] %s: second overflow", $realtime, size_step(size, delay));
+        $display("[%0t] %s: second overflow", $realtime, size_step(lane, size, delay));
       end
 
       // Empty the lane's model for the next step
-      ring_write(ADDRESS_LANE_ENABLE, 32'(enabled_lanes & ~LANES'(1)));
+      ring_write(ADDRESS_LANE_ENABLE, 32'(enabled_lanes & ~(LANES'(1) << lane)));
       ring_write(ADDRESS_LANE_ENABLE, 32'(enabled_lanes));
-      ring_write(size_address, first_size);
+      ring_write(size_address, first_size[lane]);
     end
     $fclose(file);
     wait_traffic(100);
