@@ -650,7 +650,8 @@ the rest of the plan is sound.
        and passed by words of the same access unit, and 1,005 bytes against
        8,000 bits, a write of 8,040 or 8,064 bits and one more word 0 to 100
        and 700 cycles later. Top-level case ``size`` (run ``buffer+size``),
-       the same case at the ports in 24 steps.
+       the same case at the ports in 29 steps on lanes 0, 1 and 2, with a
+       size below the fullness on every lane that must give no event.
    * - 39
      - In the ``coef_vld`` unit bench, an I_PCM macroblock that ends within
        four cycles, before the column tracker has found its column, leaves

@@ -280,14 +280,20 @@ Cases
        must come with the picture count starting again from 1.
      - none, always high
    * - ``size``
-     - ``BUFFER_SIZE`` raised after ``BUFFER_OVERFLOW``. Lane 0 takes an
-       access unit of 1,005 bytes against 8,000 bits at full rate. 300
-       cycles after its overflow the bench writes 8,040 bits (the fullness)
-       or 8,064, and a given number of cycles after the write's response
-       one more word of four bytes, which must give a second
-       ``BUFFER_OVERFLOW``. A disable and an enable empty the model before
-       the next of the 24 steps (8,040 with 10 to 100 cycles in steps of 10
-       and 700, 8,064 with 0 to 60 in steps of 5).
+     - ``BUFFER_SIZE`` raised after ``BUFFER_OVERFLOW``, on lanes 0, 1 and
+       2 in turn. In each step a lane takes an access unit of 1,005 bytes
+       against 8,000 bits at full rate. 300 cycles after its overflow the
+       bench writes a size that holds the fullness, and a given number of
+       cycles after the write's response one more word of four bytes, which
+       must give a second ``BUFFER_OVERFLOW``. In the last step of each lane
+       the bench first writes 8,016 bits (three bytes below the fullness)
+       and adds a word, after which no event may come for 300 cycles, and
+       then writes 8,072 bits (the fullness) and adds the word that must
+       give the second overflow. A disable and an enable empty the model
+       before the next of the 29 steps. Lane 0 takes 8,040 bits (the
+       fullness) with 10 to 100 cycles in steps of 10 and 700, and 8,064
+       with 0 to 60 in steps of 5. Lane 1 takes 8,040 with 10 cycles and
+       lane 2 8,064 with 0. The steps below the fullness wait 20 cycles.
      - none, always high
 
 The random idle cycles and ``ev_ready`` pattern do not change the expected
@@ -583,6 +589,16 @@ these. The lock check found no locked copy of the limits to compare with
    * - ``coverage``
      - 97.3 % of lines, 93.5 % of branches
 
+The mutants of ``size_holds`` in the clear of a lane's overflow flag by a
+write of ``BUFFER_SIZE`` (stuck at 1 and inverted) are caught by the run
+``buffer+size``, in the step of the ``size`` case that writes a size below
+the fullness. ``signoff run signoff/vld.toml --only
+lock,design,bench,mutants`` on the RTL and bench of commit ``9686fb6`` catches
+both, with 26 of 30 caught over all modules and 19 of 20 in control logic
+(95 %). Its one control survivor is the ``engine_blind_now`` row below, and
+the ``bs_start_code`` mutant was set aside there as a change of scan mode
+only.
+
 The six survivors are the rows below up to the ``bs_start_code`` row and the
 last row: four of all modules and two of the control logic. Four are caught
 by unit benches and two are proved equivalent, and none of the six is
@@ -778,7 +794,10 @@ run of the ``lane`` bench (phase 8) and in the top-level case
 of the ``buf_model`` bench (phase ``overflow after a write of BUFFER_SIZE
 that holds the fullness``) and in the top-level case ``size`` (run
 ``buffer+size``). On the RTL of commit ``8439ba0``, before both mends, the
-runs ``review+switch`` and ``buffer+size`` fail in those cases alone.
+runs ``review+switch`` and ``buffer+size`` fail in those cases alone. The
+``size`` case also writes a size below the fullness on every lane, which
+must keep the overflow flag, so a clear of the flag by that write shows as
+an extra ``BUFFER_OVERFLOW`` before the fullness is back within the size.
 
 What is not checked
 -------------------
