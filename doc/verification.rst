@@ -776,6 +776,21 @@ without a mode runs the bench and then its listed misses, so
      - A third event, ``BUFFER_OVERFLOW`` 2, with four lanes and with five
        (2 errors each).
 
+The top-level bench has one listed miss, the case ``size_window``. No
+default run takes it, and ``tb/run.sh buffer+size_window`` runs it after the
+``buffer`` case. It is the ``size`` case with 10 cycles instead of 20 in the
+steps below the fullness. After the ``buffer`` case, the write of 8,072 bits
+on lane 0 then lands in the cycle in which the lane's service loads
+``BUFFER_SIZE`` for its compare. The service compares the fullness with the
+old 8,016 bits and commits one cycle after the write has cleared the
+overflow flag, so it reports ``BUFFER_OVERFLOW`` although the fullness is
+within the new size. The word that passes the new size then gives another
+one. The case passes when it runs alone, because the failure depends on the
+phase of the service at the write. On the present design the run fails
+with ``unexpected event 82100000 7ffc0001 (class 1 0)`` at 797,668.8 ns,
+and the lane 1 step after it finds that event late (``1 events after a
+size of 8016 bits``).
+
 Row 31 of the design review is fixed in the bench. ``h264_syntax_tb``
 declares the outputs ``rec_early`` and ``rec_block_armed``, so it builds on
 the present RTL and passes its normal runs. The scripts of ``h264_syntax``

@@ -1410,6 +1410,12 @@ SIZE_SWEEP = [(0, 0, 8040, delay) for delay in list(range(10, 101, 10)) + [700]]
              [(lane, 8016, 8072, 20) for lane in range(3)]
 
 
+# Steps of the size_window case, a listed miss
+# The steps below the fullness wait 10 cycles here, so that after the buffer case the write of
+# 8072 bits on lane 0 meets the lane's service between its load of the size and its commit.
+SIZE_WINDOW_SWEEP = SIZE_SWEEP[:-3] + [(lane, 8016, 8072, 10) for lane in range(3)]
+
+
 def size_word():
     """One held word of four bytes without a start."""
     word = pack_words([b"\xff" * 4], [0])[0]
@@ -1419,15 +1425,15 @@ def size_word():
     return word
 
 
-def case_size(root):
-    """BUFFER_SIZE raised after an overflow on every lane, to or below the fullness."""
-    print("case size")
+def write_size_case(root, name, sweep, text):
+    """Writes a case of BUFFER_SIZE steps after overflows, one line of sweep.reg a step."""
+    print(f"case {name}")
     config = LaneConfig(time_offset=0, buffer_size=8000)
     unit = b"\xff" * 1005
     dts = 1 << 32
     words = {lane: [] for lane in range(3)}
     events = []
-    for lane, below, _, _ in SIZE_SWEEP:
+    for lane, below, _, _ in sweep:
         part = pack_words([unit], [dts])
         part[0].flags |= lanes_module.FLAG_HOLD
         part += [size_word() for _ in range(2 if below else 1)]
@@ -1441,12 +1447,17 @@ def case_size(root):
         words[lane] += part
         events += [found[0], found[0]]
     builds = [LaneBuild(lane, config, words[lane], [], None) for lane in range(3)]
-    path = os.path.join(root, "size")
+    path = os.path.join(root, name)
     os.makedirs(path, exist_ok=True)
     with open(os.path.join(path, "sweep.reg"), "w") as out:
-        out.write(f"{len(SIZE_SWEEP)}\n")
-        for lane, below, size, delay in SIZE_SWEEP:
+        out.write(f"{len(sweep)}\n")
+        for lane, below, size, delay in sweep:
             out.write(f"{lane} {below:08X} {size:08X} {delay}\n")
+    write_builds(root, name, builds, text, events)
+
+
+def case_size(root):
+    """BUFFER_SIZE raised after an overflow on every lane, to or below the fullness."""
     text = ("BUFFER_SIZE raised after BUFFER_OVERFLOW, to the fullness or above and passed by one word, "
             "or first below the fullness. Lanes 0 to 2 have TIME_OFFSET 0 and BUFFER_SIZE 8000 bits "
             "and carry access units of 1,005 bytes (0xFF, no start code) with DTS 2^32, each followed "
@@ -1462,7 +1473,18 @@ def case_size(root):
             "Lane 1 takes 8040 with delay 10 and lane 2 8064 with delay 0. Then every lane takes 8016 "
             "(three bytes below the fullness) and 8072 (the fullness after one more word), with "
             "delay 20.")
-    write_builds(root, "size", builds, text, events)
+    write_size_case(root, "size", SIZE_SWEEP, text)
+
+
+def case_size_window(root):
+    """The size case with the write of 8072 bits on lane 0 inside a service of the lane."""
+    text = ("The size case with delay 10 instead of 20 in the steps below the fullness. Run after "
+            "the buffer case (run buffer+size_window), the write of 8072 bits on lane 0 lands in the "
+            "cycle in which the lane's service loads BUFFER_SIZE for its compare, so the service "
+            "compares the fullness with 8016 bits and commits after the write has cleared the "
+            "overflow flag. The size must still give exactly one second BUFFER_OVERFLOW 1, for the "
+            "word that passes it.")
+    write_size_case(root, "size_window", SIZE_WINDOW_SWEEP, text)
 
 
 def split_access_units(data, mpeg2):
@@ -1536,6 +1558,7 @@ CASES = {
     "buffer": case_buffer,
     "switch": case_switch,
     "size": case_size,
+    "size_window": case_size_window,
 }
 
 

@@ -583,7 +583,8 @@ module vld_tb;
   // Set the idle words and the ev_ready pattern of the case
   task automatic set_traffic();
     case (case_name)
-      "workload", "latency", "review", "ring", "reset_core", "switch", "size": begin
+      "workload", "latency", "review", "ring", "reset_core", "switch", "size",
+      "size_window": begin
         gap_percent = 0;
         u_events.ready_percent = 100;
       end
@@ -1554,7 +1555,7 @@ module vld_tb;
       "reset_stc": run_reset_stc();
       "backpressure": run_backpressure();
       "switch": run_switch();
-      "size": run_size();
+      "size", "size_window": run_size();
       default: run_streams();
     endcase
     check_counters();
