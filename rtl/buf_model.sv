@@ -138,6 +138,7 @@ module buf_model
   logic                  engine_work_stepped;
   logic                  engine_late;
   logic                  engine_over;
+  logic                  engine_size_stale;
   logic [EVENT_BITS-1:0] before_events;
   logic                  engine_waiting;
 
@@ -148,6 +149,7 @@ module buf_model
   // Service results
   logic                  head_due;
   logic                  too_full;
+  logic                  size_stale;
   logic                  touched;
   logic                  service_void;
   logic [32:0]           next_dts;
@@ -419,7 +421,7 @@ module buf_model
           tail_pointer[n] <= tail_pointer[n] + 1'b1;
           tail_underflow[n] <= engine_events[BIT_UNDERFLOW];
         end
-        if (finish && !engine_blind_now && !engine_over) begin
+        if (finish && !engine_blind_now && !engine_over && !engine_size_stale) begin
           overflowing[n] <= 1'b0;
         end
         if (engine_take && before_events[BIT_OVERFLOW] && engine_hot[n]) begin
@@ -439,12 +441,11 @@ module buf_model
         end
         if (commit_kept && lane_hot[n] && found_overflow) begin
           overflowing[n] <= 1'b1;
-        end else if (commit_kept && lane_hot[n] && !too_full) begin
+        end else if (commit_kept && lane_hot[n] && !too_full && !size_stale) begin
           overflowing[n] <= 1'b0;
         end
 
-        // Let a new size that holds the fullness take precedence, because a service or start
-        // that commits in the same cycle compared with the old size
+        // Clear the flag when a written size holds the fullness
         if (size_check[n] && size_holds) begin
           overflowing[n] <= 1'b0;
         end
@@ -525,6 +526,7 @@ module buf_model
   logic [POINTER_BITS-1:0]  lane_tail_pointer;
   logic                     lane_stored;
   logic                     lane_overflowing;
+  logic                     lane_size_written;
   logic                     lane_tail_underflow;
   logic                     lane_queue_busy;
   logic [TOTAL_BITS-1:0]    lane_queue_total;
@@ -546,6 +548,7 @@ module buf_model
     lane_tail_pointer = '0;
     lane_stored = 1'b0;
     lane_overflowing = 1'b0;
+    lane_size_written = 1'b0;
     lane_tail_underflow = 1'b0;
     lane_queue_busy = 1'b0;
     lane_queue_total = '0;
@@ -564,6 +567,7 @@ module buf_model
       lane_tail_pointer = lane_tail_pointer | (tail_pointer[n] & {POINTER_BITS{lane_hot[n]}});
       lane_stored = lane_stored | (stored[n] & lane_hot[n]);
       lane_overflowing = lane_overflowing | (overflowing[n] & lane_hot[n]);
+      lane_size_written = lane_size_written | (buffer_size_written[n] & lane_hot[n]);
       lane_tail_underflow = lane_tail_underflow | (tail_underflow[n] & lane_hot[n]);
       lane_queue_busy = lane_queue_busy | (queue_busy[n] & lane_hot[n]);
       lane_pending_engine = lane_pending_engine | (engine_busy & engine_hot[n] & lane_hot[n]);
@@ -638,6 +642,7 @@ module buf_model
       service_stored <= 1'b0;
       head_due <= 1'b0;
       too_full <= 1'b0;
+      size_stale <= 1'b0;
       touched <= 1'b0;
       service_void <= 1'b0;
       service_index <= '0;
@@ -685,6 +690,16 @@ module buf_model
         too_full <= service_stored && sum[32];
         events_found[BIT_OVERFLOW] <= service_stored && sum[32];
       end
+
+      // Mark the compare stale when the lane's size is written after the fullness step loaded it
+      // A write in these two cycles takes effect before the commit, so the commit must neither
+      // report nor change the overflow flag on the old size. The next service judges the new one.
+      if (step[STEP_FULLNESS]) begin
+        size_stale <= lane_size_written;
+      end
+      if (step[STEP_COMPARE] && lane_size_written) begin
+        size_stale <= 1'b1;
+      end
     end
   end
 
@@ -701,9 +716,9 @@ module buf_model
   // Drop the service's findings when a start of the same lane has overtaken them
   assign engine_here_now = engine_done && |(engine_hot & lane_hot);
   assign found_any = (events_found[BIT_UNDERFLOW] && !lane_queue_busy)
-                     || (events_found[BIT_OVERFLOW] && !lane_overflowing);
+                     || (events_found[BIT_OVERFLOW] && !lane_overflowing && !size_stale);
   assign found_underflow = commit_kept && events_found[BIT_UNDERFLOW] && !lane_queue_busy;
-  assign found_overflow = commit_kept && events_found[BIT_OVERFLOW] && !lane_overflowing;
+  assign found_overflow = commit_kept && events_found[BIT_OVERFLOW] && !lane_overflowing && !size_stale;
 
   always_comb begin
     found_now = '0;
@@ -879,7 +894,8 @@ module buf_model
   always_comb begin
     before_events = '0;
     before_events[BIT_UNDERFLOW] = engine_late && !engine_tail_underflow && !engine_blind_now;
-    before_events[BIT_OVERFLOW] = engine_over && !engine_overflowing && !engine_blind_now;
+    before_events[BIT_OVERFLOW] = engine_over && !engine_overflowing && !engine_blind_now
+                                  && !engine_size_stale;
   end
 
   assign engine_load = engine_busy && engine_second && engine_enabled
@@ -949,6 +965,7 @@ module buf_model
       engine_work_stepped <= 1'b0;
       engine_late <= 1'b0;
       engine_over <= 1'b0;
+      engine_size_stale <= 1'b0;
       engine_store <= 1'b0;
       engine_restart <= 1'b0;
       engine_beyond <= 1'b0;
@@ -960,6 +977,7 @@ module buf_model
     end else if (engine_free) begin
       engine_busy <= |picked;
       engine_second <= 1'b0;
+      engine_size_stale <= 1'b0;
       if (|picked) begin
         engine_hot <= picked;
         engine_work_dts <= picked_dts;
@@ -972,6 +990,14 @@ module buf_model
       if (restart) begin
         engine_work_blind <= 1'b1;
       end
+
+      // Drop the overflow compare of a start whose lane's size is written from cycle 1 on
+      // The write takes effect before the start finishes, so the start must neither report nor
+      // change the overflow flag on the old size.
+      if (|(buffer_size_written & engine_hot)) begin
+        engine_size_stale <= 1'b1;
+      end
+
       if (!engine_second) begin
         engine_second <= 1'b1;
         engine_store <= entry_fits && !engine_work_blind;

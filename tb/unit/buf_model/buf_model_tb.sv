@@ -418,6 +418,133 @@ module buf_model_tb;
     buffer_size[lane] = '1;
   endtask
 
+  // Name a step of the service
+  function automatic string step_name(input int step);
+    case (step)
+      0: return "STEP_TIME";
+      1: return "STEP_LANE_TIME";
+      2: return "STEP_HEAD_DUE";
+      3: return "STEP_TAIL_DUE";
+      4: return "STEP_NEXT_COUNT";
+      5: return "STEP_NEXT_DTS";
+      6: return "STEP_FULLNESS";
+      7: return "STEP_COMPARE";
+      default: return "STEP_COMMIT";
+    endcase
+  endfunction
+
+  // Wait until some events have been seen, or fail after a limit
+  task automatic wait_for_events(input string phase, input int count, input int limit);
+    int cycles;
+    cycles = 0;
+    while (seen.size() < count && cycles < limit) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (seen.size() < count) begin
+      fail($sformatf("%s: %0d events within %0d cycles, expected %0d", phase, seen.size(), limit, count));
+    end
+  endtask
+
+  // Pass BUFFER_SIZE with access unit 1 and wait for the overflow
+  // Unit 1 holds 1,005 bytes against a size of 8,000 bits, so the fullness is 8,040 bits.
+  task automatic overflow_first(input int lane, input string phase);
+    buffer_size[lane] = 32'd8000;
+    set_time(33'd0, 1'b0);
+    send_one(lane, 251, 1'b1, 33'd1000000);
+    send_bytes(LANES'(1) << lane, 1, 1, 1'b0, '0);
+    wait_for_events({phase, ", first overflow"}, 1, 4 * WINDOW);
+  endtask
+
+  // Pass BUFFER_SIZE, write a size of exactly the fullness in one step of the lane's next
+  // service, and pass the new size with one word three service windows later
+  // No event may come between the write and the word, whatever size the service loaded.
+  task automatic size_write_in_service(input int lane, input int step);
+    logic [28:0] wanted[$];
+    string       phase;
+    int          cycles;
+    phase = $sformatf("lane %0d, size written in %0s", lane, step_name(step));
+    restart_lanes(LANES'(1) << lane);
+    time_offset = '0;
+    overflow_first(lane, phase);
+
+    // Find the step while the clock gate is still open after the overflow
+    cycles = 0;
+    while (!(dut.lane == 3'(lane) && dut.step[step]) && cycles < 2 * WINDOW) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles == 2 * WINDOW) begin
+      fail($sformatf("%s: step not reached", phase));
+    end
+
+    // Write with the strobe in this cycle, as the registers do
+    buffer_size_written[lane] = 1'b1;
+    @(negedge clk);
+    buffer_size[lane] = 32'd8040;
+    buffer_size_written = '0;
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 1));
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events({phase, ", before the word"}, wanted));
+
+    wanted.delete();
+    send_one(lane, 1, 1'b0, 33'd0);
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 1));
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events({phase, ", after the word"}, wanted));
+    buffer_size[lane] = '1;
+  endtask
+
+  // Pass BUFFER_SIZE, hold the output with an underflow of the next lane, start access unit 2 with
+  // the DTS of unit 1, and write a size that holds the fullness some cycles after the start word
+  // The start finds the fullness before it above the old size while the flag is set, and waits
+  // at the engine with its DTS_ORDER until the output is released START_HOLD cycles after its
+  // word. The new size of 8,072 bits holds the start word too, so only the word sent three
+  // service windows later may give the second overflow.
+  localparam int START_HOLD = 12;
+
+  task automatic size_write_at_start(input int lane, input int write_cycle);
+    logic [28:0] wanted[$];
+    string       phase;
+    int          other;
+    other = (lane + 1) % LANES;
+    phase = $sformatf("lane %0d, size written %0d cycles after the start word", lane, write_cycle);
+    restart_lanes((LANES'(1) << lane) | (LANES'(1) << other));
+    time_offset = '0;
+    overflow_first(lane, phase);
+    idle(8);
+    event_ready = 1'b0;
+    send_one(other, 1, 1'b1, 33'd0);
+    idle(8);
+
+    // Drive the start, the write and the release cycle by cycle
+    for (int c = 0; c <= START_HOLD + 6; c++) begin
+      @(negedge clk);
+      bm_valid = (c == 0) ? LANES'(1) << lane : '0;
+      bm_bits[lane] = 6'd32;
+      bm_au_start[lane] = c == 0;
+      bm_au_dts[lane] = 33'd1000000;
+      buffer_size_written[lane] = c == write_cycle;
+      if (c == write_cycle + 1) begin
+        buffer_size[lane] = 32'd8072;
+      end
+      event_ready = c >= START_HOLD;
+    end
+    bm_au_start = '0;
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 1));
+    wanted.push_back(ev(lane, EV_DTS_ORDER, 2));
+    wanted.push_back(ev(other, EV_BUF_UNDERFLOW, 1));
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events({phase, ", before the word"}, wanted));
+
+    wanted.delete();
+    send_one(lane, 1, 1'b0, 33'd0);
+    wanted.push_back(ev(lane, EV_BUF_OVERFLOW, 2));
+    repeat (3 * WINDOW) @(negedge clk);
+    void'(compare_events({phase, ", after the word"}, wanted));
+    buffer_size[lane] = '1;
+  endtask
+
   // Make access unit 1 due with a time step right after its words, and start access unit 2
   // some cycles after the step, or before it with a negative gap
   // Unit 1 underflows only when it has no later start as it becomes due. Uncounted words before
@@ -1307,6 +1434,27 @@ module buf_model_tb;
       overflow_after_size_write(0, size, 700);
       $display("buf_model_tb:   lane 0, size %0d, word 0 to 100 and 700 cycles after the write: %0d errors",
                size, errors - errors_before);
+    end
+
+    // A write of BUFFER_SIZE in every step of a service and every cycle of a start, on every lane
+    $display("buf_model_tb: write of BUFFER_SIZE while a service or a start compares");
+    for (int lane = 0; lane < LANES; lane++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int step = 0; step < 9; step++) begin
+        size_write_in_service(lane, step);
+      end
+      $display("buf_model_tb:   lane %0d, written in STEP_TIME to STEP_COMMIT: %0d errors",
+               lane, errors - errors_before);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int errors_before;
+      errors_before = errors;
+      for (int write_cycle = 0; write_cycle <= START_HOLD + 4; write_cycle++) begin
+        size_write_at_start(lane, write_cycle);
+      end
+      $display("buf_model_tb:   lane %0d, written 0 to %0d cycles after a waiting start: %0d errors",
+               lane, START_HOLD + 4, errors - errors_before);
     end
 
     // Underflow of an access unit that becomes due just before the next start

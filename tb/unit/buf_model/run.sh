@@ -93,7 +93,7 @@ if [ "$mode" = mutant ]; then
           "$root/rtl/buf_model.sv" > "$model_file" ;;
       # Keep the lane's overflow flag at a start that finds the fullness within the size, as survivor 95 does
       start_keeps_overflow)
-        sed "s/if (finish \&\& !engine_blind_now \&\& !engine_over) begin/if (finish \&\& !(engine_blind_now || n == $lane) \&\& !engine_over) begin/" \
+        sed "s/if (finish \&\& !engine_blind_now \&\& !engine_over \&\& !engine_size_stale) begin/if (finish \&\& !(engine_blind_now || n == $lane) \&\& !engine_over \&\& !engine_size_stale) begin/" \
           "$root/rtl/buf_model.sv" > "$model_file" ;;
     esac
     if cmp -s "$root/rtl/buf_model.sv" "$model_file"; then
