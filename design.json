@@ -108,7 +108,7 @@
       "+test=faults_h264",
       "+test=faults_mpeg2",
       "+test=review+switch",
-      "+test=buffer+size"
+      "+test=buffer+size_window+size"
     ]
   },
   "spec": "doc/spec.rst",

@@ -35,6 +35,8 @@ Later findings are kept in the same table:
   neighbour unit found while a mutant test was written.
 * Row 40 is a limit of the fix of row 38, found by reading the mended
   buffer model.
+* Row 41 is a fault of the fix of row 38, found by the extended top-level
+  case of that fix.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -649,8 +651,9 @@ the rest of the plan is sound.
        five: the size written at every phase of the service on every lane
        and passed by words of the same access unit, and 1,005 bytes against
        8,000 bits, a write of 8,040 or 8,064 bits and one more word 0 to 100
-       and 700 cycles later. Top-level case ``size`` (run ``buffer+size``),
-       the same case at the ports in 29 steps on lanes 0, 1 and 2, with a
+       and 700 cycles later. Top-level case ``size`` (run
+       ``buffer+size_window+size``), the same case at the ports in 29 steps
+       on lanes 0, 1 and 2, with a
        size below the fullness on every lane that must give no event.
    * - 39
      - In the ``coef_vld`` unit bench, an I_PCM macroblock that ends within
@@ -681,3 +684,24 @@ the rest of the plan is sound.
        state the window.
      - No bench checks it. Found by reading ``buf_model.sv`` after the fix
        of row 38.
+   * - 41
+     - After ``BUFFER_OVERFLOW``, ``BUFFER_SIZE`` is raised to hold the
+       fullness in the cycle in which the lane's service loads the size for
+       its compare. The service compares with the old size and commits one
+       cycle after the check of the written size has cleared the overflow
+       flag, so it reports a false ``BUFFER_OVERFLOW`` and sets the flag
+       again. A start that waits at the engine while the size is written
+       does the same. The clear of row 38 only took precedence over a
+       commit in the cycle after the write.
+     - low
+     - Fixed. A service whose size was written in its fullness or compare
+       step, and a start whose size was written from its first engine cycle
+       until it finishes, neither report ``BUFFER_OVERFLOW`` nor set or clear
+       the flag, and the lane's next service judges the new size.
+     - Unit bench of ``buf_model``, phase ``write of BUFFER_SIZE while a
+       service or a start compares``, with four lanes and with five: a size
+       of exactly the fullness written in every service step on every lane
+       and 0 to 16 cycles after a start that waits at the engine, each
+       followed by a word that passes it. Top-level case ``size_window``
+       (run ``buffer+size_window+size``), where the write of 8,072 bits on
+       lane 0 lands in the service's fullness step.

@@ -546,9 +546,11 @@ complete service after the last change.
 A write of ``BUFFER_SIZE`` (``buffer_size_written`` from ``cfg_regs``) is
 also checked against the fullness in the cycle after the write, because the
 lane's next word can pass the new size before its next service. A size that
-holds the counted bytes minus ``head_count`` clears the lane's overflow flag,
-and this clear takes precedence over a service or start that commits in the
-same cycle, since that one compared with the old size. A head that is due
+holds the counted bytes minus ``head_count`` clears the lane's overflow flag.
+A service whose size was written in step 6 or 7, or a start whose size was
+written from its cycle 1 until it finishes, compared with the old size, so
+it neither reports ``BUFFER_OVERFLOW`` nor sets or clears the flag, and the
+lane's next service judges the new size. A head that is due
 but has not left yet still counts, so in that case the flag is left to the
 service that removes the head. The lanes share one subtractor, since only
 one register is written in a cycle.
@@ -866,6 +868,9 @@ fail.
        next start, whose words pass the new size and must give a second
        ``BUFFER_OVERFLOW``, the same with the size written through its
        strobe at every phase and passed by words of the same access unit,
+       a size of exactly the fullness written in every step of the lane's
+       service and 0 to 16 cycles after a start that waits at the engine,
+       with no event before the word that passes it,
        an access unit of 1,005 bytes against 8,000 bits followed 300 cycles
        later by a write of 8,040 or 8,064 bits and 0 to 100 or 700 cycles
        after it by one word of four bytes, which must give a second

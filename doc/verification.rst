@@ -315,11 +315,11 @@ Runs
 Sign-off starts the bench once for each entry of ``"bench"`` ``"plusargs"``
 in ``design.json``, allows at most twelve runs and needs all of them together
 to take less than 40 s. ``tb/run.sh`` starts the same runs. The eleven runs
-below hold the fourteen cases, so a new case can join a run or take a run of
+below hold the fifteen cases, so a new case can join a run or take a run of
 its own. ``workload`` stays alone because sign-off takes the figure
 ``bench_cycles`` and the activity for power from it, and ``latency`` stays
-alone for its figure ``event_latency_cycles``. Each of the three runs of two
-cases pairs cases on a common subject.
+alone for its figure ``event_latency_cycles``. Each run of several cases groups
+cases on a common subject.
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +346,12 @@ cases pairs cases on a common subject.
      - ``faults_mpeg2``
    * - ``review+switch``
      - ``review``, then ``switch``, both from the design review
-   * - ``buffer+size``
-     - ``buffer``, then ``size``, both on the buffer model
+   * - ``buffer+size_window+size``
+     - ``buffer``, then ``size_window`` and ``size``, all on the buffer
+       model
 
-With one simulator thread for each run, the eleven runs take about 10 s
-together, and ``review+switch`` is the longest at about 2 s.
+With one simulator thread for each run, the eleven runs take about 11 s
+together, and ``review+switch`` is the longest at about 2.6 s.
 
 Resets
 ~~~~~~
@@ -591,7 +592,7 @@ these. The lock check found no locked copy of the limits to compare with
 
 The mutants of ``size_holds`` in the clear of a lane's overflow flag by a
 write of ``BUFFER_SIZE`` (stuck at 1 and inverted) are caught by the run
-``buffer+size``, in the step of the ``size`` case that writes a size below
+``buffer+size_window+size``, in the step of the ``size`` case that writes a size below
 the fullness. ``signoff run signoff/vld.toml --only
 lock,design,bench,mutants`` on the RTL and bench of commit ``9686fb6`` catches
 both, with 26 of 30 caught over all modules and 19 of 20 in control logic
@@ -694,7 +695,7 @@ alone.
        0, 1 or 2 repeat ``BUFFER_OVERFLOW`` 46 of lane 0, 52 of lane 1 or
        21 of lane 2 and fail. The ``buf_model`` unit bench with ``run.sh mutant
        select_without_overflow`` fails with the term stuck in each of its
-       four lanes (11,157 to 36,297 errors).
+       four lanes (11,235 to 36,342 errors).
    * - ``buf_model``, ``engine_blind_now`` stuck at 1 in
        ``!engine_blind_now``, where a start clears ``overflowing``
      - Caught by a unit bench. The stuck term keeps a lane's overflow flag
@@ -776,20 +777,7 @@ without a mode runs the bench and then its listed misses, so
      - A third event, ``BUFFER_OVERFLOW`` 2, with four lanes and with five
        (2 errors each).
 
-The top-level bench has one listed miss, the case ``size_window``. No
-default run takes it, and ``tb/run.sh buffer+size_window`` runs it after the
-``buffer`` case. It is the ``size`` case with 10 cycles instead of 20 in the
-steps below the fullness. After the ``buffer`` case, the write of 8,072 bits
-on lane 0 then lands in the cycle in which the lane's service loads
-``BUFFER_SIZE`` for its compare. The service compares the fullness with the
-old 8,016 bits and commits one cycle after the write has cleared the
-overflow flag, so it reports ``BUFFER_OVERFLOW`` although the fullness is
-within the new size. The word that passes the new size then gives another
-one. The case passes when it runs alone, because the failure depends on the
-phase of the service at the write. On the present design the run fails
-with ``unexpected event 82100000 7ffc0001 (class 1 0)`` at 797,668.8 ns,
-and the lane 1 step after it finds that event late (``1 events after a
-size of 8016 bits``).
+The top-level bench has no listed miss.
 
 Row 31 of the design review is fixed in the bench. ``h264_syntax_tb``
 declares the outputs ``rec_early`` and ``rec_block_armed``, so it builds on
@@ -803,7 +791,7 @@ scaling lists after a switch of the standard`` and ``12 PPS scaling lists
 after a switch with an MPEG-2 write``, run in the normal runs of the
 ``h264_syntax`` bench, which has no listed miss.
 
-Rows 34 and 38 are fixed in the design. Row 34's check runs in the normal
+Rows 34, 38 and 41 are fixed in the design. Row 34's check runs in the normal
 run of the ``lane`` bench (phase 8) and in the top-level case
 ``switch`` (run ``review+switch``). Row 38's checks run in the normal runs
 of the ``buf_model`` bench (phase ``overflow after a write of BUFFER_SIZE
@@ -813,6 +801,19 @@ runs ``review+switch`` and ``buffer+size`` fail in those cases alone. The
 ``size`` case also writes a size below the fullness on every lane, which
 must keep the overflow flag, so a clear of the flag by that write shows as
 an extra ``BUFFER_OVERFLOW`` before the fullness is back within the size.
+
+Row 41's checks run in the normal runs of the ``buf_model`` bench (phase
+``write of BUFFER_SIZE while a service or a start compares``) and in the
+top-level case ``size_window``, the ``size`` case with 10 cycles instead of
+20 in the steps below the fullness. Right after the ``buffer`` case, its
+write of 8,072 bits on lane 0 lands in the cycle in which the lane's service
+loads ``BUFFER_SIZE`` for its compare, so the run ``buffer+size_window+size``
+takes the case in that place. The failure depends on the phase of the
+service at the write, so the case passes on the RTL before the mend when it
+runs alone or after ``size``. On the RTL of commit ``50ae089``, before the
+mend, the run fails in ``size_window`` alone with ``unexpected event
+82100000 7ffc0001 (class 1 0)`` at 797,668.8 ns, and the ``buf_model``
+phase fails with 116 errors with four lanes and 145 with five.
 
 What is not checked
 -------------------

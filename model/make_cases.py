@@ -1478,12 +1478,11 @@ def case_size(root):
 
 def case_size_window(root):
     """The size case with the write of 8072 bits on lane 0 inside a service of the lane."""
-    text = ("The size case with delay 10 instead of 20 in the steps below the fullness. Run after "
-            "the buffer case (run buffer+size_window), the write of 8072 bits on lane 0 lands in the "
-            "cycle in which the lane's service loads BUFFER_SIZE for its compare, so the service "
-            "compares the fullness with 8016 bits and commits after the write has cleared the "
-            "overflow flag. The size must still give exactly one second BUFFER_OVERFLOW 1, for the "
-            "word that passes it.")
+    text = ("The size case with delay 10 instead of 20 in the steps below the fullness. Run right "
+            "after the buffer case (run buffer+size_window+size), the write of 8072 bits on lane 0 "
+            "lands in the cycle in which the lane's service loads BUFFER_SIZE for its compare, so "
+            "the service compares the fullness with the 8016 bits that the write replaces. The size "
+            "must still give exactly one second BUFFER_OVERFLOW 1, for the word that passes it.")
     write_size_case(root, "size_window", SIZE_WINDOW_SWEEP, text)
 
 

@@ -21,7 +21,7 @@ TEXT
 }
 
 runs_all=(workload latency reset_core reset_stc ring+reset_ring backpressure real
-          faults_h264 faults_mpeg2 review+switch buffer+size)
+          faults_h264 faults_mpeg2 review+switch buffer+size_window+size)
 build=${VLD_BENCH_BUILD:-build/bench}
 jobs=${JOBS:-2}
 bad=0
