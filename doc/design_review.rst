@@ -37,6 +37,7 @@ Later findings are kept in the same table:
   buffer model.
 * Row 41 is a fault of the fix of row 38, found by the extended top-level
   case of that fix.
+* Row 42 is a limit of the fix of row 41, found while that fix was made.
 
 Each reviewer's list stops at five faults, so the table does not say that
 the rest of the plan is sound.
@@ -705,3 +706,17 @@ the rest of the plan is sound.
        followed by a word that passes it. Top-level case ``size_window``
        (run ``buffer+size_window+size``), where the write of 8,072 bits on
        lane 0 lands in the service's fullness step.
+   * - 42
+     - A word passes ``BUFFER_SIZE``, and the size is raised to hold the
+       fullness before the lane's model has compared that word. Since the
+       fix of row 41 the service or start that had loaded the old size
+       leaves the flag alone, and the next service judges the new size, so
+       the pass of the old size is never reported. The gap is up to about
+       9 ``LANES`` + 3 cycles, and a start that waits behind a refused
+       event output stretches it without limit.
+     - low
+     - Open. The interface specification states only that the lane uses
+       the old value up to the edge at which the write takes effect. It can
+       state this window, or the model can judge the word against the size
+       that was in force when the word arrived.
+     - No bench checks it. Found while the fix of row 41 was made.

@@ -107,9 +107,10 @@ monitor, the ring master's counts, the release counts, the steps of the
 ``size`` case and the watchdog start again. The bench then reads the case's own
 ``config.reg``, ``counts.reg`` and ``expect.evt`` and sets its idle words
 and ``ev_ready`` pattern. The resets are released apart as at power-up, and
-only the SRAMs keep their contents from the case before. All fourteen cases
-pass in a single run, both in the order of the table of cases and in the
-reverse order.
+only the SRAMs keep their contents from the case before. The fourteen cases
+before ``size_window`` passed in a single run, both in the order of the table
+of cases and in the reverse order. That was not run again with
+``size_window`` and the extended ``size`` case.
 
 The lane drivers and the event monitor are clocked processes that drive with
 non-blocking assignments, as the design's flops do. The run sequence and the

@@ -127,7 +127,7 @@ the run_before fit, are proved equivalent by `tb/formal/run.sh`.
 
 Design review rows 35 and 37 are open faults kept as listed misses: CI runs
 their tests and expects them to fail (`doc/verification.rst`). Row 39 is an
-open fault that no bench checks yet, as is row 40, and rows 18, 28 and 29 are also open.
+open fault that no bench checks yet, as are rows 40 and 42, and rows 18, 28 and 29 are also open.
 The specification starts at `doc/spec.rst`.
 
 The design is flat, so there is no separate timing run across levels: the
