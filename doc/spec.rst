@@ -810,8 +810,8 @@ The timing round makes these changes, each at one of the causes.
        into a register beside the state, so the length and value decode and
        the length's gating start from a register. Five states complete
        their format from other registers (see the chapter *H.264 syntax
-       parser*), and whether each list's ``te()`` range is 1 is registered
-       for ``S_MB_MV``. ``first_mb`` loads one cycle after its codeword from
+       parser*), and the motion slot and whether its ``te()`` range is 1
+       are registered beside the slot mask for ``S_MB_MV``. ``first_mb`` loads one cycle after its codeword from
        the registered field. The store's grant for the last word of a
        parameter set is registered, and the cycle after it does the work of
        ``S_SKIP``. The block's record is armed from registers.

@@ -50,6 +50,8 @@ table inputs. A codeword is taken when its length is not above
 ``win_bits``. Otherwise it waits, or, with ``win_end`` set, ends the block
 with ``SYNTAX_TRUNCATED``. A window that shows ``win_first`` counts as empty
 with ``win_end`` set, because a block never starts at a segment's first bit.
+The front end gives that count as a register of its own (``win_block_bits``),
+so no select stands before the fits compares.
 The front end shows a spent segment for one cycle only and then loads the
 next one, and a ``coeff_token`` that waits for nC in that cycle would
 otherwise decode the next NAL unit's bits.

@@ -54,8 +54,9 @@ flag for each of them, which the cycle completes from those registers.
        Exp-Golomb for ``mb_type``
    * - ``S_MB_MV``
      - the motion slot: one bit for a ``te`` with a range of 1, else
-       Exp-Golomb. Whether each list's range is 1 is registered in every
-       cycle (``te_one_l0``, ``te_one_l1``), because the reference counts
+       Exp-Golomb. The slot (the lowest bit of ``slot_mask``) and whether
+       its range is 1 (``slot_te_bit``) load beside the slot mask, the flag
+       from the ranges of the cycle before, because the reference counts
        and the pair's field flag never change at the edge that enters
        ``S_MB_MV`` or inside it.
    * - ``S_MB_PCM_ALIGN``
@@ -76,7 +77,10 @@ depends on the first window bit, so that two flags are read as one codeword
 ``rem_intra4x4_pred_mode``, which is 1 or 4 bits).
 
 In each cycle the parser counts the leading zeros of the first 32 window bits
-and forms the length of the codeword in the current format. The codeword is
+and forms the length of the codeword in the current format. The count and the
+short decode read copies of the leading window bits of their own
+(``win_lead``, ``win_short``), which the parser shell loads beside its window
+copy. The codeword is
 decoded when its length is not above ``win_bits``. ``take_len`` is the length
 of a decoded codeword and 0 otherwise. ``h264_expgolomb`` finds the leading
 one as a one-hot vector and compares ``win_bits`` with every length once, so

@@ -419,8 +419,12 @@ The shell keeps its own copy of the window and its count for the two syntax
 modules. The copy loads the value that the front end's window takes at the
 same edge, so both are equal in every cycle. It takes the syntax modules'
 loads off the window registers, which then feed ``coef_vld`` alone. Beside
-the copy it registers whether the next count is zero (``win_empty``), so the
-H.264 module's test of ``more_rbsp_data()`` adds no load to the copied count.
+the copy it registers whether the next count is zero (``win_empty``), which
+the window's advance gives beside its next count (``win_next_empty``), so the
+H.264 module's test of ``more_rbsp_data()`` decodes no count. Two more copies
+of the leading window bits feed only the H.264 module's short decode (11 bits,
+``win_short``) and its codeword length (32 bits, ``win_lead``), so neither
+waits for the buffer tree of the window copy.
 ``rec_valid`` is formed in the shell without a select, because each module
 holds its record flags low while it is inactive. Each module gives its records
 other than a block's (``rec_early``) and the registered conditions of a
@@ -461,14 +465,16 @@ sweep (see the chapter *Common units*) makes every parameter set of the lane
 unknown. The record arbiter takes no record of a disabled lane, so the record
 that is still in the output register in the clear cycle is dropped with the
 others and never reaches the checks. The only registers on the ungated clock
-are ``enabled_q``, the five copies of ``mpeg2`` and the three handshake
+are ``enabled_q``, the six copies of ``mpeg2`` and the three handshake
 registers of the front end.
 
 ``mpeg2`` selects between the standards in every unit, so the lane registers
 it once for each unit, and each unit reads its own copy
 (``u_mpeg2_frontend``, ``u_mpeg2_parser``, ``u_mpeg2_coef``, and the
 parser shell's selects ``u_mpeg2_select_block`` and
-``u_mpeg2_select_record``). A single copy
+``u_mpeg2_select_record``). The neighbour unit's ``skip_ready`` and
+``nbr_ready`` take a copy of their own (``u_mpeg2_handshake``), because both
+reach the H.264 module's acceptance. A single copy
 drove the buffer trees of all three units and started some of the lane's
 longest paths. The copies are ``config_copy`` instances, which synthesis does
 not merge. The configuration register's wire ends at three flops beside the

@@ -46,6 +46,11 @@ before the first start code prefix of a lane are discarded.
      - 7
      - out
      - Number of valid bits, 0 to 64.
+   * - ``win_block_bits``
+     - 7
+     - out
+     - ``win_bits``, or 0 while ``win_first`` is set, from a register of its
+       own. ``coef_vld`` reads it in place of ``win_bits``.
    * - ``win_end``
      - 1
      - out

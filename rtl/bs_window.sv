@@ -22,10 +22,12 @@ module bs_window (
   // bit window
   output logic [63:0] win_data,
   output logic [6:0]  win_bits,
+  output logic [6:0]  win_block_bits,
   output logic        win_end,
   output logic        win_first,
   output logic [63:0] win_next_data,
   output logic [6:0]  win_next_bits,
+  output logic        win_next_empty,
   input  logic [5:0]  take_len,
   input  logic        skip_segment
 );
@@ -205,6 +207,7 @@ module bs_window (
     .clamp         (withdraw),
     .window_next   (window_advanced),
     .count_next    (count_advanced),
+    .count_empty   (win_next_empty),
     .clamped       (taken_beyond)
   );
 
@@ -223,23 +226,46 @@ module bs_window (
     end
   end
 
+  // Register the count for coef_vld, zero while the window shows a first bit
+  // A block never starts at a segment's first bit, so coef_vld reads such a
+  // window as empty. The count loads here beside the first-bit flag, so the
+  // block decode reads a register of its own and no select.
+  logic       first_next;
+  logic [6:0] block_count_q;
+
+  always_comb begin
+    if (lane_clear || skip) begin
+      first_next = 1'b0;
+    end else if (load) begin
+      first_next = 1'b1;
+    end else begin
+      first_next = first_q && take_len == 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q <= 1'b0;
+      block_count_q <= '0;
+    end else begin
+      first_q <= first_next;
+      block_count_q <= first_next ? 7'd0 : count_advanced;
+    end
+  end
+
   // track the segment in the window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= 1'b0;
       end_q <= 1'b0;
-      first_q <= 1'b0;
     end else if (lane_clear || skip) begin
       active_q <= 1'b0;
       end_q <= 1'b0;
-      first_q <= 1'b0;
     end else if (load) begin
       active_q <= 1'b1;
       end_q <= end_fill;
-      first_q <= 1'b1;
     end else begin
       end_q <= end_q || end_fill;
-      first_q <= first_q && take_len == 6'd0;
     end
   end
 
@@ -308,5 +334,6 @@ module bs_window (
   assign win_bits = count_q;
   assign win_end = end_q;
   assign win_first = first_q;
+  assign win_block_bits = block_count_q;
 
 endmodule

@@ -8,6 +8,7 @@ module bs_window_advance (
   input  logic        clamp,
   output logic [63:0] window_next,
   output logic [6:0]  count_next,
+  output logic        count_empty,
   output logic        clamped
 );
 
@@ -59,5 +60,10 @@ module bs_window_advance (
   assign count_left = {1'b0, count_filled} - {2'b00, take_len};
   assign clamped = clamp && count_left[7];
   assign count_next = (flush || clamped) ? 7'd0 : count_left[6:0];
+
+  // Tell an empty next window beside the subtraction
+  // The difference of two counts below 128 has no low bits set only when they
+  // are equal, so the flag compares the counts and waits for no borrow chain.
+  assign count_empty = flush || count_filled == {1'b0, take_len} || (clamp && count_filled < {1'b0, take_len});
 
 endmodule

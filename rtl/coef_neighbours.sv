@@ -5,6 +5,8 @@ module coef_neighbours (
   input  logic         rst_n,
   input  logic         lane_clear,
   input  logic         mpeg2,
+  // the same standard bit, from a copy that drives only the parser's handshakes
+  input  logic         mpeg2_handshake,
 
   // macroblock context
   input  logic         pic_start,
@@ -595,7 +597,7 @@ module coef_neighbours (
 
   assign entry_write = write_pending && write_addr_ok;
   assign zero_write = zero_valid && zero_resolved && !entry_write;
-  assign skip_ready = mpeg2 || !zero_valid;
+  assign skip_ready = mpeg2_handshake || !zero_valid;
 
   // Queue a zero entry whose column is not known yet as a one-macroblock run, or add it to the run it follows
   assign zero_extend = zero_waits_column && zero_end == cur_addr;
@@ -801,6 +803,6 @@ module coef_neighbours (
     end
   end
 
-  assign nbr_ready = mpeg2 || (nbr_seen && !event_start && !mb_field_valid);
+  assign nbr_ready = mpeg2_handshake || (nbr_seen && !event_start && !mb_field_valid);
 
 endmodule

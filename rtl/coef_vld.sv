@@ -7,10 +7,12 @@ module coef_vld
   input  logic         rst_n,
   input  logic         lane_clear,
   input  logic         mpeg2,
+  input  logic         mpeg2_handshake,
 
   // bit window
   input  logic [63:0]  win_data,
-  input  logic [6:0]   win_bits,
+  // window count, zero while the window shows the next segment's first bit
+  input  logic [6:0]   win_block_bits,
   input  logic         win_end,
   input  logic         win_first,
 
@@ -208,16 +210,16 @@ module coef_vld
   // Treat a window that shows the next segment as an empty, ended one
   // The window shows a spent segment for one cycle only, which a block can
   // miss while it waits for nC, and a block never starts at a segment's first
-  // bit. Both inputs are registers, so the loop gains one gate on the fit.
+  // bit. The window gives its count as zero in that cycle from a register.
   logic [6:0] block_bits;
   logic       block_end;
 
   always_comb begin
-    block_bits = win_first ? 7'd0 : win_bits;
+    block_bits = win_block_bits;
     block_end = win_end || win_first;
   end
 
-  // Compare win_bits with every codeword length once
+  // Compare the count with every codeword length once
   logic [32:0] room;
 
   always_comb begin
@@ -692,6 +694,7 @@ module coef_vld
     .rst_n            (rst_n),
     .lane_clear       (lane_clear),
     .mpeg2            (mpeg2),
+    .mpeg2_handshake  (mpeg2_handshake),
     .pic_start        (pic_start),
     .pic_width_mbs    (pic_width_mbs),
     .pic_mbaff        (pic_mbaff),

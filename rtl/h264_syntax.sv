@@ -16,6 +16,10 @@ module h264_syntax
   input  logic         win_end,
   input  logic         win_first,
   input  logic         win_empty,
+  // first eleven window bits, from a copy that feeds only the short decode
+  input  logic [10:0]  win_short,
+  // first 32 window bits, from a copy that feeds only the codeword length
+  input  logic [31:0]  win_lead,
   input  logic         win_tail_taken,
   input  logic         win_tail_dropped,
   output logic [5:0]   take_len,
@@ -336,25 +340,12 @@ module h264_syntax
     ref_range_l1 = field_differs ? {num_ref_l1, 1'b1} : {1'b0, num_ref_l1};
   end
 
-  // Register whether each list's range is 1, for the te() format in S_MB_MV
-  // The ranges follow the slice's counts and the pair's field flag, and none of
-  // them changes at the edge that enters S_MB_MV or inside it, so the flags
-  // equal the ranges' in that state and the format no longer waits for them.
-  logic te_one_l0;
-  logic te_one_l1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      te_one_l0 <= 1'b0;
-      te_one_l1 <= 1'b0;
-    end else begin
-      te_one_l0 <= ref_range_l0 == 6'd1;
-      te_one_l1 <= ref_range_l1 == 6'd1;
-    end
-  end
-
   // motion slot in work
+  // The slot register loads the lowest set bit of each new slot mask beside
+  // the mask, and the te() flag of that slot loads beside it, so the te()
+  // format reads one register and no priority search.
   logic [3:0] slot;
+  logic [3:0] slot_next;
   logic       slot_ref;
   logic       slot_list;
   logic [1:0] slot_part;
@@ -362,17 +353,21 @@ module h264_syntax
   logic       slot_last_item;
   logic [1:0] slot_parts;
 
-  always_comb begin
-    slot = 4'd0;
+  function automatic logic [3:0] lowest_slot(input logic [15:0] mask);
+    logic [3:0] index;
+    index = 4'd0;
     for (int i = 15; i >= 0; i--) begin
-      if (slot_mask[i]) begin
-        slot = 4'(i);
+      if (mask[i]) begin
+        index = 4'(i);
       end
     end
+    return index;
+  endfunction
+
+  always_comb begin
     slot_ref = !slot[3];
     slot_list = slot[2];
     slot_part = slot[1:0];
-    slot_te_bit = slot_ref && (slot_list ? te_one_l1 : te_one_l0);
     case (slot_part)
       2'd0: slot_parts = sub_parts[1:0];
       2'd1: slot_parts = sub_parts[3:2];
@@ -908,7 +903,7 @@ module h264_syntax
   logic [31:0] code;
 
   h264_expgolomb u_expgolomb (
-    .head         (head),
+    .head         (win_lead),
     .fmt_ue       (fmt_ue),
     .fixed_len    (fix_len),
     .fixed_if_one (fix_len_one),
@@ -939,18 +934,19 @@ module h264_syntax
   );
 
   // Decode short codewords from the first eleven window bits
-  // The decode reads the window beside the leading-zero count and not after
-  // it, and stays in this module, so that its outputs are sized for the next
-  // state's many loads.
+  // The decode reads a copy of those bits beside the leading-zero count and
+  // not after it, and stays in this module, so that its outputs are sized for
+  // the next state's many loads. The copy keeps the decode off the window
+  // bits' own wide fanout.
   always_comb begin
-    short_valid = !second && head[31:26] != 6'd0;
-    casez (head[31:26])
+    short_valid = !second && win_short[10:5] != 6'd0;
+    casez (win_short[10:5])
       6'b1?????: short_code = 6'd0;
-      6'b01????: short_code = 6'd1 + 6'(head[29]);
-      6'b001???: short_code = 6'd3 + 6'(head[28:27]);
-      6'b0001??: short_code = 6'd7 + 6'(head[27:25]);
-      6'b00001?: short_code = 6'd15 + 6'(head[26:23]);
-      6'b000001: short_code = 6'd31 + 6'(head[25:21]);
+      6'b01????: short_code = 6'd1 + 6'(win_short[8]);
+      6'b001???: short_code = 6'd3 + 6'(win_short[7:6]);
+      6'b0001??: short_code = 6'd7 + 6'(win_short[6:4]);
+      6'b00001?: short_code = 6'd15 + 6'(win_short[5:2]);
+      6'b000001: short_code = 6'd31 + 6'(win_short[4:0]);
       default:   short_code = 6'd63;
     endcase
   end
@@ -3010,6 +3006,46 @@ module h264_syntax
         default: begin
         end
       endcase
+    end
+  end
+
+  // Load the slot of each new slot mask and its te() flag
+  // The flag tells whether the slot's reference range is 1, from the ranges of
+  // the cycle before. The ranges follow the slice's counts and the pair's
+  // field flag, and none of them changes at the edge that enters S_MB_MV or
+  // inside it, so the flag equals the range's in that state.
+  always_comb begin
+    slot_next = slot;
+    if (!clear) begin
+      case (state)
+        S_MB_HEAD: begin
+          if (done && !head_field) begin
+            slot_next = type_8x8 ? 4'd0 : lowest_slot(type_slots);
+          end
+        end
+        S_MB_SUB_TYPE: begin
+          if (done) begin
+            slot_next = lowest_slot(slot_mask | sub_slots);
+          end
+        end
+        S_MB_MV: begin
+          if (done && slot_last_item) begin
+            slot_next = lowest_slot(slot_mask & ~(16'd1 << slot));
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 4'd0;
+      slot_te_bit <= 1'b0;
+    end else begin
+      slot <= slot_next;
+      slot_te_bit <= !slot_next[3] && (slot_next[2] ? ref_range_l1 == 6'd1 : ref_range_l0 == 6'd1);
     end
   end
 

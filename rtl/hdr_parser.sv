@@ -15,6 +15,7 @@ module hdr_parser
   // next value of the bit window
   input  logic [63:0]  win_next_data,
   input  logic [6:0]   win_next_bits,
+  input  logic         win_next_empty,
   input  logic         win_end,
   input  logic         win_first,
   input  logic         win_tail_taken,
@@ -83,20 +84,28 @@ module hdr_parser
   logic [63:0] win_data;
   logic [6:0]  win_bits;
   logic        win_empty;
+  logic [10:0] win_short;
+  logic [31:0] win_lead;
 
-  // Register the empty window apart from the count
-  // The H.264 parser's check of more_rbsp_data() waits on an empty window.
-  // A decode of the copied count there lengthens the count's path into the
-  // codeword length, so the check reads a flag of its own.
+  // Copy the window with its empty flag and its leading bits
+  // The H.264 parser's check of more_rbsp_data() waits on an empty window,
+  // which the window's advance flags beside its count, so no decode of the
+  // count stands before the check. The parser's short decode and codeword
+  // length read copies of the leading bits, away from the wide fanout of the
+  // window copy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_data <= '0;
       win_bits <= '0;
       win_empty <= 1'b1;
+      win_short <= '0;
+      win_lead <= '0;
     end else begin
       win_data <= win_next_data;
       win_bits <= win_next_bits;
-      win_empty <= win_next_bits == 7'd0;
+      win_empty <= win_next_empty;
+      win_short <= win_next_data[63:53];
+      win_lead <= win_next_data[63:32];
     end
   end
 
@@ -188,6 +197,8 @@ module hdr_parser
     .win_end             (win_end),
     .win_first           (win_first),
     .win_empty           (win_empty),
+    .win_short           (win_short),
+    .win_lead            (win_lead),
     .win_tail_taken      (win_tail_taken),
     .win_tail_dropped    (win_tail_dropped),
     .take_len            (take_len_h264),

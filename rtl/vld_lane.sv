@@ -58,9 +58,10 @@ module vld_lane
 
   // bit window
   logic [63:0] win_data;
-  logic [6:0]  win_bits;
+  logic [6:0]  win_block_bits;
   logic [63:0] win_next_data;
   logic [6:0]  win_next_bits;
+  logic        win_next_empty;
   logic        win_end;
   logic        win_first;
   logic        win_tail_taken;
@@ -186,6 +187,18 @@ module vld_lane
     .q     (mpeg2_select_record)
   );
 
+  // Give coef_vld's skip and neighbour handshakes a copy of their own
+  // Both reach the H.264 parser's acceptance, which the buffer tree of the
+  // unit's own copy would delay.
+  logic mpeg2_handshake;
+
+  config_copy u_mpeg2_handshake (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (mpeg2),
+    .q     (mpeg2_handshake)
+  );
+
   // one clock gate for each unit
   clk_gate u_gate_frontend (
     .clk         (clk),
@@ -233,9 +246,11 @@ module vld_lane
     .bm_au_start  (bm_au_start),
     .bm_au_dts    (bm_au_dts),
     .win_data     (win_data),
-    .win_bits     (win_bits),
+    .win_bits     (),
+    .win_block_bits (win_block_bits),
     .win_next_data (win_next_data),
     .win_next_bits (win_next_bits),
+    .win_next_empty (win_next_empty),
     .win_end      (win_end),
     .win_first    (win_first),
     .win_tail_taken   (win_tail_taken),
@@ -256,6 +271,7 @@ module vld_lane
     .mpeg2_select_record (mpeg2_select_record),
     .win_next_data       (win_next_data),
     .win_next_bits       (win_next_bits),
+    .win_next_empty      (win_next_empty),
     .win_end             (win_end),
     .win_first           (win_first),
     .win_tail_taken      (win_tail_taken),
@@ -318,8 +334,9 @@ module vld_lane
     .rst_n               (rst_n),
     .lane_clear          (lane_clear),
     .mpeg2               (mpeg2_coef),
+    .mpeg2_handshake     (mpeg2_handshake),
     .win_data            (win_data),
-    .win_bits            (win_bits),
+    .win_block_bits      (win_block_bits),
     .win_end             (win_end),
     .win_first           (win_first),
     .blk_start           (blk_start),

@@ -132,6 +132,8 @@ module coef_vld_tb;
   // design ports
   logic         lane_clear = 1'b0;
   logic         mpeg2 = 1'b0;
+  logic         mpeg2_handshake;
+  logic [6:0]   win_block_bits;
   logic [63:0]  win_data;
   logic [6:0]   win_bits;
   logic         win_end;
@@ -185,6 +187,10 @@ module coef_vld_tb;
 
   // The macroblock ends in the cycle of its last block's last codeword.
   assign mb_end = mb_end_late || (last_block && blk_done);
+
+  // Drive the lane's copies of the standard bit and the block count
+  assign mpeg2_handshake = mpeg2;
+  assign win_block_bits = win_first ? 7'd0 : win_bits;
 
   coef_vld dut (.*);
 

@@ -80,11 +80,15 @@ module h264_syntax_tb;
   logic         lane_clear = 1'b0;
   logic         active = 1'b1;
   logic         win_empty;
+  logic [10:0]  win_short;
+  logic [31:0]  win_lead;
   logic         win_tail_taken = 1'b0;
   logic         win_tail_dropped = 1'b0;
 
-  // The lane registers the empty window beside the count
+  // The lane registers the empty window and copies of the leading bits beside the window
   assign win_empty = win_bits == 7'd0;
+  assign win_short = win_data[63:53];
+  assign win_lead = win_data[63:32];
 
   h264_syntax #(
     .SPS_IDS (SPS_IDS),
