@@ -74,7 +74,7 @@ if prove lane_rec_pop_control lane_rec "$build/lane_rec_pop_control.sv" "$rtl/la
 fi
 
 # The run_before fit with !match stuck at 1, proved inside coef_vld, whose room vector is a thermometer code of
-# win_bits, and the fit of a missing code at one bit as the control
+# win_block_bits, and the fit of a missing code at one bit as the control
 echo "formal: coef_run_before, !match stuck at 1 in fits, inside coef_vld"
 mutate "$rtl/coef_run_before.sv" "$build/coef_run_before_fits.sv" "s/(!match \&\& room\[11\])/(1'b1 \&\& room[11])/"
 mutate "$rtl/coef_run_before.sv" "$build/coef_run_before_fits_control.sv" "s/(!match \&\& room\[11\])/(!match \&\& room[1])/"
