@@ -135,21 +135,37 @@ $(BUILD)/congestion.png: $(BUILD)/global_route.odb flow/congestion_picture.py
 # Detailed routing and the clock layer check
 route: $(BUILD)/routed.odb $(BUILD)/clock_layers.txt
 
-# The trunk nets are routed alone first, then held as fixed shapes while every other net is routed with
-# met4 as its top layer, each a process with its own database.
-ROUTE_SCRIPTS := flow/route_trunks.tcl flow/route_held_trunks.tcl flow/held_nets.tcl flow/antenna.tcl
-
-$(BUILD)/route_wires.hash: $(SETUP) flow/corners.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
+$(BUILD)/route_wires.hash: $(SETUP) flow/corners.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/route_wires.odb: $(BUILD)/route_wires.hash
+	@echo "flow: detailed routing"
+	$(call run_stage,flow/route.tcl,route)
+	@grep -E 'Number of violations' $(LOGS)/route.log | tail -1
+	@grep -E '^Route: .* on met5' $(LOGS)/route.log
+
+# Trunk-first detailed route, outside the chain to the final database (run r39)
+# The clock trunks are routed alone, then held as fixed shapes while every other net is routed with met4
+# as its top layer, so no signal can reach met5. On r38's global routes the signal route kept about 1,600
+# violations after ten passes, most of them met1 shorts against held clock nets.
+.PHONY: route-trunk-first
+route-trunk-first: $(BUILD)/route_held.odb
+
+ROUTE_SCRIPTS := flow/route_trunks.tcl flow/route_held_trunks.tcl flow/held_nets.tcl flow/antenna.tcl
+
+$(BUILD)/route_held.hash: $(SETUP) flow/corners.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
+	$(hash_inputs)
+
+$(BUILD)/route_held.odb: export ROUTE_TO := route_held
+$(BUILD)/route_held.odb: export ROUTE_REPORT := route_held_drc
+$(BUILD)/route_held.odb: $(BUILD)/route_held.hash
 	@echo "flow: detailed routing of the clock trunks"
 	$(call run_stage,flow/route_trunks.tcl,route_trunks)
 	@grep -E '^Trunk route' $(LOGS)/route_trunks.log
 	@echo "flow: detailed routing of the signals around the held trunks"
-	$(call run_stage,flow/route_held_trunks.tcl,route)
-	@grep -E 'Number of violations' $(LOGS)/route.log | tail -1
-	@grep -E '^Route: .* on met5' $(LOGS)/route.log
+	$(call run_stage,flow/route_held_trunks.tcl,route_held)
+	@grep -E 'Number of violations' $(LOGS)/route_held.log | tail -1
+	@grep -E '^Route: .* on met5' $(LOGS)/route_held.log
 
 # ECO repair on the extracted detailed routes, new guides, and the detailed route again
 # Outside the chain to the final database: its second detailed route did not end in a working period
@@ -171,17 +187,15 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call run_stage,flow/eco.tcl,eco)
 	@grep -E '^ECO' $(LOGS)/eco.log
 
-$(BUILD)/eco_wires.hash: $(SETUP) flow/corners.tcl $(ROUTE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/eco.odb FORCE
+$(BUILD)/eco_wires.hash: $(SETUP) flow/corners.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/eco.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/eco_wires.odb: export ROUTE_FROM := eco
-$(BUILD)/eco_wires.odb: export ROUTE_TRUNKS := eco_trunks
 $(BUILD)/eco_wires.odb: export ROUTE_TO := eco_wires
 $(BUILD)/eco_wires.odb: export ROUTE_REPORT := eco_route_drc
 $(BUILD)/eco_wires.odb: $(BUILD)/eco_wires.hash
 	@echo "flow: detailed routing after the ECO repair"
-	$(call run_stage,flow/route_trunks.tcl,eco_route_trunks)
-	$(call run_stage,flow/route_held_trunks.tcl,eco_route)
+	$(call run_stage,flow/route.tcl,eco_route)
 	@grep -E 'Number of violations' $(LOGS)/eco_route.log | tail -1
 
 $(BUILD)/routed.hash: $(SETUP) flow/corners.tcl flow/route_antenna.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/route_wires.odb FORCE
@@ -265,21 +279,22 @@ ci-floorplan: $(BUILD)/global_place.odb
 ci-floorplan-selftest: $(BUILD)/global_place.odb
 	$(call floorplan_selftest,$(BUILD)/global_place.odb,global)
 
-# The damaged flow copy routes signals on met1 to met5 globally and around the held trunks, and routes the
-# trunks without setting the other nets aside.
+# The damaged flow copy routes signals on met1 to met5 globally and around the held trunks, leaves met5 open
+# in the detailed route and routes the trunks without setting the other nets aside.
 define floorplan_selftest
 	@mkdir -p $(BUILD)/selftest
 	PLACED_DB=$(1) DAMAGED_DB=$(BUILD)/selftest/damaged.odb $(OPENROAD) flow/damage_floorplan.tcl
 	@rm -rf $(BUILD)/selftest/flow && cp -r flow $(BUILD)/selftest/flow
 	sed -i 's/set_routing_layers -signal met1-met4 -clock met1-met4/set_routing_layers -signal met1-met5 -clock met1-met5/' \
 		$(BUILD)/selftest/flow/guides.tcl
+	sed -i 's/^set obstructions \[close_met5_to_signals .*/set obstructions {}/' $(BUILD)/selftest/flow/route.tcl
 	sed -i 's/^\( *\)\$$net setSpecial$$/\1continue/' $(BUILD)/selftest/flow/route_trunks.tcl
 	sed -i 's/^set_routing_layers -signal met1-met4 -clock met1-met4$$/set_routing_layers -signal met1-met5 -clock met1-met5/' \
 		$(BUILD)/selftest/flow/route_held_trunks.tcl
 	@if START_DB=$(BUILD)/global_place.odb PLACED_DB=$(BUILD)/selftest/damaged.odb PLACEMENT_STAGE=$(2) \
 		FLOW_DIR=$(BUILD)/selftest/flow $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/selftest/check.log 2>&1; then \
 		echo "check-floorplan-selftest: the check passed a damaged database"; exit 1; fi
-	@grep -q "FAIL.*routing layers.*guides.tcl:[0-9]* routes signals on met1-met5; route_trunks.tcl:[0-9]* opens met5 to signals without setting the other nets aside before the route; route_held_trunks.tcl:[0-9]* routes signals on met1-met5" \
+	@grep -q "FAIL.*routing layers.*guides.tcl:[0-9]* routes signals on met1-met5; route.tcl:[0-9]* opens met5 to signals without closing it before the route; route_trunks.tcl:[0-9]* opens met5 to signals without setting the other nets aside before the route; route_held_trunks.tcl:[0-9]* routes signals on met1-met5" \
 		$(BUILD)/selftest/check.log || { echo "check-floorplan-selftest: no routing layers failure on the damaged flow"; exit 1; }
 	@for finding in 'orientation' 'pin side' 'keep-out' 'chain'; do \
 		grep -q "FAIL.*$$finding" $(BUILD)/selftest/check.log || { echo "check-floorplan-selftest: no $$finding failure"; exit 1; }; done

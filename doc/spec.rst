@@ -544,7 +544,10 @@ channels, their mouths and the edge channels carry soft blockages, which keep
 logic out and leave the rows to repair buffers. A further soft blockage of
 10 um beyond the keep-out stands in front of the read port of every row
 SRAM and of the event-queue SRAM, so that the read port's met4 pins have
-room for their wires.
+room for their wires, and the detailed route sees met5 obstructed over a
+strip of 20 um along each SRAM edge with pins (run r35; run r33 and release
+1.0 each left a signal on met5 across a supply strap at the south edge of
+``ps_seq``).
 
 The lanes are not fenced into regions. The placer refused the regions of run
 r03, and regions held during global placement alone (run r27) kept each lane
@@ -642,11 +645,17 @@ stalled beside a few trunk buffers and overflowed. The detailed router
 applies the rule's width and spacing on the little used met4 and met5. Leaf
 nets and all other signals route on met1 to met4. The detailed router
 takes one layer range for every net, and a range that ends at met4 stops it
-on the trunks' met5 guides. The detailed route therefore routes the trunk
-nets first and alone, with every other net set aside, after their guides
-below met4 have been moved to met4 and met5 with a stack of guides at each
-pin. The routed trunks are then held as fixed shapes while every other net
-is routed with met4 as the router's top layer, so no signal can reach met5.
+on the trunks' met5 guides, so its range reaches met5. For the detailed
+route only, met5 is obstructed over strips along the SRAMs' pin edges and
+everywhere outside corridors round the trunks' met5 guides, one met5 pitch
+wider on each side, so a signal can reach met5 only inside a corridor. Run
+r38 left one signal segment on met5, inside a corridor. A trunk-first route
+(``make route-trunk-first``) routes the trunk nets alone and then holds them
+as fixed shapes while every other net is routed with met4 as the router's
+top layer, so no signal can reach met5. It is outside the chain, because on
+run r38's global routes its signal route still had about 1,600 violations
+after ten passes, most of them met1 shorts against held clock nets (run
+r39).
 
 ``make check-clock-layers`` holds the routed database to these rules. A
 trunk shape below met4 must lie within 2 um of a pin of its net, every

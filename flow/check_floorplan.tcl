@@ -294,13 +294,14 @@ verdict "scan chain" [expr {[llength $chain_faults] > 0}] \
 
 # Check the signal layer range of every routing stage
 # The chain to the final database routes in these scripts. Each set_routing_layers must end the signal
-# range at met4, except in the trunk route, whose router takes the signal range for the trunks too:
-# there the range may reach met5 only when the script sets every other net aside (special, without
-# guides) before it routes. The routed wires themselves are counted on the routed database by the clock
+# range at met4, except in the detailed routes, whose router takes the signal range for the trunks too.
+# There the range may reach met5 only when the script closes met5 to signals outside the trunks'
+# corridors before it routes (route.tcl), or sets every other net aside before it routes the trunks
+# alone (route_trunks.tcl). The routed wires themselves are counted on the routed database by the clock
 # layer check (its signal layers item), since this check runs before routing.
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : [file join $root flow]}]
-set routing_scripts {setup.tcl corners.tcl global_route.tcl guides.tcl route_trunks.tcl route_held_trunks.tcl
-    eco.tcl eco_common.tcl eco_extract.tcl eco_shift.tcl route_antenna.tcl finish.tcl}
+set routing_scripts {setup.tcl corners.tcl global_route.tcl guides.tcl route.tcl route_trunks.tcl
+    route_held_trunks.tcl eco.tcl eco_common.tcl eco_extract.tcl eco_shift.tcl route_antenna.tcl finish.tcl}
 set layer_faults {}
 set ranges 0
 foreach script $routing_scripts {
@@ -312,6 +313,7 @@ foreach script $routing_scripts {
     set channel [open $path]
     set text [read $channel]
     close $channel
+    set closed [regexp {\n[^#\n]*\[close_met5_to_signals\M[^\n]*\n(.*)$} $text -> after_closure]
     set aside [regexp {\n[^#\n]*\$net setSpecial\M[^\n]*\n(.*)$} $text -> after_aside]
     set number 0
     foreach line [split $text \n] {
@@ -323,8 +325,12 @@ foreach script $routing_scripts {
         } elseif {$bottom ni $signal_layers} {
             lappend layer_faults "$script:$number routes signals on $bottom-$top"
         } elseif {$top ni $signal_layers} {
-            if {$script ne "route_trunks.tcl" || $top ne "met5"} {
+            if {$script ni {route.tcl route_trunks.tcl} || $top ne "met5"} {
                 lappend layer_faults "$script:$number routes signals on $bottom-$top"
+            } elseif {$script eq "route.tcl"} {
+                if {!$closed || ![regexp {\n\s*detailed_route\M} $after_closure]} {
+                    lappend layer_faults "$script:$number opens met5 to signals without closing it before the route"
+                }
             } elseif {!$aside || ![regexp {(^|\n)\s*set_routing_layers[^\n]*met5[^\n]*\n(.*\n)?\s*detailed_route\M} $after_aside]} {
                 lappend layer_faults "$script:$number opens met5 to signals without setting the other nets aside before the route"
             }
@@ -335,7 +341,7 @@ if {!$ranges} {
     lappend layer_faults "no set_routing_layers found"
 }
 verdict "routing layers" [expr {[llength $layer_faults] > 0}] \
-    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] {; }] : "$ranges signal ranges in [llength $routing_scripts] scripts, each ending at met4 except the trunk route's at met5 with every other net set aside"}]
+    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] {; }] : "$ranges signal ranges in [llength $routing_scripts] scripts, each ending at met4 except the detailed routes' at met5, with met5 closed to signals or every other net set aside"}]
 
 if {$failures} {
     puts "check-floorplan: $failures checks failed"

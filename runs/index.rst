@@ -410,3 +410,13 @@ on the macros' typical-only Liberty and is an estimate.
      - detailed route clean after pass 27 (1 h 28 min at fourteen threads); 285 antenna nets; DRC, LVS and routing pass; 1 signal segment on met5 (trial r38a: 155 router violations after pass 13, r35: 224, stopped)
      - 110,024 synthesized
      - ``r38_rtl_round_and_met5.rst``
+   * - r39
+     - ``8944773`` and ``01f4f93`` to placement (third round of mends at the ports, then the parser timing round); trials r39a and r39b of the trunk-first route on r38's global routes (``8439ba0``)
+     - placement; trunk-first detailed route stopped in both trials
+     - -3.97 (``8944773`` placed), -2.68 (``01f4f93`` placed)
+     - -6,975 (``8944773``), -4,602 (``01f4f93``)
+     - not analysed
+     - not routed
+     - trunk-first signal route: 1,547 violations after pass 13 (r39a) and 1,581 after pass 11 (r39b), stopped
+     - 115,259 (``8944773``), 114,931 (``01f4f93``) synthesized
+     - ``r39_trunk_first_route_and_mends.rst``

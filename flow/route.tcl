@@ -1,4 +1,4 @@
-# Detailed routing with met5 closed outside the trunk corridors
+# Detailed routing
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]

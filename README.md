@@ -15,11 +15,11 @@ trunks on met4 and met5.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | run r38 on the present RTL: placed -3.12 ns, clock stage -3.692 ns, global routes -8.223 ns with 79 overflows, final database -9.068 ns (OpenROAD), sign-off -10.532 ns at ss with 5,879 of 25,748 endpoints missing and -0.295 ns at tt on one path; hold in func passes at every corner, scan_out[7] -0.011 ns at ff in shift. Release 1.0: sign-off -6.761 ns at ss; run r35: -6.544 ns | run r38 (`3e0c548`, detailed route at `c6b1dd1`), sign-off `slack`; release 1.0 (`448d3d7`); run r35 (`0ba652b`) |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | run r39 on the present RTL but the buffer model's mend of design review row 41: placed -2.68 ns (total -4,602 ns), not yet taken further. Run r38 on the RTL before the last round of mends: placed -3.12 ns, clock stage -3.692 ns, global routes -8.223 ns with 79 overflows, final database -9.068 ns (OpenROAD), sign-off -10.532 ns at ss with 5,879 of 25,748 endpoints missing and -0.295 ns at tt on one path; hold in func passes at every corner, scan_out[7] -0.011 ns at ff in shift. Release 1.0: sign-off -6.761 ns at ss; run r35: -6.544 ns | run r39 (`01f4f93`, `make place`); run r38 (`3e0c548`, detailed route at `c6b1dd1`), sign-off `slack`; release 1.0 (`448d3d7`); run r35 (`0ba652b`) |
 | Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on `85d4d18` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word, with the next word 50 or 400 cycles later (59 and 409 cycles before the fix of design review row 30) | bench run `latency` (next word 51 cycles later), `make function` on `85d4d18`; the 400-cycle figure from a one-off copy of the bench with its drain wait set to 400 cycles, which is not committed |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `85d4d18` |
-| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs ; run r38 on the mended RTL: 110,024 synthesized cells (100,483 logic cells) | release 1.0 (`448d3d7`), sign-off `size`; run r38 (`3e0c548`), `make synth` |
+| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs ; run r38: 110,024 synthesized cells (100,483 logic cells); run r39 on the present RTL but row 41's mend: 114,931 (104,807 logic cells) | release 1.0 (`448d3d7`), sign-off `size`; run r38 (`3e0c548`) and run r39 (`01f4f93`), `make synth` |
 | Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze | run r12 |
 | Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | release 1.0, `tb/netlist/run.sh` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on `85d4d18` |
@@ -28,13 +28,27 @@ trunks on met4 and met5.
 | Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | run r38 at ss: clk insertion 4.781 to 5.863 ns (mean 5.160 ns), 89 port registers within 0.323 ns of the mean; ring_clk within 0.018 ns. Run r35: within 0.266 ns; release 1.0: within 0.375 ns | run r38, run r35 and release 1.0, `flow/check_grade.tcl` |
 | Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns ; run r38 on the mended RTL: 79 overflows and -8.223 ns, TNS -12,899 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png`; run r38 (`3e0c548`), `runs/congestion_r38.png` |
 | Detailed routing, DRC, GDS | clean | run r38: no router violation after 28 passes (1 h 28 min at fourteen threads) with met5 closed to signals outside corridors round the clock trunks; DRC, LVS and routing pass; 285 nets break the antenna rule; the clock-layer check finds 8,333 trunk segments below met4 away from pins and 1 signal segment on met5, inside a trunk corridor. Run r35: no violation after 39 passes, 286 antenna nets, 6 signal segments on met5; release 1.0: two shorts, 50 signal segments on met5 | run r38 (`c6b1dd1`); run r35 (`0ba652b`); release 1.0 |
+| Signals on met1 to met4 | no signal wire on met5 | not met. The chain's detailed route closes met5 to signals outside corridors round the clock trunks, and run r38's route left 1 signal segment on met5, inside a corridor. The trunk-first route (`make route-trunk-first`), which routes every signal with met4 as its top layer around the held trunks, has not reached a clean result: on r38's global routes it had 1,547 violations after pass 13 with the trunk guides lifted to met4 and met5 (trial r39a) and 1,581 after pass 11 without the lift (trial r39b), both stopped, where r38's route had 155 after pass 11; 1,373 of r39b's 1,660 violations after pass 10 involve a clock net, 1,621 of them on met1 | runs r39 and r38, `make check-clock-layers` (signal layers item) |
 | Static IR drop and power | 3 % per rail | run r38: 0.36 % (6.51 mV) at tt with the grid fed over all its met5 pin shapes; 152.5 mW on the bench workload. Release 1.0: 0.36 %, 148.7 mW | run r38 and release 1.0, sign-off `power` and `ir` |
 | CI | about 20 minutes | 1,322 s (22.0 minutes) on a clean clone of `bffe94a` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores, while an ECO stage ran beside it | `.ci/run` |
 | Sign-off | SIGNOFF PASS | not signed off. Run r38 on the present RTL: SIGNOFF OPEN, 26 groups pass (DRC, LVS and routing among them), slack, electrical and antenna open and listed in `signoff/pending`. Release 1.0: SIGNOFF FAIL (routing and LVS on two shorts); run r35: SIGNOFF OPEN | run r38 (`make signoff`); release 1.0; run r35 |
 
-The design is not signed off. Run r38 lays out the present RTL, after a
-round of mends of faults at the ports (commit `3e0c548`, detailed route at
-`c6b1dd1`), and its `make signoff` ends in SIGNOFF OPEN: 26 groups pass,
+The design is not signed off, and the present RTL has not been laid out
+beyond placement. A further round mends a cut NAL unit that named a later
+element when the input paused behind a shown zero, parameter sets lost at a
+switch of the standard, and a second `BUFFER_OVERFLOW` lost or falsely given
+when `BUFFER_SIZE` is raised (design review rows 34, 36, 38 and 41), and a
+timing round on the H.264 parser then placed at -2.68 ns (run r39, commit
+`01f4f93`; -3.97 ns before it, run r35 -2.31 ns). A trunk-first detailed
+route that keeps every signal below met5 (`make route-trunk-first`) did not
+converge on r38's global routes (about 1,600 violations after eleven
+passes, most of them met1 shorts against held clock nets), so the chain
+keeps r38's route with met5 closed outside corridors round the trunks
+(`runs/r39_trunk_first_route_and_mends.rst`).
+
+Run r38 lays out the RTL before that round, after a round of mends of
+faults at the ports (commit `3e0c548`, detailed route at `c6b1dd1`), and
+its `make signoff` ends in SIGNOFF OPEN: 26 groups pass,
 DRC, LVS and routing among them, and slack, electrical and antenna stand
 in `signoff/pending` with their causes. Setup misses by 10.53 ns at ss
 (5,879 of 25,748 endpoints) and by 0.29 ns at tt on the same path, from a
@@ -158,7 +172,7 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` with every own check beside it (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist; their output in `build/vld/own_checks.log` follows the command's), and fails at the end if any failed; run as one command in run r26 |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database, keep-outs judged on rows and legalized cells |
 | `make route-probe` | Routes a placed database globally on met1 to met4 without repair (ideal clocks) and reports overflow, route length against the half-perimeter, detoured nets and setup on the routes, to judge a placement idea (`PROBE_DB` names another database) |
-| `make route-trunks`, `make route-held-trunks` | Trials outside the chain to the final database (run r30): the clock trunks routed alone, and the signal route around the held trunks. Neither has reached a clean result |
+| `make route-trunk-first` | A detailed route outside the chain to the final database (run r39): the clock trunks routed alone and held, then every other net routed with met4 as its top layer, into `build/vld/route_held.odb`. It has not reached a clean result |
 | `make check-grade` | The grade's derates and transition limits as the timer applies them, in one session per corner, on the final database unless you name another (`DB=build/vld/cts.odb`), and its self-test `check-grade-selftest` on damaged constraints. The timer holds propagated clock pins to the data limit (it applies a clock's `-clock_path` limit only to ideal clock pins, whose check it skips), so the check reads the clock limit back from the timer's constraints and measures every clock pin's slew against 0.35 ns |
 | `make views` | The hand-off views of the final database in `build/vld/views`, with a Liberty model for each corner of `VIEW_CORNERS` (all three unless you name fewer) |
 | `make views-selftest`, `make release-record`, `make release-record-selftest` | The views check on damaged views; the release record, which compares ports of each Liberty model with the block's own timing and the abstract with the floorplan and lists the views' checksums, and its self-test on a swapped model and a widened abstract |
