@@ -573,9 +573,8 @@ input can expose is listed with its equivalence proof, which
 ``tb/formal/run.sh`` repeats (see *Mutant proofs*).
 
 The figures of ``signoff run signoff/vld.toml --only
-lock,design,bench,mutants,coverage`` on the RTL of commit ``85d4d18`` are
-these. The lock check found no locked copy of the limits to compare with
-(N/A).
+lock,design,bench,mutants,coverage`` on the RTL of commit ``a49a8cc`` are
+these. The lock check passed with the locked limits.
 
 .. list-table::
    :header-rows: 1
@@ -583,13 +582,13 @@ these. The lock check found no locked copy of the limits to compare with
    * - Check
      - Result
    * - ``bench``
-     - 17 of 17 items passed
+     - 16 of 16 items passed
    * - ``mutants``, all modules
      - 26 of 30 caught (86.7 %, bar 85 %), 4 survivors
    * - ``mutants``, control logic
      - 18 of 20 caught (90 %, bar 70 %), 2 survivors
    * - ``coverage``
-     - 97.3 % of lines, 93.5 % of branches
+     - 97.2 % of lines, 93.6 % of branches
 
 The mutants of ``size_holds`` in the clear of a lane's overflow flag by a
 write of ``BUFFER_SIZE`` (stuck at 1 and inverted) are caught by the run
