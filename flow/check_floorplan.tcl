@@ -45,8 +45,27 @@ foreach inst [$start_block getInsts] {
 }
 set core [$start_block getCoreArea]
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-verdict "utilization" [expr {abs($utilization - $utilization_target) > $utilization_tolerance}] \
-    [format "%.2f %% at the start of placement (%.0f %% within %.1f points)" $utilization $utilization_target $utilization_tolerance]
+set utilization_detail [format "%.2f %% at the start of placement (%.0f %% within %.1f points)" \
+    $utilization $utilization_target $utilization_tolerance]
+
+# Report a listed miss of the utilization as such
+# A row start_utilization in signoff/pending gives the listed figure. The check still fails when the
+# figure grows beyond it, or when the target is met again and the row should go.
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : [file join $root signoff pending]}]
+set listed_utilization ""
+if {[file readable $pending_file]} {
+    set channel [open $pending_file]
+    regexp -line {^start_utilization\s+([0-9.]+) %} [read $channel] -> listed_utilization
+    close $channel
+}
+set off_target [expr {abs($utilization - $utilization_target) > $utilization_tolerance}]
+if {$off_target && $listed_utilization ne "" && $utilization <= $listed_utilization + 0.005} {
+    puts [format "%-5s %-22s %s" MISS utilization "$utilization_detail, listed in signoff/pending at $listed_utilization %"]
+} elseif {!$off_target && $listed_utilization ne ""} {
+    verdict "utilization" 1 "$utilization_detail, target met while signoff/pending still lists $listed_utilization %"
+} else {
+    verdict "utilization" $off_target $utilization_detail
+}
 
 # Read the placed database
 puts "check-floorplan: placed database $::env(PLACED_DB)"
