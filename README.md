@@ -30,7 +30,7 @@ trunks on met4 and met5.
 | Detailed routing, DRC, GDS | clean | run r38: no router violation after 28 passes (1 h 28 min at fourteen threads) with met5 closed to signals outside corridors round the clock trunks; DRC, LVS and routing pass; 285 nets break the antenna rule; the clock-layer check finds 8,333 trunk segments below met4 away from pins and 1 signal segment on met5, inside a trunk corridor. Run r35: no violation after 39 passes, 286 antenna nets, 6 signal segments on met5; release 1.0: two shorts, 50 signal segments on met5 | run r38 (`c6b1dd1`); run r35 (`0ba652b`); release 1.0 |
 | Signals on met1 to met4 | no signal wire on met5 | not met. The chain's detailed route closes met5 to signals outside corridors round the clock trunks, and run r38's route left 1 signal segment on met5, inside a corridor. The trunk-first route (`make route-trunk-first`), which routes every signal with met4 as its top layer around the held trunks, has not reached a clean result: on r38's global routes it had 1,547 violations after pass 13 with the trunk guides lifted to met4 and met5 (trial r39a) and 1,581 after pass 11 without the lift (trial r39b), both stopped, where r38's route had 155 after pass 11; 1,373 of r39b's 1,660 violations after pass 10 involve a clock net, 1,621 of them on met1 | runs r39 and r38, `make check-clock-layers` (signal layers item) |
 | Static IR drop and power | 3 % per rail | run r38: 0.36 % (6.51 mV) at tt with the grid fed over all its met5 pin shapes; 152.5 mW on the bench workload. Release 1.0: 0.36 %, 148.7 mW | run r38 and release 1.0, sign-off `power` and `ir` |
-| CI | about 20 minutes | 1,322 s (22.0 minutes) on a clean clone of `bffe94a` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores, while an ECO stage ran beside it | `.ci/run` |
+| CI | about 20 minutes | 1,502 s (25.0 minutes) on a clean clone of `07fafbb` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
 | Sign-off | SIGNOFF PASS | not signed off. Run r38 on the present RTL: SIGNOFF OPEN, 26 groups pass (DRC, LVS and routing among them), slack, electrical and antenna open and listed in `signoff/pending`. Release 1.0: SIGNOFF FAIL (routing and LVS on two shorts); run r35: SIGNOFF OPEN | run r38 (`make signoff`); release 1.0; run r35 |
 
 The design is not signed off, and the present RTL has not been laid out
