@@ -592,17 +592,24 @@ an element next to them in the syntax, because the lane reads them in one
 codeword with it or in the same parser state. The slice group fields after
 ``num_slice_groups_minus1`` report 0.
 
-A lane decodes the zeros at the end of an accepted word before the next
-word shows whether they belong to the NAL unit (see *Event latency*). When
-the next word shows them to be a start code prefix or trailing zeros, and
-the lane had already read them as part of an element, the NAL unit ends
-inside that element. ``SYNTAX_TRUNCATED`` then names that element and, in
-slice data, its macroblock. If the element completed a macroblock, the
+In slice data, a lane decodes the zeros at the end of an accepted word
+before the next word shows whether they belong to the NAL unit (see *Event
+latency*). When the next word shows them to be a start code prefix or
+trailing zeros, and the lane had already read them as part of an element,
+the NAL unit ends inside that element. ``SYNTAX_TRUNCATED`` then names that
+element and its macroblock. If the element completed a macroblock, the
 events of that macroblock have been sent by then, as for a macroblock that
 ends in such a zero, and the macroblock counts in ``MB_COUNT``. The
-truncation follows them with the same macroblock address. Any other
-fault that the lane raised on the value of such zeros before the next word
-arrived is reported as raised.
+truncation follows them with the same macroblock address. Any other fault
+that the lane raised in slice data on the value of such zeros before the
+next word arrived is reported as raised.
+
+Outside slice data (NAL unit header, SPS, PPS, slice header) a lane takes
+no outcome from such zeros: an element that needs them waits for the next
+word. When that word shows them to be a start code prefix or trailing
+zeros, the NAL unit ends inside the waiting element, which
+``SYNTAX_TRUNCATED`` names; no range check, parameter-set lookup,
+unsupported reason or trailing-bits check is judged on them.
 
 .. list-table:: H.264 truncation ids of elements without a check
    :header-rows: 1

@@ -481,12 +481,12 @@ own carries the id of an element next to them (``S_SH_FRAME_NUM`` carries
 ids that result are listed in the chapter *Interface specification*, section
 *Parsing rules*, in the table of H.264 truncation ids.
 
-The front end shows zeros held at the end of a word before the next word
+The front end shows zeros held at the end of a word in slice data before the next word
 decides whether they belong to the NAL unit, so the parser can read into
 zeros that are later withdrawn (see the lane chapter, *Zeros at the end of
 an H.264 word*). One cycle after each codeword the parser registers its
 element id (``coef_vld``'s element in ``S_MB_RESIDUAL``) and its macroblock
-address (8191 before ``mb_skip_run``). When ``win_tail_taken`` first rises,
+address. When ``win_tail_taken`` first rises,
 that pair is noted, and the note is forgotten when the zeros are released.
 When ``win_tail_dropped`` follows, the NAL unit ended inside the noted
 element, and a ``REC_FAULT`` record with ``SYNTAX_TRUNCATED`` of that NAL unit
@@ -494,12 +494,15 @@ carries the noted element and address in place of the state's. The note
 is cleared in ``S_IDLE``. The swap lies in the record's fields, so it adds
 nothing to the acceptance logic.
 
-An SPS ends without a truncation check, so an SPS whose last elements were
-read from shown zeros waits in ``S_SPS_SIZE`` while the note stands or
-``win_tail_taken`` is set. It is written once the zeros are released, and
-gives ``SYNTAX_TRUNCATED`` with the noted element when they are withdrawn.
-A well-formed SPS never waits there, because its last byte holds the stop
-bit behind its last element.
+The front end shows held zeros only while ``show_tail`` is set, which is
+registered from ``state >= S_MB_SKIP_RUN`` (cleared with the module) and so
+follows slice data one cycle late. Outside slice data the window therefore
+never holds shown zeros: the NAL unit header, SPS, PPS and slice header
+elements wait for the next word like any element short of bits, and a NAL
+unit cut inside one ends in ``SYNTAX_TRUNCATED`` with that element from the
+generic truncation test, before any range check, parameter-set lookup or
+trailing-bits decision is taken on the zeros. Only slice data is read into
+shown zeros, so only slice data uses the note.
 
 A fault that ``coef_vld`` reports with ``blk_done`` gives a record with its
 code and element and the current macroblock address. The macroblock in which

@@ -292,10 +292,16 @@ into them sees the segment end where it stands. The clamp joins the clear in
 the count's last select and leaves the window data alone, because every bit
 behind the shown zeros is zero.
 
+The H.264 parser lets the stage offer its held zeros only in slice data
+(``win_show_tail``, registered from the parser state; it gates the stage's
+``input_idle``). A header element that needs the zeros therefore waits for
+the next word, as it did before the zeros were shown, and no outcome of a
+header is taken on zeros that may still be a start code prefix.
+
 A well-formed NAL unit ends with ``rbsp_stop_one_bit``, and the parsers read
 no bit after it, so a withdrawn zero never changes what they report. A
-decoder takes bits of a shown zero that is later withdrawn only in a NAL
-unit that is cut inside an element, for example a slice cut one I_PCM sample
+decoder takes bits of a shown zero that is later withdrawn only in slice
+data that is cut inside an element, for example a slice cut one I_PCM sample
 short, and before the next word arrives this cannot be told apart from a
 macroblock that ends in the zero. The front end therefore tells the H.264
 parser when a decoder has read into the shown zeros and when they are

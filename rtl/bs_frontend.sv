@@ -30,6 +30,7 @@ module bs_frontend (
   output logic        win_first,
   output logic        win_tail_taken,
   output logic        win_tail_dropped,
+  input  logic        win_show_tail,
   input  logic [5:0]  take_len,
   input  logic        skip_segment
 );
@@ -217,7 +218,7 @@ module bs_frontend (
     .push_first     (push_first),
     .push_count     (push_count),
     .segment_closed (segment_closed),
-    .input_idle     (skid_empty && !accept),
+    .input_idle     (skid_empty && !accept && win_show_tail),
     .tail_zeros     (tail_zeros),
     .tail_shown     (tail_shown),
     .tail_withdraw  (tail_withdraw),

@@ -22,6 +22,7 @@ module h264_syntax
   input  logic [31:0]  win_lead,
   input  logic         win_tail_taken,
   input  logic         win_tail_dropped,
+  output logic         show_tail,
   output logic [5:0]   take_len,
   output logic         skip_segment,
   // residual blocks
@@ -1558,13 +1559,8 @@ module h264_syntax
           next_state = S_SPS_SIZE;
         end
       end
-      // Hold an SPS that was read into shown zeros until the next word decides them
-      // Only a cut SPS reads into them, because the parser reads no bit of
-      // its last byte after the last element.
       S_SPS_SIZE: begin
-        if (cut_dropped) begin
-          raise(EV_SYNTAX_TRUNCATED, 18'(cut_element), 1'b0);
-        end else if (mul_b == 7'd0 && !cut_noted && !win_tail_taken) begin
+        if (mul_b == 7'd0) begin
           next_state = S_PS_WRITE;
         end
       end
@@ -3197,13 +3193,30 @@ module h264_syntax
     end
   end
 
-  // Note the element that first reads a shown zero
+  // Let the front end show held zeros in slice data alone
   // The front end shows the zeros held at the end of a word while no word
   // waits, and drops them when the next word makes them a start code prefix
-  // or trailing zeros. A unit that the parser read into them ends inside the
-  // element that took the first of them, so a truncation then names that
-  // element and its macroblock. The note is taken from registered state one
-  // cycle after the take, to keep it off the codeword loop.
+  // or trailing zeros. Only slice data must act on them before the next word,
+  // for the event latency of a macroblock that ends in a zero byte. A header
+  // element therefore waits for the next word, which decides the zeros, and a
+  // unit cut inside it ends as a truncation there. The flag follows the
+  // registered state, so it rises one cycle after slice data starts, and
+  // every state after slice data takes no outcome from the window's bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      show_tail <= 1'b0;
+    end else if (clear) begin
+      show_tail <= 1'b0;
+    end else begin
+      show_tail <= state >= S_MB_SKIP_RUN;
+    end
+  end
+
+  // Note the element that first reads a shown zero in slice data
+  // A unit that the parser read into shown zeros ends inside the element that
+  // took the first of them, so a truncation then names that element and its
+  // macroblock. The note is taken from registered state one cycle after the
+  // take, to keep it off the codeword loop.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -3211,7 +3224,7 @@ module h264_syntax
       taken_mb <= MB_ADDR_NONE;
     end else begin
       taken_element <= state == S_MB_RESIDUAL ? blk_fault_element : element;
-      taken_mb <= state >= S_MB_SKIP_RUN ? curr_mb : MB_ADDR_NONE;
+      taken_mb <= curr_mb;
     end
   end
 

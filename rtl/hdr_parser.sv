@@ -20,6 +20,7 @@ module hdr_parser
   input  logic         win_first,
   input  logic         win_tail_taken,
   input  logic         win_tail_dropped,
+  output logic         win_show_tail,
   output logic [5:0]   take_len,
   output logic         skip_segment,
   // residual blocks
@@ -201,6 +202,7 @@ module hdr_parser
     .win_lead            (win_lead),
     .win_tail_taken      (win_tail_taken),
     .win_tail_dropped    (win_tail_dropped),
+    .show_tail           (win_show_tail),
     .take_len            (take_len_h264),
     .skip_segment        (skip_segment_h264),
     .blk_start           (blk_start_h264),

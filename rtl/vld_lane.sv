@@ -66,6 +66,7 @@ module vld_lane
   logic        win_first;
   logic        win_tail_taken;
   logic        win_tail_dropped;
+  logic        win_show_tail;
   logic [5:0]  take_len;
   logic        skip_segment;
 
@@ -255,6 +256,7 @@ module vld_lane
     .win_first    (win_first),
     .win_tail_taken   (win_tail_taken),
     .win_tail_dropped (win_tail_dropped),
+    .win_show_tail    (win_show_tail),
     .take_len     (take_len),
     .skip_segment (skip_segment)
   );
@@ -276,6 +278,7 @@ module vld_lane
     .win_first           (win_first),
     .win_tail_taken      (win_tail_taken),
     .win_tail_dropped    (win_tail_dropped),
+    .win_show_tail       (win_show_tail),
     .take_len            (take_len),
     .skip_segment        (skip_segment),
     .blk_start           (blk_start),

@@ -80,6 +80,9 @@ module bs_frontend_tb;
   logic [5:0]  take_len = '0;
   logic        skip_segment = 1'b0;
 
+  // Let the window show held zeros, as the H.264 parser does in slice data
+  logic        show_tail = 1'b1;
+
   bs_frontend dut (
     .clk          (unit_clk),
     .free_clk     (clk),
@@ -101,6 +104,7 @@ module bs_frontend_tb;
     .win_bits     (win_bits),
     .win_end      (win_end),
     .win_first    (win_first),
+    .win_show_tail (show_tail),
     .take_len     (take_len),
     .skip_segment (skip_segment)
   );

@@ -84,6 +84,7 @@ module h264_syntax_tb;
   logic [31:0]  win_lead;
   logic         win_tail_taken = 1'b0;
   logic         win_tail_dropped = 1'b0;
+  logic         show_tail;
 
   // The lane registers the empty window and copies of the leading bits beside the window
   assign win_empty = win_bits == 7'd0;
