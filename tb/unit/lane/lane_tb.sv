@@ -729,10 +729,12 @@ module lane_tb;
   // The parser may read it into the cut element and go on, and every
   // truncation must still name the element and macroblock in which the unit
   // ends. Stream lane0_cut cuts a slice before its last I_PCM sample, so that
-  // the macroblock is completed on the shown zero.
+  // the macroblock is completed on the shown zero. The lane0_header streams
+  // cut a slice header and a PPS, where the shown zero must complete nothing.
   task automatic phase_paused_cuts();
-    string streams [6] = '{"lane0_paused_brief", "lane0_paused_sps", "lane0_paused_pps", "lane0_paused_idr",
-                           "lane0_paused_p", "lane0_cut"};
+    string streams [11] = '{"lane0_paused_brief", "lane0_paused_sps", "lane0_paused_pps", "lane0_paused_idr",
+                            "lane0_paused_p", "lane0_cut", "lane0_header_slice", "lane0_header_slice_shifted",
+                            "lane0_header_slice_faulty", "lane0_header_pps", "lane0_header_pps_split"};
     @(posedge clk);
     enable_set <= '0;
     for (int n = 0; n < LANES; n++) begin

@@ -10,7 +10,8 @@ sys.path.insert(0, root)
 
 from model.analyzer import LaneConfig, parse_lane  # noqa: E402
 from model.bits import BitWriter  # noqa: E402
-from model.events import EL_PCM_ALIGNMENT_ZERO_BIT, SYNTAX_TRUNCATED  # noqa: E402
+from model.events import (EL_PCM_ALIGNMENT_ZERO_BIT, EL_SECOND_CHROMA_QP_OFFSET, EL_SLICE_PPS_ID,  # noqa: E402
+                          NO_MB, SYNTAX_TRUNCATED)
 from model.h264_gen import H264Generator, nal_unit  # noqa: E402
 from model.lanes import H264_END, MPEG2_END, Word, h264_bytes  # noqa: E402
 from model.mpeg2_gen import Mpeg2Generator  # noqa: E402
@@ -183,6 +184,27 @@ def write_paused(folder, name, parts, ends, rng):
     return data
 
 
+def write_header_cut(folder, name, head, tail, waits, detail, rng):
+    """Writes head in four-byte words and then the words in tail, where waits maps an index in tail to its wait.
+
+    The model's last event must be SYNTAX_TRUNCATED outside slice data with the given element.
+    """
+    data = head + b"".join(tail)
+    words = full_words(head) + [Word(int.from_bytes(part.ljust(4, b"\x00"), "big"), len(part)) for part in tail]
+    first = len(words) - len(tail)
+    events = expected(0, data, 0)
+    if not events or (events[-1][0], events[-1][2], events[-1][3]) != (SYNTAX_TRUNCATED, NO_MB, detail):
+        sys.exit(f"lane_vectors: {name}: the model does not end with SYNTAX_TRUNCATED {detail:#x}")
+
+    # Hold the first word for 300 cycles, while the enable sweeps the lane's slice of the store
+    # The sweep holds back the lane's first set write. Without the hold the
+    # parser is still behind the sets when the pause starts, and the shown
+    # zero is withdrawn before the cut element reaches it.
+    cycles = {0: 300}
+    cycles.update({first + index: wait for index, wait in waits.items()})
+    write_stream(folder, name, data, events, rng, words=words, waits=cycles)
+
+
 def write_counts(folder, name, pictures, macroblocks):
     with open(os.path.join(folder, name + ".cnt"), "w") as out:
         out.write(f"{pictures} {macroblocks}\n")
@@ -339,6 +361,40 @@ def main():
                 ends.append(len(parts) - 1)
         parts += [b"\x00\x00\x01" + nal for nal in tail + picture]
         write_paused(folder, f"lane0_paused_{name}", parts, ends, rng)
+
+    # Cut header units with the input paused behind the next start code's first zero
+    # The zero is shown to the parser during the pause, but outside slice data
+    # it must not complete an element, so each unit ends in the element it was cut in.
+    start = b"\x00\x00\x01"
+    generator = H264Generator(57, profile=77, width=3, height=2, mode="frame", bframes=False, slices=(1, 1),
+                              pcm_rate=0.0, pps_id=2)
+    sps = start + generator.sps_nal()
+    sets = sps + start + generator.pps_nal()
+    faulty = start + generator.pps_nal(overrides={"pps_id": 1, "init_qp": 40})
+    resume = [b"\x00\x01\x0c\xff", b"\xff\x80"]
+
+    # Stop a P slice inside pic_parameter_set_id, whose bits 01 would read as PPS 1 with the zero
+    slice_words = {
+        "lane0_header_slice": (sets, [start + b"\x01", b"\x99\x00"]),
+        "lane0_header_slice_shifted": (sets + b"\x00", [b"\x00\x01\x01\x99", b"\x00"]),
+        "lane0_header_slice_faulty": (sets + faulty, [start + b"\x01", b"\x99\x00"]),
+    }
+    for name, (head, tail) in slice_words.items():
+        write_header_cut(folder, name, head, tail + resume, {len(tail): 60}, EL_SLICE_PPS_ID, rng)
+
+    # Check that the whole PPS parses without an event under this SPS
+    cut_pps = bytes.fromhex("68C8D806A089F1")
+    if expected(0, sps + start + cut_pps + b"\x40" + start + b"\x0c\xff\xff\x80", 0):
+        sys.exit("lane_vectors: the PPS of the header cuts does not parse under its SPS")
+
+    # Stop a PPS inside second_chroma_qp_index_offset, after 300 idle cycles on the decoded SPS
+    pps_words = {
+        "lane0_header_pps": [start + cut_pps[:1], cut_pps[1:5], cut_pps[5:] + b"\x00"],
+        "lane0_header_pps_split": [start + cut_pps[:1], cut_pps[1:5], cut_pps[5:], b"\x00"],
+    }
+    for name, tail in pps_words.items():
+        write_header_cut(folder, name, sps, tail + resume, {0: 300, len(tail): 60}, EL_SECOND_CHROMA_QP_OFFSET,
+                         rng)
 
 
 if __name__ == "__main__":
