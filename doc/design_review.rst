@@ -606,8 +606,9 @@ the rest of the plan is sound.
        them. A macroblock that was completed on the zero has sent its
        events by then, and the interface specification states that the
        truncation follows them at the same address. Faults that the parser
-       raises on the value of such zeros before the next word arrives stay
-       as raised.
+       raises in slice data on the value of such zeros before the next word
+       arrives stay as raised. Outside slice data the zeros are not shown
+       (row 43).
      - Unit bench of ``lane``, phase 9 of the normal run
        (``tb/unit/lane/run.sh normal``), stream ``lane0_cut`` with
        ``SYNTAX_TRUNCATED`` at macroblock 0 with element 0x51 (macroblock
@@ -720,3 +721,27 @@ the rest of the plan is sound.
        state this window, or the model can judge the word against the size
        that was in force when the word arrived.
      - No bench checks it. Found while the fix of row 41 was made.
+   * - 43
+     - An H.264 NAL unit is cut outside slice data, and its last byte ends
+       a word together with the first zero of the next start code, which
+       comes 60 cycles later. The window shows that zero, and the parser
+       completes the cut element on it and takes the element's outcome at
+       once: a slice header cut inside ``pic_parameter_set_id`` (bits
+       ``01``) looks up PPS 1 and is skipped without an event, or gives
+       ``MISSING_PS`` 1 after a faulty PPS 1, and a PPS cut inside
+       ``second_chroma_qp_index_offset`` gives ``SYNTAX_MARKER`` 0x2A on the
+       zeros behind it. The withdrawal then finds nothing to truncate. The
+       same held for every range check, lookup and unsupported reason of a
+       header element. Only the SPS waited for the next word.
+     - low
+     - Fixed. The H.264 parser lets the front end show held zeros only in
+       slice data (``show_tail``, registered from the parser state), so a
+       header element that needs them waits for the next word, and a unit
+       cut inside it gives ``SYNTAX_TRUNCATED`` with that element. The SPS's
+       own wait in ``S_SPS_SIZE`` is no longer needed.
+     - Unit bench of ``lane``, phase 9 of the normal run, streams
+       ``lane0_header_slice``, ``lane0_header_slice_shifted`` and
+       ``lane0_header_slice_faulty`` (``SYNTAX_TRUNCATED`` 0x32; no event and
+       ``MISSING_PS`` 1 on the earlier design), ``lane0_header_pps`` and
+       ``lane0_header_pps_split`` (``SYNTAX_TRUNCATED`` 0x28;
+       ``SYNTAX_MARKER`` 0x2A on the earlier design).

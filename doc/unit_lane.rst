@@ -706,15 +706,25 @@ picture count starting again from 1.
 
 In the last, lane 0 gets H.264 NAL units cut short, each of whose last
 byte ends a word together with the first zero of the next start code, with
-the next word 60 cycles later. The window shows that zero meanwhile, and
-the lane's events must be the model's, which names the element in which
-each unit really ends. The streams are an SPS cut after its constraint-flag
+the next word 60 cycles later. In slice data the window shows that zero
+meanwhile, and the lane's events must be the model's, which names the
+element in which each unit really ends. The streams are an SPS cut after its constraint-flag
 byte (``00 00 01 67``, then ``4D 40 00``, 0x10 expected), an SPS, a PPS, an
 IDR slice and a P slice each cut after every byte in turn (slice headers and
 slice data), and a slice cut after the second last sample of its first
 I_PCM macroblock, which the lane completes on the shown zero before it
 reports the truncation at macroblock 0 with element 0x51. The unit streams
 end with whole parameter sets and a picture, whose events must follow.
+Five header streams then start 300 cycles after the enable, so that the
+store's clear has ended and the parser has reached the cut element when the
+pause begins. Three cut a non-IDR slice inside ``pic_parameter_set_id``
+(bits ``01``, with SPS 0 and PPS 2 known and no PPS 1): with the words
+``99 00`` or ``00 01 01 99`` and ``00`` before the pause, and behind a PPS 1
+that fails its range check. Each must give ``SYNTAX_TRUNCATED`` with 0x32.
+Two cut a PPS inside ``second_chroma_qp_index_offset``, with the word
+``89 F1 00`` or the words ``89 F1`` and ``00`` before the pause, and must
+give ``SYNTAX_TRUNCATED`` with 0x28. The stream script stops if the model
+gives another last event.
 
 The bench fails if the arbiter offers a record of a disabled lane, if a
 disabled lane gets a store grant, holds ``es_ready`` low or feeds the buffer

@@ -802,6 +802,13 @@ runs ``review+switch`` and ``buffer+size`` fail in those cases alone. The
 must keep the overflow flag, so a clear of the flag by that write shows as
 an extra ``BUFFER_OVERFLOW`` before the fullness is back within the size.
 
+Row 43 is fixed in the design. Its five streams run in phase 9 of the
+normal run of the ``lane`` bench. On the RTL of commit ``0ed23b2``, before
+the mend, the three slice-header streams gave no event or ``MISSING_PS`` 1
+in place of ``SYNTAX_TRUNCATED`` 0x32, and the two PPS streams gave
+``SYNTAX_MARKER`` 0x2A in place of ``SYNTAX_TRUNCATED`` 0x28, with every
+other phase passing.
+
 Row 41's checks run in the normal runs of the ``buf_model`` bench (phase
 ``write of BUFFER_SIZE while a service or a start compares``) and in the
 top-level case ``size_window``, the ``size`` case with 10 cycles instead of
@@ -829,11 +836,12 @@ count_every_cycle``).
 their own shift simulation. ``ring_out_data`` and ``ev_data`` are not judged
 while their valid signal is low.
 
-Two cases of the shown zeros of an H.264 NAL unit are not reached by any
-bench. The ``bs_frontend`` bench never has a decoder read into the shown
-zeros in the cycle in which the next word withdraws them, and no bench
-checks the legality unit's events for a slice header that was completed on
-shown zeros and sent as a record before the withdrawal.
+One case of the shown zeros of an H.264 NAL unit is not reached by any
+bench: the ``bs_frontend`` bench never has a decoder read into the shown
+zeros in the cycle in which the next word withdraws them. That bench also
+holds ``win_show_tail`` high throughout, as the parser does in slice data,
+so the gate that keeps the zeros from headers is exercised only by the
+``lane`` bench's header streams.
 
 A lane counts as drained after a fixed wait, not by observation, so a lane
 that decodes very slowly would show a larger latency rather than an error.
@@ -960,8 +968,8 @@ model before the fix, and the test stays in.
        the earlier design), and the ``bs_frontend`` unit bench, phase
        ``h264 paced 51`` (seed 1: 15 bytes decodable up to 54 cycles after
        their own word).
-     - The window shows held H.264 zeros while no further word is in the
-       lane and withdraws them when the next word drops them.
+     - The window shows held H.264 zeros in slice data while no further
+       word is in the lane and withdraws them when the next word drops them.
    * - An MPEG-2 header codeword that a segment ended at a codeword
        boundary was judged on the next segment's bits, so an empty picture
        start code gave ``SYNTAX_RANGE`` 0x87 instead of
