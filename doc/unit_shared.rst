@@ -379,7 +379,8 @@ takes two cycles:
        the DTS minus ``tail_dts`` and the bytes of the tail (entry), the
        entries in the ring, the new index, lane time minus ``last_dts``
        (access unit before due), and ``BUFFER_SIZE`` / 8 minus the fullness
-       before the start (overflow)
+       before the start (overflow, in cycle 2 when a size check takes the
+       subtractors)
    * - 2
      - the entry at ``tail_pointer``, when it fits
      - ``BUFFER_UNDERFLOW`` and ``BUFFER_OVERFLOW`` of the access unit
@@ -552,8 +553,17 @@ written from its cycle 1 until it finishes, compared with the old size, so
 it neither reports ``BUFFER_OVERFLOW`` nor sets or clears the flag, and the
 lane's next service judges the new size. A head that is due
 but has not left yet still counts, so in that case the flag is left to the
-service that removes the head. The lanes share one subtractor, since only
-one register is written in a cycle.
+service that removes the head.
+
+The check has no subtractors of its own. It takes the engine's fullness and
+overflow subtractors, which the engine needs only in cycle 1 of a start.
+When a check falls in that cycle, the engine makes its overflow compare in
+cycle 2 instead (``engine_over_late``). This gives the same result, because
+the start's ``total``, the lane's ``head_count`` and ``stored`` cannot change
+between the two cycles, and a size written in cycle 1 makes the compare
+stale. A check that meets such a late compare waits one cycle, and then sees
+the fullness of that cycle. This can only happen when sizes are written in
+two consecutive cycles, which the ring node never does.
 
 A restart of the time base empties the model of each enabled lane and
 suspends it. ``total``, the index, ``last_dts`` and ``has_previous`` are

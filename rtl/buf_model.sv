@@ -138,12 +138,16 @@ module buf_model
   logic                  engine_work_stepped;
   logic                  engine_late;
   logic                  engine_over;
+  logic                  engine_over_held;
+  logic                  engine_over_late;
   logic                  engine_size_stale;
   logic [EVENT_BITS-1:0] before_events;
   logic                  engine_waiting;
 
   // Check of a written BUFFER_SIZE against the fullness, in the cycle after the write
   logic [LANES-1:0]      size_check;
+  logic [LANES-1:0]      check_hot;
+  logic                  check_busy;
   logic                  size_holds;
 
   // Service results
@@ -446,7 +450,7 @@ module buf_model
         end
 
         // Clear the flag when a written size holds the fullness
-        if (size_check[n] && size_holds) begin
+        if (check_hot[n] && size_holds) begin
           overflowing[n] <= 1'b0;
         end
       end
@@ -730,41 +734,46 @@ module buf_model
   // A write that raises the size to the fullness or above must clear the overflow flag at once,
   // since the next word can pass the new size before the lane's next service. The check uses the
   // bytes from the head's first word on, which at worst still counts a head that is due and not
-  // yet removed, and it holds trivially while the lane holds no access unit. Only one register
-  // is written a cycle, so the lanes share one subtractor.
+  // yet removed, and it holds trivially while the lane holds no access unit. The check borrows
+  // the engine's boundary subtractors in the cycle after the write. A start whose first cycle
+  // meets a check compares in its second cycle, when its operands are still the same.
   logic [TOTAL_BITS-1:0] check_total;
-  logic [TOTAL_BITS-1:0] check_head;
-  logic [28:0]           check_size;
   logic                  check_stored;
-  logic [TOTAL_BITS-1:0] check_fullness;
-  logic [TOTAL_BITS:0]   check_room;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       size_check <= '0;
     end else begin
-      size_check <= buffer_size_written & lane_enable;
+      size_check <= ((size_check & ~check_hot) | buffer_size_written) & lane_enable;
     end
   end
+
+  // Check one lane a cycle, and wait while the engine makes up its compare
+  // Only writes in consecutive cycles can leave more than one lane waiting.
+  always_comb begin
+    check_hot = '0;
+    for (int n = LANES - 1; n >= 0; n--) begin
+      if (size_check[n] && !engine_over_late) begin
+        check_hot = '0;
+        check_hot[n] = 1'b1;
+      end
+    end
+  end
+
+  assign check_busy = |check_hot;
 
   always_comb begin
     check_total = '0;
-    check_head = '0;
-    check_size = '0;
     check_stored = 1'b0;
     for (int n = 0; n < LANES; n++) begin
-      check_total = check_total | (total[n] & {TOTAL_BITS{size_check[n]}});
-      check_head = check_head | (head_count[n] & {TOTAL_BITS{size_check[n]}});
-      check_size = check_size | (buffer_size[n][31:3] & {29{size_check[n]}});
-      check_stored = check_stored | (stored[n] & size_check[n]);
+      check_total = check_total | (total[n] & {TOTAL_BITS{check_hot[n]}});
+      check_stored = check_stored | (stored[n] & check_hot[n]);
     end
   end
 
-  assign check_fullness = check_total - check_head;
-  assign check_room = {3'b000, check_size} - {1'b0, check_fullness};
-  assign size_holds = !check_stored || !check_room[TOTAL_BITS];
-
   // Engine selects
+  // The head count and size go to the boundary subtractors, which a size check can take.
+  logic [LANES-1:0]        boundary_hot;
   logic [32:0]             engine_offset;
   logic [32:0]             engine_last_dts;
   logic [32:0]             engine_tail_dts;
@@ -780,6 +789,8 @@ module buf_model
   logic [17:0]             engine_lane_index;
   logic                    engine_enabled;
   logic [2:0]              engine_lane;
+
+  assign boundary_hot = check_busy ? check_hot : engine_hot;
 
   always_comb begin
     engine_offset = '0;
@@ -803,8 +814,8 @@ module buf_model
       engine_last_dts = engine_last_dts | (last_dts[n] & {33{engine_hot[n]}});
       engine_tail_dts = engine_tail_dts | (tail_dts[n] & {33{engine_hot[n]}});
       engine_tail_count = engine_tail_count | (tail_count[n] & {TOTAL_BITS{engine_hot[n]}});
-      engine_head_count = engine_head_count | (head_count[n] & {TOTAL_BITS{engine_hot[n]}});
-      engine_size = engine_size | (buffer_size[n][31:3] & {29{engine_hot[n]}});
+      engine_head_count = engine_head_count | (head_count[n] & {TOTAL_BITS{boundary_hot[n]}});
+      engine_size = engine_size | (buffer_size[n][31:3] & {29{boundary_hot[n]}});
       engine_overflowing = engine_overflowing | (overflowing[n] & engine_hot[n]);
       engine_waiting = engine_waiting | (time_base_waiting[n] & engine_hot[n]);
       engine_tail_underflow = engine_tail_underflow | (tail_underflow[n] & engine_hot[n]);
@@ -877,8 +888,13 @@ module buf_model
   // Check the fullness before the start
   // Its last bytes may not have met a service yet. Their overflow leaves ahead of the start's
   // own events, with the index before the start.
-  assign boundary_fullness = engine_work_total - engine_head_count;
+  assign boundary_fullness = (check_busy ? check_total : engine_work_total) - engine_head_count;
   assign boundary_room = {4'b0000, engine_size} - {2'b00, boundary_fullness};
+  assign size_holds = !check_stored || !boundary_room[32];
+
+  // Compare in cycle 2 when a size check took the subtractors in cycle 1
+  assign engine_over = engine_over_late ? engine_stored && boundary_room[32] && !engine_work_blind
+                                        : engine_over_held;
 
   // Treat a start at the engine during a restart as blind
   assign engine_blind_now = engine_work_blind || restart;
@@ -964,7 +980,8 @@ module buf_model
       engine_work_blind <= 1'b0;
       engine_work_stepped <= 1'b0;
       engine_late <= 1'b0;
-      engine_over <= 1'b0;
+      engine_over_held <= 1'b0;
+      engine_over_late <= 1'b0;
       engine_size_stale <= 1'b0;
       engine_store <= 1'b0;
       engine_restart <= 1'b0;
@@ -977,6 +994,7 @@ module buf_model
     end else if (engine_free) begin
       engine_busy <= |picked;
       engine_second <= 1'b0;
+      engine_over_late <= 1'b0;
       engine_size_stale <= 1'b0;
       if (|picked) begin
         engine_hot <= picked;
@@ -1008,9 +1026,13 @@ module buf_model
         engine_entry <= {step_value, size_sum[SIZE_BITS-1:0]};
         engine_due <= !due_sum[32] && !engine_work_blind;
         engine_late <= tail_late && !engine_work_blind;
-        engine_over <= engine_stored && boundary_room[32] && !engine_work_blind;
+        engine_over_held <= engine_stored && boundary_room[32] && !engine_work_blind;
+        engine_over_late <= check_busy;
         order_fault <= order_sum[32] || order_sum[32:0] == 33'd0;
         engine_index <= engine_lane_index + 18'(engine_work_extra) + 18'd1;
+      end else if (engine_over_late) begin
+        engine_over_held <= engine_over;
+        engine_over_late <= 1'b0;
       end
     end
   end
