@@ -901,7 +901,12 @@ fail.
        select_without_overflow`` leaves a lane's overflow flag out of the
        service's select, and ``run.sh mutant start_keeps_overflow`` keeps
        it at a start within the size. Each builds the four-lane bench with
-       the mutant in one lane at a time and must fail every copy
+       the mutant in one lane at a time and must fail every copy.
+       ``run.sh compare REV`` runs the model beside the one of revision
+       ``REV`` with three, four and five lanes, for ten seeds of 300,000
+       cycles of random words, starts, time steps, size writes at least two
+       cycles apart and output holds, and fails on any cycle in which the
+       events differ
    * - ``ring_node``
      - reads and writes of the registers, bad addresses, forwarding, a
        packet cut short, the core in reset, the ring reset at each phase of

@@ -7,17 +7,18 @@ root=$(cd "$here/../../.." && pwd)
 # Run the bench with four lanes and with five and then the listed misses of both, the normal runs
 # alone ("normal", or "four" or "five" for one build), the listed misses alone, expect a wrong
 # event with "bad", or put a mutant into each lane in turn with "mutant NAME"; the bench must fail
-# "bad" and every mutant
+# "bad" and every mutant. "compare REV" runs the model beside the one of revision REV instead.
 mode=${1:-all}
 mutant=${2:-}
 case "$mode" in
   all|normal|four|five|listed-misses|bad) ;;
+  compare) [ -n "$mutant" ] || { echo "usage: run.sh compare REV"; exit 1; } ;;
   mutant)
     case "$mutant" in
       select_without_overflow|start_keeps_overflow) ;;
       *) echo "usage: run.sh mutant select_without_overflow|start_keeps_overflow"; exit 1 ;;
     esac ;;
-  *) echo "usage: run.sh [normal|four|five|listed-misses|bad|mutant NAME]"; exit 1 ;;
+  *) echo "usage: run.sh [normal|four|five|listed-misses|bad|mutant NAME|compare REV]"; exit 1 ;;
 esac
 
 command -v verilator > /dev/null || { echo "buf_model: FAIL (verilator not found)"; exit 1; }
@@ -78,6 +79,48 @@ listed() {
   fi
   return $status_listed
 }
+
+# Compare the events with those of the model of an earlier revision, cycle by cycle, under random
+# stimulus with three, four and five lanes and ten seeds each
+# Size writes come at least two cycles apart, as the ring node issues them.
+if [ "$mode" = compare ]; then
+  rev=$mutant
+  dir="${BUILD_DIR:-$root/build/unit}/buf_model-compare"
+  mkdir -p "$dir"
+  command -v git > /dev/null || { echo "buf_model: FAIL (git not found)"; exit 1; }
+  git -C "$root" show "$rev:rtl/buf_model.sv" > "$dir/reference.sv" \
+    || { echo "buf_model: FAIL (no model at revision $rev)"; exit 1; }
+  sed 's/^module buf_model$/module buf_model_reference/' "$dir/reference.sv" > "$dir/buf_model_reference.sv"
+  grep -q "^module buf_model_reference" "$dir/buf_model_reference.sv" \
+    || { echo "buf_model: FAIL (the model of $rev could not be renamed)"; exit 1; }
+  status=0
+  for lanes in THREE FOUR FIVE; do
+    echo "buf_model: building the comparison with $(echo $lanes | tr A-Z a-z) lanes against $rev in $dir"
+    rm -rf "$dir/$lanes"
+    verilator --binary --timing -O2 --threads 1 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+      -DLANES_$lanes --top-module buf_model_compare_tb -Mdir "$dir/$lanes" -j 2 \
+      "$root/rtl/vld_pkg.sv" "${model_file:-$root/rtl/buf_model.sv}" "$dir/buf_model_reference.sv" \
+      "$root/rtl/sram_256x32.sv" "$root/rtl/clk_gate.sv" "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+      "$root/tb/unit/sdlclkp_model.v" "$here/buf_model_compare_tb.sv" > "$dir/build_$lanes.log" 2>&1 \
+      || { tail -20 "$dir/build_$lanes.log"; echo "buf_model: FAIL (build)"; exit 1; }
+    for seed in 1 2 3 4 5 6 7 8 9 10; do
+      log="$dir/run_${lanes}_$seed.log"
+      "$dir/$lanes/Vbuf_model_compare_tb" +seed=$seed +cycles=300000 > "$log" 2>&1
+      grep "^FAIL" "$log" | head -3
+      grep "^buf_model_compare_tb: [0-9]" "$log" | tail -1
+      if ! grep -q "^buf_model_compare_tb: PASS" "$log"; then
+        grep "^buf_model_compare_tb: FAIL" "$log" || echo "buf_model: FAIL (seed $seed ended without a verdict)"
+        status=1
+      fi
+    done
+  done
+  if [ $status -eq 0 ]; then
+    echo "buf_model: PASS, same events as the model of $rev"
+  else
+    echo "buf_model: FAIL, events differ from the model of $rev"
+  fi
+  exit $status
+fi
 
 # Build the four-lane bench with the mutant in one lane at a time, and expect a failure for each
 if [ "$mode" = mutant ]; then
