@@ -116,6 +116,11 @@ reads the first eleven window bits directly, beside the leading-zero count and
 not after it, and it stays in ``h264_syntax`` so that synthesis sizes it for
 the many loads of the next state.
 
+The state register carries the attribute ``fsm_encoding = "none"``, so that
+synthesis maps the next-state logic as it is written. Without it Yosys
+extracts the state as a state machine and rebuilds that logic from one term
+per transition, which made the module about 8,000 um² larger per lane.
+
 ``first_mb_in_slice`` is read first in ``S_SH_CHECK``, several states after
 its codeword, so ``first_mb`` and its range flag load one cycle after the
 codeword from ``late_field``, the registered field, and not from the value
