@@ -80,8 +80,7 @@ In each cycle the parser counts the leading zeros of the first 32 window bits
 and forms the length of the codeword in the current format. The count and the
 short decode read copies of the leading window bits of their own
 (``win_lead``, ``win_short``), which the parser shell loads beside its window
-copy. Only the first 16 bits of ``win_lead`` come from such a copy, and the
-other 16 from the window copy itself. The codeword is
+copy. The codeword is
 decoded when its length is not above ``win_bits``. ``take_len`` is the length
 of a decoded codeword and 0 otherwise. ``h264_expgolomb`` finds the leading
 one as a one-hot vector and compares ``win_bits`` with every length once, so

@@ -429,11 +429,8 @@ the copy it registers whether the next count is zero (``win_empty``), which
 the window's advance gives beside its next count (``win_next_empty``), so the
 H.264 module's test of ``more_rbsp_data()`` decodes no count. Two more copies
 of the leading window bits feed only the H.264 module's short decode (11 bits,
-``win_short``) and its codeword length (16 bits), so neither waits for the
-buffer tree of the window copy. The length reads the next 16 of its 32 bits
-(the H.264 module's ``win_lead[15:0]``) from the window copy, because they
-only extend the count of leading zeros beyond 16, which is not a critical
-path.
+``win_short``) and its codeword length (32 bits, ``win_lead``), so neither
+waits for the buffer tree of the window copy.
 ``rec_valid`` is formed in the shell without a select, because each module
 holds its record flags low while it is inactive. Each module gives its records
 other than a block's (``rec_early``) and the registered conditions of a

@@ -86,16 +86,14 @@ module hdr_parser
   logic [6:0]  win_bits;
   logic        win_empty;
   logic [10:0] win_short;
-  logic [15:0] win_lead;
+  logic [31:0] win_lead;
 
   // Copy the window with its empty flag and its leading bits
   // The H.264 parser's check of more_rbsp_data() waits on an empty window,
   // which the window's advance flags beside its count, so no decode of the
   // count stands before the check. The parser's short decode and codeword
   // length read copies of the leading bits, away from the wide fanout of the
-  // window copy. The length reads only its first 16 bits from a copy. The
-  // other 16 come from the window copy, because they only extend the count
-  // of leading zeros beyond 16, and that path is not critical.
+  // window copy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_data <= '0;
@@ -108,7 +106,7 @@ module hdr_parser
       win_bits <= win_next_bits;
       win_empty <= win_next_empty;
       win_short <= win_next_data[63:53];
-      win_lead <= win_next_data[63:48];
+      win_lead <= win_next_data[63:32];
     end
   end
 
@@ -201,7 +199,7 @@ module hdr_parser
     .win_first           (win_first),
     .win_empty           (win_empty),
     .win_short           (win_short),
-    .win_lead            ({win_lead, win_data[47:32]}),
+    .win_lead            (win_lead),
     .win_tail_taken      (win_tail_taken),
     .win_tail_dropped    (win_tail_dropped),
     .show_tail           (win_show_tail),

@@ -20,7 +20,7 @@ trunks on met4 and met5.
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word, with the next word 50 or 400 cycles later (59 and 409 cycles before the fix of design review row 30) | bench run `latency` (next word 51 cycles later), `make function` on the RTL of `a49a8cc`; the 400-cycle figure from a one-off copy of the bench with its drain wait set to 400 cycles, which is not committed |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `85d4d18` |
 | Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs ; run r38: 110,024 synthesized cells (100,483 logic cells); run r39 on the present RTL but row 41's mend: 114,931 (104,807 logic cells) | release 1.0 (`448d3d7`), sign-off `size`; run r38 (`3e0c548`) and run r39 (`01f4f93`), `make synth` |
-| Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze; 48.74 % at the start of placement on the present RTL, back within the target after the H.264 parser's state register was kept out of FSM extraction | floorplan check on a global placement of `427595c` |
+| Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze; 48.76 % at the start of placement on the present RTL, back within the target after the H.264 parser's state register was kept out of FSM extraction | floorplan check on a global placement of `0c61b94` |
 | Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | release 1.0, `tb/netlist/run.sh` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on the RTL of `a49a8cc` |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `make function` on the RTL of `a49a8cc` |
