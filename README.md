@@ -16,14 +16,14 @@ trunks on met4 and met5.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | run r39 on the present RTL but the buffer model's mend of design review row 41: placed -2.68 ns (total -4,602 ns), not yet taken further. Run r38 on the RTL before the last round of mends: placed -3.12 ns, clock stage -3.692 ns, global routes -8.223 ns with 79 overflows, final database -9.068 ns (OpenROAD), sign-off -10.532 ns at ss with 5,879 of 25,748 endpoints missing and -0.295 ns at tt on one path; hold in func passes at every corner, scan_out[7] -0.011 ns at ff in shift. Release 1.0: sign-off -6.761 ns at ss; run r35: -6.544 ns | run r39 (`01f4f93`, `make place`); run r38 (`3e0c548`, detailed route at `c6b1dd1`), sign-off `slack`; release 1.0 (`448d3d7`); run r35 (`0ba652b`) |
-| Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on the RTL of `a49a8cc` |
-| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word, with the next word 50 or 400 cycles later (59 and 409 cycles before the fix of design review row 30) | bench run `latency` (next word 51 cycles later), `make function` on the RTL of `a49a8cc`; the 400-cycle figure from a one-off copy of the bench with its drain wait set to 400 cycles, which is not committed |
+| Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on the RTL of `60cc2f3` |
+| Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word with the next word 51 cycles later (59 cycles before the fix of design review row 30); 8 cycles with the next word 400 cycles later in a one-off copy of the bench with its drain wait set to 400 cycles, run on the RTL of that fix and not repeated since | bench run `latency`, `make function` on the RTL of `60cc2f3`; the one-off copy is not committed |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `85d4d18` |
 | Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs ; run r38: 110,024 synthesized cells (100,483 logic cells); run r39 on the present RTL but row 41's mend: 114,931 (104,807 logic cells) | release 1.0 (`448d3d7`), sign-off `size`; run r38 (`3e0c548`) and run r39 (`01f4f93`), `make synth` |
 | Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze; 48.76 % at the start of placement on the present RTL, back within the target after the H.264 parser's state register was kept out of FSM extraction | floorplan check on a global placement of `0c61b94` |
 | Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | release 1.0, `tb/netlist/run.sh` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on the RTL of `a49a8cc` |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.6 % of branches | `make function` on the RTL of `a49a8cc` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on the RTL of `60cc2f3` |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.5 % of branches | `make function` on the RTL of `60cc2f3` |
 | Clock transitions | 0.35 ns on clock pins | run r38: 27 of 15,738 clock pins above 0.35 ns at ss, worst 0.440 ns at a clock-gate copy of lane 0's parser, none above at tt or ff. Run r35: none above at any corner, worst 0.344 ns at ss; release 1.0: 21 above at ss, worst 0.593 ns | run r38, run r35 and release 1.0, `flow/check_grade.tcl` |
 | Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | run r38 at ss: clk insertion 4.781 to 5.863 ns (mean 5.160 ns), 89 port registers within 0.323 ns of the mean; ring_clk within 0.018 ns. Run r35: within 0.266 ns; release 1.0: within 0.375 ns | run r38, run r35 and release 1.0, `flow/check_grade.tcl` |
 | Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns ; run r38 on the mended RTL: 79 overflows and -8.223 ns, TNS -12,899 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png`; run r38 (`3e0c548`), `runs/congestion_r38.png` |
