@@ -226,7 +226,12 @@ the parser treats the current segment as ended. Both tests feed the
 codeword's length through the available bits, so they read registers of
 their own: the shell's ``win_empty`` and the parser's ``state_idle``, which
 loads beside the state register and is set exactly when the state is
-``S_IDLE``.
+``S_IDLE``. The available bits are ``win_bits`` in ``S_IDLE`` and
+``win_segment_bits`` in every other state. The shell loads that count beside
+its window copy, and it is zero while the window shows a first bit, so the
+length waits for no gate on the first-bit flag. The parser reads the shell's
+own copy of ``win_first`` as well, because the front end's flag loads every
+unit of the lane and reaches the parser through a buffer tree.
 
 Parameter-set store
 -------------------

@@ -427,7 +427,11 @@ same edge, so both are equal in every cycle. It takes the syntax modules'
 loads off the window registers, which then feed ``coef_vld`` alone. Beside
 the copy it registers whether the next count is zero (``win_empty``), which
 the window's advance gives beside its next count (``win_next_empty``), so the
-H.264 module's test of ``more_rbsp_data()`` decodes no count. Two more copies
+H.264 module's test of ``more_rbsp_data()`` decodes no count. For the H.264
+module it also registers its own first-bit flag and a count that is zero
+while the window shows a first bit (``win_segment_bits``), both from the
+window's next values (``win_next_first``, ``win_next_bits``), so the H.264
+codeword length reads the count from registers beside it. Two more copies
 of the leading window bits feed only the H.264 module's short decode (11 bits,
 ``win_short``) and its codeword length (32 bits, ``win_lead``), so neither
 waits for the buffer tree of the window copy.

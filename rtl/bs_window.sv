@@ -25,6 +25,7 @@ module bs_window (
   output logic [6:0]  win_block_bits,
   output logic        win_end,
   output logic        win_first,
+  output logic        win_next_first,
   output logic [63:0] win_next_data,
   output logic [6:0]  win_next_bits,
   output logic        win_next_empty,
@@ -334,6 +335,7 @@ module bs_window (
   assign win_bits = count_q;
   assign win_end = end_q;
   assign win_first = first_q;
+  assign win_next_first = first_next;
   assign win_block_bits = block_count_q;
 
 endmodule

@@ -15,6 +15,8 @@ module h264_syntax
   input  logic [6:0]   win_bits,
   input  logic         win_end,
   input  logic         win_first,
+  // window count, zero while the window shows the next segment's first bit
+  input  logic [6:0]   win_segment_bits,
   input  logic         win_empty,
   // first eleven window bits, from a copy that feeds only the short decode
   input  logic [10:0]  win_short,
@@ -235,6 +237,8 @@ module h264_syntax
 
   // view of the window
   // A first bit outside the idle state belongs to the next segment, so the current one has ended.
+  // The count outside the idle state comes from the shell's register that is zero at a first bit,
+  // so the codeword length waits for no gate on the first-bit flag.
   logic        segment_over;
   logic [6:0]  bits_avail;
   logic        seg_end;
@@ -245,7 +249,7 @@ module h264_syntax
 
   always_comb begin
     segment_over = win_first && !state_idle;
-    bits_avail = segment_over ? 7'd0 : win_bits;
+    bits_avail = state_idle ? win_bits : win_segment_bits;
     seg_end = segment_over || win_end;
     head = win_data[63:32];
     tail_only = !segment_over && win_data[63] && win_data[62:0] == 63'd0;

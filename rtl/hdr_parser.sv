@@ -16,6 +16,7 @@ module hdr_parser
   input  logic [63:0]  win_next_data,
   input  logic [6:0]   win_next_bits,
   input  logic         win_next_empty,
+  input  logic         win_next_first,
   input  logic         win_end,
   input  logic         win_first,
   input  logic         win_tail_taken,
@@ -87,6 +88,8 @@ module hdr_parser
   logic        win_empty;
   logic [10:0] win_short;
   logic [31:0] win_lead;
+  logic        win_first_copy;
+  logic [6:0]  win_segment_bits;
 
   // Copy the window with its empty flag and its leading bits
   // The H.264 parser's check of more_rbsp_data() waits on an empty window,
@@ -94,6 +97,10 @@ module hdr_parser
   // count stands before the check. The parser's short decode and codeword
   // length read copies of the leading bits, away from the wide fanout of the
   // window copy.
+  // The H.264 parser also takes its own first-bit flag and a count that is
+  // zero while the window shows the next segment's first bit. Its codeword
+  // length then reads the count from registers beside it, and not through
+  // the front end's first-bit flag, which loads every unit of the lane.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_data <= '0;
@@ -101,12 +108,16 @@ module hdr_parser
       win_empty <= 1'b1;
       win_short <= '0;
       win_lead <= '0;
+      win_first_copy <= 1'b0;
+      win_segment_bits <= '0;
     end else begin
       win_data <= win_next_data;
       win_bits <= win_next_bits;
       win_empty <= win_next_empty;
       win_short <= win_next_data[63:53];
       win_lead <= win_next_data[63:32];
+      win_first_copy <= win_next_first;
+      win_segment_bits <= win_next_first ? 7'd0 : win_next_bits;
     end
   end
 
@@ -196,7 +207,8 @@ module hdr_parser
     .win_data            (win_data),
     .win_bits            (win_bits),
     .win_end             (win_end),
-    .win_first           (win_first),
+    .win_first           (win_first_copy),
+    .win_segment_bits    (win_segment_bits),
     .win_empty           (win_empty),
     .win_short           (win_short),
     .win_lead            (win_lead),

@@ -62,6 +62,7 @@ module vld_lane
   logic [63:0] win_next_data;
   logic [6:0]  win_next_bits;
   logic        win_next_empty;
+  logic        win_next_first;
   logic        win_end;
   logic        win_first;
   logic        win_tail_taken;
@@ -252,6 +253,7 @@ module vld_lane
     .win_next_data (win_next_data),
     .win_next_bits (win_next_bits),
     .win_next_empty (win_next_empty),
+    .win_next_first (win_next_first),
     .win_end      (win_end),
     .win_first    (win_first),
     .win_tail_taken   (win_tail_taken),
@@ -274,6 +276,7 @@ module vld_lane
     .win_next_data       (win_next_data),
     .win_next_bits       (win_next_bits),
     .win_next_empty      (win_next_empty),
+    .win_next_first      (win_next_first),
     .win_end             (win_end),
     .win_first           (win_first),
     .win_tail_taken      (win_tail_taken),

@@ -80,14 +80,17 @@ module h264_syntax_tb;
   logic         lane_clear = 1'b0;
   logic         active = 1'b1;
   logic         win_empty;
+  logic [6:0]   win_segment_bits;
   logic [10:0]  win_short;
   logic [31:0]  win_lead;
   logic         win_tail_taken = 1'b0;
   logic         win_tail_dropped = 1'b0;
   logic         show_tail;
 
-  // The lane registers the empty window and copies of the leading bits beside the window
+  // The lane registers the empty window, the count without a first bit and copies of the
+  // leading bits beside the window
   assign win_empty = win_bits == 7'd0;
+  assign win_segment_bits = win_first ? 7'd0 : win_bits;
   assign win_short = win_data[63:53];
   assign win_lead = win_data[63:32];
 
