@@ -83,9 +83,11 @@ short decode read copies of the leading window bits of their own
 copy. The codeword is
 decoded when its length is not above ``win_bits``. ``take_len`` is the length
 of a decoded codeword and 0 otherwise. ``h264_expgolomb`` finds the leading
-one as a one-hot vector and compares ``win_bits`` with every length once, so
-the one-hot count selects both the length and its fits bit, and no adder or
-comparator follows the count. The leading one is found from the zero flags of
+one as a one-hot vector and compares the available bits with every length
+once, so the one-hot count selects both the length and its fits bit, and no
+adder or comparator follows the count. Exp-Golomb codewords never occur in
+``S_IDLE``, so their fits bits and ``SYNTAX_VLC`` read ``win_segment_bits``
+directly, and only the fixed lengths read the select on ``state_idle``. The leading one is found from the zero flags of
 groups of four bits, so the search is two levels deep. A fixed length that
 depends on the first window bit is sized, with its fits bit, for both values
 of that bit from the format register, and the bit only selects one of them.

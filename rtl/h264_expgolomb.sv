@@ -8,6 +8,7 @@ module h264_expgolomb (
   input  logic        second,
   input  logic [4:0]  second_zeros,
   input  logic [6:0]  bits_avail,
+  input  logic [6:0]  segment_bits,
   input  logic        permit,
   output logic [5:0]  zeros,
   output logic [5:0]  take,
@@ -55,10 +56,12 @@ module h264_expgolomb (
     end
   end
 
-  // compare the window count with every length once
+  // Compare the segment's count with every length once
+  // Exp-Golomb codewords never occur in the idle state, so they read the
+  // count without the idle select, which only the fixed lengths need.
   always_comb begin
     for (int n = 0; n <= 64; n++) begin
-      room[n] = bits_avail >= 7'(n);
+      room[n] = segment_bits >= 7'(n);
     end
   end
 
@@ -94,7 +97,7 @@ module h264_expgolomb (
       enough = fixed_enough;
     end else if (second) begin
       take = 6'(second_zeros) + 6'd1;
-      enough = bits_avail > {2'b00, second_zeros};
+      enough = segment_bits > {2'b00, second_zeros};
     end else begin
       take = ue_take;
       enough = ue_enough;

@@ -919,6 +919,7 @@ module h264_syntax
     .second       (second),
     .second_zeros (second_zeros),
     .bits_avail   (bits_avail),
+    .segment_bits (win_segment_bits),
     .permit       (permit),
     .zeros        (zeros),
     .take         (take),
@@ -962,7 +963,7 @@ module h264_syntax
 
   always_comb begin
     long_first = fmt_ue && !second && zeros >= 6'd16 && zeros < 6'd32;
-    vlc_error = fmt_ue && !second && zeros == 6'd32 && bits_avail >= 7'd32;
+    vlc_error = fmt_ue && !second && zeros == 6'd32 && win_segment_bits >= 7'd32;
     code_zero = !second && head[31];
     se_mag = {1'b0, field[31:1]};
     se_neg = field[0];
