@@ -123,6 +123,15 @@ synthesis maps the next-state logic as it is written. Without it Yosys
 extracts the state as a state machine and rebuilds that logic from one term
 per transition, which made the module about 8,000 um² larger per lane.
 
+``done`` is the latest signal of the parser, and most transitions wait for it.
+The next-state logic is therefore built twice, in the generate blocks
+``g_outcome[0]`` and ``g_outcome[1]``, each with ``done`` fixed at its value,
+and each block also decodes the format of its next state and whether that
+state is ``S_IDLE``. ``done`` selects one outcome in front of the state,
+idle and format registers and the fault fields, so it meets one multiplexer
+there instead of the whole case statement. The two blocks add about 190
+logic cells to the three lanes in synthesis.
+
 ``first_mb_in_slice`` is read first in ``S_SH_CHECK``, several states after
 its codeword, so ``first_mb`` and its range flag load one cycle after the
 codeword from ``late_field``, the registered field, and not from the value

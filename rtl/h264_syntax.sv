@@ -122,7 +122,6 @@ module h264_syntax
   (* fsm_encoding = "none" *)
   state_t      state;
   state_t      next_state;
-  state_t      next_state_open;
   logic        clear;
 
   // NAL unit
@@ -1290,18 +1289,6 @@ module h264_syntax
   logic        fault_in_mb;
   logic        fault_sets_picture;
 
-  task automatic raise(input logic [7:0] code_value, input logic [17:0] detail_value,
-                       input logic in_mb);
-    fault = 1'b1;
-    fault_code_next = code_value;
-    fault_detail_next = detail_value;
-    fault_in_mb = in_mb;
-  endtask
-
-  task automatic raise_unsupported(input logic [17:0] reason);
-    raise(EV_UNSUPPORTED, reason, 1'b0);
-    fault_sets_picture = 1'b1;
-  endtask
 
   // slice header chains
   state_t after_poc;
@@ -1352,553 +1339,570 @@ module h264_syntax
     end
   end
 
-  // next state
-  logic idr_next_poc;
+  // Decide the next state for both values of done
+  // done is the parser's latest signal and most transitions wait for it. Each
+  // block decides the transitions with done fixed, and done then selects one
+  // outcome in front of the state, idle and format registers. Inside a block,
+  // done and the results declared there are the outcome's own.
+  for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+    localparam logic done = outcome != 0;
 
-  always_comb begin
-    next_state = state;
-    fault = 1'b0;
-    fault_code_next = 8'h00;
-    fault_detail_next = 18'd0;
-    fault_in_mb = 1'b0;
-    fault_sets_picture = 1'b0;
-    idr_next_poc = 1'b0;
+    state_t      next_state;
+    state_t      next_state_open;
+    logic        fault;
+    logic [7:0]  fault_code_next;
+    logic [17:0] fault_detail_next;
+    logic        fault_in_mb;
+    logic        fault_sets_picture;
+    logic        idr_next_poc;
+    logic        next_idle;
+    format_t     format_next;
 
-    // generic codeword faults
-    if (want && go && vlc_error) begin
-      raise(EV_SYNTAX_VLC, 18'(element), state >= S_MB_SKIP_RUN);
-    end else if (want && go && !enough && seg_end) begin
-      raise(EV_SYNTAX_TRUNCATED, 18'(element), state >= S_MB_SKIP_RUN);
-    end
+    task automatic raise(input logic [7:0] code_value, input logic [17:0] detail_value,
+                         input logic in_mb);
+      fault = 1'b1;
+      fault_code_next = code_value;
+      fault_detail_next = detail_value;
+      fault_in_mb = in_mb;
+    endtask
 
-    case (state)
-      S_IDLE: begin
-        if (done) begin
-          if (head[31]) begin
-            raise(EV_SYNTAX_MARKER, 18'(EL_FORBIDDEN_ZERO_BIT), 1'b0);
-          end else begin
-            case (head[28:24])
-              5'd7:       next_state = S_SPS_PROFILE;
-              5'd8:       next_state = S_PPS_ID;
-              5'd1, 5'd2, 5'd5: next_state = S_SH_FIRST_MB;
-              default:    next_state = S_SKIP;
-            endcase
+    task automatic raise_unsupported(input logic [17:0] reason);
+      raise(EV_UNSUPPORTED, reason, 1'b0);
+      fault_sets_picture = 1'b1;
+    endtask
+
+    always_comb begin
+      next_state = state;
+      fault = 1'b0;
+      fault_code_next = 8'h00;
+      fault_detail_next = 18'd0;
+      fault_in_mb = 1'b0;
+      fault_sets_picture = 1'b0;
+      idr_next_poc = 1'b0;
+
+      // generic codeword faults
+      if (want && go && vlc_error) begin
+        raise(EV_SYNTAX_VLC, 18'(element), state >= S_MB_SKIP_RUN);
+      end else if (want && go && !enough && seg_end) begin
+        raise(EV_SYNTAX_TRUNCATED, 18'(element), state >= S_MB_SKIP_RUN);
+      end
+
+      case (state)
+        S_IDLE: begin
+          if (done) begin
+            if (head[31]) begin
+              raise(EV_SYNTAX_MARKER, 18'(EL_FORBIDDEN_ZERO_BIT), 1'b0);
+            end else begin
+              case (head[28:24])
+                5'd7:       next_state = S_SPS_PROFILE;
+                5'd8:       next_state = S_PPS_ID;
+                5'd1, 5'd2, 5'd5: next_state = S_SH_FIRST_MB;
+                default:    next_state = S_SKIP;
+              endcase
+            end
           end
         end
-      end
 
-      S_SKIP: begin
-        if (active) begin
-          next_state = S_IDLE;
-        end
-      end
-
-      S_FAULT: begin
-        if (rec_ready && active) begin
-          next_state = state_t'(ps_invalidate ? S_PS_WRITE : S_SKIP);
-        end
-      end
-
-      // The cycle after the last grant skips as S_SKIP does, so the NAL unit
-      // takes as many cycles as it would with the grant decoded directly.
-      S_PS_WRITE: begin
-        if (ps_written && active) begin
-          next_state = S_IDLE;
-        end
-      end
-
-      // sequence parameter set
-      S_SPS_PROFILE: begin
-        if (done) begin
-          next_state = S_SPS_ID;
-        end
-      end
-      S_SPS_ID: begin
-        if (done) begin
-          if (short_above(6'd31)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_SPS_ID), 1'b0);
-          end else if (32'(short_code) >= 32'(SPS_IDS)) begin
-            raise(EV_UNSUPPORTED, UNS_ID_BEYOND, 1'b0);
-          end else begin
-            next_state = state_t'(sps_high_fields ? S_SPS_CHROMA : S_SPS_FRAME_NUM);
+        S_SKIP: begin
+          if (active) begin
+            next_state = S_IDLE;
           end
         end
-      end
-      S_SPS_CHROMA: begin
-        if (done) begin
-          if (short_above(6'd3)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_CHROMA_FORMAT_IDC), 1'b0);
-          end else begin
-            next_state = state_t'(short_code == 6'd3 ? S_SPS_SEPARATE : S_SPS_DEPTH_LUMA);
-          end
-        end
-      end
-      S_SPS_SEPARATE: begin
-        if (done) begin
-          next_state = S_SPS_DEPTH_LUMA;
-        end
-      end
-      S_SPS_DEPTH_LUMA, S_SPS_DEPTH_CHROMA: begin
-        if (done) begin
-          if (short_above(6'd6)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_BIT_DEPTH_MINUS8), 1'b0);
-          end else begin
-            next_state = state_t'(state == S_SPS_DEPTH_LUMA ? S_SPS_DEPTH_CHROMA : S_SPS_SCALING);
-          end
-        end
-      end
-      S_SPS_SCALING: begin
-        if (done) begin
-          next_state = state_t'(head[30] ? S_LIST_FLAG : S_SPS_FRAME_NUM);
-        end
-      end
 
-      // scaling lists of either parameter set
-      S_LIST_FLAG: begin
-        if (done) begin
-          if (head[31]) begin
-            next_state = S_DELTA_SCALE;
-          end else if (list_index + 4'd1 == list_total) begin
-            next_state = state_t'(ps_is_pic ? S_PPS_SECOND_QP : S_SPS_FRAME_NUM);
+        S_FAULT: begin
+          if (rec_ready && active) begin
+            next_state = state_t'(ps_invalidate ? S_PS_WRITE : S_SKIP);
           end
         end
-      end
-      S_DELTA_SCALE: begin
-        if (late_kind != LATE_DELTA_SCALE && list_finished && go) begin
-          if (list_index + 4'd1 == list_total) begin
-            next_state = state_t'(ps_is_pic ? S_PPS_SECOND_QP : S_SPS_FRAME_NUM);
-          end else begin
-            next_state = S_LIST_FLAG;
-          end
-        end
-      end
 
-      S_SPS_FRAME_NUM: begin
-        if (done) begin
-          if (short_above(6'd12)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_LOG2_MAX_FRAME_NUM), 1'b0);
-          end else begin
-            next_state = S_SPS_POC_TYPE;
+        // The cycle after the last grant skips as S_SKIP does, so the NAL unit
+        // takes as many cycles as it would with the grant decoded directly.
+        S_PS_WRITE: begin
+          if (ps_written && active) begin
+            next_state = S_IDLE;
           end
         end
-      end
-      S_SPS_POC_TYPE: begin
-        if (done) begin
-          if (short_above(6'd2)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_POC_TYPE), 1'b0);
-          end else if (short_code == 6'd0) begin
-            next_state = S_SPS_POC_LSB;
-          end else if (short_code == 6'd1) begin
-            next_state = S_SPS_DELTA_ZERO;
-          end else begin
+
+        // sequence parameter set
+        S_SPS_PROFILE: begin
+          if (done) begin
+            next_state = S_SPS_ID;
+          end
+        end
+        S_SPS_ID: begin
+          if (done) begin
+            if (short_above(6'd31)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_SPS_ID), 1'b0);
+            end else if (32'(short_code) >= 32'(SPS_IDS)) begin
+              raise(EV_UNSUPPORTED, UNS_ID_BEYOND, 1'b0);
+            end else begin
+              next_state = state_t'(sps_high_fields ? S_SPS_CHROMA : S_SPS_FRAME_NUM);
+            end
+          end
+        end
+        S_SPS_CHROMA: begin
+          if (done) begin
+            if (short_above(6'd3)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_CHROMA_FORMAT_IDC), 1'b0);
+            end else begin
+              next_state = state_t'(short_code == 6'd3 ? S_SPS_SEPARATE : S_SPS_DEPTH_LUMA);
+            end
+          end
+        end
+        S_SPS_SEPARATE: begin
+          if (done) begin
+            next_state = S_SPS_DEPTH_LUMA;
+          end
+        end
+        S_SPS_DEPTH_LUMA, S_SPS_DEPTH_CHROMA: begin
+          if (done) begin
+            if (short_above(6'd6)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_BIT_DEPTH_MINUS8), 1'b0);
+            end else begin
+              next_state = state_t'(state == S_SPS_DEPTH_LUMA ? S_SPS_DEPTH_CHROMA : S_SPS_SCALING);
+            end
+          end
+        end
+        S_SPS_SCALING: begin
+          if (done) begin
+            next_state = state_t'(head[30] ? S_LIST_FLAG : S_SPS_FRAME_NUM);
+          end
+        end
+
+        // scaling lists of either parameter set
+        S_LIST_FLAG: begin
+          if (done) begin
+            if (head[31]) begin
+              next_state = S_DELTA_SCALE;
+            end else if (list_index + 4'd1 == list_total) begin
+              next_state = state_t'(ps_is_pic ? S_PPS_SECOND_QP : S_SPS_FRAME_NUM);
+            end
+          end
+        end
+        S_DELTA_SCALE: begin
+          if (late_kind != LATE_DELTA_SCALE && list_finished && go) begin
+            if (list_index + 4'd1 == list_total) begin
+              next_state = state_t'(ps_is_pic ? S_PPS_SECOND_QP : S_SPS_FRAME_NUM);
+            end else begin
+              next_state = S_LIST_FLAG;
+            end
+          end
+        end
+
+        S_SPS_FRAME_NUM: begin
+          if (done) begin
+            if (short_above(6'd12)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_LOG2_MAX_FRAME_NUM), 1'b0);
+            end else begin
+              next_state = S_SPS_POC_TYPE;
+            end
+          end
+        end
+        S_SPS_POC_TYPE: begin
+          if (done) begin
+            if (short_above(6'd2)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_POC_TYPE), 1'b0);
+            end else if (short_code == 6'd0) begin
+              next_state = S_SPS_POC_LSB;
+            end else if (short_code == 6'd1) begin
+              next_state = S_SPS_DELTA_ZERO;
+            end else begin
+              next_state = S_SPS_MAX_REF;
+            end
+          end
+        end
+        S_SPS_POC_LSB: begin
+          if (done) begin
+            if (short_above(6'd12)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_LOG2_MAX_POC_LSB), 1'b0);
+            end else begin
+              next_state = S_SPS_MAX_REF;
+            end
+          end
+        end
+        S_SPS_DELTA_ZERO: begin
+          if (done) begin
+            next_state = S_SPS_OFFSET_NON_REF;
+          end
+        end
+        S_SPS_OFFSET_NON_REF: begin
+          if (done) begin
+            next_state = S_SPS_OFFSET_FIELDS;
+          end
+        end
+        S_SPS_OFFSET_FIELDS: begin
+          if (done) begin
+            next_state = S_SPS_CYCLE;
+          end
+        end
+        S_SPS_CYCLE: begin
+          if (done) begin
+            next_state = S_SPS_OFFSET_REF;
+          end
+        end
+        S_SPS_OFFSET_REF: begin
+          if (!want && go) begin
             next_state = S_SPS_MAX_REF;
           end
         end
-      end
-      S_SPS_POC_LSB: begin
-        if (done) begin
-          if (short_above(6'd12)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_LOG2_MAX_POC_LSB), 1'b0);
-          end else begin
-            next_state = S_SPS_MAX_REF;
+        S_SPS_MAX_REF: begin
+          if (done) begin
+            if (short_above(6'd16)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_MAX_NUM_REF_FRAMES), 1'b0);
+            end else begin
+              next_state = S_SPS_GAPS;
+            end
           end
         end
-      end
-      S_SPS_DELTA_ZERO: begin
-        if (done) begin
-          next_state = S_SPS_OFFSET_NON_REF;
-        end
-      end
-      S_SPS_OFFSET_NON_REF: begin
-        if (done) begin
-          next_state = S_SPS_OFFSET_FIELDS;
-        end
-      end
-      S_SPS_OFFSET_FIELDS: begin
-        if (done) begin
-          next_state = S_SPS_CYCLE;
-        end
-      end
-      S_SPS_CYCLE: begin
-        if (done) begin
-          next_state = S_SPS_OFFSET_REF;
-        end
-      end
-      S_SPS_OFFSET_REF: begin
-        if (!want && go) begin
-          next_state = S_SPS_MAX_REF;
-        end
-      end
-      S_SPS_MAX_REF: begin
-        if (done) begin
-          if (short_above(6'd16)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_MAX_NUM_REF_FRAMES), 1'b0);
-          end else begin
-            next_state = S_SPS_GAPS;
+        S_SPS_GAPS: begin
+          if (done) begin
+            next_state = S_SPS_WIDTH;
           end
         end
-      end
-      S_SPS_GAPS: begin
-        if (done) begin
-          next_state = S_SPS_WIDTH;
-        end
-      end
-      S_SPS_WIDTH: begin
-        if (done) begin
-          next_state = S_SPS_HEIGHT;
-        end
-      end
-      S_SPS_HEIGHT: begin
-        if (done) begin
-          next_state = S_SPS_FRAME_MBS;
-        end
-      end
-      S_SPS_FRAME_MBS: begin
-        if (done) begin
-          next_state = S_SPS_DIRECT;
-        end
-      end
-      S_SPS_DIRECT: begin
-        if (done) begin
-          next_state = state_t'(head[30] ? S_SPS_CROP : S_SPS_SIZE);
-        end
-      end
-      S_SPS_CROP: begin
-        if (done && loop_count == 8'd3) begin
-          next_state = S_SPS_SIZE;
-        end
-      end
-      S_SPS_SIZE: begin
-        if (mul_b == 7'd0) begin
-          next_state = S_PS_WRITE;
-        end
-      end
-
-      // picture parameter set
-      S_PPS_ID: begin
-        if (done) begin
-          next_state = S_PPS_SPS_ID;
-        end
-      end
-      S_PPS_SPS_ID: begin
-        if (done) begin
-          if (short_above(6'd31)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_PPS_SPS_ID), 1'b0);
-          end else begin
-            next_state = S_PPS_ENTROPY;
+        S_SPS_WIDTH: begin
+          if (done) begin
+            next_state = S_SPS_HEIGHT;
           end
         end
-      end
-      S_PPS_ENTROPY: begin
-        if (done) begin
-          next_state = S_PPS_GROUPS;
-        end
-      end
-      S_PPS_GROUPS: begin
-        if (done) begin
-          if (short_above(6'd7)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_NUM_SLICE_GROUPS), 1'b0);
-          end else if (!code_zero) begin
-            next_state = S_PPS_MAP_TYPE;
-          end else begin
-            next_state = S_PPS_REF_L0;
+        S_SPS_HEIGHT: begin
+          if (done) begin
+            next_state = S_SPS_FRAME_MBS;
           end
         end
-      end
-      S_PPS_MAP_TYPE: begin
-        if (done) begin
-          if (short_valid && (short_code == 6'd0 || short_code == 6'd2)) begin
-            next_state = S_PPS_MAP_VALUE;
-          end else if (short_valid && short_code >= 6'd3 && short_code <= 6'd5) begin
-            next_state = S_PPS_MAP_FLAG;
-          end else if (short_valid && short_code == 6'd6) begin
-            next_state = S_PPS_MAP_UNITS;
-          end else begin
-            next_state = S_PPS_REF_L0;
+        S_SPS_FRAME_MBS: begin
+          if (done) begin
+            next_state = S_SPS_DIRECT;
           end
         end
-      end
-      S_PPS_MAP_FLAG: begin
-        if (done) begin
-          next_state = S_PPS_MAP_VALUE;
-        end
-      end
-      S_PPS_MAP_UNITS: begin
-        if (done) begin
-          next_state = S_PPS_MAP_ID;
-        end
-      end
-      S_PPS_MAP_VALUE, S_PPS_MAP_ID: begin
-        if (done && map_count == 32'd0) begin
-          next_state = S_PPS_REF_L0;
-        end
-      end
-      S_PPS_REF_L0, S_PPS_REF_L1: begin
-        if (done) begin
-          if (short_above(6'd31)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_NUM_REF_IDX_DEFAULT), 1'b0);
-          end else begin
-            next_state = state_t'(state == S_PPS_REF_L0 ? S_PPS_REF_L1 : S_PPS_WEIGHTED);
+        S_SPS_DIRECT: begin
+          if (done) begin
+            next_state = state_t'(head[30] ? S_SPS_CROP : S_SPS_SIZE);
           end
         end
-      end
-      S_PPS_WEIGHTED: begin
-        if (done) begin
-          if (head[30:29] == 2'd3) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_WEIGHTED_BIPRED_IDC), 1'b0);
-          end else begin
-            next_state = S_PPS_INIT_QP;
+        S_SPS_CROP: begin
+          if (done && loop_count == 8'd3) begin
+            next_state = S_SPS_SIZE;
           end
         end
-      end
-      S_PPS_INIT_QP: begin
-        if (done) begin
-          if (short_se_outside(6'd26, 6'd25)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_PIC_INIT_QP), 1'b0);
-          end else begin
-            next_state = S_PPS_INIT_QS;
-          end
-        end
-      end
-      S_PPS_INIT_QS: begin
-        if (done) begin
-          if (short_se_outside(6'd26, 6'd25)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_PIC_INIT_QS), 1'b0);
-          end else begin
-            next_state = S_PPS_CHROMA_QP;
-          end
-        end
-      end
-      S_PPS_CHROMA_QP: begin
-        if (done) begin
-          if (short_se_outside(6'd12, 6'd12)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_CHROMA_QP_OFFSET), 1'b0);
-          end else begin
-            next_state = S_PPS_FLAGS;
-          end
-        end
-      end
-      S_PPS_FLAGS: begin
-        if (done) begin
-          next_state = S_PPS_T8X8;
-        end
-      end
-      S_PPS_T8X8: begin
-        if (go && more_known && !more_data) begin
-          next_state = S_PS_WRITE;
-        end else if (done) begin
-          next_state = state_t'(head[30] ? S_LIST_FLAG : S_PPS_SECOND_QP);
-        end
-      end
-      S_PPS_SECOND_QP: begin
-        if (done) begin
-          if (short_se_outside(6'd12, 6'd12)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_SECOND_CHROMA_QP_OFFSET), 1'b0);
-          end else begin
-            next_state = S_PPS_TRAIL;
-          end
-        end
-      end
-      S_PPS_TRAIL: begin
-        if (go && more_known) begin
-          if (more_data) begin
-            raise(EV_SYNTAX_MARKER, 18'(EL_RBSP_TRAILING_BITS), 1'b0);
-          end else begin
+        S_SPS_SIZE: begin
+          if (mul_b == 7'd0) begin
             next_state = S_PS_WRITE;
           end
         end
-      end
 
-      // slice header
-      S_SH_FIRST_MB: begin
-        if (done) begin
-          if (skip_picture && !code_zero) begin
-            next_state = S_SKIP;
-          end else if (partition_a) begin
-            raise_unsupported(UNS_PARTITIONING);
-          end else begin
-            next_state = S_SH_TYPE;
+        // picture parameter set
+        S_PPS_ID: begin
+          if (done) begin
+            next_state = S_PPS_SPS_ID;
           end
         end
-      end
-      S_SH_TYPE: begin
-        if (done) begin
-          if (short_above(6'd9)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_SLICE_TYPE), 1'b0);
-          end else if (short_code == 6'd3 || short_code == 6'd4 || short_code == 6'd8 || short_code == 6'd9) begin
-            raise_unsupported(UNS_PROFILE);
-          end else begin
-            next_state = S_SH_PPS_ID;
+        S_PPS_SPS_ID: begin
+          if (done) begin
+            if (short_above(6'd31)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_PPS_SPS_ID), 1'b0);
+            end else begin
+              next_state = S_PPS_ENTROPY;
+            end
           end
         end
-      end
-      S_SH_PPS_ID: begin
-        if (done) begin
-          next_state = S_SH_READ;
-        end
-      end
-      S_SH_READ: begin
-        if (active && read_phase == 3'd2) begin
-          if (!pps_valid && pps_unknown) begin
-            next_state = S_SKIP;
-          end else if (!pps_valid) begin
-            raise(EV_MISSING_PS, 18'(ps_id), 1'b0);
-          end else if (pps_reason != 2'd0) begin
-            raise_unsupported(18'(pps_reason));
-          end else if (32'(pps_sps_id) >= 32'(SPS_IDS)) begin
-            next_state = S_SKIP;
-          end
-        end else if (active && read_phase == 3'd6) begin
-          if (!sps_valid && sps_unknown) begin
-            next_state = S_SKIP;
-          end else if (!sps_valid) begin
-            raise(EV_MISSING_PS, MISSING_SPS_BASE + 18'(pps_sps_id), 1'b0);
-          end else if (sps_reason != 4'd0) begin
-            raise_unsupported(18'(sps_reason));
-          end else begin
-            next_state = S_SH_FRAME_NUM;
+        S_PPS_ENTROPY: begin
+          if (done) begin
+            next_state = S_PPS_GROUPS;
           end
         end
-      end
-      S_SH_FRAME_NUM: begin
-        if (done) begin
-          next_state = state_t'(sps_frame_mbs_only ? S_SH_CHECK : S_SH_FIELD);
-        end
-      end
-      S_SH_FIELD: begin
-        if (done) begin
-          next_state = S_SH_CHECK;
-        end
-      end
-      S_SH_CHECK: begin
-        if (active) begin
-          if (first_mb_big || (slice_mbaff && first_mb[12]) || first_addr >= slice_size) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_FIRST_MB_IN_SLICE), 1'b0);
-          end else begin
-            next_state = after_field;
+        S_PPS_GROUPS: begin
+          if (done) begin
+            if (short_above(6'd7)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_NUM_SLICE_GROUPS), 1'b0);
+            end else if (!code_zero) begin
+              next_state = S_PPS_MAP_TYPE;
+            end else begin
+              next_state = S_PPS_REF_L0;
+            end
           end
         end
-      end
-      S_SH_IDR_ID: begin
-        if (done) begin
-          idr_next_poc = 1'b1;
-        end
-      end
-      S_SH_POC_LSB: begin
-        if (done) begin
-          next_state = state_t'(pps_bottom_present && !field_pic ? S_SH_POC_BOTTOM : after_poc);
-        end
-      end
-      S_SH_POC_BOTTOM, S_SH_POC1: begin
-        if (done) begin
-          next_state = after_poc;
-        end
-      end
-      S_SH_POC0: begin
-        if (done) begin
-          next_state = state_t'(pps_bottom_present && !field_pic ? S_SH_POC1 : after_poc);
-        end
-      end
-      S_SH_REDUNDANT: begin
-        if (done) begin
-          next_state = state_t'(code_zero ? after_redundant : S_SKIP);
-        end
-      end
-      S_SH_DIRECT: begin
-        if (done) begin
-          next_state = S_SH_OVERRIDE;
-        end
-      end
-      S_SH_OVERRIDE: begin
-        if (done) begin
-          next_state = state_t'(head[31] ? S_SH_REF_L0 : S_SH_MOD_FLAG);
-        end
-      end
-      S_SH_REF_L0, S_SH_REF_L1: begin
-        if (done) begin
-          if (short_above(field_pic ? 6'd31 : 6'd15)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_NUM_REF_IDX_ACTIVE), 1'b0);
-          end else begin
-            next_state = state_t'(state == S_SH_REF_L0 && slice_b ? S_SH_REF_L1 : S_SH_MOD_FLAG);
+        S_PPS_MAP_TYPE: begin
+          if (done) begin
+            if (short_valid && (short_code == 6'd0 || short_code == 6'd2)) begin
+              next_state = S_PPS_MAP_VALUE;
+            end else if (short_valid && short_code >= 6'd3 && short_code <= 6'd5) begin
+              next_state = S_PPS_MAP_FLAG;
+            end else if (short_valid && short_code == 6'd6) begin
+              next_state = S_PPS_MAP_UNITS;
+            end else begin
+              next_state = S_PPS_REF_L0;
+            end
           end
         end
-      end
-      S_SH_MOD_FLAG: begin
-        if (done) begin
-          if (head[31]) begin
+        S_PPS_MAP_FLAG: begin
+          if (done) begin
+            next_state = S_PPS_MAP_VALUE;
+          end
+        end
+        S_PPS_MAP_UNITS: begin
+          if (done) begin
+            next_state = S_PPS_MAP_ID;
+          end
+        end
+        S_PPS_MAP_VALUE, S_PPS_MAP_ID: begin
+          if (done && map_count == 32'd0) begin
+            next_state = S_PPS_REF_L0;
+          end
+        end
+        S_PPS_REF_L0, S_PPS_REF_L1: begin
+          if (done) begin
+            if (short_above(6'd31)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_NUM_REF_IDX_DEFAULT), 1'b0);
+            end else begin
+              next_state = state_t'(state == S_PPS_REF_L0 ? S_PPS_REF_L1 : S_PPS_WEIGHTED);
+            end
+          end
+        end
+        S_PPS_WEIGHTED: begin
+          if (done) begin
+            if (head[30:29] == 2'd3) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_WEIGHTED_BIPRED_IDC), 1'b0);
+            end else begin
+              next_state = S_PPS_INIT_QP;
+            end
+          end
+        end
+        S_PPS_INIT_QP: begin
+          if (done) begin
+            if (short_se_outside(6'd26, 6'd25)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_PIC_INIT_QP), 1'b0);
+            end else begin
+              next_state = S_PPS_INIT_QS;
+            end
+          end
+        end
+        S_PPS_INIT_QS: begin
+          if (done) begin
+            if (short_se_outside(6'd26, 6'd25)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_PIC_INIT_QS), 1'b0);
+            end else begin
+              next_state = S_PPS_CHROMA_QP;
+            end
+          end
+        end
+        S_PPS_CHROMA_QP: begin
+          if (done) begin
+            if (short_se_outside(6'd12, 6'd12)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_CHROMA_QP_OFFSET), 1'b0);
+            end else begin
+              next_state = S_PPS_FLAGS;
+            end
+          end
+        end
+        S_PPS_FLAGS: begin
+          if (done) begin
+            next_state = S_PPS_T8X8;
+          end
+        end
+        S_PPS_T8X8: begin
+          if (go && more_known && !more_data) begin
+            next_state = S_PS_WRITE;
+          end else if (done) begin
+            next_state = state_t'(head[30] ? S_LIST_FLAG : S_PPS_SECOND_QP);
+          end
+        end
+        S_PPS_SECOND_QP: begin
+          if (done) begin
+            if (short_se_outside(6'd12, 6'd12)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_SECOND_CHROMA_QP_OFFSET), 1'b0);
+            end else begin
+              next_state = S_PPS_TRAIL;
+            end
+          end
+        end
+        S_PPS_TRAIL: begin
+          if (go && more_known) begin
+            if (more_data) begin
+              raise(EV_SYNTAX_MARKER, 18'(EL_RBSP_TRAILING_BITS), 1'b0);
+            end else begin
+              next_state = S_PS_WRITE;
+            end
+          end
+        end
+
+        // slice header
+        S_SH_FIRST_MB: begin
+          if (done) begin
+            if (skip_picture && !code_zero) begin
+              next_state = S_SKIP;
+            end else if (partition_a) begin
+              raise_unsupported(UNS_PARTITIONING);
+            end else begin
+              next_state = S_SH_TYPE;
+            end
+          end
+        end
+        S_SH_TYPE: begin
+          if (done) begin
+            if (short_above(6'd9)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_SLICE_TYPE), 1'b0);
+            end else if (short_code == 6'd3 || short_code == 6'd4 || short_code == 6'd8 || short_code == 6'd9) begin
+              raise_unsupported(UNS_PROFILE);
+            end else begin
+              next_state = S_SH_PPS_ID;
+            end
+          end
+        end
+        S_SH_PPS_ID: begin
+          if (done) begin
+            next_state = S_SH_READ;
+          end
+        end
+        S_SH_READ: begin
+          if (active && read_phase == 3'd2) begin
+            if (!pps_valid && pps_unknown) begin
+              next_state = S_SKIP;
+            end else if (!pps_valid) begin
+              raise(EV_MISSING_PS, 18'(ps_id), 1'b0);
+            end else if (pps_reason != 2'd0) begin
+              raise_unsupported(18'(pps_reason));
+            end else if (32'(pps_sps_id) >= 32'(SPS_IDS)) begin
+              next_state = S_SKIP;
+            end
+          end else if (active && read_phase == 3'd6) begin
+            if (!sps_valid && sps_unknown) begin
+              next_state = S_SKIP;
+            end else if (!sps_valid) begin
+              raise(EV_MISSING_PS, MISSING_SPS_BASE + 18'(pps_sps_id), 1'b0);
+            end else if (sps_reason != 4'd0) begin
+              raise_unsupported(18'(sps_reason));
+            end else begin
+              next_state = S_SH_FRAME_NUM;
+            end
+          end
+        end
+        S_SH_FRAME_NUM: begin
+          if (done) begin
+            next_state = state_t'(sps_frame_mbs_only ? S_SH_CHECK : S_SH_FIELD);
+          end
+        end
+        S_SH_FIELD: begin
+          if (done) begin
+            next_state = S_SH_CHECK;
+          end
+        end
+        S_SH_CHECK: begin
+          if (active) begin
+            if (first_mb_big || (slice_mbaff && first_mb[12]) || first_addr >= slice_size) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_FIRST_MB_IN_SLICE), 1'b0);
+            end else begin
+              next_state = after_field;
+            end
+          end
+        end
+        S_SH_IDR_ID: begin
+          if (done) begin
+            idr_next_poc = 1'b1;
+          end
+        end
+        S_SH_POC_LSB: begin
+          if (done) begin
+            next_state = state_t'(pps_bottom_present && !field_pic ? S_SH_POC_BOTTOM : after_poc);
+          end
+        end
+        S_SH_POC_BOTTOM, S_SH_POC1: begin
+          if (done) begin
+            next_state = after_poc;
+          end
+        end
+        S_SH_POC0: begin
+          if (done) begin
+            next_state = state_t'(pps_bottom_present && !field_pic ? S_SH_POC1 : after_poc);
+          end
+        end
+        S_SH_REDUNDANT: begin
+          if (done) begin
+            next_state = state_t'(code_zero ? after_redundant : S_SKIP);
+          end
+        end
+        S_SH_DIRECT: begin
+          if (done) begin
+            next_state = S_SH_OVERRIDE;
+          end
+        end
+        S_SH_OVERRIDE: begin
+          if (done) begin
+            next_state = state_t'(head[31] ? S_SH_REF_L0 : S_SH_MOD_FLAG);
+          end
+        end
+        S_SH_REF_L0, S_SH_REF_L1: begin
+          if (done) begin
+            if (short_above(field_pic ? 6'd31 : 6'd15)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_NUM_REF_IDX_ACTIVE), 1'b0);
+            end else begin
+              next_state = state_t'(state == S_SH_REF_L0 && slice_b ? S_SH_REF_L1 : S_SH_MOD_FLAG);
+            end
+          end
+        end
+        S_SH_MOD_FLAG: begin
+          if (done) begin
+            if (head[31]) begin
+              next_state = S_SH_MOD_IDC;
+            end else if (!list_sel && slice_b) begin
+              next_state = S_SH_MOD_FLAG;
+            end else begin
+              next_state = after_modification;
+            end
+          end
+        end
+        S_SH_MOD_IDC: begin
+          if (done) begin
+            if (short_above(6'd3)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_MOD_PIC_NUMS_IDC), 1'b0);
+            end else if (short_code != 6'd3) begin
+              next_state = S_SH_MOD_ARG;
+            end else if (!list_sel && slice_b) begin
+              next_state = S_SH_MOD_FLAG;
+            end else begin
+              next_state = after_modification;
+            end
+          end
+        end
+        S_SH_MOD_ARG: begin
+          if (done) begin
             next_state = S_SH_MOD_IDC;
-          end else if (!list_sel && slice_b) begin
-            next_state = S_SH_MOD_FLAG;
-          end else begin
-            next_state = after_modification;
           end
         end
-      end
-      S_SH_MOD_IDC: begin
-        if (done) begin
-          if (short_above(6'd3)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_MOD_PIC_NUMS_IDC), 1'b0);
-          end else if (short_code != 6'd3) begin
-            next_state = S_SH_MOD_ARG;
-          end else if (!list_sel && slice_b) begin
-            next_state = S_SH_MOD_FLAG;
-          end else begin
-            next_state = after_modification;
+        S_SH_LUMA_DENOM: begin
+          if (done) begin
+            if (short_above(6'd7)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_LUMA_LOG2_WEIGHT_DENOM), 1'b0);
+            end else begin
+              next_state = S_SH_CHROMA_DENOM;
+            end
           end
         end
-      end
-      S_SH_MOD_ARG: begin
-        if (done) begin
-          next_state = S_SH_MOD_IDC;
-        end
-      end
-      S_SH_LUMA_DENOM: begin
-        if (done) begin
-          if (short_above(6'd7)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_LUMA_LOG2_WEIGHT_DENOM), 1'b0);
-          end else begin
-            next_state = S_SH_CHROMA_DENOM;
+        S_SH_CHROMA_DENOM: begin
+          if (done) begin
+            if (short_above(6'd7)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_CHROMA_LOG2_WEIGHT_DENOM), 1'b0);
+            end else begin
+              next_state = S_SH_LUMA_FLAG;
+            end
           end
         end
-      end
-      S_SH_CHROMA_DENOM: begin
-        if (done) begin
-          if (short_above(6'd7)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_CHROMA_LOG2_WEIGHT_DENOM), 1'b0);
-          end else begin
-            next_state = S_SH_LUMA_FLAG;
+        S_SH_LUMA_FLAG: begin
+          if (done) begin
+            next_state = state_t'(head[31] ? S_SH_LUMA_WEIGHT : S_SH_CHROMA_FLAG);
           end
         end
-      end
-      S_SH_LUMA_FLAG: begin
-        if (done) begin
-          next_state = state_t'(head[31] ? S_SH_LUMA_WEIGHT : S_SH_CHROMA_FLAG);
-        end
-      end
-      S_SH_LUMA_WEIGHT: begin
-        if (done) begin
-          if (weight_part[0]) begin
-            next_state = S_SH_CHROMA_FLAG;
+        S_SH_LUMA_WEIGHT: begin
+          if (done) begin
+            if (weight_part[0]) begin
+              next_state = S_SH_CHROMA_FLAG;
+            end
           end
         end
-      end
-      S_SH_CHROMA_FLAG: begin
-        if (done) begin
-          if (head[31]) begin
-            next_state = S_SH_CHROMA_WEIGHT;
-          end else if (weight_index != (list_sel ? num_ref_l1 : num_ref_l0)) begin
-            next_state = S_SH_LUMA_FLAG;
-          end else if (!list_sel && slice_b) begin
-            next_state = S_SH_LUMA_FLAG;
-          end else begin
-            next_state = after_weights;
-          end
-        end
-      end
-      S_SH_CHROMA_WEIGHT: begin
-        if (done) begin
-          if (weight_part == 2'd3) begin
-            if (weight_index != (list_sel ? num_ref_l1 : num_ref_l0)) begin
+        S_SH_CHROMA_FLAG: begin
+          if (done) begin
+            if (head[31]) begin
+              next_state = S_SH_CHROMA_WEIGHT;
+            end else if (weight_index != (list_sel ? num_ref_l1 : num_ref_l0)) begin
               next_state = S_SH_LUMA_FLAG;
             end else if (!list_sel && slice_b) begin
               next_state = S_SH_LUMA_FLAG;
@@ -1907,225 +1911,278 @@ module h264_syntax
             end
           end
         end
-      end
-      S_SH_MARK_IDR: begin
-        if (done) begin
-          next_state = S_SH_QP_DELTA;
+        S_SH_CHROMA_WEIGHT: begin
+          if (done) begin
+            if (weight_part == 2'd3) begin
+              if (weight_index != (list_sel ? num_ref_l1 : num_ref_l0)) begin
+                next_state = S_SH_LUMA_FLAG;
+              end else if (!list_sel && slice_b) begin
+                next_state = S_SH_LUMA_FLAG;
+              end else begin
+                next_state = after_weights;
+              end
+            end
+          end
         end
-      end
-      S_SH_MARK_ADAPTIVE: begin
-        if (done) begin
-          next_state = state_t'(head[31] ? S_SH_MMCO : S_SH_QP_DELTA);
-        end
-      end
-      S_SH_MMCO: begin
-        if (done) begin
-          if (short_above(6'd6)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_MMCO), 1'b0);
-          end else if (short_code == 6'd0) begin
+        S_SH_MARK_IDR: begin
+          if (done) begin
             next_state = S_SH_QP_DELTA;
-          end else if (short_code != 6'd5) begin
-            next_state = S_SH_MMCO_ARG;
           end
         end
-      end
-      S_SH_MMCO_ARG: begin
-        if (done && mmco_args == 2'd1) begin
-          next_state = S_SH_MMCO;
-        end
-      end
-      S_SH_QP_DELTA: begin
-        if (done) begin
-          next_state = state_t'(pps_deblock_present ? S_SH_DEBLOCK : S_SH_DONE);
-        end
-      end
-      S_SH_DEBLOCK: begin
-        if (done) begin
-          if (short_above(6'd2)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_DISABLE_DEBLOCKING_IDC), 1'b0);
-          end else begin
-            next_state = state_t'(short_code == 6'd1 ? S_SH_DONE : S_SH_ALPHA);
+        S_SH_MARK_ADAPTIVE: begin
+          if (done) begin
+            next_state = state_t'(head[31] ? S_SH_MMCO : S_SH_QP_DELTA);
           end
         end
-      end
-      S_SH_ALPHA: begin
-        if (done) begin
-          if (short_se_outside(6'd6, 6'd6)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_SLICE_ALPHA_OFFSET), 1'b0);
-          end else begin
-            next_state = S_SH_BETA;
+        S_SH_MMCO: begin
+          if (done) begin
+            if (short_above(6'd6)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_MMCO), 1'b0);
+            end else if (short_code == 6'd0) begin
+              next_state = S_SH_QP_DELTA;
+            end else if (short_code != 6'd5) begin
+              next_state = S_SH_MMCO_ARG;
+            end
           end
         end
-      end
-      S_SH_BETA: begin
-        if (done) begin
-          if (short_se_outside(6'd6, 6'd6)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_SLICE_BETA_OFFSET), 1'b0);
-          end else begin
-            next_state = S_SH_DONE;
+        S_SH_MMCO_ARG: begin
+          if (done && mmco_args == 2'd1) begin
+            next_state = S_SH_MMCO;
           end
         end
-      end
-      S_SH_DONE: begin
-        if (rec_ready && go && late_kind == LATE_NONE) begin
-          next_state = slice_data_start;
+        S_SH_QP_DELTA: begin
+          if (done) begin
+            next_state = state_t'(pps_deblock_present ? S_SH_DEBLOCK : S_SH_DONE);
+          end
         end
-      end
+        S_SH_DEBLOCK: begin
+          if (done) begin
+            if (short_above(6'd2)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_DISABLE_DEBLOCKING_IDC), 1'b0);
+            end else begin
+              next_state = state_t'(short_code == 6'd1 ? S_SH_DONE : S_SH_ALPHA);
+            end
+          end
+        end
+        S_SH_ALPHA: begin
+          if (done) begin
+            if (short_se_outside(6'd6, 6'd6)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_SLICE_ALPHA_OFFSET), 1'b0);
+            end else begin
+              next_state = S_SH_BETA;
+            end
+          end
+        end
+        S_SH_BETA: begin
+          if (done) begin
+            if (short_se_outside(6'd6, 6'd6)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_SLICE_BETA_OFFSET), 1'b0);
+            end else begin
+              next_state = S_SH_DONE;
+            end
+          end
+        end
+        S_SH_DONE: begin
+          if (rec_ready && go && late_kind == LATE_NONE) begin
+            next_state = slice_data_start;
+          end
+        end
 
-      // slice data
-      S_MB_SKIP_RUN, S_MB_HEAD: begin
-        if (go && check_more && more_known && !more_data) begin
-          next_state = S_SKIP;
-        end else if (go && check_more && more_known && mbs_left == 13'd0) begin
-          raise(EV_SYNTAX_RANGE, 18'(EL_SLICE_DATA_END), 1'b0);
-        end else if (done && state == S_MB_SKIP_RUN) begin
-          next_state = S_MB_HEAD;
-        end else if (done && !head_field) begin
-          if (!short_valid || type_over) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_MB_TYPE), 1'b1);
-          end else if (type_pcm) begin
-            next_state = S_MB_PCM_ALIGN;
-          end else if (type_nxn) begin
-            next_state = state_t'(pps_t8x8 ? S_MB_T8X8_INTRA : S_MB_PRED_INTRA);
-          end else if (type_i16) begin
-            next_state = S_MB_CHROMA_PRED;
-          end else if (type_8x8) begin
-            next_state = S_MB_SUB_TYPE;
-          end else if (type_direct16) begin
-            next_state = S_MB_CBP;
-          end else begin
-            next_state = S_MB_MV;
+        // slice data
+        S_MB_SKIP_RUN, S_MB_HEAD: begin
+          if (go && check_more && more_known && !more_data) begin
+            next_state = S_SKIP;
+          end else if (go && check_more && more_known && mbs_left == 13'd0) begin
+            raise(EV_SYNTAX_RANGE, 18'(EL_SLICE_DATA_END), 1'b0);
+          end else if (done && state == S_MB_SKIP_RUN) begin
+            next_state = S_MB_HEAD;
+          end else if (done && !head_field) begin
+            if (!short_valid || type_over) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_MB_TYPE), 1'b1);
+            end else if (type_pcm) begin
+              next_state = S_MB_PCM_ALIGN;
+            end else if (type_nxn) begin
+              next_state = state_t'(pps_t8x8 ? S_MB_T8X8_INTRA : S_MB_PRED_INTRA);
+            end else if (type_i16) begin
+              next_state = S_MB_CHROMA_PRED;
+            end else if (type_8x8) begin
+              next_state = S_MB_SUB_TYPE;
+            end else if (type_direct16) begin
+              next_state = S_MB_CBP;
+            end else begin
+              next_state = S_MB_MV;
+            end
           end
         end
-      end
-      S_MB_PCM_ALIGN: begin
-        if (!want && go) begin
-          next_state = S_MB_PCM;
-        end else if (done) begin
-          if ((head >> (6'd32 - 6'(align_len))) != 32'd0) begin
-            raise(EV_SYNTAX_MARKER, 18'(EL_PCM_ALIGNMENT_ZERO_BIT), 1'b1);
-          end else begin
+        S_MB_PCM_ALIGN: begin
+          if (!want && go) begin
             next_state = S_MB_PCM;
+          end else if (done) begin
+            if ((head >> (6'd32 - 6'(align_len))) != 32'd0) begin
+              raise(EV_SYNTAX_MARKER, 18'(EL_PCM_ALIGNMENT_ZERO_BIT), 1'b1);
+            end else begin
+              next_state = S_MB_PCM;
+            end
           end
         end
-      end
-      S_MB_PCM: begin
-        if (done && pcm_count == 7'd95) begin
-          next_state = S_MB_END;
-        end
-      end
-      S_MB_T8X8_INTRA: begin
-        if (done) begin
-          next_state = S_MB_PRED_INTRA;
-        end
-      end
-      S_MB_PRED_INTRA: begin
-        if (done && item_count == 5'd1) begin
-          next_state = S_MB_CHROMA_PRED;
-        end
-      end
-      S_MB_CHROMA_PRED: begin
-        if (done) begin
-          if (short_above(6'd3)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_INTRA_CHROMA_PRED_MODE), 1'b1);
-          end else begin
-            next_state = state_t'(mb_is_i16 ? S_MB_QP_DELTA : S_MB_CBP);
+        S_MB_PCM: begin
+          if (done && pcm_count == 7'd95) begin
+            next_state = S_MB_END;
           end
         end
-      end
-      S_MB_SUB_TYPE: begin
-        if (done) begin
-          if (!short_valid || sub_over) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_SUB_MB_TYPE), 1'b1);
-          end else if (item_count[1:0] == 2'd3) begin
-            next_state = state_t'((slot_mask | sub_slots) != 16'd0 ? S_MB_MV : S_MB_CBP);
+        S_MB_T8X8_INTRA: begin
+          if (done) begin
+            next_state = S_MB_PRED_INTRA;
           end
         end
-      end
-      S_MB_MV: begin
-        if (done) begin
-          if (slot_ref && !slot_te_bit && short_above(slot_list ? ref_range_l1 : ref_range_l0)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_REF_IDX), 1'b1);
-          end else if (slot_last_item && (slot_mask & ~(16'd1 << slot)) == 16'd0) begin
-            next_state = S_MB_CBP;
+        S_MB_PRED_INTRA: begin
+          if (done && item_count == 5'd1) begin
+            next_state = S_MB_CHROMA_PRED;
           end
         end
-      end
-      S_MB_CBP: begin
-        if (done) begin
-          if (!short_valid || short_code > 6'd47) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_CODED_BLOCK_PATTERN), 1'b1);
-          end else if (cbp_value[3:0] != 4'd0 && pps_t8x8 && !mb_is_nxn && no_sub_below_8x8
-                       && (!mb_direct16 || sps_direct_8x8)) begin
-            next_state = S_MB_T8X8;
-          end else if (cbp_value != 6'd0) begin
+        S_MB_CHROMA_PRED: begin
+          if (done) begin
+            if (short_above(6'd3)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_INTRA_CHROMA_PRED_MODE), 1'b1);
+            end else begin
+              next_state = state_t'(mb_is_i16 ? S_MB_QP_DELTA : S_MB_CBP);
+            end
+          end
+        end
+        S_MB_SUB_TYPE: begin
+          if (done) begin
+            if (!short_valid || sub_over) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_SUB_MB_TYPE), 1'b1);
+            end else if (item_count[1:0] == 2'd3) begin
+              next_state = state_t'((slot_mask | sub_slots) != 16'd0 ? S_MB_MV : S_MB_CBP);
+            end
+          end
+        end
+        S_MB_MV: begin
+          if (done) begin
+            if (slot_ref && !slot_te_bit && short_above(slot_list ? ref_range_l1 : ref_range_l0)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_REF_IDX), 1'b1);
+            end else if (slot_last_item && (slot_mask & ~(16'd1 << slot)) == 16'd0) begin
+              next_state = S_MB_CBP;
+            end
+          end
+        end
+        S_MB_CBP: begin
+          if (done) begin
+            if (!short_valid || short_code > 6'd47) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_CODED_BLOCK_PATTERN), 1'b1);
+            end else if (cbp_value[3:0] != 4'd0 && pps_t8x8 && !mb_is_nxn && no_sub_below_8x8
+                         && (!mb_direct16 || sps_direct_8x8)) begin
+              next_state = S_MB_T8X8;
+            end else if (cbp_value != 6'd0) begin
+              next_state = S_MB_QP_DELTA;
+            end else begin
+              next_state = S_MB_RESIDUAL;
+            end
+          end
+        end
+        S_MB_T8X8: begin
+          if (done) begin
             next_state = S_MB_QP_DELTA;
-          end else begin
-            next_state = S_MB_RESIDUAL;
           end
         end
-      end
-      S_MB_T8X8: begin
-        if (done) begin
-          next_state = S_MB_QP_DELTA;
-        end
-      end
-      S_MB_QP_DELTA: begin
-        if (done) begin
-          if (short_se_outside(6'd26, 6'd25)) begin
-            raise(EV_SYNTAX_RANGE, 18'(EL_MB_QP_DELTA), 1'b1);
-          end else begin
-            next_state = S_MB_RESIDUAL;
+        S_MB_QP_DELTA: begin
+          if (done) begin
+            if (short_se_outside(6'd26, 6'd25)) begin
+              raise(EV_SYNTAX_RANGE, 18'(EL_MB_QP_DELTA), 1'b1);
+            end else begin
+              next_state = S_MB_RESIDUAL;
+            end
           end
         end
-      end
-      S_MB_RESIDUAL: begin
-        // closed after the faults below
-      end
-      S_MB_END: begin
-        if (active) begin
-          next_state = state_t'(slice_i ? S_MB_HEAD : S_MB_SKIP_RUN);
+        S_MB_RESIDUAL: begin
+          // closed after the faults below
+        end
+        S_MB_END: begin
+          if (active) begin
+            next_state = state_t'(slice_i ? S_MB_HEAD : S_MB_SKIP_RUN);
+          end
+        end
+        default: begin
+          next_state = S_IDLE;
+        end
+      endcase
+
+      if (idr_next_poc) begin
+        if (sps_poc_type == 2'd0) begin
+          next_state = S_SH_POC_LSB;
+        end else if (sps_poc_type == 2'd1 && !sps_delta_zero) begin
+          next_state = S_SH_POC0;
+        end else begin
+          next_state = after_poc;
         end
       end
-      default: begin
-        next_state = S_IDLE;
+
+      if (late_fault) begin
+        raise(late_code, 18'(late_element), late_in_mb);
+      end else if (late_skip) begin
+        next_state = S_SKIP;
       end
-    endcase
+      next_state_open = next_state;
 
-    if (idr_next_poc) begin
-      if (sps_poc_type == 2'd0) begin
-        next_state = S_SH_POC_LSB;
-      end else if (sps_poc_type == 2'd1 && !sps_delta_zero) begin
-        next_state = S_SH_POC0;
-      end else begin
-        next_state = after_poc;
-      end
-    end
-
-    if (late_fault) begin
-      raise(late_code, 18'(late_element), late_in_mb);
-    end else if (late_skip) begin
-      next_state = S_SKIP;
-    end
-    next_state_open = next_state;
-
-    if (fault) begin
-      next_state = S_FAULT;
-    end
-
-    // Close a residual block last
-    // No other fault can be raised in the residual state, so the block end
-    // from coef_vld meets one select before the state register.
-    if (state == S_MB_RESIDUAL) begin
-      if (!(call_busy && blk_done)) begin
-        next_state = S_MB_RESIDUAL;
-      end else if (blk_fault) begin
+      if (fault) begin
         next_state = S_FAULT;
-      end else if (call == CALL_LAST) begin
-        next_state = S_MB_END;
-      end else begin
-        next_state = S_MB_RESIDUAL;
       end
+
+      // Close a residual block last
+      // No other fault can be raised in the residual state, so the block end
+      // from coef_vld meets one select before the state register.
+      if (state == S_MB_RESIDUAL) begin
+        if (!(call_busy && blk_done)) begin
+          next_state = S_MB_RESIDUAL;
+        end else if (blk_fault) begin
+          next_state = S_FAULT;
+        end else if (call == CALL_LAST) begin
+          next_state = S_MB_END;
+        end else begin
+          next_state = S_MB_RESIDUAL;
+        end
+      end
+    end
+
+    // Decode the format of the outcome's next state
+    // The format register then always holds the format of the state register,
+    // so the next codeword's format is decoded one codeword ahead. A fault and
+    // every state that the residual state can enter have no codeword, so the
+    // fault and the block end from coef_vld only clear the decoded format.
+    always_comb begin
+      if (fault || state == S_MB_RESIDUAL) begin
+        format_next = codeword_format(S_FAULT);
+      end else begin
+        format_next = codeword_format(next_state_open);
+      end
+      next_idle = next_state == S_IDLE;
+    end
+  end
+
+  // select the outcome of the codeword
+  format_t format_next;
+  logic    next_idle;
+
+  always_comb begin
+    if (done) begin
+      next_state = g_outcome[1].next_state;
+      next_idle = g_outcome[1].next_idle;
+      format_next = g_outcome[1].format_next;
+      fault = g_outcome[1].fault;
+      fault_code_next = g_outcome[1].fault_code_next;
+      fault_detail_next = g_outcome[1].fault_detail_next;
+      fault_in_mb = g_outcome[1].fault_in_mb;
+      fault_sets_picture = g_outcome[1].fault_sets_picture;
+    end else begin
+      next_state = g_outcome[0].next_state;
+      next_idle = g_outcome[0].next_idle;
+      format_next = g_outcome[0].format_next;
+      fault = g_outcome[0].fault;
+      fault_code_next = g_outcome[0].fault_code_next;
+      fault_detail_next = g_outcome[0].fault_detail_next;
+      fault_in_mb = g_outcome[0].fault_in_mb;
+      fault_sets_picture = g_outcome[0].fault_sets_picture;
     end
   end
 
@@ -2202,25 +2259,11 @@ module h264_syntax
     end else if (clear) begin
       state_idle <= 1'b1;
     end else begin
-      state_idle <= next_state == S_IDLE;
+      state_idle <= next_idle;
     end
   end
 
   // Load the format of the next state beside the state
-  // The register then always holds the format of the state register, so the
-  // next codeword's format is decoded one codeword ahead. A fault and every
-  // state that the residual state can enter have no codeword, so the fault
-  // and the block end from coef_vld only clear the decoded format at its end.
-  format_t format_next;
-
-  always_comb begin
-    if (fault || state == S_MB_RESIDUAL) begin
-      format_next = codeword_format(S_FAULT);
-    end else begin
-      format_next = codeword_format(next_state_open);
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       format_q <= codeword_format(S_IDLE);
