@@ -78,9 +78,8 @@ depends on the first window bit, so that two flags are read as one codeword
 
 In each cycle the parser counts the leading zeros of the first 32 window bits
 and forms the length of the codeword in the current format. The count and the
-short decode read copies of the leading window bits of their own
-(``win_lead``, ``win_short``), which the parser shell loads beside its window
-copy. The codeword is
+short decode read the leading bits of the shell's window copy on ports of their
+own (``win_lead``, ``win_short``). The codeword is
 decoded when its length is not above ``win_bits``. ``take_len`` is the length
 of a decoded codeword and 0 otherwise. ``h264_expgolomb`` finds the leading
 one as a one-hot vector and compares the available bits with every length

@@ -431,10 +431,11 @@ H.264 module's test of ``more_rbsp_data()`` decodes no count. For the H.264
 module it also registers its own first-bit flag and a count that is zero
 while the window shows a first bit (``win_segment_bits``), both from the
 window's next values (``win_next_first``, ``win_next_bits``), so the H.264
-codeword length reads the count from registers beside it. Two more copies
-of the leading window bits feed only the H.264 module's short decode (11 bits,
-``win_short``) and its codeword length (32 bits, ``win_lead``), so neither
-waits for the buffer tree of the window copy.
+codeword length reads the count from registers beside it. The H.264 module's
+short decode and codeword length read the leading bits of the window copy on
+ports of their own (``win_short``, ``win_lead``). Separate registers for them
+were tried and taken back, because their loads on the window's next value
+lengthened the codeword loop more than they shortened the format path.
 ``rec_valid`` is formed in the shell without a select, because each module
 holds its record flags low while it is inactive. Each module gives its records
 other than a block's (``rec_early``) and the registered conditions of a

@@ -18,9 +18,9 @@ module h264_syntax
   // window count, zero while the window shows the next segment's first bit
   input  logic [6:0]   win_segment_bits,
   input  logic         win_empty,
-  // first eleven window bits, from a copy that feeds only the short decode
+  // first eleven window bits, for the short decode alone
   input  logic [10:0]  win_short,
-  // first 32 window bits, from a copy that feeds only the codeword length
+  // first 32 window bits, for the codeword length alone
   input  logic [31:0]  win_lead,
   input  logic         win_tail_taken,
   input  logic         win_tail_dropped,
@@ -943,10 +943,9 @@ module h264_syntax
   );
 
   // Decode short codewords from the first eleven window bits
-  // The decode reads a copy of those bits beside the leading-zero count and
-  // not after it, and stays in this module, so that its outputs are sized for
-  // the next state's many loads. The copy keeps the decode off the window
-  // bits' own wide fanout.
+  // The decode reads those bits beside the leading-zero count and not after
+  // it, and stays in this module, so that its outputs are sized for the next
+  // state's many loads.
   always_comb begin
     short_valid = !second && win_short[10:5] != 6'd0;
     casez (win_short[10:5])

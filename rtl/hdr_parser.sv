@@ -86,36 +86,29 @@ module hdr_parser
   logic [63:0] win_data;
   logic [6:0]  win_bits;
   logic        win_empty;
-  logic [10:0] win_short;
-  logic [31:0] win_lead;
   logic        win_first_copy;
   logic [6:0]  win_segment_bits;
 
-  // Copy the window with its empty flag and its leading bits
+  // Copy the window with its empty flag, first-bit flag and segment count
   // The H.264 parser's check of more_rbsp_data() waits on an empty window,
   // which the window's advance flags beside its count, so no decode of the
-  // count stands before the check. The parser's short decode and codeword
-  // length read copies of the leading bits, away from the wide fanout of the
-  // window copy.
-  // The H.264 parser also takes its own first-bit flag and a count that is
-  // zero while the window shows the next segment's first bit. Its codeword
-  // length then reads the count from registers beside it, and not through
-  // the front end's first-bit flag, which loads every unit of the lane.
+  // count stands before the check. The parser also takes its own first-bit
+  // flag and a count that is zero while the window shows the next segment's
+  // first bit, so its codeword length reads the count from registers beside
+  // it and not through the front end's first-bit flag, which loads every unit
+  // of the lane. The leading bits come from the window copy itself, because
+  // further copies of them loaded the window's advance more than they saved.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_data <= '0;
       win_bits <= '0;
       win_empty <= 1'b1;
-      win_short <= '0;
-      win_lead <= '0;
       win_first_copy <= 1'b0;
       win_segment_bits <= '0;
     end else begin
       win_data <= win_next_data;
       win_bits <= win_next_bits;
       win_empty <= win_next_empty;
-      win_short <= win_next_data[63:53];
-      win_lead <= win_next_data[63:32];
       win_first_copy <= win_next_first;
       win_segment_bits <= win_next_first ? 7'd0 : win_next_bits;
     end
@@ -210,8 +203,8 @@ module hdr_parser
     .win_first           (win_first_copy),
     .win_segment_bits    (win_segment_bits),
     .win_empty           (win_empty),
-    .win_short           (win_short),
-    .win_lead            (win_lead),
+    .win_short           (win_data[63:53]),
+    .win_lead            (win_data[63:32]),
     .win_tail_taken      (win_tail_taken),
     .win_tail_dropped    (win_tail_dropped),
     .show_tail           (win_show_tail),
