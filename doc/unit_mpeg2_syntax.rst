@@ -142,9 +142,12 @@ no codeword, the table gives the length at which this is known (8 for
 when the segment ends in a prefix of a codeword. The fit is read from a
 thermometer of ``win_bits`` that is formed from the window's registers, so no
 comparator follows the table. ``take_len`` is the length when the codeword
-fits, matches and the parser is not stalled. The next state is decoded beside
-the length. Range checks, counters and record fields are never on the way to
-``take_len``. The motion residual is a codeword of its own, so that no adder
+fits, matches and the parser is not stalled. It is gated in a module of its
+own (``mpeg2_length_gate``) from the stall and fit conditions, because their
+product (``consume``) loads every register enable of the parser and would put
+its buffer tree on the way to the window's advance. The next state is
+decoded beside the length. Range checks, counters and record fields are never
+on the way to ``take_len``. The motion residual is a codeword of its own, so that no adder
 follows the ``motion_code`` table.
 
 The parser decodes nothing while ``rec_ready`` is low. A record that arrives

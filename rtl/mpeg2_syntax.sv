@@ -836,7 +836,17 @@ module mpeg2_syntax
   assign truncated = decoding && !fits && (win_end || segment_gone) && !slice_end;
   assign no_match = decoding && fits && !match && !slice_end;
   assign consume = go && good;
-  assign take_len = consume ? need : 6'd0;
+
+  // Gate the length in a module of its own
+  // consume loads every register enable of the parser, and synthesis would
+  // put the length behind that buffer tree, which the window shift then
+  // waits for. The module forms its own copy of consume.
+  mpeg2_length_gate u_length_gate (
+    .go       (go),
+    .good     (good),
+    .need     (need),
+    .take_len (take_len)
+  );
 
   // Check the slice against its picture
   logic       slice_fail;
@@ -1545,5 +1555,18 @@ module mpeg2_syntax
   assign ps_rd_req = rd_pending_q && !wr_pending_q;
   assign ps_rd_pic = 1'b0;
   assign ps_rd_addr = SEQUENCE_ADDRESS;
+
+endmodule
+
+// Codeword length gate of the MPEG-2 parser
+
+module mpeg2_length_gate (
+  input  logic       go,
+  input  logic       good,
+  input  logic [5:0] need,
+  output logic [5:0] take_len
+);
+
+  assign take_len = (go && good) ? need : 6'd0;
 
 endmodule
