@@ -78,14 +78,15 @@ depends on the first window bit, so that two flags are read as one codeword
 
 In each cycle the parser counts the leading zeros of the first 32 window bits
 and forms the length of the codeword in the current format. The count and the
-short decode read copies of the leading window bits of their own
-(``win_lead``, ``win_short``), which the parser shell loads beside its window
-copy. The codeword is
+short decode read the leading bits of the shell's window copy on ports of their
+own (``win_lead``, ``win_short``). The codeword is
 decoded when its length is not above ``win_bits``. ``take_len`` is the length
 of a decoded codeword and 0 otherwise. ``h264_expgolomb`` finds the leading
-one as a one-hot vector and compares ``win_bits`` with every length once, so
-the one-hot count selects both the length and its fits bit, and no adder or
-comparator follows the count. The leading one is found from the zero flags of
+one as a one-hot vector and compares the available bits with every length
+once, so the one-hot count selects both the length and its fits bit, and no
+adder or comparator follows the count. Exp-Golomb codewords never occur in
+``S_IDLE``, so their fits bits and ``SYNTAX_VLC`` read ``win_segment_bits``
+directly, and only the fixed lengths read the select on ``state_idle``. The leading one is found from the zero flags of
 groups of four bits, so the search is two levels deep. A fixed length that
 depends on the first window bit is sized, with its fits bit, for both values
 of that bit from the format register, and the bit only selects one of them.
@@ -120,6 +121,15 @@ The state register carries the attribute ``fsm_encoding = "none"``, so that
 synthesis maps the next-state logic as it is written. Without it Yosys
 extracts the state as a state machine and rebuilds that logic from one term
 per transition, which made the module about 8,000 um² larger per lane.
+
+``done`` is the latest signal of the parser, and most transitions wait for it.
+The next-state logic is therefore built twice, in the generate blocks
+``g_outcome[0]`` and ``g_outcome[1]``, each with ``done`` fixed at its value,
+and each block also decodes the format of its next state and whether that
+state is ``S_IDLE``. ``done`` selects one outcome in front of the state,
+idle and format registers and the fault fields, so it meets one multiplexer
+there instead of the whole case statement. The two blocks add about 190
+logic cells to the three lanes in synthesis.
 
 ``first_mb_in_slice`` is read first in ``S_SH_CHECK``, several states after
 its codeword, so ``first_mb`` and its range flag load one cycle after the
@@ -226,7 +236,12 @@ the parser treats the current segment as ended. Both tests feed the
 codeword's length through the available bits, so they read registers of
 their own: the shell's ``win_empty`` and the parser's ``state_idle``, which
 loads beside the state register and is set exactly when the state is
-``S_IDLE``.
+``S_IDLE``. The available bits are ``win_bits`` in ``S_IDLE`` and
+``win_segment_bits`` in every other state. The shell loads that count beside
+its window copy, and it is zero while the window shows a first bit, so the
+length waits for no gate on the first-bit flag. The parser reads the shell's
+own copy of ``win_first`` as well, because the front end's flag loads every
+unit of the lane and reaches the parser through a buffer tree.
 
 Parameter-set store
 -------------------
