@@ -573,7 +573,7 @@ input can expose is listed with its equivalence proof, which
 ``tb/formal/run.sh`` repeats (see *Mutant proofs*).
 
 The figures of ``signoff run signoff/vld.toml --only
-lock,design,bench,mutants,coverage`` on the RTL of commit ``60cc2f3`` are
+lock,design,bench,mutants,coverage`` on the RTL of commit ``536c0a5`` are
 these. The lock check passed with the locked limits.
 
 .. list-table::
@@ -588,7 +588,7 @@ these. The lock check passed with the locked limits.
    * - ``mutants``, control logic
      - 18 of 20 caught (90 %, bar 70 %), 2 survivors
    * - ``coverage``
-     - 97.2 % of lines, 93.5 % of branches
+     - 97.2 % of lines, 95.0 % of branches
 
 The mutants of ``size_holds`` in the clear of a lane's overflow flag by a
 write of ``BUFFER_SIZE`` (stuck at 1 and inverted) are caught by the run

@@ -102,3 +102,103 @@ of slew) on a net of lane 1's window that carries six antenna diodes.
 
    Total          2986146       1435838           48.08%             4 /  4 / 97
    setup slow: worst -6.037 ns, total -12686.5 ns; hold fast: worst 0.047 ns, total 0.0 ns
+
+Detailed routing
+----------------
+
+The detailed route (6,490 s, 1 h 48 min at twelve threads) closed met5 to
+signals by 4,956 obstructions outside 3,412 trunk corridors and ended with
+no violation after pass 19:
+
+.. code-block:: text
+
+   passes 0 to 9:   121,367  65,962  62,325  17,941  6,122  3,383  2,200  1,723  1,306  1,225
+   passes 10 to 19: 608  227  101  48  43  43  1  1  1  0
+   Route: 0 signal wire segments on met5 in 0 nets
+
+Run r38's route took 28 passes (140,328 violations after pass 0) and left
+one signal segment on met5 inside a corridor. The antenna report on the
+detailed routes lists 335 nets and 367 pins over the ratio (run r38: 285
+and 333).
+
+Final database and sign-off
+---------------------------
+
+Fill, extraction and OpenROAD's final timing (183 s) read setup -7.478 ns,
+total -14,008.6 ns, and hold -0.011 ns at ff (run r38: -9.068 ns, +0.085
+ns). ``make signoff`` then ran ``signoff run signoff/vld.toml --record``
+and the own checks:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vld (not signed off): 25 passed; failed: crossings; open: antenna, slack, electrical
+   fail setup/func/ss_100C_1v60: -9.0126 ns, g_lane[2].u_lane.u_parser.u_h264.state[3]$_DFF_PN0_/Q to
+        g_lane[2].u_lane.u_coef.u_neighbours.write_data[0]$_DFFE_PN0P_/D; 6339 of 26445 endpoints miss
+   fail hold/func/ff_n40C_1v95: -0.002764 ns, u_buf_model.engine_entry[12] to u_buf_model.engine_entry[16]/SCD
+   fail slew/func/ss_100C_1v60: 7080 pins over
+   fail unlisted/func: u_ring_node.running (ring_clk) to scan_out[7] (clk)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r40
+     - Run r38
+     - Run r35
+   * - Setup at ss (sign-off)
+     - -9.013 ns, 6,339 endpoints
+     - -10.532 ns, 5,879
+     - -6.544 ns
+   * - Setup at tt
+     - passes
+     - -0.295 ns
+     - passes
+   * - Pins above 0.75 ns at ss
+     - 7,080
+     - 7,602
+     - 6,080
+   * - Clock pins above 0.35 ns at ss
+     - 60 (worst 0.588 ns)
+     - 27 (0.440 ns)
+     - none (0.344 ns)
+   * - Antenna nets
+     - 335
+     - 285
+     - 286
+   * - Signal segments on met5
+     - 0
+     - 1
+     - 6
+   * - Static IR drop, power
+     - 0.36 % (6.57 mV), 154.3 mW
+     - 0.36 %, 152.5 mW
+     - 
+
+Scan chain 7 ends on ``u_ring_node.running``, a ring_clk register whose D
+is tied and whose output repair has buffered. The stitching takes the clock
+domains in a fixed order and ends the last chain on the last ring_clk
+register by location, so ``scan_out[7]`` is launched from ring_clk. Sign-off
+finds that crossing unlisted (its configuration names the ring reset
+synchronizer on which run r38's chain ended), and the floorplan check on
+the placed database reads the register as a synchronizer's first stage. The
+mend is to end the last chain in the clk domain, which changes the
+stitching and needs a new layout.
+
+The own checks: the floorplan check passes but for that scan-chain item
+(starting utilization 48.73 %); the clock-layer check passes its signal
+layers item (131,500 nets on met1 to met4) and fails its trunk layers item
+(8,544 trunk segments below met4 away from pins); the grade check fails on
+clock pin slew (60 pins above 0.35 ns at ss, 3 at tt) and passes every
+derate, limit and port skew item (clk port registers within 0.363 ns of the
+mean at ss); the scan shift and four-state reset simulations of the final
+netlist pass.
+
+Not run
+-------
+
+The parser timing round merged after this run (commit ``536c0a5``) was
+placed only, on its own branch at four threads: -2.20 ns, total -3,740 ns,
+where this run's RTL placed at -3.38 ns, -6,350 ns at four and at twelve
+threads, and run r35's RTL at -2.31 ns, -2,854 ns. No clock tree, route or
+sign-off ran on it. The ECO stage was not run. The layout picture of this
+run was not drawn.

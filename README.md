@@ -15,121 +15,43 @@ trunks on met4 and met5.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | run r39 on the present RTL but the buffer model's mend of design review row 41: placed -2.68 ns (total -4,602 ns), not yet taken further. Run r38 on the RTL before the last round of mends: placed -3.12 ns, clock stage -3.692 ns, global routes -8.223 ns with 79 overflows, final database -9.068 ns (OpenROAD), sign-off -10.532 ns at ss with 5,879 of 25,748 endpoints missing and -0.295 ns at tt on one path; hold in func passes at every corner, scan_out[7] -0.011 ns at ff in shift. Release 1.0: sign-off -6.761 ns at ss; run r35: -6.544 ns | run r39 (`01f4f93`, `make place`); run r38 (`3e0c548`, detailed route at `c6b1dd1`), sign-off `slack`; release 1.0 (`448d3d7`); run r35 (`0ba652b`) |
-| Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on the RTL of `60cc2f3` |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | not met. Present RTL (after the parser timing round): placed -2.20 ns (total -3,740 ns), not laid out further. Run r40 on the RTL before that round (`60cc2f3`): placed -3.38 ns, clock stage -3.717 ns, global routes -6.037 ns, final database -7.478 ns (OpenROAD), sign-off -9.013 ns at ss with 6,339 of 26,445 endpoints missing, setup passes at tt; hold at ff -0.003 ns on one path of the buffer model in both modes; scan_out[6] -0.399 ns against its output budget at ss. Run r35: placed -2.31 ns, sign-off -6.544 ns; run r38: sign-off -10.532 ns | placement of `536c0a5`'s RTL at four threads (branch build, `make place`); run r40 (`60cc2f3`, `make signoff FLOW_THREADS=12`), sign-off `slack`; run r35 (`0ba652b`); run r38 (`3e0c548`) |
+| Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on the RTL of `536c0a5` and of `60cc2f3` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word with the next word 51 cycles later (59 cycles before the fix of design review row 30); 8 cycles with the next word 400 cycles later in a one-off copy of the bench with its drain wait set to 400 cycles, run on the RTL of that fix and not repeated since | bench run `latency`, `make function` on the RTL of `60cc2f3`; the one-off copy is not committed |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `85d4d18` |
-| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | 109,384 synthesized cells (99,662 logic cells) at 3 lanes, seven SRAMs ; run r38: 110,024 synthesized cells (100,483 logic cells); run r39 on the present RTL but row 41's mend: 114,931 (104,807 logic cells) | release 1.0 (`448d3d7`), sign-off `size`; run r38 (`3e0c548`) and run r39 (`01f4f93`), `make synth` |
-| Starting utilization and outline | 48 %, about 1.5:1 | 48.0 %, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze; 48.76 % at the start of placement on the present RTL, back within the target after the H.264 parser's state register was kept out of FSM extraction | floorplan check on a global placement of `0c61b94` |
-| Scan | eight chains balanced within one flop | 8 chains of 1,448 to 1,449 flops (11,585 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass | release 1.0, `tb/netlist/run.sh` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on the RTL of `60cc2f3` |
-| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 93.5 % of branches | `make function` on the RTL of `60cc2f3` |
-| Clock transitions | 0.35 ns on clock pins | run r38: 27 of 15,738 clock pins above 0.35 ns at ss, worst 0.440 ns at a clock-gate copy of lane 0's parser, none above at tt or ff. Run r35: none above at any corner, worst 0.344 ns at ss; release 1.0: 21 above at ss, worst 0.593 ns | run r38, run r35 and release 1.0, `flow/check_grade.tcl` |
-| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | run r38 at ss: clk insertion 4.781 to 5.863 ns (mean 5.160 ns), 89 port registers within 0.323 ns of the mean; ring_clk within 0.018 ns. Run r35: within 0.266 ns; release 1.0: within 0.375 ns | run r38, run r35 and release 1.0, `flow/check_grade.tcl` |
-| Global routing | no overflow, setup no worse than -0.3 ns after repair | 38 overflows (met1 7, met2 10, met3 20, met4 1) and -5.672 ns, TNS -10,251 ns on the written guides after repair on the first routes; run r35: 185 overflows and -4.856 ns, TNS -8,977 ns ; run r38 on the mended RTL: 79 overflows and -8.223 ns, TNS -12,899 ns | release 1.0 and run r34 (same figures), `runs/congestion_r34.png`; run r35 (`0ba652b`), `runs/congestion_r35.png`; run r38 (`3e0c548`), `runs/congestion_r38.png` |
-| Detailed routing, DRC, GDS | clean | run r38: no router violation after 28 passes (1 h 28 min at fourteen threads) with met5 closed to signals outside corridors round the clock trunks; DRC, LVS and routing pass; 285 nets break the antenna rule; the clock-layer check finds 8,333 trunk segments below met4 away from pins and 1 signal segment on met5, inside a trunk corridor. Run r35: no violation after 39 passes, 286 antenna nets, 6 signal segments on met5; release 1.0: two shorts, 50 signal segments on met5 | run r38 (`c6b1dd1`); run r35 (`0ba652b`); release 1.0 |
-| Signals on met1 to met4 | no signal wire on met5 | not met. The chain's detailed route closes met5 to signals outside corridors round the clock trunks, and run r38's route left 1 signal segment on met5, inside a corridor. The trunk-first route (`make route-trunk-first`), which routes every signal with met4 as its top layer around the held trunks, has not reached a clean result: on r38's global routes it had 1,547 violations after pass 13 with the trunk guides lifted to met4 and met5 (trial r39a) and 1,581 after pass 11 without the lift (trial r39b), both stopped, where r38's route had 155 after pass 11; 1,373 of r39b's 1,660 violations after pass 10 involve a clock net, 1,621 of them on met1 | runs r39 and r38, `make check-clock-layers` (signal layers item) |
-| Static IR drop and power | 3 % per rail | run r38: 0.36 % (6.51 mV) at tt with the grid fed over all its met5 pin shapes; 152.5 mW on the bench workload. Release 1.0: 0.36 %, 148.7 mW | run r38 and release 1.0, sign-off `power` and `ir` |
+| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | run r40: 110,312 synthesized cells (100,737 logic cells, 11,916 flops) at 3 lanes, seven SRAMs; run r38: 110,024; release 1.0: 109,384 | run r40 (`60cc2f3`), `make synth` and sign-off `size`; run r38; release 1.0 |
+| Starting utilization and outline | 48 %, about 1.5:1 | 48.73 % at the start of placement, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze (48.0 % at the freeze) | run r40 (`60cc2f3`), floorplan check |
+| Scan | eight chains balanced within one flop | run r40: 8 chains of 1,489 to 1,490 flops (11,916 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass. Not met: chain 7 ends on `u_ring_node.running`, whose D is tied and which the floorplan check reads as a synchronizer's first stage once repair has buffered its output, and sign-off's crossings group fails on it (ring_clk to scan_out[7]); the stitching picks the last ring_clk register by location | run r40, `make signoff` (own checks and `crossings`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on the RTL of `536c0a5` (and of `60cc2f3`, same figures) |
+| Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 95.0 % of branches (93.5 % on `60cc2f3`) | `make function` on the RTL of `536c0a5` |
+| Clock transitions | 0.35 ns on clock pins | not met. Run r40: 60 of 16,166 clock pins above 0.35 ns at ss (worst 0.588 ns at the tree buffer `clk_root_2_1_2_1_2_2_1`), 3 at tt, none at ff. Run r35: none above, worst 0.344 ns; run r38: 27 above at ss | run r40, `flow/check_grade.tcl`; runs r35 and r38 |
+| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | run r40 at ss: 89 clk port registers within 0.363 ns of the mean 5.214 ns, 72 ring_clk port registers within 0.018 ns | run r40, `flow/check_grade.tcl` |
+| Global routing | no overflow, setup no worse than -0.3 ns after repair | not met. Run r40: 97 overflows (met1 8, met2 48, met3 29, met4 12) and -6.037 ns, TNS -12,687 ns on the written guides after repair on the first routes. Run r35: 185 overflows, -4.856 ns; run r38: 79, -8.223 ns | run r40 (`60cc2f3`), `runs/congestion_r40.png`; runs r35 and r38 |
+| Detailed routing, DRC, GDS | clean | run r40: no router violation after 20 passes (1 h 48 min at twelve threads) with met5 closed to signals outside corridors round the clock trunks; DRC, LVS and routing pass; 335 nets break the antenna rule; the clock-layer check finds 8,544 trunk segments below met4 away from pins | run r40 (`60cc2f3`), sign-off `drc`, `lvs`, `routing`, `antenna`, `make check-clock-layers` |
+| Signals on met1 to met4 | no signal wire on met5 | met on run r40: the clock-layer check finds all 131,500 signal nets, leaf nets included, on met1 to met4, and the route counted no signal segment on met5. It is not met by construction: the route closes met5 to signals only outside corridors round the clock trunks, and run r38's route left one segment inside a corridor. The trunk-first route (`make route-trunk-first`) that would hold every signal below met5 did not converge (see below) | run r40, `make check-clock-layers` (signal layers item) |
+| Static IR drop and power | 3 % per rail | run r40: 0.36 % (6.57 mV) at tt with the grid fed over all its met5 pin shapes; 154.3 mW on the bench workload | run r40, sign-off `power` and `ir` |
 | CI | about 20 minutes | 1,502 s (25.0 minutes) on a clean clone of `07fafbb` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
-| Sign-off | SIGNOFF PASS | not signed off. Run r38 on the present RTL: SIGNOFF OPEN, 26 groups pass (DRC, LVS and routing among them), slack, electrical and antenna open and listed in `signoff/pending`. Release 1.0: SIGNOFF FAIL (routing and LVS on two shorts); run r35: SIGNOFF OPEN | run r38 (`make signoff`); release 1.0; run r35 |
+| Sign-off | SIGNOFF PASS | not signed off. Run r40: SIGNOFF FAIL, 25 groups pass (DRC, LVS and routing among them), crossings fails on scan chain 7's end, and slack, electrical and antenna are open and listed in `signoff/pending`. Run r38: SIGNOFF OPEN; release 1.0: SIGNOFF FAIL | run r40 (`make signoff`, record in `runs/signoff.csv`); run r38; release 1.0 |
 
-The design is not signed off, and the present RTL has not been laid out
-beyond placement. A further round mends a cut NAL unit that named a later
-element when the input paused behind a shown zero, parameter sets lost at a
-switch of the standard, and a second `BUFFER_OVERFLOW` lost or falsely given
-when `BUFFER_SIZE` is raised (design review rows 34, 36, 38 and 41), and a
-timing round on the H.264 parser then placed at -2.68 ns (run r39, commit
-`01f4f93`; -3.97 ns before it, run r35 -2.31 ns). A trunk-first detailed
-route that keeps every signal below met5 (`make route-trunk-first`) did not
-converge on r38's global routes (about 1,600 violations after eleven
-passes, most of them met1 shorts against held clock nets), so the chain
-keeps r38's route with met5 closed outside corridors round the trunks
-(`runs/r39_trunk_first_route_and_mends.rst`).
+Run r40 lays out the RTL of commit `60cc2f3` and rebuilt every stage with
+`make signoff FLOW_THREADS=12`. The present RTL adds the parser timing
+round (placed -2.20 ns against -3.38 ns at the same thread count) and has
+been taken to placement only. Its sign-off ends in
+SIGNOFF FAIL. Setup misses by 9.01 ns at ss (6,339 of 26,445 endpoints, on a path from lane 2's H.264 parser state into its neighbour unit over nets of the global routes' detours) and passes at tt; hold misses by 0.003 ns at ff on one path of the buffer model; 7,080 pins break the transition limit at ss and 335 nets the antenna rule. DRC, LVS and routing pass, and the detailed route leaves no signal segment on met5. The crossings group fails because scan chain 7 now ends on `u_ring_node.running`, a ring_clk register whose D is tied, so `scan_out[7]` is launched from ring_clk; the stitching picks the last ring_clk register by location, and the floorplan check also reads that register as a synchronizer's first stage once repair has buffered its output. The mend belongs in the stitching (end the last chain in the clk domain) and needs a new layout. The open items stand in `signoff/pending` with
+their causes, and the run record gives the stage figures
+(`runs/r40_round_three_laid_out.rst`).
 
-Run r38 lays out the RTL before that round, after a round of mends of
-faults at the ports (commit `3e0c548`, detailed route at `c6b1dd1`), and
-its `make signoff` ends in SIGNOFF OPEN: 26 groups pass,
-DRC, LVS and routing among them, and slack, electrical and antenna stand
-in `signoff/pending` with their causes. Setup misses by 10.53 ns at ss
-(5,879 of 25,748 endpoints) and by 0.29 ns at tt on the same path, from a
-lane-enable register into lane 1's neighbour unit; hold in func passes at
-every corner and in shift misses by 0.011 ns at ff on `scan_out[7]`;
-7,602 pins break the transition limit at ss and 285 nets the antenna rule.
-The run leaves out the ECO stage of runs r36 and r37 (`make eco` still
-runs it), and its detailed route closes met5 to signals outside corridors
-round the clock trunks, since its router takes one layer range for every
-net: the route ended clean after 28 passes (1 h 28 min at fourteen
-threads) with one signal segment on met5, inside a corridor. The SRAMs'
-152 address and mask pins are listed for sign-off as macro pins, held to
-the constraints' 0.75 ns there and to 0.2 ns by the flow's repair. Placed
-at -3.12 ns, the block loses 5.1 ns more on the global routes, where nets
-of the crowded central band go far round, and its own clock-layer and
-grade checks fail (8,333 trunk segments below met4 away from pins; 27
-clock pins above 0.35 ns at ss) (`runs/r38_rtl_round_and_met5.rst`).
+The core clock misses its target on the parsers' logic before any wire is
+routed. Placement misses by 3.38 ns in run r40 (2.20 ns on the present RTL), mostly in the H.264 parsers'
+next-element format path and in the codeword loop through the bit window.
+The global routes then send nets of the crowded central band round the
+SRAMs, so the neighbour units' nets reach 0.4 pF and the block loses
+another 2.7 ns there. The detailed route closes met5 to signals outside
+corridors round the clock trunks, which left no signal segment on met5 in run r40 but
+does not rule one out inside those corridors.
 
-Release 1.0 (commit `448d3d7`) was built
-from a clean checkout with an empty build folder by `make signoff` in
-3 h 48 min at twelve threads, and `signoff run --release` ends in SIGNOFF
-FAIL: setup misses by 6.76 ns at ss, hold by 0.126 ns on one path of lane
-1's parser into a scan input, 6,905 pins break the transition limit and
-325 nets the antenna rule, and these stand in `signoff/pending` with their
-causes. Routing and LVS fail on two shorts that detailed routing left: a
-signal that leaves the crowded band under the `ps_seq` SRAM's pins on met5
-across a supply strap (run r33 left one at the same spot), and a clock
-trunk net whose tap buffer the clock stage placed across the event-queue
-SRAM from its driver. The parsers' next-element format and the windows
-already miss by about 2.9 ns at placement on their logic alone, and no
-placement or floorplan change has recovered the 2 to 3 ns that the routes
-add (runs r29 and r32).
-
-Run r35 (commits `aaceae4` and `0ba652b`, from an empty build folder) puts
-a fix at the cause of each short into the flow: the clock stage gives a
-separate tap to the registers on each side of a macro, soft blockages keep
-logic 10 um further from the SRAMs' read-port pins, and the detailed route
-sees met5 obstructed over the SRAMs' pin edges. It also repairs hold on the
-global routes to 0.10 ns. It placed at -2.31 ns, the clock stage read
--2.795 ns and the global routes -4.856 ns (total -8,977 ns, hold +0.130 ns
-at ff), each better than release 1.0, but with 185 overflows instead of 38.
-Its detailed route ended with no violation after 38 passes (2 h 18 min at
-twelve threads), where release 1.0's left its two shorts after 60, and
-OpenROAD's final timing reads -5.904 ns at ss and hold +0.117 ns at ff.
-Its sign-off ends in SIGNOFF OPEN: 26 groups pass, DRC, LVS and routing
-among them, and slack, electrical and antenna stay open. Setup reads
--6.544 ns at ss, hold in func passes at every corner, hold in shift misses
-by 0.107 ns on the ring node's write data into a configuration register,
-6,080 pins break the transition limit at ss and 286 nets the antenna rule.
-Of the own checks, the grade check now passes (every clock pin at or below
-0.35 ns, worst 0.344 ns) and the clock-layer check still fails
-(`runs/r35_shorts_at_their_causes.rst`).
-
-Placement now pads the cells of every tile over half full, and detailed
-routing of release 1.0 took 1 h 31 min where run r33 took 2 h 55 min. The
-global-route stage times itself on the guides that detailed routing follows
-and repairs setup on the first routes (run r32), and it routes the repaired
-design again in full (run r34).
-
-Run r36 (commit `214bc23`) puts an ECO stage into the chain after the
-first detailed route: it repairs slew, capacitance, setup and hold on the
-extracted detailed routes, puts a diode at each pin over the antenna ratio,
-gives the changed nets new guides (the others keep theirs) and routes the
-block again in full, since the incremental route of run r34 did not
-converge. On r35's routes the repair took OpenROAD's estimate from
--5.904 ns to -3.587 ns at ss and from 4,565 to 694 slew violators. The
-second detailed route converged more slowly than r35's first, and had 115
-violations left after 22 passes (r35: 6) when it was stopped
-(`runs/r36_eco_stage.rst`).
-
-Run r37 (commits `6a461a0` and `59c5aff`) adds hold repair in the shift
-mode to the ECO stage, on the extracted routes, with 0.10 ns more margin on
-paths between clocks, since sign-off reads r35's ring write data 0.053 ns
-worse than OpenROAD on the same routes. It also keeps the stage's diodes
-from the global routes off nets whose detailed routes it keeps (r36 put
-2,682 there). The second detailed route kept pace with r36's pass for pass
-all the same, with its last violations in lane 1's and lane 2's parsers,
-the densest tiles of the die (65 to 68 % cell area, a quarter of it repair
-buffers), where the first route also spent its last passes. Its sign-off
-is still to come (`runs/r37_eco_shift_hold_and_diodes.rst`). The own
-clock-layer check fails.
+Earlier layouts (release 1.0 and runs r1 to r39) are described in their run
+records, listed in `runs/index.rst`.
 
 Six mutants of the draw survive the top-level bench although the sign-off
 thresholds are met, four over all modules and two in the control logic.
@@ -140,12 +62,22 @@ unit benches, and the other two, the record pop without its valid term and
 the run_before fit, are proved equivalent by `tb/formal/run.sh`.
 
 Design review rows 35 and 37 are open faults kept as listed misses: CI runs
-their tests and expects them to fail (`doc/verification.rst`). Row 39 is an
-open fault that no bench checks yet, as are rows 40 and 42, and rows 18, 28 and 29 are also open.
-The specification starts at `doc/spec.rst`.
+their tests and expects them to fail (`doc/verification.rst`). Rows 39, 40
+and 42 are open faults that no bench checks yet, and rows 18, 28 and 29 are
+also open. The specification starts at `doc/spec.rst`.
 
 The design is flat, so there is no separate timing run across levels: the
 block's own timing is its whole timing.
+
+### Flow scripts outside the chain
+
+These stay in the tree but are not run by `make signoff` or by CI.
+
+| Command | Scripts | Last run | Result there |
+|---|---|---|---|
+| `make eco` | `flow/eco_extract.tcl`, `flow/eco_shift.tcl`, `flow/eco.tcl`, `flow/eco_common.tcl` | commits `6a461a0` and `59c5aff` (run r37), on run r35's detailed routes | repair on the extracted routes took OpenROAD's estimate from -5.904 to -3.587 ns at ss; the second detailed route had 370 violations after 13 passes when it was stopped |
+| `make route-trunk-first` | `flow/route_trunks.tcl`, `flow/route_held_trunks.tcl` | commit `8439ba0` (trials r39a and r39b), on run r38's global routes | 1,547 and 1,581 router violations after 13 and 11 passes, stopped |
+| `make route-probe` | `flow/route_probe.tcl` | runs r29 to r32 | judges a placement by a global route without repair; it is a measuring tool, not a stage |
 
 ## Tools
 
