@@ -420,3 +420,13 @@ on the macros' typical-only Liberty and is an estimate.
      - trunk-first signal route: 1,547 violations after pass 13 (r39a) and 1,581 after pass 11 (r39b), stopped
      - 115,259 (``8944773``), 114,931 (``01f4f93``) synthesized
      - ``r39_trunk_first_route_and_mends.rst``
+   * - r40
+     - ``60cc2f3`` (header cuts of row 43, parser state kept out of FSM extraction, buffer model's shared size check), whole chain at twelve threads; the timing round of ``536c0a5`` placed on its own
+     - sign-off (SIGNOFF FAIL: crossings on scan chain 7's end; slack, electrical and antenna open)
+     - -3.38 (placed), -3.717 (clock stage), -6.037 (global routing), -7.478 (final database); sign-off -9.013 at ss; ``536c0a5`` placed -2.20
+     - -6,350.5 (placed), -7,255.4 (clock stage), -12,686.5 (global routing), -14,008.6 (final database); sign-off 16,070; ``536c0a5`` placed -3,740
+     - +0.105 at ff (clock stage, func), +0.047 at ff (global routing), -0.011 at ff (final database); sign-off -0.003 at ff in both modes on one buffer-model path
+     - 97
+     - detailed route clean after pass 19 (1 h 48 min at twelve threads); 335 antenna nets; DRC, LVS and routing pass; no signal segment on met5
+     - 110,312 synthesized
+     - ``r40_round_three_laid_out.rst``

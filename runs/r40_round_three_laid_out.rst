@@ -193,6 +193,12 @@ derate, limit and port skew item (clk port registers within 0.363 ns of the
 mean at ss); the scan shift and four-state reset simulations of the final
 netlist pass.
 
+The final layout with its cells colored by unit (``runs/units_r40.png``,
+``make unit-picture``'s script) shows lane 1 split: a band of its cells sits
+at the die's west edge between lanes 0 and 2, away from the rest of the
+lane, and a strip of lane 0 runs east below lane 1. Whether those cells
+carry the long nets of the worst paths was not traced.
+
 Not run
 -------
 
@@ -200,5 +206,4 @@ The parser timing round merged after this run (commit ``536c0a5``) was
 placed only, on its own branch at four threads: -2.20 ns, total -3,740 ns,
 where this run's RTL placed at -3.38 ns, -6,350 ns at four and at twelve
 threads, and run r35's RTL at -2.31 ns, -2,854 ns. No clock tree, route or
-sign-off ran on it. The ECO stage was not run. The layout picture of this
-run was not drawn.
+sign-off ran on it. The ECO stage was not run.

@@ -9,7 +9,7 @@ long-life grade: 80 MHz at ss, 1.60 V, 100 C with a 6 % aging derate on top
 of on-chip variation, tighter transition limits and double-width clock
 trunks on met4 and met5.
 
-![Final layout of run r38 with the cells colored by unit](runs/units_r38.png)
+![Final layout of run r40 with the cells colored by unit](runs/units_r40.png)
 
 ## Targets and results
 
