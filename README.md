@@ -30,7 +30,7 @@ trunks on met4 and met5.
 | Detailed routing, DRC, GDS | clean | run r40: no router violation after 20 passes (1 h 48 min at twelve threads) with met5 closed to signals outside corridors round the clock trunks; DRC, LVS and routing pass; 335 nets break the antenna rule; the clock-layer check finds 8,544 trunk segments below met4 away from pins | run r40 (`60cc2f3`), sign-off `drc`, `lvs`, `routing`, `antenna`, `make check-clock-layers` |
 | Signals on met1 to met4 | no signal wire on met5 | met on run r40: the clock-layer check finds all 131,500 signal nets, leaf nets included, on met1 to met4, and the route counted no signal segment on met5. It is not met by construction: the route closes met5 to signals only outside corridors round the clock trunks, and run r38's route left one segment inside a corridor. The trunk-first route (`make route-trunk-first`) that would hold every signal below met5 did not converge (see below) | run r40, `make check-clock-layers` (signal layers item) |
 | Static IR drop and power | 3 % per rail | run r40: 0.36 % (6.57 mV) at tt with the grid fed over all its met5 pin shapes; 154.3 mW on the bench workload | run r40, sign-off `power` and `ir` |
-| CI | about 20 minutes | 1,502 s (25.0 minutes) on a clean clone of `07fafbb` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
+| CI | about 20 minutes | about 25 minutes (04:32 to 04:57 by the clock) on a clean clone of `536c0a5` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
 | Sign-off | SIGNOFF PASS | not signed off. Run r40: SIGNOFF FAIL, 25 groups pass (DRC, LVS and routing among them), crossings fails on scan chain 7's end, and slack, electrical and antenna are open and listed in `signoff/pending`. Run r38: SIGNOFF OPEN; release 1.0: SIGNOFF FAIL | run r40 (`make signoff`, record in `runs/signoff.csv`); run r38; release 1.0 |
 
 Run r40 lays out the RTL of commit `60cc2f3` and rebuilt every stage with
