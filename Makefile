@@ -296,7 +296,7 @@ define floorplan_selftest
 		echo "check-floorplan-selftest: the check passed a damaged database"; exit 1; fi
 	@grep -q "FAIL.*routing layers.*guides.tcl:[0-9]* routes signals on met1-met5; route.tcl:[0-9]* opens met5 to signals without closing it before the route; route_trunks.tcl:[0-9]* opens met5 to signals without setting the other nets aside before the route; route_held_trunks.tcl:[0-9]* routes signals on met1-met5" \
 		$(BUILD)/selftest/check.log || { echo "check-floorplan-selftest: no routing layers failure on the damaged flow"; exit 1; }
-	@for finding in 'orientation' 'pin side' 'keep-out' 'chain'; do \
+	@for finding in 'orientation' 'pin side' 'keep-out' 'chain' 'scan output clock'; do \
 		grep -q "FAIL.*$$finding" $(BUILD)/selftest/check.log || { echo "check-floorplan-selftest: no $$finding failure"; exit 1; }; done
 	@grep FAIL $(BUILD)/selftest/check.log
 	@echo "check-floorplan-selftest: the check failed the damaged database as it should"

@@ -253,6 +253,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
 }
 set chain_faults {}
+set chain_ends {}
 set lengths {}
 set visited {}
 set ports [lmap bterm [$block getBTerms] {if {![string match scan_in* [$bterm getName]]} continue; $bterm getName}]
@@ -297,6 +298,9 @@ foreach port [lsort -dictionary $ports] {
         lappend chain_faults "$port ends on the synchronizer stage [$last getName]"
     }
     lappend lengths $length
+    if {$last ne ""} {
+        dict set chain_ends $port $last
+    }
 }
 set chained [tcl::mathop::+ 0 {*}$lengths]
 if {[llength $lengths] != $chain_count} {
@@ -310,6 +314,19 @@ if {$chained != $scan_flops} {
 }
 verdict "scan chain" [expr {[llength $chain_faults] > 0}] \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] {; }] : "$chain_count chains of $lengths flops, $scan_flops scan flops"}]
+
+# Launch every scan output from clk
+# The shift mode times scan_out on clk, so a chain that ends on another clock's register makes a crossing
+# into the port.
+set foreign_ends {}
+dict for {port last} $chain_ends {
+    set domain [dict get $domains $last]
+    if {$domain ne "clk"} {
+        lappend foreign_ends "[string map {scan_in scan_out} $port] from [$last getName] ($domain)"
+    }
+}
+verdict "scan output clock" [expr {[llength $foreign_ends] > 0 || [dict size $chain_ends] != $chain_count}] \
+    [expr {[llength $foreign_ends] ? [join [lrange $foreign_ends 0 4] {; }] : "[dict size $chain_ends] chains end on clk registers"}]
 
 # Check the signal layer range of every routing stage
 # The chain to the final database routes in these scripts. Each set_routing_layers must end the signal

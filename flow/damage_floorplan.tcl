@@ -1,5 +1,6 @@
 # Damaged copy for the floorplan check's self-test
 
+source [file join [file dirname [info script]] scan.tcl]
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -59,6 +60,21 @@ foreach inst [$block getInsts] {
         puts "damage: scan input of [$inst getName] cut"
         break
     }
+}
+
+# End the last chain on a ring_clk register
+set bterm [$block findBTerm {scan_out[7]}]
+set end_flop ""
+foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set end_flop [$iterm getInst] }
+}
+foreach inst [$block getInsts] {
+    if {![string match *__sdf* [[$inst getMaster] getName]] || [clock_domain $inst] ne "ring_clk"} continue
+    if {$end_flop ne "" && [[$end_flop findITerm SCD] getNet] eq [[$inst findITerm Q] getNet]} continue
+    $bterm disconnect
+    $bterm connect [[$inst findITerm Q] getNet]
+    puts "damage: scan_out\[7\] moved to the ring_clk register [$inst getName]"
+    break
 }
 
 write_db $::env(DAMAGED_DB)

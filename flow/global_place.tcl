@@ -22,9 +22,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density 0.40
 
 # Scan chains by location
-# The chains pass from stc_clk to clk and on to ring_clk. The functional constraints bound exactly those
-# crossings, so the paths through the lockup latches meet no other pair of clocks in functional mode.
-scan_stitch 8 {stc_clk clk ring_clk}
+# The chains pass from stc_clk to clk and on to ring_clk, and the chain that holds the ring_clk registers
+# returns to clk for its last register, since the scan ports are timed on clk. The functional constraints
+# bound crossings between clk and each other clock, so the paths through the lockup latches meet no other
+# pair of clocks in functional mode.
+scan_stitch 8 {stc_clk clk ring_clk} clk
 global_connect
 check_supply_pins
 

@@ -112,8 +112,10 @@ proc first_stage {inst domains} {
 # Stitch the scan flops into chains by location
 # Flops are taken domain by domain in the given order, each domain along a serpentine through 100 um
 # stripes, and cut into chains that differ by one flop at most. A lockup latch on the launching clock joins
-# two domains, and no chain ends on a synchronizer's first stage or on a register that drives a port.
-proc scan_stitch {count domain_order} {
+# two domains. Every chain ends on a register of the domain that times the scan ports, so that no scan
+# output is launched from another clock, and never on a synchronizer's first stage or on a register that
+# drives a port.
+proc scan_stitch {count domain_order port_domain} {
     set block [ord::get_db_block]
     set stripe [expr {100 * [$block getDefUnits]}]
     set latch_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
@@ -133,6 +135,9 @@ proc scan_stitch {count domain_order} {
     dict for {inst domain} $domains { dict incr sizes $domain }
     if {[lsort [dict keys $sizes]] ne [lsort $domain_order]} {
         error "scan domains are [dict keys $sizes], but the chain order names $domain_order"
+    }
+    if {$port_domain ni $domain_order} {
+        error "the scan ports' domain $port_domain holds no scan flop"
     }
     set order {}
     foreach domain $domain_order {
@@ -164,10 +169,20 @@ proc scan_stitch {count domain_order} {
         incr start $length
 
         # End the chain on the nearest register that is fit to drive the scan output
-        for {set index [expr {$length - 1}]} {$index > 0} {incr index -1} {
+        set index [expr {$length - 1}]
+        while {1} {
+            if {$index < 0} {
+                error "chain $chain has no $port_domain register that can drive scan_out\[$chain\]"
+            }
             set candidate [lindex $members $index]
             set q_net [[$candidate findITerm Q] getNet]
-            if {![first_stage $candidate $domains] && ($q_net eq "NULL" || ![llength [$q_net getBTerms]])} break
+            set before [lindex $members [expr {$index - 1}]]
+            set after [lindex $members [expr {$index + 1}]]
+            set joins_domains [expr {$index > 0 && $after ne "" && [dict get $domains $before] ne [dict get $domains $after]}]
+            if {[dict get $domains $candidate] eq $port_domain && ![first_stage $candidate $domains] &&
+                ($q_net eq "NULL" || ![llength [$q_net getBTerms]]) &&
+                !($joins_domains && [first_stage $before $domains])} break
+            incr index -1
         }
         set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 

@@ -112,9 +112,3 @@ scheme = "qualified"
 from = ["u_stc_time.held_base", "u_stc_time.held_restart"]
 reason = "the time base and its restart flag are held in the stc_clk domain from one toggle to the next, and the core loads them only on the synchronized toggle"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring_reset.release_stage[1]"]
-to = ["scan_out[7]"]
-modes = ["func"]
-reason = "chain 7 ends on the ring reset synchronizer's last stage, and scan_out is read only in shift mode"
