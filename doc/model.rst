@@ -282,6 +282,10 @@ or sequence header.
      - Three H.264 streams on lanes 0 and 1 and one MPEG-2 stream on lane 2,
        with limits that give 769 events. Every lane's second access unit
        starts with flag bits 1 and 3.
+   * - ``reset_queue``
+     - One H.264 picture of 4x4 macroblocks on lane 0 with
+       ``MB_BITS_LIMIT`` 16 and ``LEVEL_LIMIT`` 1, which gives 30 events of
+       one class.
    * - ``real``
      - The real-encoder streams, with no events. Lane 2 carries both MPEG-2
        streams.

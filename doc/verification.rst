@@ -227,6 +227,10 @@ Cases
        held low until every lane has finished, and a start of all lanes in
        one cycle, see below.
      - none, low then 50 % high
+   * - ``reset_queue``
+     - ``rst_n`` alone while the queue drains from its SRAM, at eight
+       points of the drain, see below.
+     - none, low then high
    * - ``real``
      - Streams from real encoders, with no event.
      - 10 %, 70 % high
@@ -315,9 +319,9 @@ Runs
 
 Sign-off starts the bench once for each entry of ``"bench"`` ``"plusargs"``
 in ``design.json``, allows at most twelve runs and needs all of them together
-to take less than 40 s. ``tb/run.sh`` starts the same runs. The eleven runs
-below hold the fifteen cases, so a new case can join a run or take a run of
-its own. ``workload`` stays alone because sign-off takes the figure
+to take less than 40 s. ``tb/run.sh`` starts the same runs. The twelve runs
+below hold the sixteen cases. Sign-off allows no further run, so a new case
+must join one of them. ``workload`` stays alone because sign-off takes the figure
 ``bench_cycles`` and the activity for power from it, and ``latency`` stays
 alone for its figure ``event_latency_cycles``. Each run of several cases groups
 cases on a common subject.
@@ -339,6 +343,8 @@ cases on a common subject.
      - ``ring``, then ``reset_ring``, both on the register ring
    * - ``backpressure``
      - ``backpressure``
+   * - ``reset_queue``
+     - ``reset_queue``
    * - ``real``
      - ``real``
    * - ``faults_h264``
@@ -351,8 +357,9 @@ cases on a common subject.
      - ``buffer``, then ``size_window`` and ``size``, all on the buffer
        model
 
-With one simulator thread for each run, the eleven runs take about 11 s
-together, and ``review+switch`` is the longest at about 2.6 s.
+With one simulator thread for each run, the twelve runs take about 12 s
+together. The longest, ``review+switch`` and ``buffer+size_window+size``,
+take about 2 s each, and ``reset_queue`` takes about 0.3 s.
 
 Resets
 ~~~~~~
@@ -436,6 +443,41 @@ of ``TIME_OFFSET_LOW`` re-arms the lane. The register that re-arms is the
 bench constant ``OFFSET_TIME_REARM``. The remaining access units lie 2^24
 ticks behind the new offset, and each must give ``BUFFER_UNDERFLOW`` with its
 index counted from the lane's enable.
+
+In ``reset_queue`` lane 0 carries one H.264 picture of 4x4 macroblocks with
+``MB_BITS_LIMIT`` 16 and ``LEVEL_LIMIT`` 1, whose 30 events all fall into
+one class, so their whole order is checked. In each pass the bench holds
+``ev_ready`` low until ``QUEUE_LEVEL`` reads 27, which leaves three events in
+the port register and the two read-ahead entries (chapter *Common units*,
+section *Event queue*). It then holds ``ev_ready`` high and asserts ``rst_n``
+between two ``clk`` edges once a given number of event words has been taken,
+6 in the first pass and one more in each of the next seven. The reset thus
+falls in eight consecutive cycles of a drain in which the SRAM refills the
+read-ahead entries, after an even and after an odd number of events through
+them. ``ev_ready`` is low from the next edge, and ``es_ready`` and
+``ev_valid`` are checked low until the synchronized release. After the
+release ``QUEUE_LEVEL`` must read 0. The bench writes ``config.reg`` again
+and restarts the lane from its first word, and the next pass compares the
+events that it takes with the head of ``expect.evt``. The ninth pass drains
+the queue to the end, and every expected event must come exactly once. The
+check rests on the interface specification, section *Resets*: ``rst_n``
+clears the event queue, so no event from before a reset may come after it
+and none found after it may be lost or reordered.
+
+A copy of the RTL in which the read-ahead write pointer of ``event_queue``
+keeps its value through ``rst_n`` (the one-line change that removes the
+pointer's reset assignment) fails ``reset_queue`` with 22 errors. The first
+is ``event 81000001 00080006, expected 81300001 000001e2 (class 0 0)`` at
+69,806.2 ns, in the pass after the first reset, where the first two events
+read from the SRAM come out swapped. The other eleven runs pass that copy.
+The fault shows only when ``rst_n`` falls while the pointer is 1 and events
+then pass through the SRAM, and Verilator starts every flop at 0, both in
+``tb/run.sh`` and in sign-off's build (``--x-initial unique`` without
+``+verilator+rand+reset``), so the power-up reset hides it. Sign-off's
+``faults`` check plants the same change from
+``tests/faults/queue_ahead_write_reset.patch`` and passes only when the run
+``reset_queue`` goes from pass to fail. That check runs with ``make
+signoff``, not with ``make function``.
 
 Queue overflow
 ~~~~~~~~~~~~~~
@@ -573,8 +615,9 @@ input can expose is listed with its equivalence proof, which
 ``tb/formal/run.sh`` repeats (see *Mutant proofs*).
 
 The figures of ``signoff run signoff/vld.toml --only
-lock,design,bench,mutants,coverage`` on the RTL of commit ``536c0a5`` are
-these. The lock check passed with the locked limits.
+lock,design,bench,mutants,coverage`` on the RTL of commit ``536c0a5``, with
+the bench that holds ``reset_queue``, are these. The lock check passed with
+the locked limits.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +625,7 @@ these. The lock check passed with the locked limits.
    * - Check
      - Result
    * - ``bench``
-     - 16 of 16 items passed
+     - 17 of 17 items passed
    * - ``mutants``, all modules
      - 26 of 30 caught (86.7 %, bar 85 %), 4 survivors
    * - ``mutants``, control logic
@@ -831,6 +874,21 @@ wait is not checked at the ports, so a fault that makes it load the record
 field in every cycle passes every run. The ``lane_rec`` unit bench checks
 ``picture_count`` in every cycle and fails that fault (``run.sh --mutant
 count_every_cycle``).
+
+Each of the 21 reset assignments of ``event_queue`` was removed in turn from
+a copy of the RTL, and the twelve runs were started on every copy. Twelve of
+the copies fail, ten of them in ``reset_queue`` alone, and nine pass every
+run. In six of those nine the register cannot change an output, as read from
+the RTL and not proved. ``ev_data`` and ``second_word`` are loaded before
+they are used. ``head_wait``, ``bucket_turn`` and ``read_issued_half`` are
+written at the first clock edge after the release, before they can take
+effect, and ``read_issued`` can at most write the first word of a read-ahead
+entry that is written again before it is sent. The other three would show after a reset that falls
+while the input FIFO holds events (``input_count``), while a full queue drops
+events (``lost_count``) or between the two SRAM writes of an event
+(``writer_half``). No run resets the core in those states. The
+``event_queue`` unit bench asserts ``rst_n`` only at its start, and it passes
+the copy without the read-ahead write pointer's reset.
 
 ``scan_en`` and ``test_mode`` stay low, and the scan chains are checked by
 their own shift simulation. ``ring_out_data`` and ``ev_data`` are not judged

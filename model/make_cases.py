@@ -1210,6 +1210,22 @@ def case_backpressure(root):
     write_builds(root, "backpressure", builds, text, events)
 
 
+def case_reset_queue(root):
+    print("case reset_queue")
+    rng = random.Random(90)
+    config = LaneConfig(time_offset=rng.randrange(1 << 33), mb_bits_limit=16, level_limit=1)
+    options = dict(profile=100, width=4, height=4, mode="frame")
+    build, _ = h264_streams_lane(0, [(90, 1, None, options)], config=config)
+    events = expected_events([build], check=False)
+    text = ("One H.264 High picture of 4x4 macroblocks on lane 0 with MB_BITS_LIMIT 16 and LEVEL_LIMIT 1, "
+            f"which gives {len(events)} events, all in one class. The bench holds ev_ready low until the "
+            "queue holds every event, drains a few of them and asserts rst_n, then sends config.reg "
+            "again and restarts the lane from word 0, several times. Every event after each release "
+            "is compared, and the last pass drains the queue to the end.\n"
+            + describe_lane(build, "one H.264 High legal stream."))
+    write_builds(root, "reset_queue", [build], text, events)
+
+
 def case_review(root):
     print("case review")
     builds = []
@@ -1553,6 +1569,7 @@ CASES = {
     "reset_stc": lambda root: case_reset(root, "reset_stc"),
     "ring": case_ring,
     "backpressure": case_backpressure,
+    "reset_queue": case_reset_queue,
     "review": case_review,
     "buffer": case_buffer,
     "switch": case_switch,

@@ -118,3 +118,8 @@ from = ["u_ring_reset.release_stage[1]"]
 to = ["scan_out[7]"]
 modes = ["func"]
 reason = "chain 7 ends on the ring reset synchronizer's last stage, and scan_out is read only in shift mode"
+
+# Faults of this project
+[[fault]]
+patch = "tests/faults/queue_ahead_write_reset.patch"
+fails = "bench:run/test=reset_queue"

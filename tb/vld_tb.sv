@@ -16,6 +16,15 @@ module vld_tb;
   localparam int QUEUE_SRAM_EVENTS = 256;
   localparam int QUEUE_CAPACITY = 1 + 2 + QUEUE_SRAM_EVENTS + 8;
 
+  // Events outside the SRAM while the port stalls: the port register and two read-ahead entries
+  localparam int QUEUE_OUTSIDE_SRAM = 1 + 2;
+
+  // Reset points of reset_queue, in event words taken from a filled queue
+  // Consecutive counts put the reset at every phase of the SRAM reads that refill the read-ahead
+  // entries, with an even and an odd number of events passed through them.
+  localparam int QUEUE_RESET_FIRST_WORDS = 6;
+  localparam int QUEUE_RESET_POINTS = 8;
+
   // Lane register whose write re-arms the buffer model after a time-base restart
   // The other half of TIME_OFFSET is written first.
   localparam int OFFSET_TIME_REARM = 1;
@@ -583,7 +592,7 @@ module vld_tb;
   // Set the idle words and the ev_ready pattern of the case
   task automatic set_traffic();
     case (case_name)
-      "workload", "latency", "review", "ring", "reset_core", "switch", "size",
+      "workload", "latency", "review", "ring", "reset_core", "reset_queue", "switch", "size",
       "size_window": begin
         gap_percent = 0;
         u_events.ready_percent = 100;
@@ -1526,6 +1535,92 @@ module vld_tb;
     ring_read(ADDRESS_QUEUE_LEVEL, 32'h0);
   endtask
 
+  // Wait until QUEUE_LEVEL reads a number of events
+  task automatic wait_queue_level(int level, string step);
+    logic [63:0] start;
+    start = cycle;
+    forever begin
+      ring_read(ADDRESS_QUEUE_LEVEL, 32'h0, 32'h0);
+      if (u_ring.read_data[8:0] == 9'(level)) begin
+        return;
+      end
+      if (cycle - start > STALL_CYCLES) begin
+        fail($sformatf("%s: QUEUE_LEVEL reads %0d, %0d expected", step, u_ring.read_data[8:0], level));
+        stop();
+      end
+    end
+  endtask
+
+  // Reset the core while the queue drains from its SRAM, at a sweep of points
+  // Each pass fills the queue with ev_ready low, takes some words and asserts rst_n. The lane then
+  // starts its stream again, and every event after the release must come as expected, with no
+  // event from before the reset and none lost. The last pass drains the queue to the end.
+  task automatic run_reset_queue();
+    int          events;
+    int          words;
+    int          base;
+    logic [63:0] start;
+
+    events = u_events.outstanding();
+    if (events <= QUEUE_OUTSIDE_SRAM + QUEUE_RESET_FIRST_WORDS + QUEUE_RESET_POINTS
+        || events > QUEUE_OUTSIDE_SRAM + QUEUE_SRAM_EVENTS) begin
+      fail($sformatf("reset_queue: %0d events do not keep the SRAM reading at every reset point",
+                     events));
+      stop();
+    end
+    for (int pass = 0; pass <= QUEUE_RESET_POINTS; pass++) begin
+
+      // Fill the queue with the port stalled
+      u_events.hold = 1'b1;
+      start_streams();
+      wait_traffic(100);
+      wait_queue_level(events - QUEUE_OUTSIDE_SRAM, $sformatf("reset_queue: pass %0d", pass));
+      if (pass == QUEUE_RESET_POINTS) begin
+        break;
+      end
+
+      // Take some words, then assert rst_n between two of them
+      words = QUEUE_RESET_FIRST_WORDS + pass;
+      base = u_events.words_taken;
+      start = cycle;
+      u_events.hold = 1'b0;
+      while (u_events.words_taken - base < words) begin
+        clock_edge();
+        if (cycle - start > EVENT_WAIT_CYCLES) begin
+          fail($sformatf("reset_queue: pass %0d: %0d of %0d words taken", pass,
+                         u_events.words_taken - base, words));
+          stop();
+        end
+      end
+      $display("[%0t] reset_queue: pass %0d, rst_n asserted after %0d words", $realtime, pass, words);
+      stream_run = '0;
+      stream_restart = 1'b1;
+      #(4.3);
+      rst_n = 1'b0;
+      u_events.hold = 1'b1;
+      core_reset_check = 1'b1;
+      u_events.in_reset = 1'b1;
+      u_events.port_reset();
+      repeat (4) clock_edge();
+      #(6.9);
+      rst_n = 1'b1;
+      clock_edge();
+      clock_edge();
+      core_reset_check = 1'b0;
+      u_events.in_reset = 1'b0;
+      u_events.port_reset();
+      stream_restart = 1'b0;
+
+      // Start the case again on the emptied queue
+      ring_read(ADDRESS_QUEUE_LEVEL, 32'h0, 32'h0000_01FF);
+      u_events.load({folder, "/expect.evt"});
+      configure();
+    end
+    u_events.hold = 1'b0;
+    $display("[%0t] reset_queue: last pass, queue drained to the end", $realtime);
+    wait_events();
+  endtask
+
   // Add up the errors of every part of the bench
   function automatic int error_count();
     int errors;
@@ -1554,6 +1649,7 @@ module vld_tb;
       "reset_ring": run_reset_ring();
       "reset_stc": run_reset_stc();
       "backpressure": run_backpressure();
+      "reset_queue": run_reset_queue();
       "switch": run_switch();
       "size", "size_window": run_size();
       default: run_streams();

@@ -37,6 +37,7 @@ module vld_tb_events
 
   // counts
   int received;
+  int words_taken;
   int discarded;
   int matched;
   int last_source;
@@ -72,6 +73,7 @@ module vld_tb_events
     pending = 1'b0;
     pending_data = '0;
     received = 0;
+    words_taken = 0;
     discarded = 0;
     matched = 0;
     last_source = -1;
@@ -220,6 +222,7 @@ module vld_tb_events
       have_first = 1'b0;
     end else if (ev_valid && ev_ready) begin
       pending = 1'b0;
+      words_taken++;
       if (ev_data[31]) begin
         if (have_first) begin
           fail($sformatf("first word %08h follows first word %08h", ev_data, first_word));
