@@ -112,3 +112,7 @@ scheme = "qualified"
 from = ["u_stc_time.held_base", "u_stc_time.held_restart"]
 reason = "the time base and its restart flag are held in the stc_clk domain from one toggle to the next, and the core loads them only on the synchronized toggle"
 
+# Faults of this project
+[[fault]]
+patch = "tests/faults/queue_ahead_write_reset.patch"
+fails = "bench:run/test=reset_queue"
