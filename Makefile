@@ -10,6 +10,12 @@ LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_BUILD := $(BUILD)
 
+# Thread count of every OpenROAD stage
+# Runs are recorded at twelve threads, and only placement has been compared at other counts, so the
+# count is pinned for a run to repeat the recorded one.
+FLOW_THREADS ?= 12
+export FLOW_THREADS
+
 # Yosys's ABC hangs where TMPDIR is long
 export TMPDIR := /tmp
 

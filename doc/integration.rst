@@ -306,7 +306,8 @@ Scan
 The block has full scan in eight chains of 1,448 or 1,449 flops (11,585
 scan flops in release 1.0), stitched by placement. A lockup latch stands wherever a
 chain changes clock domain, so the chains shift with the three clocks in
-phase. ``scan_en`` selects the scan path of every flop and opens every clock
+phase. Each chain's last flop is on clk, the clock on which ``scan_in`` and
+``scan_out`` are timed. ``scan_en`` selects the scan path of every flop and opens every clock
 gate.
 
 To shift the chains, you:

@@ -747,7 +747,8 @@ Test
 
 The block has full scan in eight chains, balanced within one flop and
 stitched by placement after global placement. A lockup latch stands wherever
-a chain changes clock domain, and no chain ends on a synchronizer's first
+a chain changes clock domain. Every chain ends on a clk register, because
+the scan ports are timed on clk, and no chain ends on a synchronizer's first
 stage. ``scan_en`` drives the scan multiplexers and the test enable of every
 clock gate. ``test_mode`` bypasses the reset synchronizers. Clock gates are
 kit cells (``sky130_fd_sc_hd__sdlclkp``) behind the ``clk_gate`` wrapper,
