@@ -104,7 +104,7 @@
       "+test=reset_stc",
       "+test=ring+reset_ring",
       "+test=backpressure",
-      "+test=reset_queue",
+      "+test=reset_queue+reset_overflow",
       "+test=real",
       "+test=faults_h264",
       "+test=faults_mpeg2",

@@ -286,6 +286,11 @@ or sequence header.
      - One H.264 picture of 4x4 macroblocks on lane 0 with
        ``MB_BITS_LIMIT`` 16 and ``LEVEL_LIMIT`` 1, which gives 30 events of
        one class.
+   * - ``reset_overflow``
+     - Two H.264 streams on lanes 0 and 1 and one MPEG-2 stream on lane 2,
+       pictures of 8x6 macroblocks with ``MB_BITS_LIMIT`` 16 and
+       ``LEVEL_LIMIT`` 1, which give 339 events. Lane 0 carries two
+       pictures and the others one each.
    * - ``real``
      - The real-encoder streams, with no events. Lane 2 carries both MPEG-2
        streams.

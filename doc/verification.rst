@@ -228,9 +228,15 @@ Cases
        one cycle, see below.
      - none, low then 50 % high
    * - ``reset_queue``
-     - ``rst_n`` alone while the queue drains from its SRAM, at eight
-       points of the drain, see below.
+     - ``rst_n`` alone while the queue fills, at eight consecutive cycles
+       from the first event at the port, and while it drains from its
+       SRAM, at eight points of the drain, see below.
      - none, low then high
+   * - ``reset_overflow``
+     - ``rst_n`` alone while the lanes run on into a full queue, then a
+       second overflow whose ``EVENTS_LOST`` count starts from the reset,
+       see below.
+     - none, low then 50 % high
    * - ``real``
      - Streams from real encoders, with no event.
      - 10 %, 70 % high
@@ -320,7 +326,7 @@ Runs
 Sign-off starts the bench once for each entry of ``"bench"`` ``"plusargs"``
 in ``design.json``, allows at most twelve runs and needs all of them together
 to take less than 40 s. ``tb/run.sh`` starts the same runs. The twelve runs
-below hold the sixteen cases. Sign-off allows no further run, so a new case
+below hold the seventeen cases. Sign-off allows no further run, so a new case
 must join one of them. ``workload`` stays alone because sign-off takes the figure
 ``bench_cycles`` and the activity for power from it, and ``latency`` stays
 alone for its figure ``event_latency_cycles``. Each run of several cases groups
@@ -343,8 +349,9 @@ cases on a common subject.
      - ``ring``, then ``reset_ring``, both on the register ring
    * - ``backpressure``
      - ``backpressure``
-   * - ``reset_queue``
-     - ``reset_queue``
+   * - ``reset_queue+reset_overflow``
+     - ``reset_queue``, then ``reset_overflow``, both on resets of the event
+       queue
    * - ``real``
      - ``real``
    * - ``faults_h264``
@@ -357,9 +364,9 @@ cases on a common subject.
      - ``buffer``, then ``size_window`` and ``size``, all on the buffer
        model
 
-With one simulator thread for each run, the twelve runs take about 12 s
+With one simulator thread for each run, the twelve runs take about 15 s
 together. The longest, ``review+switch`` and ``buffer+size_window+size``,
-take about 2 s each, and ``reset_queue`` takes about 0.3 s.
+take about 3 s each, and ``reset_queue+reset_overflow`` takes about 1.2 s.
 
 Resets
 ~~~~~~
@@ -446,38 +453,88 @@ index counted from the lane's enable.
 
 In ``reset_queue`` lane 0 carries one H.264 picture of 4x4 macroblocks with
 ``MB_BITS_LIMIT`` 16 and ``LEVEL_LIMIT`` 1, whose 30 events all fall into
-one class, so their whole order is checked. In each pass the bench holds
-``ev_ready`` low until ``QUEUE_LEVEL`` reads 27, which leaves three events in
-the port register and the two read-ahead entries (chapter *Common units*,
-section *Event queue*). It then holds ``ev_ready`` high and asserts ``rst_n``
-between two ``clk`` edges once a given number of event words has been taken,
-6 in the first pass and one more in each of the next seven. The reset thus
-falls in eight consecutive cycles of a drain in which the SRAM refills the
-read-ahead entries, after an even and after an odd number of events through
-them. ``ev_ready`` is low from the next edge, and ``es_ready`` and
-``ev_valid`` are checked low until the synchronized release. After the
-release ``QUEUE_LEVEL`` must read 0. The bench writes ``config.reg`` again
-and restarts the lane from its first word, and the next pass compares the
-events that it takes with the head of ``expect.evt``. The ninth pass drains
-the queue to the end, and every expected event must come exactly once. The
-check rests on the interface specification, section *Resets*: ``rst_n``
-clears the event queue, so no event from before a reset may come after it
-and none found after it may be lost or reordered.
+one class, so their whole order is checked. Most macroblocks give two
+events. Every pass starts the lane with ``ev_ready`` low.
 
-A copy of the RTL in which the read-ahead write pointer of ``event_queue``
-keeps its value through ``rst_n`` (the one-line change that removes the
-pointer's reset assignment) fails ``reset_queue`` with 22 errors. The first
-is ``event 81000001 00080006, expected 81300001 000001e2 (class 0 0)`` at
-69,806.2 ns, in the pass after the first reset, where the first two events
-read from the SRAM come out swapped. The other eleven runs pass that copy.
-The fault shows only when ``rst_n`` falls while the pointer is 1 and events
-then pass through the SRAM, and Verilator starts every flop at 0, both in
-``tb/run.sh`` and in sign-off's build (``--x-initial unique`` without
-``+verilator+rand+reset``), so the power-up reset hides it. Sign-off's
-``faults`` check plants the same change from
-``tests/faults/queue_ahead_write_reset.patch`` and passes only when the run
-``reset_queue`` goes from pass to fail. That check runs with ``make
-signoff``, not with ``make function``.
+The first eight passes reset the core early in the fill. The bench waits for
+the edge at which ``ev_valid`` rises and asserts ``rst_n`` between two
+``clk`` edges 0 cycles after it in the first pass and one cycle later in
+each of the next seven. The first event has gone straight to the port
+register. The second, which belongs to the same macroblock, goes through the
+input FIFO into the SRAM in two writes (chapter *Common units*, section
+*Event queue*), so the sweep puts the reset while the FIFO holds that event
+and between its two writes. In a simulation that printed the queue's state,
+which the bench never reads, the second event reached the queue one cycle
+after the first, the FIFO held it at the first four resets, and the fourth
+reset fell between its two writes.
+
+The next nine passes drain the queue. The bench holds ``ev_ready`` low until
+``QUEUE_LEVEL`` reads 27, which leaves three events in the port register and
+the two read-ahead entries. It then holds ``ev_ready`` high and asserts
+``rst_n`` between two ``clk`` edges once a given number of event words has
+been taken, 6 in the first of these passes and one more in each of the next
+seven. The reset thus falls in eight consecutive cycles of a drain in which
+the SRAM refills the read-ahead entries, after an even and after an odd
+number of events through them.
+
+At every reset ``ev_ready`` is low from the next edge, and ``es_ready`` and
+``ev_valid`` are checked low until the synchronized release. From the
+release ``ev_ready`` is high, and ``QUEUE_LEVEL`` must read 0. The bench
+writes ``config.reg`` again, and until that is done every lane is disabled,
+so any event that comes is an error (reported as an event of a disabled
+lane, or as unexpected for ``EVENTS_LOST``). It then restarts the lane from
+its first word, and the next pass compares the events that it takes with the
+head of ``expect.evt``. The last pass drains the queue to the end, and every
+expected event must come exactly once. The check rests on the interface
+specification, section *Resets*: ``rst_n`` clears the event queue and
+disables every lane, so no event from before a reset may come after it and
+none found after it may be lost or reordered.
+
+``reset_overflow`` resets the core while the queue drops events, see *Queue
+overflow* below.
+
+Four copies of the RTL, each without one reset assignment of
+``event_queue`` (the one-line change that removes it), fail the run
+``reset_queue+reset_overflow``, and the other eleven runs pass each of them.
+Each fault shows only when ``rst_n`` falls in the state that the table
+gives, and Verilator starts every flop at 0, both in ``tb/run.sh`` and in
+sign-off's build (``--x-initial unique`` without ``+verilator+rand+reset``),
+so the power-up reset hides it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register without its reset
+     - State at the reset on the present RTL
+     - Errors of the run, first message
+   * - ``ahead_write``, the read-ahead write pointer
+     - 1, in the last fill pass and in four drain passes
+     - 35 in ``reset_queue``. ``event 81000001 00080006, expected 81300001
+       000001e2 (class 0 0)`` at 138,006.2 ns, in the first drain pass,
+       where the first two events read from the SRAM come out swapped.
+   * - ``input_count``, the events in the input FIFO
+     - 1 in the first four fill passes, 8 in ``reset_overflow``
+     - 4 in ``reset_queue`` and 191 in ``reset_overflow``. ``event
+       81000001 000002ba of disabled lane 0`` at 18,256.2 ns, after the
+       first fill reset, where the FIFO sends a stale copy of the first
+       event.
+   * - ``writer_half``, the SRAM writer's second-word flag
+     - 1 in the fourth fill pass
+     - 32 in ``reset_queue``. ``event 800002ba 01300001 of disabled lane
+       0`` at 55,843.8 ns, where the SRAM gives an event made of the
+       first event's second word and the second event's first word.
+   * - ``lost_count``, the count of dropped events
+     - 70 in ``reset_overflow``
+     - 1 in ``reset_overflow``. ``unexpected event f3100000 7ffc0046 (class
+       2 7)`` at 531,931.2 ns, an ``EVENTS_LOST`` event with the count from
+       before the reset, right after the release.
+
+Sign-off's ``faults`` check plants each change from its patch under
+``tests/faults/`` (``queue_ahead_write_reset.patch``,
+``queue_input_count_reset.patch``, ``queue_writer_half_reset.patch`` and
+``queue_lost_count_reset.patch``) and passes only when the run
+``reset_queue+reset_overflow`` goes from pass to fail. That check runs with
+``make signoff``, not with ``make function``.
 
 Queue overflow
 ~~~~~~~~~~~~~~
@@ -495,6 +552,23 @@ part of its expected events, 267 in all, and then one ``EVENTS_LOST`` event
 whose detail is the number of expected events less 267. ``QUEUE_LEVEL`` must
 read 256 while the queue is full and 0 at the end. An event dropped while the
 queue still had room shows up as a class whose events arrive out of order.
+
+In ``reset_overflow`` the three lanes carry legal streams with the same
+limits, which give 339 events. The bench holds ``ev_ready`` low, and once
+every word has been taken and ``QUEUE_LEVEL`` reads 256 it asserts ``rst_n``
+as in ``reset_queue``, with the same checks until the lanes restart. The
+lanes are then still decoding their last words, whose events the full queue
+drops and counts. In a simulation that printed the queue's state, the count
+was 70 at the reset and its last increment came 40 cycles before it. After
+the release the bench writes ``config.reg`` again, starts every lane from its
+first word with ``ev_ready`` low and checks the second overflow as in
+``backpressure``: the leading 267 events and one ``EVENTS_LOST`` event with
+72, the events of the second pass less 267. The interface specification,
+section *Event queue*, counts every dropped event in a later
+``EVENTS_LOST`` event and starts the count again from 0 once it is queued,
+and ``rst_n`` clears the queue, so a count kept through the reset shows as an
+``EVENTS_LOST`` event before the lanes restart, or as a larger count in the
+second overflow.
 
 Figures
 -------
@@ -616,8 +690,8 @@ input can expose is listed with its equivalence proof, which
 
 The figures of ``signoff run signoff/vld.toml --only
 lock,design,bench,mutants,coverage`` on the RTL of commit ``536c0a5``, with
-the bench that holds ``reset_queue``, are these. The lock check passed with
-the locked limits.
+the bench that holds ``reset_queue`` and ``reset_overflow``, are these. The
+lock check passed with the locked limits.
 
 .. list-table::
    :header-rows: 1
@@ -876,17 +950,14 @@ field in every cycle passes every run. The ``lane_rec`` unit bench checks
 count_every_cycle``).
 
 Each of the 21 reset assignments of ``event_queue`` was removed in turn from
-a copy of the RTL, and the twelve runs were started on every copy. Twelve of
-the copies fail, ten of them in ``reset_queue`` alone, and nine pass every
-run. In six of those nine the register cannot change an output, as read from
-the RTL and not proved. ``ev_data`` and ``second_word`` are loaded before
-they are used. ``head_wait``, ``bucket_turn`` and ``read_issued_half`` are
-written at the first clock edge after the release, before they can take
-effect, and ``read_issued`` can at most write the first word of a read-ahead
-entry that is written again before it is sent. The other three would show after a reset that falls
-while the input FIFO holds events (``input_count``), while a full queue drops
-events (``lost_count``) or between the two SRAM writes of an event
-(``writer_half``). No run resets the core in those states. The
+a copy of the RTL, and the twelve runs were started on every copy. Fifteen of
+the copies fail, thirteen of them in ``reset_queue+reset_overflow`` alone,
+and six pass every run. In those six the register cannot change an output,
+as read from the RTL and not proved. ``ev_data`` and ``second_word`` are
+loaded before they are used. ``head_wait``, ``bucket_turn`` and
+``read_issued_half`` are written at the first clock edge after the release,
+before they can take effect, and ``read_issued`` can at most write the first
+word of a read-ahead entry that is written again before it is sent. The
 ``event_queue`` unit bench asserts ``rst_n`` only at its start, and it passes
 the copy without the read-ahead write pointer's reset.
 
@@ -905,12 +976,12 @@ A lane counts as drained after a fixed wait, not by observation, so a lane
 that decodes very slowly would show a larger latency rather than an error.
 In ``reset_stc`` the access units before the restart have DTS far ahead of
 the lane's time, because the restart clears the buckets at a time that
-depends on the clocks. In ``backpressure`` the expected ``EVENTS_LOST``
-count rests on the queue capacity of 267 events, which holds only while
-events arrive no faster than one every second cycle. The run never fills the
-queue's input FIFO while the SRAM has room, so a queue that drops events as
-soon as that FIFO is full passes it. Such a queue fails the ``event_queue``
-unit bench.
+depends on the clocks. In ``backpressure`` and ``reset_overflow`` the
+expected ``EVENTS_LOST`` count rests on the queue capacity of 267 events,
+which holds only while events arrive no faster than one every second cycle.
+Neither run fills the queue's input FIFO while the SRAM has room, so a queue
+that drops events as soon as that FIFO is full passes both. Such a queue
+fails the ``event_queue`` unit bench.
 
 The ``coef_vld`` unit bench fails with seed 6 (``nbr_ready 4 cycles after
 mb_start of the next address``, MBAFF picture 12, macroblock 47). The slice

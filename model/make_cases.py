@@ -1218,12 +1218,41 @@ def case_reset_queue(root):
     build, _ = h264_streams_lane(0, [(90, 1, None, options)], config=config)
     events = expected_events([build], check=False)
     text = ("One H.264 High picture of 4x4 macroblocks on lane 0 with MB_BITS_LIMIT 16 and LEVEL_LIMIT 1, "
-            f"which gives {len(events)} events, all in one class. The bench holds ev_ready low until the "
-            "queue holds every event, drains a few of them and asserts rst_n, then sends config.reg "
-            "again and restarts the lane from word 0, several times. Every event after each release "
-            "is compared, and the last pass drains the queue to the end.\n"
+            f"which gives {len(events)} events, all in one class. The bench first asserts rst_n at "
+            "consecutive cycles of a fill with ev_ready low, counted from the first event at the port. "
+            "It then holds ev_ready low until the queue holds every event, drains a few of them and "
+            "asserts rst_n, several times. After each reset it sends config.reg again and restarts the "
+            "lane from word 0. No event may come before the restart, the events that the next pass "
+            "takes are compared, and the last pass drains the queue to the end.\n"
             + describe_lane(build, "one H.264 High legal stream."))
     write_builds(root, "reset_queue", [build], text, events)
+
+
+def case_reset_overflow(root):
+    print("case reset_overflow")
+    builds = []
+    notes = []
+    options = dict(profile=100, width=8, height=6, mode="frame")
+    for lane, pictures in enumerate((2, 1, 1)):
+        rng = random.Random(95 + lane)
+        config = LaneConfig(mpeg2=lane == 2, time_offset=rng.randrange(1 << 33), mb_bits_limit=16, level_limit=1)
+        if lane == 2:
+            build, _ = mpeg2_lane(lane, 95 + lane, pictures, None, config=config, width=8, height=6)
+            kind = "an MPEG-2 legal stream"
+        else:
+            build, _ = h264_streams_lane(lane, [(95 + lane, pictures, None, options)], config=config)
+            kind = "one H.264 High legal stream"
+        builds.append(build)
+        count = "one picture" if pictures == 1 else "two pictures"
+        notes.append(describe_lane(build, f"{kind}, {count} of 8x6 macroblocks."))
+    events = expected_events(builds, check=False)
+    text = ("Legal streams on every lane with MB_BITS_LIMIT 16 and LEVEL_LIMIT 1, which give "
+            f"{len(events)} events, more than the queue holds. The bench holds ev_ready low, lets the "
+            "queue overflow and asserts rst_n while the lanes run on into the full queue. It then sends "
+            "config.reg again, restarts every lane from word 0 with ev_ready low, and computes the "
+            "EVENTS_LOST count of the second overflow itself.\n"
+            + "\n".join(notes))
+    write_builds(root, "reset_overflow", builds, text, events)
 
 
 def case_review(root):
@@ -1570,6 +1599,7 @@ CASES = {
     "ring": case_ring,
     "backpressure": case_backpressure,
     "reset_queue": case_reset_queue,
+    "reset_overflow": case_reset_overflow,
     "review": case_review,
     "buffer": case_buffer,
     "switch": case_switch,

@@ -115,4 +115,16 @@ reason = "the time base and its restart flag are held in the stc_clk domain from
 # Faults of this project
 [[fault]]
 patch = "tests/faults/queue_ahead_write_reset.patch"
-fails = "bench:run/test=reset_queue"
+fails = "bench:run/test=reset_queue+reset_overflow"
+
+[[fault]]
+patch = "tests/faults/queue_input_count_reset.patch"
+fails = "bench:run/test=reset_queue+reset_overflow"
+
+[[fault]]
+patch = "tests/faults/queue_writer_half_reset.patch"
+fails = "bench:run/test=reset_queue+reset_overflow"
+
+[[fault]]
+patch = "tests/faults/queue_lost_count_reset.patch"
+fails = "bench:run/test=reset_queue+reset_overflow"

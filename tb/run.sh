@@ -20,7 +20,7 @@ build folder (build/bench).
 TEXT
 }
 
-runs_all=(workload latency reset_core reset_stc ring+reset_ring backpressure reset_queue real
+runs_all=(workload latency reset_core reset_stc ring+reset_ring backpressure reset_queue+reset_overflow real
           faults_h264 faults_mpeg2 review+switch buffer+size_window+size)
 build=${VLD_BENCH_BUILD:-build/bench}
 jobs=${JOBS:-2}

@@ -25,6 +25,11 @@ module vld_tb;
   localparam int QUEUE_RESET_FIRST_WORDS = 6;
   localparam int QUEUE_RESET_POINTS = 8;
 
+  // Reset points of reset_queue's fill, in clk cycles after the first event reaches the stalled port
+  // The case's second event comes from the same macroblock one cycle after the first, so it
+  // passes through the input FIFO and is written into the SRAM within these cycles.
+  localparam int QUEUE_FILL_POINTS = 8;
+
   // Lane register whose write re-arms the buffer model after a time-base restart
   // The other half of TIME_OFFSET is written first.
   localparam int OFFSET_TIME_REARM = 1;
@@ -605,7 +610,7 @@ module vld_tb;
         gap_percent = 0;
         u_events.ready_percent = 80;
       end
-      "backpressure": begin
+      "backpressure", "reset_overflow": begin
         gap_percent = 0;
         u_events.hold = 1'b1;
       end
@@ -1490,22 +1495,27 @@ module vld_tb;
   endtask
 
   // Hold ev_ready low until the queue has overflowed, then drain it
-  task automatic run_backpressure();
+  // The queue keeps the events found first, so each class must give the head of its expected
+  // events, QUEUE_CAPACITY in all, and then one EVENTS_LOST event with the rest.
+  task automatic run_overflow(string step);
     int events;
     int lost;
+    int base;
 
+    base = u_events.received;
+    u_events.hold = 1'b1;
     start_streams();
     wait_traffic(100);
     repeat (DRAIN_WAIT_CYCLES) clock_edge();
     events = u_events.outstanding();
-    if (u_events.received != 0) begin
-      fail("events taken while ev_ready was low");
+    if (u_events.received != base) begin
+      fail($sformatf("%s: events taken while ev_ready was low", step));
     end
     if (events <= QUEUE_CAPACITY) begin
-      fail($sformatf("%0d events cannot overflow a queue of %0d", events, QUEUE_CAPACITY));
+      fail($sformatf("%s: %0d events cannot overflow a queue of %0d", step, events, QUEUE_CAPACITY));
     end
     lost = events - QUEUE_CAPACITY;
-    $display("[%0t] backpressure: %0d events found while ev_ready was low, %0d lost", $realtime,
+    $display("[%0t] %s: %0d events found while ev_ready was low, %0d lost", $realtime, step,
              events, lost);
     ring_read(ADDRESS_QUEUE_LEVEL, QUEUE_SRAM_EVENTS);
 
@@ -1514,23 +1524,23 @@ module vld_tb;
     u_events.prefix_only = 1'b1;
     u_events.ready_percent = 50;
     u_events.hold = 1'b0;
-    while (u_events.received < QUEUE_CAPACITY + 1) begin
+    while (u_events.received - base < QUEUE_CAPACITY + 1) begin
       clock_edge();
-      if (cycle - u_events.last_event_cycle > EVENT_WAIT_CYCLES && u_events.received > 0) begin
+      if (cycle - u_events.last_event_cycle > EVENT_WAIT_CYCLES && u_events.received > base) begin
         break;
       end
     end
     repeat (QUIET_CYCLES) clock_edge();
 
-    if (u_events.received != QUEUE_CAPACITY + 1) begin
-      fail($sformatf("%0d events came out of a full queue, %0d expected", u_events.received,
-                     QUEUE_CAPACITY + 1));
+    if (u_events.received - base != QUEUE_CAPACITY + 1) begin
+      fail($sformatf("%s: %0d events came out of a full queue, %0d expected", step,
+                     u_events.received - base, QUEUE_CAPACITY + 1));
     end
     if (u_events.last_source != SOURCE_BLOCK) begin
-      fail("EVENTS_LOST was not the last event");
+      fail($sformatf("%s: EVENTS_LOST was not the last event", step));
     end
     if (u_events.outstanding(SOURCE_BLOCK) != 0) begin
-      fail("EVENTS_LOST missing");
+      fail($sformatf("%s: EVENTS_LOST missing", step));
     end
     ring_read(ADDRESS_QUEUE_LEVEL, 32'h0);
   endtask
@@ -1551,10 +1561,42 @@ module vld_tb;
     end
   endtask
 
-  // Reset the core while the queue drains from its SRAM, at a sweep of points
-  // Each pass fills the queue with ev_ready low, takes some words and asserts rst_n. The lane then
-  // starts its stream again, and every event after the release must come as expected, with no
-  // event from before the reset and none lost. The last pass drains the queue to the end.
+  // Assert rst_n between two clk edges, then start the case again on the emptied queue
+  // ev_ready is high from the release until the next pass holds it, so that an event left from
+  // before the reset is taken at once. Every lane is disabled until config.reg has been written
+  // again, so any lane event in that time is an error, and any other is unexpected.
+  task automatic reset_and_restart(string step);
+    $display("[%0t] %s: rst_n asserted", $realtime, step);
+    stream_run = '0;
+    stream_restart = 1'b1;
+    #(4.3);
+    rst_n = 1'b0;
+    u_events.hold = 1'b1;
+    core_reset_check = 1'b1;
+    u_events.in_reset = 1'b1;
+    u_events.port_reset();
+    u_events.load({folder, "/expect.evt"});
+    u_events.forbidden = '1;
+    repeat (4) clock_edge();
+    #(6.9);
+    rst_n = 1'b1;
+    clock_edge();
+    clock_edge();
+    core_reset_check = 1'b0;
+    u_events.in_reset = 1'b0;
+    u_events.port_reset();
+    u_events.hold = 1'b0;
+    stream_restart = 1'b0;
+    ring_read(ADDRESS_QUEUE_LEVEL, 32'h0, 32'h0000_01FF);
+    configure();
+    u_events.forbidden = '0;
+  endtask
+
+  // Reset the core while the queue fills and while it drains, at two sweeps of points
+  // Each pass starts the lane with ev_ready low and asserts rst_n at its point. No event may come
+  // after the release until the lane starts its stream again, and the events that the next pass
+  // takes must be the head of expect.evt, with none from before the reset and none lost. The last
+  // pass drains the queue to the end.
   task automatic run_reset_queue();
     int          events;
     int          words;
@@ -1568,6 +1610,23 @@ module vld_tb;
                      events));
       stop();
     end
+
+    // Assert rst_n at consecutive cycles of the fill, counted from the first event at the port
+    for (int point = 0; point < QUEUE_FILL_POINTS; point++) begin
+      u_events.hold = 1'b1;
+      start_streams();
+      start = cycle;
+      while (!ev_valid) begin
+        clock_edge();
+        if (cycle - start > EVENT_WAIT_CYCLES) begin
+          fail($sformatf("reset_queue: fill point %0d: no event at the port", point));
+          stop();
+        end
+      end
+      repeat (point) clock_edge();
+      reset_and_restart($sformatf("reset_queue: fill, %0d cycles after the first event", point));
+    end
+
     for (int pass = 0; pass <= QUEUE_RESET_POINTS; pass++) begin
 
       // Fill the queue with the port stalled
@@ -1592,33 +1651,27 @@ module vld_tb;
           stop();
         end
       end
-      $display("[%0t] reset_queue: pass %0d, rst_n asserted after %0d words", $realtime, pass, words);
-      stream_run = '0;
-      stream_restart = 1'b1;
-      #(4.3);
-      rst_n = 1'b0;
-      u_events.hold = 1'b1;
-      core_reset_check = 1'b1;
-      u_events.in_reset = 1'b1;
-      u_events.port_reset();
-      repeat (4) clock_edge();
-      #(6.9);
-      rst_n = 1'b1;
-      clock_edge();
-      clock_edge();
-      core_reset_check = 1'b0;
-      u_events.in_reset = 1'b0;
-      u_events.port_reset();
-      stream_restart = 1'b0;
-
-      // Start the case again on the emptied queue
-      ring_read(ADDRESS_QUEUE_LEVEL, 32'h0, 32'h0000_01FF);
-      u_events.load({folder, "/expect.evt"});
-      configure();
+      reset_and_restart($sformatf("reset_queue: pass %0d, %0d words taken", pass, words));
     end
     u_events.hold = 1'b0;
     $display("[%0t] reset_queue: last pass, queue drained to the end", $realtime);
     wait_events();
+  endtask
+
+  // Reset the core once the queue has overflowed, then let the emptied queue overflow again
+  // The second EVENTS_LOST event must count only the events that were dropped after the reset.
+  task automatic run_reset_overflow();
+    u_events.hold = 1'b1;
+    start_streams();
+    wait_traffic(100);
+    if (u_events.outstanding() <= QUEUE_CAPACITY) begin
+      fail($sformatf("reset_overflow: %0d events cannot overflow a queue of %0d",
+                     u_events.outstanding(), QUEUE_CAPACITY));
+    end
+    ring_read(ADDRESS_QUEUE_LEVEL, QUEUE_SRAM_EVENTS);
+    reset_and_restart($sformatf("reset_overflow: every word taken, %0d events",
+                                u_events.outstanding()));
+    run_overflow("reset_overflow");
   endtask
 
   // Add up the errors of every part of the bench
@@ -1648,8 +1701,9 @@ module vld_tb;
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_stc": run_reset_stc();
-      "backpressure": run_backpressure();
+      "backpressure": run_overflow("backpressure");
       "reset_queue": run_reset_queue();
+      "reset_overflow": run_reset_overflow();
       "switch": run_switch();
       "size", "size_window": run_size();
       default: run_streams();
