@@ -64,13 +64,15 @@ foreach inst [$block getInsts] {
 
 # End the last chain on a ring_clk register
 set bterm [$block findBTerm {scan_out[7]}]
-set end_flop ""
+set feeding_net ""
 foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set end_flop [$iterm getInst] }
+    if {[$iterm isOutputSignal] && [set scan_input [[$iterm getInst] findITerm SCD]] ne "NULL"} {
+        set feeding_net [$scan_input getNet]
+    }
 }
 foreach inst [$block getInsts] {
     if {![string match *__sdf* [[$inst getMaster] getName]] || [clock_domain $inst] ne "ring_clk"} continue
-    if {$end_flop ne "" && [[$end_flop findITerm SCD] getNet] eq [[$inst findITerm Q] getNet]} continue
+    if {$feeding_net ne "" && $feeding_net eq [[$inst findITerm Q] getNet]} continue
     $bterm disconnect
     $bterm connect [[$inst findITerm Q] getNet]
     puts "damage: scan_out\[7\] moved to the ring_clk register [$inst getName]"
