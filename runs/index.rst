@@ -430,3 +430,13 @@ on the macros' typical-only Liberty and is an estimate.
      - detailed route clean after pass 19 (1 h 48 min at twelve threads); 335 antenna nets; DRC, LVS and routing pass; no signal segment on met5
      - 110,312 synthesized
      - ``r40_round_three_laid_out.rst``
+   * - r41
+     - ``536c0a5``'s RTL (parser timing round) with every scan chain ending on a clk register (``77afd1a``), whole chain at twelve threads
+     - sign-off (SIGNOFF FAIL: clocks on the event queue's port register skew at ss, lvs and routing on one unfinished net; slack, electrical and antenna open)
+     - -2.20 (placed), -3.347 (clock stage), -5.509 (global routing), -6.768 (final database); sign-off -7.978 at ss
+     - -3,740.2 (placed), -5,724.6 (clock stage), -11,234.6 (global routing), -12,374.1 (final database); sign-off 14,320
+     - +0.096 at ff (clock stage, func), +0.019 at ff (global routing), +0.014 at ff (final database); sign-off passes
+     - 8
+     - 11 router violations on one net after 64 passes (2 h 26 min at twelve threads); 317 antenna nets; lvs and routing fail on that net; DRC fails on 4 met2 spacing faults of that net; 1 signal segment on met5
+     - 110,785 synthesized
+     - ``r41_scan_ends_on_clk.rst``

@@ -9,48 +9,55 @@ long-life grade: 80 MHz at ss, 1.60 V, 100 C with a 6 % aging derate on top
 of on-chip variation, tighter transition limits and double-width clock
 trunks on met4 and met5.
 
-![Final layout of run r40 with the cells colored by unit](runs/units_r40.png)
+![Final layout of run r41 with the cells colored by unit](runs/units_r41.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | not met. Present RTL (after the parser timing round): placed -2.20 ns (total -3,740 ns), not laid out further. Run r40 on the RTL before that round (`60cc2f3`): placed -3.38 ns, clock stage -3.717 ns, global routes -6.037 ns, final database -7.478 ns (OpenROAD), sign-off -9.013 ns at ss with 6,339 of 26,445 endpoints missing, setup passes at tt; hold at ff -0.003 ns on one path of the buffer model in both modes; scan_out[6] -0.399 ns against its output budget at ss. Run r35: placed -2.31 ns, sign-off -6.544 ns; run r38: sign-off -10.532 ns | placement of `536c0a5`'s RTL at four threads (branch build, `make place`); run r40 (`60cc2f3`, `make signoff FLOW_THREADS=12`), sign-off `slack`; run r35 (`0ba652b`); run r38 (`3e0c548`) |
+| Core clock at ss, 1.60 V, 100 C, long-life grade | 80 MHz (12.5 ns), placed WNS no worse than -0.63 ns, no negative slack at sign-off | not met. Run r41 on the present RTL (`536c0a5`, the parser timing round): placed -2.20 ns (total -3,740 ns), clock stage -3.347 ns, global routes -5.509 ns, final database -6.768 ns (OpenROAD), sign-off -7.978 ns at ss with 6,163 of 26,222 endpoints missing, setup passes at tt; hold passes at every corner in both modes. Run r40 (`60cc2f3`): placed -3.38 ns, sign-off -9.013 ns; run r35: placed -2.31 ns, sign-off -6.544 ns | run r41 (`make signoff` at twelve threads), sign-off `slack`; run r40 (`60cc2f3`); run r35 (`0ba652b`) |
 | Lane throughput | at least 50 Mbit/s | 235.4 Mbit/s | bench run `workload`, `make function` on the RTL of `536c0a5` and of `60cc2f3` |
 | Event latency | at most 8 cycles from the decode of the macroblock's last codeword | 8 cycles from the word's acceptance, also for an H.264 macroblock that ends in a zero byte at the end of its word with the next word 51 cycles later (59 cycles before the fix of design review row 30); 8 cycles with the next word 400 cycles later in a one-off copy of the bench with its drain wait set to 400 cycles, run on the RTL of that fix and not repeated since | bench run `latency`, `make function` on the RTL of `60cc2f3`; the one-off copy is not committed |
 | Cycles per 4x4 block | at most 2k+2 for k coefficients | asserted for every block of the decoder's unit bench, after a left-out block too | `make coef-bound` on `85d4d18` |
-| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | run r40: 110,312 synthesized cells (100,737 logic cells, 11,916 flops) at 3 lanes, seven SRAMs; run r38: 110,024; release 1.0: 109,384 | run r40 (`60cc2f3`), `make synth` and sign-off `size`; run r38; release 1.0 |
-| Starting utilization and outline | 48 %, about 1.5:1 | 48.73 % at the start of placement, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze (48.0 % at the freeze) | run r40 (`60cc2f3`), floorplan check |
-| Scan | eight chains balanced within one flop | run r40: 8 chains of 1,489 to 1,490 flops (11,916 in all), 2 lockup latches; the scan shift and four-state reset simulations of the final netlist pass. Not met: chain 7 ends on `u_ring_node.running`, whose D is tied and which the floorplan check reads as a synchronizer's first stage once repair has buffered its output, and sign-off's crossings group fails on it (ring_clk to scan_out[7]); the stitching picks the last ring_clk register by location | run r40, `make signoff` (own checks and `crossings`) |
+| Size | about 38,000 cells and eight SRAMs in the requirements; planned size corrected after trial synthesis to about 100,000 synthesized cells at 3 lanes with seven SRAMs, at most 200,000 | run r41: 110,785 synthesized cells (101,392 logic cells, 11,811 flops) at 3 lanes, seven SRAMs; run r40: 110,312; release 1.0: 109,384 | run r41 (`536c0a5`'s RTL), `make synth` and sign-off `size`; run r40; release 1.0 |
+| Starting utilization and outline | 48 %, about 1.5:1 | 48.73 % at the start of placement, core 3039.22 um by 2026.40 um (1.50:1), frozen at RTL freeze (48.0 % at the freeze) | run r41, floorplan check |
+| Scan | eight chains balanced within one flop | run r41: 8 chains of 1,476 or 1,477 flops (11,811 in all), 3 lockup latches, every chain ending on a clk register, so sign-off's crossings group passes; the scan shift simulations of the placed and final netlists and the four-state reset simulation of the final netlist pass | run r41 (`make signoff`, own checks and `crossings`); `make ci-floorplan` (item `scan output clock`) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7 %), 18 of 20 in control (90 %); of the six survivors, four are caught by unit benches and two are proved equivalent | `make function` on the RTL of `536c0a5` (and of `60cc2f3`, same figures) |
 | Coverage of the RTL by the bench | 90 % of lines and of branches | 97.2 % of lines, 95.0 % of branches (93.5 % on `60cc2f3`) | `make function` on the RTL of `536c0a5` |
-| Clock transitions | 0.35 ns on clock pins | not met. Run r40: 60 of 16,166 clock pins above 0.35 ns at ss (worst 0.588 ns at the tree buffer `clk_root_2_1_2_1_2_2_1`), 3 at tt, none at ff. Run r35: none above, worst 0.344 ns; run r38: 27 above at ss | run r40, `flow/check_grade.tcl`; runs r35 and r38 |
-| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | run r40 at ss: 89 clk port registers within 0.363 ns of the mean 5.214 ns, 72 ring_clk port registers within 0.018 ns | run r40, `flow/check_grade.tcl` |
-| Global routing | no overflow, setup no worse than -0.3 ns after repair | not met. Run r40: 97 overflows (met1 8, met2 48, met3 29, met4 12) and -6.037 ns, TNS -12,687 ns on the written guides after repair on the first routes. Run r35: 185 overflows, -4.856 ns; run r38: 79, -8.223 ns | run r40 (`60cc2f3`), `runs/congestion_r40.png`; runs r35 and r38 |
-| Detailed routing, DRC, GDS | clean | run r40: no router violation after 20 passes (1 h 48 min at twelve threads) with met5 closed to signals outside corridors round the clock trunks; DRC, LVS and routing pass; 335 nets break the antenna rule; the clock-layer check finds 8,544 trunk segments below met4 away from pins | run r40 (`60cc2f3`), sign-off `drc`, `lvs`, `routing`, `antenna`, `make check-clock-layers` |
-| Signals on met1 to met4 | no signal wire on met5 | met on run r40: the clock-layer check finds all 131,500 signal nets, leaf nets included, on met1 to met4, and the route counted no signal segment on met5. It is not met by construction: the route closes met5 to signals only outside corridors round the clock trunks, and run r38's route left one segment inside a corridor. The trunk-first route (`make route-trunk-first`) that would hold every signal below met5 did not converge (see below) | run r40, `make check-clock-layers` (signal layers item) |
-| Static IR drop and power | 3 % per rail | run r40: 0.36 % (6.57 mV) at tt with the grid fed over all its met5 pin shapes; 154.3 mW on the bench workload | run r40, sign-off `power` and `ir` |
-| CI | about 20 minutes | about 25 minutes (04:32 to 04:57 by the clock) on a clean clone of `536c0a5` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
-| Sign-off | SIGNOFF PASS | not signed off. Run r40: SIGNOFF FAIL, 25 groups pass (DRC, LVS and routing among them), crossings fails on scan chain 7's end, and slack, electrical and antenna are open and listed in `signoff/pending`. Run r38: SIGNOFF OPEN; release 1.0: SIGNOFF FAIL | run r40 (`make signoff`, record in `runs/signoff.csv`); run r38; release 1.0 |
+| Clock transitions | 0.35 ns on clock pins | not met. Run r41: 12 of 16,129 clock pins above 0.35 ns at ss (worst 1.004 ns at the stc_clk trunk buffer `stc_clk_root_1_1_1`), 2 at tt, 2 at ff. Run r40: 60 above at ss (worst 0.588 ns); run r35: none above | run r41, `flow/check_grade.tcl`; runs r40 and r35 |
+| Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | not met. Run r41 at ss: `u_event_queue.second_word[6]` 0.602 ns after the mean 5.109 ns, 27 of 304 clk port registers over 0.5 ns; tt and ff pass. The event queue's registers were already the latest on the clock stage's placement estimates (about 0.18 ns after the mean, from a timing script on that database that is not committed), and the tree is balanced on those estimates alone. The grade check reads 0.567 ns over the 90 clk port registers that it finds through logic alone. Run r40 passed both (0.363 ns in the grade check) | run r41, sign-off `clocks` and `flow/check_grade.tcl`; run r40 |
+| Global routing | no overflow, setup no worse than -0.3 ns after repair | not met. Run r41: 8 overflows (met2 7, met4 1) and -5.509 ns, TNS -11,235 ns on the written guides after repair on the first routes. Run r40: 97 overflows, -6.037 ns; run r35: 185, -4.856 ns | run r41, `runs/congestion_r41.png`; runs r40 and r35 |
+| Detailed routing, DRC, GDS | clean | not met. Run r41: 11 router violations left after all 64 passes (2 h 26 min at twelve threads), all on one scan-enable buffer net (`net17681`) that runs on met2 inside the SRAM `u_ps_store.g_store[0].g_seq.u_ps_seq.u_macro`, so sign-off's lvs (54 faults at that macro's edge) and routing (12 shorts) fail; sign-off's DRC finds 4 met2 spacing faults on the same net; 317 nets break the antenna rule; the clock-layer check finds 8,535 trunk segments below met4 away from pins. Run r40's route was clean after 20 passes | run r41, sign-off `drc`, `lvs`, `routing`, `antenna`, `make check-clock-layers` |
+| Signals on met1 to met4 | no signal wire on met5 | not met on run r41: the route left one signal segment on met5, on `net17681`, the net that the route could not finish; the clock-layer check finds every other signal net on met1 to met4. It is not met by construction either: the route closes met5 to signals only outside corridors round the clock trunks. Run r40 had no signal segment on met5. The trunk-first route (`make route-trunk-first`) that would hold every signal below met5 did not converge (see below) | run r41, `make check-clock-layers` (signal layers item) |
+| Static IR drop and power | 3 % per rail | run r41: 0.37 % (6.61 mV) at tt with the grid fed over all its met5 pin shapes; 154.0 mW on the bench workload. Run r40: 0.36 %, 154.3 mW | run r41, sign-off `power` and `ir`; run r40 |
+| CI | about 20 minutes | at most about 30 minutes (12:14 to 12:45 by the clock, beside a global route of twelve threads) on a clean clone of `4bab6b8` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
+| Sign-off | SIGNOFF PASS | not signed off. Run r41: SIGNOFF FAIL with the pending list of run r40, 23 groups pass (crossings among them), routing, drc, lvs and clocks fail, and antenna, slack and electrical are open; the pending list now holds every item that failed in run r41, with its figure. Run r40: SIGNOFF FAIL; release 1.0: SIGNOFF FAIL | run r41 (`make signoff`, record in `runs/signoff.csv`); run r40; release 1.0 |
 
-Run r40 lays out the RTL of commit `60cc2f3` and rebuilt every stage with
-`make signoff FLOW_THREADS=12`. The present RTL adds the parser timing
-round (placed -2.20 ns against -3.38 ns at the same thread count) and has
-been taken to placement only. Its sign-off ends in
-SIGNOFF FAIL. Setup misses by 9.01 ns at ss (6,339 of 26,445 endpoints, on a path from lane 2's H.264 parser state into its neighbour unit over nets of the global routes' detours) and passes at tt; hold misses by 0.003 ns at ff on one path of the buffer model; 7,080 pins break the transition limit at ss and 335 nets the antenna rule. DRC, LVS and routing pass, and the detailed route leaves no signal segment on met5. The crossings group fails because scan chain 7 now ends on `u_ring_node.running`, a ring_clk register whose D is tied, so `scan_out[7]` is launched from ring_clk; the stitching picks the last ring_clk register by location, and the floorplan check also reads that register as a synchronizer's first stage once repair has buffered its output. The mend belongs in the stitching (end the last chain in the clk domain) and needs a new layout. The open items stand in `signoff/pending` with
-their causes, and the run record gives the stage figures
-(`runs/r40_round_three_laid_out.rst`).
+Run r41 lays out the present RTL (the parser timing round of commit
+`536c0a5`) with every scan chain ending on a clk register, from an empty
+build folder by `make signoff` at twelve threads. Its sign-off ends in
+SIGNOFF FAIL. The crossings group passes now that no scan output is launched
+from ring_clk. Setup misses by 7.98 ns at ss (6,163 of 26,222 endpoints) and
+passes at tt, and hold passes at every corner; 5,641 pins break the
+transition limit at ss and 317 nets the antenna rule. These stand in
+`signoff/pending` with their causes. Three failures are new in this run and
+are listed there too. The event queue's registers arrive 0.602 ns after
+clk's mean at ss, against 0.5 ns for port registers. The clock tree is
+balanced on placement estimates only, and on those they were already the
+latest. The detailed route ended after its
+64 passes with 11 violations on one scan-enable buffer net that runs inside
+an SRAM, so lvs and routing fail on that net. The run record gives the
+stage figures (`runs/r41_scan_ends_on_clk.rst`).
 
 The core clock misses its target on the parsers' logic before any wire is
-routed. Placement misses by 3.38 ns in run r40 (2.20 ns on the present RTL), mostly in the H.264 parsers'
+routed. Placement misses by 2.20 ns, mostly in the H.264 parsers'
 next-element format path and in the codeword loop through the bit window.
 The global routes then send nets of the crowded central band round the
-SRAMs, so the neighbour units' nets reach 0.4 pF and the block loses
-another 2.7 ns there. The detailed route closes met5 to signals outside
-corridors round the clock trunks, which left no signal segment on met5 in run r40 but
-does not rule one out inside those corridors.
+SRAMs, and the block loses another 3.3 ns there. The detailed route closes
+met5 to signals outside corridors round the clock trunks, which does not
+rule out a signal segment inside those corridors.
 
-Earlier layouts (release 1.0 and runs r1 to r39) are described in their run
+Earlier layouts (release 1.0 and runs r1 to r40) are described in their run
 records, listed in `runs/index.rst`.
 
 Six mutants of the draw survive the top-level bench although the sign-off
