@@ -282,8 +282,21 @@ module coef_token_table (
   end
 
   // Compare the length with win_bits through the one-hot vector
-  // A pattern that matches no code is only known once the table's longest code is in the window.
-  assign longest = chroma_dc ? 5'd8 : nc_class == 2'd3 ? 5'd6 : 5'd16;
+  // A pattern that matches no code is only known once the table's longest code is in the window:
+  // 16 bits for 0 <= nC < 2, 14 for 2 <= nC < 4, 10 for 4 <= nC < 8, 6 for the fixed-length
+  // codes of 8 <= nC and 8 for chroma DC.
+  always_comb begin
+    if (chroma_dc)
+      longest = 5'd8;
+    else begin
+      case (nc_class)
+        2'd0:    longest = 5'd16;
+        2'd1:    longest = 5'd14;
+        2'd2:    longest = 5'd10;
+        default: longest = 5'd6;
+      endcase
+    end
+  end
   assign fits = (length_hot & room) != '0 || (!match && room[longest]);
 
 endmodule
