@@ -1279,6 +1279,72 @@ module coef_vld_tb;
     new_stream();
   endtask
 
+  // Put a block of count coefficients of magnitude 1, coded with the table for 0 <= nC < 2
+  function automatic void put_unit_block(input int count);
+    int ones;
+    ones = count < 3 ? count : 3;
+    put_bits(CT_BITS[0][4 * count + ones], CT_LEN[0][4 * count + ones]);
+    put_bits(0, ones);
+    for (int i = ones; i < count; i++)
+      put_string(i == ones ? "1" : "10");
+    put_bits(TZ_BITS[count - 1][0], TZ_LEN[count - 1][0]);
+  endfunction
+
+  // Record the nC class of the block that ends
+  logic [1:0] done_class;
+
+  always @(posedge clk)
+    if (blk_done)
+      done_class <= dut.nc_class;
+
+  // Run a faulty coeff_token in luma block 1 of a slice's first macroblock
+  // Block 0 holds nc coefficients and is block 1's only neighbour there, so it sets nC of block 1.
+  task automatic token_after_left(input int nc, input string token, input bit truncate, input int code);
+    block_t left;
+    block_t b;
+    int     left_end;
+    string  name;
+    put_unit_block(nc);
+    left_end = total_bits;
+    put_string(token);
+    if (truncate)
+      name = $sformatf("nC %0d, %s, %0d bits left", nc, token, total_bits - left_end);
+    else begin
+      name = $sformatf("nC %0d, %s, segment goes on", nc, token);
+      put_bits(-1, 32);
+    end
+    delivered = total_bits;
+    $display("  token no-match near segment end: %s", name);
+    mpeg2 = 1'b0;
+    pic_start = 1'b1;
+    pic_width_mbs = 7'd4;
+    pic_mbaff = 1'b0;
+    pic_high_profile = 1'b0;
+    slice_first_mb = '0;
+    step();
+    pic_start = 1'b0;
+    mb_start = 1'b1;
+    mb_addr = '0;
+    mb_field = 1'b0;
+    step();
+    mb_start = 1'b0;
+    repeat (4)
+      step();
+
+    // Decode block 0, then the token
+    left = '{kind: BLK_H264_LUMA4X4, index: 0, cr: 1'b0, coded: 1'b1, after_gap: 1'b0, bit_end: left_end,
+             total: nc, work: nc, max_after: 1, run_after: 1'b0, fault: 1'b0, code: 0, element: 0, nc: 0, mb: 0};
+    run_block(left, 1'b0);
+    b = '{kind: BLK_H264_LUMA4X4, index: 1, cr: 1'b0, coded: 1'b1, after_gap: 1'b0, bit_end: total_bits, total: 0,
+          work: 1, max_after: 1, run_after: 1'b0, fault: 1'b1, code: code, element: EL_COEFF_TOKEN, nc: nc, mb: 0};
+    run_block(b, 1'b1);
+    check(done_class == 2'(table_of(nc)), $sformatf("%s: nC class %0d, expected %0d", name, done_class,
+                                                   table_of(nc)));
+    repeat (2)
+      step();
+    new_stream();
+  endtask
+
   // Tests
   localparam int LATE_FIRSTS [7] = '{8071, 8072, 8073, 8100, 8131, 8158, 8159};
   localparam int OVERLAP_COLUMNS [8] = '{64, 64, 65, 65, 97, 97, 120, 120};
@@ -1525,6 +1591,35 @@ module coef_vld_tb;
     put_bits(5, 12);
     put_bits(B14_CODE[112], B14_LEN[112]);
     directed("run past coefficient 63", 1'b1, BLK_M2_INTRA, 1'b0, 1'b0, 1'b0, 0, 0, 2, 5, 1'b1);
+
+    // Judge a coeff_token that matches no code on the longest code of its own table
+    // No code of the table for 2 <= nC < 4 begins with 13 zeros, nor one for 4 <= nC < 8 with 10 zeros, so
+    // the segment end after the stop bit leaves no doubt. Cut codes of those tables stay truncations.
+    $display("  token no-match near segment end");
+    for (int align = 0; align <= 4; align++) begin
+      string token;
+      token = align > 0 ? "0000000000 1 " : "0000000000 1";
+      repeat (align)
+        token = {token, "0"};
+      token_after_left(5, token, 1'b1, EV_SYNTAX_VLC);
+    end
+    token_after_left(4, "0000000000 1", 1'b1, EV_SYNTAX_VLC);
+    token_after_left(7, "0000000000 1 0000", 1'b1, EV_SYNTAX_VLC);
+    for (int nc = 2; nc <= 3; nc++) begin
+      token_after_left(nc, "0000000000000 1", 1'b1, EV_SYNTAX_VLC);
+      token_after_left(nc, "0000000000000 1 0", 1'b1, EV_SYNTAX_VLC);
+    end
+
+    // Check the same patterns with 16 bits or more left, and codes cut by the segment end
+    token_after_left(5, "0000000000 1 00000", 1'b1, EV_SYNTAX_VLC);
+    token_after_left(5, "0000000000 1", 1'b0, EV_SYNTAX_VLC);
+    token_after_left(2, "0000000000000 1 00", 1'b1, EV_SYNTAX_VLC);
+    token_after_left(3, "0000000000000 1", 1'b0, EV_SYNTAX_VLC);
+    token_after_left(1, "0000000000000000", 1'b1, EV_SYNTAX_VLC);
+    token_after_left(1, "0000000000000000 1", 1'b0, EV_SYNTAX_VLC);
+    token_after_left(2, "0000000000010", 1'b1, EV_SYNTAX_TRUNCATED);
+    token_after_left(3, "0000000000010", 1'b1, EV_SYNTAX_TRUNCATED);
+    token_after_left(5, "000000000", 1'b1, EV_SYNTAX_TRUNCATED);
 
     $display("coef_vld_tb: %0d H.264 pictures, nbr_ready at most %0d cycles after mb_start (%0d after the next address), %0d cycles simulated",
              pictures, ready_latency_max, plain_ready_max, cycle_count);
