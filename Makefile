@@ -108,7 +108,7 @@ endef
 # Clock trees and timing repair
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.hash: $(SETUP) flow/corners.tcl flow/cts.tcl flow/cts_shift.tcl $(CONSTRAINTS) $(BUILD)/placed.odb FORCE
+$(BUILD)/cts.hash: $(SETUP) flow/corners.tcl flow/cts.tcl flow/clock_pads.tcl flow/cts_shift.tcl $(CONSTRAINTS) $(BUILD)/placed.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
@@ -124,13 +124,15 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 # Global routing, antenna repair and the congestion picture
 global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
 
-$(BUILD)/global_route.hash: $(SETUP) flow/corners.tcl flow/global_route.tcl flow/global_route_timing.tcl flow/guides.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/cts.odb FORCE
+$(BUILD)/global_route.hash: $(SETUP) flow/corners.tcl flow/global_route.tcl flow/clock_pads.tcl flow/global_route_timing.tcl flow/guides.tcl flow/antenna.tcl $(CONSTRAINTS) $(BUILD)/cts.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.hash
 	@echo "flow: global routing"
 	$(call run_stage,flow/global_route.tcl,global_route)
 	$(call run_stage,flow/global_route_timing.tcl,global_route_timing)
+	@grep -E '^Clock balance|^Macro guides|^Detours' $(LOGS)/global_route.log
+	@grep -E '^Clock taps' $(LOGS)/global_route_timing.log
 	@sed -n '/Final congestion report/,/^Total /p' $(LOGS)/global_route.log
 	@cat $(BUILD)/reports/global_route_timing.txt.summary
 

@@ -151,11 +151,48 @@ proc centroid {pins} {
     list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
 }
 
-# Place a new tree cell centred on a point inside the core
+# Move a point that lies on a macro to the nearer of the macro's west and east sides
+# The trunk nets route on met4 and met5 alone, and the SRAMs obstruct met4, so a net cannot run north
+# or south across one. A tree cell whose point fell on a macro was legalized to its nearest edge, and
+# in run r41 two of stc_clk's trunk buffers stood on the north and south edges of the event store,
+# which left 3.7 mm of route between them and 1.0 ns of slew at ss. Beside a macro, the nets into and
+# out of the cell run north and south in the gap. A side beyond the core is not taken.
+set macro_sides {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_sides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc beside_macros {point} {
+    global macro_sides
+    set core [[ord::get_db_block] getCoreArea]
+    set margin [dbu 10]
+    lassign $point x y
+    foreach round {1 2 3} {
+        set moved 0
+        foreach box $macro_sides {
+            lassign $box left bottom right top
+            if {$x <= $left - $margin || $x >= $right + $margin || $y <= $bottom || $y >= $top} continue
+            set west [expr {$left - $margin}]
+            set east [expr {$right + $margin}]
+            if {$east > [$core xMax] - $margin || ($west >= [$core xMin] + $margin && $x - $west <= $east - $x)} {
+                set x $west
+            } else {
+                set x $east
+            }
+            set moved 1
+        }
+        if {!$moved} break
+    }
+    list $x $y
+}
+
+# Place a new tree cell centred on a point inside the core, beside any macro
 proc place_centred {inst point} {
     set core [[ord::get_db_block] getCoreArea]
     set master [$inst getMaster]
-    lassign $point x y
+    lassign [beside_macros $point] x y
     set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $inst setLocation $x $y
@@ -457,105 +494,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 
-# Input of a tree cell that takes the clock
-proc clock_input {inst} {
-    set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} {
-        set iterm [$inst findITerm CLK]
-    }
-    return $iterm
-}
-
-# Register clock arrivals at the slow corner below each tree cell of a clock
-# Each register's arrival, midway between early and late as sign-off takes it, is listed under every
-# cell on its way up to the root, and so is each macro's. The group drivers, two cells above the
-# registers, are returned too, each with the tap above it.
-proc arrivals_below {clock} {
-    set latencies [::clock_arrival::latencies]
-    set below {}
-    set groups {}
-    if {![dict exists $latencies $clock]} {
-        return [list $below $groups]
-    }
-    dict for {pin corners} [dict get $latencies $clock] {
-        set time [sta::time_sta_ui [dict get $corners slow]]
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        set chain {}
-        while {$net ne "NULL"} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set name [[$driver getInst] getName]
-            dict lappend below $name $time
-            lappend chain $name
-            set input [clock_input [$driver getInst]]
-            if {$input eq "NULL"} break
-            set net [$input getNet]
-        }
-        set tap [lsearch -inline -regexp $chain "^${clock}_tap_\[a-z0-9\]+\$"]
-        if {[llength $chain] > 2 && $tap ne ""} {
-            dict set groups [lindex $chain 1] $tap
-        }
-    }
-    return [list $below $groups]
-}
-
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# Delay cells for a given delay at the slow corner
-# The figures are the cells' Liberty delays at ss into a delay cell's input, with the derates; the
-# choice of at most five cells that comes closest is taken, and the buffer last so that it drives the
-# tree cell.
-set pad_delays {
-    sky130_fd_sc_hd__clkdlybuf4s50_1 0.89
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
-    sky130_fd_sc_hd__clkdlybuf4s15_1 0.41
-    sky130_fd_sc_hd__clkbuf_2 0.23
-}
-proc pad_cells {delay} {
-    global pad_delays
-    lassign [dict values $pad_delays] long medium short buffer
-    set best {0 0 0 0}
-    set best_error $delay
-    for {set a 0} {$a <= 5} {incr a} {
-        for {set b 0} {$a + $b <= 5} {incr b} {
-            for {set c 0} {$a + $b + $c <= 5} {incr c} {
-                for {set d 0} {$a + $b + $c + $d <= 5} {incr d} {
-                    set error [expr {abs($delay - $a * $long - $b * $medium - $c * $short - $d * $buffer) + 0.01 * ($a + $b + $c + $d)}]
-                    if {$error < $best_error} {
-                        set best_error $error
-                        set best [list $a $b $c $d]
-                    }
-                }
-            }
-        }
-    }
-    set cells {}
-    foreach count $best cell [dict keys $pad_delays] {
-        lappend cells {*}[lrepeat $count $cell]
-    }
-    return $cells
-}
-
-# Put delay cells in front of a tree cell's clock input, each beside the cell on a net of its own
-set pads 0
-proc add_pads {port iterm cells} {
-    global pads
-    set block [ord::get_db_block]
-    lassign [[$iterm getInst] getLocation] x y
-    foreach cell $cells {
-        set name ${port}_pad_[incr pads]
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        [$inst findITerm A] connect [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
-        [$inst findITerm X] connect $net
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-}
+# Tree cells, clock arrivals and delay cells, shared with the global-route stage
+source [file join [file dirname [info script]] clock_pads.tcl]
 
 # Delay each tree cell of a level up to a target, from the mean arrival of its registers
 proc pad_level {port cells target below} {

@@ -72,6 +72,18 @@ foreach corner {slow fast} {
 report_into [file join $reports global_route_electrical_before_repair.txt] {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Balance clk's taps on the routes' parasitics, ahead of the repair
+# Changed and new tree nets take the placement estimate until the guides are laid again below. The new
+# delay cells' nets are trunk nets.
+source [file join [file dirname [info script]] clock_pads.tcl]
+use_grade_role slow
+report_into [file join $reports global_route_clock_balance.txt] {
+    lassign [balance_taps clk 0.15] removed_nets new_nets
+}
+puts [exec tail -1 [file join $reports global_route_clock_balance.txt]]
+set trunk_nets [concat [lmap net $trunk_nets {if {$net in $removed_nets} continue; set net}] $new_nets]
+
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup on the routes

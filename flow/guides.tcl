@@ -78,6 +78,87 @@ proc reaches_met5 {guides} {
     return 0
 }
 
+# Obstructions of the macros on the routing layers, in the block's coordinates, and the macros' boxes
+# Only obstructions of at least two gcells each way count, since a guide along a macro's edge overlaps
+# its outer gcell. The macros' boxes are kept under the empty layer name.
+proc macro_obstructions {} {
+    set block [ord::get_db_block]
+    set least [expr {round(14 * [$block getDefUnits])}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set box [$inst getBBox]
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX MY R180}} {
+            error "macro [$inst getName] stands at $orient, which the obstruction check does not take"
+        }
+        foreach obstruction [$master getObstructions] {
+            set layer [$obstruction getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            if {[$obstruction getDX] < $least || [$obstruction getDY] < $least} continue
+            set xs [list [$obstruction xMin] [$obstruction xMax]]
+            set ys [list [$obstruction yMin] [$obstruction yMax]]
+            if {$orient in {MY R180}} {
+                set xs [lmap x $xs {expr {[$master getWidth] - $x}}]
+            }
+            if {$orient in {MX R180}} {
+                set ys [lmap y $ys {expr {[$master getHeight] - $y}}]
+            }
+            dict lappend boxes [$layer getName] [list [expr {[$box xMin] + [tcl::mathfunc::min {*}$xs]}] \
+                [expr {[$box yMin] + [tcl::mathfunc::min {*}$ys]}] [expr {[$box xMin] + [tcl::mathfunc::max {*}$xs]}] \
+                [expr {[$box yMin] + [tcl::mathfunc::max {*}$ys]}] [$inst getName]]
+        }
+        dict lappend boxes "" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    }
+    return $boxes
+}
+
+# Macro that a net's guides run into, or an empty string
+# The guides are kept entries (see save_net_guides). A guide counts when it overlaps an obstruction on
+# its own layer by a whole gcell each way. On a congested map the router can lay such a guide, and the
+# detailed router then runs the net through the macro's metal: run r41's scan-enable net net17681 had a
+# 700 um met1 guide across ps_seq, which the detailed router laid on met2 inside the SRAM and left as
+# 12 shorts after 64 passes.
+proc guides_in_macro {guides obstructions} {
+    set gcell [expr {round(6.9 * [[ord::get_db_block] getDefUnits])}]
+    foreach guide $guides {
+        lassign $guide layer via_layer x1 y1 x2 y2
+        set layer_name [$layer getName]
+        if {![dict exists $obstructions $layer_name]} continue
+        set inside 0
+        foreach box [dict get $obstructions ""] {
+            lassign $box left bottom right top
+            if {$x1 < $right && $left < $x2 && $y1 < $top && $bottom < $y2} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} continue
+        foreach obstruction [dict get $obstructions $layer_name] {
+            lassign $obstruction left bottom right top macro
+            if {min($x2, $right) - max($x1, $left) >= $gcell && min($y2, $top) - max($y1, $bottom) >= $gcell} {
+                return $macro
+            }
+        }
+    }
+    return ""
+}
+
+# Nets whose present guides run into a macro, each reported
+proc nets_in_macros {nets obstructions} {
+    set found {}
+    foreach net $nets {
+        if {[$net getSigType] in {POWER GROUND} || ![llength [$net getGuides]]} continue
+        set macro [guides_in_macro [lindex [save_net_guides [list $net]] 1] $obstructions]
+        if {$macro ne ""} {
+            puts "Macro guides: [$net getName] runs into $macro"
+            lappend found $net
+        }
+    }
+    return $found
+}
+
 # Lay the guides of every net
 # The trunk nets route without their rule in the global router and get it back at the end (see the
 # global-route stage). Reports go into the reports folder under the names that the stage has always used.
@@ -125,9 +206,12 @@ proc lay_guides {trunk_nets trunk_rule} {
     # Without met5 the router cleared its last overflows by detours of 2 to 3 mm on about 170 nets (a
     # 0.47 pF load on one of the parser's nets). Those nets take their first route back unless it reaches
     # met5, since every signal net must stay on met1 to met4 (run r19 kept 59 such nets on met5).
+    # A first route that runs into a macro is not taken back either, since the first route ends congested.
     set detour_limit [expr {round(300 * [$block getDefUnits])}]
+    set obstructions [macro_obstructions]
     set detoured {}
     set kept_detours 0
+    set kept_for_macros 0
     foreach net $routed_nets {
         if {[dict exists $is_trunk $net] || ![dict exists $first_guides $net]} continue
         if {[guide_length $net] > 2.5 * [pin_span $net] + $detour_limit} {
@@ -135,11 +219,15 @@ proc lay_guides {trunk_nets trunk_rule} {
                 incr kept_detours
                 continue
             }
+            if {[guides_in_macro [dict get $first_guides $net] $obstructions] ne ""} {
+                incr kept_for_macros
+                continue
+            }
             lappend detoured $net
         }
     }
     restore_net_guides [dict filter $first_guides script {net guides} {expr {[lsearch -exact $detoured $net] >= 0}}]
-    puts "Detours: [llength $detoured] nets take their first route back, and $kept_detours keep the detour, since their first route reaches met5"
+    puts "Detours: [llength $detoured] nets take their first route back, $kept_detours keep the detour, since their first route reaches met5, and $kept_for_macros since it runs into a macro"
 
     # Place diodes again for what breaks the rule on the final routes
     # Only the nets that get a diode are routed again, below met5. The trunk nets and the nets that kept their
@@ -159,6 +247,35 @@ proc lay_guides {trunk_nets trunk_rule} {
         restore_net_guides [dict filter $first_guides script {net guides} {
             expr {[dict exists $is_trunk $net] || [lsearch -exact $detoured $net] >= 0}
         }]
+    }
+
+    # Route again every signal net that still runs into a macro, then stop if one is left
+    # Reconnecting a pin marks its net for the incremental route. The nets that kept their first route
+    # are left out of the router's update, and their guides and the trunk nets' are put back after it.
+    # The trunk nets are not checked, since their guides hold met5 wherever they cross a macro's met4.
+    set signal_nets [lmap net [$block getNets] {if {[dict exists $is_trunk $net]} continue; set net}]
+    set into_macros [nets_in_macros $signal_nets $obstructions]
+    foreach round {1 2} {
+        if {![llength $into_macros]} break
+        set kept [dict filter $first_guides script {net guides} {
+            expr {[dict exists $is_trunk $net] || [lsearch -exact $detoured $net] >= 0}
+        }]
+        global_route -start_incremental
+        foreach net $into_macros {
+            if {[dict exists $kept $net]} {
+                error "net [$net getName] runs into a macro on guides that the stage keeps"
+            }
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file [file join $reports ${guide_prefix}_congestion.rpt]
+        restore_net_guides $kept
+        set into_macros [nets_in_macros $signal_nets $obstructions]
+        puts "Macro guides: [llength $into_macros] nets run into a macro after round $round"
+    }
+    if {[llength $into_macros]} {
+        error "[llength $into_macros] nets still run into a macro after two incremental routes"
     }
     set_trunk_layers
 
