@@ -599,12 +599,26 @@ register and macro clock pin of a clock is therefore the same number of
 cells from its port. The ``ring_clk`` and ``stc_clk`` trees are built the
 same way from their north pins, with the shared area as their only region.
 
+A tree cell whose point falls on a macro is placed beside the macro's west
+or east side instead. The trunk nets route on met4 and met5 alone, and the
+SRAMs obstruct met4, so a trunk net cannot run north or south across an
+SRAM. Beside the macro, the nets into and out of the cell run in the gap.
+
 Equal depth is not equal delay. Once the tree is placed, it is timed at ss,
 and delay cells (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1`` and
 ``clkbuf_2``, at most five) are put in front of each tap and then of each
 group driver until its registers' mean arrival meets that of the latest
-group. Registers on port paths must arrive within 0.5 ns of the mean, and
-run r23 shows the spread that this leaves.
+group. Registers on port paths must arrive within 0.5 ns of the mean.
+
+The clock stage times the tree on placement estimates, which miss the way
+that a trunk net takes round a macro. The global-route stage therefore
+times the tree again on the parasitics of its first route, before its
+repair, and balances the ``clk`` taps a second time. A tap whose registers'
+mean arrival at ss lies more than 0.15 ns after the mean of all ``clk``
+registers loses delay cells, and one more than 0.15 ns before it gets new
+ones, whichever comes closest. A delay cell is never left to drive a tap in
+place of a ``clkbuf_2``. The timing session on the written guides reports
+each tap's mean arrival (``reports/global_route_clock_taps.txt``).
 
 The clock transition limit of 0.35 ns at ss and the 150 ps limit on clock
 pins at tt set the sizes, as follows. Slew at tt is about 0.64 of that at
@@ -656,6 +670,15 @@ top layer, so no signal can reach met5. It is outside the chain, because on
 run r38's global routes its signal route still had about 1,600 violations
 after ten passes, most of them met1 shorts against held clock nets (run
 r39).
+
+The global router ends congested, and on a congested map it can lay a
+signal guide across a macro's obstruction, which the detailed router then
+follows into the macro's metal. Before the guides are written, every signal
+net's guides are compared with the SRAMs' obstructions on their own layer.
+A net that overlaps one by a whole gcell each way is routed again in the
+router's incremental mode, and the stage stops if any is left after two
+such rounds. A detour's first route is not taken back if it runs into a
+macro.
 
 ``make check-clock-layers`` holds the routed database to these rules. A
 trunk shape below met4 must lie within 2 um of a pin of its net, every

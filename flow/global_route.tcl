@@ -84,6 +84,14 @@ report_into [file join $reports global_route_clock_balance.txt] {
 puts [exec tail -1 [file join $reports global_route_clock_balance.txt]]
 set trunk_nets [concat [lmap net $trunk_nets {if {$net in $removed_nets} continue; set net}] $new_nets]
 
+# Estimate and read the routes' parasitics again
+# The repair stops on parasitics left invalid by changed nets (EST-0104). The written routes hold the
+# removed nets, which the reader passes over.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $reports global_route_first_$corner.spef]
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup on the routes
