@@ -143,10 +143,16 @@ $(BUILD)/congestion.png: $(BUILD)/global_route.odb flow/congestion_picture.py
 # Detailed routing and the clock layer check
 route: $(BUILD)/routed.odb $(BUILD)/clock_layers.txt
 
-$(BUILD)/route_wires.hash: $(SETUP) flow/corners.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
+$(BUILD)/route_wires.hash: $(SETUP) flow/corners.tcl flow/clock_pads.tcl flow/clock_trim.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
 	$(hash_inputs)
 
+# The taps are trimmed on the written guides, and the detailed route starts from the trimmed database
+$(BUILD)/route_wires.odb: export ROUTE_FROM := clock_trim
 $(BUILD)/route_wires.odb: $(BUILD)/route_wires.hash
+	@echo "flow: clock tap trim on the written guides"
+	$(call run_stage,flow/clock_trim.tcl,clock_trim)
+	@grep -E '^Clock (balance|taps)' $(LOGS)/clock_trim.log
+	@cat $(BUILD)/reports/clock_trim_timing.txt.summary
 	@echo "flow: detailed routing"
 	$(call run_stage,flow/route.tcl,route)
 	@grep -E 'Number of violations' $(LOGS)/route.log | tail -1
