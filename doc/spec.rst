@@ -617,8 +617,11 @@ repair, and balances the ``clk`` taps a second time. A tap whose registers'
 mean arrival at ss lies more than 0.15 ns after the mean of all ``clk``
 registers loses delay cells, and one more than 0.15 ns before it gets new
 ones, whichever comes closest. A delay cell is never left to drive a tap in
-place of a ``clkbuf_2``. The timing session on the written guides reports
-each tap's mean arrival (``reports/global_route_clock_taps.txt``).
+place of a ``clkbuf_2``. The trunk nets keep the guides of a later route
+than the first, so the route stage starts by timing the tree on the written
+guides and trimming the taps once more by the same rule, with the changed
+nets routed in the router's incremental mode (``flow/clock_trim.tcl``, report
+``clock_trim.txt``).
 
 The clock transition limit of 0.35 ns at ss and the 150 ps limit on clock
 pins at tt set the sizes, as follows. Slew at tt is about 0.64 of that at

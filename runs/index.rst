@@ -440,3 +440,13 @@ on the macros' typical-only Liberty and is an estimate.
      - 11 router violations on one net after 64 passes (2 h 26 min at twelve threads); 317 antenna nets; lvs and routing fail on that net; DRC fails on 4 met2 spacing faults of that net; 1 signal segment on met5
      - 110,785 synthesized
      - ``r41_scan_ends_on_clk.rst``
+   * - r42
+     - ``5437f29``'s RTL (token table bound) with the flow of ``9252df1`` (guides kept out of the SRAMs, tree cells beside macros, taps balanced on the first global route and trimmed on the written guides), stage by stage at twelve threads
+     - sign-off (SIGNOFF FAIL: routing, drc and lvs on two trunk nets across SRAMs; slack, electrical and antenna open); clocks passes
+     - -2.38 (placed), -4.126 (clock stage), -6.295 (global routing), -7.853 (final database); sign-off -9.112 at ss, -0.067 at tt
+     - -4,300.4 (placed), -6,122.7 (clock stage), -12,131.2 (global routing), -13,251.1 (final database); sign-off 15,280
+     - +0.097 at ff (clock stage, func), +0.129 at ff after the tap trim, +0.028 at ff (final database); sign-off: func passes, shift -0.057 at ff on one ring-node path
+     - 6
+     - 2 router violations after the last pass (3 h 2 min at twelve threads), two trunk nets on met1 across two SRAMs; 302 antenna nets; routing and lvs fail on those nets; 4 signal segments on met5
+     - 110,602 in Yosys's count
+     - ``r42_token_bound_and_tap_balance.rst``
