@@ -98,10 +98,11 @@ $(BUILD)/placed.odb: $(BUILD)/placed.hash
 
 .PHONY: cts global_route route final check-clock-layers check-clock-layers-selftest
 
-# Run an OpenROAD stage into its log and record its run time
+# Run an OpenROAD stage into its log and record its run time, with the environment settings of a third
+# argument if given
 define run_stage
 	@start=$$(date +%s); \
-	$(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
+	$(3) $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
 	echo "flow: $(2) took $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(2).time
 endef
 
@@ -143,7 +144,7 @@ $(BUILD)/congestion.png: $(BUILD)/global_route.odb flow/congestion_picture.py
 # Detailed routing and the clock layer check
 route: $(BUILD)/routed.odb $(BUILD)/clock_layers.txt
 
-$(BUILD)/route_wires.hash: $(SETUP) flow/corners.tcl flow/clock_pads.tcl flow/clock_trim.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
+$(BUILD)/route_wires.hash: $(SETUP) flow/corners.tcl flow/clock_pads.tcl flow/clock_trim.tcl flow/clock_trim_hold.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
 	$(hash_inputs)
 
 # The taps are trimmed on the written guides, and the detailed route starts from the trimmed database
@@ -153,6 +154,10 @@ $(BUILD)/route_wires.odb: $(BUILD)/route_wires.hash
 	$(call run_stage,flow/clock_trim.tcl,clock_trim)
 	@grep -E '^Clock (balance|taps)' $(LOGS)/clock_trim.log
 	@cat $(BUILD)/reports/clock_trim_timing.txt.summary
+	@echo "flow: hold repair on the trimmed guides in the functional and the shift mode"
+	$(call run_stage,flow/clock_trim_hold.tcl,clock_trim_func,TRIM_HOLD_MODE=func)
+	$(call run_stage,flow/clock_trim_hold.tcl,clock_trim_shift,TRIM_HOLD_MODE=shift)
+	@grep -h '^Trim hold' $(LOGS)/clock_trim_func.log $(LOGS)/clock_trim_shift.log
 	@echo "flow: detailed routing"
 	$(call run_stage,flow/route.tcl,route)
 	@grep -E 'Number of violations' $(LOGS)/route.log | tail -1

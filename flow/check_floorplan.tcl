@@ -336,8 +336,8 @@ verdict "scan output clock" [expr {[llength $foreign_ends] > 0 || [dict size $ch
 # alone (route_trunks.tcl). The routed wires themselves are counted on the routed database by the clock
 # layer check (its signal layers item), since this check runs before routing.
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : [file join $root flow]}]
-set routing_scripts {setup.tcl corners.tcl global_route.tcl guides.tcl route.tcl route_trunks.tcl
-    route_held_trunks.tcl eco.tcl eco_common.tcl eco_extract.tcl eco_shift.tcl route_antenna.tcl finish.tcl}
+set routing_scripts {setup.tcl corners.tcl global_route.tcl guides.tcl clock_trim.tcl clock_trim_hold.tcl route.tcl
+    route_trunks.tcl route_held_trunks.tcl eco.tcl eco_common.tcl eco_extract.tcl eco_shift.tcl route_antenna.tcl finish.tcl}
 set layer_faults {}
 set ranges 0
 foreach script $routing_scripts {

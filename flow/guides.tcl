@@ -206,12 +206,14 @@ proc lay_guides {trunk_nets trunk_rule} {
     # Without met5 the router cleared its last overflows by detours of 2 to 3 mm on about 170 nets (a
     # 0.47 pF load on one of the parser's nets). Those nets take their first route back unless it reaches
     # met5, since every signal net must stay on met1 to met4 (run r19 kept 59 such nets on met5).
-    # A first route that runs into a macro is not taken back either, since the first route ends congested.
+    # A first route that runs into a macro is not taken back either, since the first route ends congested;
+    # such a net is routed again in the router's incremental mode below, with the nets whose final guides
+    # run into a macro, so that it keeps neither the macro crossing nor the detour.
     set detour_limit [expr {round(300 * [$block getDefUnits])}]
     set obstructions [macro_obstructions]
     set detoured {}
     set kept_detours 0
-    set kept_for_macros 0
+    set macro_detours {}
     foreach net $routed_nets {
         if {[dict exists $is_trunk $net] || ![dict exists $first_guides $net]} continue
         if {[guide_length $net] > 2.5 * [pin_span $net] + $detour_limit} {
@@ -220,14 +222,14 @@ proc lay_guides {trunk_nets trunk_rule} {
                 continue
             }
             if {[guides_in_macro [dict get $first_guides $net] $obstructions] ne ""} {
-                incr kept_for_macros
+                lappend macro_detours $net
                 continue
             }
             lappend detoured $net
         }
     }
     restore_net_guides [dict filter $first_guides script {net guides} {expr {[lsearch -exact $detoured $net] >= 0}}]
-    puts "Detours: [llength $detoured] nets take their first route back, $kept_detours keep the detour, since their first route reaches met5, and $kept_for_macros since it runs into a macro"
+    puts "Detours: [llength $detoured] nets take their first route back, $kept_detours keep the detour, since their first route reaches met5, and [llength $macro_detours] are routed again, since it runs into a macro"
 
     # Place diodes again for what breaks the rule on the final routes
     # Only the nets that get a diode are routed again, below met5. The trunk nets and the nets that kept their
@@ -249,12 +251,18 @@ proc lay_guides {trunk_nets trunk_rule} {
         }]
     }
 
-    # Route again every signal net that still runs into a macro, then stop if one is left
+    # Route again every signal net that still runs into a macro, and the detours kept above, then stop if a
+    # net into a macro is left
     # Reconnecting a pin marks its net for the incremental route. The nets that kept their first route
     # are left out of the router's update, and their guides and the trunk nets' are put back after it.
     # The trunk nets are not checked, since their guides hold met5 wherever they cross a macro's met4.
     set signal_nets [lmap net [$block getNets] {if {[dict exists $is_trunk $net]} continue; set net}]
     set into_macros [nets_in_macros $signal_nets $obstructions]
+    foreach net $macro_detours {
+        if {[lsearch -exact $into_macros $net] < 0} {
+            lappend into_macros $net
+        }
+    }
     foreach round {1 2} {
         if {![llength $into_macros]} break
         set kept [dict filter $first_guides script {net guides} {
@@ -271,6 +279,12 @@ proc lay_guides {trunk_nets trunk_rule} {
         }
         global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file [file join $reports ${guide_prefix}_congestion.rpt]
         restore_net_guides $kept
+        if {$round == 1} {
+            foreach net $macro_detours {
+                puts [format "Detours: %s routed again, %.0f um of guides for pins %.0f um apart" [$net getName] \
+                    [expr {[guide_length $net] / double([$block getDefUnits])}] [expr {[pin_span $net] / double([$block getDefUnits])}]]
+            }
+        }
         set into_macros [nets_in_macros $signal_nets $obstructions]
         puts "Macro guides: [llength $into_macros] nets run into a macro after round $round"
     }

@@ -13,9 +13,12 @@ set reports [file join $build reports]
 # Give the detailed router met5 for the trunks only
 # The detailed router takes the signal range for every net and stops on a trunk guide outside it
 # (DRT-0155), so its range must reach met5. To keep signals on met1 to met4, met5 is obstructed for the
-# route everywhere except in corridors around the trunk nets' met5 guides, one met5 pitch wider on each
-# side. A signal can then reach met5 only inside a corridor, and the count after the route gives those
-# segments.
+# route everywhere except in corridors around the trunk nets' met5 guides. A signal can then reach met5
+# only inside a corridor, and the count after the route gives those segments.
+# A corridor is three met5 pitches wider than its guide on each side, so that a trunk wire at double
+# width on a track one pitch outside its guide keeps the trunk rule's double spacing (3.2 um beside its
+# 1.6 um half width) from the obstruction. A narrower corridor leaves the router spacing faults that it
+# can clear only by moving the trunk to a lower layer, which over an SRAM is the SRAM's own metal.
 set_routing_layers -signal met1-met5 -clock met4-met5
 set block [ord::get_db_block]
 set met5 [[ord::get_db_tech] findLayer met5]
@@ -62,15 +65,50 @@ proc close_met5_to_signals {block met5 trunk_nets margin} {
     puts "Route: met5 closed to signals by [llength $obstructions] obstructions outside [llength $corridors] trunk corridors"
     return $obstructions
 }
-set obstructions [close_met5_to_signals $block $met5 $trunk_nets [expr {round(3.4 * $dbu)}]]
+set corridor_margin [expr {3 * [$met5 getPitch]}]
+set obstructions [close_met5_to_signals $block $met5 $trunk_nets $corridor_margin]
 
 # Keep met5 clear over the SRAMs' pin edges
 # Runs r33 and release 1.0 each ended with a signal on met5 across a VPWR strap 8.8 um inside the south
 # edge of ps_seq, where the read port's met4 pins lie, after 60 passes. Met5 there serves only the grid's
 # straps and the pins' access from above, which the pins, on the macro's edge, do not need. For the route
 # only, met5 is obstructed over a strip of 20 um along each SRAM edge that has pins (the read port's and
-# the write port's), trunk corridors included.
+# the write port's). A strip leaves out the span of any trunk guide on met5 that overlaps it, with the
+# corridor's margin on each side, since a trunk that crosses the SRAM there has no other way across.
 set strip [expr {round(20.0 * $dbu)}]
+set trunk_met5_guides {}
+foreach net $trunk_nets {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ne "met5"} continue
+        set box [$guide getBox]
+        lappend trunk_met5_guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc obstruct_strip {block layer x1 y1 x2 y2 guides margin} {
+    set holes {}
+    foreach guide $guides {
+        lassign $guide gx1 gy1 gx2 gy2
+        if {$gx2 + $margin <= $x1 || $gx1 - $margin >= $x2 || $gy2 + $margin <= $y1 || $gy1 - $margin >= $y2} continue
+        lappend holes [list [expr {$gx1 - $margin}] [expr {$gx2 + $margin}]]
+    }
+    set created {}
+    set x $x1
+    foreach hole [lsort -integer -index 0 $holes] {
+        lassign $hole hx1 hx2
+        if {$hx1 > $x} {
+            lappend created [odb::dbObstruction_create $block $layer $x $y1 [expr {min($hx1, $x2)}] $y2]
+        }
+        set x [expr {max($x, $hx2)}]
+        if {$x >= $x2} break
+    }
+    if {$x < $x2} {
+        lappend created [odb::dbObstruction_create $block $layer $x $y1 $x2 $y2]
+    }
+    if {[llength $holes]} {
+        puts "Route: met5 strip over [expr {$y1 / double([$block getDefUnits])}] um left open for [llength $holes] trunk guides"
+    }
+    return $created
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -89,7 +127,7 @@ foreach inst [$block getInsts] {
             set y1 [expr {[$box yMax] - $strip}]
             set y2 [$box yMax]
         }
-        lappend obstructions [odb::dbObstruction_create $block $met5 [$box xMin] $y1 [$box xMax] $y2]
+        lappend obstructions {*}[obstruct_strip $block $met5 [$box xMin] $y1 [$box xMax] $y2 $trunk_met5_guides $corridor_margin]
     }
 }
 
