@@ -151,12 +151,16 @@ proc centroid {pins} {
     list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
 }
 
-# Move a point that lies on a macro to the nearer of the macro's west and east sides
+# Move a point that lies on a macro to the nearer of the macro's west and east sides, or beyond its
+# north or south edge where it lies within 20 um of that edge
 # The trunk nets route on met4 and met5 alone, and the SRAMs obstruct met4, so a net cannot run north
 # or south across one. A tree cell whose point fell on a macro was legalized to its nearest edge, and
 # in run r41 two of stc_clk's trunk buffers stood on the north and south edges of the event store,
 # which left 3.7 mm of route between them and 1.0 ns of slew at ss. Beside a macro, the nets into and
 # out of the cell run north and south in the gap. A side beyond the core is not taken.
+# The point of a leaf cell that drives an SRAM's clock pin on its north or south edge lies on that
+# edge, and for the event store and the bucket, which reach the core's east edge, their west side lies
+# about 660 um from that pin. Such a point goes just beyond the edge that it lies on.
 set macro_sides {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -168,12 +172,25 @@ proc beside_macros {point} {
     global macro_sides
     set core [[ord::get_db_block] getCoreArea]
     set margin [dbu 10]
+    set edge_reach [dbu 20]
     lassign $point x y
     foreach round {1 2 3} {
         set moved 0
         foreach box $macro_sides {
             lassign $box left bottom right top
             if {$x <= $left - $margin || $x >= $right + $margin || $y <= $bottom || $y >= $top} continue
+            set north [expr {$top + $margin}]
+            set south [expr {$bottom - $margin}]
+            if {$top - $y <= $edge_reach && $north <= [$core yMax] - $margin} {
+                set y $north
+                set moved 1
+                continue
+            }
+            if {$y - $bottom <= $edge_reach && $south >= [$core yMin] + $margin} {
+                set y $south
+                set moved 1
+                continue
+            }
             set west [expr {$left - $margin}]
             set east [expr {$right + $margin}]
             if {$east > [$core xMax] - $margin || ($west >= [$core xMin] + $margin && $x - $west <= $east - $x)} {
