@@ -602,7 +602,11 @@ same way from their north pins, with the shared area as their only region.
 A tree cell whose point falls on a macro is placed beside the macro's west
 or east side instead. The trunk nets route on met4 and met5 alone, and the
 SRAMs obstruct met4, so a trunk net cannot run north or south across an
-SRAM. Beside the macro, the nets into and out of the cell run in the gap.
+SRAM. Beside the macro, the nets into and out of the cell run in the gap. A
+point within 20 um of a macro's north or south edge goes just beyond that
+edge, so that the leaf cell of an SRAM clock pin on that edge stands next
+to its pin. A trunk net between cells on the two sides of an SRAM crosses
+it on met5.
 
 Equal depth is not equal delay. Once the tree is placed, it is timed at ss,
 and delay cells (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1`` and
@@ -621,7 +625,11 @@ place of a ``clkbuf_2``. The trunk nets keep the guides of a later route
 than the first, so the route stage starts by timing the tree on the written
 guides and trimming the taps once more by the same rule, with the changed
 nets routed in the router's incremental mode (``flow/clock_trim.tcl``, report
-``clock_trim.txt``).
+``clock_trim.txt``). The trim comes after the global-route stage's hold
+repair, and the shift mode times ``clk`` against ``ring_clk`` and
+``stc_clk`` as one test clock, so hold is then repaired again on the trimmed
+guides to the same 0.10 ns margin, in the functional and in the shift mode
+(``flow/clock_trim_hold.tcl``).
 
 The clock transition limit of 0.35 ns at ss and the 150 ps limit on clock
 pins at tt set the sizes, as follows. Slew at tt is about 0.64 of that at
@@ -663,10 +671,12 @@ applies the rule's width and spacing on the little used met4 and met5. Leaf
 nets and all other signals route on met1 to met4. The detailed router
 takes one layer range for every net, and a range that ends at met4 stops it
 on the trunks' met5 guides, so its range reaches met5. For the detailed
-route only, met5 is obstructed over strips along the SRAMs' pin edges and
-everywhere outside corridors round the trunks' met5 guides, one met5 pitch
-wider on each side, so a signal can reach met5 only inside a corridor. Run
-r38 left one signal segment on met5, inside a corridor. A trunk-first route
+route only, met5 is obstructed everywhere outside corridors round the
+trunks' met5 guides, and over 20 um strips along the SRAMs' pin edges except
+where a trunk guide crosses them, so a signal can reach met5 only inside a
+corridor. A corridor is three met5 pitches wider than its guide on each
+side: a trunk wire at double width on a track one pitch outside its guide
+then keeps the rule's double spacing from the obstruction. A trunk-first route
 (``make route-trunk-first``) routes the trunk nets alone and then holds them
 as fixed shapes while every other net is routed with met4 as the router's
 top layer, so no signal can reach met5. It is outside the chain, because on
@@ -680,8 +690,10 @@ follows into the macro's metal. Before the guides are written, every signal
 net's guides are compared with the SRAMs' obstructions on their own layer.
 A net that overlaps one by a whole gcell each way is routed again in the
 router's incremental mode, and the stage stops if any is left after two
-such rounds. A detour's first route is not taken back if it runs into a
-macro.
+such rounds. A net that the route below met5 sent far round takes its first
+route back, unless that route reaches met5 or runs into a macro; a detour
+whose first route runs into a macro is routed again in the same incremental
+rounds.
 
 ``make check-clock-layers`` holds the routed database to these rules. A
 trunk shape below met4 must lie within 2 um of a pin of its net, every
