@@ -693,7 +693,14 @@ router's incremental mode, and the stage stops if any is left after two
 such rounds. A net that the route below met5 sent far round takes its first
 route back, unless that route reaches met5 or runs into a macro; a detour
 whose first route runs into a macro is routed again in the same incremental
-rounds.
+rounds. The incremental route can still send such a net round on met1 and
+met2 where met3 and met4 are full, and the stage's repair comes before its
+final guides, so the route stage gives every signal net whose written
+guides exceed the detour rule (2.5 times its pins' half perimeter plus
+300 um) one guide on each of li1 to met4 over its pins' box, grown by two
+gcells, unless a macro cuts that box from side to side
+(``flow/detour_guides.tcl``). The detailed router then lays the net across
+the box.
 
 ``make check-clock-layers`` holds the routed database to these rules. A
 trunk shape below met4 must lie within 2 um of a pin of its net, every

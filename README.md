@@ -104,7 +104,7 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
 | `make picture`, `make routed-picture`, `make unit-picture` | The layout picture of the placed database, and of the final database (`runs/routed.png`), and the final database with its cells colored by unit and its macros labeled (`runs/units_release_1.0.png`, `runs/routed_release_1.0.png`) |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
-| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with clk's taps balanced on its first route, repair on its parasitics, antenna diodes, signal guides kept out of the SRAMs and the congestion picture, the taps trimmed on the written guides and detailed routing with met5 closed to signals outside corridors round the clock trunks, the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. `FLOW_THREADS` sets the thread count (12 unless you give another; the runs are recorded at twelve, and only placement was compared at other counts) |
+| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with clk's taps balanced on its first route, repair on its parasitics, antenna diodes, signal guides kept out of the SRAMs and the congestion picture, the taps trimmed on the written guides with hold repaired again in both modes, guides over the pins' box for signal nets that still take a far detour, detailed routing with met5 closed to signals outside corridors three met5 pitches wider than the clock trunks' guides, the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. `FLOW_THREADS` sets the thread count (12 unless you give another; the runs are recorded at twelve, and only placement was compared at other counts) |
 | `make eco` | The ECO stage on the detailed routes, outside the chain to the final database: hold repair in the shift mode and then slew, capacitance, setup and hold repair in the functional mode on the extracted detailed routes, new guides and diodes for the changed nets, and a second full detailed route (`build/vld/eco_wires.odb`). At commit `4fc35f8` it was part of the chain, between detailed routing and the antenna report (runs r36 and r37) |
 | `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` with every own check beside it (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist; their output in `build/vld/own_checks.log` follows the command's), and fails at the end if any failed; run as one command in run r26 |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database, keep-outs judged on rows and legalized cells |
