@@ -144,7 +144,7 @@ $(BUILD)/congestion.png: $(BUILD)/global_route.odb flow/congestion_picture.py
 # Detailed routing and the clock layer check
 route: $(BUILD)/routed.odb $(BUILD)/clock_layers.txt
 
-$(BUILD)/route_wires.hash: $(SETUP) flow/corners.tcl flow/clock_pads.tcl flow/clock_trim.tcl flow/clock_trim_hold.tcl flow/detour_guides.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
+$(BUILD)/route_wires.hash: $(SETUP) flow/corners.tcl flow/clock_pads.tcl flow/clock_trim.tcl flow/clock_trim_hold.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/global_route.odb FORCE
 	$(hash_inputs)
 
 # The taps are trimmed on the written guides, and the detailed route starts from the trimmed database
@@ -158,9 +158,6 @@ $(BUILD)/route_wires.odb: $(BUILD)/route_wires.hash
 	$(call run_stage,flow/clock_trim_hold.tcl,clock_trim_func,TRIM_HOLD_MODE=func)
 	$(call run_stage,flow/clock_trim_hold.tcl,clock_trim_shift,TRIM_HOLD_MODE=shift)
 	@grep -h '^Trim hold' $(LOGS)/clock_trim_func.log $(LOGS)/clock_trim_shift.log
-	@echo "flow: guides over the pin box for detoured signal nets"
-	$(call run_stage,flow/detour_guides.tcl,detour_guides)
-	@grep -E '^Detour guides: [0-9]+ nets' $(LOGS)/detour_guides.log
 	@echo "flow: detailed routing"
 	$(call run_stage,flow/route.tcl,route)
 	@grep -E 'Number of violations' $(LOGS)/route.log | tail -1

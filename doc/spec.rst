@@ -695,12 +695,10 @@ route back, unless that route reaches met5 or runs into a macro; a detour
 whose first route runs into a macro is routed again in the same incremental
 rounds. The incremental route can still send such a net round on met1 and
 met2 where met3 and met4 are full, and the stage's repair comes before its
-final guides, so the route stage gives every signal net whose written
-guides exceed the detour rule (2.5 times its pins' half perimeter plus
-300 um) one guide on each of li1 to met4 over its pins' box, grown by two
-gcells, unless a macro cuts that box from side to side
-(``flow/detour_guides.tcl``). The detailed router then lays the net across
-the box.
+final guides, so nothing buffers such a net. Guides over the pins' box for
+those nets (``flow/detour_guides.tcl``) are outside the chain: with them
+the detailed route crowded the corner between ``ps_seq`` and the event
+store and kept about 3,000 violations after eight passes.
 
 ``make check-clock-layers`` holds the routed database to these rules. A
 trunk shape below met4 must lie within 2 um of a pin of its net, every

@@ -1,4 +1,6 @@
 # Guides over the pins' box for signal nets that still take a far detour
+# Outside the chain to the final database since run r43, whose detailed route crowded the corner
+# between ps_seq and the event store with these nets and was stopped after eight passes.
 
 source [file join [file dirname [info script]] setup.tcl]
 # DETOUR_DB and DETOUR_OUT name another database and output, for a trial outside the stage

@@ -450,3 +450,13 @@ on the macros' typical-only Liberty and is an estimate.
      - 2 router violations after the last pass (3 h 2 min at twelve threads), two trunk nets on met1 across two SRAMs; 302 antenna nets; routing and lvs fail on those nets; 4 signal segments on met5
      - 110,602 in Yosys's count
      - ``r42_token_bound_and_tap_balance.rst``
+   * - r43
+     - ``5437f29``'s RTL with the flow of ``4e55afb`` (wider met5 corridors, hold repair after the tap trim, tree cells beyond a macro's north or south edge, detours into SRAMs routed again, guides over the pin box for detoured nets), stage by stage at twelve threads
+     - detailed route, stopped after eight passes
+     - -2.38 (placed), -3.017 (clock stage), -9.320 (global routing, written guides)
+     - -4,300.4 (placed), -6,249.6 (clock stage), -12,500.2 (global routing)
+     - +0.111 at ff (clock stage, func), +0.112 (shift); +0.132 at ff in both modes after the repair on the trimmed guides
+     - 6
+     - 3,037 router violations after pass 7, most in the corner between ps_seq and the event store on nets with pin-box guides; stopped
+     - 110,595 (sign-off's count)
+     - ``r43_trunk_corridors_and_trim_hold.rst``

@@ -28,10 +28,30 @@ trunks on met4 and met5.
 | Port register skew and insertion delay | port registers within 0.5 ns of the clock's mean | met at sign-off in run r42 at every corner (clocks 19 of 19). The global-route stage balances clk's taps on its first route and the route stage trims them on the written guides (tap means -0.114 to +0.144 ns from the mean of clk's registers at ss on the guides, against -0.160 to +0.652 ns on run r41's). Run r41 read 0.602 ns at ss | run r42, sign-off `clocks`; `reports/clock_trim.txt` |
 | Global routing | no overflow, setup no worse than -0.3 ns after repair | not met. Run r42: 6 overflows (met2) and -6.295 ns, TNS -12,131 ns on the written guides after repair on the first routes; no signal net's guides run into an SRAM. Run r41: 8 overflows, -5.509 ns; run r35: 185, -4.856 ns | run r42, `runs/congestion_r42.png`; runs r41 and r35 |
 | Detailed routing, DRC, GDS | clean | not met. Run r42: 2 router violations left after the last pass (3 h 2 min at twelve threads), the two clock trunk nets `clk_root_2_2_2_net` and `clk_root_1_2_1_2_2_net` laid on met1 across the SRAMs `ps_seq` and lane 0's neighbour store, so sign-off's routing (2 met1 shorts), lvs (1,796 faults at those macros' edges) and DRC (396 met1 spacing faults along the same wires) fail; 302 nets break the antenna rule. Run r41 left 11 violations on one signal net inside `ps_seq`; run r40's route was clean after 20 passes | run r42, sign-off `drc`, `lvs`, `routing`, `antenna`, `make check-clock-layers` |
+| Clock trunks on met4 and met5 | no clock-trunk segment below met4, double width and double spacing | not met on run r42: the clock-layer check finds 8,704 trunk segments below met4 away from pins (run r41: 8,535), and the detailed route laid two trunk nets on met1 across two SRAMs (row above) | run r42, `make check-clock-layers` (trunk layers item); run r41 |
 | Signals on met1 to met4 | no signal wire on met5 | not met on run r42: the route left 4 signal segments on met5 in 2 nets (`_31520_` near the south edge of `ps_seq`, `net4999`), inside corridors round the clock trunks. It is not met by construction: the route closes met5 to signals only outside those corridors. Run r41 had 1 segment, run r40 none. The trunk-first route (`make route-trunk-first`) that would hold every signal below met5 did not converge (see below) | run r42, route log and `make check-clock-layers` (signal layers item) |
 | Static IR drop and power | 3 % per rail | run r42: 0.36 % at tt with the grid fed over all its met5 pin shapes, 153.6 mW on the bench workload. Run r41: 0.37 %, 154.0 mW | run r42, sign-off `power` and `ir`; run r41 |
 | CI | about 20 minutes | 20 minutes (18:28 to 18:48 by the clock, beside a global route of twelve threads) on a clean clone of `344256d` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
 | Sign-off | SIGNOFF PASS | not signed off. Run r42: SIGNOFF FAIL, 24 groups pass (clocks and crossings among them), routing, drc and lvs fail on the two trunk nets across the SRAMs, and antenna, slack and electrical are open; the pending list now holds every item that failed, with its figure. Run r41: SIGNOFF FAIL (clocks, routing, drc and lvs); release 1.0: SIGNOFF FAIL | run r42 (`make signoff`, record in `runs/signoff.csv`); run r41; release 1.0 |
+
+The last finished layout is run r42's, of commit `34a4315`, and the
+figures in the table above are run r42's. The flow now holds the mends of
+the round after it, none of them yet through a detailed route: met5
+corridors three pitches wider than the trunk guides on each side, met5
+strips over the SRAMs' pin edges left open where a trunk guide crosses them
+(`34a975c`), tree cells near a macro's north or south edge placed beyond
+that edge (`956c212`), hold repaired in the functional and the shift mode
+on the trimmed guides (`34a975c`), and detours whose first route runs into
+an SRAM routed again in the router's incremental mode (`34a975c`). Run r43
+(`runs/r43_trunk_corridors_and_trim_hold.rst`) laid them out up to the
+detailed route, which was stopped after eight passes at 3,037 violations,
+most of them on detoured nets that a further step (`flow/detour_guides.tcl`,
+now outside the chain) had given guides over their pins' box. Run r43
+reached: placed -2.38 ns (as run r42), clock stage -3.017 ns (r42
+-4.126 ns), and -9.320 ns on the written global routes (r42 -6.295 ns),
+where four detours that the stage routed again took 4 to 7.6 mm of met1 and
+met2; shift hold at ff on the trimmed guides +0.064 ns before the new
+repair and +0.132 ns after it.
 
 Run r42 lays out the present RTL (commit `5437f29`, whose token table
 judges a `coeff_token` no-match on each table's longest code) with the flow
@@ -82,6 +102,7 @@ These stay in the tree but are not run by `make signoff` or by CI.
 |---|---|---|---|
 | `make eco` | `flow/eco_extract.tcl`, `flow/eco_shift.tcl`, `flow/eco.tcl`, `flow/eco_common.tcl` | commits `6a461a0` and `59c5aff` (run r37), on run r35's detailed routes | repair on the extracted routes took OpenROAD's estimate from -5.904 to -3.587 ns at ss; the second detailed route had 370 violations after 13 passes when it was stopped |
 | `make route-trunk-first` | `flow/route_trunks.tcl`, `flow/route_held_trunks.tcl` | commit `8439ba0` (trials r39a and r39b), on run r38's global routes | 1,547 and 1,581 router violations after 13 and 11 passes, stopped |
+| none (the route stage of commit `4e55afb`, between the hold repair and the detailed route; `DETOUR_DB` and `DETOUR_OUT` name a database and an output) | `flow/detour_guides.tcl` | commit `4e55afb` (run r43), on run r43's trimmed guides | 52 detoured signal nets got guides over their pins' box; the detailed route kept 3,037 violations after eight passes, most of them on those nets in the corner between `ps_seq` and the event store, and was stopped |
 | `make route-probe` | `flow/route_probe.tcl` | runs r29 to r32 | judges a placement by a global route without repair; it is a measuring tool, not a stage |
 
 ## Tools
@@ -104,7 +125,7 @@ were made with Debian's `x264` and `ffmpeg` packages by
 | `make synth`, `make floorplan`, `make place` | The flow's stages, each saved as a database under `build/vld` |
 | `make picture`, `make routed-picture`, `make unit-picture` | The layout picture of the placed database, and of the final database (`runs/routed.png`), and the final database with its cells colored by unit and its macros labeled (`runs/units_release_1.0.png`, `runs/routed_release_1.0.png`) |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation and the four-state reset simulation of a netlist (`NETLIST`, the placed netlist by default), and their self-tests `scan-sim-selftest` and `reset-sim-selftest` |
-| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with clk's taps balanced on its first route, repair on its parasitics, antenna diodes, signal guides kept out of the SRAMs and the congestion picture, the taps trimmed on the written guides with hold repaired again in both modes, guides over the pins' box for signal nets that still take a far detour, detailed routing with met5 closed to signals outside corridors three met5 pitches wider than the clock trunks' guides, the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. `FLOW_THREADS` sets the thread count (12 unless you give another; the runs are recorded at twelve, and only placement was compared at other counts) |
+| `make cts`, `make global_route`, `make route`, `make final` | The clock trees with hold repair in both modes, global routing with clk's taps balanced on its first route, repair on its parasitics, antenna diodes, signal guides kept out of the SRAMs and the congestion picture, the taps trimmed on the written guides with hold repaired again in both modes, detailed routing with met5 closed to signals outside corridors three met5 pitches wider than the clock trunks' guides, the antenna report (its repair rounds are left out since run r24 found that they open clock trunks) with the clock layer check, and fill with the final database, netlist, SPEF and GDS. `FLOW_THREADS` sets the thread count (12 unless you give another; the runs are recorded at twelve, and only placement was compared at other counts) |
 | `make eco` | The ECO stage on the detailed routes, outside the chain to the final database: hold repair in the shift mode and then slew, capacitance, setup and hold repair in the functional mode on the extracted detailed routes, new guides and diodes for the changed nets, and a second full detailed route (`build/vld/eco_wires.odb`). At commit `4fc35f8` it was part of the chain, between detailed routing and the antenna report (runs r36 and r37) |
 | `make signoff` | Rebuilds the block to GDS, runs `signoff run signoff/vld.toml --record` with every own check beside it (floorplan, clock layers, grade, the 2k+2 bound, scan shift of the placed and final netlists, four-state reset of the final netlist; their output in `build/vld/own_checks.log` follows the command's), and fails at the end if any failed; run as one command in run r26 |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database, keep-outs judged on rows and legalized cells |
