@@ -208,7 +208,8 @@ proc lay_guides {trunk_nets trunk_rule} {
     # met5, since every signal net must stay on met1 to met4 (run r19 kept 59 such nets on met5).
     # A first route that runs into a macro is not taken back either, since the first route ends congested;
     # such a net is routed again in the router's incremental mode below, with the nets whose final guides
-    # run into a macro, so that it keeps neither the macro crossing nor the detour.
+    # run into a macro, so that it does not keep the macro crossing. That route may still take it round: in
+    # run r43 four such nets came out 4 to 7.6 mm long on met1 and met2, after this stage's repair.
     set detour_limit [expr {round(300 * [$block getDefUnits])}]
     set obstructions [macro_obstructions]
     set detoured {}

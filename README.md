@@ -31,7 +31,7 @@ trunks on met4 and met5.
 | Clock trunks on met4 and met5 | no clock-trunk segment below met4, double width and double spacing | not met on run r42: the clock-layer check finds 8,704 trunk segments below met4 away from pins (run r41: 8,535), and the detailed route laid two trunk nets on met1 across two SRAMs (row above) | run r42, `make check-clock-layers` (trunk layers item); run r41 |
 | Signals on met1 to met4 | no signal wire on met5 | not met on run r42: the route left 4 signal segments on met5 in 2 nets (`_31520_` near the south edge of `ps_seq`, `net4999`), inside corridors round the clock trunks. It is not met by construction: the route closes met5 to signals only outside those corridors. Run r41 had 1 segment, run r40 none. The trunk-first route (`make route-trunk-first`) that would hold every signal below met5 did not converge (see below) | run r42, route log and `make check-clock-layers` (signal layers item) |
 | Static IR drop and power | 3 % per rail | run r42: 0.36 % at tt with the grid fed over all its met5 pin shapes, 153.6 mW on the bench workload. Run r41: 0.37 %, 154.0 mW | run r42, sign-off `power` and `ir`; run r41 |
-| CI | about 20 minutes | 20 minutes (18:28 to 18:48 by the clock, beside a global route of twelve threads) on a clean clone of `344256d` with an empty home, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
+| CI | about 20 minutes | 33 minutes (07:14 to 07:47 by the clock, with `FLOW_THREADS=3`, beside a global route of twelve threads) on a clean clone of `03338c6` with an empty home; 20 minutes on `344256d` at the default thread count, the flow through global placement, unit benches four at a time and the function groups at eight cores | `.ci/run` |
 | Sign-off | SIGNOFF PASS | not signed off. Run r42: SIGNOFF FAIL, 24 groups pass (clocks and crossings among them), routing, drc and lvs fail on the two trunk nets across the SRAMs, and antenna, slack and electrical are open; the pending list now holds every item that failed, with its figure. Run r41: SIGNOFF FAIL (clocks, routing, drc and lvs); release 1.0: SIGNOFF FAIL | run r42 (`make signoff`, record in `runs/signoff.csv`); run r41; release 1.0 |
 
 The last finished layout is run r42's, of commit `34a4315`, and the
